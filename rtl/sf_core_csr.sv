@@ -1,0 +1,276 @@
+module sf_core_csr
+  import sf_pkg::*;
+(
+  input  logic clk,
+  input  logic core_reset,
+  input  logic div4_in_reset,
+  input  logic div2_last,
+  input  logic div4_last,
+  input  logic link_fatal,
+  input  logic link_reset_start,
+  input  logic init_done,
+  input  logic [SETS-1:0] poison_flags,
+  input  logic [ENTRY_BITS-1:0] occupancy,
+
+  // events
+  input  logic event_lookup,
+  input  logic event_update,
+  input  logic event_replay,
+  input  logic event_eviction,
+  input  logic event_corrected,
+  input  logic event_uncorrected,
+  input  logic [SET_BITS-1:0] event_set,
+  input  logic [WAY_BITS-1:0] event_way,
+  input  logic [7:0] event_syndrome,
+  input  logic event_poison_cleared,
+  input  logic [SET_BITS-1:0] event_poison_cleared_set,
+  input  logic stall,
+  input  logic [3:0] snoops_sent,
+
+  // protocol records
+  input  logic [PORTS-1:0][LANES-1:0] response_lost,
+  input  logic [PORTS-1:0][LANES-1:0][ENTRY_BITS-1:0] rsp_entry,
+  input  logic [PORTS-1:0][LANES-1:0][1:0] rsp_agent,
+  input  logic [PORTS-1:0][LANES-1:0][1:0] rsp_kind,
+  input  logic [PORTS-1:0][LANES-1:0] credit_overflow,
+  input  logic stray_ack,
+  input  logic [ENTRY_BITS-1:0] stray_ack_entry,
+
+  // AXI unit
+  input  logic [11:2] csr_read_address,
+  output logic [31:0] csr_read_data,
+  input  logic ctrl_event_enable,
+  input  logic ctrl_corrected_report_enable,
+  output logic status_init_done,
+  output logic status_link_fatal,
+  output logic status_poison_any,
+  output logic [5:0] status_occupancy,
+
+  // RAS unit
+  output logic record_valid,
+  output logic [RECORD_BITS-1:0] record_data,
+  input  logic record_room
+);
+
+  localparam int LINKS = PORTS * LANES;
+  localparam int SOURCES = 5 + 2 * LINKS + 1;
+  localparam int QUEUE_DEPTH = 4;
+
+  // event counters
+  logic [31:0] count_lookups;
+  logic [31:0] count_updates;
+  logic [31:0] count_snoops;
+  logic [31:0] count_evictions;
+  logic [31:0] count_stalls;
+  logic [31:0] count_replays;
+  logic [31:0] count_corrected;
+  logic [31:0] count_uncorrected;
+  logic [31:0] count_dropped;
+  logic [3:0] snoops_registered;
+  logic [4:0] dropped_now;
+  logic [4:0] dropped_registered;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      count_lookups <= '0;
+      count_updates <= '0;
+      count_snoops <= '0;
+      count_evictions <= '0;
+      count_stalls <= '0;
+      count_replays <= '0;
+      count_corrected <= '0;
+      count_uncorrected <= '0;
+      count_dropped <= '0;
+      snoops_registered <= '0;
+      dropped_registered <= '0;
+    end else begin
+      count_lookups <= count_lookups + 32'(event_lookup);
+      count_updates <= count_updates + 32'(event_update);
+      count_snoops <= count_snoops + 32'(snoops_registered);
+      count_evictions <= count_evictions + 32'(event_eviction);
+      count_stalls <= count_stalls + 32'(stall);
+      count_replays <= count_replays + 32'(event_replay);
+      count_corrected <= count_corrected + 32'(event_corrected);
+      count_uncorrected <= count_uncorrected + 32'(event_uncorrected);
+      count_dropped <= count_dropped + 32'(dropped_registered);
+      snoops_registered <= snoops_sent;
+      dropped_registered <= dropped_now;
+    end
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      status_init_done <= 1'b0;
+      status_link_fatal <= 1'b0;
+      status_poison_any <= 1'b0;
+      status_occupancy <= '0;
+    end else begin
+      status_init_done <= init_done;
+      status_link_fatal <= link_fatal;
+      status_poison_any <= |poison_flags;
+      status_occupancy <= 6'(occupancy);
+    end
+  end
+
+  // read mux
+  always_comb begin
+    csr_read_data = '0;
+    case ({csr_read_address, 2'b00})
+      ADDR_STATUS: begin
+        csr_read_data[0] = status_init_done;
+        csr_read_data[1] = status_link_fatal;
+        csr_read_data[2] = status_poison_any;
+        csr_read_data[13:8] = status_occupancy;
+      end
+      ADDR_RAS_DROPPED: csr_read_data = count_dropped;
+      ADDR_LOOKUPS: csr_read_data = count_lookups;
+      ADDR_UPDATES: csr_read_data = count_updates;
+      ADDR_SNOOPS: csr_read_data = count_snoops;
+      ADDR_EVICTIONS: csr_read_data = count_evictions;
+      ADDR_STALLS: csr_read_data = count_stalls;
+      ADDR_REPLAYS: csr_read_data = count_replays;
+      ADDR_CORRECTED: csr_read_data = count_corrected;
+      ADDR_UNCORRECTED: csr_read_data = count_uncorrected;
+      default: begin
+        for (int word = 0; word < SETS / 32; word++) begin
+          if ({csr_read_address, 2'b00} == ADDR_POISON_BASE + 12'(4 * word)) begin
+            csr_read_data = poison_flags[32*word+:32];
+          end
+        end
+      end
+    endcase
+  end
+
+  // records raised this cycle, highest priority at bit 0
+  // One record enters the queue per cycle. Every other record raised in the
+  // same cycle is dropped and counted, like a record that finds the queue full.
+  logic init_done_seen;
+  logic [PORTS-1:0][LANES-1:0] lost_seen;
+  logic [SOURCES-1:0] raised;
+  logic [SOURCES-1:0][RECORD_BITS-1:0] source_record;
+  logic link_take;
+
+  // A lost response is reported one cycle late, in the second clk_core cycle of
+  // its clk_div2 cycle, while the port unit still holds the response fields.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      init_done_seen <= 1'b0;
+      lost_seen <= '0;
+    end else begin
+      init_done_seen <= init_done;
+      lost_seen <= response_lost;
+    end
+  end
+
+  assign link_take = !div2_last;
+
+  always_comb begin
+    raised = '0;
+    source_record = '0;
+
+    raised[0] = link_reset_start && !link_fatal;
+    source_record[0][3:0] = RAS_LINK_FATAL;
+
+    raised[1] = event_uncorrected;
+    source_record[1] = {8'd0, event_syndrome, event_set, 1'b0, event_way, RAS_UNCORRECTED};
+
+    raised[2] = event_corrected && ctrl_corrected_report_enable;
+    source_record[2] = {8'd0, event_syndrome, event_set, 1'b0, event_way, RAS_CORRECTED};
+
+    raised[3] = event_poison_cleared && ctrl_event_enable;
+    source_record[3] = {16'd0, event_poison_cleared_set, 4'd0, RAS_POISON_CLEARED};
+
+    raised[4] = init_done && !init_done_seen && ctrl_event_enable;
+    source_record[4][3:0] = RAS_INIT_DONE;
+
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int lost;
+        int overflow;
+        lost = 5 + port * LANES + lane;
+        overflow = 5 + LINKS + port * LANES + lane;
+        raised[lost] = lost_seen[port][lane];
+        source_record[lost] = {2'(port), 1'(lane), rsp_agent[port][lane], rsp_kind[port][lane], 1'b0,
+          2'd0, rsp_entry[port][lane], 12'd0, RAS_LOST_RESPONSE};
+        raised[overflow] = credit_overflow[port][lane] && link_take;
+        source_record[overflow] = {PROTOCOL_CREDIT_OVERFLOW, 2'(port), 1'(lane), 1'b0, 20'd0, RAS_PROTOCOL};
+      end
+    end
+
+    raised[SOURCES-1] = stray_ack;
+    source_record[SOURCES-1] = {PROTOCOL_STRAY_ACK, 4'd0, 2'd0, stray_ack_entry, 12'd0, RAS_PROTOCOL};
+  end
+
+  logic [SOURCES-1:0] chosen;
+  logic [RECORD_BITS-1:0] chosen_record;
+  logic [4:0] raised_count;
+
+  assign chosen = raised & (~raised + SOURCES'(1));
+
+  always_comb begin
+    chosen_record = '0;
+    raised_count = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (chosen[source]) begin
+        chosen_record = chosen_record | source_record[source];
+      end
+      raised_count = raised_count + 5'(raised[source]);
+    end
+  end
+
+  // record queue, head in slot 0
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [QUEUE_DEPTH-1:0][RECORD_BITS-1:0] queue_record;
+  logic [2:0] queue_count;
+  logic pop;
+  logic push;
+  logic [2:0] kept_count;
+
+  assign pop = queue_valid[0] && div4_last && record_room;
+  assign kept_count = queue_count - 3'(pop);
+  assign push = |raised && !div4_in_reset && kept_count < 3'(QUEUE_DEPTH);
+  assign dropped_now = raised_count - 5'(push);
+
+  logic [QUEUE_DEPTH:0] shift_valid;
+  logic [QUEUE_DEPTH:0][RECORD_BITS-1:0] shift_record;
+
+  assign shift_valid = {1'b0, queue_valid};
+  assign shift_record = {RECORD_BITS'(0), queue_record};
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      logic valid_next;
+      logic [RECORD_BITS-1:0] record_next;
+      if (pop) begin
+        valid_next = shift_valid[slot+1];
+        record_next = shift_record[slot+1];
+      end else begin
+        valid_next = queue_valid[slot];
+        record_next = queue_record[slot];
+      end
+      if (push && kept_count == 3'(slot)) begin
+        valid_next = 1'b1;
+        record_next = chosen_record;
+      end
+      if (core_reset) begin
+        queue_valid[slot] <= 1'b0;
+      end else begin
+        queue_valid[slot] <= valid_next;
+      end
+      queue_record[slot] <= record_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= kept_count + 3'(push);
+    end
+  end
+
+  assign record_valid = queue_valid[0];
+  assign record_data = queue_record[0];
+
+endmodule

@@ -1,0 +1,95 @@
+module sf_port
+  import sf_pkg::*;
+(
+  input  logic clk,
+  input  logic div2_reset,
+
+  // link side
+  output logic [LANES-1:0] snoop_valid,
+  output logic [LANES-1:0][SNOOP_BITS-1:0] snoop_data,
+  input  logic [LANES-1:0] snoop_credit,
+  input  logic [LANES-1:0] response_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LANES-1:0][RESPONSE_BITS-1:0] response_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // core side
+  input  logic [LANES-1:0] offer_valid,
+  input  logic [LANES-1:0][SNOOP_BITS-1:0] offer_data,
+  output logic [LANES-1:0] credit_available,
+  output logic [LANES-1:0] credit_overflow,
+  output logic [LANES-1:0] rsp_valid,
+  output logic [LANES-1:0][ENTRY_BITS-1:0] rsp_entry,
+  output logic [LANES-1:0][1:0] rsp_agent,
+  output logic [LANES-1:0][1:0] rsp_kind,
+
+  input  logic [LANES-1:0][3:0] credit_limit
+);
+
+  logic [LANES-1:0] credit_returned;
+  logic [LANES-1:0][3:0] credit_count;
+
+  // credit pins
+  always_ff @(posedge clk) begin
+    if (div2_reset) begin
+      credit_returned <= '0;
+    end else begin
+      credit_returned <= snoop_credit;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [3:0] spent_count;
+    logic credit_taken;
+    logic [3:0] next_count;
+
+    // credit counter
+    // a returned credit counts against the limit after this edge's snoop has
+    // spent one, so a lane that sends and gets a credit back at full count is
+    // not flagged
+    assign spent_count = credit_count[lane] - {3'b000, offer_valid[lane]};
+    assign credit_taken = credit_returned[lane] && spent_count < credit_limit[lane];
+    assign next_count = spent_count + {3'b000, credit_taken};
+
+    always_ff @(posedge clk) begin
+      if (div2_reset) begin
+        credit_count[lane] <= 4'd0;
+        credit_available[lane] <= 1'b0;
+        credit_overflow[lane] <= 1'b0;
+      end else begin
+        credit_count[lane] <= next_count;
+        credit_available[lane] <= next_count != 4'd0;
+        credit_overflow[lane] <= credit_returned[lane] && !credit_taken;
+      end
+    end
+
+    // snoop lane
+    always_ff @(posedge clk) begin
+      if (div2_reset) begin
+        snoop_valid[lane] <= 1'b0;
+        snoop_data[lane] <= '0;
+      end else begin
+        snoop_valid[lane] <= offer_valid[lane];
+        if (offer_valid[lane]) begin
+          snoop_data[lane] <= offer_data[lane];
+        end
+      end
+    end
+
+    // response lane
+    always_ff @(posedge clk) begin
+      if (div2_reset) begin
+        rsp_valid[lane] <= 1'b0;
+        rsp_entry[lane] <= '0;
+        rsp_agent[lane] <= 2'd0;
+        rsp_kind[lane] <= 2'd0;
+      end else begin
+        rsp_valid[lane] <= response_valid[lane];
+        rsp_entry[lane] <= response_data[lane][5:0];
+        rsp_agent[lane] <= response_data[lane][7:6];
+        rsp_kind[lane] <= response_data[lane][9:8];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,301 @@
+module sf_trk_snoop_port
+  import sf_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic core_reset,
+  input  logic flush,
+  input  logic div2_last,
+  input  logic [LANES-1:0] credit_available,
+
+  // S1 source
+  input  logic s1_valid,
+  input  logic [AGENTS_PER_PORT-1:0] s1_mask,
+  input  logic [ENTRY_BITS-1:0] s1_entry,
+  input  logic [LINE_BITS-1:0] s1_address,
+  input  logic [TAG_BITS-1:0] s1_tag,
+  input  logic [AGENT_BITS-1:0] s1_agent,
+  input  logic [1:0] s1_opcode,
+  input  logic s1_victim,
+
+  // entry fields for queued snoops
+  input  logic [ENTRIES-1:0][LINE_BITS-1:0] entry_address,
+  input  logic [ENTRIES-1:0][TAG_BITS-1:0] entry_tag,
+  input  logic [ENTRIES-1:0][AGENT_BITS-1:0] entry_agent,
+  input  logic [ENTRIES-1:0][1:0] entry_snoop_opcode,
+  input  logic [ENTRIES-1:0] entry_victim,
+
+  output logic [LANES-1:0] offer_valid,
+  output logic [LANES-1:0][SNOOP_BITS-1:0] offer_data,
+  output logic [ENTRIES-1:0] queued,
+  output logic [1:0] sent_count
+);
+
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int SOURCE_BITS = TAG_BITS + AGENT_BITS + 1 + 2 + ENTRY_BITS + LINE_BITS;
+
+  function automatic logic [SNOOP_BITS-1:0] snoop_message(
+    input logic [SOURCE_BITS-1:0] source,
+    input logic [1:0] target
+  );
+    logic [TAG_BITS-1:0] tag;
+    logic [AGENT_BITS-1:0] agent;
+    logic victim;
+    logic [1:0] opcode;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [LINE_BITS-1:0] address;
+    {tag, agent, victim, opcode, entry, address} = source;
+    return {11'd0, tag, agent, victim, opcode, entry, target, address};
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [1:0] agent_index(input logic [AGENTS_PER_PORT-1:0] select);
+    return {select[3] || select[2], select[3] || select[1]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // age-ordered queue of entries with snoops for this port, head in slot 0
+  // Each entry appears at most once, so a depth of ENTRIES never overflows.
+  logic [ENTRIES-1:0] slot_valid;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] slot_entry;
+  logic [ENTRIES-1:0][AGENTS_PER_PORT-1:0] slot_mask;
+  logic [COUNT_BITS-1:0] slot_count;
+
+  // one entry mux per port
+  // The head's fields are read in the second half of each clk_div2 cycle and
+  // held, so that the first half can read the second slot through the same mux.
+  logic head_held_valid;
+  logic [SOURCE_BITS-1:0] head_held;
+  logic pick_cycle;
+  logic [ENTRY_BITS-1:0] mux_entry;
+  logic [SOURCE_BITS-1:0] mux_source;
+  logic [SOURCE_BITS-1:0] head_source;
+  logic [SOURCE_BITS-1:0] s1_source;
+
+  assign pick_cycle = !div2_last;
+  assign mux_entry = pick_cycle && head_held_valid ? slot_entry[1] : slot_entry[0];
+
+  always_comb begin
+    mux_source = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      mux_source = mux_source | ({SOURCE_BITS{mux_entry == ENTRY_BITS'(entry)}}
+        & {entry_tag[entry], entry_agent[entry], entry_victim[entry], entry_snoop_opcode[entry],
+        ENTRY_BITS'(entry), entry_address[entry]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush || pick_cycle) begin
+      head_held_valid <= 1'b0;
+    end else begin
+      head_held_valid <= slot_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pick_cycle) begin
+      head_held <= mux_source;
+    end
+  end
+
+  assign head_source = head_held_valid ? head_held : mux_source;
+  assign s1_source = {s1_tag, s1_agent, s1_victim, s1_opcode, s1_entry, s1_address};
+
+  // first half of the clk_div2 cycle
+  logic [AGENTS_PER_PORT-1:0] s1_candidates;
+  logic [3*AGENTS_PER_PORT-1:0] candidates;
+  logic [3*AGENTS_PER_PORT-1:0] first;
+  logic [3*AGENTS_PER_PORT-1:0] remaining;
+  logic [3*AGENTS_PER_PORT-1:0] second;
+  logic [LANES-1:0][3*AGENTS_PER_PORT-1:0] lane_pick;
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0][SNOOP_BITS-1:0] lane_message;
+
+  assign s1_candidates = s1_valid ? s1_mask : '0;
+  assign candidates = {s1_candidates, slot_valid[1] ? slot_mask[1] : AGENTS_PER_PORT'(0),
+    slot_valid[0] ? slot_mask[0] : AGENTS_PER_PORT'(0)};
+  assign first = candidates & (~candidates + 1'b1);
+  assign remaining = candidates & ~first;
+  assign second = remaining & (~remaining + 1'b1);
+
+  always_comb begin
+    lane_pick[0] = credit_available[0] ? first : '0;
+    lane_pick[1] = '0;
+    if (credit_available[1]) begin
+      lane_pick[1] = credit_available[0] ? second : first;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [AGENTS_PER_PORT-1:0] target_select;
+      logic [SOURCE_BITS-1:0] source;
+      target_select = lane_pick[lane][0+:AGENTS_PER_PORT]
+        | lane_pick[lane][AGENTS_PER_PORT+:AGENTS_PER_PORT]
+        | lane_pick[lane][2*AGENTS_PER_PORT+:AGENTS_PER_PORT];
+      if (|lane_pick[lane][0+:AGENTS_PER_PORT]) begin
+        source = head_source;
+      end else if (|lane_pick[lane][AGENTS_PER_PORT+:AGENTS_PER_PORT]) begin
+        source = mux_source;
+      end else begin
+        source = s1_source;
+      end
+      lane_valid[lane] = |lane_pick[lane];
+      lane_message[lane] = snoop_message(source, agent_index(target_select));
+    end
+  end
+
+  // second half, S1 bypass
+  // An S1 result in the second half fills the lanes that the offer registers left
+  // empty. Waiting for the offer registers would put a third and fourth snoop at nine cycles.
+  logic [LANES-1:0] offer_held;
+  logic [LANES-1:0][SNOOP_BITS-1:0] offer_held_data;
+  logic [LANES-1:0] bypass_free;
+  logic [AGENTS_PER_PORT-1:0] bypass_first;
+  logic [AGENTS_PER_PORT-1:0] bypass_remaining;
+  logic [AGENTS_PER_PORT-1:0] bypass_second;
+  logic [LANES-1:0][AGENTS_PER_PORT-1:0] bypass_pick;
+
+  assign bypass_free = credit_available & ~offer_held;
+  assign bypass_first = s1_candidates & (~s1_candidates + 1'b1);
+  assign bypass_remaining = s1_candidates & ~bypass_first;
+  assign bypass_second = bypass_remaining & (~bypass_remaining + 1'b1);
+
+  always_comb begin
+    bypass_pick[0] = bypass_free[0] ? bypass_first : '0;
+    bypass_pick[1] = '0;
+    if (bypass_free[1]) begin
+      bypass_pick[1] = bypass_free[0] ? bypass_second : bypass_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush || !pick_cycle) begin
+      offer_held <= '0;
+    end else begin
+      offer_held <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_cycle) begin
+      offer_held_data <= lane_message;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      offer_valid[lane] = !flush && (offer_held[lane] || (div2_last && |bypass_pick[lane]));
+      offer_data[lane] = offer_held[lane] ? offer_held_data[lane]
+        : snoop_message(s1_source, agent_index(bypass_pick[lane]));
+    end
+  end
+
+  assign sent_count = div2_last ? 2'(offer_valid[0]) + 2'(offer_valid[1]) : 2'd0;
+
+  logic [3*AGENTS_PER_PORT-1:0] taken;
+
+  assign taken = pick_cycle ? lane_pick[0] | lane_pick[1]
+    : {bypass_pick[0] | bypass_pick[1], AGENTS_PER_PORT'(0), AGENTS_PER_PORT'(0)};
+
+  // queue update
+  logic [AGENTS_PER_PORT-1:0] head_left;
+  logic [AGENTS_PER_PORT-1:0] next_left;
+  logic [AGENTS_PER_PORT-1:0] s1_left;
+  logic pop_head;
+  logic pop_next;
+  logic push;
+  logic [COUNT_BITS-1:0] kept_count;
+
+  assign head_left = slot_mask[0] & ~taken[0+:AGENTS_PER_PORT];
+  assign next_left = slot_mask[1] & ~taken[AGENTS_PER_PORT+:AGENTS_PER_PORT];
+  assign s1_left = s1_candidates & ~taken[2*AGENTS_PER_PORT+:AGENTS_PER_PORT];
+  assign pop_head = slot_valid[0] && head_left == '0;
+  assign pop_next = pop_head && slot_valid[1] && next_left == '0;
+  assign push = |s1_left;
+  assign kept_count = slot_count - COUNT_BITS'(pop_head) - COUNT_BITS'(pop_next);
+
+  logic [ENTRIES+1:0] shift_valid;
+  logic [ENTRIES+1:0][ENTRY_BITS-1:0] shift_entry;
+  logic [ENTRIES+1:0][AGENTS_PER_PORT-1:0] shift_mask;
+
+  always_comb begin
+    shift_valid = {2'b00, slot_valid};
+    shift_entry = {{2{ENTRY_BITS'(0)}}, slot_entry};
+    shift_mask = {{2{AGENTS_PER_PORT'(0)}}, slot_mask};
+    shift_mask[0] = head_left;
+    shift_mask[1] = next_left;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      logic valid_next;
+      logic [ENTRY_BITS-1:0] entry_next;
+      logic [AGENTS_PER_PORT-1:0] mask_next;
+      if (pop_next) begin
+        valid_next = shift_valid[slot+2];
+        entry_next = shift_entry[slot+2];
+        mask_next = shift_mask[slot+2];
+      end else if (pop_head) begin
+        valid_next = shift_valid[slot+1];
+        entry_next = shift_entry[slot+1];
+        mask_next = shift_mask[slot+1];
+      end else begin
+        valid_next = shift_valid[slot];
+        entry_next = shift_entry[slot];
+        mask_next = shift_mask[slot];
+      end
+      if (push && kept_count == COUNT_BITS'(slot)) begin
+        valid_next = 1'b1;
+        entry_next = s1_entry;
+        mask_next = s1_left;
+      end
+      if (core_reset || flush) begin
+        slot_valid[slot] <= 1'b0;
+      end else begin
+        slot_valid[slot] <= valid_next;
+      end
+      slot_entry[slot] <= entry_next;
+      slot_mask[slot] <= mask_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      slot_count <= '0;
+    end else begin
+      slot_count <= kept_count + COUNT_BITS'(push);
+    end
+  end
+
+  // entries waiting in this queue
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (core_reset || flush) begin
+        queued[entry] <= 1'b0;
+      end else if (push && s1_entry == ENTRY_BITS'(entry)) begin
+        queued[entry] <= 1'b1;
+      end else if ((pop_head && slot_entry[0] == ENTRY_BITS'(entry))
+          || (pop_next && slot_entry[1] == ENTRY_BITS'(entry))) begin
+        queued[entry] <= 1'b0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!core_reset && !flush) begin
+      assert (!(push && slot_count == COUNT_BITS'(ENTRIES) && !pop_head))
+        else $error("snoop queue overflow");
+      assert (!(pick_cycle && slot_valid[1] && !head_held_valid))
+        else $error("second slot read without a held head");
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(offer_valid[lane] && div2_last && !credit_available[lane]))
+          else $error("snoop offered on lane %0d without credit", lane);
+      end
+    end
+  end
+`endif
+
+endmodule
