@@ -1,0 +1,238 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each row below is a fault that a case showed, with its severity, the fix now in
+the design or the reason for none, and the test or run that covers it. Rows 20
+to 24 were found later, on a second reading of the plan. Test runs are named by
+their plusargs, and ``make model`` runs the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - A READ_UNIQUE for line V waits on a held completion. Seven hits steer
+       the pseudo-LRU to V's way, a miss evicts V while its requester is not
+       yet granted, and a later READ_UNIQUE for V misses and is granted too,
+       so V has two owners.
+     - critical
+     - Every entry records its way. At D2 the ways held by live entries of
+       the set and the ways chosen by the lookups ahead are excluded from
+       victim choice, and a request that finds all eight excluded is
+       replayed.
+     - ``make model`` (message model), ``test=hotset`` with ha_cpl_ready
+       held low
+   * - 2
+     - A request entry was freed on its last response. With a full tracker
+       the row was reallocated before the payload was read, so one
+       completion carried another request's tag, and a later request could
+       snoop the requester before its grant.
+     - critical
+     - A request entry keeps its line, way and payload row until the home
+       agent acknowledges its completion. The home agent sends no request
+       for a line until the previous grant is acknowledged.
+     - ``test=hotset`` (full tracker, completion back-pressure), ``make
+       model`` (grant and acknowledgement as messages)
+   * - 3
+     - Intake admitted on one free entry and D3 cannot stall, so in an
+       eviction stream with a long round trip an eviction reached D3 with
+       no entry left for its victim.
+     - high
+     - A new request enters only while the free entries number at least the
+       lookups in D1 to S1 plus two.
+     - ``make model`` (pipeline model), ``test=hotset`` (snooping requests
+       fill the tracker, then misses into full sets)
+   * - 4
+     - Port snoop queues had no stated depth and nothing stalled S1 when one
+       was full, so snoops were lost when credits ran out or four sharers
+       sat on one port.
+     - high
+     - Snoops wait in the tracker as a to-send mask and each port picks
+       entries in age order, so nothing can overflow.
+     - ``test=credits``
+   * - 5
+     - In the late clk_div2 phase the third and fourth snoop on one port
+       reached the pins 8 or 9 cycles after acceptance, over the limit of 8.
+     - medium
+     - The first offers come from the D3 result and the message is built at
+       lane load, so every snoop arrives within 8 cycles in both phases.
+     - ``test=latency`` (four sharers on one port, both phases)
+   * - 6
+     - A victim chosen in the same cycle as a later request's conflict check
+       escaped both the check and the replay, so that request allocated the
+       line again while back-invalidations were out.
+     - high
+     - The conflict check also compares the victim that S1 takes, and a
+       request whose line is chosen as a victim at or after its own check
+       is replayed.
+     - ``make model`` (pipeline model), ``test=hotset`` (eviction followed
+       at once by a request for the victim)
+   * - 7
+     - The same-set bypass forwarded one write, but a lookup reads its set
+       before up to three earlier writes land, so a third miss overwrote
+       the first miss's new line.
+     - medium
+     - D3 merges the results of the three lookups ahead per way, youngest
+       first.
+     - ``make model`` (four same-set requests, two free ways),
+       ``test=hotset``
+   * - 8
+     - The pseudo-LRU was bypassed only after a directory write, so a hit
+       without a write left the next same-set miss with stale bits.
+     - medium
+     - The pseudo-LRU bits are bypassed from D3 to every later lookup of the
+       set.
+     - ``make model`` (hit without a write), ``test=hotset``
+   * - 9
+     - Tracker occupancy depends on the remote round trip, which was not
+       stated, so the throughput targets had no stated condition.
+     - medium
+     - The specification states the testbench's round trips and shows that
+       32 entries sustain both streams at them.
+     - ``test=workload``, which prints the round trips beside the figures
+   * - 10
+     - A request that conflicts on its line holds the whole intake.
+     - medium
+     - No change. Under the home agent's ordering rule the stall arises only
+       against a victim entry, it lasts one back-invalidation round trip,
+       and the specification states it.
+     - ``test=workload`` throughput figures, STALLS in ``test=hotset``
+   * - 11
+     - The message model with two entries could not show rows 1 and 2, and
+       the pipeline model lacked the depth for rows 6 to 8.
+     - medium
+     - The message model has three entries with grant and acknowledgement as
+       separate messages. The pipeline model has four same-set requests,
+       two free ways and a hit without a write.
+     - ``make model``
+   * - 12
+     - A home agent whose ha_cpl_ready waits on ha_req_ready deadlocks a
+       tracker full of finished entries. Counters on clk_div2 miss clk_core
+       events.
+     - low
+     - Completions and acknowledgements never wait on requests, as a rule
+       of the interface. Counters count in clk_core.
+     - ``test=hotset`` (requests held while completions are back-pressured),
+       ``test=registers``
+   * - 13
+     - rst_div2_n alone in mid-traffic loses invalidations after the
+       directory has recorded their outcome, puts credits out of step with
+       the link partner and lets stale responses reach reused entries.
+     - critical
+     - A port-side reset alone is fatal. Link partners are reset with it,
+       waiting requests complete with LINK_ERROR, one LINK_FATAL record is
+       sent, and intake stays closed until rst_core_n.
+     - ``test=reset_div2`` in each cycle of a clk_div2 period,
+       ``test=reset_all``
+   * - 14
+     - A double-bit error marked its way unusable, so the line's sharers
+       were forgotten and the line could be granted unique with no snoop.
+     - high
+     - A double-bit error poisons the set, and requests to it complete with
+       POISON until software clears the flag.
+     - ``test=errors``
+   * - 15
+     - Nothing initialised the directory. An all-ones start decodes as a
+       valid entry with every presence bit set, and a random start as a
+       double-bit error three times in four, so every gate-level run fails.
+     - critical
+     - After rst_core_n a sweep writes the zero codeword into all 256 sets
+       of every macro in 256 cycles, with intake closed.
+     - gate-level runs from random and all-ones starts at sign-off,
+       ``test=reset_core`` (request in the first cycle after the sweep)
+   * - 16
+     - The divided clocks stopped during rst_core_n, so the divided domains
+       were never reset and their stale ready and valid outputs were taken
+       at the first divided edge.
+     - high
+     - The dividers run through reset and are loaded at its release, the
+       divided domains are held for two of their own cycles after the
+       load, and rst_core_n lasts at least 9 cycles.
+     - ``test=reset_core`` and ``test=reset_all`` at minimum length from a
+       random start, four-state reset simulation
+   * - 17
+     - In shift mode the SRAMs were clocked with enables that come from
+       shifting flops.
+     - low
+     - The SRAM wrappers hold chip enable and write enable low while
+       scan_mode is high.
+     - scan shift simulation
+   * - 18
+     - With an RVT clock path clk_div2 arrives near 440 ps at the north
+       band, and clk_core would need over 350 ps at the crossings to stay
+       within 80 ps of it.
+     - high
+     - Every clock cell is LVT, a trunk carries the clock to the core centre
+       where the dividers sit, clk_core is built to 300 to 340 ps, the
+       divided trees arrive within 40 ps of clk_core's mean at the crossing
+       registers, and the divider flops are left out of clk_core's balance.
+     - clock tree stage, with the insertion and crossing skew reports
+   * - 19
+     - The chip grid's drop adds to the block's, so a block at 2.9% can
+       exceed 3% when placed.
+     - medium
+     - The limit stays at 3%, and the grid is designed for 1.5% at the
+       block's supply pins.
+     - sign-off static IR drop, against the 1.5% target
+   * - 20
+     - All eight ways of a set are held and request R waits for entry E
+       (line L, agent 3, unique). E retires at its completion while the
+       grant travels, R re-enters and evicts L, and the back-invalidation
+       reaches agent 3 before its grant. Agent 3 then owns L with no
+       directory entry, so a later request for L is granted too.
+     - critical
+     - The home agent passes each requester's acknowledgement to the slice
+       on ha_ack_valid and ha_ack_entry, which never wait. An entry keeps
+       its line and way until then, so L cannot be a victim before agent 3
+       holds its grant.
+     - ``make model`` (message model), ``test=hotset``,
+       ``test=scenarios``
+   * - 21
+     - Replays re-entered without a reserve check. With two entries free,
+       two replayed lookups of one set re-enter and both need a victim
+       entry at S1, but only one exists.
+     - high
+     - A replay enters only while the free entries number at least the
+       lookups in D1 to S1 plus one, and new requests wait while a replay
+       waits on this rule.
+     - ``make model`` (pipeline model), ``test=hotset``
+   * - 22
+     - rst_core_n alone clears the directory while remote caches keep their
+       lines, so a later request is granted without a snoop, and an old
+       response that arrives after the sweep can complete a new snoop from
+       the same entry.
+     - high
+     - Settled as an integration rule. The home agent and the CCIX port
+       controllers are reset with rst_core_n, the remote caches are
+       invalidated, and no snoop or response from before the reset arrives
+       after it. The slice needs no change.
+     - ``test=reset_core`` and ``test=reset_all``, whose agents keep the
+       rule
+   * - 23
+     - Port budgets counted from the block's own clock arrival (about
+       320 ps) while the neighbours are balanced to 350 ps on clk_core and
+       420 ps on the divided clocks. A CCIX output that changes 60 ps after
+       its edge is taken a cycle early, and a response arrives 100 ps later
+       than assumed, yet the block signs off clean.
+     - high
+     - Every port also carries the difference between the neighbour's clock
+       arrival and the block's mean, added to the inputs' latest arrival
+       and to the outputs' hold.
+     - functional constraints, timing at the slow and fast corners after
+       the clock tree and at sign-off
+   * - 24
+     - A double-bit error poisons set 20 and stays in way 3. After software
+       flushes the set and clears the flag, the next lookup finds the same
+       error and poisons the set again, so it stays unusable until
+       rst_core_n.
+     - medium
+     - Clearing the flag writes the zero codeword into all eight ways of
+       the set in one write slot, and the flag falls only after that write.
+     - ``test=errors`` (poison clear and reuse of the set)

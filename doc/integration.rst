@@ -1,0 +1,186 @@
+=================
+Integration notes
+=================
+
+sf_slice is placed 32 times, once for each value of PA[10:6]. The instances are
+identical and have no strap or identity pin, since the home agent routes every
+request to its slice and the slice keeps PA[10:6] in its directory tags. Ports,
+formats, registers and reset behaviour are given in *sf_slice interface*, and
+the floorplan and clock budgets in *sf_slice specification*.
+
+Placement
+=========
+
+The outline is a rectangle with the long edge to the north, set from the first
+synthesis and given in the LEF. The views allow any orientation, but the pin
+plan assumes R0. A mirrored instance needs its neighbours mirrored to match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Edge
+     - Neighbour
+     - Pins
+   * - west
+     - home agent, abutting
+     - requests and acknowledgements above completions, spread over the
+       middle 80% of the edge on M4 and M6
+   * - north
+     - the four CCIX port controllers
+     - port 0 at the west end, each port in its own quarter of the edge,
+       lane 0 snoop and response then lane 1, on M5 and M7
+   * - south
+     - clock, reset and scan sources, register master, RAS consumer
+     - scan, resets and phase outputs west of the middle, clk_core at the
+       middle on M7, AXI4-Lite east of it, RAS at the east end, on M5 and
+       M7
+
+The home agent abuts the west edge, so its pins must line up with the slice's
+west pins, whose positions the LEF gives. The top routes no signal over the
+block, which uses M1 to M7 for its own signals and M8 and M9 for power.
+
+Clocks
+======
+
+clk_core enters at the middle of the south edge. The chip must deliver it to
+the slice's pin and to the neighbours' clock pins at the same time. Inside the
+slice clk_core reaches its registers 300 to 340 ps after the pin, and the
+divided clocks reach their crossing registers within 40 ps of clk_core's mean.
+The crossing skew report handed over with the views gives the figures of the
+signed-off layout.
+
+The neighbours are balanced to the insertion caps, with their clk_core
+registers at 350 ps after their pin and their divided-clock registers at 420
+ps. The slice's port constraints carry the difference between these and its own
+mean arrival, so a neighbour balanced otherwise must be timed again at the top.
+
+The port controllers, the register master and the RAS consumer work on clk_div2
+or clk_div4, which the slice does not export. Each builds its divided clock
+from clk_core with rising edges at the slice's divided edges, which div2_phase
+and div4_phase mark. Each phase output is high in the clk_core cycle that ends
+on a rising edge of its divided clock. Both are low during rst_core_n. They are
+valid from the cycle that ends two clk_core edges after the first edge at which
+rst_core_n is sampled high, when both divided clocks rise together.
+
+Port budgets are shares of each clock's period, given in *sf_slice interface*,
+section *Port timing*. A neighbour's output must reach the slice's pin within
+the share after its clock edge, and it captures the slice's outputs with the
+rest of the period.
+
+Resets
+======
+
+The chip's reset controller drives rst_core_n, rst_div2_n and rst_div4_n from
+registers on clk_core, at 40% of the period, each low for at least its minimum
+length (9, 5 and 9 clk_core cycles). clk_core must run and scan_mode must be
+low during every reset. Below, edge R is the first clk_core edge at which a
+reset pin is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Reset
+     - Reset with it
+     - Rules
+   * - rst_core_n
+     - home agent, CCIX port controllers and link partners, register
+       master, RAS consumer
+     - every remote cache is invalidated, no snoop or response from before
+       the reset arrives after it, link partners send nothing before edge
+       R+8
+   * - rst_div2_n alone
+     - CCIX port controllers and link partners, and the register master
+       unless it is idle
+     - fatal to coherence, so the slice needs rst_core_n afterwards, link
+       partners send nothing before the fourth clk_div2 edge after R+1
+   * - rst_div4_n alone
+     - RAS consumer, if it keeps state
+     - records in flight are lost, and those raised meanwhile are counted
+
+rst_core_n makes the directory forget every remote copy, which is why the
+remote caches must be invalidated with it. An integration that resets a slice
+alone breaks coherence even though the slice itself recovers. After rst_core_n
+the slice sweeps its directory for 256 cycles and takes its first request at
+edge R+258.
+
+After any reset of the port side the link partners grant their initial credits
+again by returning them one per clk_div2 cycle. The slice's credit limit is 8
+per lane after reset, and software can change it in CREDIT_LIMIT.
+
+Home agent
+==========
+
+The home agent follows these rules:
+
+- It sends a request only to the slice that PA[10:6] selects.
+- It sends no request for a line until the requester has acknowledged the
+  grant of the previous request for that line. It should pass that
+  acknowledgement to the slice no later than the next request for the line,
+  since that request otherwise stalls intake until the acknowledgement
+  arrives.
+- It takes every completion, and its ha_cpl_ready never waits on
+  ha_req_ready.
+- It acknowledges every completion exactly once on ha_ack_valid and
+  ha_ack_entry, with the entry number from the completion, after the
+  requester has acknowledged its grant. A completion with grant NONE may be
+  acknowledged from the next cycle. Acknowledgements never wait on anything
+  the slice does.
+
+The acknowledgement channel exists because a back-invalidation can otherwise
+overtake a grant. While a requester has not yet received its grant, the slice
+keeps the line's way out of victim choice, and only the acknowledgement tells
+it that the grant has arrived. A tracker entry stays busy until its
+acknowledgement, so a slow acknowledgement lowers throughput. The
+specification's tracker sizing assumes a grant round trip of at most 19 cycles
+for a stream of one request per cycle.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - the signed-off layout, with the macros merged
+   * - LEF
+     - outline, pins and obstructions for the top's placement and routing
+   * - Liberty
+     - timing model of the ports at each sign-off corner, covering the ports
+       of clk_core, clk_div2 and clk_div4
+   * - netlist
+     - the final Verilog netlist with scan inserted
+   * - SPEF
+     - extracted parasitics of the final layout
+   * - SDC
+     - one file for the functional mode and one for scan shift
+   * - crossing skew report
+     - skew between clk_core and each divided clock at the crossing
+       registers, and the insertion delay of each clock
+
+The macros have typical timing views only, so the macro arcs in every corner's
+model are estimates.
+
+Power
+=====
+
+The slice's supply pins are its M8 and M9 straps. The chip grid joins them on
+those layers, so its straps over the slice must match the pitch and offset that
+the LEF gives. The static IR drop limit of 3% per rail is shared between the
+levels, because their drops add. The slice is designed for 1.5% at its supply
+pins, and the chip grid must keep its own drop to those pins within the other
+1.5%. The slice's analysis takes 2 mW for each directory macro and 1 mW for the
+tracker macro, with the logic's power from the workload run.
+
+Scan
+====
+
+The slice has eight scan chains, scan_in and scan_out 0 to 7 from west to east,
+shifted on scan_clk at 100 MHz with scan_mode and scan_en high. Each chain
+stays in one functional clock domain. scan_mode is static and must be low in
+functional operation. While the chains shift, every functional output toggles,
+so the neighbours must ignore the slice's outputs in shift mode.

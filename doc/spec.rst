@@ -1,0 +1,780 @@
+======================
+sf_slice specification
+======================
+
+Design
+======
+
+sf_slice is one slice of the snoop filter of a CCIX home agent in a multi-chip
+coherent accelerator. The home agent interleaves the physical address space
+over 32 slices on PA[10:6], so every slice sees the requests for one
+thirty-second of the lines. The slices are identical. The block is hardened
+once in ASAP7 as one flat level and placed 32 times, and it is signed off at
+800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+The slice tracks which remote caching agents may hold each line. Sixteen agents
+sit behind four CCIX ports, four on each port (agent a is on port a[3:2] with
+local index a[1:0]). For each request from the home agent the slice looks the
+line up in its directory, decides the new state of the line, snoops the agents
+whose copies the request affects, collects their responses and returns a
+completion that carries the grant. The home agent acknowledges each completion
+once the requester has acknowledged its grant, and only then is the request's
+tracker entry freed.
+
+The directory has 8 ways of 256 sets, one way per 256x64 SRAM macro. An entry
+holds a 38-bit tag, a 2-bit state (invalid, shared or unique) and a 16-bit
+presence vector, 56 bits under a (64,56) SEC-DED code. When a line must be
+allocated in a set with no free way, the slice evicts a victim and
+back-invalidates its sharers. The victim keeps a tracker entry of its own until
+every back-invalidation has been answered.
+
+Software reaches control, status, error injection and event counters through
+32-bit AXI4-Lite registers. Corrected and uncorrected directory errors,
+protocol errors and events are sent as 32-bit records on a separate RAS bus.
+What is seen at every port and register is given in *sf_slice interface*.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - clk_core
+     - pin clk_core
+     - 1.25 ns
+     - intake, tracker, directory pipeline, snoop build, completion, event
+       counters, dividers
+   * - clk_div2
+     - divider on clk_core
+     - 2.5 ns
+     - four port units, AXI4-Lite registers
+   * - clk_div4
+     - divider on clk_core
+     - 5.0 ns
+     - RAS unit
+   * - scan_clk
+     - pin scan_clk
+     - 10 ns
+     - every register, in shift mode only
+
+All clocks are synchronous, with rising edges aligned, and the slice has no
+asynchronous crossing. A root multiplexer at the clk_core pin selects scan_clk
+in shift mode. A trunk carries the selected clock to the centre of the core,
+where the dividers sit. clk_div2 comes from a toggle flop and clk_div4 from a
+two-flop Johnson counter. Each divided clock passes a bypass multiplexer, which
+selects the undivided clock in shift mode, and a buffer. The generated clocks
+are defined on the outputs of these buffers, since a clock defined on a divider
+flop's own output stops the tree builder. Clock multiplexers, clock buffers and
+divider flops are LVT kit cells behind wrappers and are never resized or merged
+by synthesis.
+
+The outputs div2_phase and div4_phase are clk_core registers. Each is high in
+the clk_core cycle that ends on a rising edge of its divided clock, so that a
+neighbour on clk_core knows the phase. Both are low while the clk_core logic is
+in reset.
+
+Every crossing between clk_core and a divided clock is a synchronous timed path
+of one clk_core period, launched at one clk_core edge and captured at the next
+edge of the other clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - From
+     - To
+     - Signals
+   * - clk_core
+     - clk_div2
+     - snoop offers, register read data, status, injection and poison-clear
+       handshakes
+   * - clk_div2
+     - clk_core
+     - credit available, responses, credit overflow, register read address,
+       controls, injection and poison-clear requests
+   * - clk_core
+     - clk_div4
+     - RAS record at the head of the core queue
+   * - clk_div4
+     - clk_core
+     - RAS queue room
+   * - clk_core
+     - both
+     - reset holds of the divided domains
+
+The core treats a snoop offer as taken only in a cycle with div2_last high, and
+takes responses only in the cycle after a clk_div2 edge (div2_last low).
+Records move to the RAS unit only in a cycle with div4_last high. No multicycle
+path is planned. One that timing later needs is allowed only where its
+launching register is enabled by div2_last or div4_last, and it must have a
+testbench assertion and a written reason in the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - func
+     - clk_core, clk_div2, clk_div4
+     - scan_mode and scan_en are 0 by case analysis
+   * - shift
+     - scan_clk
+     - scan_mode and scan_en are 1, every tree carries scan_clk through the
+       root and bypass multiplexers
+
+The SRAM wrappers hold chip enable and write enable low while scan_mode is
+high, because shifting flops drive those enables in shift mode.
+
+Resets
+======
+
+The three reset inputs are active low, synchronous to clk_core, and driven by
+the chip's reset controller. Each is registered once on entry. Every register
+of the slice has a synchronous reset or none, since no scan flop of the kit has
+an asynchronous reset. In this section edge S is the first clk_core edge at
+which a reset pin is sampled low and edge R the first at which it is sampled
+high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 28
+
+   * - Reset
+     - Clears
+     - Minimum
+     - Domain cleared by
+   * - rst_core_n
+     - the whole block, all three domains
+     - 9 cycles
+     - S+1 (clk_core), S+5 (clk_div2), S+9 (clk_div4)
+   * - rst_div2_n
+     - port units and AXI4-Lite registers
+     - 5 cycles
+     - S+5
+   * - rst_div4_n
+     - RAS unit
+     - 9 cycles
+     - S+9
+
+The dividers run through every reset, so the divided domains are clocked while
+they are reset. A divided domain is reset through a hold register on clk_core,
+which changes only at clk_core edges that are not edges of its own divided
+clock, and a reset register on the divided clock, which the domain's registers
+sample at its next edge. The hold is set at edge S+1, or at S+2 when S+1 is an
+edge of the divided clock. The reset register follows at the next divided edge,
+and the domain is cleared at the one after. For clk_div2 that is at most S+5
+and for clk_div4 at most S+9. Each minimum length is the time to clear the
+slowest domain that the reset covers, so every register is in its reset state
+by edge R and no stale valid or ready output is seen at a divided edge after
+the release. The clk_core logic is cleared at S+1, and its pipelines and
+handshakes need no more than that one edge.
+
+After rst_core_n the clk_core logic runs from edge R+1. The dividers are loaded
+at R+1 so that R+2 is a rising edge of both clk_div2 and clk_div4, and
+div2_phase and div4_phase are both high in the cycle that ends at R+2. The load
+can shorten one clk_div4 period to two clk_core cycles, but only while the
+divided domains are held in reset, so no functional path sees it. The divided
+resets are held for two of their own cycles after the load. The clk_div2 domain
+runs from R+8 and the clk_div4 domain from R+14, the fourth rising edge of each
+clock after R+1. After rst_div2_n or rst_div4_n alone the dividers are not
+reloaded, and the domain runs from the second rising edge of its clock after
+R+1.
+
+After rst_core_n the directory pipeline writes the zero codeword into all 256
+sets of the eight macros in parallel, one set per cycle at edges R+1 to R+256.
+The zero codeword decodes as an invalid entry with no presence bit.
+ha_req_ready stays low until the sweep ends and rises at edge R+257.
+
+rst_core_n makes the directory forget every remote copy, so the home agent, the
+CCIX port controllers and their remote caches must be reset with it. A
+port-side reset alone (rst_div2_n while rst_core_n is not asserted) is fatal to
+coherence, because snoops in flight are lost after the directory has recorded
+their outcome. The slice then completes every waiting request with an error
+status, sends one fatal RAS record and keeps intake closed until rst_core_n.
+rst_div4_n alone only loses RAS records, which are dropped and counted, since
+the core never waits on the RAS unit. What each reset does at the pins is given
+in *sf_slice interface*, section *Resets*.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Clock
+     - Contents
+   * - clock and reset
+     - clk_core
+     - root multiplexer, dividers, bypass multiplexers, reset entry
+       registers, holds and sequencing, phase outputs
+   * - intake
+     - clk_core
+     - two-entry skid buffer with registered ready, line conflict check,
+       victim reserve, tracker allocation, replay arbitration
+   * - tracker
+     - clk_core
+     - TRACKER_ENTRIES entries of line address, way, pending-response mask,
+       to-send mask, snoop type and state in flops, searched every cycle,
+       and a payload row per entry in a two-port SRAM (32x46 up to 32
+       entries, 64x64 above)
+   * - directory pipeline
+     - clk_core
+     - eight 256x64 single-port SRAMs, one way each, SEC-DED check and
+       correction, tag compare, 7-bit tree pseudo-LRU per set in flops,
+       victim choice, write slot, three-deep same-set bypass, poison flags,
+       reset sweep
+   * - snoop build
+     - clk_core
+     - per-port pick of entries with snoops to send, in age order, and
+       message assembly, back-invalidations included
+   * - port unit (four)
+     - clk_div2
+     - two snoop lanes with credit counters, two response lanes
+   * - completion
+     - clk_core
+     - pick of done entries, payload read, completion register,
+       acknowledgement handling
+   * - core registers
+     - clk_core
+     - event counters, status, register read multiplexer, RAS record queue
+       of four
+   * - AXI4-Lite registers
+     - clk_div2
+     - control, credit limits, error injection, poison clear, status
+   * - RAS unit
+     - clk_div4
+     - record queue of eight, RAS bus handshake
+
+Every accepted request takes a tracker entry at intake, so everything in flight
+is in the tracker and one address compare covers it. A request entry keeps its
+line, its way and its payload row until the home agent acknowledges its
+completion. No row is therefore reused before it is read, and no later request
+can snoop the requester before its grant has arrived.
+
+The conflict check compares the head of the skid buffer with every live entry,
+including the entry allocated in the previous cycle and the victim that S1
+takes in the same cycle, and leaving out a victim entry that its last response
+retires in the same cycle. It decides accept or stall within one clk_core
+cycle. Intake admits a new request only while the free entries number at least
+L + 2, and a replay only while they number at least L + 1, where L counts the
+lookups in D1 to S1 whose victim entry is not yet taken. Every lookup in flight
+can therefore take a victim entry at S1, and new requests wait while a replay
+waits on this rule.
+
+An eviction takes a second entry at S1 for the victim's line. The victim is the
+lowest-numbered invalid way, or else the pseudo-LRU way, among the ways that
+are not excluded. A way is excluded when a live entry of the same set holds it
+or a lookup ahead has chosen it. When all eight are excluded, the request is
+replayed. A request whose line is chosen as a victim at or after its own
+conflict check is also replayed. A replayed request keeps its entry, waits
+until an entry of its set retires, and re-enters the lookup ahead of new
+requests, again through the conflict check.
+
+Snoops wait in the tracker as a to-send mask, not in a queue. Each port picks,
+in age order, the entries that have snoops for its four agents, and the message
+is built from the entry when a lane is loaded. No snoop queue can overflow, and
+the pipeline never stalls on credits. A response is always accepted, since
+every snoop has a pending bit in its entry.
+
+Pipeline and latency
+====================
+
+Edges are counted from the clk_core edge at which a request is accepted
+(ha_req_valid and ha_req_ready both high), which is edge 0. A stage that ends
+at edge n has its results registered at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Ends at
+     - Work
+   * - I0
+     - 0
+     - request taken into the skid buffer
+   * - I1
+     - 1
+     - conflict check, reserve rule, entry allocated, payload row written,
+       directory address and enable driven
+   * - D1
+     - 2
+     - eight macros read (218 ps clock to output in the typical view), raw
+       codewords registered beside each macro
+   * - D2
+     - 3
+     - syndrome and correction per way, tag compare, held ways of the set,
+       pseudo-LRU state read
+   * - D3
+     - 4
+     - merge of the writes of the three lookups ahead, outcome, new state
+       and presence, snoop mask, victim, pseudo-LRU update, write request,
+       first snoop offers of each port registered
+   * - S1
+     - 5
+     - directory and pseudo-LRU written, result, to-send mask and victim
+       entry written into the tracker
+
+A lookup reads its set before up to three earlier writes to that set have
+landed, so D3 merges the results of the three D3 stages ahead per way, youngest
+first. The pseudo-LRU bits of a set are bypassed from D3 to every later lookup
+of the set, whether or not that lookup writes the directory. The poison flag of
+a set is bypassed the same way. A lookup therefore behaves as if the lookups
+ahead of it had finished.
+
+The first snoop offers of a lookup come straight from its D3 result, and the
+rest are picked from the tracker's to-send mask. Each port loads up to two
+snoops at every clk_div2 edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Snoop path
+     - first clk_div2 edge at 5
+     - first clk_div2 edge at 6
+     - Limit
+   * - first and second snoop on a port
+     - 5
+     - 6
+     - 8
+   * - third and fourth snoop on a port
+     - 7
+     - 8
+     - 8
+
+A snoop's latency is the edge that loads its lane, so that its valid is high at
+the pins from that edge. Every snoop of a request thus reaches the north pins
+within 8 cycles in both divider phases, without contention and with credits
+available, up to four snoops on one port. The late phase leaves no margin for
+the third and fourth snoop, which is why the first offers may not wait for S1.
+
+The completion path is counted from the clk_div2 edge at which the last
+response is sampled in its port unit (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Ends at
+     - Work
+   * - 1
+     - response decoded, pending bit cleared, entry done
+   * - 2
+     - a done entry picked, payload row read
+   * - 3
+     - completion register loaded, ha_cpl_valid high at the west pins
+
+A completion therefore reaches the west pins 3 cycles after its last response,
+against the limit of 6. The core takes responses in the first clk_core cycle
+after the clk_div2 edge, so the figure is the same in both divider phases. An
+entry that sends no snoop is done at the end of S1, and its completion is valid
+from edge 7 after acceptance.
+
+A single-bit error is corrected, used, written back in the lookup's S1 slot and
+reported. A double-bit error poisons its set, since the lost entry's sharers
+are unknown. One flag per set is kept in flops. Every later request to a
+poisoned set completes with an error status and neither allocates, writes nor
+snoops. Software clears the flag through a register after flushing the set from
+the remote caches. The clear writes the zero codeword into all eight ways of
+the set in one write slot, so that the bad codeword does not poison the set
+again. An AXI4-Lite register injects one or two bit flips into the next
+directory write by a lookup, so that the testbench reaches both paths through
+the ports.
+
+Throughput
+==========
+
+Each clk_core cycle offers one directory slot. A lookup takes the slot of its
+I1 cycle, and a lookup that writes the directory (or writes back a corrected
+entry) also takes the slot of its S1 cycle, in which no new lookup may issue.
+The reset sweep and a poison clear take slots in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stream
+     - Slots per request
+     - Rate
+     - Goal per 1,000 cycles
+   * - lookups with no directory write
+     - 1
+     - 1 per cycle
+     - 1,000 lookups
+   * - lookups that all write
+     - 2
+     - 1 per 2 cycles
+     - 500 updates
+
+Both figures equal their goals, so a measured stream must lose no slot. This
+holds only while the tracker never runs short of entries, which the next
+section shows, and while no request stalls.
+
+A request whose line matches a live entry stalls at the head of the skid buffer
+and holds the whole intake, every later request included, until that entry
+retires. The STALLS register counts these cycles. Because the home agent sends
+no request for a line until the previous grant for that line has been
+acknowledged, the stall arises only against a victim entry, or against a
+request entry whose acknowledgement the home agent has not yet passed on. A
+stall on a victim lasts at most the back-invalidation round trip plus about 6
+cycles, about 22 cycles with the testbench's agents. The stall is kept, since
+it needs a request for a line just evicted and a queue per line would cost more
+than it saves.
+
+Tracker size
+============
+
+An entry is held from its I1 cycle until the acknowledgement of its completion,
+so the tracker must cover the remote round trip. The testbench's agents use
+these round trips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Round trip
+     - From and to
+     - Cycles
+   * - snoop (S)
+     - clk_div2 edge that loads the snoop to the clk_div2 edge that samples
+       its response
+     - 16
+   * - grant (G)
+     - completion handshake to the edge that samples ha_ack_valid
+     - 2 to 6
+
+A request without snoops is allocated at edge 1, done at 5, completes at 8 if
+ha_cpl_ready is high, and retires at 8 + G, so it holds its entry for T = 7 + G
+cycles. A request with one snoop is loaded on its lane at edge 6 in the late
+phase, gets its response at 6 + S, completes at 10 + S and holds its entry for
+T = 9 + S + G cycles. A stream of rate r holds r T entries, and intake needs L
++ 2 free entries to admit the next request, where L is at most 4 r. The
+no-update stream is made of hits that neither write nor snoop (READ_SHARED by
+an agent already present). The all-update stream is made of READ_UNIQUE
+requests to lines that one other agent shares, each with one snoop and one
+write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - No-update stream
+     - All-update stream
+   * - rate r per cycle
+     - 1
+     - 0.5
+   * - entry life T at G = 6 (cycles)
+     - 13
+     - 31
+   * - entries held, r T
+     - 13
+     - 15.5
+   * - reserve, L + 2
+     - 6
+     - 4
+   * - entries needed
+     - 19
+     - 19.5
+   * - largest round trip at 32 entries
+     - G up to 19
+     - S + G up to 47
+
+With 32 entries both streams are sustained at the testbench's round trips, with
+13 and 12 entries to spare. The no-update stream needs T + 6 entries at most,
+so at the smallest size of 24 it still holds for G up to 11. Victim entries add
+to the count only in streams that evict, which the workload does not measure.
+
+Floorplan
+=========
+
+The core is sized from the first synthesis at 54% utilization of cells and
+macros over the core, with every flop counted at the size of its scan twin, a
+1.4:1 aspect ratio and the north edge long. TRACKER_ENTRIES is set at the first
+synthesis, within 24 to 48, to come nearest to the planned 50,000 placed cells.
+The outline is set from the first synthesis and frozen at RTL freeze. The first
+estimate is derived here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - cells, 50,000 at 0.17 um2
+     - 8,500 um2
+   * - eight 256x64 macros, 16.72 by 42.0 um
+     - 5,618 um2
+   * - tracker payload macro 32x46, 6.08 by 16.8 um
+     - 102 um2
+   * - macros in all
+     - 5,720 um2
+   * - core area at 54%
+     - 26,330 um2
+   * - core, 1.4:1
+     - 192.0 by 137.2 um
+   * - die, with a 2.16 um margin on each side
+     - 196.3 by 141.5 um
+
+The request path crosses from the west pins through the macro cluster to the
+tracker and the north ports, and the response path returns from the north
+through the tracker and past the cluster to the west pins. The eight macros
+therefore sit between the west and north edges, on both paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Place
+   * - intake and completion
+     - west band, 14% of the core width (27 um), centred on the home agent
+       pins
+   * - directory macros
+     - two rows of four from the west band eastward, below the port band
+   * - tracker, snoop build, payload macro
+     - east of the cluster, below the port band, with the payload macro
+       centred in that region at the height of the gap between the rows
+   * - port units
+     - a 20 um band along the north edge, in port order
+   * - clock entry, AXI4-Lite, RAS
+     - south band, clock entry at the middle, AXI4-Lite east of it, RAS at
+       the east end
+   * - dividers and bypass multiplexers
+     - at the end of the clock trunk, at the centre of the core
+
+The kit puts the macro pins on the west edge. In each row the first and third
+macros are mirrored (MY), so that each pair of columns faces one vertical
+channel that holds the pairs' D1 and D2 logic. Every macro keeps a 2 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cluster dimension
+     - Sum
+     - Size
+   * - width: four macros, two 12 um channels, a 4 um gap between the
+       pairs, two outer halos
+     - 66.9 + 24 + 4 + 4
+     - 98.9 um
+   * - height: two macros, a 4 um gap between the rows, two outer halos
+     - 84 + 4 + 4
+     - 92 um
+   * - south band: core height less port band and cluster
+     - 137.2 - 20 - 92
+     - 25.2 um
+
+A 12 um channel leaves 8 um of rows between the halos. Placement there is
+limited to 50% density, so that the hold buffers of the macro inputs (about
+five per input, for the macros' 50 ps hold time) fit beside the D1 registers.
+Signals over the macros use M5 to M7, since the macros block M1 to M4. The
+north band holds about 1,440 registers (the port units' lanes and the core's
+snoop offers), which fill about 5 um of it at the block's utilization. The rest
+of the band takes the end of the snoop build's lane multiplexers and the delay
+cells that the north outputs need to hold against the port controllers' later
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 14 34
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layers
+     - Span
+   * - north
+     - four CCIX ports, port 0 at the west end, each in its own quarter
+       (lane 0 snoop and response, then lane 1)
+     - 856
+     - M5, M7
+     - middle 90% of each quarter, about 0.2 um per pin
+   * - west
+     - home agent, requests and acknowledgements above completions
+     - 107
+     - M4, M6
+     - middle 80% of the edge, about 1 um per pin
+   * - south
+     - scan, resets and phase west of the middle, clk_core at the middle,
+       AXI4-Lite east of it, RAS at the east end
+     - 171
+     - M5, M7
+     - 30% to 97% of the edge
+
+Clock tree
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Budget
+     - Limit
+   * - clk_core insertion, pin to register
+     - 300 to 340 ps
+     - 350 ps
+   * - divided insertion at the crossing registers
+     - within 40 ps of clk_core's mean
+     - 420 ps
+   * - skew within each clock
+     - 80 ps
+     - 80 ps
+   * - skew between clk_core and each divided clock at the crossing
+       registers
+     - 80 ps
+     - 80 ps
+
+Every cell on a clock path is LVT, because the same tree in RVT exceeds the 350
+ps cap. The clock enters at the middle of the south edge, passes the root
+multiplexer and runs on a trunk to the centre of the core, where the clk_core
+branches, the divider flops and the bypass multiplexers start. clk_core is
+built from the trunk's end to 300 to 340 ps of insertion, which leaves 10 to 50
+ps under the cap. The divided trees start one divider clock-to-output and one
+bypass multiplexer, about 70 ps, after the trunk's end, and are built that much
+shorter so that they arrive within 40 ps of clk_core's mean at the crossing
+registers. They then stay at or under 380 ps, 40 ps inside their cap. With the
+crossing registers of both clocks within 40 ps of clk_core's mean, any crossing
+pair differs by at most 80 ps. The divider flops are clocked from the trunk and
+are left out of clk_core's balance and skew, since balancing them with the
+leaves would start the divided trees about 300 ps late. The SRAM clock pins are
+disconnected before tree synthesis and joined to the register tree afterwards.
+
+Setup uncertainty is 3% of each clock's period (40 ps on clk_core, 75 ps on
+clk_div2, 150 ps on clk_div4, 300 ps on scan_clk) and hold uncertainty is 10
+ps. Cells and nets are derated by 5% for on-chip variation. The macros have a
+typical view only, so their timing is an estimate and is derated by 10%. SLVT
+cells are used only on paths that fail without them, and make up at most 35% of
+the cells.
+
+Port budgets are shares of each clock's period, counted from the block's own
+mean clock arrival. The neighbours are balanced to the insertion caps (350 ps
+on clk_core, 420 ps on the divided clocks), not to the block's mean, so each
+port also carries the difference. An input may arrive that much later, and an
+output must hold that much longer. Before the tree is built, the planned
+insertion of 320 ps stands in for the mean.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails along the rows, straps on M5, M6 and M7, and M8
+and M9 straps that carry only power and are the block's supply pins. Signals
+route on M1 to M7. The macros' M4 supply pins join the M5 straps that cross
+them. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch,
+because the default cut arrays break the kit's cut spacing.
+
+The limit is a static IR drop of 3% of the supply per rail (18.9 mV at 0.63 V).
+The grid is designed for 1.5% (9.5 mV) at the block's supply pins, because the
+chip grid's own drop adds to the block's when the slice is placed, and the chip
+keeps the other 1.5%. The eight directory macros are taken at 2 mW each and the
+tracker macro at 1 mW, 17 mW or 27 mA per rail together. The logic's power
+comes from the workload run's activity. The static analysis with that power
+checks the strap pitches against the 1.5% target.
+
+Scan
+====
+
+Scan flops replace every functional register after the floorplan, except the
+three divider flops, which drive clocks and are bypassed in shift mode. Eight
+chains are stitched by location after global placement. Each chain stays inside
+one functional clock domain, every domain gets at least one chain, and the rest
+are shared out by flop count. No chain ends on a register of the clock and
+reset unit. The chains take scan_in and scan_out 0 to 7 from west to east. A
+scan shift simulation of the final netlist flushes a pattern through every
+chain.
+
+Verification
+============
+
+The specification, a transaction-level reference model in SystemVerilog and two
+Murphi models of the protocol come before the RTL. The message model has two
+remote agents, two lines in one set of one way, three tracker entries, and the
+completion, the grant and the requester's acknowledgement as separate messages,
+with every unexpected message an error. The pipeline model runs I1 to S1 cycle
+by cycle with the tracker, the held-way mask, the three-deep bypass, the
+pseudo-LRU bypass and the replay, with four same-set requests in flight, two
+free ways and a hit without a directory write. Both check single ownership,
+presence correctness, ordering and deadlock, and ``make model`` runs them
+outside CI. Their results, the decisions taken in writing them and what each
+leaves out are recorded in the protocol models document, and every
+counterexample becomes a scenario of the testbench.
+
+The self-checking top-level testbench is written from this specification and
+the interface document, not from the RTL. Its reference model acts as
+scoreboard for every completion, snoop, register read and RAS record. Its home
+agent and remote agents keep the remote caches' state and check at every grant
+and at the end that no line has two owners and that every copy is in the
+presence vector. Every run has a watchdog, and all runs take under 40 s
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Purpose
+   * - test=workload
+     - no-update stream then all-update stream at the round trips above,
+       prints FIGURE lookup_per_kcycle and FIGURE update_per_kcycle beside
+       the round trips, and gives the activity for power
+   * - test=latency
+     - no contention, both divider phases, up to four sharers on one port,
+       prints FIGURE snoop_latency_cycles and FIGURE
+       completion_latency_cycles
+   * - test=random
+     - mixed random traffic with random back-pressure, credits and round
+       trips (with a seed)
+   * - test=hotset
+     - hot set with ha_cpl_ready held low, full tracker with completion
+       back-pressure, misses into full sets, back-to-back eviction and
+       request for the victim, four same-set requests
+   * - test=credits
+     - credits withheld on one port while the others flow, credit overflow
+   * - test=errors
+     - single and double error injection, poison, poison clear and reuse of
+       the set, RAS records
+   * - test=reset_core
+     - rst_core_n alone at its minimum length in mid-traffic, first-cycle
+       accesses after it
+   * - test=reset_div2
+     - rst_div2_n alone (fatal) in mid-traffic, in each clk_core cycle of a
+       clk_div2 period
+   * - test=reset_div4
+     - rst_div4_n alone in mid-traffic, drop counting, first-cycle RAS
+       access
+   * - test=reset_all
+     - all resets together at minimum length, at each cycle offset, with a
+       first-cycle access on every interface
+   * - test=scenarios
+     - the counterexamples of the protocol models
+   * - test=registers
+     - every register, SLVERR, strobes, counters against the model
+
+The reset runs start from a random state. Gate-level runs of every test from
+random and all-ones starts cover the reset sweep.
+
+Sign-off is ``signoff run signoff/sf_slice.toml``, configured for this block
+with the specification's limits. It checks the testbench on RTL and netlists,
+coverage and mutants, equivalence, clock-domain crossings, timing in both modes
+at the slow and fast corners with extracted parasitics, electrical limits,
+placement, routing, the power grid and IR drop, and DRC and LVS. CI runs the
+design and bench groups on every landing and the flow through global placement,
+followed by an equivalence proof of that netlist and the early sign-off check.
+``make signoff`` rebuilds every stage from a clean checkout. The project's own
+short scripts cover what the command does not measure: the scan shift
+simulation, a four-state simulation in which no control output is unknown after
+reset, the insertion delay and skew of each clock, the skew at the crossing
+registers (also handed to integration), the SLVT share, and the placed design's
+utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers.
