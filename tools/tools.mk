@@ -1,0 +1,27 @@
+THREADS ?= 8
+
+# synthesis: $(1) output folder, $(2) tracker entries
+# the synthesizer only warns of a constraint that fails or matches nothing
+# (SDC-002) and of flops that no clock reaches (SDC-003), so the log is
+# searched for both
+define synthesize
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	if ! gatesyn tools/synth.tcl $(1) $(2) $(THREADS) > $(1)/synth.log 2>&1; then \
+	    tail -40 $(1)/synth.log; exit 1; \
+	fi; \
+	if grep -E 'SDC-00[23]' $(1)/synth.log; then \
+	    echo "synthesis: constraints failed, see $(1)/synth.log"; exit 1; \
+	fi; \
+	echo "synth $(2) $$(( $$(date +%s) - start )) s" | tee -a $(1)/times.txt
+endef
+
+# layout stage: $(1) stage script in flow/, $(2) build folder
+define layout
+	@mkdir -p $(2)/logs
+	@start=$$(date +%s); \
+	if ! laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl > $(2)/logs/$(1).log 2>&1; then \
+	    tail -40 $(2)/logs/$(1).log; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt
+endef
