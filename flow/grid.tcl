@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+load_stage scan
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails on M1 and M2, straps from M5 up, supply pins on M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+    lassign [set [string tolower $layer]_strap] width pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default cut arrays between M6 and M7 and between M8 and M9 break the
+# kit's cut spacing, so the cuts are set further apart there
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# macros: their M4 supply pins join the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+check_supplies
+
+save_stage grid
