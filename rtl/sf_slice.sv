@@ -1,7 +1,7 @@
 module sf_slice
   import sf_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 24
 ) (
   // clocks, resets and phase
   input  logic clk_core,
