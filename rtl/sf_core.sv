@@ -120,6 +120,12 @@ module sf_core
   logic result_victim_valid;
   logic [LINE_BITS-1:0] result_victim_address;
   logic [AGENTS-1:0] result_victim_mask;
+  logic [AGENTS-1:0] d3_snoop_mask;
+  logic [1:0] d3_snoop_opcode;
+  logic d3_victim_valid;
+  logic [AGENTS-1:0] d3_victim_mask;
+  logic [LINE_BITS-1:0] d3_victim_address;
+  logic [ENTRIES-1:0] victim_reserved;
   logic [SETS-1:0] poison_flags;
   logic event_lookup;
   logic event_update;
@@ -134,6 +140,13 @@ module sf_core
   logic [SET_BITS-1:0] event_poison_cleared_set;
 
   // snoop build
+  logic [AGENTS-1:0] d3_source_mask;
+  logic [ENTRY_BITS-1:0] d3_source_entry;
+  logic [LINE_BITS-1:0] d3_source_address;
+  logic [TAG_BITS-1:0] d3_source_tag;
+  logic [AGENT_BITS-1:0] d3_source_agent;
+  logic [1:0] d3_source_opcode;
+  logic d3_source_victim;
   logic s1_snoop_valid;
   logic [AGENTS-1:0] s1_snoop_mask;
   logic [ENTRY_BITS-1:0] s1_snoop_entry;
@@ -172,6 +185,7 @@ module sf_core
     .ha_req_data(ha_req_data),
     .entry_valid(entry_valid),
     .entry_retiring(entry_retiring),
+    .victim_reserved(victim_reserved),
     .entry_address(entry_address),
     .entry_tag(entry_tag),
     .entry_agent(entry_agent),
@@ -216,6 +230,7 @@ module sf_core
     .clk(clk),
     .scan_mode(scan_mode),
     .core_reset(core_reset),
+    .div2_last(div2_last),
     .lookup_valid(lookup_valid),
     .lookup_entry(lookup_entry),
     .lookup_address(lookup_address),
@@ -226,6 +241,11 @@ module sf_core
     .init_done(init_done),
     .d2_set(d2_set),
     .d2_held_ways(d2_held_ways),
+    .d3_snoop_mask(d3_snoop_mask),
+    .d3_snoop_opcode(d3_snoop_opcode),
+    .d3_victim_valid(d3_victim_valid),
+    .d3_victim_mask(d3_victim_mask),
+    .d3_victim_address(d3_victim_address),
     .result_valid(result_valid),
     .result_entry(result_entry),
     .result_replay(result_replay),
@@ -281,6 +301,11 @@ module sf_core
     .lookups_in_flight(lookups_in_flight),
     .d2_set(d2_set),
     .d2_held_ways(d2_held_ways),
+    .d3_snoop_mask(d3_snoop_mask),
+    .d3_snoop_opcode(d3_snoop_opcode),
+    .d3_victim_valid(d3_victim_valid),
+    .d3_victim_mask(d3_victim_mask),
+    .d3_victim_address(d3_victim_address),
     .result_valid(result_valid),
     .result_entry(result_entry),
     .result_replay(result_replay),
@@ -293,6 +318,14 @@ module sf_core
     .result_victim_valid(result_victim_valid),
     .result_victim_address(result_victim_address),
     .result_victim_mask(result_victim_mask),
+    .victim_reserved(victim_reserved),
+    .d3_source_mask(d3_source_mask),
+    .d3_source_entry(d3_source_entry),
+    .d3_source_address(d3_source_address),
+    .d3_source_tag(d3_source_tag),
+    .d3_source_agent(d3_source_agent),
+    .d3_source_opcode(d3_source_opcode),
+    .d3_source_victim(d3_source_victim),
     .s1_snoop_valid(s1_snoop_valid),
     .s1_snoop_mask(s1_snoop_mask),
     .s1_snoop_entry(s1_snoop_entry),
@@ -340,6 +373,13 @@ module sf_core
     .flush(fatal_now),
     .div2_last(div2_last),
     .credit_available(credit_available),
+    .d3_mask(d3_source_mask),
+    .d3_entry(d3_source_entry),
+    .d3_address(d3_source_address),
+    .d3_tag(d3_source_tag),
+    .d3_agent(d3_source_agent),
+    .d3_opcode(d3_source_opcode),
+    .d3_victim(d3_source_victim),
     .s1_valid(s1_snoop_valid),
     .s1_mask(s1_snoop_mask),
     .s1_entry(s1_snoop_entry),
@@ -425,5 +465,23 @@ module sf_core
     .record_data(record_data),
     .record_room(record_room)
   );
+
+  // outputs read by the divided domains hold across their rising edges
+  offer_valid_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div2_last |=> $stable(offer_valid));
+  offer_data_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div2_last |=> $stable(offer_data));
+  csr_read_data_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div2_last |=> $stable(csr_read_data));
+  inject_used_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div2_last |=> $stable(inject_used));
+  poison_clear_done_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div2_last |=> $stable(poison_clear_done));
+  status_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div2_last |=> $stable({status_init_done, status_link_fatal, status_poison_any, status_occupancy}));
+  record_valid_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div4_last |=> $stable(record_valid));
+  record_data_stable: assert property (@(posedge clk) disable iff (core_reset)
+    div4_last |=> $stable(record_data));
 
 endmodule

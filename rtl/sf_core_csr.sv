@@ -98,48 +98,57 @@ module sf_core_csr
     end
   end
 
-  // status
+  // status and read data
+  // Both are read at clk_div2 edges, so they are loaded only at the other
+  // clk_core edges. In zero-delay simulation a clk_div2 register would otherwise
+  // take the value of the same edge. The AXI unit holds the read address for a
+  // whole clk_div2 cycle and takes the data at its end.
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case ({csr_read_address, 2'b00})
+      ADDR_STATUS: begin
+        read_value[0] = init_done;
+        read_value[1] = link_fatal;
+        read_value[2] = |poison_flags;
+        read_value[13:8] = 6'(occupancy);
+      end
+      ADDR_RAS_DROPPED: read_value = count_dropped;
+      ADDR_LOOKUPS: read_value = count_lookups;
+      ADDR_UPDATES: read_value = count_updates;
+      ADDR_SNOOPS: read_value = count_snoops;
+      ADDR_EVICTIONS: read_value = count_evictions;
+      ADDR_STALLS: read_value = count_stalls;
+      ADDR_REPLAYS: read_value = count_replays;
+      ADDR_CORRECTED: read_value = count_corrected;
+      ADDR_UNCORRECTED: read_value = count_uncorrected;
+      default: begin
+        for (int word = 0; word < SETS / 32; word++) begin
+          if ({csr_read_address, 2'b00} == ADDR_POISON_BASE + 12'(4 * word)) begin
+            read_value = poison_flags[32*word+:32];
+          end
+        end
+      end
+    endcase
+  end
+
+  // the status word takes the values that the status registers take at the
+  // same edge, since the AXI unit ORs both into STATUS
   always_ff @(posedge clk) begin
     if (core_reset) begin
       status_init_done <= 1'b0;
       status_link_fatal <= 1'b0;
       status_poison_any <= 1'b0;
       status_occupancy <= '0;
-    end else begin
+      csr_read_data <= '0;
+    end else if (!div2_last) begin
       status_init_done <= init_done;
       status_link_fatal <= link_fatal;
       status_poison_any <= |poison_flags;
       status_occupancy <= 6'(occupancy);
+      csr_read_data <= read_value;
     end
-  end
-
-  // read mux
-  always_comb begin
-    csr_read_data = '0;
-    case ({csr_read_address, 2'b00})
-      ADDR_STATUS: begin
-        csr_read_data[0] = status_init_done;
-        csr_read_data[1] = status_link_fatal;
-        csr_read_data[2] = status_poison_any;
-        csr_read_data[13:8] = status_occupancy;
-      end
-      ADDR_RAS_DROPPED: csr_read_data = count_dropped;
-      ADDR_LOOKUPS: csr_read_data = count_lookups;
-      ADDR_UPDATES: csr_read_data = count_updates;
-      ADDR_SNOOPS: csr_read_data = count_snoops;
-      ADDR_EVICTIONS: csr_read_data = count_evictions;
-      ADDR_STALLS: csr_read_data = count_stalls;
-      ADDR_REPLAYS: csr_read_data = count_replays;
-      ADDR_CORRECTED: csr_read_data = count_corrected;
-      ADDR_UNCORRECTED: csr_read_data = count_uncorrected;
-      default: begin
-        for (int word = 0; word < SETS / 32; word++) begin
-          if ({csr_read_address, 2'b00} == ADDR_POISON_BASE + 12'(4 * word)) begin
-            csr_read_data = poison_flags[32*word+:32];
-          end
-        end
-      end
-    endcase
   end
 
   // records raised this cycle, highest priority at bit 0
@@ -227,7 +236,9 @@ module sf_core_csr
   logic push;
   logic [2:0] kept_count;
 
-  assign pop = queue_valid[0] && div4_last && record_room;
+  // the offered record is the head, since the head changes only by a pop or by
+  // a push into an empty queue, and the offer is reloaded after either
+  assign pop = record_valid && div4_last && record_room && !div4_in_reset;
   assign kept_count = queue_count - 3'(pop);
   assign push = |raised && !div4_in_reset && kept_count < 3'(QUEUE_DEPTH);
   assign dropped_now = raised_count - 5'(push);
@@ -270,7 +281,22 @@ module sf_core_csr
     end
   end
 
-  assign record_valid = queue_valid[0];
-  assign record_data = queue_record[0];
+  // offer to the RAS unit
+  // It is reloaded only at clk_core edges that are not clk_div4 edges, like the
+  // read data, and a record is popped at the clk_div4 edge at which the RAS unit
+  // takes it.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      record_valid <= 1'b0;
+    end else if (!div4_last) begin
+      record_valid <= queue_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!div4_last) begin
+      record_data <= queue_record[0];
+    end
+  end
 
 endmodule

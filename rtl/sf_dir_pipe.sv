@@ -4,6 +4,7 @@ module sf_dir_pipe
   input  logic clk,
   input  logic scan_mode,
   input  logic core_reset,
+  input  logic div2_last,
 
   // I1: lookup issue, qualified by the conflict check and the reserve rule
   input  logic lookup_valid,
@@ -18,6 +19,13 @@ module sf_dir_pipe
   // D2: ways held by live tracker entries of the lookup's set
   output logic [SET_BITS-1:0] d2_set,
   input  logic [WAYS-1:0] d2_held_ways,
+
+  // D3: the values that the S1 result registers are about to take
+  output logic [AGENTS-1:0] d3_snoop_mask,
+  output logic [1:0] d3_snoop_opcode,
+  output logic d3_victim_valid,
+  output logic [AGENTS-1:0] d3_victim_mask,
+  output logic [LINE_BITS-1:0] d3_victim_address,
 
   // S1: result of D3
   output logic result_valid,
@@ -122,24 +130,36 @@ module sf_dir_pipe
   // poison clear: a token takes an I1 slot and writes zero codewords in its S1
   logic clear_issue;
   logic clear_busy;
+  logic clear_finished;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       clear_issue <= 1'b0;
       clear_busy <= 1'b0;
-      poison_clear_done <= 1'b0;
+      clear_finished <= 1'b0;
     end else begin
-      clear_issue <= poison_clear_request && !poison_clear_done && !clear_busy && !clear_issue && init_done;
+      clear_issue <= poison_clear_request && !clear_finished && !clear_busy && !clear_issue && init_done;
       if (clear_issue) begin
         clear_busy <= 1'b1;
       end else if (history_token[0]) begin
         clear_busy <= 1'b0;
       end
       if (history_token[0]) begin
-        poison_clear_done <= 1'b1;
+        clear_finished <= 1'b1;
       end else if (!poison_clear_request) begin
-        poison_clear_done <= 1'b0;
+        clear_finished <= 1'b0;
       end
+    end
+  end
+
+  // done is read at clk_div2 edges, so it is loaded only at the other clk_core
+  // edges. In zero-delay simulation a clk_div2 register would otherwise take the
+  // value of the same edge.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      poison_clear_done <= 1'b0;
+    end else if (!div2_last) begin
+      poison_clear_done <= clear_finished && poison_clear_request;
     end
   end
 
@@ -595,6 +615,7 @@ module sf_dir_pipe
   logic proceed;
   logic holds;
   logic own_write;
+  logic evicting;
   logic evicts;
   logic report_uncorrected;
   logic report_corrected;
@@ -602,6 +623,7 @@ module sf_dir_pipe
   logic [WAY_BITS-1:0] double_way;
   logic [WAY_BITS-1:0] error_way;
   logic inject_apply;
+  logic inject_taken;
 
   assign checked = d3_lookup && !d3_reserved;
   assign double_now = |merged_double;
@@ -611,13 +633,21 @@ module sf_dir_pipe
   assign holds = proceed && (hit || allocate);
   assign own_write = proceed && (update || allocate);
   assign touch = holds;
-  assign evicts = proceed && allocate && !any_free && |victim_presence;
+  assign evicting = proceed && allocate && !any_free;
+  assign evicts = evicting && |victim_presence;
   assign report_uncorrected = checked && !poisoned_before && double_now;
   assign report_corrected = checked && !poisoned && |merged_single;
   assign single_way = lowest_way(merged_single);
   assign double_way = lowest_way(merged_double);
   assign error_way = double_now ? double_way : single_way;
-  assign inject_apply = own_write && inject_arm && !inject_used;
+  assign inject_apply = own_write && inject_arm && !inject_taken;
+
+  // D3 snoops, offered before S1 when S1 ends on a clk_div2 edge
+  assign d3_snoop_mask = proceed ? snoop_mask : '0;
+  assign d3_snoop_opcode = snoop_opcode;
+  assign d3_victim_valid = evicts;
+  assign d3_victim_mask = evicting ? victim_presence : '0;
+  assign d3_victim_address = {victim_tag[DIR_TAG_BITS-1:SET_LSB], d3_line[SET_LSB+:SET_BITS], victim_tag[SET_LSB-1:0]};
 
   // S1
   always_ff @(posedge clk) begin
@@ -650,7 +680,7 @@ module sf_dir_pipe
       result_replay <= replay;
       result_holds_way <= holds;
       result_directory_write <= own_write;
-      result_victim_valid <= evicts;
+      result_victim_valid <= d3_victim_valid;
       event_corrected <= report_corrected;
       event_uncorrected <= report_uncorrected;
     end
@@ -665,8 +695,8 @@ module sf_dir_pipe
     s1_inject_bit <= inject_bit;
     result_entry <= d3_entry;
     result_way <= holds ? use_way : '0;
-    result_snoop_mask <= proceed ? snoop_mask : '0;
-    result_snoop_opcode <= snoop_opcode;
+    result_snoop_mask <= d3_snoop_mask;
+    result_snoop_opcode <= d3_snoop_opcode;
     result_grant <= proceed ? grant : GRANT_NONE;
     if (d3_reserved) begin
       result_status <= STATUS_OPCODE_ERROR;
@@ -675,7 +705,7 @@ module sf_dir_pipe
     end else begin
       result_status <= STATUS_OK;
     end
-    result_victim_address <= {victim_tag[DIR_TAG_BITS-1:SET_LSB], d3_line[SET_LSB+:SET_BITS], victim_tag[SET_LSB-1:0]};
+    result_victim_address <= d3_victim_address;
     result_victim_mask <= victim_presence;
     event_way <= error_way;
     event_syndrome <= d3_syndrome[error_way];
@@ -708,11 +738,20 @@ module sf_dir_pipe
   // injection handshake
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      inject_used <= 1'b0;
+      inject_taken <= 1'b0;
     end else if (!inject_arm) begin
-      inject_used <= 1'b0;
+      inject_taken <= 1'b0;
     end else if (inject_apply) begin
-      inject_used <= 1'b1;
+      inject_taken <= 1'b1;
+    end
+  end
+
+  // used is read at clk_div2 edges, like done
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      inject_used <= 1'b0;
+    end else if (!div2_last) begin
+      inject_used <= inject_taken && inject_arm;
     end
   end
 

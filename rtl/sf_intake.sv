@@ -20,6 +20,7 @@ module sf_intake
   // tracker view
   input  logic [ENTRIES-1:0] entry_valid,
   input  logic [ENTRIES-1:0] entry_retiring,
+  input  logic [ENTRIES-1:0] victim_reserved,
   input  logic [ENTRIES-1:0][LINE_BITS-1:0] entry_address,
   input  logic [ENTRIES-1:0][TAG_BITS-1:0] entry_tag,
   input  logic [ENTRIES-1:0][AGENT_BITS-1:0] entry_agent,
@@ -116,11 +117,15 @@ module sf_intake
   assign head_opcode = slot_request[0][REQ_OPCODE_LSB+:OPCODE_BITS];
 
   // free entries, lowest first
+  // The victim entry that S1 takes this cycle is still free but is not
+  // allocated. The reserve rule already counts it, so the count keeps it.
   logic [ENTRIES-1:0] entry_free;
+  logic [ENTRIES-1:0] allocatable;
   logic [ENTRY_BITS-1:0] free_count;
   logic [ENTRY_BITS-1:0] lowest_free;
 
   assign entry_free = ~entry_valid;
+  assign allocatable = entry_free & ~victim_reserved;
 
   always_comb begin
     free_count = '0;
@@ -135,7 +140,7 @@ module sf_intake
   sf_trk_first_one #(
     .WIDTH(ENTRIES)
   ) u_free_pick (
-    .bits(entry_free),
+    .bits(allocatable),
     .first(free_select),
     .any(any_free)
   );

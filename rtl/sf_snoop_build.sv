@@ -9,6 +9,15 @@ module sf_snoop_build
   input  logic div2_last,
   input  logic [PORTS-1:0][LANES-1:0] credit_available,
 
+  // D3 source
+  input  logic [AGENTS-1:0] d3_mask,
+  input  logic [ENTRY_BITS-1:0] d3_entry,
+  input  logic [LINE_BITS-1:0] d3_address,
+  input  logic [TAG_BITS-1:0] d3_tag,
+  input  logic [AGENT_BITS-1:0] d3_agent,
+  input  logic [1:0] d3_opcode,
+  input  logic d3_victim,
+
   // S1 source
   input  logic s1_valid,
   input  logic [AGENTS-1:0] s1_mask,
@@ -44,6 +53,13 @@ module sf_snoop_build
       .flush(flush),
       .div2_last(div2_last),
       .credit_available(credit_available[port]),
+      .d3_mask(d3_mask[port*AGENTS_PER_PORT+:AGENTS_PER_PORT]),
+      .d3_entry(d3_entry),
+      .d3_address(d3_address),
+      .d3_tag(d3_tag),
+      .d3_agent(d3_agent),
+      .d3_opcode(d3_opcode),
+      .d3_victim(d3_victim),
       .s1_valid(s1_valid),
       .s1_mask(s1_mask[port*AGENTS_PER_PORT+:AGENTS_PER_PORT]),
       .s1_entry(s1_entry),

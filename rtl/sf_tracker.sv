@@ -39,8 +39,21 @@ module sf_tracker
   input  logic result_victim_valid,
   input  logic [LINE_BITS-1:0] result_victim_address,
   input  logic [AGENTS-1:0] result_victim_mask,
+  input  logic [AGENTS-1:0] d3_snoop_mask,
+  input  logic [1:0] d3_snoop_opcode,
+  input  logic d3_victim_valid,
+  input  logic [AGENTS-1:0] d3_victim_mask,
+  input  logic [LINE_BITS-1:0] d3_victim_address,
+  output logic [ENTRIES-1:0] victim_reserved,
 
-  // S1 snoop source for the snoop build
+  // D3 and S1 snoop sources for the snoop build
+  output logic [AGENTS-1:0] d3_source_mask,
+  output logic [ENTRY_BITS-1:0] d3_source_entry,
+  output logic [LINE_BITS-1:0] d3_source_address,
+  output logic [TAG_BITS-1:0] d3_source_tag,
+  output logic [AGENT_BITS-1:0] d3_source_agent,
+  output logic [1:0] d3_source_opcode,
+  output logic d3_source_victim,
   output logic s1_snoop_valid,
   output logic [AGENTS-1:0] s1_snoop_mask,
   output logic [ENTRY_BITS-1:0] s1_snoop_entry,
@@ -154,16 +167,18 @@ module sf_tracker
   assign lookups_in_flight = 3'(mirror_valid[0]) + 3'(mirror_valid[1]) + 3'(mirror_valid[2])
     + 3'(result_valid && result_victim_valid);
 
-  // S1 result
-  logic result_request;
-  logic victim_take;
-  logic [ENTRY_BITS-1:0] victim_entry;
-  logic any_free;
-
-  assign result_request = result_valid && !fatal_now;
-
+  // victim entry
+  // The entry is chosen at D3, so that a back-invalidation can be offered from
+  // D3, and is taken at S1. The highest free entry is chosen, since intake
+  // allocates the lowest, and S1's own choice is kept out of it and out of intake.
   logic [ENTRIES-1:0] entry_free;
+  logic [ENTRIES-1:0] d3_victim_free;
+  logic [ENTRIES-1:0] d3_victim_select;
+  logic d3_victim_any;
+  logic [ENTRY_BITS-1:0] d3_victim_entry;
   logic [ENTRIES-1:0] victim_select;
+  logic victim_any;
+  logic [ENTRY_BITS-1:0] victim_entry;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -171,23 +186,51 @@ module sf_tracker
     end
   end
 
+  assign victim_reserved = result_valid && result_victim_valid ? victim_select : '0;
+  assign d3_victim_free = entry_free & ~victim_reserved;
+
   sf_trk_first_one #(
     .WIDTH(ENTRIES),
     .FROM_TOP(1'b1)
   ) u_victim_pick (
-    .bits(entry_free),
-    .first(victim_select),
-    .any(any_free)
+    .bits(d3_victim_free),
+    .first(d3_victim_select),
+    .any(d3_victim_any)
   );
 
   always_comb begin
-    victim_entry = '0;
+    d3_victim_entry = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      victim_entry = victim_entry | (victim_select[entry] ? ENTRY_BITS'(entry) : ENTRY_BITS'(0));
+      d3_victim_entry = d3_victim_entry | (d3_victim_select[entry] ? ENTRY_BITS'(entry) : ENTRY_BITS'(0));
     end
   end
 
-  assign victim_take = result_request && result_victim_valid && any_free;
+  always_ff @(posedge clk) begin
+    victim_select <= d3_victim_select;
+    victim_any <= d3_victim_any;
+    victim_entry <= d3_victim_entry;
+  end
+
+  // D3 snoop source
+  // A lookup that allocates has no snoops of its own, so a D3 result with an
+  // empty request mask can only carry back-invalidations.
+  logic d3_request;
+
+  assign d3_request = |d3_snoop_mask;
+  assign d3_source_mask = d3_snoop_mask | d3_victim_mask;
+  assign d3_source_entry = d3_request ? mirror_entry[2] : d3_victim_entry;
+  assign d3_source_address = d3_request ? mirror_address[2] : d3_victim_address;
+  assign d3_source_tag = d3_request ? mirror_tag[2] : '0;
+  assign d3_source_agent = d3_request ? mirror_agent[2] : '0;
+  assign d3_source_opcode = d3_request ? d3_snoop_opcode : SNP_INVALIDATE;
+  assign d3_source_victim = !d3_request;
+
+  // S1 result
+  logic result_request;
+  logic victim_take;
+
+  assign result_request = result_valid && !fatal_now;
+  assign victim_take = result_request && result_victim_valid && victim_any;
 
   // A miss has no snoops of its own, so at most one of the two masks is set.
   always_comb begin
@@ -537,9 +580,15 @@ module sf_tracker
         assert (entry_state[result_entry] == ENTRY_LOOKUP)
           else $error("directory result for entry %0d that is not in lookup", result_entry);
       end
+      if (mirror_valid[2] && d3_victim_valid && !fatal_now) begin
+        assert (d3_victim_any)
+          else $error("victim entry needed at D3 with the tracker full");
+        assert (!(allocate_valid && |(allocate_select & d3_victim_select)))
+          else $error("victim entry %0d chosen at D3 also allocated at I1", d3_victim_entry);
+      end
       if (result_request && result_victim_valid) begin
-        assert (any_free)
-          else $error("victim entry needed with the tracker full");
+        assert (victim_any && |(victim_select & entry_free))
+          else $error("victim entry chosen at D3 is no longer free");
         assert (result_snoop_mask == '0)
           else $error("result with both a victim and snoops of its own");
         assert (!(allocate_valid && |(allocate_select & victim_select)))

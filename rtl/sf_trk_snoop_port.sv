@@ -9,6 +9,15 @@ module sf_trk_snoop_port
   input  logic div2_last,
   input  logic [LANES-1:0] credit_available,
 
+  // D3 source
+  input  logic [AGENTS_PER_PORT-1:0] d3_mask,
+  input  logic [ENTRY_BITS-1:0] d3_entry,
+  input  logic [LINE_BITS-1:0] d3_address,
+  input  logic [TAG_BITS-1:0] d3_tag,
+  input  logic [AGENT_BITS-1:0] d3_agent,
+  input  logic [1:0] d3_opcode,
+  input  logic d3_victim,
+
   // S1 source
   input  logic s1_valid,
   input  logic [AGENTS_PER_PORT-1:0] s1_mask,
@@ -102,102 +111,124 @@ module sf_trk_snoop_port
   assign head_source = head_held_valid ? head_held : mux_source;
   assign s1_source = {s1_tag, s1_agent, s1_victim, s1_opcode, s1_entry, s1_address};
 
-  // first half of the clk_div2 cycle
+  // pick, in the first clk_core cycle of each clk_div2 cycle
+  // The candidates are taken oldest first: the two queue heads, the S1 result
+  // and the D3 result. D3 comes last, so its lanes depend only on registers and
+  // its mask reaches the offer registers through a few gates.
+  logic pick_enable;
+  logic [LANES-1:0] lane_open;
+  logic [AGENTS_PER_PORT-1:0] d3_taken;
+  logic [AGENTS_PER_PORT-1:0] head_candidates;
+  logic [AGENTS_PER_PORT-1:0] next_candidates;
   logic [AGENTS_PER_PORT-1:0] s1_candidates;
-  logic [3*AGENTS_PER_PORT-1:0] candidates;
-  logic [3*AGENTS_PER_PORT-1:0] first;
-  logic [3*AGENTS_PER_PORT-1:0] remaining;
-  logic [3*AGENTS_PER_PORT-1:0] second;
-  logic [LANES-1:0][3*AGENTS_PER_PORT-1:0] lane_pick;
+  logic [AGENTS_PER_PORT-1:0] d3_candidates;
+  logic [3*AGENTS_PER_PORT-1:0] older;
+  logic [3*AGENTS_PER_PORT-1:0] older_first;
+  logic [3*AGENTS_PER_PORT-1:0] older_rest;
+  logic [3*AGENTS_PER_PORT-1:0] older_second;
+  logic [AGENTS_PER_PORT-1:0] d3_first;
+  logic [AGENTS_PER_PORT-1:0] d3_rest;
+  logic [AGENTS_PER_PORT-1:0] d3_second;
+  logic [4*AGENTS_PER_PORT-1:0] first;
+  logic [4*AGENTS_PER_PORT-1:0] second;
+  logic [LANES-1:0][4*AGENTS_PER_PORT-1:0] lane_pick;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0][SNOOP_BITS-1:0] lane_message;
+  logic [SOURCE_BITS-1:0] d3_source;
 
-  assign s1_candidates = s1_valid ? s1_mask : '0;
-  assign candidates = {s1_candidates, slot_valid[1] ? slot_mask[1] : AGENTS_PER_PORT'(0),
-    slot_valid[0] ? slot_mask[0] : AGENTS_PER_PORT'(0)};
-  assign first = candidates & (~candidates + 1'b1);
-  assign remaining = candidates & ~first;
-  assign second = remaining & (~remaining + 1'b1);
+  assign pick_enable = pick_cycle && !flush;
+  assign lane_open = pick_enable ? credit_available : '0;
+
+  assign head_candidates = slot_valid[0] ? slot_mask[0] : '0;
+  assign next_candidates = slot_valid[1] ? slot_mask[1] : '0;
+  assign s1_candidates = s1_valid ? s1_mask & ~d3_taken : '0;
+  assign d3_candidates = pick_cycle ? d3_mask : '0;
+  assign d3_source = {d3_tag, d3_agent, d3_victim, d3_opcode, d3_entry, d3_address};
+
+  assign older = {s1_candidates, next_candidates, head_candidates};
+  assign older_first = older & (~older + 1'b1);
+  assign older_rest = older & ~older_first;
+  assign older_second = older_rest & (~older_rest + 1'b1);
+  assign d3_first = d3_candidates & (~d3_candidates + 1'b1);
+  assign d3_rest = d3_candidates & ~d3_first;
+  assign d3_second = d3_rest & (~d3_rest + 1'b1);
 
   always_comb begin
-    lane_pick[0] = credit_available[0] ? first : '0;
-    lane_pick[1] = '0;
-    if (credit_available[1]) begin
-      lane_pick[1] = credit_available[0] ? second : first;
+    first = {d3_first, older_first};
+    second = {AGENTS_PER_PORT'(0), older_second};
+    if (older == '0) begin
+      second = {d3_second, (3*AGENTS_PER_PORT)'(0)};
+    end else if (older_rest == '0) begin
+      second = {d3_first, (3*AGENTS_PER_PORT)'(0)};
+    end
+    if (older != '0) begin
+      first[3*AGENTS_PER_PORT+:AGENTS_PER_PORT] = '0;
     end
   end
 
+  always_comb begin
+    lane_pick[0] = lane_open[0] ? first : '0;
+    lane_pick[1] = '0;
+    if (lane_open[1]) begin
+      lane_pick[1] = lane_open[0] ? second : first;
+    end
+  end
+
+  // the source of a lane is chosen from the older candidates alone
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [AGENTS_PER_PORT-1:0] target_select;
       logic [SOURCE_BITS-1:0] source;
       target_select = lane_pick[lane][0+:AGENTS_PER_PORT]
         | lane_pick[lane][AGENTS_PER_PORT+:AGENTS_PER_PORT]
-        | lane_pick[lane][2*AGENTS_PER_PORT+:AGENTS_PER_PORT];
+        | lane_pick[lane][2*AGENTS_PER_PORT+:AGENTS_PER_PORT]
+        | lane_pick[lane][3*AGENTS_PER_PORT+:AGENTS_PER_PORT];
       if (|lane_pick[lane][0+:AGENTS_PER_PORT]) begin
         source = head_source;
       end else if (|lane_pick[lane][AGENTS_PER_PORT+:AGENTS_PER_PORT]) begin
         source = mux_source;
-      end else begin
+      end else if (|lane_pick[lane][2*AGENTS_PER_PORT+:AGENTS_PER_PORT]) begin
         source = s1_source;
+      end else begin
+        source = d3_source;
       end
-      lane_valid[lane] = |lane_pick[lane];
+      lane_valid[lane] = target_select != '0;
       lane_message[lane] = snoop_message(source, agent_index(target_select));
     end
   end
 
-  // second half, S1 bypass
-  // An S1 result in the second half fills the lanes that the offer registers left
-  // empty. Waiting for the offer registers would put a third and fourth snoop at nine cycles.
-  logic [LANES-1:0] offer_held;
-  logic [LANES-1:0][SNOOP_BITS-1:0] offer_held_data;
-  logic [LANES-1:0] bypass_free;
-  logic [AGENTS_PER_PORT-1:0] bypass_first;
-  logic [AGENTS_PER_PORT-1:0] bypass_remaining;
-  logic [AGENTS_PER_PORT-1:0] bypass_second;
-  logic [LANES-1:0][AGENTS_PER_PORT-1:0] bypass_pick;
-
-  assign bypass_free = credit_available & ~offer_held;
-  assign bypass_first = s1_candidates & (~s1_candidates + 1'b1);
-  assign bypass_remaining = s1_candidates & ~bypass_first;
-  assign bypass_second = bypass_remaining & (~bypass_remaining + 1'b1);
-
-  always_comb begin
-    bypass_pick[0] = bypass_free[0] ? bypass_first : '0;
-    bypass_pick[1] = '0;
-    if (bypass_free[1]) begin
-      bypass_pick[1] = bypass_free[0] ? bypass_second : bypass_first;
-    end
-  end
-
+  // offer registers
+  // They are loaded only at clk_core edges that are not clk_div2 edges, so that
+  // the port unit reads the same value in zero-delay simulation as in silicon.
+  // An offer is sent at the clk_div2 edge that follows its load.
   always_ff @(posedge clk) begin
-    if (core_reset || flush || !pick_cycle) begin
-      offer_held <= '0;
-    end else begin
-      offer_held <= lane_valid;
+    if (core_reset) begin
+      offer_valid <= '0;
+    end else if (pick_cycle) begin
+      offer_valid <= lane_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_cycle) begin
-      offer_held_data <= lane_message;
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      offer_valid[lane] = !flush && (offer_held[lane] || (div2_last && |bypass_pick[lane]));
-      offer_data[lane] = offer_held[lane] ? offer_held_data[lane]
-        : snoop_message(s1_source, agent_index(bypass_pick[lane]));
+      offer_data <= lane_message;
     end
   end
 
   assign sent_count = div2_last ? 2'(offer_valid[0]) + 2'(offer_valid[1]) : 2'd0;
 
-  logic [3*AGENTS_PER_PORT-1:0] taken;
+  // snoops of the next S1 result that were offered from D3
+  logic [4*AGENTS_PER_PORT-1:0] taken;
 
-  assign taken = pick_cycle ? lane_pick[0] | lane_pick[1]
-    : {bypass_pick[0] | bypass_pick[1], AGENTS_PER_PORT'(0), AGENTS_PER_PORT'(0)};
+  assign taken = lane_pick[0] | lane_pick[1];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      d3_taken <= '0;
+    end else begin
+      d3_taken <= taken[3*AGENTS_PER_PORT+:AGENTS_PER_PORT];
+    end
+  end
 
   // queue update
   logic [AGENTS_PER_PORT-1:0] head_left;
@@ -294,6 +325,8 @@ module sf_trk_snoop_port
         assert (!(offer_valid[lane] && div2_last && !credit_available[lane]))
           else $error("snoop offered on lane %0d without credit", lane);
       end
+      assert ((d3_taken & ~s1_mask) == '0 || !s1_valid)
+        else $error("snoop offered at D3 is not in the S1 result");
     end
   end
 `endif

@@ -125,7 +125,6 @@ module sf_core_tb;
     );
   end
 
-  // both clocks from one process, so that their shared edges are ordered alike
   initial begin
     clk = 0;
     clk_div2 = 0;
@@ -134,15 +133,15 @@ module sf_core_tb;
       #5;
       tick = tick + 1;
       clk = 1;
-      if (tick % 2 == longint'(div2_phase_select)) begin
-        clk_div2 = 1;
-      end
       #5;
       clk = 0;
-      if (tick % 2 == longint'(div2_phase_select)) begin
-        clk_div2 = 0;
-      end
     end
+  end
+
+  // clk_div2 comes from a register on clk, as from the divider flop, so that it
+  // rises a delta after clk as it does at the top level without delays
+  always @(posedge clk) begin
+    clk_div2 <= tick % 2 == longint'(div2_phase_select);
   end
 
   // a cycle ends on a clk_div2 edge when the next tick has the selected parity
@@ -368,7 +367,7 @@ module sf_core_tb;
   always @(posedge clk) begin
     ha_cpl_ready <= !cpl_hold && (cpl_steady || $urandom % 8 != 0);
     ha_ack_valid <= 1'b0;
-    if (ha_cpl_valid && ha_cpl_ready) begin
+    if (ha_cpl_valid && ha_cpl_ready && !core_reset) begin
       int tag;
       int entry;
       ack_t grant;

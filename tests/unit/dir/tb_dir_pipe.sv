@@ -8,6 +8,12 @@ module tb_dir_pipe;
 
   logic clk;
   logic core_reset;
+  logic div2_last;
+  logic [AGENTS-1:0] d3_snoop_mask;
+  logic [1:0] d3_snoop_opcode;
+  logic d3_victim_valid;
+  logic [AGENTS-1:0] d3_victim_mask;
+  logic [LINE_BITS-1:0] d3_victim_address;
   logic lookup_valid;
   logic [ENTRY_BITS-1:0] lookup_entry;
   logic [LINE_BITS-1:0] lookup_address;
@@ -54,6 +60,7 @@ module tb_dir_pipe;
     .clk(clk),
     .scan_mode(1'b0),
     .core_reset(core_reset),
+    .div2_last(div2_last),
     .lookup_valid(lookup_valid),
     .lookup_entry(lookup_entry),
     .lookup_address(lookup_address),
@@ -64,6 +71,11 @@ module tb_dir_pipe;
     .init_done(init_done),
     .d2_set(d2_set),
     .d2_held_ways(d2_held_ways),
+    .d3_snoop_mask(d3_snoop_mask),
+    .d3_snoop_opcode(d3_snoop_opcode),
+    .d3_victim_valid(d3_victim_valid),
+    .d3_victim_mask(d3_victim_mask),
+    .d3_victim_address(d3_victim_address),
     .result_valid(result_valid),
     .result_entry(result_entry),
     .result_replay(result_replay),
@@ -101,6 +113,40 @@ module tb_dir_pipe;
   initial begin
     clk = 1'b0;
     forever #0.625 clk = !clk;
+  end
+
+  // clk_div2 phase, as sf_clock_reset gives it
+  always @(posedge clk) begin
+    div2_last <= core_reset ? 1'b0 : !div2_last;
+  end
+
+  // the D3 outputs are the values that the S1 result registers take
+  logic [AGENTS-1:0] d3_seen_snoop_mask;
+  logic [1:0] d3_seen_snoop_opcode;
+  logic d3_seen_victim_valid;
+  logic [AGENTS-1:0] d3_seen_victim_mask;
+  logic [LINE_BITS-1:0] d3_seen_victim_address;
+
+  always @(posedge clk) begin
+    d3_seen_snoop_mask <= d3_snoop_mask;
+    d3_seen_snoop_opcode <= d3_snoop_opcode;
+    d3_seen_victim_valid <= d3_victim_valid;
+    d3_seen_victim_mask <= d3_victim_mask;
+    d3_seen_victim_address <= d3_victim_address;
+  end
+
+  always @(negedge clk) begin
+    if (!core_reset && result_valid) begin
+      if (d3_seen_snoop_mask != result_snoop_mask
+          || (result_snoop_mask != '0 && d3_seen_snoop_opcode != result_snoop_opcode)) begin
+        fail("D3 snoop outputs differ from the S1 result");
+      end
+      if (d3_seen_victim_valid != result_victim_valid
+          || (result_victim_valid && (d3_seen_victim_mask != result_victim_mask
+          || d3_seen_victim_address != result_victim_address))) begin
+        fail("D3 victim outputs differ from the S1 result");
+      end
+    end
   end
 
   // reference directory
@@ -158,7 +204,6 @@ module tb_dir_pipe;
   int uncorrected;
   int allocations;
   int inject_pending_kind;
-  logic inject_used_before;
   logic [SET_BITS-1:0] expect_clear_set;
 
   function automatic logic [DIR_TAG_BITS-1:0] tag_of(input logic [LINE_BITS-1:0] line);
@@ -386,7 +431,7 @@ module tb_dir_pipe;
     if (write) begin
       directory[set][way] = new_entry;
       stored_error[set][way] = 0;
-      if (inject_used && !inject_used_before) begin
+      if (dut.s1_inject) begin
         stored_error[set][way] = inject_pending_kind;
         inject_pending_kind = 0;
       end
@@ -469,7 +514,6 @@ module tb_dir_pipe;
   always @(negedge clk) begin
     logic [WAYS-1:0] held;
     cycle++;
-    inject_used_before <= inject_used;
 
     if (!core_reset && init_done) begin
       // tracker view for the lookup in D2
