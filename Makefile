@@ -102,3 +102,13 @@ $(BUILD)/entries_%/synth.sum: FORCE
 
 $(BUILD)/entries_%/synth.v: $(BUILD)/entries_%/synth.sum
 	$(call synthesize,$(@D),$*)
+
+# every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	model/run.sh
