@@ -1,0 +1,259 @@
+include tools/checks_tools.mk
+
+CHECKS := build/checks
+FLOW := build/flow
+TRACKER_ENTRIES ?= 24
+PYTHON ?= python3
+
+CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+MACRO_MODELS := sim/fakeram_256x64.v sim/fakeregfile_32x46.v sim/fakeregfile_64x64.v
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+CHECK_LIBRARIES = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
+
+# the latest layout that each check reads
+CLOCK_DATABASE := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/cts.odb))
+SCAN_DATABASE := $(firstword $(wildcard $(FLOW)/final.odb) $(FLOW)/placed.odb)
+SLVT_DEF := $(firstword $(wildcard $(FLOW)/final.def) $(FLOW)/placed.def)
+EQUIV_DATABASE := $(FLOW)/placed.odb
+
+.PHONY: checks check_clocks check_slvt check_scan check_xprop equiv
+.PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_equiv
+
+checks: check_clocks check_slvt check_scan check_xprop equiv
+
+check_faults: fault_clocks fault_slvt fault_scan fault_xprop fault_equiv
+
+$(CELL_MODELS): scripts/kit_models.sh
+	@scripts/kit_models.sh $@
+
+# insertion delay, skew and crossing skew: $(1) database, $(2) folder, $(3) report
+define clock_check
+mkdir -p $(2); \
+rm -f $(2)/ss.txt $(2)/ff.txt $(3); \
+for corner in ss ff; do \
+    if ! env CLOCKS_DATABASE=$(1) CLOCKS_CORNER=$$corner CLOCKS_TABLE=$(2)/$$corner.txt \
+        $(call LAYOUT_SCRIPT,scripts/check_clocks.tcl,$(2)/$$corner.log); then \
+        tail -5 $(2)/$$corner.log; \
+        echo "FAIL check_clocks: the $$corner measurement of $(1) did not finish"; \
+        exit 1; \
+    fi; \
+done; \
+$(PYTHON) scripts/clock_report.py $(2)/ss.txt $(2)/ff.txt $(3)
+endef
+
+check_clocks:
+	@if [ -z "$(CLOCK_DATABASE)" ]; then \
+	    echo "FAIL check_clocks: neither $(FLOW)/final.odb nor $(FLOW)/cts.odb exists"; \
+	    exit 1; \
+	fi; \
+	$(call clock_check,$(CLOCK_DATABASE),$(CHECKS)/clocks,$(CHECKS)/crossing_skew.rpt)
+
+# the fault goes into the clock-tree database, because its new nets have no
+# wires, and extraction rightly refuses a routed layout with opens
+FAULT_CLOCK_DATABASE := $(firstword $(wildcard $(FLOW)/cts.odb $(FLOW)/final.odb))
+
+fault_clocks:
+	@if [ -z "$(FAULT_CLOCK_DATABASE)" ]; then \
+	    echo "FAIL fault_clocks: neither $(FLOW)/cts.odb nor $(FLOW)/final.odb exists"; \
+	    exit 1; \
+	fi; \
+	rm -rf $(CHECKS)/faults/clocks; \
+	mkdir -p $(CHECKS)/faults/clocks; \
+	if ! env FAULT_DATABASE=$(FAULT_CLOCK_DATABASE) FAULT_OUTPUT=$(CHECKS)/faults/clocks/late_clock.odb \
+	    $(call LAYOUT_SCRIPT,tests/faults/late_crossing_clock.tcl,$(CHECKS)/faults/clocks/fault.log); then \
+	    tail -5 $(CHECKS)/faults/clocks/fault.log; \
+	    echo "FAIL fault_clocks: the fault could not be made"; \
+	    exit 1; \
+	fi; \
+	if ( $(call clock_check,$(CHECKS)/faults/clocks/late_clock.odb,$(CHECKS)/faults/clocks,$(CHECKS)/faults/clocks/crossing_skew.rpt) ) \
+	    > $(CHECKS)/faults/clocks/check.log 2>&1; then \
+	    echo "FAIL fault_clocks: check_clocks passed a register clocked eight buffers late"; \
+	    exit 1; \
+	fi; \
+	grep -E '^(- |FAIL)' $(CHECKS)/faults/clocks/check.log; \
+	if ! grep -q 'crossing skew clk_core to clk_div2' $(CHECKS)/faults/clocks/check.log; then \
+	    echo "FAIL fault_clocks: check_clocks failed, but not on the crossing skew"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_clocks: check_clocks fails on a register clocked eight buffers late"
+
+# share of SLVT cells among the placed standard cells
+check_slvt:
+	@$(PYTHON) scripts/check_slvt.py $(SLVT_DEF)
+
+fault_slvt:
+	@mkdir -p $(CHECKS)/faults; \
+	if $(PYTHON) scripts/check_slvt.py tests/faults/slvt_heavy.def > $(CHECKS)/faults/slvt.log 2>&1; then \
+	    echo "FAIL fault_slvt: check_slvt passed 40% SLVT"; \
+	    exit 1; \
+	fi; \
+	cat $(CHECKS)/faults/slvt.log; \
+	if ! grep -q '^FAIL check_slvt: SLVT share 40.00%' $(CHECKS)/faults/slvt.log; then \
+	    echo "FAIL fault_slvt: check_slvt failed, but not on the SLVT share"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_slvt: check_slvt fails on 40% SLVT"
+
+# scan shift through every chain: $(1) database, $(2) folder
+define scan_shift
+mkdir -p $(2); \
+rm -f $(2)/netlist.v $(2)/netlist.v.count; \
+if ! env NETLIST_DATABASE=$(1) NETLIST_FILE=$(2)/netlist.v \
+    $(call LAYOUT_SCRIPT,scripts/write_netlist.tcl,$(2)/netlist.log); then \
+    tail -5 $(2)/netlist.log; \
+    echo "FAIL check_scan: no netlist from $(1)"; \
+    exit 1; \
+fi; \
+flops=$$(awk '$$1 == "scan_flops" { print $$2 }' $(2)/netlist.v.count); \
+printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv > $(2)/files.f; \
+if ! $(call simulate,$(2)/files.f,scan_shift_tb,$(2)/shift.log,+scan_flops=$$flops) || \
+    ! grep -q '^PASS scan shift' $(2)/shift.log; then \
+    grep -E '^(chain|scan_out|chains)' $(2)/shift.log | head -20; \
+    echo "FAIL check_scan: the shift simulation of $(1) failed, see $(2)/shift.log"; \
+    exit 1; \
+fi; \
+grep -E '^chain ' $(2)/shift.log; \
+echo "PASS check_scan: $$flops scan flops of $(1) shifted through all eight chains"
+endef
+
+check_scan: $(SCAN_DATABASE) $(CELL_MODELS)
+	@$(call scan_shift,$(SCAN_DATABASE),$(CHECKS)/scan)
+
+fault_scan: $(SCAN_DATABASE) $(CELL_MODELS)
+	@rm -rf $(CHECKS)/faults/scan; \
+	mkdir -p $(CHECKS)/faults/scan; \
+	if ! env FAULT_DATABASE=$(SCAN_DATABASE) FAULT_OUTPUT=$(CHECKS)/faults/scan/broken.odb \
+	    $(call LAYOUT_SCRIPT,tests/faults/break_scan_chain.tcl,$(CHECKS)/faults/scan/fault.log); then \
+	    tail -5 $(CHECKS)/faults/scan/fault.log; \
+	    echo "FAIL fault_scan: the fault could not be made"; \
+	    exit 1; \
+	fi; \
+	if ( $(call scan_shift,$(CHECKS)/faults/scan/broken.odb,$(CHECKS)/faults/scan) ) \
+	    > $(CHECKS)/faults/scan/check.log 2>&1; then \
+	    echo "FAIL fault_scan: check_scan passed a broken chain"; \
+	    exit 1; \
+	fi; \
+	cat $(CHECKS)/faults/scan/check.log; \
+	if ! grep -q '^chains hold' $(CHECKS)/faults/scan/shift.log; then \
+	    echo "FAIL fault_scan: check_scan failed, but not on the broken chain"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_scan: check_scan fails on a chain whose scan input is tied high"
+
+# control outputs after reset from an all-x start: $(1) RTL folder, $(2) folder
+# every 1-bit output of the top must be in the testbench's list
+define xprop_run
+mkdir -p $(2); \
+outputs=$$(awk '$$1 == "output" && $$2 == "logic" && $$3 !~ /^\[/ { sub(/,$$/, "", $$3); print $$3 }' $(1)/sf_slice.sv); \
+if [ -z "$$outputs" ]; then \
+    echo "FAIL check_xprop: no 1-bit output found in $(1)/sf_slice.sv"; \
+    exit 1; \
+fi; \
+for output in $$outputs; do \
+    if ! grep -q "\"$$output\"" tests/xprop/xprop_tb.sv; then \
+        echo "FAIL check_xprop: $$output is not checked by tests/xprop/xprop_tb.sv"; \
+        exit 1; \
+    fi; \
+done; \
+{ echo $(1)/sf_pkg.sv; ls $(1)/*.sv | grep -v '/sf_pkg\.sv$$'; printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/xprop/xprop_tb.sv; } > $(2)/files.f; \
+if ! $(call simulate,$(2)/files.f,xprop_tb,$(2)/xprop.log,-G TRACKER_ENTRIES=$(TRACKER_ENTRIES)) || \
+    ! grep -q '^PASS x-propagation' $(2)/xprop.log; then \
+    grep -E 'known from|after the' $(2)/xprop.log; \
+    echo "FAIL check_xprop: a control output is unknown after reset, see $(2)/xprop.log"; \
+    exit 1; \
+fi; \
+grep 'known from' $(2)/xprop.log; \
+echo "PASS check_xprop: every control output of $(1) is known after reset"
+endef
+
+check_xprop: $(CELL_MODELS)
+	@$(call xprop_run,rtl,$(CHECKS)/xprop)
+
+fault_xprop: $(CELL_MODELS)
+	@rm -rf $(CHECKS)/faults/xprop; \
+	mkdir -p $(CHECKS)/faults/xprop; \
+	cp -r rtl $(CHECKS)/faults/xprop/rtl; \
+	if ! patch -s -p1 -d $(CHECKS)/faults/xprop < tests/faults/ras_count_unreset.patch; then \
+	    echo "FAIL fault_xprop: the patch does not apply"; \
+	    exit 1; \
+	fi; \
+	if ( $(call xprop_run,$(CHECKS)/faults/xprop/rtl,$(CHECKS)/faults/xprop) ) \
+	    > $(CHECKS)/faults/xprop/check.log 2>&1; then \
+	    echo "FAIL fault_xprop: check_xprop passed a RAS queue count without reset"; \
+	    exit 1; \
+	fi; \
+	grep -E 'ras_valid|FAIL' $(CHECKS)/faults/xprop/check.log; \
+	if ! grep -q '^FAIL check_xprop: a control output is unknown' $(CHECKS)/faults/xprop/check.log; then \
+	    echo "FAIL fault_xprop: check_xprop failed, but not on an unknown output"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_xprop: check_xprop fails on a RAS queue count without reset"
+
+# equivalence of the placed netlist with the RTL
+EQUIV := $(CHECKS)/equiv
+
+$(EQUIV)/in/synthesis/synth.v: $(FLOW)/synth.v $(CHECK_RTL) tools/synth.tcl flow/settings.tcl constraints/func.sdc
+	@rm -rf $(@D); \
+	mkdir -p $(@D); \
+	if ! $(call synthesis_stages,$(abspath $(@D)),$(TRACKER_ENTRIES)); then \
+	    tail -5 $(@D)/synth.log; \
+	    echo "FAIL equiv: synthesis with stages did not finish"; \
+	    exit 1; \
+	fi; \
+	if ! cmp -s $@ $(FLOW)/synth.v; then \
+	    echo "FAIL equiv: synthesis of the current sources differs from $(FLOW)/synth.v, so its stages cannot guide the proof"; \
+	    rm -f $@; \
+	    exit 1; \
+	fi
+
+$(EQUIV)/in/reference.v: $(EQUIV)/in/synthesis/synth.v $(CHECK_RTL)
+	@mkdir -p $(@D); \
+	if ! $(call equivalence_reference,$@,$(TRACKER_ENTRIES),$(CHECK_LIBRARIES),$(CHECK_RTL)); then \
+	    tail -5 $@.log; \
+	    rm -f $@; \
+	    echo "FAIL equiv: no reference from the RTL"; \
+	    exit 1; \
+	fi
+
+# proof of a netlist: $(1) database, $(2) name of netlist, job and log
+define prove
+folder=$$(realpath $(EQUIV)); \
+rm -f $(EQUIV)/in/$(2).v $(EQUIV)/$(2).log; \
+if ! env NETLIST_DATABASE=$(1) NETLIST_FILE=$(EQUIV)/in/$(2).v NETLIST_REMOVE_PORTS='scan_out*' \
+    $(call LAYOUT_SCRIPT,scripts/write_netlist.tcl,$(EQUIV)/$(2)_netlist.log); then \
+    tail -5 $(EQUIV)/$(2)_netlist.log; \
+    echo "FAIL equiv: no netlist from $(1)"; \
+    exit 1; \
+fi; \
+$(call equivalence_job,$(EQUIV)/$(2).yaml,in/reference.v,in/$(2).v,in/synthesis/stages,$(CHECK_LIBRARIES),$(2)); \
+cd $$folder && $(PROVE) $(2).yaml > $(2).out 2>&1; \
+status=$$?; \
+tail -2 $(2).out; \
+exit $$status
+endef
+
+equiv: $(EQUIV_DATABASE) $(EQUIV)/in/synthesis/synth.v $(EQUIV)/in/reference.v
+	@( $(call prove,$(EQUIV_DATABASE),netlist) ); \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	    echo "FAIL equiv: $(EQUIV_DATABASE) is not proved equal to the RTL (exit $$status), see $(EQUIV)/netlist.log"; \
+	    exit 1; \
+	fi; \
+	echo "PASS equiv: $(EQUIV_DATABASE) is proved equal to the RTL"
+
+fault_equiv: $(EQUIV_DATABASE) $(EQUIV)/in/synthesis/synth.v $(EQUIV)/in/reference.v
+	@rm -rf $(CHECKS)/faults/equiv; \
+	mkdir -p $(CHECKS)/faults/equiv; \
+	if ! env FAULT_DATABASE=$(EQUIV_DATABASE) FAULT_OUTPUT=$(CHECKS)/faults/equiv/inverted.odb \
+	    $(call LAYOUT_SCRIPT,tests/faults/invert_output.tcl,$(CHECKS)/faults/equiv/fault.log); then \
+	    tail -5 $(CHECKS)/faults/equiv/fault.log; \
+	    echo "FAIL fault_equiv: the fault could not be made"; \
+	    exit 1; \
+	fi; \
+	( $(call prove,$(CHECKS)/faults/equiv/inverted.odb,fault) ); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "FAIL fault_equiv: the proof of an inverted ha_req_ready ended with exit $$status, not 1"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_equiv: equiv finds the inverted ha_req_ready"
