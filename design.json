@@ -15,6 +15,7 @@
     "rtl/sf_dir_pipe.sv",
     "rtl/sf_intake.sv",
     "rtl/sf_tracker.sv",
+    "rtl/sf_trk_first_one.sv",
     "rtl/sf_trk_snoop_port.sv",
     "rtl/sf_snoop_build.sv",
     "rtl/sf_completion.sv",
@@ -27,13 +28,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_div2_n", "active": "low", "sync": true},
-    {"port": "rst_div4_n", "active": "low", "sync": true}
+    {
+      "port": "rst_div2_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_div4_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "sf_slice_tb",
@@ -48,7 +69,9 @@
       "tb/sf_slice_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -67,9 +90,21 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/sf_ref_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
