@@ -105,7 +105,8 @@ module sf_completion
   end
 
   // completion word, built when the payload row arrives
-  // A word built after the link failed reports LINK_ERROR and no grant, whatever its lookup found.
+  // A word built after the link failed reports LINK_ERROR and no grant, whatever
+  // its lookup found, but keeps the snoops sent and the data responses taken.
   logic [COMPLETION_BITS-1:0] word;
   logic [TAG_BITS-1:0] payload_tag;
   logic [AGENT_BITS-1:0] payload_agent;
@@ -117,7 +118,8 @@ module sf_completion
 
   always_comb begin
     if (fatal_now) begin
-      word = {5'd0, flight_entry, payload_agent, 4'd0, 1'b0, GRANT_NONE, STATUS_LINK_ERROR, payload_tag};
+      word = {5'd0, flight_entry, payload_agent, flight_snoop_count, flight_data, GRANT_NONE, STATUS_LINK_ERROR,
+        payload_tag};
     end else begin
       word = {5'd0, flight_entry, payload_agent, flight_snoop_count, flight_data, flight_grant, flight_status,
         payload_tag};

@@ -157,6 +157,8 @@ module sf_core
   logic s1_snoop_victim;
   logic [ENTRIES-1:0] snoop_queued;
   logic [3:0] snoops_sent;
+  logic [PORTS-1:0][LANES-1:0] snoop_leaving;
+  logic [PORTS-1:0][LANES-1:0][ENTRY_BITS-1:0] snoop_leaving_entry;
 
   // completion
   logic read_valid;
@@ -287,6 +289,7 @@ module sf_core
     .core_reset(core_reset),
     .link_reset_start(link_reset_start),
     .div2_last(div2_last),
+    .div2_in_reset(div2_in_reset),
     .link_fatal(link_fatal),
     .allocate_valid(allocate_valid),
     .allocate_lookup(allocate_lookup),
@@ -335,6 +338,8 @@ module sf_core
     .s1_snoop_opcode(s1_snoop_opcode),
     .s1_snoop_victim(s1_snoop_victim),
     .snoop_queued(snoop_queued),
+    .snoop_leaving(snoop_leaving),
+    .snoop_leaving_entry(snoop_leaving_entry),
     .rsp_valid(rsp_valid),
     .rsp_entry(rsp_entry),
     .rsp_agent(rsp_agent),
@@ -399,6 +404,16 @@ module sf_core
     .sent_count(snoops_sent)
   );
 
+  // offers leaving at this cycle's clk_div2 edge
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        snoop_leaving[port][lane] = offer_valid[port][lane] && div2_last;
+        snoop_leaving_entry[port][lane] = offer_data[port][lane][LINE_BITS+2+:ENTRY_BITS];
+      end
+    end
+  end
+
   sf_completion #(
     .ENTRIES(ENTRIES)
   ) u_completion (
@@ -425,6 +440,7 @@ module sf_core
   sf_core_csr u_csr (
     .clk(clk),
     .core_reset(core_reset),
+    .div2_in_reset(div2_in_reset),
     .div4_in_reset(div4_in_reset),
     .div2_last(div2_last),
     .div4_last(div4_last),

@@ -3,6 +3,7 @@ module sf_core_csr
 (
   input  logic clk,
   input  logic core_reset,
+  input  logic div2_in_reset,
   input  logic div4_in_reset,
   input  logic div2_last,
   input  logic div4_last,
@@ -172,7 +173,10 @@ module sf_core_csr
     end
   end
 
-  assign link_take = !div2_last;
+  // Credit overflows are taken like responses and never while the port units are
+  // in reset, because after power-up their outputs are unknown until the first
+  // clearing edge, and a record raised then would be counted as dropped.
+  assign link_take = !div2_last && !div2_in_reset;
 
   always_comb begin
     raised = '0;

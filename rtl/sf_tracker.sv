@@ -7,6 +7,7 @@ module sf_tracker
   input  logic core_reset,
   input  logic link_reset_start,
   input  logic div2_last,
+  input  logic div2_in_reset,
   output logic link_fatal,
 
   // allocation and replay issue from intake
@@ -63,6 +64,10 @@ module sf_tracker
   output logic [1:0] s1_snoop_opcode,
   output logic s1_snoop_victim,
   input  logic [ENTRIES-1:0] snoop_queued,
+
+  // snoops that leave at the end of this cycle
+  input  logic [PORTS-1:0][LANES-1:0] snoop_leaving,
+  input  logic [PORTS-1:0][LANES-1:0][ENTRY_BITS-1:0] snoop_leaving_entry,
 
   // responses from the port units
   input  logic [PORTS-1:0][LANES-1:0] rsp_valid,
@@ -256,12 +261,14 @@ module sf_tracker
   end
 
   // responses, taken in the first clk_core cycle of each clk_div2 cycle
+  // The port units' outputs are ignored while their domain is in reset, because
+  // after power-up they are unknown until its first clearing edge.
   logic response_take;
   logic [PORTS-1:0][LANES-1:0] response_good;
   logic [ENTRIES-1:0][AGENTS-1:0] response_clear;
   logic [ENTRIES-1:0] response_data;
 
-  assign response_take = !div2_last;
+  assign response_take = !div2_last && !div2_in_reset;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
@@ -401,13 +408,30 @@ module sf_tracker
 
   assign s1_replay_wake = mirror_retire_seen[3] || mirror_retire_now[3];
 
-  // snoop count of a result
-  logic [4:0] result_snoop_total;
+  // snoops sent per entry
+  // A snoop is counted when it leaves for the lanes rather than from the lookup's
+  // mask, so that a LINK_ERROR completion reports the snoops that went out.
+  logic [ENTRIES-1:0][3:0] leaving_count;
 
   always_comb begin
-    result_snoop_total = '0;
-    for (int agent = 0; agent < AGENTS; agent++) begin
-      result_snoop_total = result_snoop_total + 5'(result_snoop_mask[agent]);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      leaving_count[entry] = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          leaving_count[entry] = leaving_count[entry]
+            + 4'(snoop_leaving[port][lane] && snoop_leaving_entry[port][lane] == ENTRY_BITS'(entry));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_state[entry] == ENTRY_FREE) begin
+        entry_snoop_count[entry] <= '0;
+      end else begin
+        entry_snoop_count[entry] <= entry_snoop_count[entry] + leaving_count[entry];
+      end
     end
   end
 
@@ -523,7 +547,6 @@ module sf_tracker
         entry_snoop_opcode[entry] <= result_snoop_opcode;
         entry_status[entry] <= result_status;
         entry_grant[entry] <= result_grant;
-        entry_snoop_count[entry] <= result_snoop_total[3:0];
       end
     end
   end

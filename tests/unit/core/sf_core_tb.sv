@@ -190,6 +190,7 @@ module sf_core_tb;
     longint due;
     int agent;
     int entry;
+    int tag;
     int kind;
   } response_t;
 
@@ -200,6 +201,23 @@ module sf_core_tb;
   longint last_response_tick[ENTRIES];
   longint completion_latency_worst;
   int snoops_seen;
+
+  // snoops of each request seen at the pins, and its first data response
+  int pin_snoops[256];
+  longint data_sampled_tick[256];
+  longint fatal_tick;
+
+  // every snoop stays on its lane for one clk_div2 cycle, the port unit's
+  // clearing included, so each is seen once at the following edge
+  always @(posedge clk_div2) begin
+    for (int port = 0; port < PORTS; port++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pin_snoop_valid[port][lane] && !pin_snoop_data[port][lane][56]) begin
+          pin_snoops[int'(pin_snoop_data[port][lane][68:61])]++;
+        end
+      end
+    end
+  end
 
   always @(posedge clk_div2) begin
     for (int port = 0; port < PORTS; port++) begin
@@ -261,6 +279,7 @@ module sf_core_tb;
           response.due = tick + longint'(round_trip);
           response.agent = agent;
           response.entry = entry;
+          response.tag = snoop[56] ? -1 : tag;
           response.kind = kind;
           responses[port].push_back(response);
         end
@@ -275,6 +294,10 @@ module sf_core_tb;
             pin_response_data[port][sent] <= {14'd0, 2'(responses[port][index].kind),
               2'(responses[port][index].agent % 4), 6'(responses[port][index].entry)};
             last_response_tick[responses[port][index].entry] = tick + 2;
+            if (responses[port][index].kind == int'(RSP_DATA) && responses[port][index].tag >= 0
+                && data_sampled_tick[responses[port][index].tag] < 0) begin
+              data_sampled_tick[responses[port][index].tag] = tick + 2;
+            end
             responses[port].delete(index);
             index--;
             sent++;
@@ -351,6 +374,8 @@ module sf_core_tb;
             tag_busy[next_tag] = 1;
             outstanding[next_tag] = request;
             offered_tag = next_tag;
+            pin_snoops[next_tag] = 0;
+            data_sampled_tick[next_tag] = -1;
             offered_request = {2'd0, 4'(request.opcode), 4'(request.agent), 46'(request.line), 8'(next_tag)};
             next_tag = (next_tag + 1) % 256;
             offered = 1;
@@ -383,8 +408,25 @@ module sf_core_tb;
       if (int'(ha_cpl_data[20:17]) != outstanding[tag].agent) begin
         fail($sformatf("completion agent %0d, expected %0d", ha_cpl_data[20:17], outstanding[tag].agent));
       end
+      if (int'(ha_cpl_data[16:13]) != pin_snoops[tag]) begin
+        fail($sformatf("completion of tag %0d status %0d counts %0d snoops, %0d left at the pins",
+          tag, ha_cpl_data[9:8], ha_cpl_data[16:13], pin_snoops[tag]));
+      end
       if (ha_cpl_data[9:8] == STATUS_LINK_ERROR) begin
         link_errors++;
+        if (ha_cpl_data[11:10] != GRANT_NONE) begin
+          fail($sformatf("LINK_ERROR completion of tag %0d with a grant", tag));
+        end
+        // a response sampled within two cycles of the fault may be taken or dropped
+        if (ha_cpl_data[12] && data_sampled_tick[tag] < 0) begin
+          fail($sformatf("LINK_ERROR completion of tag %0d has the data bit without a data response", tag));
+        end
+        if (!ha_cpl_data[12] && data_sampled_tick[tag] >= 0 && data_sampled_tick[tag] + 3 <= fatal_tick) begin
+          fail($sformatf("LINK_ERROR completion of tag %0d lost the data response sampled at tick %0d",
+            tag, data_sampled_tick[tag]));
+        end
+      end else if (ha_cpl_data[12] != (data_sampled_tick[tag] >= 0)) begin
+        fail($sformatf("completion of tag %0d has data bit %0d", tag, ha_cpl_data[12]));
       end
       if (last_response_tick[entry] > 0 && tick - 1 - last_response_tick[entry] > completion_latency_worst
           && ha_cpl_data[16:13] != 0) begin
@@ -736,18 +778,53 @@ module sf_core_tb;
     end
   endtask
 
-  // link reset alone in mid-traffic
+  // link reset alone in mid-traffic, with snoops out and on the lanes
   task automatic test_link_fatal();
-    round_trip = 40;
-    for (int index = 0; index < 60; index++) begin
-      send(make_line(150 + index % 4, index), index % 16, int'(OP_READ_UNIQUE));
+    int offers;
+    int fault_delay;
+    bit fault_fixed;
+    if (!$value$plusargs("fault_delay=%d", fault_delay)) begin
+      fault_delay = 80;
     end
-    wait_ticks(120);
+    fault_fixed = $test$plusargs("fault_fixed");
+    round_trip = 4;
+    // three sharers of even lines, one owner of odd lines
+    for (int index = 0; index < 40; index++) begin
+      if (index % 2 == 1) begin
+        send(make_line(150 + index % 10, index), index % 16, int'(OP_READ_UNIQUE));
+      end else begin
+        for (int sharer = 0; sharer < 3; sharer++) begin
+          send(make_line(150 + index % 10, index), (index + 5 * sharer) % 16, int'(OP_READ_SHARED));
+        end
+      end
+    end
+    wait_idle(4000);
+    round_trip = 40;
+    for (int index = 0; index < 40; index++) begin
+      send(make_line(150 + index % 10, index), (index + 3) % 16, int'(OP_READ_UNIQUE));
+    end
+    for (int index = 0; index < 60; index++) begin
+      send(make_line(170 + index % 4, index), index % 16, int'(OP_READ_UNIQUE));
+    end
+    wait_ticks(fault_delay);
+
+    // The fault is raised in mid-cycle, as a register would have it from the
+    // cycle's start, so that the domain reset rises at the clk_div2 edge that
+    // ends the cycle, as it does behind the reset registers. Unless told
+    // otherwise, it waits for a cycle in which an offer leaves.
+    @(negedge clk);
+    for (int wait_count = 0; wait_count < 200 && !fault_fixed && !(div2_last && |offer_valid); wait_count++) begin
+      @(negedge clk);
+    end
+    link_reset_start = 1'b1;
     link_reset_request = 1;
-    @(posedge clk);
-    link_reset_start <= 1'b1;
-    @(posedge clk);
-    link_reset_start <= 1'b0;
+    fatal_tick = tick;
+    offers = div2_last ? $countones(offer_valid) : 0;
+    @(negedge clk);
+    link_reset_start = 1'b0;
+    if (!fault_fixed && offers == 0) begin
+      fail("no offer left in the cycle of the fault");
+    end
     wait_ticks(12);
     link_reset_request = 0;
     pending.delete();
@@ -767,11 +844,13 @@ module sf_core_tb;
     if (status_occupancy != 0) begin
       fail($sformatf("occupancy %0d after the fatal drain", status_occupancy));
     end
-    $display("link fatal: %0d completions with LINK_ERROR, %0d lost response records", link_errors, lost_records);
+    $display("link fatal: %0d completions with LINK_ERROR, %0d lost response records, %0d offers at the fault",
+      link_errors, lost_records, offers);
   endtask
 
   initial begin
     errors = 0;
+    fatal_tick = 64'h7fff_ffff_ffff_ffff;
     round_trip = 8;
     cpl_hold = 0;
     cpl_steady = 0;
