@@ -5,8 +5,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 Each row below is a fault that a case showed, with its severity, the fix now in
 the design or the reason for none, and the test or run that covers it. Rows 20
-to 24 were found later, on a second reading of the plan. Test runs are named by
-their plusargs, and ``make model`` runs the protocol models.
+to 24 were found later, on a second reading of the plan. Rows 25 to 30 are
+faults that the design showed after the plan's review, when the top level, the
+layout and the sign-off command first ran. Test runs are named by their
+plusargs, and ``make model`` runs the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +63,9 @@ their plusargs, and ``make model`` runs the protocol models.
      - In the late clk_div2 phase the third and fourth snoop on one port
        reached the pins 8 or 9 cycles after acceptance, over the limit of 8.
      - medium
-     - The first offers come from the D3 result and the message is built at
-       lane load, so every snoop arrives within 8 cycles in both phases.
+     - The first offers come from the D3 result when S1 ends on a clk_div2
+       edge, and the message is built at lane load, so every snoop arrives
+       within 8 cycles in both phases.
      - ``test=latency`` (four sharers on one port, both phases)
    * - 6
      - A victim chosen in the same cycle as a later request's conflict check
@@ -95,7 +98,7 @@ their plusargs, and ``make model`` runs the protocol models.
        stated, so the throughput targets had no stated condition.
      - medium
      - The specification states the testbench's round trips and shows that
-       32 entries sustain both streams at them.
+       24 entries sustain both streams at them.
      - ``test=workload``, which prints the round trips beside the figures
    * - 10
      - A request that conflicts on its line holds the whole intake.
@@ -222,11 +225,12 @@ their plusargs, and ``make model`` runs the protocol models.
        its edge is taken a cycle early, and a response arrives 100 ps later
        than assumed, yet the block signs off clean.
      - high
-     - Every port also carries the difference between the neighbour's clock
+     - Every port also carries the offset between the neighbours' clock
        arrival and the block's mean, added to the inputs' latest arrival
-       and to the outputs' hold.
-     - functional constraints, timing at the slow and fast corners after
-       the clock tree and at sign-off
+       and to the outputs' hold. Row 28 gives how the offset is taken at
+       each corner.
+     - functional constraints, port timing at the slow and fast corners at
+       sign-off (runs 2 and 3)
    * - 24
      - A double-bit error poisons set 20 and stays in way 3. After software
        flushes the set and clears the flag, the next lookup finds the same
@@ -236,3 +240,69 @@ their plusargs, and ``make model`` runs the protocol models.
      - Clearing the flag writes the zero codeword into all eight ways of
        the set in one write slot, and the flag falls only after that write.
      - ``test=errors`` (poison clear and reuse of the set)
+   * - 25
+     - With the real dividers at the top level no snoop left the pins. In
+       zero-delay simulation a flop-divided clock rises one delta after
+       clk_core, so a clk_div2 register took the value that a clk_core
+       register received at the same edge, where silicon takes the old
+       value.
+     - critical
+     - Every clk_core register that a divided domain reads changes only at
+       clk_core edges that are not rising edges of that clock and drives it
+       with no other logic, with an assertion on each in sf_core. The first
+       two snoops of a port load from D3 when S1 ends on a clk_div2 edge, so
+       every snoop still arrives within 8 cycles.
+     - every testbench run at the top level, ``test=latency`` in both
+       phases, the assertions in sf_core (commit 014d055)
+   * - 26
+     - After a fatal port reset with a snoop in flight, the LINK_ERROR
+       completion of tag 39 reported 0 snoops while the partner had seen 1,
+       because the count came from the lookup's mask and not from the snoops
+       that left.
+     - medium
+     - The tracker counts each entry's snoops as they leave for the lanes,
+       including one already loaded when the fault is seen.
+     - ``test=reset_div2``, which failed in sign-off run 1 and passes from
+       commit 942aa2b on
+   * - 27
+     - RAS_DROPPED read unknown after power-up. The port units' outputs are
+       unknown until their domain's first clearing edge, and the core took
+       them as responses and credit overflows, whose records counted as
+       dropped.
+     - medium
+     - Responses and credit overflows are neither taken nor reported while
+       the clk_div2 domain is in reset.
+     - RAS_DROPPED compared with the model in every run, and the gate-level
+       runs from random and all-ones starts in sign-off run 3
+   * - 28
+     - With the neighbours' arrival fixed at 350 and 420 ps at every corner,
+       every output had to hold 170 to 220 ps after the block's own mean at
+       the fast corner, where the neighbours' trees are about 40% faster too.
+       Repair added about 11,700 hold buffers and the scan outputs missed
+       setup by 79.3 ps.
+     - high
+     - The neighbours' arrival is taken as the block's own mean scaled by
+       cap over planned slow-corner insertion (350/300 and 420/330), since
+       both trees use the same LVT cells. The integration notes ask the chip
+       team to confirm the fast-corner figure.
+     - sign-off runs 2 and 3, setup and hold met at SS and FF, with 2,128
+       hold buffers in run 3
+   * - 29
+     - Every gate-level run of the final netlist failed at its first cycle,
+       because the testbench expected scan_out low in functional mode, while
+       after stitching each bit is the last flop of its chain.
+     - low
+     - The value of scan_out in functional mode is not specified, and the
+       testbench does not judge it.
+     - gate-level runs of the final netlist, from sign-off run 3 on
+   * - 30
+     - In four-state simulation from an all-unknown start the divider flops
+       have no value until the phase load, so the snoop valids and the
+       AXI4-Lite and RAS outputs are unknown until R+2 to R+6, where the
+       interface requires them low from the clearing.
+     - low
+     - Open and listed. Silicon and a two-state start clock the divided
+       domains through reset, and a later rst_core_n clears them in time.
+       The specification states the limitation.
+     - the testbench's known failures, check_xprop from the edge at which
+       each domain runs

@@ -11,9 +11,10 @@ the floorplan and clock budgets in *sf_slice specification*.
 Placement
 =========
 
-The outline is a rectangle with the long edge to the north, set from the first
-synthesis and given in the LEF. The views allow any orientation, but the pin
-plan assumes R0. A mirrored instance needs its neighbours mirrored to match.
+The outline is a rectangle of 195.426 by 140.940 um with the long edge to the
+north, fixed at RTL freeze and given in the LEF. The views allow any
+orientation, but the pin plan assumes R0. A mirrored instance needs its
+neighbours mirrored to match.
 
 .. list-table::
    :header-rows: 1
@@ -48,12 +49,20 @@ the slice's pin and to the neighbours' clock pins at the same time. Inside the
 slice clk_core reaches its registers 300 to 340 ps after the pin, and the
 divided clocks reach their crossing registers within 40 ps of clk_core's mean.
 The crossing skew report handed over with the views gives the figures of the
-signed-off layout.
+handed-off layout.
 
 The neighbours are balanced to the insertion caps, with their clk_core
 registers at 350 ps after their pin and their divided-clock registers at 420
-ps. The slice's port constraints carry the difference between these and its own
-mean arrival, so a neighbour balanced otherwise must be timed again at the top.
+ps at the slow corner. The slice's port constraints carry the difference
+between the neighbours' arrival and its own mean arrival. At every corner they
+take the neighbours' arrival as the slice's own mean arrival scaled by cap over
+planned slow-corner insertion, 350/300 for clk_core and 420/330 for the divided
+clocks, because the neighbours' trees are built of the same LVT cells. The
+resulting figures, and how far they fall from the caps at the slow corner, are
+listed in *sf_slice specification*, section *Port budgets*. The chip team must
+confirm them, the fast-corner figures above all. A
+neighbour whose fast-corner arrival differs, or one balanced otherwise at the
+slow corner, needs new port budgets and a new timing run of the slice.
 
 The port controllers, the register master and the RAS consumer work on clk_div2
 or clk_div4, which the slice does not export. Each builds its divided clock
@@ -112,7 +121,8 @@ per lane after reset, and software can change it in CREDIT_LIMIT.
 Home agent
 ==========
 
-The home agent follows these rules:
+The home agent follows the rules of *sf_slice interface*, section *Home agent
+rules*, which are in short:
 
 - It sends a request only to the slice that PA[10:6] selects.
 - It sends no request for a line until the requester has acknowledged the
@@ -127,14 +137,21 @@ The home agent follows these rules:
   requester has acknowledged its grant. A completion with grant NONE may be
   acknowledged from the next cycle. Acknowledgements never wait on anything
   the slice does.
+- It writes the data of an EVICT from a dirty line to memory before it
+  forwards the request.
+
+The remote agents behind the CCIX ports answer every snoop from their cache
+state at that moment, as given in section *Remote agents* of the same
+document.
 
 The acknowledgement channel exists because a back-invalidation can otherwise
 overtake a grant. While a requester has not yet received its grant, the slice
 keeps the line's way out of victim choice, and only the acknowledgement tells
 it that the grant has arrived. A tracker entry stays busy until its
-acknowledgement, so a slow acknowledgement lowers throughput. The
-specification's tracker sizing assumes a grant round trip of at most 19 cycles
-for a stream of one request per cycle.
+acknowledgement, so a slow acknowledgement lowers throughput. With 24 entries
+the specification's tracker sizing sustains a stream of one request per cycle
+for a grant round trip of at most 11 cycles, and a stream of one update per two
+cycles for a snoop and grant round trip of at most 31 cycles together.
 
 Hand-off views
 ==============
@@ -146,7 +163,7 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - the signed-off layout, with the macros merged
+     - the final layout, with the macros merged
    * - LEF
      - outline, pins and obstructions for the top's placement and routing
    * - Liberty
@@ -183,4 +200,6 @@ The slice has eight scan chains, scan_in and scan_out 0 to 7 from west to east,
 shifted on scan_clk at 100 MHz with scan_mode and scan_en high. Each chain
 stays in one functional clock domain. scan_mode is static and must be low in
 functional operation. While the chains shift, every functional output toggles,
-so the neighbours must ignore the slice's outputs in shift mode.
+so the neighbours must ignore the slice's outputs in shift mode. In functional
+mode each scan_out bit shows the last flop of its chain, so scan_out must be
+left unused there.

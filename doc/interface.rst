@@ -80,7 +80,9 @@ Clocks, resets and scan
      - out
      - 8
      - scan_clk
-     - chain outputs, low until the chains are stitched
+     - chain outputs in shift mode. After stitching each bit is the last
+       flop of its chain, so its value in functional mode is not specified
+       (the RTL ties it low before stitching)
 
 Home agent
 ----------
@@ -279,8 +281,11 @@ Port timing
 
 Each budget is the largest input or output delay outside the block, as a share
 of its clock's period, counted from the block's mean clock arrival at its
-registers. The smallest delay is 0. Every input is driven by BUFx4_ASAP7_75t_R
-and every output carries 4 fF.
+registers. The smallest delay is 0. Every port also carries the offset between
+the neighbours' clock arrival and the block's own, which is derived in *sf_slice
+specification*, section *Port budgets*. An input may arrive that much later
+than its budget, and an output must hold that much longer. Every input is
+driven by BUFx4_ASAP7_75t_R and every output carries 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +512,10 @@ A miss that allocates takes the lowest-numbered invalid way that is not
 excluded, or else the pseudo-LRU way among the ways that are not excluded. A
 way is excluded while a live request entry of the same set holds it or a lookup
 ahead has chosen it. A request entry holds its way from its lookup until its
-acknowledgement if the lookup hit or allocated with status OK. When all eight
-ways are excluded the request is replayed (see *Same set* below).
+acknowledgement if and only if the lookup hit or allocated with status OK. A
+hit holds its way even when it writes nothing or leaves the entry invalid, and
+a held way that is invalid is still excluded. When all eight ways are excluded
+the request is replayed (see *Same set* below).
 
 When the chosen way holds a valid line, that line is the victim. The new line
 is written into the way at once, and a victim entry sends SNP_INVALIDATE,
@@ -523,7 +530,8 @@ Each set keeps seven pseudo-LRU bits in heap order. Bit 0 chooses between ways
 points the victim to the upper half. The victim is found from bit 0 downward,
 turning away from a half that has no way that is not excluded. Every lookup
 that hits or allocates with status OK sets the bits on its way's path to point
-away from that way. Reset clears the bits.
+away from that way. A replayed lookup and a miss that allocates nothing leave
+the bits as they are. Reset clears the bits.
 
 A double-bit error in any way of the set poisons the set. The lookup that finds
 it and every later lookup of a poisoned set complete with status POISON and
@@ -561,8 +569,14 @@ Completions
 Unless rst_core_n intervenes, every accepted request completes exactly once. It
 completes when its lookup has finished and every response to its snoops has
 arrived. A completion with status POISON, LINK_ERROR or OPCODE_ERROR carries
-grant NONE. In a LINK_ERROR completion the data bit and the snoop count report
-what was received and sent before the fatal reset.
+grant NONE.
+
+A LINK_ERROR completion reports what happened before the link was lost. Its
+snoop count is the number of the request's snoops that reached the CCIX pins.
+That includes a snoop that leaves at the first clk_div2 edge after the fatal
+reset is seen at S+1 (see *Resets*), because it was already loaded for that
+edge. Its data bit is set when a response that the slice took for the request
+was RSP_DATA.
 
 Every completion must be acknowledged. The home agent acknowledges it with one
 cycle of ha_ack_valid, with ha_ack_entry naming the completion's entry, after
@@ -635,7 +649,8 @@ Responses may use either lane, up to two per port per clk_div2 cycle, and all
 are taken. A response whose entry is not live, whose bit is not pending or
 whose kind is 3 is dropped and reported (LOST_RESPONSE). The kind of a response
 to a back-invalidation carries no outcome in the slice, since data moves
-outside it.
+outside it. While the clk_div2 domain is in reset no response is taken or
+reported.
 
 Credits
 =======
@@ -647,7 +662,8 @@ credit sampled at one clk_div2 edge is counted at the next and can be spent by
 a snoop that leaves at the edge after that. A credit that would raise the count
 above the lane's CREDIT_LIMIT field is dropped and reported (PROTOCOL, source
 1). The count is compared after the snoop that leaves at the same edge has
-spent its credit. A change of the limit never lowers the count, so while the
+spent its credit. No credit overflow is reported while the clk_div2 domain is
+in reset. A change of the limit never lowers the count, so while the
 count is at or above a new, lower limit every returned credit is dropped. A
 limit of 0 drops every credit, and the lane then sends nothing.
 
@@ -936,6 +952,9 @@ cleared.
 A domain that runs again from edge E samples its inputs and updates its outputs
 from E. After rst_core_n the first rising edge of both divided clocks is at
 R+2, and div2_phase and div4_phase are both high in the cycle that ends there.
+These rules hold in silicon and in two-state simulation from any start. A
+four-state simulation of the power-up reset differs, as given in *sf_slice
+specification*, section *Resets*.
 
 .. list-table::
    :header-rows: 1
@@ -985,11 +1004,12 @@ slice sees it at S+1, sets STATUS.link_fatal and raises LINK_FATAL. Intake
 closes from S+2 until rst_core_n. A request whose completion was already valid
 keeps it, and one whose responses had all arrived by S+1 may complete with OK.
 Every other accepted request, up to the last one taken at S+2, completes with
-LINK_ERROR. Victim entries retire without their responses. Snoops that have not
-left when the port units are cleared are dropped. A response that arrives after
-the fatal reset finds no waiting entry and is dropped, and it is reported as
-LOST_RESPONSE unless its port unit is in reset. For a response sampled within
-two clk_core cycles of S+1 it is free whether it is taken or dropped. The
+LINK_ERROR. Victim entries retire without their responses. Snoops still waiting
+in the tracker at S+1 are dropped, and a snoop that is already in an offer
+register leaves at the next clk_div2 edge. A response that arrives after the
+fatal reset finds no waiting entry and is dropped, and it is reported as
+LOST_RESPONSE unless the clk_div2 domain is in reset. For a response sampled
+within two clk_core cycles of S+1 it is free whether it is taken or dropped. The
 AXI4-Lite registers return to their reset values, and a register transfer in
 progress is lost, so the register master must be idle or reset with rst_div2_n.
 When the port units run again their credit counts are zero, and the link
@@ -1023,7 +1043,20 @@ the previous request for that line. It should pass that acknowledgement on no
 later than the next request for the line, since that request otherwise stalls
 intake until the acknowledgement arrives. ha_cpl_ready and ha_ack_valid never
 wait on ha_req_ready, so a tracker full of finished entries always drains.
-Every completion is acknowledged exactly once.
+Every completion is acknowledged exactly once. A completion with grant NONE
+leaves the requester nothing to acknowledge, so the home agent's ordering for
+that line ends at the completion handshake. The data of an EVICT from a dirty
+line travels with the request, and the home agent writes it to memory before it
+forwards the request to the slice.
+
+Remote agents
+-------------
+
+A remote agent answers every snoop from its cache state at that moment, also
+for a line that it is itself requesting. An upgrade that is invalidated before
+its grant arrives takes the line from the grant's data. The slice relies on no
+order among snoops and responses, within a port or between ports, and a
+completion follows every response of its entry.
 
 Same line
 ---------
