@@ -25,3 +25,14 @@ define layout
 	fi; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt
 endef
+
+# layout stage with settings in its environment: $(1) stage script in flow/,
+# $(2) build folder, $(3) name of the step and its log, $(4) settings
+define layout_with
+	@mkdir -p $(2)/logs
+	@start=$$(date +%s); \
+	if ! env $(4) laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl > $(2)/logs/$(3).log 2>&1; then \
+	    tail -40 $(2)/logs/$(3).log; exit 1; \
+	fi; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt
+endef
