@@ -112,3 +112,107 @@ ci:
 .PHONY: model
 model:
 	model/run.sh
+
+# clock tree, routing and the final layout
+# Each repair runs in one corner and one mode, as sign-off times them: the
+# tree and setup at the slow corner, hold at the fast corner in both modes.
+SESSION := flow/session.tcl $(COMMON)
+REPAIR_INPUTS := flow/repair.tcl constraints/shift.sdc $(SESSION)
+KLAYOUT_TECH := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/KLayout/asap7.lyt
+SIGNOFF_JOBS ?= 4
+
+.PHONY: cts route final gds views eco signoff
+
+cts: $(BUILD)/cts_shift.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/sf_slice_slow.lib $(BUILD)/views/sf_slice_typical.lib $(BUILD)/views/sf_slice_fast.lib \
+    $(BUILD)/views/sf_slice_func.sdc $(BUILD)/views/sf_slice_shift.sdc
+
+# one repair: $(1) from, $(2) to, $(3) corner, $(4) mode, $(5) checks, $(6) wires
+repair = $(call layout_with,repair,$(BUILD),$(2),REPAIR_FROM=$(1) REPAIR_TO=$(2) REPAIR_CORNER=$(3) REPAIR_MODE=$(4) REPAIR_CHECKS=$(5) REPAIR_WIRES=$(6))
+
+$(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
+	@$(STAMP) $@ -- $< flow/cts.tcl flow/clocks.tcl $(SESSION)
+
+$(BUILD)/cts_hold.sum: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ fast func hold placement -- $< $(REPAIR_INPUTS)
+
+$(BUILD)/cts_shift.sum: $(BUILD)/cts_hold.odb FORCE
+	@$(STAMP) $@ fast shift hold placement -- $< $(REPAIR_INPUTS)
+
+$(BUILD)/route.sum: $(BUILD)/cts_shift.odb FORCE
+	@$(STAMP) $@ -- $< flow/route.tcl $(SESSION)
+
+$(BUILD)/route_hold.sum: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ fast func hold global_routing -- $< $(REPAIR_INPUTS)
+
+$(BUILD)/route_shift.sum: $(BUILD)/route_hold.odb FORCE
+	@$(STAMP) $@ fast shift hold global_routing -- $< $(REPAIR_INPUTS)
+
+$(BUILD)/routed.sum: $(BUILD)/route_shift.odb FORCE
+	@$(STAMP) $@ -- $< flow/droute.tcl $(SESSION)
+
+$(BUILD)/final.sum: $(BUILD)/routed.odb FORCE
+	@$(STAMP) $@ -- $< flow/final.tcl $(SESSION)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call layout,cts,$(BUILD))
+
+$(BUILD)/cts_hold.odb: $(BUILD)/cts_hold.sum
+	$(call repair,cts,cts_hold,fast,func,hold,placement)
+
+$(BUILD)/cts_shift.odb: $(BUILD)/cts_shift.sum
+	$(call repair,cts_hold,cts_shift,fast,shift,hold,placement)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call layout,route,$(BUILD))
+
+$(BUILD)/route_hold.odb: $(BUILD)/route_hold.sum
+	$(call repair,route,route_hold,fast,func,hold,global_routing)
+
+$(BUILD)/route_shift.odb: $(BUILD)/route_shift.sum
+	$(call repair,route_hold,route_shift,fast,shift,hold,global_routing)
+
+$(BUILD)/routed.odb: $(BUILD)/routed.sum
+	$(call layout,droute,$(BUILD))
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/final.sum
+	$(call layout,final,$(BUILD))
+
+# GDS of the kit's cells with the SRAMs as empty instances, which have no layout
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+	@mkdir -p $(BUILD)/logs
+	klayout -zz -r flow/stream.py -rd def=$(BUILD)/final.def -rd gds=$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$$(echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
+	    -rd cells="$$(echo 'source flow/settings.tcl; puts [glob $$platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_*.gds]' | tclsh)" \
+	    -rd empty='fake.*' > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; rm -f $@; exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/final_picture.tcl
+	@mkdir -p $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
+
+# hand-off views, a session for each corner and each mode
+$(BUILD)/views/sf_slice_%.lib: $(BUILD)/final.def flow/views.tcl flow/clocks.tcl $(SESSION)
+	$(call layout_with,views,$(BUILD),views_$*,VIEW_CORNER=$*)
+
+$(BUILD)/views/sf_slice_%.sdc: $(BUILD)/final.def flow/constraints_view.tcl $(SESSION)
+	$(call layout_with,constraints_view,$(BUILD),constraints_$*,VIEW_MODE=$*)
+
+# a round of repair on sign-off's extraction, only where its report calls for one
+ECO_PARASITICS ?= build/signoff/sf_slice/parasitics
+
+eco: $(BUILD)/final.def
+	$(call layout_with,eco,$(BUILD),eco_slow,ECO_CORNER=slow ECO_PARASITICS=$(ECO_PARASITICS))
+	$(call layout_with,eco,$(BUILD),eco_fast,ECO_CORNER=fast ECO_PARASITICS=$(ECO_PARASITICS))
+	$(MAKE) $(BUILD)/final.gds $(BUILD)/final.png
+
+# every stage from the sources, the sign-off command and the project's own
+# checks, which run whatever the command's verdict
+signoff: final views
+	@status=0; \
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop || status=1; \
+	$(MAKE) check_floorplan || status=1; \
+	exit $$status

@@ -1,0 +1,191 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/session.tcl
+source flow/clocks.tcl
+
+load_session placed slow func placement
+
+# channel keep-outs
+# Global placement has left the pin channels at their density. The legalizer
+# takes even a soft blockage for a full one once cells move, and would empty
+# the channels, so the blockages go before anything is placed here.
+foreach blockage [[top_block] getBlockages] {
+    if {[$blockage getInstance] eq "NULL"} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# clock cells of the clock and reset unit
+# Global placement resized some of them, so each gets the LVT cell that its
+# wrapper names again and stays untouched from here on.
+set clock_cells {
+    u_clock_reset.u_root_mux.u_cell AO22x2_ASAP7_75t_L
+    u_clock_reset.u_root_mux.u_select_inverter INVx2_ASAP7_75t_L
+    u_clock_reset.u_div2_flop.u_cell DFFHQNx1_ASAP7_75t_L
+    u_clock_reset.u_div4_flop0.u_cell DFFHQNx1_ASAP7_75t_L
+    u_clock_reset.u_div4_flop1.u_cell DFFHQNx1_ASAP7_75t_L
+    u_clock_reset.u_div2_mux.u_cell AO22x2_ASAP7_75t_L
+    u_clock_reset.u_div2_mux.u_select_inverter INVx2_ASAP7_75t_L
+    u_clock_reset.u_div4_mux.u_cell AO22x2_ASAP7_75t_L
+    u_clock_reset.u_div4_mux.u_select_inverter INVx2_ASAP7_75t_L
+    u_clock_reset.u_div2_buffer.u_cell BUFx4_ASAP7_75t_L
+    u_clock_reset.u_div4_buffer.u_cell BUFx4_ASAP7_75t_L
+}
+
+# the end of the trunk: the free point nearest the core centre
+set core [[top_block] getCoreArea]
+set centre [free_point [microns [expr {([$core xMin] + [$core xMax]) / 2}]] [microns [expr {([$core yMin] + [$core yMax]) / 2}]]]
+lassign $centre trunk_x trunk_y
+puts "trunk end at [format %.2f $trunk_x] [format %.2f $trunk_y]"
+
+dict for {name master} $clock_cells {
+    set inst [[top_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock cell $name is missing"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    place_inst -name $name -location $centre -status PLACED
+    set_dont_touch [get_cells $name]
+}
+
+# the gates of the divider loops stand beside the divider flops, because a
+# divider flop drives its output net in series with the divided tree
+foreach name {u_clock_reset.u_div2_flop.u_cell u_clock_reset.u_div4_flop0.u_cell u_clock_reset.u_div4_flop1.u_cell} {
+    foreach pin {D QN} {
+        set net [[[[top_block] findInst $name] findITerm $pin] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $clock_cells [$inst getName]] && ![[$inst getMaster] isSequential]} {
+                place_inst -name [$inst getName] -location $centre -status PLACED
+            }
+        }
+    }
+}
+
+# trunk from the south pin
+# one buffer at the pin drives the trunk wire to the root multiplexer
+set trunk_cell BUFx12f_ASAP7_75t_L
+set root_mux [[top_block] findInst u_clock_reset.u_root_mux.u_cell]
+set pin_box [[[top_block] findBTerm clk_core] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set trunk_buffer [insert_buffer -buffer_cell $trunk_cell -net clk_core \
+    -location [list $pin_x [expr {[microns [$core yMin]] + 1.0}]] -buffer_name clock_trunk -net_name clock_trunk]
+set_dont_touch $trunk_buffer
+
+# divided trees apart from the clk_core tree
+# The root multiplexer drives the divider flops and the bypass multiplexers
+# alone, and one buffer beside it starts the clk_core tree, so the dividers
+# stay out of that tree's balance.
+set root_net [[$root_mux findITerm Y] getNet]
+set macro_clocks {}
+set core_sinks {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [dict exists $clock_cells [$inst getName]]} {
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clocks $iterm
+    } else {
+        lappend core_sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+}
+
+# SRAM clock pins leave the net before the tree and join it afterwards, or
+# the tree builder gives them a tree of their own
+foreach iterm $macro_clocks {
+    $iterm disconnect
+}
+
+set core_root_cell BUFx12f_ASAP7_75t_L
+set core_root [insert_buffer -buffer_cell $core_root_cell -load_pins $core_sinks \
+    -location [list [expr {$trunk_x + 1.0}] $trunk_y] -buffer_name clock_core_root -net_name clock_core_root]
+set_dont_touch $core_root
+set core_root_net [[[[top_block] findInst [get_full_name $core_root]] findITerm Y] getNet]
+
+detailed_placement
+check_placement
+
+# trees
+# skew is bounded, or the tree builder spends it on timing; the slew aim
+# leaves room under the 60 ps limit at the typical corner
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_cell BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 50
+set tree_nets [list [$core_root_net getName]]
+foreach name {u_clock_reset.u_div2_buffer.u_cell u_clock_reset.u_div4_buffer.u_cell} {
+    lappend tree_nets [[[[[top_block] findInst $name] findITerm Y] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf $clock_root_cell \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+set_propagated_clock [all_clocks]
+
+# SRAM clock pins join the clk_core tree one level above the leaf nearest to
+# them, each through a buffer of its own, so that they arrive with the
+# registers and add no load to a leaf net
+set sram_clock_cell BUFx12f_ASAP7_75t_L
+set sram_clock 0
+foreach iterm $macro_clocks {
+    set leaf_driver [[nearest_leaf $core_root_net $iterm] getFirstOutput]
+    set leaf_buffer [$leaf_driver getInst]
+    set parent [[lindex [lmap input [$leaf_buffer getITerms] { if {[$input isInputSignal]} { set input } else { continue } }] 0] getNet]
+    $iterm connect $parent
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $sram_clock_cell -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_sram_$sram_clock -net_name clock_sram_$sram_clock
+    puts "[get_full_name $pin] below [$parent getName]"
+    incr sram_clock
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# insertion of clk_core
+# The divided trees start a divider flop, a bypass multiplexer and a buffer
+# later, so clk_core is padded at its root, one small buffer at a time, until
+# its registers reach the low end of their window. The estimate here read 12
+# ps above sign-off's extraction of the same tree, so the floor stands that
+# much above 300 ps, with a little to spare.
+set clock_core_floor 315
+set clock_pad_cell BUFx2_ASAP7_75t_L
+set pads 0
+set pad_net $core_root_net
+while {[set core_mean [mean_arrival clk_core]] < $clock_core_floor} {
+    if {$pads >= 4} {
+        error "clk_core is still at $core_mean ps after $pads pad buffers"
+    }
+    set loads [lmap iterm [$pad_net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins $loads \
+        -location [list [expr {$trunk_x + 2.0}] $trunk_y] -buffer_name clock_core_pad -net_name clock_core_pad]
+    set_dont_touch $pad
+    set pad_net [[[[top_block] findInst [get_full_name $pad]] findITerm Y] getNet]
+    detailed_placement
+    estimate_parasitics -placement
+    incr pads
+}
+puts "clk_core mean insertion [format %.1f $core_mean] ps with $pads pad buffers"
+clock_report $reports/cts_clocks_tree.rpt
+
+# port budgets now follow the tree
+set clock_tree_built 1
+read_mode_constraints func
+estimate_parasitics -placement
+
+repair_electrical func
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+clock_report $reports/cts_clocks.rpt
+timing_summary $reports/cts_slow_func.rpt
+cell_summary $reports/cts_cells.rpt
+
+save_stage cts

@@ -1,0 +1,8 @@
+run,commit,reached,timing,clk_core_wns_ps,clk_core_tns_ps,clk_div2_wns_ps,clk_div4_wns_ps,hold_wns_ps,overflow_edges,over_reserve_edges,drc_markers,cell_area_um2,cells,record
+place_24,c6d29b5,placed,estimate SS,21.6,0.0,133.4,309.4,,,,,8781.9,60043,
+first_tree,c6d29b5,clock tree,estimate SS,47.4,0.0,150.7,209.6,13.0,,,,8962.5,61890,clock_tree.rst
+reserve_quarter,014d055,global route,estimate SS,,,,,,0,79,,,,global_route.rst
+signoff_1,014d055,sign-off,sign-off SS and FF,-79.3,-403.4,172.8,204.9,7.4,0,13,0,9985.6,72720,signoff_1.rst
+signoff_2,014d055,sign-off,sign-off SS and FF,46.8,0.0,146.6,209.8,3.4,0,3,0,9909.7,72189,signoff_2.rst
+signoff_3,b93c465,sign-off,sign-off SS and FF,42.8,0.0,290.5,214.8,5.4,0,6,0,9297.7,63518,signoff_3.rst
+eco_1,b93c465,ECO on sign-off parasitics,layout tool extraction SS and FF,34.1,0.0,294.1,216.5,13.1,0,,0,,,eco_1.rst
