@@ -210,9 +210,13 @@ eco: $(BUILD)/final.def
 
 # every stage from the sources, the sign-off command and the project's own
 # checks, which run whatever the command's verdict
+# Each step is a line of its own, because make -n still runs a line that
+# holds a recursive make, and would start the whole sign-off with it.
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
 signoff: final views
-	@status=0; \
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop || status=1; \
-	$(MAKE) check_floorplan || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) check_floorplan || echo "check_floorplan" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
