@@ -32,16 +32,6 @@ package sf_ref_pkg;
     return data;
   endfunction
 
-  // line address from a set and a tag index, slice bits fixed
-  function automatic logic [45:0] make_line(int set, int index, int slice);
-    logic [45:0] line;
-    line = '0;
-    line[4:0] = slice[4:0];
-    line[12:5] = set[7:0];
-    line[45:13] = 33'(index);
-    return line;
-  endfunction
-
   function automatic int popcount16(logic [15:0] value);
     int count;
     count = 0;

@@ -444,6 +444,10 @@ module sf_slice_tb;
     end
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    for (int s = 0; s < SETS; s++) begin
+      tag_salt[s] = {1'($urandom()), 32'($urandom())};
+      slice_salt[s] = 5'($urandom());
+    end
     $display("sf_slice_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
@@ -715,9 +719,24 @@ module sf_slice_tb;
   endtask
 
   // pools of lines
-  // the slice bits PA[10:6] vary, so that the tag compare covers them
+  // Every tag bit, the slice bits PA[10:6] included, takes random values, so that
+  // the tag compare and the check bits see all of them. The multiplier is odd, so
+  // the lines of one set stay distinct.
+  localparam logic [32:0] TAG_SPREAD = 33'h1_6a09_e667;
+  logic [32:0] tag_salt[SETS];
+  logic [4:0] slice_salt[SETS];
+
   function automatic logic [45:0] pool_line(int set, int index);
-    return make_line(set, index + 1, (7 * index + set) % 32);
+    logic [45:0] line;
+    line[45:13] = (33'(index + 1) * TAG_SPREAD) ^ tag_salt[set];
+    line[12:5] = 8'(set);
+    line[4:0] = 5'(7 * index + set) ^ slice_salt[set];
+    return line;
+  endfunction
+
+  // the same set with every tag bit inverted
+  function automatic logic [45:0] complement_line(logic [45:0] line);
+    return {~line[45:13], line[12:5], ~line[4:0]};
   endfunction
 
   // a hit that neither writes nor snoops: READ_SHARED by an agent already present
@@ -1011,6 +1030,71 @@ module sf_slice_tb;
     wait_idle("fill set", 4000);
   endtask
 
+  // one line per way, in way order when the set is empty, with agents[i] sharing way i
+  task automatic fill_set_owned(int set, int first_index, int agents[WAYS], bit serial);
+    for (int i = 0; i < WAYS; i++) begin
+      send(OP_READ_SHARED, agents[i], pool_line(set, first_index + i));
+      if (serial) begin
+        wait_requests("fill set", 2000);
+      end
+    end
+    wait_requests("fill set", 4000);
+  endtask
+
+  // every request completed and acknowledged, while victims may still wait for responses
+  task automatic wait_requests(string where, int limit);
+    int waited;
+    waited = 0;
+    while (!(request_queue.size() == 0 && board.idle())) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: requests did not finish in %0d cycles (%0d open, %0d unacknowledged)", where, limit, board.by_tag.num(), board.awaiting_ack.num()));
+        return;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic send_tagged(logic [3:0] opcode, int agent, logic [45:0] line, output logic [7:0] tag);
+    int queued;
+    queued = request_queue.size();
+    send(opcode, agent, line);
+    tag = (request_queue.size() > queued) ? request_tag(request_queue[$]) : 8'h00;
+  endtask
+
+  function automatic bit tag_completed(logic [7:0] tag);
+    for (int i = board.accepted_list.size() - 1; i >= 0; i--) begin
+      if (board.accepted_list[i].tag == tag) begin
+        return board.accepted_list[i].completed;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_victim(int set, string where, output logic [45:0] line, output int entry);
+    int waited;
+    waited = 0;
+    line = '0;
+    entry = -1;
+    while (entry < 0) begin
+      foreach (board.sets[set].victims[i]) begin
+        if (board.sets[set].victims[i].observed && !board.sets[set].victims[i].closed) begin
+          line = board.sets[set].victims[i].line;
+          entry = board.sets[set].victims[i].entry;
+        end
+      end
+      if (entry < 0) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 300) begin
+          fail($sformatf("%s: a miss into the full set %0d sent no back-invalidation", where, set));
+          return;
+        end
+      end
+    end
+  endtask
+
   task automatic test_hotset();
     logic [31:0] value;
     logic [31:0] stalls;
@@ -1215,8 +1299,327 @@ module sf_slice_tb;
       send(OP_READ_SHARED, 5, pool_line(set, 9));
       drain("same-set lookups");
     end
+
+    // exact victims when the pseudo-LRU points into a subtree whose ways are all held, once per node
+    // Agent 5 holds back its responses, so the read-unique hits on its lines keep their ways.
+    for (int node = 0; node < WAYS - 1; node++) begin
+      int set;
+      int agents[WAYS];
+      int touches[$];
+      logic [7:0] held;
+      logic [6:0] bits;
+      int exact_before;
+      set = 160 + node;
+      case (node)
+        0: begin
+          held = 8'h0f;
+          touches = '{4};
+        end
+        1: begin
+          held = 8'h03;
+          touches = '{2, 4};
+        end
+        2: begin
+          held = 8'h30;
+          touches = '{6, 0};
+        end
+        3: begin
+          held = 8'h01;
+          touches = '{1, 2, 4};
+        end
+        4: begin
+          held = 8'h04;
+          touches = '{3, 0, 4};
+        end
+        5: begin
+          held = 8'h10;
+          touches = '{5, 6, 0};
+        end
+        default: begin
+          held = 8'h40;
+          touches = '{7, 4, 0};
+        end
+      endcase
+      for (int way = 0; way < WAYS; way++) begin
+        agents[way] = held[way] ? 5 : 6;
+      end
+      fill_set_owned(set, 0, agents, 1);
+
+      // without the held ways the pseudo-LRU would choose one of them
+      bits = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        bits = plru_touch(bits, way);
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        if (held[way]) begin
+          bits = plru_touch(bits, way);
+        end
+      end
+      foreach (touches[i]) begin
+        bits = plru_touch(bits, touches[i]);
+      end
+      if (!held[plru_victim(bits, 8'hff)]) begin
+        fail($sformatf("the pseudo-LRU case of node %0d does not point into its held ways", node));
+      end
+
+      response_hold[5] = 1;
+      for (int way = 0; way < WAYS; way++) begin
+        if (held[way]) begin
+          send(OP_READ_UNIQUE, 7, pool_line(set, way));
+        end
+      end
+      foreach (touches[i]) begin
+        send(OP_READ_ONCE, 8, pool_line(set, touches[i]));
+      end
+      wait_sent();
+      wait_cycles(40);
+      exact_before = board.exact_victims;
+      send(OP_READ_SHARED, 8, pool_line(set, WAYS));
+      wait_sent();
+      wait_cycles(60);
+      response_hold[5] = 0;
+      drain($sformatf("pseudo-LRU node %0d", node));
+      if (board.exact_victims != exact_before + 1) begin
+        fail($sformatf("the model could not name the victim of the pseudo-LRU case of node %0d", node));
+      end
+    end
+
+    // a request for a victim line stalls, whichever entry the victim takes
+    // Back-invalidations to agent 15 stay unanswered, so every step leaves one more victim
+    // entry live and pushes the next victim one entry lower.
+    begin
+      bit met[64];
+      int met_count;
+      int owners[WAYS];
+      met_count = 0;
+      response_hold[15] = 1;
+      for (int step = 0; step < 20; step++) begin
+        logic [45:0] line;
+        int entry;
+        logic [7:0] tag;
+        logic [31:0] stalls_before;
+        logic [31:0] stalls_after;
+        for (int way = 0; way < WAYS; way++) begin
+          owners[way] = 14;
+        end
+        fill_set_owned(170 + step, 0, owners, 0);
+        response_hold[14] = 1;
+        send(OP_READ_UNIQUE, 1, pool_line(170 + step, WAYS));
+        wait_victim(170 + step, "victim entries", line, entry);
+        if (entry < 0) begin
+          break;
+        end
+        axi_read_raw(ADDR_STALLS, stalls_before);
+        send_tagged(OP_READ_SHARED, 2, line, tag);
+        wait_cycles(40);
+        axi_read_raw(ADDR_STALLS, stalls_after);
+        if (stalls_after - stalls_before < 20) begin
+          fail($sformatf("STALLS rose by %0d while a request waited on the victim in entry %0d", stalls_after - stalls_before, entry));
+        end
+        if (tag_completed(tag)) begin
+          fail($sformatf("a request for the victim line in entry %0d completed before its back-invalidations were answered", entry));
+        end
+        response_hold[14] = 0;
+        wait_requests("victim entries", 2000);
+        if (!met[entry]) begin
+          met[entry] = 1;
+          met_count++;
+        end
+
+        for (int way = 0; way < WAYS; way++) begin
+          owners[way] = 15;
+        end
+        fill_set_owned(190 + step, 0, owners, 0);
+        send(OP_READ_UNIQUE, 1, pool_line(190 + step, WAYS));
+        wait_victim(190 + step, "victim entries", line, entry);
+      end
+      response_hold[15] = 0;
+      drain("victim entries");
+      if (met_count < 16) begin
+        fail($sformatf("requests met victims in only %0d tracker entries", met_count));
+      end
+    end
+
+    // replays in every tracker entry
+    for (int round = 0; round < 26; round++) begin
+      replay_round(round % 13, (round < 13) ? 2 : 0, round);
+    end
+
+    // a retirement that lands while the lookup of its set is between D2 and S1
+    begin
+      int replayed_rounds;
+      replayed_rounds = 0;
+      for (int offset = 0; offset < 16; offset++) begin
+        bit replayed;
+        replay_window_round(offset, replayed);
+        replayed_rounds += int'(replayed);
+      end
+      if (replayed_rounds < 3 || replayed_rounds > 13) begin
+        fail($sformatf("%0d of 16 misses were replayed, so the retirement did not cross the lookup", replayed_rounds));
+      end
+    end
+
     check_registers("hotset");
     $display("FIGURE requests_held_in_full_tracker %0d", tracker_size);
+  endtask
+
+  // Two misses into a set whose eight ways are held are replayed and wait for a retirement
+  // in their set. Entries below them are parked on unanswered snoops, and temporary
+  // entries free up just before the misses arrive, so that the misses take the entries
+  // that the round names. The second miss has every tag bit of the first inverted.
+  localparam int REPLAY_SET = 210;
+  localparam int PARK_SET = 142;
+  localparam int BACKGROUND_SET = 156;
+  int background_index;
+
+  task automatic replay_round(int parked, int temporary, int round);
+    int agents[WAYS];
+    int set;
+    int waited;
+    logic [45:0] first_line;
+    logic [45:0] second_line;
+    logic [7:0] first_tag;
+    logic [7:0] second_tag;
+    logic [31:0] replays_before;
+    logic [31:0] replayed;
+    logic [31:0] replays_after;
+
+    set = REPLAY_SET + round;
+    for (int way = 0; way < WAYS; way++) begin
+      agents[way] = (way == 0) ? 4 : 5;
+    end
+    fill_set_owned(set, 0, agents, 0);
+    for (int i = 0; i < parked + temporary; i++) begin
+      send(OP_READ_SHARED, (i < parked) ? 10 : 11, pool_line(PARK_SET + i, round));
+    end
+    wait_requests("replay setup", 4000);
+
+    response_hold[4] = 1;
+    response_hold[5] = 1;
+    response_hold[10] = 1;
+    response_hold[11] = 1;
+    for (int i = 0; i < parked + temporary; i++) begin
+      send(OP_READ_UNIQUE, 9, pool_line(PARK_SET + i, round));
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      send(OP_READ_UNIQUE, 6, pool_line(set, way));
+    end
+    wait_sent();
+    wait_cycles(30);
+    response_hold[11] = 0;
+    wait_cycles(60);
+
+    // the same tag bits in every round, so that each entry sees both polarities
+    first_line = pool_line(REPLAY_SET, WAYS);
+    first_line[12:5] = 8'(set);
+    second_line = complement_line(first_line);
+    axi_read_raw(ADDR_REPLAYS, replays_before);
+    send_tagged(OP_READ_SHARED, 8, first_line, first_tag);
+    send_tagged(OP_READ_SHARED, 7, second_line, second_tag);
+    wait_sent();
+    wait_cycles(30);
+    axi_read_raw(ADDR_REPLAYS, replayed);
+    if (replayed - replays_before != 2) begin
+      fail($sformatf("round %0d: %0d replays of two misses into a set whose eight ways are held", round, replayed - replays_before));
+    end
+
+    // other sets retire request and victim entries meanwhile
+    for (int k = 0; k < 6; k++) begin
+      if (k % 2 == 0) begin
+        background_index++;
+        send(OP_READ_SHARED, k / 2, pool_line(BACKGROUND_SET, background_index));
+      end else begin
+        send(OP_READ_ONCE, 12 + k / 2, pool_line(BACKGROUND_SET, background_index - 1));
+      end
+      wait_cycles(12);
+    end
+    wait_cycles(40);
+    axi_read_raw(ADDR_REPLAYS, replays_after);
+    if (replays_after != replayed) begin
+      fail($sformatf("round %0d: REPLAYS rose from %0d to %0d while no entry of the replayed set retired", round, replayed, replays_after));
+    end
+
+    // one retirement in the set lets both misses finish while seven ways stay held
+    response_hold[4] = 0;
+    waited = 0;
+    while (!(tag_completed(first_tag) && tag_completed(second_tag)) && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail($sformatf("round %0d: a replayed miss did not complete after an entry of its set retired", round));
+    end
+    response_hold[5] = 0;
+    response_hold[10] = 0;
+    wait_requests("replay round", 4000);
+
+    // the replayed lines as the lookups left them
+    send(OP_READ_UNIQUE, 12, first_line);
+    send(OP_READ_UNIQUE, 13, second_line);
+    drain($sformatf("replay round %0d", round));
+  endtask
+
+  // The miss is accepted one cycle later in each round, while the entry that holds the
+  // only releasable way retires at a fixed time, so the retirement lands before, inside
+  // and after the miss's D2 to S1 window.
+  localparam int WINDOW_SET = 236;
+
+  task automatic replay_window_round(int offset, output bit replayed);
+    int agents[WAYS];
+    int set;
+    int waited;
+    int saved_grant_min;
+    int saved_grant_max;
+    int saved_ack_max;
+    logic [7:0] tag;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+
+    set = WINDOW_SET + offset;
+    for (int way = 0; way < WAYS; way++) begin
+      agents[way] = (way == 0) ? 4 : 5;
+    end
+    fill_set_owned(set, 0, agents, 0);
+    response_hold[4] = 1;
+    response_hold[5] = 1;
+    for (int way = 0; way < WAYS; way++) begin
+      send(OP_READ_UNIQUE, 6, pool_line(set, way));
+    end
+    wait_sent();
+    wait_cycles(30);
+    axi_read_raw(ADDR_REPLAYS, replays_before);
+
+    // fixed grant and acknowledgement delays fix the retirement time
+    saved_grant_min = grant_delay_min;
+    saved_grant_max = grant_delay_max;
+    saved_ack_max = ack_delay_max;
+    grant_delay_min = 2;
+    grant_delay_max = 2;
+    ack_delay_max = 0;
+    @(posedge clk_core);
+    response_hold[4] = 0;
+    wait_cycles(offset);
+    send_tagged(OP_READ_SHARED, 8, pool_line(set, WAYS), tag);
+    waited = 0;
+    while (!tag_completed(tag) && waited < 150) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 150) begin
+      fail($sformatf("offset %0d: the miss did not complete after an entry of its set retired", offset));
+    end
+    grant_delay_min = saved_grant_min;
+    grant_delay_max = saved_grant_max;
+    ack_delay_max = saved_ack_max;
+    axi_read_raw(ADDR_REPLAYS, replays_after);
+    if (replays_after - replays_before > 1) begin
+      fail($sformatf("offset %0d: the miss was replayed %0d times after one retirement", offset, replays_after - replays_before));
+    end
+    replayed = replays_after != replays_before;
+    response_hold[5] = 0;
+    wait_requests("replay window", 4000);
+    send(OP_READ_UNIQUE, 12, pool_line(set, WAYS));
+    drain($sformatf("replay window %0d", offset));
   endtask
 
   // credits withheld on one port while the others flow
@@ -1231,11 +1634,83 @@ module sf_slice_tb;
       end
     end
     random_traffic(lines, 200, 0);
-    credit_withhold[2] = 1;
-    random_traffic(lines, 300, 0);
-    wait_cycles(200);
-    credit_withhold[2] = 0;
-    drain("credits withheld");
+
+    // each port in turn, long enough that its snoop queue holds nearly every live entry
+    for (int port = 0; port < PORTS; port++) begin
+      credit_withhold[port] = 1;
+      random_traffic(lines, 250, 0);
+      wait_cycles(200);
+      credit_withhold[port] = 0;
+      drain($sformatf("credits withheld on port %0d", port));
+    end
+
+    // a snoop queue as deep as the tracker allows, on each port in turn
+    // The first batch uses up the credits that the lanes still hold, and the second waits.
+    for (int port = 0; port < PORTS; port++) begin
+      int requester;
+      requester = 4 * ((port + 1) % PORTS);
+      for (int i = 0; i < 44; i++) begin
+        send(OP_READ_SHARED, 4 * port + i % 4, pool_line(i % 22, port + PORTS * (i / 22)));
+        if (i % 3 == 0) begin
+          send(OP_READ_SHARED, 4 * port + (i + 1) % 4, pool_line(i % 22, port + PORTS * (i / 22)));
+        end
+      end
+      wait_idle("deep queue setup", 4000);
+      credit_withhold[port] = 1;
+      for (int i = 0; i < 44; i++) begin
+        send(OP_READ_UNIQUE, requester, pool_line(i % 22, port + PORTS * (i / 22)));
+      end
+      wait_cycles(150);
+      if (board.by_tag.num() < 20) begin
+        fail($sformatf("only %0d requests waited for snoops on port %0d", board.by_tag.num(), port));
+      end
+      credit_withhold[port] = 0;
+      drain($sformatf("deep queue on port %0d", port));
+    end
+
+    // every tracker entry collects responses on every port and lane while one agent of each
+    // port answers last, first as request entries and then as victim entries
+    round_trip_min = 4;
+    round_trip_max = 40;
+    for (int batch = 0; batch < 4; batch++) begin
+      int requester;
+      requester = 4 * batch + (batch + 1) % 4;
+      for (int agent = 0; agent < AGENTS; agent++) begin
+        for (int i = 0; i < 22; i++) begin
+          if (agent != requester) begin
+            send(OP_READ_SHARED, agent, pool_line(100 + i, batch));
+          end
+        end
+      end
+      for (int agent = 0; agent < AGENTS; agent++) begin
+        for (int i = 0; i < WAYS; i++) begin
+          send(OP_READ_SHARED, agent, pool_line(122 + batch, i));
+        end
+      end
+      wait_idle("broad sharers setup", 8000);
+      for (int port = 0; port < PORTS; port++) begin
+        response_hold[4 * port + batch] = 1;
+      end
+      for (int i = 0; i < 22; i++) begin
+        send(OP_READ_UNIQUE, requester, pool_line(100 + i, batch));
+      end
+      wait_sent();
+      wait_cycles(150);
+      for (int port = 0; port < PORTS; port++) begin
+        response_hold[4 * port + batch] = 0;
+      end
+      wait_requests("broad sharers", 4000);
+      for (int port = 0; port < PORTS; port++) begin
+        response_hold[4 * port + batch] = 1;
+      end
+      send(OP_READ_SHARED, requester, pool_line(122 + batch, WAYS));
+      send(OP_READ_SHARED, requester, pool_line(122 + batch, WAYS + 1));
+      wait_sent();
+      wait_cycles(150);
+      drain($sformatf("broad sharers %0d", batch));
+    end
+    round_trip_min = 4;
+    round_trip_max = 12;
 
     // four sharers on the withheld port
     for (int k = 0; k < 4; k++) begin
@@ -1282,23 +1757,49 @@ module sf_slice_tb;
     start_up();
     write_ctrl(1, 1);
 
-    // single flips at several positions, corrected and reported
-    for (int k = 0; k < 6; k++) begin
-      set = 200 + k;
-      fill_set_serial(set, 3, k);
-      inject((k * 23 + 5) % 64, 0);
-      axi_read(ADDR_STATUS, 32'h0000_4001, 32'h0000_4001, 2'b00, value);
-      send(OP_READ_SHARED, 9, pool_line(set, k % 3));
-      wait_idle("single error write", 2000);
-      send(OP_READ_ONCE, 10, pool_line(set, 2));
-      wait_idle("single error read", 2000);
-      if (k == 3) begin
-        write_ctrl(1, 0);
+    // single flips in every way, at every check bit and at random data bits, corrected and reported
+    for (int way = 0; way < WAYS; way++) begin
+      int extra_agent;
+      set = 200 + way;
+      fill_set_serial(set, WAYS, way);
+      extra_agent = (2 * way + 1) % AGENTS;
+      for (int k = 0; k < 12; k++) begin
+        int position;
+        position = (k < 8) ? 56 + k : int'($urandom_range(55));
+        if (way == 3 && k == 8) begin
+          write_ctrl(1, 0);
+        end
+        inject(position, 0);
+        axi_read(ADDR_STATUS, 32'h0000_4001, 32'h0000_4001, 2'b00, value);
+        // line i sits in way i; adding and dropping a second sharer writes it each time
+        send((k % 2 == 0) ? OP_READ_SHARED : OP_EVICT, extra_agent, pool_line(set, way));
+        wait_idle("single error write", 2000);
+        send(OP_READ_ONCE, 14, pool_line(set, (way + 1) % WAYS));
+        wait_idle("single error read", 2000);
       end
+      write_ctrl(1, 1);
     end
-    write_ctrl(1, 1);
     drain("single errors");
     check_registers("single errors");
+
+    // two flips in every way, one of them across the data and check bits and one across bits 63 and 0
+    for (int way = 0; way < WAYS; way++) begin
+      int position;
+      set = 208 + way;
+      fill_set_serial(set, way + 1, way);
+      position = (way == 0) ? 63 : ((way == 1) ? 55 : int'($urandom_range(63)));
+      inject(position, 1);
+      send(OP_READ_SHARED, 15, pool_line(set, way));
+      wait_idle("double error write", 2000);
+      send(OP_READ_ONCE, 14, pool_line(set, 0));
+      wait_idle("double error read", 2000);
+      board.flush_set(set);
+      axi_write(ADDR_POISON_CLEAR, 32'(set), 4'hf, 2'b00);
+      board.clear_poison(set);
+      send(OP_READ_UNIQUE, 13, pool_line(set, way));
+      drain("double error cleared");
+    end
+    check_registers("double errors");
 
     // two flips poison the set until software clears it
     set = 220;

@@ -102,7 +102,7 @@ module sf_tb_home_agent
         board.at(cycle);
         board.deliver(deliveries[i].request);
         ack.request = deliveries[i].request;
-        ack.due = cycle + random_range(0, 2);
+        ack.due = cycle + random_range(0, ack_delay_max);
         acks.push_back(ack);
         deliveries.delete(i);
         i--;

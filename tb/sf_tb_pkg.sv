@@ -25,6 +25,7 @@ package sf_tb_pkg;
   bit ack_hold;
   int grant_delay_min = 2;
   int grant_delay_max = 6;
+  int ack_delay_max = 2;
   int request_gap_percent = 0;
   int round_trip_min = 16;
   int round_trip_max = 16;
@@ -885,11 +886,13 @@ package sf_tb_pkg;
         end
       end
 
-      // a request whose line a lookup ahead evicts may be replayed, so later lookups can pass it
+      // A request whose line a lookup ahead evicts may be replayed, so later lookups can pass it.
+      // A request that completed before the first back-invalidation left never met that victim.
       foreach (set.victims[i]) begin
         sf_victim victim;
         victim = set.victims[i];
-        if (victim.line == request.line && (!victim.observed || victim.first_cycle + 8 > request.accept_cycle)) begin
+        if (victim.line == request.line && (!victim.observed || victim.first_cycle + 8 > request.accept_cycle)
+            && !(victim.observed && request.cpl_cycle < victim.first_cycle)) begin
           set.turbulent = 1;
         end
       end

@@ -142,7 +142,7 @@ module tb_port;
     if (seen_overflows[lane] != count || overflows[lane] != count) fail($sformatf("%s: lane %0d overflow pulses %0d, model %0d, expected %0d", name, lane, seen_overflows[lane], overflows[lane], count));
   endtask
 
-  // random traffic that keeps the contract: offer only with a credit
+  // random traffic that offers only with a credit
   task automatic random_traffic(input int count);
     for (int i = 0; i < count; i++) begin
       for (int lane = 0; lane < LANES; lane++) begin
