@@ -98,8 +98,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": null,
