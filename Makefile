@@ -213,10 +213,11 @@ eco: $(BUILD)/final.def
 # Each step is a line of its own, because make -n still runs a line that
 # holds a recursive make, and would start the whole sign-off with it.
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+SIGNOFF_FLAGS ?=
 
 signoff: final views
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check_floorplan || echo "check_floorplan" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi

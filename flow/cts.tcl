@@ -177,7 +177,8 @@ read_mode_constraints func
 estimate_parasitics -placement
 
 repair_electrical func
-repair_timing -setup -hold -hold_margin $hold_margin
+# the port buffers must stay, so repair removes no buffer
+repair_timing -setup -hold -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
 check_placement
 

@@ -26,9 +26,41 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# macros: their M4 supply pins join the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# directory macros: their M4 supply pins join the M5 straps that cross them
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $halo
+
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# payload macro
+# it draws eight times the directory macros' power per area, so it has a grid of
+# its own from M5 to M7 that meets the core's M8 straps over it. The core's
+# straps stop at its halo, and no VSS strap of the core's M7 crosses it.
+set payload_cells {}
+foreach inst [macros] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeregfile_* $master]} {
+        lappend payload_cells $master
+    }
+}
+if {![llength $payload_cells]} {
+    error "no payload macro for its power grid"
+}
+
+# the rows stop one placement halo from the macro, so the core's straps must
+# come closer than that, or the rails beside it lose their vias
+set payload_halo [expr {$macro_halo / 2}]
+define_pdn_grid -name payload -voltage_domains CORE -macro -cells [lsort -unique $payload_cells] \
+    -halo [list $payload_halo $payload_halo $payload_halo $payload_halo]
+
+add_pdn_stripe -grid payload -layer M5 -width 0.12 -pitch 0.72 -offset 0.34
+add_pdn_stripe -grid payload -layer M6 -width 0.288 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid payload -layer M7 -width 0.544 -pitch 2.16 -offset 0.5
+
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
+add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid payload -layers {M7 M8}
 
 pdngen
 
