@@ -221,3 +221,15 @@ signoff: final views
 	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check_floorplan || echo "check_floorplan" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
+
+# the floorplan check seen to fail: way 0 turned from its mirrored orientation
+fault_floorplan: $(BUILD)/placed.odb
+	@mkdir -p build/checks/faults
+	sed -E '/- u_core\.u_dir\.u_way0\.u_macro fakeram_256x64/ s/\) FN ;/) N ;/' $(BUILD)/placed.def > build/checks/faults/flipped_way0.def
+	@if PLACED_DEF=build/checks/faults/flipped_way0.def $(OPENROAD) scripts/check_floorplan.tcl > build/checks/faults/flipped_way0.log 2>&1; then \
+	    echo "FAIL fault_floorplan: the check passed a flipped macro"; exit 1; \
+	elif grep -q "FAIL macro" build/checks/faults/flipped_way0.log; then \
+	    echo "PASS fault_floorplan: the check rejects a flipped macro"; \
+	else \
+	    tail -5 build/checks/faults/flipped_way0.log; echo "FAIL fault_floorplan: the check failed for another reason"; exit 1; \
+	fi

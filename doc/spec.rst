@@ -989,7 +989,8 @@ checks, whatever the command's verdict. The own checks print PASS or FAIL, and
 each fails on a missing input, an unparsed line or a tool that does not finish.
 Each of check_clocks, check_slvt, check_scan, check_xprop and equiv has a fault
 target (``make -f checks.mk check_faults``) that plants a bad input and passes
-only when the check rejects it. check_floorplan has no such target yet.
+only when the check rejects it. check_floorplan has its own, ``make
+fault_floorplan``, which turns one mirrored directory macro back to R0.
 
 check_xprop judges each output from the edge at which its domain runs (R+8 for
 clk_div2, R+14 for clk_div4), so it passes where the testbench's stricter rule
