@@ -13,31 +13,31 @@ machine as a whole never used more than 14.6 GB.
 Failing checks
 --------------
 
-=============  ==============================================  ========================================
-Check          Item and figure                                 Cause
-=============  ==============================================  ========================================
-bench          ``run/test=reset_div2``: LINK_ERROR completion   RTL or testbench after the clock-domain
-               of tag 39 counts 0 snoops, 1 was seen            fix, not the layout
-coverage       cannot run while ``test=reset_div2`` fails       as bench
-mutants        Yosys cannot elaborate the RTL                   the design's file list lacks
-                                                                ``rtl/sf_trk_first_one.sv``
-rtl            read_slang: design elaboration failed            as mutants
-gatesim        synthesized netlist: ``reset_div2`` and          as bench
-               ``reset_all`` fail from every start
-gatesim        final netlist: every run fails at cycle 1,       the testbench expects scan_out low in
-               ``scan_out is 11101011 in functional mode``      functional mode, but after stitching
-                                                                each bit is the last flop of a chain
-power, ir      the workload fails on the final netlist          as the gatesim of the final netlist
-structure      124 unread inputs not listed                     AXI byte offsets and protection, the
-                                                                ignored response bits and the reserved
-                                                                request bits, now under ``[[allow]]``
-electrical     ``slew/func/SS`` and ``slew/shift/SS``: 44 pins  the scan_en tree, which repair after
-               over 320 ps, worst 385.5 ps at                   the tree left alone because scan_en is
-               ``load_slew22447/A``                             under case analysis
-slack          ``output_setup/func/SS``: -79.3 ps at            hold chains on the scan outputs, see
-               scan_out[7], 8 endpoints, 403 ps in all          below
-record         runs/signoff.csv has no row                      written once the run passes
-=============  ==============================================  ========================================
+==========  ===============================================  =======================================
+Check       Item and figure                                  Cause
+==========  ===============================================  =======================================
+bench       ``run/test=reset_div2``: LINK_ERROR completion   RTL or testbench after the clock-domain
+            of tag 39 counts 0 snoops, 1 was seen            fix, not the layout
+coverage    cannot run while ``test=reset_div2`` fails       as bench
+mutants     Yosys cannot elaborate the RTL                   the design's file list lacks
+                                                             ``rtl/sf_trk_first_one.sv``
+rtl         read_slang: design elaboration failed            as mutants
+gatesim     synthesized netlist: ``reset_div2`` and          as bench
+            ``reset_all`` fail from every start
+gatesim     final netlist: every run fails at cycle 1,       the testbench expects scan_out low in
+            ``scan_out is 11101011 in functional mode``      functional mode, but after stitching
+                                                             each bit is the last flop of a chain
+power, ir   the workload fails on the final netlist          as the gatesim of the final netlist
+structure   124 unread inputs not listed                     AXI byte offsets and protection, the
+                                                             ignored response bits and the reserved
+                                                             request bits, now under ``[[allow]]``
+electrical  ``slew/func/SS`` and ``slew/shift/SS``: 44 pins  the scan_en tree, which repair after
+            over 320 ps, worst 385.5 ps at                   the tree left alone because scan_en is
+            ``load_slew22447/A``                             under case analysis
+slack       ``output_setup/func/SS``: -79.3 ps at            hold chains on the scan outputs, see
+            scan_out[7], 8 endpoints, 403 ps in all          below
+record      runs/signoff.csv has no row                      written once the run passes
+==========  ===============================================  =======================================
 
 The failing setup paths all end at scan_out in functional mode, where the
 constraints time the chain outputs on clk_core. Each carries 16 or 17 hold
@@ -68,21 +68,21 @@ corners, macros, routing, exceptions, constrained, clocks, sdc, drc and goals
 passed. drc found no marker beyond the kit's stock ones (40,539), and the
 router's checker none.
 
-=============================  ===========
-Figure                         Run 1
-=============================  ===========
-clk_core mean arrival, SS      297.6 ps
-clk_div2 mean arrival, SS      328.7 ps
-clk_div4 mean arrival, SS      295.4 ps
-longest clock latency          337.8 ps (scan_clk, shift, SS)
-port skew                      60.9 ps
-setup slack                    -79.3 ps (func, SS)
-hold slack                     7.4 ps (func, FF)
-placed cells                   72,720
-cell area                      9,985.6 um2
-utilization                    61.1%
-wire length                    629,634 um
-=============================  ===========
+=========================  ==============================
+Figure                     Run 1
+=========================  ==============================
+clk_core mean arrival, SS  297.6 ps
+clk_div2 mean arrival, SS  328.7 ps
+clk_div4 mean arrival, SS  295.4 ps
+longest clock latency      337.8 ps (scan_clk, shift, SS)
+port skew                  60.9 ps
+setup slack                -79.3 ps (func, SS)
+hold slack                 7.4 ps (func, FF)
+placed cells               72,720
+cell area                  9,985.6 um2
+utilization                61.1%
+wire length                629,634 um
+=========================  ==============================
 
 Fixes for the next run
 ----------------------

@@ -19,19 +19,19 @@ Failing checks
 ==========  ================================================  ==========================================
 Check       Item and figure                                   Cause
 ==========  ================================================  ==========================================
-electrical  ``slew/func/SS`` and ``slew/shift/SS``: 28 pins    a 16-load net of the scan_en tree behind
-            over 320 ps, worst 409.2 ps at the SE pin of       ``rebuffer200`` (INVx2), which repair left
-            ``u_core.u_snoop.g_port[3].u_port.offer_data``     alone because the net is constant in both
+electrical  ``slew/func/SS`` and ``slew/shift/SS``: 28 pins   a 16-load net of the scan_en tree behind
+            over 320 ps, worst 409.2 ps at the SE pin of      ``rebuffer200`` (INVx2), which repair left
+            ``u_core.u_snoop.g_port[3].u_port.offer_data``    alone because the net is constant in both
                                                               modes
-ir          ``drop/VDD`` 3.45% (24.1 mV), ``drop/VSS`` 3.55%   the tracker SRAM's supply node at (160.5,
-            (24.9 mV), limit 3%                                73.0) um; the worst cell reads 1.07%
-gatesim     ``final/test=hotset`` from every start: the        not found; the synthesized netlist passes,
-            model could not name the victim of the             and rtl and equiv prove the final netlist
-            pseudo-LRU case of nodes 3 to 6                    equal to the RTL and to synthesis
-mutants     22 of 30 caught (73.3%, at least 85%)              testbench; the first survivor is
+ir          ``drop/VDD`` 3.45% (24.1 mV), ``drop/VSS`` 3.55%  the tracker SRAM's supply node at (160.5,
+            (24.9 mV), limit 3%                               73.0) um; the worst cell reads 1.07%
+gatesim     ``final/test=hotset`` from every start: the       not found; the synthesized netlist passes,
+            model could not name the victim of the            and rtl and equiv prove the final netlist
+            pseudo-LRU case of nodes 3 to 6                   equal to the RTL and to synthesis
+mutants     22 of 30 caught (73.3%, at least 85%)             testbench; the first survivor is
                                                               ``ack_retire_set == set`` stuck at 0 in
                                                               ``rtl/sf_tracker.sv:390``
-record      no row in runs/signoff.csv                         written once the run passes
+record      no row in runs/signoff.csv                        written once the run passes
 ==========  ================================================  ==========================================
 
 The slew miss came from ``repair_design -case_ports``, which buffers the
@@ -55,23 +55,23 @@ lock, placement, size, structure, grid, design, crossings, lvs, equiv, rtl,
 parasitics, slack, corners, macros, bench, power, coverage, routing,
 exceptions, constrained, clocks, sdc, drc and goals.
 
-=============================  ============
-Figure                         Run 3
-=============================  ============
-clk_core mean arrival, SS      319.9 ps
-clk_div2 mean arrival, SS      327.6 ps
-clk_div4 mean arrival, SS      297.6 ps
-port skew                      80.7 ps
-setup slack, func SS           42.8 ps (clk_core), 290.5 (clk_div2), 214.8 (clk_div4)
-hold slack, func FF            8.5 ps (clk_core), 11.8 (clk_div2), 14.6 (clk_div4)
-hold slack, shift FF           5.4 ps
-power, workload                56.3 mW, of it 39.7 mW in the macros
-IR drop                        3.55% (24.9 mV)
-placed cells                   63,518
-cell area                      9,297.7 um2
-utilization                    58.0%
-wire length                    634,175 um
-=============================  ============
+=========================  ======================================================
+Figure                     Run 3
+=========================  ======================================================
+clk_core mean arrival, SS  319.9 ps
+clk_div2 mean arrival, SS  327.6 ps
+clk_div4 mean arrival, SS  297.6 ps
+port skew                  80.7 ps
+setup slack, func SS       42.8 ps (clk_core), 290.5 (clk_div2), 214.8 (clk_div4)
+hold slack, func FF        8.5 ps (clk_core), 11.8 (clk_div2), 14.6 (clk_div4)
+hold slack, shift FF       5.4 ps
+power, workload            56.3 mW, of it 39.7 mW in the macros
+IR drop                    3.55% (24.9 mV)
+placed cells               63,518
+cell area                  9,297.7 um2
+utilization                58.0%
+wire length                634,175 um
+=========================  ======================================================
 
 Fixes for the next run
 ----------------------
