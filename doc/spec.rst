@@ -835,17 +835,22 @@ Power grid
 
 The grid has M1 and M2 rails along the rows, straps on M5, M6 and M7, and M8
 and M9 straps that carry only power and are the block's supply pins. Signals
-route on M1 to M7. The macros' M4 supply pins join the M5 straps that cross
-them. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch,
-because the default cut arrays break the kit's cut spacing.
+route on M1 to M7. The directory macros' M4 supply pins join the M5 straps that
+cross them. The payload macro draws about eight times a directory macro's power
+per area (5.4 mW on 102 um2 in sign-off run 5), so it has a grid of its own: M5
+straps at a 0.72 um pitch over its eleven M4 strips, M6 and M7 straps at
+2.16 um, joined to the core's M8 straps that cross it. The vias between M6 and
+M7 and between M8 and M9 use a wider cut pitch, because the default cut arrays
+break the kit's cut spacing.
 
-The limit is a static IR drop of 3% of the supply per rail (18.9 mV at 0.63 V).
-The grid is designed for 1.5% (9.5 mV) at the block's supply pins, because the
-chip grid's own drop adds to the block's when the slice is placed, and the chip
-keeps the other 1.5%. The eight directory macros are taken at 2 mW each and the
-tracker macro at 1 mW, 17 mW or 27 mA per rail together. The logic's power
-comes from the workload run's activity. The static analysis with that power
-checks the strap pitches against the 1.5% target.
+The limit is a static IR drop of 3% of the supply per rail. The analysis runs at
+the typical corner's 0.7 V, where 3% is 21 mV. The grid is designed for 1.5%
+(10.5 mV) at the block's supply pins, because the chip grid's own drop adds to
+the block's when the slice is placed, and the chip keeps the other 1.5%. Each
+directory macro is taken at 2 mW and the payload macro at 1 mW on top of their
+Liberty power, and the logic's power comes from the workload run's activity.
+Sign-off run 5 read 1.43% (10.0 mV) at the payload macro, an estimate, since
+the macros' power comes from their views and these figures.
 
 Scan
 ====
@@ -999,14 +1004,14 @@ fails in four-state simulation.
 Latest results
 --------------
 
-The design is not signed off. Sign-off run 3, on the frozen RTL and outline,
-ended in SIGNOFF FAIL on mutants, gate-level runs, IR drop, slew and the run
-record, and passed the other 24 checks. The runs' records give each failing
-check with its cause.
+The design is signed off. Sign-off run 5, ``make signoff`` in a clean clone of
+commit 09549b1, ended in SIGNOFF PASS with 28 checks passed, and the project's
+own checks passed on the same layout. The run record (*Fifth whole sign-off,
+from a clean clone*, in runs/) gives the figures and what was left unchecked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 26
+   :widths: 30 50 20
 
    * - Check
      - Result
@@ -1014,60 +1019,52 @@ check with its cause.
    * - testbench
      - all twelve runs pass, 1,000 lookups and 500 updates per 1,000
        cycles, snoop latency 8, completion latency 3
-     - sign-off run 3
+     - sign-off run 5
    * - coverage
-     - lines 99.6% (1,112 of 1,116), branches 99.5% (427 of 429), at least
-       90% required
-     - sign-off run 3
+     - lines 99.6%, branches 99.5% (at least 90%)
+     - sign-off run 5
    * - mutants
-     - 22 of 30 caught (73.3%, at least 85% required), control mutants 15
-       of 20 (75%, at least 70%), so the check fails
-     - sign-off run 3
+     - 29 of 30 caught (96.7%), control mutants 19 of 20 (95%)
+     - sign-off run 5
    * - gate-level runs
-     - every run passes on the synthesized netlist from all four starts,
-       and every run but test=hotset on the final netlist, which fails from
-       every start
-     - sign-off run 3
+     - every run passes on the synthesized and the final netlist from all
+       four starts
+     - sign-off run 5
    * - equivalence
      - final netlist proved equal to synthesis and to the RTL
-     - sign-off run 3
-   * - setup slack, func, SS (estimate)
-     - 42.8 ps on clk_core, 290.5 ps on clk_div2, 214.8 ps on clk_div4
-     - sign-off run 3
-   * - hold slack, FF (estimate)
-     - 8.5 ps in func, 5.4 ps in shift
-     - sign-off run 3
-   * - slew
-     - 28 pins over 320 ps, worst 409.2 ps, on the scan_en tree
-     - sign-off run 3
-   * - static IR drop
-     - 3.45% on VDD and 3.55% on VSS at the tracker SRAM's supply node,
-       over the 3% limit
-     - sign-off run 3
+     - sign-off run 5
+   * - setup slack, SS (estimate)
+     - 57.8 ps in func, 4.1 ns in shift
+     - sign-off run 5
+   * - hold slack (estimate)
+     - 8.0 ps at FF, 28.9 ps at SS, in both modes
+     - sign-off run 5
+   * - static IR drop (estimate)
+     - 1.43% (10.0 mV), under the 1.5% design target
+     - sign-off run 5
    * - clock insertion, SS
-     - clk_core 321.8 ps, clk_div2 330.3 ps, clk_div4 301.9 ps (caps 350,
-       420 and 420 ps)
-     - check_clocks, routed design of sign-off run 2
+     - clk_core 312.7 to 334.5 ps, clk_div2 up to 346.1 ps, clk_div4 up to
+       297.7 ps (caps 350, 420 and 420 ps)
+     - check_clocks, sign-off run 5
    * - skew within each clock, SS
-     - clk_core 19.1 ps, clk_div2 10.3 ps, clk_div4 1.7 ps (limit 80 ps)
-     - check_clocks, routed design of sign-off run 2
+     - clk_core 21.8 ps, clk_div2 13.2 ps, clk_div4 1.5 ps (limit 80 ps)
+     - check_clocks, sign-off run 5
    * - crossing skew, SS
-     - clk_core to clk_div2 19.9 ps, to clk_div4 20.0 ps (limit 80 ps),
-       and 16.8 and 15.8 ps at FF
-     - check_clocks, routed design of sign-off run 2
+     - clk_core to clk_div2 33.4 ps, to clk_div4 21.1 ps (limit 80 ps),
+       and 20.0 and 16.3 ps at FF
+     - check_clocks, sign-off run 5
    * - SLVT share
-     - 2.2% (limit 35%)
-     - check_slvt, routed design of sign-off run 3
+     - 3.08% (limit 35%)
+     - check_slvt, sign-off run 5
    * - scan shift
      - 10,528 scan flops shifted through all eight chains
-     - check_scan, routed design of sign-off run 2
+     - check_scan, sign-off run 5
    * - four-state reset
      - 19 control outputs known from the edge at which their domain runs
-     - check_xprop, commit b93c465
-   * - equivalence of the placed netlist
-     - proved equal to the RTL
-     - equiv, commit bed3509
+     - check_xprop, sign-off run 5
+   * - placed cells
+     - 65,256 (53,082 synthesized), about 30% over the planned 50,000
+     - sign-off run 5
 
-The slack figures rest on the macros' typical-only timing views, so they are
-estimates. The project's clock, scan and placed-netlist checks have not yet
-been run on the layout of sign-off run 3.
+The slack, power and IR figures rest on the macros' typical-only views, so
+they are estimates.

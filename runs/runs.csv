@@ -8,3 +8,4 @@ signoff_3,b93c465,sign-off,sign-off SS and FF,42.8,0.0,290.5,214.8,5.4,0,6,0,929
 eco_1,b93c465,ECO on sign-off parasitics,layout tool extraction SS and FF,34.1,0.0,294.1,216.5,13.1,0,,0,,,eco_1.rst
 signoff_4,b93c465,sign-off,sign-off SS and FF,48.3,0.0,281.2,225.2,7.6,0,4,0,9300.7,63583,signoff_4.rst
 ir_grid,4a474f0,sign-off layout and timing checks,sign-off SS and FF,60.9,0.0,261.9,192.3,10.1,,,0,9184.6,63441,ir_grid.rst
+signoff_5,09549b1,sign-off from a clean clone,sign-off SS and FF,57.8,0.0,,,8.0,0,,0,9302.9,65256,signoff_5.rst
