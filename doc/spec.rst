@@ -640,6 +640,13 @@ report, a review or a failing test. Sign-off runs 1 and 2 read a layout of the
 RTL of commit 014d055, whose synthesis gave a slightly smaller core of 190.35
 by 136.08 um.
 
+.. figure:: images/sf_slice_placement.png
+   :width: 480
+   :alt: detailed placement of sf_slice
+
+   The placed design of commit 3748d3a, from the flow through detailed
+   placement as CI runs it.
+
 Regions and pins
 ----------------
 
