@@ -640,6 +640,12 @@ report, a review or a failing test. Sign-off runs 1 and 2 read a layout of the
 RTL of commit 014d055, whose synthesis gave a slightly smaller core of 190.35
 by 136.08 um.
 
+Since the freeze the floorplan sets the core and die to these figures, which
+are a goal of the specification's limits (die area 27,543 to 27,544 um2), and
+no longer sizes them from the netlist. A later netlist, spare cells included,
+then changes only the starting utilization, which the floorplan report gives
+and the floorplan check holds to 54% within half a point.
+
 .. figure:: images/sf_slice_placement.png
    :width: 480
    :alt: detailed placement of sf_slice

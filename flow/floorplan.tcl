@@ -7,7 +7,7 @@ read_verilog $build/synth.v
 link_design $design
 read_constraints
 
-# outline from the starting utilization, scan flops counted at their twins' size
+# starting utilization in the frozen outline, scan flops counted at their twins' size
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[top_block] getInsts] {
@@ -23,9 +23,6 @@ foreach inst [[top_block] getInsts] {
     set cell_area [expr {$cell_area + [master_area $twin]}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $starting_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

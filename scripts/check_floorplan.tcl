@@ -26,6 +26,8 @@ read_kit_lefs
 read_def $placed_def
 set die [[top_block] getDieArea]
 set core [[top_block] getCoreArea]
+set frozen_width $core_width
+set frozen_height $core_height
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
@@ -59,6 +61,15 @@ if {![near $core_width [expr {$aspect_ratio * $core_height}] [expr {0.01 * $core
     fault "core $core_width x $core_height um is not $aspect_ratio:1 with the north edge long"
 }
 puts "core [format %.3f $core_width] x [format %.3f $core_height] um"
+if {![near $core_width $frozen_width 0.0005] || ![near $core_height $frozen_height 0.0005]} {
+    fault "core $core_width x $core_height um is not the frozen $frozen_width x $frozen_height um"
+}
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {![near $die_width [expr {$frozen_width + 2 * $core_margin}] 0.0005] ||
+    ![near $die_height [expr {$frozen_height + 2 * $core_margin}] 0.0005]} {
+    fault "die $die_width x $die_height um is not the frozen outline"
+}
 
 # directory macros: two rows of four, pin edges facing across shared channels
 set sram_boxes {}

@@ -14,6 +14,7 @@ top_supply_layer = "M9"
 
 [power.macro_mw]
 fakeram_256x64 = 2.0
+fakeregfile_32x46 = 1.0
 
 # clocks, functional mode
 [[timing.clock]]
@@ -95,6 +96,12 @@ output_pct = [0, 50]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# outline frozen at RTL freeze: die 195.426 by 140.940 um
+[[goal]]
+figure = "die_area_um2"
+min = 27543.0
+max = 27544.0
 
 # throughput, from the workload run
 [[goal]]

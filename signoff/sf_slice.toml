@@ -24,7 +24,6 @@ model = ["sim/fakeregfile_32x46.v"]
 
 [power]
 mode = "func"
-macro_mw.fakeregfile_32x46 = 1.0
 
 [[inserted]]
 hold = { scan_en = 0 }
