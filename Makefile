@@ -116,7 +116,7 @@ model:
 # clock tree, routing and the final layout
 # Each repair runs in one corner and one mode, as sign-off times them: the
 # tree and setup at the slow corner, hold at the fast corner in both modes.
-SESSION := flow/session.tcl $(COMMON)
+SESSION := flow/session.tcl constraints/clock_means.tcl $(COMMON)
 REPAIR_INPUTS := flow/repair.tcl constraints/shift.sdc $(SESSION)
 KLAYOUT_TECH := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/KLayout/asap7.lyt
 SIGNOFF_JOBS ?= 4
@@ -218,7 +218,7 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop check_budget equiv || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check_floorplan || echo "check_floorplan" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 

@@ -16,12 +16,12 @@ SCAN_DATABASE := $(firstword $(wildcard $(FLOW)/final.odb) $(FLOW)/placed.odb)
 SLVT_DEF := $(firstword $(wildcard $(FLOW)/final.def) $(FLOW)/placed.def)
 EQUIV_DATABASE := $(FLOW)/placed.odb
 
-.PHONY: checks check_clocks check_slvt check_scan check_xprop equiv
-.PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_equiv
+.PHONY: checks check_clocks check_slvt check_scan check_xprop check_budget equiv clock_means
+.PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_equiv
 
-checks: check_clocks check_slvt check_scan check_xprop equiv
+checks: check_clocks check_slvt check_scan check_xprop check_budget equiv
 
-check_faults: fault_clocks fault_slvt fault_scan fault_xprop fault_equiv
+check_faults: fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_equiv
 
 $(CELL_MODELS): scripts/kit_models.sh
 	@scripts/kit_models.sh $@
@@ -76,6 +76,87 @@ fault_clocks:
 	    exit 1; \
 	fi; \
 	echo "PASS fault_clocks: check_clocks fails on a register clocked eight buffers late"
+
+# mean clock arrival of the final layout at SS and FF: $(1) database, $(2) folder
+define clock_means
+mkdir -p $(2); \
+rm -f $(2)/ss.txt $(2)/ff.txt; \
+for corner in slow fast; do \
+    table=$(2)/$$(echo $$corner | cut -c1)$$(echo $$corner | cut -c1).txt; \
+    if ! env MEANS_DATABASE=$(1) MEANS_CORNER=$$corner MEANS_TABLE=$$table \
+        $(call LAYOUT_SCRIPT,scripts/clock_means.tcl,$(2)/$$corner.log); then \
+        tail -5 $(2)/$$corner.log; \
+        echo "FAIL check_budget: the $$corner measurement of $(1) did not finish"; \
+        exit 1; \
+    fi; \
+done
+endef
+
+# the committed slow-corner means, against which the port budgets scale the
+# neighbours' arrival, held to the built tree
+MEANS_FILE ?= constraints/clock_means.tcl
+
+check_budget:
+	@if [ ! -f $(FLOW)/final.odb ]; then \
+	    echo "FAIL check_budget: $(FLOW)/final.odb does not exist"; \
+	    exit 1; \
+	fi; \
+	$(call clock_means,$(FLOW)/final.odb,$(CHECKS)/means); \
+	$(PYTHON) scripts/clock_means.py check $(MEANS_FILE) $(CHECKS)/means/ss.txt $(CHECKS)/means/ff.txt
+
+# the budget check seen to fail: a committed clk_div4 mean 10 ps early
+fault_budget:
+	@if [ ! -f $(CHECKS)/means/ss.txt ]; then \
+	    echo "FAIL fault_budget: run check_budget first"; \
+	    exit 1; \
+	fi; \
+	mkdir -p $(CHECKS)/faults; \
+	awk '/own_slow_arrival\(clk_div4\)/ { $$3 = $$3 - 10 } { print }' $(MEANS_FILE) > $(CHECKS)/faults/clock_means_early.tcl; \
+	if $(PYTHON) scripts/clock_means.py check $(CHECKS)/faults/clock_means_early.tcl $(CHECKS)/means/ss.txt $(CHECKS)/means/ff.txt \
+	    > $(CHECKS)/faults/budget.log 2>&1; then \
+	    echo "FAIL fault_budget: check_budget passed a mean 10 ps off"; \
+	    exit 1; \
+	fi; \
+	cat $(CHECKS)/faults/budget.log; \
+	if ! grep -q '^FAIL check_budget: .*clk_div4' $(CHECKS)/faults/budget.log; then \
+	    echo "FAIL fault_budget: check_budget failed, but not on the clk_div4 mean"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_budget: check_budget fails on a committed mean 10 ps off"
+
+# new committed means from the final layout, by hand after a layout change
+clock_means:
+	@$(call clock_means,$(FLOW)/final.odb,$(CHECKS)/means); \
+	$(PYTHON) scripts/clock_means.py write $(MEANS_FILE) $(CHECKS)/means/ss.txt $(CHECKS)/means/ff.txt \
+	    "of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ' with local changes')"
+
+# worst setup and hold slack of each port group, per mode and corner, for the
+# run records: $(PORTS_DATABASE) timed into $(CHECKS)/ports/$(PORTS_NAME)
+PORTS_DATABASE ?= $(FLOW)/final.odb
+PORTS_NAME ?= final
+PORTS_FUNC_SDC ?=
+
+.PHONY: port_slack
+port_slack:
+	@mkdir -p $(CHECKS)/ports/$(PORTS_NAME); \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        sdc=; [ $$mode = func ] && sdc=$(PORTS_FUNC_SDC); \
+	        if ! env PORTS_DATABASE=$(PORTS_DATABASE) PORTS_CORNER=$$corner PORTS_MODE=$$mode PORTS_SDC=$$sdc \
+	            PORTS_TABLE=$(CHECKS)/ports/$(PORTS_NAME)/$${mode}_$$corner.txt \
+	            $(call LAYOUT_SCRIPT,scripts/port_slack.tcl,$(CHECKS)/ports/$(PORTS_NAME)/$${mode}_$$corner.log); then \
+	            tail -5 $(CHECKS)/ports/$(PORTS_NAME)/$${mode}_$$corner.log; \
+	            echo "FAIL port_slack: $$mode at $$corner did not finish"; \
+	            exit 1; \
+	        fi; \
+	    done; \
+	done; \
+	{ head -1 $(CHECKS)/ports/$(PORTS_NAME)/func_slow.txt; \
+	  for file in $(CHECKS)/ports/$(PORTS_NAME)/*.txt; do tail -n +2 $$file; done; } | tee $(CHECKS)/ports/$(PORTS_NAME).rpt; \
+	if grep -q untimed $(CHECKS)/ports/$(PORTS_NAME).rpt; then \
+	    echo "FAIL port_slack: a port group is untimed"; \
+	    exit 1; \
+	fi
 
 # share of SLVT cells among the placed standard cells
 check_slvt:

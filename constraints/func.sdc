@@ -45,28 +45,29 @@ set clock_period(clk_core) 1250
 set clock_period(clk_div2) 2500
 set clock_period(clk_div4) 5000
 
-# the neighbours' registers are balanced to the insertion caps, not to this
-# block's own mean arrival, so every port also carries the difference. An
-# input arrives that much later and an output must hold that much longer.
-# The caps hold at the slow corner. The neighbours' trees are built of the
-# same LVT cells as this one, so at any corner their arrival is taken as this
-# block's own mean arrival scaled by cap over planned slow-corner insertion.
-# Before the tree is built the planned insertion stands in for the mean.
+# the neighbours' registers are balanced to the insertion caps at the slow
+# corner, not to this block's own mean arrival, so every port also carries the
+# difference. An input arrives that much later and an output must hold that
+# much longer. The neighbours' trees are built of the same LVT cells as this
+# one, so at every corner their arrival is this block's own mean arrival scaled
+# by cap over this layout's slow-corner mean, which clock_means.tcl holds. At
+# the slow corner that puts each neighbour at its cap. Before the tree is built
+# the planned insertion stands in for the mean.
 set neighbour_arrival(clk_core) 350
 set neighbour_arrival(clk_div2) 420
 set neighbour_arrival(clk_div4) 420
 set planned_arrival(clk_core) 300
 set planned_arrival(clk_div2) 330
 set planned_arrival(clk_div4) 330
+source constraints/clock_means.tcl
 
 proc neighbour_offset {clock} {
-    set scale [expr {double($::neighbour_arrival($clock)) / $::planned_arrival($clock)}]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set own [mean_clock_arrival $clock]
-    } else {
-        set own $::planned_arrival($clock)
+        set scale [expr {double($::neighbour_arrival($clock)) / $::own_slow_arrival($clock)}]
+        return [expr {$own * ($scale - 1.0)}]
     }
-    return [expr {$own * ($scale - 1.0)}]
+    return [expr {double($::neighbour_arrival($clock)) - $::planned_arrival($clock)}]
 }
 
 proc port_budget {clock share patterns} {
