@@ -121,7 +121,7 @@ REPAIR_INPUTS := flow/repair.tcl constraints/shift.sdc $(SESSION)
 KLAYOUT_TECH := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/KLayout/asap7.lyt
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cts route final gds views eco signoff
+.PHONY: cts route final gds views eco signoff cell_classes
 
 cts: $(BUILD)/cts_shift.odb
 route: $(BUILD)/routed.odb
@@ -193,6 +193,11 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/final_picture.tcl
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
 
+# placed cells by class, from the final layout
+cell_classes: $(BUILD)/final.def scripts/cell_classes.py
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/cell_classes.py $(BUILD)/final.def | tee $(BUILD)/reports/cell_classes.rpt
+
 # hand-off views, a session for each corner and each mode
 $(BUILD)/views/sf_slice_%.lib: $(BUILD)/final.def flow/views.tcl flow/clocks.tcl $(SESSION)
 	$(call layout_with,views,$(BUILD),views_$*,VIEW_CORNER=$*)
@@ -215,7 +220,7 @@ eco: $(BUILD)/final.def
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+signoff: final views cell_classes
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop check_budget equiv || echo "own checks" >> $(SIGNOFF_FAILED)
