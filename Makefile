@@ -20,9 +20,9 @@ scan: $(BUILD)/scan.odb
 grid: $(BUILD)/grid.odb
 global: $(BUILD)/global.odb
 stitch: $(BUILD)/stitched.odb
-place: $(BUILD)/placed.odb $(BUILD)/reports/place_timing.rpt $(BUILD)/place.png
+place: $(BUILD)/placed.odb $(BUILD)/reports/place_timing.rpt $(BUILD)/place.jpg
 report: $(BUILD)/reports/place_timing.rpt
-picture: $(BUILD)/place.png
+picture: $(BUILD)/place.jpg
 
 # synthesis
 $(BUILD)/synth.sum: FORCE
@@ -80,7 +80,7 @@ $(BUILD)/reports/place_timing.rpt: $(BUILD)/report.sum
 $(BUILD)/picture.sum: $(BUILD)/placed.odb FORCE
 	@$(STAMP) $@ -- $(BUILD)/placed.def flow/picture.tcl flow/settings.tcl flow/common.tcl
 
-$(BUILD)/place.png: $(BUILD)/picture.sum
+$(BUILD)/place.jpg: $(BUILD)/picture.sum
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
@@ -125,7 +125,7 @@ SIGNOFF_JOBS ?= 4
 
 cts: $(BUILD)/cts_shift.odb
 route: $(BUILD)/routed.odb
-final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.png
+final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.jpg
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/sf_slice_slow.lib $(BUILD)/views/sf_slice_typical.lib $(BUILD)/views/sf_slice_fast.lib \
     $(BUILD)/views/sf_slice_func.sdc $(BUILD)/views/sf_slice_shift.sdc
@@ -189,7 +189,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 	    -rd cells="$$(echo 'source flow/settings.tcl; puts [glob $$platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_*.gds]' | tclsh)" \
 	    -rd empty='fake.*' > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; rm -f $@; exit 1; }
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/final_picture.tcl
+$(BUILD)/final.jpg: $(BUILD)/final.def flow/final_picture.tcl
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
 
@@ -211,7 +211,7 @@ ECO_PARASITICS ?= build/signoff/sf_slice/parasitics
 eco: $(BUILD)/final.def
 	$(call layout_with,eco,$(BUILD),eco_slow,ECO_CORNER=slow ECO_PARASITICS=$(ECO_PARASITICS))
 	$(call layout_with,eco,$(BUILD),eco_fast,ECO_CORNER=fast ECO_PARASITICS=$(ECO_PARASITICS))
-	$(MAKE) $(BUILD)/final.gds $(BUILD)/final.png
+	$(MAKE) $(BUILD)/final.gds $(BUILD)/final.jpg
 
 # every stage from the sources, the sign-off command and the project's own
 # checks, which run whatever the command's verdict

@@ -646,11 +646,11 @@ no longer sizes them from the netlist. A later netlist, spare cells included,
 then changes only the starting utilization, which the floorplan report gives
 and the floorplan check holds to 54% within half a point.
 
-.. figure:: images/sf_slice_placement.png
+.. figure:: images/sf_slice_placement.jpg
    :width: 480
    :alt: detailed placement of sf_slice
 
-   The placed design of commit 3748d3a, from the flow through detailed
+   The placed design of commit 4a9fff7, from the flow through detailed
    placement as CI runs it.
 
 Regions and pins
