@@ -95,3 +95,52 @@ Fixes for the next run
 
 The design's file list, the testbench's check of scan_out and the fast-corner
 latency of the neighbours are outside the layout, and stay open.
+
+Worst paths
+-----------
+
+The worst setup path of each clock at SS and the worst hold path of each clock
+at FF, in both modes, from the sign-off's timing reports of this run
+(``scripts/path_summary.py``). Delays are in ps, clock arrivals are at the
+launching and capturing pins, and the stages are the data path's cells.
+
+::
+
+    setup func SS clk_core slack -79.3 ps
+        from u_ras.queue[187]$_DFFE_PP_ to scan_out[7]
+        launch clock 319.4 ps, captured at the port's output delay
+        18 stages, data 667.5 ps, largest SDFHx1 100.2, BUFx2 44.5, BUFx2 43.6
+    setup func SS clk_div2 slack 172.8 ps
+        from u_axi.axi_rdata[4]$_DFFE_PP_ to axi_rdata[4]
+        launch clock 352.1 ps, captured at the port's output delay
+        23 stages, data 881.2 ps, largest SDFHx1 90.0, BUFx2 42.9, BUFx4 41.1
+    setup func SS clk_div4 slack 204.9 ps
+        from scan_in[7] to u_ras.queue[110]$_DFFE_PP_
+        input delay 677.4 ps, capture clock 271.4 ps
+        3 stages, data 139.9 ps, largest BUFx2 68.4, BUFx2 67.3, SDFHx1 0.1
+    setup shift SS scan_clk slack 3548.4 ps
+        from u_ras.head[2]$_DFFE_PP_ to ras_data[21]
+        launch clock 300.2 ps, captured at the port's output delay
+        30 stages, data 1216.3 ps, largest SDFHx1 109.4, OA332x1 84.2, BUFx4 71.0
+    hold func FF clk_core slack 10.5 ps
+        from u_core.u_tracker.link_fatal$_SDFFE_PP0P_ to u_core.u_tracker.entry_data[7]$_DFFE_PP_
+        launch clock 164.7 ps, capture clock 191.5 ps
+        2 stages, data 28.7 ps, largest SDFHx1 28.7, SDFHx1 0.1
+    hold func FF clk_div2 slack 12.0 ps
+        from u_port0.snoop_data[6]$_DFFE_PP_ to ccix0_snp0_data[6]
+        launch clock 176.6 ps, captured at the port's output delay
+        15 stages, data 250.9 ps, largest SDFHx1 39.2, BUFx2 16.4, BUFx4 15.8
+    hold func FF clk_div4 slack 7.4 ps
+        from u_ras.queue[110]$_DFFE_PP_ to ras_data[14]
+        launch clock 156.7 ps, captured at the port's output delay
+        18 stages, data 267.8 ps, largest SDFHx1 39.4, BUFx4 18.0, OA332x1 17.6
+    hold shift FF scan_clk slack 8.3 ps
+        from scan_in[4] to u_core.u_dir.plru_state[1373]$_SDFFE_PP0P_
+        input delay 0.0 ps, capture clock 201.6 ps
+        4 stages, data 55.4 ps, largest BUFx4 24.8, BUFx2 17.0, BUFx2 12.8
+
+The worst setup path of run 1 ends at a scan output, which the flow then timed
+on clk_core as a functional port: the last flop of a RAS chain drives
+scan_out[7] through 18 stages of port and repair buffers, and the output delay
+leaves the path 79.3 ps short. Constraining the scan ports as their own group
+and buffering the chain ends at the pins followed (run 2).

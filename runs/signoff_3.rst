@@ -81,3 +81,53 @@ scan_mode while it runs, and keeps a tenth of each limit in hand. The ECO
 round of ``runs/eco_1.rst`` showed the fix on this layout before the flow
 took it. The IR drop, the gate-level hotset failure and the mutants stay
 open.
+
+Worst paths
+-----------
+
+The worst setup path of each clock at SS and the worst hold path of each clock
+at FF, in both modes, from the sign-off's timing reports of this run
+(``scripts/path_summary.py``). Delays are in ps, clock arrivals are at the
+launching and capturing pins, and the stages are the data path's cells.
+
+::
+
+    setup func SS clk_core slack 42.8 ps
+        from u_core.u_snoop.g_port[0].u_port.slot_mask[0]$_DFF_P_ to u_core.u_snoop.g_port[0].u_port.slot_mask[66]$_DFFE_PP_
+        launch clock 343.5 ps, capture clock 290.1 ps
+        22 stages, data 1129.2 ps, largest SDFHx1 119.4, OR3x2 88.2, OR3x4 80.5
+    setup func SS clk_div2 slack 290.5 ps
+        from scan_in[3] to u_axi.credit_limit_word[21]$_DFFE_PP_
+        input delay 678.3 ps, capture clock 293.0 ps
+        4 stages, data 129.2 ps, largest BUFx2 51.9, BUFx2 49.8, BUFx2 25.8
+    setup func SS clk_div4 slack 214.8 ps
+        from scan_in[7] to u_ras.queue[142]$_DFFE_PP_
+        input delay 678.3 ps, capture clock 272.8 ps
+        2 stages, data 85.3 ps, largest BUFx2 68.2, SDFHx1 15.4
+    setup shift SS scan_clk slack 4113.2 ps
+        from ha_cpl_ready to u_core.u_tracker.entry_state[6]$_SDFFE_PP0P_
+        input delay 5000.0 ps, capture clock 350.9 ps
+        15 stages, data 515.4 ps, largest AO21x1 56.5, AO331x1 55.3, AO32x1 54.5
+    hold func FF clk_core slack 8.5 ps
+        from u_core.u_tracker.entry_state[31]$_SDFFE_PP0P_ to u_core.u_tracker.entry_state[26]$_SDFFE_PP0P_
+        launch clock 175.1 ps, capture clock 207.4 ps
+        2 stages, data 30.9 ps, largest SDFHx1 30.8, SDFHx1 0.1
+    hold func FF clk_div2 slack 11.8 ps
+        from u_port0.snoop_data[40]$_DFFE_PP_ to u_port0.snoop_data[97]$_DFFE_PP_
+        launch clock 179.1 ps, capture clock 210.2 ps
+        1 stages, data 36.2 ps, largest SDFHx1 36.1
+    hold func FF clk_div4 slack 14.6 ps
+        from scan_in[7] to u_ras.queue[142]$_DFFE_PP_
+        input delay 0.0 ps, capture clock 184.5 ps
+        2 stages, data 35.9 ps, largest BUFx2 22.0, SDFHx1 13.2
+    hold shift FF scan_clk slack 5.4 ps
+        from scan_in[4] to u_core.u_dir.plru_state[1572]$_SDFFE_PP0P_
+        input delay 0.0 ps, capture clock 227.4 ps
+        3 stages, data 63.9 ps, largest BUFx4 31.1, BUFx2 20.0, BUFx2 12.2
+
+The worst setup path of run 3 is inside the snoop issue unit: the slot mask of
+port 0 feeds the OR reduction that picks the next slot, 22 stages and 1,129 ps
+of data. Its launching flop is clocked at 343.5 ps and its capturing flop at
+290.1 ps, so 53 ps of skew between two leaves of the clk_core tree costs the
+path more than its remaining slack. A tree that puts the slot registers on
+one leaf group, or useful skew on the capture, would be tried next.

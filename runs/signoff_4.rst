@@ -81,3 +81,51 @@ held the pseudo-LRU node cases. The clock nets of the two flattened netlists
 were also compared and found alike (9,367, 895 and 269 registers on the three
 clocks, every macro on the clk_core net), so no clock branch of the final
 netlist can race. Sign-off is since run from a clean clone of a commit.
+
+Worst paths
+-----------
+
+The worst setup path of each clock at SS and the worst hold path of each clock
+at FF, in both modes, from the sign-off's timing reports of this run
+(``scripts/path_summary.py``). Delays are in ps, clock arrivals are at the
+launching and capturing pins, and the stages are the data path's cells.
+
+::
+
+    setup func SS clk_core slack 48.3 ps
+        from u_core.u_snoop.g_port[3].u_port.slot_mask[0]$_DFF_P_ to u_core.u_snoop.g_port[3].u_port.slot_entry[83]$_DFFE_PP_
+        launch clock 343.1 ps, capture clock 291.0 ps
+        25 stages, data 1124.5 ps, largest SDFHx1 121.0, OR4x2 106.3, AND2x2 77.8
+    setup func SS clk_div2 slack 281.2 ps
+        from scan_in[3] to u_axi.credit_limit_word[21]$_DFFE_PP_
+        input delay 678.4 ps, capture clock 296.5 ps
+        4 stages, data 141.2 ps, largest BUFx2 58.0, BUFx2 55.3, BUFx2 26.2
+    setup func SS clk_div4 slack 225.2 ps
+        from scan_in[7] to u_ras.queue[142]$_DFFE_PP_
+        input delay 678.4 ps, capture clock 273.8 ps
+        2 stages, data 77.3 ps, largest BUFx2 62.4, SDFHx1 13.3
+    setup shift SS scan_clk slack 4149.8 ps
+        from u_ras.head[0]$_DFFE_PP_ to ras_data[28]
+        launch clock 305.4 ps, captured at the port's output delay
+        13 stages, data 637.2 ps, largest SDFHx1 96.4, OA332x1 93.7, BUFx4 71.8
+    hold func FF clk_core slack 9.2 ps
+        from u_core.u_tracker.entry_state[31]$_SDFFE_PP0P_ to u_core.u_tracker.entry_state[26]$_SDFFE_PP0P_
+        launch clock 174.2 ps, capture clock 206.3 ps
+        2 stages, data 31.0 ps, largest SDFHx1 30.9, SDFHx1 0.1
+    hold func FF clk_div2 slack 11.8 ps
+        from u_port1.snoop_data[147]$_DFFE_PP_ to u_port1.snoop_data[2]$_DFFE_PP_
+        launch clock 175.2 ps, capture clock 207.4 ps
+        2 stages, data 37.5 ps, largest SDFHx1 37.4, SDFHx1 0.1
+    hold func FF clk_div4 slack 9.9 ps
+        from scan_in[7] to u_ras.queue[142]$_DFFE_PP_
+        input delay 0.0 ps, capture clock 185.2 ps
+        2 stages, data 32.9 ps, largest BUFx2 20.9, SDFHx1 11.3
+    hold shift FF scan_clk slack 7.6 ps
+        from scan_in[4] to u_core.u_dir.plru_state[1572]$_SDFFE_PP0P_
+        input delay 0.0 ps, capture clock 223.9 ps
+        3 stages, data 66.0 ps, largest BUFx4 33.4, BUFx2 19.8, BUFx2 12.3
+
+Run 4 has the same kind of worst setup path as run 3, from the slot mask of
+port 3 to its slot entry, with 52 ps of skew between launch (343.1 ps) and
+capture (291.0 ps) and 25 stages of OR and AND reduction. The worst hold paths
+are scan shift paths between neighbouring flops, inside the 10 ps margin.

@@ -64,3 +64,56 @@ deck ran on 60 of the die's 300 windows, none of which covers the payload
 macro's grid, so that grid's shapes were checked only by a clip of the final
 layout run by hand (``ir_grid.rst``). The fast-corner hold slack of 8.0 ps sits
 inside the flow's 10 ps hold margin.
+
+Worst paths
+-----------
+
+The worst setup path of each clock at SS and the worst hold path of each clock
+at FF, in both modes, from the sign-off's timing reports of this run
+(``scripts/path_summary.py``). Delays are in ps, clock arrivals are at the
+launching and capturing pins, and the stages are the data path's cells.
+
+::
+
+    setup func SS clk_core slack 57.8 ps
+        from ha_cpl_ready to u_core.u_tracker.entry_state[6]$_SDFFE_PP0P_
+        input delay 551.9 ps, capture clock 285.2 ps
+        15 stages, data 523.8 ps, largest AO21x1 57.4, AO331x1 55.5, AO32x1 55.2
+    setup func SS clk_div2 slack 264.6 ps
+        from scan_in[3] to u_axi.credit_limit_word[22]$_DFFE_PP_
+        input delay 676.9 ps, capture clock 305.0 ps
+        5 stages, data 187.7 ps, largest BUFx4 62.4, BUFx2 51.6, BUFx4 41.6
+    setup func SS clk_div4 slack 190.3 ps
+        from scan_in[7] to u_ras.queue[181]$_DFFE_PP_
+        input delay 676.9 ps, capture clock 264.4 ps
+        2 stages, data 133.0 ps, largest BUFx2 65.7, BUFx2 65.6
+    setup shift SS scan_clk slack 4105.7 ps
+        from ha_cpl_ready to u_core.u_tracker.entry_state[6]$_SDFFE_PP0P_
+        input delay 5000.0 ps, capture clock 289.6 ps
+        15 stages, data 523.8 ps, largest AO21x1 57.4, AO331x1 55.5, AO32x1 55.2
+    hold func FF clk_core slack 8.0 ps
+        from u_core.u_tracker.mirror_address[138]$_DFF_P_ to u_core.u_snoop.g_port[0].u_port.head_held[0]$_DFFE_PP_
+        launch clock 173.5 ps, capture clock 201.9 ps
+        2 stages, data 39.9 ps, largest SDFHx1 39.8, SDFHx1 0.1
+    hold func FF clk_div2 slack 10.6 ps
+        from u_port3.snoop_data[90]$_DFFE_PP_ to u_port3.snoop_data[91]$_DFFE_PP_
+        launch clock 173.3 ps, capture clock 206.7 ps
+        2 stages, data 38.2 ps, largest SDFHx1 38.2, SDFHx1 0.1
+    hold func FF clk_div4 slack 18.7 ps
+        from u_ras.head[0]$_DFFE_PP_ to u_ras.count[1]$_DFF_P_
+        launch clock 153.6 ps, capture clock 179.5 ps
+        2 stages, data 38.2 ps, largest SDFHx1 38.0, SDFHx1 0.1
+    hold shift FF scan_clk slack 8.0 ps
+        from u_core.u_tracker.mirror_address[138]$_DFF_P_ to u_core.u_snoop.g_port[0].u_port.head_held[0]$_DFFE_PP_
+        launch clock 173.8 ps, capture clock 201.2 ps
+        2 stages, data 40.0 ps, largest SDFHx1 39.8, SDFHx1 0.1
+
+The worst setup path of run 5 starts at ha_cpl_ready again. Its input delay
+is 551.9 ps, of which 51.9 ps is the neighbour's arrival over this block's own
+mean, and the capturing entry-state flop is clocked 285.2 ps, 26 ps before the
+mean. The data path is 15 stages, of which four repair buffers on the fan-out
+of the completion-ready input take about 130 ps. The port-budget scaling that
+puts the neighbour at its cap lowers that input delay by about 13 ps, and a
+later clock on the entry-state flops or one buffer tree for the ready input's
+fan-out would be tried next. The worst hold paths are scan shift paths between
+adjacent flops (a QN output straight into the next flop's SI), in both modes.
