@@ -793,55 +793,66 @@ Port budgets
 
 Port budgets are shares of each clock's period, counted from the block's own
 mean clock arrival at its registers. The neighbours are balanced to the
-insertion caps (350 ps on clk_core, 420 ps on the divided clocks), not to this
-block's mean, so every port also carries the offset between the two. An input
-may arrive that much later, and an output must hold that much longer. The
-neighbours' trees are built of the same LVT cells, so at every corner their
-arrival is taken as this block's own mean arrival scaled by cap over planned
-slow-corner insertion, 350/300 for clk_core and 420/330 for the divided
-clocks. Before the tree is built, the planned insertion stands in for the mean.
-The offsets that this gives on the layout of sign-off run 3 are listed below.
+insertion caps at the slow corner (350 ps on clk_core, 420 ps on the divided
+clocks), not to this block's mean, so every port also carries the offset
+between the two. An input may arrive that much later, and an output must hold
+that much longer.
+
+The neighbours' trees are built of the same LVT cells as this one, so their
+arrival is taken to follow this block's own tree from corner to corner. At
+every corner the neighbour's arrival is this block's own mean arrival scaled
+by cap over this layout's slow-corner mean. The slow-corner means are measured
+on the final layout (``make -f checks.mk clock_means``) and committed in
+constraints/clock_means.tcl with the layout that they came from, so at the slow
+corner each neighbour sits at its cap. ``check_budget``, part of ``make
+signoff``, fails when the built tree's slow-corner means differ from the
+committed ones by more than 5 ps. Before the tree is built, the neighbour is
+taken at its cap and this block at its planned insertion (300 ps on clk_core,
+330 ps on the divided clocks).
+
+The fast-corner arrival that follows is the cap times the ratio of this
+block's fast-corner to slow-corner mean, about 0.59 for clk_core, 0.57 for
+clk_div2 and 0.57 for clk_div4. On the layout of commit f132a71 it gives the
+figures below (``check_budget``, flow extraction). A neighbour whose
+fast-corner arrival differs needs new budgets, which the chip team must
+confirm. With the caps taken as fixed at every corner, as in sign-off run 1,
+every output had to hold 170 to 220 ps after this block's mean at the fast
+corner, and repair added about 11,700 hold buffers.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
    * - Clock
-     - Scale
+     - Cap
      - Own mean, SS
      - Neighbour, SS
      - Own mean, FF
      - Neighbour, FF
    * - clk_core
-     - 350/300
-     - 319.9 ps
-     - 373.2 ps
-     - 187.6 ps
-     - 218.9 ps
+     - 350 ps
+     - 313.4 ps
+     - 352.5 ps
+     - 184.3 ps
+     - 207.2 ps
    * - clk_div2
-     - 420/330
-     - 327.6 ps
-     - 417.0 ps
-     - 189.7 ps
-     - 241.5 ps
+     - 420 ps
+     - 333.1 ps
+     - 416.2 ps
+     - 189.9 ps
+     - 237.3 ps
    * - clk_div4
-     - 420/330
-     - 297.6 ps
-     - 378.8 ps
-     - 171.2 ps
-     - 217.9 ps
+     - 420 ps
+     - 289.7 ps
+     - 421.3 ps
+     - 165.9 ps
+     - 241.3 ps
 
-The scale puts the neighbours exactly at the caps when this block is at its
-planned slow-corner insertion. On the layout of sign-off run 3 the slow-corner
-figures come out 23 ps above the clk_core cap and 3 ps and 41 ps below the
-clk_div2 and clk_div4 caps, because that layout's divided trees arrive earlier
-than planned. A neighbour that sits exactly at the clk_div2 or clk_div4 cap is
-therefore up to 3 or 41 ps later than those constraints assume. The
-fast-corner figures are an assumption that the chip team must confirm, and a
-neighbour whose fast-corner arrival differs needs new budgets. With the caps
-taken as fixed at every corner, as in sign-off run 1, every output had to hold
-170 to 220 ps after this block's mean at the fast corner, and repair added
-about 11,700 hold buffers.
+Until sign-off run 5 the scale was cap over planned insertion, 350/300 and
+420/330. On the layout of sign-off run 3 that put the slow-corner neighbours
+23 ps above the clk_core cap and 3 ps and 41 ps below the clk_div2 and
+clk_div4 caps, so the ras_* inputs were timed as if they arrived 41 ps earlier
+than a neighbour at the cap sends them.
 
 Power grid
 ==========
