@@ -221,7 +221,7 @@ fault_scan: $(SCAN_DATABASE) $(CELL_MODELS)
 	fi; \
 	echo "PASS fault_scan: check_scan fails on a chain whose scan input is tied high"
 
-# control outputs after reset from an all-x start: $(1) RTL folder, $(2) folder
+# control outputs in and after reset from an all-x start: $(1) RTL folder, $(2) folder
 # every 1-bit output of the top must be in the testbench's list
 define xprop_run
 mkdir -p $(2); \
@@ -240,11 +240,11 @@ done; \
 if ! $(call simulate,$(2)/files.f,xprop_tb,$(2)/xprop.log,-G TRACKER_ENTRIES=$(TRACKER_ENTRIES)) || \
     ! grep -q '^PASS x-propagation' $(2)/xprop.log; then \
     grep -E 'known from|after the' $(2)/xprop.log; \
-    echo "FAIL check_xprop: a control output is unknown after reset, see $(2)/xprop.log"; \
+    echo "FAIL check_xprop: a control output is unknown after reset or off its reset value, see $(2)/xprop.log"; \
     exit 1; \
 fi; \
 grep 'known from' $(2)/xprop.log; \
-echo "PASS check_xprop: every control output of $(1) is known after reset"
+echo "PASS check_xprop: every control output of $(1) is known from R and at its reset value from its clearing"
 endef
 
 check_xprop: $(CELL_MODELS)
@@ -264,7 +264,7 @@ fault_xprop: $(CELL_MODELS)
 	    exit 1; \
 	fi; \
 	grep -E 'ras_valid|FAIL' $(CHECKS)/faults/xprop/check.log; \
-	if ! grep -q '^FAIL check_xprop: a control output is unknown' $(CHECKS)/faults/xprop/check.log; then \
+	if ! grep -q '^ras_valid unknown' $(CHECKS)/faults/xprop/check.log; then \
 	    echo "FAIL fault_xprop: check_xprop failed, but not on an unknown output"; \
 	    exit 1; \
 	fi; \

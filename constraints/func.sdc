@@ -109,3 +109,20 @@ port_budget clk_div2 0.55 {axi_*}
 
 # south: RAS and event bus
 port_budget clk_div4 0.55 {ras_*}
+
+# exceptions
+# div2_outputs_enable holds the CCIX snoop valids and the AXI4-Lite ready and
+# valid outputs low until the clk_div2 domain runs. It changes only at clk_core
+# edges that are rising edges of clk_div2 (assertion div2_outputs_enable_steady),
+# so the neighbour takes it at the next clk_div2 edge, two clk_core cycles on.
+set_multicycle_path -setup -start 2 -from [get_cells u_clock_reset.div2_outputs_enable*] \
+    -to [get_ports {ccix*_snp*_valid axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]
+# hold of div2_outputs_enable stays at its own launch edge (div2_outputs_enable_steady)
+set_multicycle_path -hold -start 1 -from [get_cells u_clock_reset.div2_outputs_enable*] \
+    -to [get_ports {ccix*_snp*_valid axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]
+# div4_outputs_enable holds ras_valid low until the clk_div4 domain runs. It
+# changes only at clk_core edges that are rising edges of clk_div4 (assertion
+# div4_outputs_enable_steady), so the neighbour takes it four clk_core cycles on.
+set_multicycle_path -setup -start 4 -from [get_cells u_clock_reset.div4_outputs_enable*] -to [get_ports ras_valid]
+# hold of div4_outputs_enable stays at its own launch edge (div4_outputs_enable_steady)
+set_multicycle_path -hold -start 3 -from [get_cells u_clock_reset.div4_outputs_enable*] -to [get_ports ras_valid]

@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 Each row below is a fault that a case showed, with its severity, the fix now in
 the design or the reason for none, and the test or run that covers it. Rows 20
-to 24 were found later, on a second reading of the plan. Rows 25 to 30 are
+to 24 were found later, on a second reading of the plan. Rows 25 to 31 are
 faults that the design showed after the plan's review, when the top level, the
 layout and the sign-off command first ran. Test runs are named by their
 plusargs, and ``make model`` runs the protocol models.
@@ -301,8 +301,24 @@ plusargs, and ``make model`` runs the protocol models.
        AXI4-Lite and RAS outputs are unknown until R+2 to R+6, where the
        interface requires them low from the clearing.
      - low
-     - Open and listed. Silicon and a two-state start clock the divided
-       domains through reset, and a later rst_core_n clears them in time.
-       The specification states the limitation.
-     - the testbench's known failures, check_xprop from the edge at which
-       each domain runs
+     - Left open at first, with the testbench listing it as a known
+       failure and check_xprop judging each output only from the edge at
+       which its domain runs. Fixed as row 31.
+     - the testbench's known failures, until row 31
+   * - 31
+     - The case of row 30, judged by the interface's rule. A four-state
+       power-up reset leaves the divided domains unclocked, so with
+       rst_core_n held 12 cycles from an all-unknown start the snoop valids,
+       axi_awready and axi_wready were unknown at R and R+1, axi_bvalid,
+       axi_arready and axi_rvalid to R+3 and ras_valid to R+5, where they
+       are due low from S+5 and S+9. Every four-state run of the testbench
+       failed on it.
+     - low
+     - Output holds. Each control output of a divided domain is ANDed with
+       a clk_core enable that rst_core_n clears at S+1 and that rises at the
+       divided edge at which the domain runs (R+8, R+14). The enables change
+       only at rising edges of their divided clocks, asserted in the RTL,
+       and their paths to the ports are multicycle paths named by them. The
+       clock trees and the mode constraints are unchanged.
+     - check_xprop (known from R, reset values from the clearing), every
+       testbench run in the four-state simulator

@@ -952,9 +952,9 @@ cleared.
 A domain that runs again from edge E samples its inputs and updates its outputs
 from E. After rst_core_n the first rising edge of both divided clocks is at
 R+2, and div2_phase and div4_phase are both high in the cycle that ends there.
-These rules hold in silicon and in two-state simulation from any start. A
-four-state simulation of the power-up reset differs, as given in *sf_slice
-specification*, section *Resets*.
+These rules hold in silicon and in simulation from any start, two-state or
+four-state. Under rst_core_n the control outputs of the divided domains already
+go low at S+1, ahead of their clearing, and stay low until their domain runs.
 
 .. list-table::
    :header-rows: 1

@@ -106,7 +106,7 @@ edge of the other clock.
      - RAS queue room
    * - clk_core
      - both
-     - reset holds of the divided domains
+     - reset holds of the divided domains, output holds at their ports
 
 Every clk_core register that a divided domain reads changes only at clk_core
 edges that are not rising edges of that divided clock, and it drives the
@@ -134,10 +134,10 @@ agree. It sets the timing of every transfer into a divided domain:
 In the other direction the core takes responses and credit overflows in the
 first clk_core cycle after a clk_div2 edge (div2_last low), while the port
 unit still holds them, and never while the clk_div2 domain is in reset. The
-constraints contain no multicycle or false path. One that timing later needs
-is allowed only where its launching register is enabled by div2_last or
-div4_last, and it must have a testbench assertion and a written reason in the
-constraints.
+constraints contain no false path, and their only multicycle paths are those
+of the output holds (see *Resets*). Any further one is allowed only where its
+launching register is enabled by div2_last or div4_last, and it must have an
+assertion that the testbench runs and a written reason in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -227,18 +227,74 @@ rst_div4_n alone only loses RAS records, which are dropped and counted, since
 the core never waits on the RAS unit. What each reset does at the pins is given
 in *sf_slice interface*, section *Resets*.
 
-Four-state simulation from an all-unknown start has one known limitation. The
-divider flops have no reset, so they hold no defined value until the phase
-load at R+1, and the divided domains are not clocked during a power-up reset.
-Their outputs stay unknown until the first edges of their clocks after the
-load. The snoop valids, axi_awready and axi_wready are known from R+2, the
-other AXI4-Lite outputs from R+4 and ras_valid from R+6, while *sf_slice
-interface* requires them low from the clearing at S+5 and S+9. In silicon, and
-in two-state simulation from any start, the dividers toggle through reset and
-the divided domains are cleared in time. A later rst_core_n also clears them in
-time in four-state simulation. The design is kept as it is. The testbench lists
-this as a known failure of every run in the four-state simulator, and the runs
-of the sign-off command are two-state.
+The divider flops have no reset, so in four-state simulation from an
+all-unknown start they hold no defined value until the phase load at R+1, and
+the divided domains are not clocked during a power-up reset. Their registers
+stay unknown until the first edges of their clocks after the load. Output holds
+keep this from the pins. Each control output of a divided domain leaves the
+slice through an AND gate with a hold enable, which is a clk_core register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Enable
+     - Outputs held
+     - Rises after rst_core_n at
+   * - div2_outputs_enable
+     - ccix<n>_snp<l>_valid, axi_awready, axi_wready, axi_bvalid,
+       axi_arready, axi_rvalid
+     - R+8
+   * - div4_outputs_enable
+     - ras_valid
+     - R+14
+
+rst_core_n clears both enables at S+1, so they are known from the first
+cycle of reset and hold the outputs low from S+1, ahead of the clearing. Each
+enable rises at the edge at which its domain runs, which is a rising edge of
+its divided clock after the domain has been cleared. The gated outputs still
+have their reset values at that edge, so the opening itself changes no pin.
+rst_div2_n and rst_div4_n alone leave the enables set, because the dividers
+keep running and clear the domains in time. In silicon and in two-state
+simulation the holds change nothing that the pins show after the clearing.
+
+Outside rst_core_n an enable changes only at rising edges of its own divided
+clock, which is the reverse of the rule for registers that the divided
+domains read. The neighbour takes the pin at its next divided edge, one
+clk_div2 or clk_div4 period after the launch, and the path is timed that way.
+The functional constraints carry a multicycle path from each enable to its
+gated ports, of 2 clk_core cycles for setup to the clk_div2 ports and 4 to
+ras_valid, with the hold check kept at the launch edge. The exceptions rest on
+four assertions in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Assertion
+     - Rule
+   * - div2_outputs_enable_steady, div4_outputs_enable_steady
+     - the enable does not change at a clk_core edge that is not a rising
+       edge of its divided clock, outside rst_core_n
+   * - div2_outputs_open_low, div4_outputs_open_low
+     - every output that the enable holds is low in the cycle before the
+       enable rises
+
+At S+1 the enables fall at an edge that need not be a divided edge, and the
+multicycle path does not cover that change. The neighbours must be in reset
+from edge S, so none of them takes it.
+
+The divided trees could instead be clocked from clk_core during rst_core_n
+through the bypass multiplexers, with a glitch-free switch at the phase load.
+That puts a switching cell into both divided trees, whose insertion delay
+already leaves the crossings little room under the cap, and so spends
+crossing skew. The select would change in functional mode, so each divided
+tree would carry two clocks, and the constraints would need the reset-time
+clock, timed at 800 MHz through logic built for 400 and 200 MHz, or an
+exception that removes it. The output holds leave the clock trees, the
+crossing skew and the mode constraints as they were, at the cost of fourteen
+gates, two registers and two pairs of multicycle paths, each named by its
+enable and its assertion.
 
 Units
 =====
@@ -253,7 +309,7 @@ Units
    * - clock and reset
      - clk_core
      - root multiplexer, dividers, bypass multiplexers, reset entry
-       registers, holds and sequencing, phase outputs
+       registers, holds and sequencing, output hold enables, phase outputs
    * - intake
      - clk_core
      - two-entry skid buffer with registered ready, line conflict check,
@@ -956,8 +1012,9 @@ together.
    * - test=registers
      - every register, SLVERR, strobes, counters against the model
 
-The reset runs start from a random state. Every run is two-state, and the one
-known failure, of every run in the four-state simulator, is given in *Resets*.
+The reset runs start from a random state. The sign-off command runs the
+testbench in two states, and every run also passes in the four-state simulator
+from an all-unknown start.
 
 Where the checks run
 --------------------
@@ -995,7 +1052,8 @@ Where the checks run
    * - scan shift through every chain of the final netlist
      - check_scan
      - ``make signoff``
-   * - no control output unknown after reset from an all-unknown start
+   * - from an all-unknown start, no control output unknown from R on and
+       each at its reset value from its clearing
      - check_xprop
      - ``make signoff``
    * - utilization, keep-outs, pin sides, macro orientation, chains and
@@ -1021,9 +1079,12 @@ target (``make -f checks.mk check_faults``) that plants a bad input and passes
 only when the check rejects it. check_floorplan has its own, ``make
 fault_floorplan``, which turns one mirrored directory macro back to R0.
 
-check_xprop judges each output from the edge at which its domain runs (R+8 for
-clk_div2, R+14 for clk_div4), so it passes where the testbench's stricter rule
-fails in four-state simulation.
+check_xprop holds rst_core_n low for 12 cycles from an all-unknown start and
+reads every 1-bit output of the slice after each clk_core edge. Each must be
+known from R on and at its reset value from its clearing (S+1 in clk_core, S+5
+in clk_div2, S+9 in clk_div4, as in *sf_slice interface*, section *Resets*)
+until its domain runs. Its fault target removes the reset of the RAS queue
+count, which leaves ras_valid unknown once the clk_div4 domain runs.
 
 Latest results
 --------------

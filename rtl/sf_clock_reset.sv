@@ -17,7 +17,9 @@ module sf_clock_reset (
   output logic div4_in_reset,
   output logic link_reset_start,
   output logic div2_last,
-  output logic div4_last
+  output logic div4_last,
+  output logic div2_outputs_enable,
+  output logic div4_outputs_enable
 );
 
   logic div2_reset_request;
@@ -176,6 +178,31 @@ module sf_clock_reset (
       end
     end
   end
+
+  // output holds of the divided domains
+  // a four-state power-up leaves the dividers unknown until the phase load, so
+  // these registers, known from S+1, hold the divided control outputs low until
+  // each domain runs. they change only at rising edges of their own divided
+  // clock, which the multicycle paths to the ports rely on. a divided reset
+  // alone keeps them set, since the dividers keep running then.
+  always_ff @(posedge clk_core_tree) begin
+    if (core_reset) begin
+      div2_outputs_enable <= 1'b0;
+      div4_outputs_enable <= 1'b0;
+    end else begin
+      if (div2_last && !div2_in_reset) begin
+        div2_outputs_enable <= 1'b1;
+      end
+      if (div4_last && !div4_in_reset) begin
+        div4_outputs_enable <= 1'b1;
+      end
+    end
+  end
+
+  div2_outputs_enable_steady: assert property (@(posedge clk_core_tree) disable iff (core_reset)
+    !div2_last |=> $stable(div2_outputs_enable));
+  div4_outputs_enable_steady: assert property (@(posedge clk_core_tree) disable iff (core_reset)
+    !div4_last |=> $stable(div4_outputs_enable));
 
   // port-side reset alone
   always_ff @(posedge clk_core_tree) begin

@@ -120,6 +120,16 @@ module sf_slice
   logic link_reset_start;
   logic div2_last;
   logic div4_last;
+  logic div2_outputs_enable;
+  logic div4_outputs_enable;
+
+  logic [PORTS-1:0][LANES-1:0] unit_snoop_valid;
+  logic unit_awready;
+  logic unit_wready;
+  logic unit_bvalid;
+  logic unit_arready;
+  logic unit_rvalid;
+  logic unit_ras_valid;
 
   logic [PORTS-1:0][LANES-1:0] offer_valid;
   logic [PORTS-1:0][LANES-1:0][SNOOP_BITS-1:0] offer_data;
@@ -155,6 +165,22 @@ module sf_slice
   assign div2_phase = div2_last;
   assign div4_phase = div4_last;
 
+  // control outputs of the divided domains, held low until each domain runs
+  assign ccix0_snp0_valid = unit_snoop_valid[0][0] && div2_outputs_enable;
+  assign ccix0_snp1_valid = unit_snoop_valid[0][1] && div2_outputs_enable;
+  assign ccix1_snp0_valid = unit_snoop_valid[1][0] && div2_outputs_enable;
+  assign ccix1_snp1_valid = unit_snoop_valid[1][1] && div2_outputs_enable;
+  assign ccix2_snp0_valid = unit_snoop_valid[2][0] && div2_outputs_enable;
+  assign ccix2_snp1_valid = unit_snoop_valid[2][1] && div2_outputs_enable;
+  assign ccix3_snp0_valid = unit_snoop_valid[3][0] && div2_outputs_enable;
+  assign ccix3_snp1_valid = unit_snoop_valid[3][1] && div2_outputs_enable;
+  assign axi_awready = unit_awready && div2_outputs_enable;
+  assign axi_wready = unit_wready && div2_outputs_enable;
+  assign axi_bvalid = unit_bvalid && div2_outputs_enable;
+  assign axi_arready = unit_arready && div2_outputs_enable;
+  assign axi_rvalid = unit_rvalid && div2_outputs_enable;
+  assign ras_valid = unit_ras_valid && div4_outputs_enable;
+
   sf_clock_reset u_clock_reset (
     .clk_core(clk_core),
     .scan_clk(scan_clk),
@@ -172,7 +198,9 @@ module sf_slice
     .div4_in_reset(div4_in_reset),
     .link_reset_start(link_reset_start),
     .div2_last(div2_last),
-    .div4_last(div4_last)
+    .div4_last(div4_last),
+    .div2_outputs_enable(div2_outputs_enable),
+    .div4_outputs_enable(div4_outputs_enable)
   );
 
   sf_core #(
@@ -225,7 +253,7 @@ module sf_slice
   sf_port u_port0 (
     .clk(clk_div2),
     .div2_reset(div2_reset),
-    .snoop_valid({ccix0_snp1_valid, ccix0_snp0_valid}),
+    .snoop_valid(unit_snoop_valid[0]),
     .snoop_data({ccix0_snp1_data, ccix0_snp0_data}),
     .snoop_credit({ccix0_snp1_credit, ccix0_snp0_credit}),
     .response_valid({ccix0_rsp1_valid, ccix0_rsp0_valid}),
@@ -244,7 +272,7 @@ module sf_slice
   sf_port u_port1 (
     .clk(clk_div2),
     .div2_reset(div2_reset),
-    .snoop_valid({ccix1_snp1_valid, ccix1_snp0_valid}),
+    .snoop_valid(unit_snoop_valid[1]),
     .snoop_data({ccix1_snp1_data, ccix1_snp0_data}),
     .snoop_credit({ccix1_snp1_credit, ccix1_snp0_credit}),
     .response_valid({ccix1_rsp1_valid, ccix1_rsp0_valid}),
@@ -263,7 +291,7 @@ module sf_slice
   sf_port u_port2 (
     .clk(clk_div2),
     .div2_reset(div2_reset),
-    .snoop_valid({ccix2_snp1_valid, ccix2_snp0_valid}),
+    .snoop_valid(unit_snoop_valid[2]),
     .snoop_data({ccix2_snp1_data, ccix2_snp0_data}),
     .snoop_credit({ccix2_snp1_credit, ccix2_snp0_credit}),
     .response_valid({ccix2_rsp1_valid, ccix2_rsp0_valid}),
@@ -282,7 +310,7 @@ module sf_slice
   sf_port u_port3 (
     .clk(clk_div2),
     .div2_reset(div2_reset),
-    .snoop_valid({ccix3_snp1_valid, ccix3_snp0_valid}),
+    .snoop_valid(unit_snoop_valid[3]),
     .snoop_data({ccix3_snp1_data, ccix3_snp0_data}),
     .snoop_credit({ccix3_snp1_credit, ccix3_snp0_credit}),
     .response_valid({ccix3_rsp1_valid, ccix3_rsp0_valid}),
@@ -302,19 +330,19 @@ module sf_slice
     .clk(clk_div2),
     .div2_reset(div2_reset),
     .axi_awvalid(axi_awvalid),
-    .axi_awready(axi_awready),
+    .axi_awready(unit_awready),
     .axi_awaddr(axi_awaddr),
     .axi_wvalid(axi_wvalid),
-    .axi_wready(axi_wready),
+    .axi_wready(unit_wready),
     .axi_wdata(axi_wdata),
     .axi_wstrb(axi_wstrb),
-    .axi_bvalid(axi_bvalid),
+    .axi_bvalid(unit_bvalid),
     .axi_bready(axi_bready),
     .axi_bresp(axi_bresp),
     .axi_arvalid(axi_arvalid),
-    .axi_arready(axi_arready),
+    .axi_arready(unit_arready),
     .axi_araddr(axi_araddr),
-    .axi_rvalid(axi_rvalid),
+    .axi_rvalid(unit_rvalid),
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
@@ -342,9 +370,16 @@ module sf_slice
     .record_valid(record_valid),
     .record_data(record_data),
     .record_room(record_room),
-    .ras_valid(ras_valid),
+    .ras_valid(unit_ras_valid),
     .ras_ready(ras_ready),
     .ras_data(ras_data)
   );
+
+  // the holds open only while the units still show their reset values, so
+  // the opening edge itself never changes a port
+  div2_outputs_open_low: assert property (@(posedge clk_core_tree)
+    $rose(div2_outputs_enable) |-> $past({unit_snoop_valid, unit_awready, unit_wready, unit_bvalid, unit_arready, unit_rvalid}) == '0);
+  div4_outputs_open_low: assert property (@(posedge clk_core_tree)
+    $rose(div4_outputs_enable) |-> !$past(unit_ras_valid));
 
 endmodule

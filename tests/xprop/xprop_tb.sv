@@ -7,8 +7,12 @@ module xprop_tb #(
   localparam int RESET_CYCLES = 12;
   localparam int RUN_CYCLES = 400;
 
-  // cycles after edge R from which each domain runs again
-  localparam int CORE_RUNS = 0;
+  // clearing edges after S and running edges after R, as the interface
+  // gives them for rst_core_n
+  localparam int CORE_CLEARED = 1;
+  localparam int DIV2_CLEARED = 5;
+  localparam int DIV4_CLEARED = 9;
+  localparam int CORE_RUNS = 1;
   localparam int DIV2_RUNS = 8;
   localparam int DIV4_RUNS = 14;
   localparam int SWEEP_ENDS = 257;
@@ -122,10 +126,20 @@ module xprop_tb #(
 
   always #HALF_PERIOD clk_core = !clk_core;
 
+  // a control output is known at every edge from R on, and at its reset
+  // value from its clearing (S + low_from) up to the edge at which its
+  // domain runs (R + low_until). low_from below zero means no reset value.
   typedef struct {
     string name;
-    int from;
+    int low_from;
+    int low_until;
   } control_t;
+
+  typedef struct {
+    int count;
+    int first;
+    int last;
+  } misses_t;
 
   control_t controls [$];
 
@@ -154,69 +168,110 @@ module xprop_tb #(
     endcase
   endfunction
 
+  // edges are counted from S, the first rising edge
+  function automatic string edge_name(int edge_count);
+    if (edge_count < RESET_CYCLES) begin
+      return $sformatf("S+%0d", edge_count);
+    end
+    return $sformatf("R+%0d", edge_count - RESET_CYCLES);
+  endfunction
+
+  function automatic void miss(ref misses_t misses, input int edge_count);
+    if (misses.count == 0) begin
+      misses.first = edge_count;
+    end
+    misses.last = edge_count;
+    misses.count++;
+  endfunction
+
+  function automatic string span(misses_t misses);
+    if (misses.count == 1) begin
+      return $sformatf("at %s", edge_name(misses.first));
+    end
+    return $sformatf("at %0d edges from %s to %s", misses.count, edge_name(misses.first), edge_name(misses.last));
+  endfunction
+
   initial begin
-    int cycle;
+    int edge_count;
     int failures;
-    int last_unknown [];
+    logic value;
+    misses_t unknown [];
+    misses_t not_low [];
+    string rule;
 
     // control outputs by the domain that drives them
-    controls.push_back('{"div2_phase", CORE_RUNS});
-    controls.push_back('{"div4_phase", CORE_RUNS});
-    controls.push_back('{"ha_req_ready", CORE_RUNS});
-    controls.push_back('{"ha_cpl_valid", CORE_RUNS});
-    controls.push_back('{"scan_out", CORE_RUNS});
-    controls.push_back('{"ccix0_snp0_valid", DIV2_RUNS});
-    controls.push_back('{"ccix0_snp1_valid", DIV2_RUNS});
-    controls.push_back('{"ccix1_snp0_valid", DIV2_RUNS});
-    controls.push_back('{"ccix1_snp1_valid", DIV2_RUNS});
-    controls.push_back('{"ccix2_snp0_valid", DIV2_RUNS});
-    controls.push_back('{"ccix2_snp1_valid", DIV2_RUNS});
-    controls.push_back('{"ccix3_snp0_valid", DIV2_RUNS});
-    controls.push_back('{"ccix3_snp1_valid", DIV2_RUNS});
-    controls.push_back('{"axi_awready", DIV2_RUNS});
-    controls.push_back('{"axi_wready", DIV2_RUNS});
-    controls.push_back('{"axi_bvalid", DIV2_RUNS});
-    controls.push_back('{"axi_arready", DIV2_RUNS});
-    controls.push_back('{"axi_rvalid", DIV2_RUNS});
-    controls.push_back('{"ras_valid", DIV4_RUNS});
+    controls.push_back('{"div2_phase", CORE_CLEARED, CORE_RUNS});
+    controls.push_back('{"div4_phase", CORE_CLEARED, CORE_RUNS});
+    controls.push_back('{"ha_req_ready", CORE_CLEARED, SWEEP_ENDS});
+    controls.push_back('{"ha_cpl_valid", CORE_CLEARED, CORE_RUNS});
+    controls.push_back('{"scan_out", -1, 0});
+    controls.push_back('{"ccix0_snp0_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ccix0_snp1_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ccix1_snp0_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ccix1_snp1_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ccix2_snp0_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ccix2_snp1_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ccix3_snp0_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ccix3_snp1_valid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"axi_awready", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"axi_wready", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"axi_bvalid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"axi_arready", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"axi_rvalid", DIV2_CLEARED, DIV2_RUNS});
+    controls.push_back('{"ras_valid", DIV4_CLEARED, DIV4_RUNS});
 
-    // reset from an all-x start, held past the minimum of nine cycles
-    repeat (RESET_CYCLES) @(posedge clk_core);
-    @(negedge clk_core);
-    reset_n = 1'b1;
-
-    // edge R is the first rising edge that samples the resets high, and the
-    // last cycle in which each output is unknown is kept
-    last_unknown = new[controls.size()];
-    foreach (last_unknown[i]) begin
-      last_unknown[i] = -1;
-    end
+    unknown = new[controls.size()];
+    not_low = new[controls.size()];
     failures = 0;
-    for (cycle = 0; cycle <= RUN_CYCLES; cycle++) begin
+
+    // reset from an all-x start, held past the minimum of nine cycles, so
+    // that edge R = S+12 is the first to sample the resets high. each output
+    // is read in the cycle after every edge.
+    for (edge_count = 0; edge_count <= RESET_CYCLES + RUN_CYCLES; edge_count++) begin
       @(negedge clk_core);
+      if (edge_count == RESET_CYCLES - 1) begin
+        reset_n = 1'b1;
+      end
       foreach (controls[i]) begin
-        if ($isunknown(value_of(controls[i].name))) begin
-          last_unknown[i] = cycle;
+        value = value_of(controls[i].name);
+        if (edge_count >= RESET_CYCLES && $isunknown(value)) begin
+          miss(unknown[i], edge_count);
+        end
+        if (controls[i].low_from >= 0 && edge_count >= controls[i].low_from
+            && edge_count < RESET_CYCLES + controls[i].low_until && value !== 1'b0) begin
+          miss(not_low[i], edge_count);
         end
       end
-      if (cycle == SWEEP_ENDS + 1 && ha_req_ready !== 1'b1) begin
-        $display("ha_req_ready is %b at R+%0d, after the directory sweep", ha_req_ready, cycle);
+      if (edge_count == RESET_CYCLES + SWEEP_ENDS && ha_req_ready !== 1'b1) begin
+        $display("ha_req_ready is %b at R+%0d, after the directory sweep", ha_req_ready, SWEEP_ENDS);
         failures++;
       end
     end
 
     foreach (controls[i]) begin
-      $display("%s known from R+%0d, due from R+%0d", controls[i].name, last_unknown[i] + 1, controls[i].from);
-      if (last_unknown[i] >= controls[i].from) begin
+      if (controls[i].low_from >= 0) begin
+        rule = $sformatf("known from R, 0 from S+%0d to R+%0d", controls[i].low_from, controls[i].low_until - 1);
+      end else begin
+        rule = "known from R";
+      end
+      if (unknown[i].count == 0 && not_low[i].count == 0) begin
+        $display("%s %s", controls[i].name, rule);
+      end else begin
+        if (unknown[i].count != 0) begin
+          $display("%s unknown %s, due %s", controls[i].name, span(unknown[i]), rule);
+        end
+        if (not_low[i].count != 0) begin
+          $display("%s not 0 %s, due %s", controls[i].name, span(not_low[i]), rule);
+        end
         failures++;
       end
     end
 
     if (failures != 0) begin
-      $display("FAIL x-propagation: %0d problem(s) after reset", failures);
+      $display("FAIL x-propagation: %0d problem(s) in and after reset", failures);
       $fatal(1);
     end
-    $display("PASS x-propagation: %0d control outputs known from the edge at which their domain runs to R+%0d", controls.size(), RUN_CYCLES);
+    $display("PASS x-propagation: %0d control outputs known from R to R+%0d and at their reset values from their clearing", controls.size(), RUN_CYCLES);
     $finish;
   end
 endmodule
