@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 Each row below is a fault that a case showed, with its severity, the fix now in
 the design or the reason for none, and the test or run that covers it. Rows 20
-to 24 were found later, on a second reading of the plan. Rows 25 to 31 are
+to 24 were found later, on a second reading of the plan. Rows 25 to 32 are
 faults that the design showed after the plan's review, when the top level, the
 layout and the sign-off command first ran. Test runs are named by their
 plusargs, and ``make model`` runs the protocol models.
@@ -322,3 +322,16 @@ plusargs, and ``make model`` runs the protocol models.
        clock trees and the mode constraints are unchanged.
      - check_xprop (known from R, reset values from the clearing), every
        testbench run in the four-state simulator
+   * - 32
+     - With the neighbours' arrival scaled by cap over planned slow-corner
+       insertion, the layout of sign-off run 3 put the clk_div4 neighbour at
+       378.8 ps at SS, 41 ps under its 420 ps cap, so ras_* inputs were timed
+       as arriving 41 ps earlier and ras_* outputs held 41 ps less long than
+       a neighbour at the cap needs. clk_core was 23 ps over its cap.
+     - medium
+     - The scale is cap over this layout's own slow-corner mean, committed
+       in constraints/clock_means.tcl, so each neighbour sits at its cap at
+       SS. check_budget fails when the built tree's means differ from the
+       committed ones by more than 5 ps.
+     - check_budget in ``make signoff``, fault_budget, and the port slack
+       per clock (``make -f checks.mk port_slack``) of the release run
