@@ -10,7 +10,7 @@ COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk flow/settings.tcl constraints/func.sdc
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan scan grid global stitch place report picture check_floorplan cell_counts FORCE
+.PHONY: synth floorplan scan grid global stitch spares place report picture check_floorplan cell_counts FORCE
 FORCE:
 .PRECIOUS: $(BUILD)/entries_%/synth.sum $(BUILD)/entries_%/synth.v
 
@@ -20,6 +20,7 @@ scan: $(BUILD)/scan.odb
 grid: $(BUILD)/grid.odb
 global: $(BUILD)/global.odb
 stitch: $(BUILD)/stitched.odb
+spares: $(BUILD)/spares.odb
 place: $(BUILD)/placed.odb $(BUILD)/reports/place_timing.rpt $(BUILD)/place.jpg
 report: $(BUILD)/reports/place_timing.rpt
 picture: $(BUILD)/place.jpg
@@ -48,7 +49,10 @@ $(BUILD)/global.sum: $(BUILD)/grid.odb FORCE
 $(BUILD)/stitched.sum: $(BUILD)/global.odb FORCE
 	@$(STAMP) $@ -- $< flow/stitch.tcl $(COMMON)
 
-$(BUILD)/placed.sum: $(BUILD)/stitched.odb FORCE
+$(BUILD)/spares.sum: $(BUILD)/stitched.odb FORCE
+	@$(STAMP) $@ -- $< flow/spares.tcl $(COMMON)
+
+$(BUILD)/placed.sum: $(BUILD)/spares.odb FORCE
 	@$(STAMP) $@ -- $< flow/detail.tcl $(COMMON)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
@@ -65,6 +69,9 @@ $(BUILD)/global.odb: $(BUILD)/global.sum
 
 $(BUILD)/stitched.odb: $(BUILD)/stitched.sum
 	$(call layout,stitch,$(BUILD))
+
+$(BUILD)/spares.odb: $(BUILD)/spares.sum
+	$(call layout,spares,$(BUILD))
 
 $(BUILD)/placed.odb: $(BUILD)/placed.sum
 	$(call layout,detail,$(BUILD))
@@ -205,13 +212,68 @@ $(BUILD)/views/sf_slice_%.lib: $(BUILD)/final.def flow/views.tcl flow/clocks.tcl
 $(BUILD)/views/sf_slice_%.sdc: $(BUILD)/final.def flow/constraints_view.tcl $(SESSION)
 	$(call layout_with,constraints_view,$(BUILD),constraints_$*,VIEW_MODE=$*)
 
-# a round of repair on sign-off's extraction, only where its report calls for one
-ECO_PARASITICS ?= build/signoff/sf_slice/parasitics
+# change orders on the released layout
+# ECO names a folder of eco/ with a change script for the slow session
+# (slow.tcl), the fast one (fast.tcl) or both, and any RTL or test patches.
+# Each runs in build/eco/ECO from a copy of the final database, which it only
+# reads, and a patch goes into a copy of the sources, whose synthesis gives
+# the order's netlist. ECO_PARASITICS may name sign-off's parasitics for the
+# timing of the sessions (eco/repair, a round of repair on them).
+ECO ?=
+ECO_PARASITICS ?=
+ECO_SOURCES := Makefile checks.mk design.json constraints flow rtl scripts sim tb tests tools
+.PRECIOUS: build/eco/%/eco.sum build/eco/%/final.def
 
-eco: $(BUILD)/final.def
-	$(call layout_with,eco,$(BUILD),eco_slow,ECO_CORNER=slow ECO_PARASITICS=$(ECO_PARASITICS))
-	$(call layout_with,eco,$(BUILD),eco_fast,ECO_CORNER=fast ECO_PARASITICS=$(ECO_PARASITICS))
-	$(MAKE) $(BUILD)/final.gds $(BUILD)/final.jpg
+# settings of one session: $(1) order, $(2) corner, $(3) from, $(4) to
+eco_session = ECO_NAME=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_PARASITICS=$(ECO_PARASITICS)
+
+# the patched copy of the sources and its netlist: $(1) order
+# The copy's design file names the patched RTL and testbench for sign-off.
+# The recursive make stands on a line of its own, which make -n runs.
+define eco_sources
+	mkdir -p build/eco/$(1)/sources
+	cp -r $(ECO_SOURCES) build/eco/$(1)/sources/
+	@for patch in $(sort $(wildcard eco/$(1)/*.patch)); do \
+	    patch -s -p1 -d build/eco/$(1)/sources < $$patch || { echo "eco $(1): $$patch does not apply"; exit 1; }; \
+	done
+	$(MAKE) -C build/eco/$(1)/sources synth THREADS=$(THREADS)
+	cp build/eco/$(1)/sources/build/flow/synth.v build/eco/$(1)/synth.v
+	sed -E 's#"((rtl|sim|tb|tests)/)#"build/eco/$(1)/sources/\1#g' build/eco/$(1)/sources/design.json > build/eco/$(1)/design.json
+endef
+
+eco:
+	@if [ -z "$(ECO)" ] || [ ! -d eco/$(ECO) ]; then echo "eco: ECO names no folder of eco/"; exit 1; fi
+	$(MAKE) build/eco/$(ECO)/final.gds
+
+build/eco/%/eco.sum: $(BUILD)/final.odb $(BUILD)/final.def FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ ECO_PARASITICS=$(ECO_PARASITICS) -- $< $(BUILD)/synth.v $(sort $(wildcard eco/$*/*)) flow/eco.tcl $(SESSION)
+
+build/eco/%/final.def: build/eco/%/eco.sum
+	@rm -rf $(@D)/sources $(@D)/reports $(@D)/logs
+	@mkdir -p $(@D)/logs
+	cp $(BUILD)/final.odb $(@D)/start.odb
+	cp $(BUILD)/final.def $(@D)/start.def
+	$(if $(wildcard eco/$*/*.patch),$(call eco_sources,$*),cp $(BUILD)/synth.v design.json $(@D)/)
+	$(if $(wildcard eco/$*/slow.tcl eco/$*/fast.tcl),,@echo "eco $*: neither slow.tcl nor fast.tcl"; exit 1)
+	$(if $(wildcard eco/$*/slow.tcl),$(call layout_with,eco,$(@D),eco_slow,$(call eco_session,$*,slow,start,$(if $(wildcard eco/$*/fast.tcl),slow,final))))
+	$(if $(wildcard eco/$*/fast.tcl),$(call layout_with,eco,$(@D),eco_fast,$(call eco_session,$*,fast,$(if $(wildcard eco/$*/slow.tcl),slow,start),final)))
+
+# the released orders, each rebuilt and signed off with its own configuration
+RELEASED_ECOS :=
+
+.PHONY: eco_signoff
+eco_signoff: $(addprefix eco_signoff_,$(RELEASED_ECOS))
+
+eco_signoff_%:
+	$(MAKE) eco ECO=$*
+	signoff run signoff/sf_slice_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+build/eco/%/final.gds: build/eco/%/final.def flow/stream.py
+	klayout -zz -r flow/stream.py -rd def=$< -rd gds=$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$$(echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
+	    -rd cells="$$(echo 'source flow/settings.tcl; puts [glob $$platform_dir/gds/asap7sc7p5t_28_{R,L,SL}_*.gds]' | tclsh)" \
+	    -rd empty='fake.*' > $(@D)/logs/stream.log 2>&1 || { tail -20 $(@D)/logs/stream.log; rm -f $@; exit 1; }
 
 # every stage from the sources, the sign-off command and the project's own
 # checks, which run whatever the command's verdict
@@ -226,6 +288,7 @@ signoff: final views cell_classes
 	python3 scripts/path_summary.py build/signoff/sf_slice/timing > $(BUILD)/reports/signoff_paths.rpt || echo "path summary" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop check_budget equiv || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check_floorplan || echo "check_floorplan" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco_signoff || echo "change orders" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 
 # the floorplan check seen to fail: way 0 turned from its mirrored orientation

@@ -698,9 +698,10 @@ by 136.08 um.
 
 Since the freeze the floorplan sets the core and die to these figures, which
 are a goal of the specification's limits (die area 27,543 to 27,544 um2), and
-no longer sizes them from the netlist. A later netlist, spare cells included,
-then changes only the starting utilization, which the floorplan report gives
-and the floorplan check holds to 54% within half a point.
+no longer sizes them from the netlist. A later netlist then changes only the
+starting utilization, which the floorplan report gives and the floorplan
+check holds to 54% within half a point. The spare cells come in after that
+figure is taken.
 
 .. figure:: images/sf_slice_placement.jpg
    :width: 480
@@ -797,6 +798,97 @@ clock.
      - 171
      - M5, M7
      - 30% to 97% of the edge
+
+Spare cells
+-----------
+
+Spare cells are placed so that a metal-only change can be made on the
+released layout. They are added after scan stitching, so that no chain takes
+a spare flop, and before detailed placement. The set is sized at 1% of the
+65,256 cells of the final layout without spares, which is 653 cells and is
+rounded to 72 clusters of nine (648 cells, 0.99%). Each cluster also has a
+tie cell of its own, which holds every input low, the flop's clock and data
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Role
+     - Per cluster
+     - In all
+   * - DFFHQNx1_ASAP7_75t_R
+     - flop
+     - 1
+     - 72
+   * - NAND2x1_ASAP7_75t_R
+     - nand0, nand1
+     - 2
+     - 144
+   * - NOR2x1_ASAP7_75t_R
+     - nor0, nor1
+     - 2
+     - 144
+   * - INVx1_ASAP7_75t_R
+     - inv0, inv1
+     - 2
+     - 144
+   * - BUFx2_ASAP7_75t_R
+     - buf0, buf1
+     - 2
+     - 144
+   * - TIELOx1_ASAP7_75t_R
+     - tie
+     - 1
+     - 72
+   * - all
+     -
+     - 10
+     - 720
+
+A cell is named after its cluster and role (spare_17_nand0), and the tie
+net of a cluster is spare_17_low. The cell reports of the flow count the
+spares apart (spare_cells). The spares add 66 um2 of cell area, a quarter of
+a point of utilization. The starting utilization of the floorplan check is
+taken from the netlist before them.
+
+The clusters are spread by the free rows that the stage finds in the
+database: every row less the macros with their 2 um halos, the pin-channel
+blockages and the tap cells. A grid of bins is laid over the core. Its pitch
+starts at the square root of the free row area for each cluster and shrinks
+by 2% until at least 72 bins are half free and hold a free span of a
+cluster's width (3.4 um). Where there are more such bins, clusters take
+evenly spaced bins along a serpentine order. A cluster stands in one row, on
+the span nearest the centre of its bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Spread on the current netlist
+     - Figure
+   * - bins
+     - 13 by 9, 14.7 by 15.2 um
+   * - bins that can take a cluster
+     - 75
+   * - distance from the free rows to the nearest cluster, mean
+     - 6.3 um
+   * - the same, largest
+     - 22.8 um
+   * - distance from a cell in a pin channel to the nearest cluster
+     - up to 43.5 um
+   * - displacement by legalization, largest
+     - 1.0 um
+
+The logic spares and the tie cells are under dont_touch, so that repair
+neither sizes nor removes them. The spare flops are not, because the clock
+tree builder stops at a flop under dont_touch. Their clock pins are tied low,
+so the tree builder takes no spare as a sink and the timer lists the spare
+flops as unclocked. The flow's constraint check and check_clocks leave out
+exactly those pins. The floorplan check holds the placed design to the set:
+every spare of its stated cell, and every input on its own cluster's tie
+cell.
 
 Clock tree
 ==========
@@ -944,6 +1036,55 @@ reset unit. The chains take scan_in and scan_out 0 to 7 from west to east. A
 scan shift simulation of the final netlist flushes a pattern through every
 chain.
 
+Change orders
+=============
+
+A change order (ECO) is a script on the final database of the release, run in
+a build folder of its own, so that the release stays as make rebuilds it. The
+order's folder in eco/ holds a change script for a session at the slow
+corner (slow.tcl), one at the fast corner (fast.tcl) or both, and any RTL or
+testbench change as patches. ``make eco ECO=NAME`` copies the final database
+and DEF to build/eco/NAME as its start. It applies the patches to a copy of
+the sources and synthesizes that copy, which gives the order's netlist, or
+takes the release's netlist where there is no patch. It then runs the
+sessions in turn and streams the GDS.
+
+A session extracts the routed wires, or reads sign-off's parasitics where
+ECO_PARASITICS names them, and opens an incremental global route. It runs
+the change script and then routes anew every net whose pins changed or
+moved. A metal-only change leaves every cell and the fill in place. A change
+that adds, sizes or moves cells removes the fill first and sets
+eco_placement, and the session then locks the cells that were there before,
+legalizes the others and fills the rows again. The last session writes
+final.odb and final.def.
+
+Every order has its own sign-off configuration, signoff/sf_slice_NAME.toml.
+It includes the specification's limits and the design's settings of the
+release, reads the order's build folder and has a [frozen] table against the
+order's start, with goals of its own. A metal-only order keeps the ports,
+pins, outline, placement, base layers, clock tree and logic, and the supply
+grid on V7 to M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Order
+     - Change
+     - Released
+   * - repair
+     - one round of slew and setup repair at the slow corner and hold repair
+       at the fast corner, on sign-off's parasitics
+     - no
+   * - trial_inverter
+     - metal-only trial: the function inverter nearest a spare inverter
+       hands its nets to that spare and takes the spare's place on the tie
+       net
+     - no
+
+``make signoff`` rebuilds and signs off the orders that RELEASED_ECOS names.
+It names none at present.
+
 Verification
 ============
 
@@ -1056,8 +1197,8 @@ Where the checks run
        each at its reset value from its clearing
      - check_xprop
      - ``make signoff``
-   * - utilization, keep-outs, pin sides, macro orientation, chains and
-       routing layers of the placed design
+   * - utilization, keep-outs, pin sides, macro orientation, chains, spare
+       cells and routing layers of the placed design
      - check_floorplan
      - CI and ``make signoff``
    * - the placed netlist proved equal to the RTL

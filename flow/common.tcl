@@ -121,12 +121,37 @@ proc check_supplies {} {
 }
 
 # endpoints without a constraint, checked after scan is stitched
+# Spare flops have their clock pins tied low, so the timer lists them as
+# unclocked. Only those lines are dropped, with the heading of a list that
+# holds nothing else.
 proc check_constrained {} {
     set report $::reports/check_setup.rpt
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks > $report
     set channel [open $report]
-    set text [string trim [read $channel]]
+    set lines [split [string trim [read $channel]] \n]
     close $channel
+    set kept {}
+    set heading ""
+    foreach line $lines {
+        if {![string match " *" $line]} {
+            if {$heading ne "" && ![string match "*unclocked*" $heading]} {
+                lappend kept $heading
+            }
+            set heading $line
+        } elseif {[string match "*unclocked*" $heading] && [string match "  ${::spare_prefix}*/CLK" $line]} {
+            continue
+        } else {
+            if {$heading ne ""} {
+                lappend kept $heading
+                set heading ""
+            }
+            lappend kept $line
+        }
+    }
+    if {$heading ne "" && ![string match "*unclocked*" $heading]} {
+        lappend kept $heading
+    }
+    set text [join $kept \n]
     if {$text ne ""} {
         puts $text
         error "constraints leave gaps, see $report"

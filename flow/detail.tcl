@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-load_stage stitched
+load_stage spares
 estimate_parasitics -placement
 
 # a buffer at every port that switches

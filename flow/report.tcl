@@ -73,7 +73,7 @@ foreach clock {clk_core clk_div2 clk_div4} {
 report_tns
 report_wns
 
-# placed cells, without taps and end caps
+# placed cells, without taps and end caps, spares also counted apart
 set counts {}
 foreach inst [[top_block] getInsts] {
     set master [$inst getMaster]
@@ -83,6 +83,9 @@ foreach inst [[top_block] getInsts] {
         dict incr counts taps
     } else {
         dict incr counts cells
+        if {[string match ${spare_prefix}* [$inst getName]]} {
+            dict incr counts spare_cells
+        }
     }
 }
 set summary [open $reports/place_cells.rpt w]

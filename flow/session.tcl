@@ -95,9 +95,10 @@ proc timing_summary {file} {
     puts [exec cat $file]
 }
 
-# placed cells without taps, fill and macros, and their area
+# placed cells without taps, fill and macros, spares among them, and their area
 proc cell_summary {file} {
     set cells 0
+    set spares 0
     set area 0.0
     set flavours {}
     foreach inst [[top_block] getInsts] {
@@ -106,6 +107,9 @@ proc cell_summary {file} {
             continue
         }
         incr cells
+        if {[string match ${::spare_prefix}* [$inst getName]]} {
+            incr spares
+        }
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
             dict incr flavours $flavour
@@ -114,6 +118,7 @@ proc cell_summary {file} {
     set core [[top_block] getCoreArea]
     set summary [open $file w]
     puts $summary "cells $cells"
+    puts $summary "spare_cells $spares"
     puts $summary "cell_area_um2 [format %.1f $area]"
     puts $summary "utilization_pct [format %.1f [expr {100.0 * ($area + [macro_area]) / ([microns [$core dx]] * [microns [$core dy]])}]]"
     dict for {flavour count} $flavours {

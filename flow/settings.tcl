@@ -63,6 +63,25 @@ set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 D
 set plain_flops {u_clock_reset.u_div2_flop.* u_clock_reset.u_div4_flop0.* u_clock_reset.u_div4_flop1.*}
 set chain_end_excluded {u_clock_reset.*}
 
+# spare cells
+# 72 clusters of nine, about 1% of the cells of the final layout, each with a
+# tie cell of its own that holds every input low
+set spare_prefix spare_
+set spare_clusters 72
+set spare_cells {
+    flop DFFHQNx1_ASAP7_75t_R
+    nand0 NAND2x1_ASAP7_75t_R
+    nor0 NOR2x1_ASAP7_75t_R
+    inv0 INVx1_ASAP7_75t_R
+    buf0 BUFx2_ASAP7_75t_R
+    tie TIELOx1_ASAP7_75t_R
+    buf1 BUFx2_ASAP7_75t_R
+    inv1 INVx1_ASAP7_75t_R
+    nor1 NOR2x1_ASAP7_75t_R
+    nand1 NAND2x1_ASAP7_75t_R
+}
+set spare_free_share 0.5
+
 # power grid
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.300}

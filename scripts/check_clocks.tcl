@@ -81,7 +81,8 @@ proc clock_pins_of {inst_name} {
     return $found
 }
 
-# clock sinks: registers and the clock pins of every macro
+# clock sinks: registers and the clock pins of every macro, without the
+# spare flops, whose clock pins are tied low
 set sinks [all_registers -clock_pins -edge_triggered]
 foreach inst [macros] {
     foreach pin [clock_pins_of [$inst getName]] {
@@ -97,6 +98,9 @@ set excluded 0
 foreach pin $sinks {
     set clocks [clock_names $pin]
     set inst [get_full_name [get_cells -of_objects $pin]]
+    if {![llength $clocks] && [string match ${spare_prefix}* $inst]} {
+        continue
+    }
     if {[llength $clocks] != 1} {
         lappend unclocked "[get_full_name $pin] ([join $clocks {, }])"
         continue

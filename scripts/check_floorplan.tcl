@@ -305,6 +305,9 @@ set scan_flops {}
 set plain {}
 foreach inst [[top_block] getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
     if {[string match SDF* $master]} {
         dict set scan_flops [$inst getName] 0
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
@@ -372,6 +375,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 if {$chained != [dict size $scan_flops]} {
     fault "[expr {[dict size $scan_flops] - $chained}] scan flops are in no chain"
 }
+
+# spare cells: the stated set, every input on its cluster's tie cell
+set spares 0
+for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
+    foreach {role master} $spare_cells {
+        set name ${spare_prefix}${cluster}_$role
+        set inst [[top_block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            fault "spare cell $name of $master is missing"
+            continue
+        }
+        incr spares
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || [[$driver getInst] getName] ne "${spare_prefix}${cluster}_tie"} {
+                fault "spare input $name/[[$iterm getMTerm] getName] is not tied by its cluster"
+            }
+        }
+    }
+}
+puts "spare cells: $spares in $spare_clusters clusters"
 
 if {[llength $faults]} {
     puts "check_floorplan: [llength $faults] faults"
