@@ -128,14 +128,12 @@ REPAIR_INPUTS := flow/repair.tcl constraints/shift.sdc $(SESSION)
 KLAYOUT_TECH := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/KLayout/asap7.lyt
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cts route final gds views eco signoff cell_classes
+.PHONY: cts route final gds views commit_views eco signoff cell_classes
 
 cts: $(BUILD)/cts_shift.odb
 route: $(BUILD)/routed.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.jpg
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/sf_slice_slow.lib $(BUILD)/views/sf_slice_typical.lib $(BUILD)/views/sf_slice_fast.lib \
-    $(BUILD)/views/sf_slice_func.sdc $(BUILD)/views/sf_slice_shift.sdc
 
 # one repair: $(1) from, $(2) to, $(3) corner, $(4) mode, $(5) checks, $(6) wires
 repair = $(call layout_with,repair,$(BUILD),$(2),REPAIR_FROM=$(1) REPAIR_TO=$(2) REPAIR_CORNER=$(3) REPAIR_MODE=$(4) REPAIR_CHECKS=$(5) REPAIR_WIRES=$(6))
@@ -206,11 +204,37 @@ cell_classes: $(BUILD)/final.def scripts/cell_classes.py
 	python3 scripts/cell_classes.py $(BUILD)/final.def | tee $(BUILD)/reports/cell_classes.rpt
 
 # hand-off views, a session for each corner and each mode
-$(BUILD)/views/sf_slice_%.lib: $(BUILD)/final.def flow/views.tcl flow/clocks.tcl $(SESSION)
+# The slow session also writes the abstract, the netlist and the parasitics.
+VIEWS := $(BUILD)/views
+CORNERS := slow typical fast
+COMMITTED_VIEWS := views
+COMMITTED_FILES := sf_slice.lef $(foreach corner,$(CORNERS),sf_slice_$(corner).lib sf_slice_arrival_$(corner).tcl) \
+    sf_slice_func.sdc sf_slice_shift.sdc sf_slice_crossing_skew.rpt
+
+views: $(VIEWS)/sf_slice.gds $(VIEWS)/sf_slice.v $(VIEWS)/sf_slice.spef $(addprefix $(VIEWS)/,$(COMMITTED_FILES))
+
+$(VIEWS)/sf_slice_%.lib $(VIEWS)/sf_slice_arrival_%.tcl &: $(BUILD)/final.def flow/views.tcl flow/view_files.tcl flow/clocks.tcl $(SESSION)
 	$(call layout_with,views,$(BUILD),views_$*,VIEW_CORNER=$*)
 
-$(BUILD)/views/sf_slice_%.sdc: $(BUILD)/final.def flow/constraints_view.tcl $(SESSION)
+$(VIEWS)/sf_slice.lef $(VIEWS)/sf_slice.v $(VIEWS)/sf_slice.spef: $(VIEWS)/sf_slice_slow.lib
+	@test -f $@
+
+$(VIEWS)/sf_slice_%.sdc: $(BUILD)/final.def flow/constraints_view.tcl flow/view_files.tcl $(SESSION)
 	$(call layout_with,constraints_view,$(BUILD),constraints_$*,VIEW_MODE=$*)
+
+$(VIEWS)/sf_slice.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the figures of check_clocks, measured on the final layout
+$(VIEWS)/sf_slice_crossing_skew.rpt: $(BUILD)/final.def scripts/check_clocks.tcl scripts/clock_report.py $(COMMON)
+	$(MAKE) -f checks.mk view_crossing_skew
+
+# the views that the repository keeps, copied from the last build
+# The netlist, the parasitics and the GDS stay build outputs.
+commit_views: views
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_FILES)) $(COMMITTED_VIEWS)/
 
 # change orders on the released layout
 # ECO names a folder of eco/ with a change script for the slow session

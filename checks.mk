@@ -16,7 +16,7 @@ SCAN_DATABASE := $(firstword $(wildcard $(FLOW)/final.odb) $(FLOW)/placed.odb)
 SLVT_DEF := $(firstword $(wildcard $(FLOW)/final.def) $(FLOW)/placed.def)
 EQUIV_DATABASE := $(FLOW)/placed.odb
 
-.PHONY: checks check_clocks check_slvt check_scan check_xprop check_budget equiv clock_means
+.PHONY: checks check_clocks check_slvt check_scan check_xprop check_budget equiv clock_means view_crossing_skew
 .PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_equiv
 
 checks: check_clocks check_slvt check_scan check_xprop check_budget equiv
@@ -26,7 +26,8 @@ check_faults: fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_
 $(CELL_MODELS): scripts/kit_models.sh
 	@scripts/kit_models.sh $@
 
-# insertion delay, skew and crossing skew: $(1) database, $(2) folder, $(3) report
+# insertion delay, skew and crossing skew: $(1) database, $(2) folder, $(3) report,
+# $(4) make target named in the report, if not check_clocks
 define clock_check
 mkdir -p $(2); \
 rm -f $(2)/ss.txt $(2)/ff.txt $(3); \
@@ -38,7 +39,7 @@ for corner in ss ff; do \
         exit 1; \
     fi; \
 done; \
-$(PYTHON) scripts/clock_report.py $(2)/ss.txt $(2)/ff.txt $(3)
+$(PYTHON) scripts/clock_report.py $(if $(4),--target "$(4)") $(2)/ss.txt $(2)/ff.txt $(3)
 endef
 
 check_clocks:
@@ -47,6 +48,19 @@ check_clocks:
 	    exit 1; \
 	fi; \
 	$(call clock_check,$(CLOCK_DATABASE),$(CHECKS)/clocks,$(CHECKS)/crossing_skew.rpt)
+
+# the crossing skew report of the hand-off views
+# The views hand over the figures whether or not they meet the limits, which
+# check_clocks judges, so only a measurement that does not finish fails here.
+VIEW_CROSSING_SKEW := $(FLOW)/views/sf_slice_crossing_skew.rpt
+
+view_crossing_skew:
+	@if [ ! -f $(FLOW)/final.odb ]; then \
+	    echo "FAIL view_crossing_skew: $(FLOW)/final.odb does not exist"; \
+	    exit 1; \
+	fi; \
+	mkdir -p $(dir $(VIEW_CROSSING_SKEW)); \
+	( $(call clock_check,$(FLOW)/final.odb,$(CHECKS)/view_clocks,$(VIEW_CROSSING_SKEW),views) ) || [ -s $(VIEW_CROSSING_SKEW) ]
 
 # the fault goes into the clock-tree database, because its new nets have no
 # wires, and extraction rightly refuses a routed layout with opens

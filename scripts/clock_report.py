@@ -29,9 +29,14 @@ def read_table(path, clocks, crossings, notes, problems):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: clock_report.py SS_TABLE FF_TABLE REPORT")
-    ss_table, ff_table, report_path = sys.argv[1:]
+    arguments = sys.argv[1:]
+    target = "-f checks.mk check_clocks"
+    if len(arguments) == 5 and arguments[0] == "--target":
+        target = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        sys.exit("usage: clock_report.py [--target MAKE_TARGET] SS_TABLE FF_TABLE REPORT")
+    ss_table, ff_table, report_path = arguments
     clocks, crossings, notes, problems = {}, {}, [], []
     for path in (ss_table, ff_table):
         try:
@@ -74,7 +79,7 @@ def main():
                 problems.append(f"crossing skew clk_core to {divided} {skew:.1f} ps at {corner} exceeds {CROSSING_LIMIT_PS:.0f} ps")
             crossing_rows.append((divided, corner, core, other, low, high, skew, verdict))
 
-    lines = ["Clock insertion delay and crossing skew of sf_slice", ""]
+    lines = [f"Clock insertion delay and crossing skew of sf_slice, written by scripts/clock_report.py (make {target})", ""]
     lines += notes
     lines += [
         "",

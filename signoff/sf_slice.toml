@@ -5,3 +5,24 @@ design = "design.json"
 synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# hand-off views, held to the ones that make views just built
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/sf_slice_*.sdc"
+built = "build/flow/views/sf_slice_*.sdc"
+
+[[rebuilt]]
+committed = "views/sf_slice_crossing_skew.rpt"
+built = "build/flow/views/sf_slice_crossing_skew.rpt"
+
+[[rebuilt]]
+committed = "views/*.tcl"
+built = "build/flow/views/*.tcl"
