@@ -44,25 +44,79 @@ block, which uses M1 to M7 for its own signals and M8 and M9 for power.
 Clocks
 ======
 
-clk_core enters at the middle of the south edge. The chip must deliver it to
-the slice's pin and to the neighbours' clock pins at the same time. Inside the
-slice clk_core reaches its registers 300 to 340 ps after the pin, and the
-divided clocks reach their crossing registers within 40 ps of clk_core's mean.
-The crossing skew report handed over with the views gives the figures of the
-handed-off layout.
+clk_core enters at the middle of the south edge on M7. The chip must deliver it
+to the slice's pin and to the neighbours' clock pins at the same time. The
+divided clocks are made inside the slice and are not exported. The insertion
+delay from the clk_core pin to the registers, on the layout that sign-off run
+6 signed off (views/sf_slice_crossing_skew.rpt and the arrival files in
+views/), is:
 
-The neighbours are balanced to the insertion caps, with their clk_core
-registers at 350 ps after their pin and their divided-clock registers at 420
-ps at the slow corner. The slice's port constraints carry the difference
-between the neighbours' arrival and its own mean arrival. At every corner they
-take the neighbours' arrival as the slice's own mean arrival scaled by cap over
-planned slow-corner insertion, 350/300 for clk_core and 420/330 for the divided
-clocks, because the neighbours' trees are built of the same LVT cells. The
-resulting figures, and how far they fall from the caps at the slow corner, are
-listed in *sf_slice specification*, section *Port budgets*. The chip team must
-confirm them, the fast-corner figures above all. A
-neighbour whose fast-corner arrival differs, or one balanced otherwise at the
-slow corner, needs new port budgets and a new timing run of the slice.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Mean, SS
+     - Range, SS
+     - Mean, TT
+     - Mean, FF
+   * - clk_core
+     - 315.2 ps
+     - 315.5 to 342.5 ps
+     - 229.8 ps
+     - 182.5 ps
+   * - clk_div2
+     - 319.0 ps
+     - 316.0 to 333.7 ps
+     - 233.1 ps
+     - 184.4 ps
+   * - clk_div4
+     - 293.3 ps
+     - 300.7 to 303.5 ps
+     - 213.6 ps
+     - 168.2 ps
+
+The means are those of the port budgets (registers that a rising edge clocks,
+with the on-chip variation derate), the ranges those of the crossing skew
+report (every register and macro clock pin, nominal delays). The crossing skew
+is 26.8 ps between clk_core and clk_div2 and 20.3 ps between clk_core and
+clk_div4 at SS, and 20.3 and 14.3 ps at FF.
+
+The neighbours are balanced to the insertion caps at the slow corner, with
+their clk_core registers 350 ps after their pin and their divided-clock
+registers 420 ps after it. The slice's port budgets carry the difference
+between a neighbour's arrival and the slice's own mean. At every corner they
+take the neighbour's arrival as the slice's own mean scaled by cap over the
+slice's committed slow-corner mean (constraints/clock_means.tcl), because the
+neighbours' trees are built of the same LVT cells and follow the slice's from
+corner to corner. At SS each neighbour therefore sits at its cap. The
+fast-corner arrival that follows is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Cap, SS
+     - Neighbour, SS
+     - Neighbour, FF
+   * - clk_core
+     - 350 ps
+     - 352.6 ps
+     - 204.1 ps
+   * - clk_div2
+     - 420 ps
+     - 423.5 ps
+     - 244.8 ps
+   * - clk_div4
+     - 420 ps
+     - 421.1 ps
+     - 241.4 ps
+
+These are the figures of ``check_budget`` on the layout of sign-off run 6.
+The chip team must confirm the fast-corner arrival. A neighbour whose
+fast-corner arrival differs, or one balanced otherwise at the slow corner,
+needs new port budgets and a new timing run of the slice.
 
 The port controllers, the register master and the RAS consumer work on clk_div2
 or clk_div4, which the slice does not export. Each builds its divided clock
@@ -156,50 +210,107 @@ cycles for a snoop and grant round trip of at most 31 cycles together.
 Hand-off views
 ==============
 
+``make views`` writes every view from the final database into
+build/flow/views. The views that sign-off holds to a fresh build are also
+committed in views/, and each file's first line names its script and make
+target. The released set is that of sign-off run 6.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 40 12 18
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the final layout, with the macros merged
-   * - LEF
-     - outline, pins and obstructions for the top's placement and routing
-   * - Liberty
-     - timing model of the ports at each sign-off corner, covering the ports
-       of clk_core, clk_div2 and clk_div4
-   * - netlist
-     - the final Verilog netlist with scan inserted
-   * - SPEF
+     - Target
+     - Kept
+   * - sf_slice.gds
+     - the final layout, the macros as empty instances
+     - make views
+     - build only
+   * - sf_slice.lef
+     - frozen outline, signal pins on their layers and edges, supply pins on
+       M8 and M9, obstructions over the whole die on M1 to M7
+     - make views
+     - views/
+   * - sf_slice_slow.lib, sf_slice_typical.lib, sf_slice_fast.lib
+     - timing model of the ports at SS, TT and FF, each written in a session
+       of its own, from constraints without driving cells
+     - make views
+     - views/
+   * - sf_slice.v
+     - final gate-level netlist with scan, without fill and taps
+     - make views
+     - build only
+   * - sf_slice.spef
      - extracted parasitics of the final layout
-   * - SDC
-     - one file for the functional mode and one for scan shift
-   * - crossing skew report
-     - skew between clk_core and each divided clock at the crossing
-       registers, and the insertion delay of each clock
+     - make views
+     - build only
+   * - sf_slice_func.sdc, sf_slice_shift.sdc
+     - the constraints of each mode as the final layout resolves them
+     - make views
+     - views/
+   * - sf_slice_crossing_skew.rpt
+     - insertion delay and skew of each clock, and skew between clk_core and
+       each divided clock at the crossing registers, at SS and FF
+     - make views
+     - views/
+   * - sf_slice_arrival_slow.tcl, _typical.tcl, _fast.tcl
+     - the slice's mean clock arrival per clock, from which its port budgets
+       count
+     - make views
+     - views/
 
-The macros have typical timing views only, so the macro arcs in every corner's
-model are estimates.
+The timing model has no divided clock of its own. Its ccix_*, axi_* and ras_*
+arcs refer to the clk_core pin, so a top that reads only the Liberty model
+must define clk_div2 and clk_div4 at the neighbours, as clocks generated from
+clk_core with the phase that div2_phase and div4_phase mark, and time those
+ports against them. A top-level timing script that reads the Liberty model at
+SS and FF and compares each port group with the flat sign-off timing has not
+been written yet, so the model's treatment of the divided ports is not
+checked. The macros have typical timing views only, so the macro arcs in
+every corner's model are estimates.
 
 Power
 =====
 
-The slice's supply pins are its M8 and M9 straps. The chip grid joins them on
-those layers, so its straps over the slice must match the pitch and offset that
-the LEF gives. The static IR drop limit of 3% per rail is shared between the
-levels, because their drops add. The slice is designed for 1.5% at its supply
-pins, and the chip grid must keep its own drop to those pins within the other
-1.5%. The slice's analysis takes 2 mW for each directory macro and 1 mW for the
-tracker macro, with the logic's power from the workload run.
+The slice's supply pins are its M8 and M9 straps, 1.6 um wide at a 21.6 um
+pitch with a 2.0 um offset from the core's edge on both layers, VDD and VSS
+alternating. The chip grid joins them on those layers, so its straps over the
+slice must match that pitch and offset, which the LEF gives. The static IR
+drop limit of 3% per rail is shared between the levels, because their drops
+add. The slice is designed for 1.5% at its supply pins and takes 1.43%
+(10.0 mV) in sign-off run 6 with ideal supplies on its M9 pins, which leaves
+the chip grid 1.57% to those pins. The analysis takes 2 mW for each directory
+macro and 1 mW for the tracker macro, as the specification's limits give, with
+the logic's power from the workload run.
 
 Scan
 ====
 
 The slice has eight scan chains, scan_in and scan_out 0 to 7 from west to east,
 shifted on scan_clk at 100 MHz with scan_mode and scan_en high. Each chain
-stays in one functional clock domain. scan_mode is static and must be low in
-functional operation. While the chains shift, every functional output toggles,
-so the neighbours must ignore the slice's outputs in shift mode. In functional
-mode each scan_out bit shows the last flop of its chain, so scan_out must be
-left unused there.
+stays in one functional clock domain. The lengths on the layout of sign-off
+run 6 (``make check_floorplan``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chain
+     - Flops
+     - Domain
+   * - 0, 1, 2, 4, 5, 6
+     - 1,561 each
+     - clk_core
+   * - 3
+     - 895
+     - clk_div2
+   * - 7
+     - 269
+     - clk_div4
+
+scan_mode is static and must be low in functional operation. While the chains
+shift, every functional output toggles, so the neighbours must ignore the
+slice's outputs in shift mode. In functional mode each scan_out bit shows the
+last flop of its chain, so scan_out must be left unused there. The spare
+flops are on no chain.
