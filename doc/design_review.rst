@@ -166,7 +166,8 @@ plusargs, and ``make model`` runs the protocol models.
      - low
      - The SRAM wrappers hold chip enable and write enable low while
        scan_mode is high.
-     - scan shift simulation
+     - check_scan, the shift simulation through all eight chains, in
+       sign-off run 6
    * - 18
      - With an RVT clock path clk_div2 arrives near 440 ps at the north
        band, and clk_core would need over 350 ps at the crossings to stay
@@ -176,14 +177,16 @@ plusargs, and ``make model`` runs the protocol models.
        where the dividers sit, clk_core is built to 300 to 340 ps, the
        divided trees arrive within 40 ps of clk_core's mean at the crossing
        registers, and the divider flops are left out of clk_core's balance.
-     - clock tree stage, with the insertion and crossing skew reports
+     - check_clocks and the sign-off's clocks check, with the insertion and
+       crossing skew reports, in sign-off run 6
    * - 19
      - The chip grid's drop adds to the block's, so a block at 2.9% can
        exceed 3% when placed.
      - medium
      - The limit stays at 3%, and the grid is designed for 1.5% at the
        block's supply pins.
-     - sign-off static IR drop, against the 1.5% target
+     - the sign-off's static IR drop in sign-off run 6, 1.43% against the
+       1.5% target
    * - 20
      - All eight ways of a set are held and request R waits for entry E
        (line L, agent 3, unique). E retires at its completion while the

@@ -754,7 +754,7 @@ figure is taken.
    :width: 480
    :alt: detailed placement of sf_slice
 
-   The placed design of commit 4a9fff7, from the flow through detailed
+   The placed design of sign-off run 6 (commit 9ed6a53), from the flow through detailed
    placement as CI runs it.
 
 Regions and pins
@@ -1277,10 +1277,11 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 Latest results
 --------------
 
-The design is signed off. Sign-off run 5, ``make signoff`` in a clean clone of
-commit 09549b1, ended in SIGNOFF PASS with 28 checks passed, and the project's
-own checks passed on the same layout. The run record (*Fifth whole sign-off,
-from a clean clone*, in runs/) gives the figures and what was left unchecked.
+The design is signed off. Sign-off run 6, ``make signoff`` in a clean clone of
+commit 9ed6a53, ended in SIGNOFF PASS with 29 checks passed, and the project's
+own checks passed on the same layout. The run record (*Sixth whole sign-off,
+from a clean clone*, in runs/) gives the figures per mode and corner, the port
+slack per clock and the worst paths.
 
 .. list-table::
    :header-rows: 1
@@ -1292,52 +1293,57 @@ from a clean clone*, in runs/) gives the figures and what was left unchecked.
    * - testbench
      - all twelve runs pass, 1,000 lookups and 500 updates per 1,000
        cycles, snoop latency 8, completion latency 3
-     - sign-off run 5
+     - sign-off run 6
    * - coverage
      - lines 99.6%, branches 99.5% (at least 90%)
-     - sign-off run 5
+     - sign-off run 6
    * - mutants
      - 29 of 30 caught (96.7%), control mutants 19 of 20 (95%)
-     - sign-off run 5
+     - sign-off run 6
    * - gate-level runs
      - every run passes on the synthesized and the final netlist from all
        four starts
-     - sign-off run 5
+     - sign-off run 6
    * - equivalence
      - final netlist proved equal to synthesis and to the RTL
-     - sign-off run 5
+     - sign-off run 6
    * - setup slack, SS (estimate)
-     - 57.8 ps in func, 4.1 ns in shift
-     - sign-off run 5
+     - 48.0 ps in func, 4.0 ns in shift
+     - sign-off run 6
    * - hold slack (estimate)
-     - 8.0 ps at FF, 28.9 ps at SS, in both modes
-     - sign-off run 5
+     - 10.4 ps at FF, 16.3 ps at TT, 26.2 ps at SS, in both modes
+     - sign-off run 6
    * - static IR drop (estimate)
      - 1.43% (10.0 mV), under the 1.5% design target
-     - sign-off run 5
+     - sign-off run 6
    * - clock insertion, SS
-     - clk_core 312.7 to 334.5 ps, clk_div2 up to 346.1 ps, clk_div4 up to
-       297.7 ps (caps 350, 420 and 420 ps)
-     - check_clocks, sign-off run 5
+     - clk_core 315.5 to 342.5 ps, clk_div2 316.0 to 333.7 ps, clk_div4
+       300.7 to 303.5 ps (caps 350, 420 and 420 ps)
+     - check_clocks, sign-off run 6
    * - skew within each clock, SS
-     - clk_core 21.8 ps, clk_div2 13.2 ps, clk_div4 1.5 ps (limit 80 ps)
-     - check_clocks, sign-off run 5
+     - clk_core 27.0 ps, clk_div2 17.7 ps, clk_div4 2.8 ps (limit 80 ps)
+     - check_clocks, sign-off run 6
    * - crossing skew, SS
-     - clk_core to clk_div2 33.4 ps, to clk_div4 21.1 ps (limit 80 ps),
-       and 20.0 and 16.3 ps at FF
-     - check_clocks, sign-off run 5
+     - clk_core to clk_div2 26.8 ps, to clk_div4 20.3 ps (limit 80 ps),
+       and 20.3 and 14.3 ps at FF
+     - check_clocks, sign-off run 6
+   * - neighbour arrival against the committed means
+     - within 2.7 ps of the committed slow-corner means, neighbours at
+       352.6, 423.5 and 421.1 ps at SS
+     - check_budget, sign-off run 6
    * - SLVT share
-     - 3.08% (limit 35%)
-     - check_slvt, sign-off run 5
+     - 1.85% (limit 35%)
+     - check_slvt, sign-off run 6
    * - scan shift
-     - 10,528 scan flops shifted through all eight chains
-     - check_scan, sign-off run 5
+     - 10,530 scan flops shifted through all eight chains
+     - check_scan, sign-off run 6
    * - four-state reset
-     - 19 control outputs known from the edge at which their domain runs
-     - check_xprop, sign-off run 5
+     - 19 control outputs known from R and at their reset values from
+       their clearing
+     - check_xprop, sign-off run 6
    * - placed cells
-     - 65,256 (53,082 synthesized), about 30% over the planned 50,000
-     - sign-off run 5
+     - 66,955 (52,915 synthesized, 720 spare), planned 67,000
+     - sign-off run 6
 
 The slack, power and IR figures rest on the macros' typical-only views, so
 they are estimates.

@@ -9,3 +9,5 @@ eco_1,b93c465,ECO on sign-off parasitics,layout tool extraction SS and FF,34.1,0
 signoff_4,b93c465,sign-off,sign-off SS and FF,48.3,0.0,281.2,225.2,7.6,0,4,0,9300.7,63583,signoff_4.rst
 ir_grid,4a474f0,sign-off layout and timing checks,sign-off SS and FF,60.9,0.0,261.9,192.3,10.1,,,0,9184.6,63441,ir_grid.rst
 signoff_5,09549b1,sign-off from a clean clone,sign-off SS and FF,57.8,0.0,,,8.0,0,,0,9302.9,65256,signoff_5.rst
+signoff_6,9ed6a53,sign-off from a clean clone,sign-off SS and FF,48.0,0.0,294.0,218.8,10.4,0,,0,9442.8,66955,signoff_6.rst
+eco_2,9ed6a53,ECO trial on the released layout,sign-off SS and FF,48.0,0.0,,,10.4,,,0,,66955,eco_2.rst
