@@ -11,3 +11,4 @@ ir_grid,4a474f0,sign-off layout and timing checks,sign-off SS and FF,60.9,0.0,26
 signoff_5,09549b1,sign-off from a clean clone,sign-off SS and FF,57.8,0.0,,,8.0,0,,0,9302.9,65256,signoff_5.rst
 signoff_6,9ed6a53,sign-off from a clean clone,sign-off SS and FF,48.0,0.0,294.0,218.8,10.4,0,,0,9442.8,66955,signoff_6.rst
 eco_2,9ed6a53,ECO trial on the released layout,sign-off SS and FF,48.0,0.0,,,10.4,,,0,,66955,eco_2.rst
+signoff_6_release,9ed6a53,release sign-off on the build of run 6,sign-off SS and FF,48.0,0.0,294.0,218.8,10.4,0,,0,9442.8,66955,signoff_6.rst

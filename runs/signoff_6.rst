@@ -20,6 +20,19 @@ wrote runs/signoff.csv (``--record``), so record was not compared in it.
     PASS equiv: build/flow/placed.odb is proved equal to the RTL
     check_floorplan: pass
 
+Then ``signoff run signoff/sf_slice.toml --release -j 6`` ran on the same
+build and gave the release verdict, with record now compared with the file
+that the first run wrote:
+
+::
+
+    SIGNOFF PASS sf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+In both runs the DRC deck ran on 60 of the die's 300 windows, and the
+mutant survivor of the default draw is the inverted reset value of
+status_link_fatal (rtl/sf_core_csr.sv), which no test catches and no proof
+has shown unobservable.
+
 The rebuilt check found the committed views (LEF, three Liberty files, two
 SDCs, crossing skew report, arrival files) equal to the ones that this run
 built, so the layout is the one that the views in views/ describe. No change
