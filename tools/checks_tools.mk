@@ -58,3 +58,11 @@ space := $(empty) $(empty)
 # and is no symbolic link. exit 0 is a proof, 1 a difference, 2 no answer
 # and 3 to 5 a refused input or a tool fault.
 PROVE = eqcheck --config
+
+# timing of a top that holds the slice's timing model alone: $(1) script, $(2) log
+MODEL_TIMING_SCRIPT = sta -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# flat timing of the layout that sign-off exports, in the timer that sign-off
+# runs, which reads that database: $(1) script, $(2) log
+# The layout tool's own timer put the ports 2 to 16 ps off sign-off's.
+SIGNOFF_TIMING_SCRIPT = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
