@@ -17,11 +17,12 @@ SLVT_DEF := $(firstword $(wildcard $(FLOW)/final.def) $(FLOW)/placed.def)
 EQUIV_DATABASE := $(FLOW)/placed.odb
 
 .PHONY: checks check_clocks check_slvt check_scan check_xprop check_budget equiv clock_means view_crossing_skew
-.PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_equiv
+.PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_top_timing fault_equiv
+.PHONY: check_top_timing compare_top_timing
 
-checks: check_clocks check_slvt check_scan check_xprop check_budget equiv
+checks: check_clocks check_slvt check_scan check_xprop check_budget check_top_timing equiv
 
-check_faults: fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_equiv
+check_faults: fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_top_timing fault_equiv
 
 $(CELL_MODELS): scripts/kit_models.sh
 	@scripts/kit_models.sh $@
@@ -61,6 +62,74 @@ view_crossing_skew:
 	fi; \
 	mkdir -p $(dir $(VIEW_CROSSING_SKEW)); \
 	( $(call clock_check,$(FLOW)/final.odb,$(CHECKS)/view_clocks,$(VIEW_CROSSING_SKEW),views) ) || [ -s $(VIEW_CROSSING_SKEW) ]
+
+# port timing at a top that reads only the timing model and constraints/top.sdc,
+# at SS and FF: $(1) folder of the models and arrival files, $(2) folder,
+# $(3) report, $(4) tables of the flat block to compare with, if any
+define top_timing
+mkdir -p $(2); \
+rm -f $(2)/ss.txt $(2)/ff.txt $(3); \
+for corner in ss ff; do \
+    view=$$(if [ $$corner = ss ]; then echo slow; else echo fast; fi); \
+    if ! env TOP_LIBERTY=$(1)/sf_slice_$$view.lib TOP_ARRIVAL=$(1)/sf_slice_arrival_$$view.tcl \
+        TOP_CORNER=$$corner TOP_TABLE=$(2)/$$corner.txt \
+        $(call MODEL_TIMING_SCRIPT,scripts/top_timing.tcl,$(2)/$$corner.log); then \
+        tail -5 $(2)/$$corner.log; \
+        echo "FAIL top_timing: the $$corner timing of the models in $(1) did not finish"; \
+        exit 1; \
+    fi; \
+done; \
+$(PYTHON) scripts/top_report.py signoff/sf_slice.toml $(2)/ss.txt $(2)/ff.txt $(3) $(4)
+endef
+
+TOP_VIEWS ?= $(FLOW)/views
+
+check_top_timing:
+	@$(call top_timing,$(TOP_VIEWS),$(CHECKS)/top,$(CHECKS)/top_timing.rpt)
+
+# the same against the flat block's sign-off timing, from the layout and the
+# parasitics of a sign-off run
+SIGNOFF_OUT ?= build/signoff/sf_slice
+
+compare_top_timing:
+	@mkdir -p $(CHECKS)/flat; \
+	rm -f $(CHECKS)/flat/ss.txt $(CHECKS)/flat/ff.txt; \
+	for corner in ss ff; do \
+	    if ! env FLAT_DATABASE=$(SIGNOFF_OUT)/layout/final.odb FLAT_CORNER=$$corner \
+	        FLAT_SPEF=$(SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef FLAT_TABLE=$(CHECKS)/flat/$$corner.txt \
+	        $(call SIGNOFF_TIMING_SCRIPT,scripts/flat_timing.tcl,$(CHECKS)/flat/$$corner.log); then \
+	        tail -5 $(CHECKS)/flat/$$corner.log; \
+	        echo "FAIL top_timing: the flat $$corner timing of $(SIGNOFF_OUT) did not finish"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	$(call top_timing,$(TOP_VIEWS),$(CHECKS)/top,$(CHECKS)/top_timing.rpt,$(CHECKS)/flat/ss.txt $(CHECKS)/flat/ff.txt)
+
+# the top timing seen to fail: the RAS ports of both models moved from
+# clk_core to scan_clk, the other clock pin of the slice
+fault_top_timing:
+	@rm -rf $(CHECKS)/faults/top; \
+	mkdir -p $(CHECKS)/faults/top/views; \
+	for view in slow fast; do \
+	    if [ ! -f $(TOP_VIEWS)/sf_slice_$$view.lib ]; then \
+	        echo "FAIL fault_top_timing: $(TOP_VIEWS)/sf_slice_$$view.lib does not exist"; \
+	        exit 1; \
+	    fi; \
+	    awk '/^    pin\("/ { ras = ($$0 ~ /pin\("ras_/) } ras && /related_pin : "clk_core"/ { sub(/clk_core/, "scan_clk") } { print }' \
+	        $(TOP_VIEWS)/sf_slice_$$view.lib > $(CHECKS)/faults/top/views/sf_slice_$$view.lib; \
+	    cp $(TOP_VIEWS)/sf_slice_arrival_$$view.tcl $(CHECKS)/faults/top/views/; \
+	done; \
+	if ( $(call top_timing,$(CHECKS)/faults/top/views,$(CHECKS)/faults/top,$(CHECKS)/faults/top/top_timing.rpt) ) \
+	    > $(CHECKS)/faults/top/check.log 2>&1; then \
+	    echo "FAIL fault_top_timing: the top timing passed RAS ports on scan_clk"; \
+	    exit 1; \
+	fi; \
+	grep -m 3 '^- ras' $(CHECKS)/faults/top/check.log; grep '^FAIL' $(CHECKS)/faults/top/check.log; \
+	if ! grep -q '^- ras: ras_.* is untimed at ss' $(CHECKS)/faults/top/check.log; then \
+	    echo "FAIL fault_top_timing: the top timing failed, but not on the RAS ports"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_top_timing: the top timing fails on a model with the RAS ports on scan_clk"
 
 # the fault goes into the clock-tree database, because its new nets have no
 # wires, and extraction rightly refuses a routed layout with opens
