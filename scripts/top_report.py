@@ -28,6 +28,7 @@ def group_of(port):
     return None, None
 
 
+# the allowances may stand in an included configuration
 def unread_inputs(config):
     with open(config, "rb") as source:
         settings = tomllib.load(source)
@@ -35,6 +36,11 @@ def unread_inputs(config):
     for entry in settings.get("allow", []):
         if entry.get("what") == "unread_input":
             names += entry.get("names", [])
+    included = settings.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    for path in included:
+        names += unread_inputs(path)
     return names
 
 
