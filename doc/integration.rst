@@ -260,14 +260,125 @@ target. The released set is that of sign-off run 6.
      - make views
      - views/
 
-The timing model has no divided clock of its own. Its ccix_*, axi_* and ras_*
-arcs refer to the clk_core pin, so a top that reads only the Liberty model
-must define clk_div2 and clk_div4 at the neighbours, as clocks generated from
-clk_core with the phase that div2_phase and div4_phase mark, and time those
-ports against them. A top-level timing script that reads the Liberty model at
-SS and FF and compares each port group with the flat sign-off timing has not
-been written yet, so the model's treatment of the divided ports is not
-checked. The macros have typical timing views only, so the macro arcs in
+The timing model has no divided clock of its own: the model writer relates
+every arc, the ccix_*, axi_* and ras_* ports included, to the clk_core pin. A
+top that reads only the Liberty model therefore defines the divided clocks at
+the neighbours. constraints/top.sdc shows how. It creates one virtual clock
+for the neighbours' registers on each of the slice's clocks, at that clock's
+period and at the slice's mean arrival (the arrival files of views/), and
+relates clk_div2 and clk_div4 to clk_core by multicycle paths of 2 and 4
+cycles, with the hold check on the common edge, because the neighbours'
+dividers follow div2_phase and div4_phase. Periods, uncertainties, drive, load
+and port budgets are read from constraints/func.sdc, not retyped.
+
+``make -f checks.mk check_top_timing`` times that top at SS and FF and fails
+a port that is untimed, timed on another interface's clock, or not on one
+period of its own clock, and a group that misses setup or hold.
+``fault_top_timing`` moves the RAS arcs to scan_clk and must fail, which it
+does with 72 misses. ``compare_top_timing`` sets each group against the flat
+sign-off timing of the same layout. On the layout of sign-off run 6 every
+group is met and timed on its own clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Ports
+     - Setup, SS
+     - Flat
+     - Hold, SS
+     - Flat
+     - Hold, FF
+     - Flat
+   * - ha in
+     - 68.8
+     - 75.7
+     - 64.3
+     - 51.5
+     - 25.6
+     - 19.5
+   * - ha out
+     - 153.4
+     - 154.5
+     - 64.8
+     - 83.7
+     - 23.6
+     - 33.5
+   * - ccix1 in
+     - 808.4
+     - 829.0
+     - 40.6
+     - 58.1
+     - 18.8
+     - 28.0
+   * - ccix1 out
+     - 517.7
+     - 501.0
+     - 108.8
+     - 118.4
+     - 33.8
+     - 39.6
+   * - axi in
+     - 500.4
+     - 534.8
+     - 53.6
+     - 73.9
+     - 19.5
+     - 30.7
+   * - axi out
+     - 622.4
+     - 617.2
+     - 144.2
+     - 151.7
+     - 50.3
+     - 55.4
+   * - ras in
+     - 1,654.0
+     - 1,676.3
+     - 52.7
+     - 73.2
+     - 19.1
+     - 30.1
+   * - ras out
+     - 1,398.8
+     - 1,393.4
+     - 137.3
+     - 144.9
+     - 48.8
+     - 53.7
+   * - rst in
+     - 398.6
+     - 394.0
+     - 94.5
+     - 77.8
+     - 35.5
+     - 27.9
+   * - phase out
+     - 222.8
+     - 240.5
+     - 132.4
+     - 147.9
+     - 63.9
+     - 71.9
+
+Slacks are in ps. The other CCIX ports are like ccix1, and the whole table,
+with 53 differences over 5 ps, is build/checks/top_timing.rpt. The top reads
+up to 34 ps less slack than the flat timing on the divided inputs and on hold,
+because the flat budgets count from a register inside the slice whose clock
+path shares the slice's tree, so the sign-off gives back most of the 5%
+derate, while the top derates a neighbour in full. The ha and rst inputs read
+more slack at the top (up to 16.7 ps on hold), because the flat reference
+register's early and late arrivals spread by more than 5%. Up to about 5 ps
+comes from the views being extracted by the layout tool and not by the
+sign-off. On the CCIX outputs the top reads up to 16.7 ps more setup slack at
+SS, which was not traced. The top's figures are the ones that hold at the
+chip, and the lowest of them is 16.5 ps of hold on ccix2 inputs at FF.
+
+The top leaves out the slice's multicycle paths from the output hold enables,
+which name inner registers. The top's clock-level multicycles give those
+paths the same windows. Timing cannot check that the neighbours' dividers
+follow the phase outputs, and the typical-corner model is not timed at the top.
+The macros have typical timing views only, so the macro arcs in
 every corner's model are estimates.
 
 Power

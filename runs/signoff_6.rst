@@ -164,7 +164,17 @@ slot entry registers, or a tree that puts the slot registers of one port on
 one leaf group, would be tried next. The worst hold paths are scan shift paths
 between adjacent flops, at 10.4 ps at FF, just over the flow's 10 ps margin.
 
-What was not checked: the macros' timing rests on their typical-only views,
-so every figure on a path that touches an SRAM is an estimate, as are power
-and IR drop. The top-level timing of the Liberty model was not run (see the
-integration notes).
+After the run, ``make -f checks.mk check_top_timing compare_top_timing
+fault_top_timing`` ran by hand on the same build and views, with the code of
+commit ec0dc00:
+
+::
+
+    PASS top_timing: every port group is timed on its own clock and met at ss and ff, see build/checks/top_timing.rpt
+    FAIL top_timing: 72 miss(es), see build/checks/faults/top/top_timing.rpt
+    PASS fault_top_timing: the top timing fails on a model with the RAS ports on scan_clk
+
+The integration notes give its figures against the flat timing. What was not
+checked: the macros' timing rests on their typical-only views, so every
+figure on a path that touches an SRAM is an estimate, as are power and IR
+drop.
