@@ -50,6 +50,44 @@ printf '%s\n' \
     'report_json: $(6).json' \
     'log_file: $(6).log' > $(1)
 endef
+
+# mutant proofs in functional mode
+# The reference keeps every port, since the mutant's netlist ties scan_out low
+# as the RTL does. The job starts from rst_core_n and holds scan_mode and
+# scan_en at 0, so a mutant that only shift mode shows is proved equal.
+# reference: $(1) output, $(2) libraries, $(3) sources
+define mutant_reference
+gatesyn ref --top sf_slice $(addprefix --lib ,$(2)) -o $(1) $(3) > $(1).log 2>&1
+endef
+
+# netlist of a patched copy: $(1) RTL folder, $(2) output, $(3) libraries
+define mutant_netlist
+gatesyn --top sf_slice $(addprefix --lib ,$(3)) --threads $(CHECK_THREADS) --same-polarity -o $(2) \
+    $(1)/sf_pkg.sv $$(ls $(1)/*.sv | grep -v '/sf_pkg\.sv$$') > $(2).log 2>&1
+endef
+
+# job: $(1) job file, $(2) reference, $(3) netlist, $(4) libraries, $(5) name of
+# the log and report, $(6) held inputs
+define mutant_job
+printf '%s\n' \
+    'input_paths: [$(2), $(3)]' \
+    'verilog_design1_top: sf_slice' \
+    'verilog_design2_top: sf_slice' \
+    'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(4)))]' \
+    'coarse_cells: true' \
+    'mode: replace' \
+    'reset: {rst_core_n: 0}' \
+    'reset_cycles: 12' \
+    'golden_x: free' \
+    'clock: [clk_core, scan_clk]' \
+    'control_rule: off' \
+    'constants: {$(6)}' \
+    'threads: $(CHECK_THREADS)' \
+    'budget_wall_s: 600' \
+    'report_json: $(5).json' \
+    'log_file: $(5).log' > $(1)
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
