@@ -421,3 +421,102 @@ fault_equiv: $(EQUIV_DATABASE) $(EQUIV)/in/synthesis/synth.v $(EQUIV)/in/referen
 	    exit 1; \
 	fi; \
 	echo "PASS fault_equiv: equiv finds the inverted ha_req_ready"
+
+# survivors of the mutant draws that only shift mode shows
+# Each patched copy of the RTL must be proved equal to the RTL with scan_mode
+# and scan_en held at 0. The equivalence checker finds no answer for the
+# divider hold, so a property checker proves that one on the clock and reset
+# unit alone, which holds the mutant, and must fail once scan_mode is free.
+MUTANTS := $(CHECKS)/mutants
+SHIFT_MUTANTS := div2_bypass payload_scan_write
+FUNCTIONAL_MODE := scan_en: 0$(comma) scan_mode: 0
+MITER_LIBRARIES = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+MITER_SOURCES := sf_clock_mux.sv sf_clock_buffer.sv sf_clock_divider_flop.sv sf_clock_reset.sv
+
+.PHONY: mutant_proofs fault_mutant_proofs
+
+# patched copy of the RTL: $(1) mutant, $(2) folder
+define mutant_copy
+rm -rf $(2); \
+mkdir -p $(2); \
+cp -r rtl $(2)/rtl; \
+if ! patch -s -p1 -d $(2) < tests/cases/mutant_$(1).patch; then \
+    echo "FAIL mutant_proofs: tests/cases/mutant_$(1).patch does not apply"; \
+    exit 1; \
+fi
+endef
+
+$(MUTANTS)/in/reference.v: $(CHECK_RTL)
+	@mkdir -p $(@D); \
+	if ! $(call mutant_reference,$@,$(CHECK_LIBRARIES),$(CHECK_RTL)); then \
+	    tail -5 $@.log; \
+	    rm -f $@; \
+	    echo "FAIL mutant_proofs: no reference from the RTL"; \
+	    exit 1; \
+	fi
+
+# proof in functional mode: $(1) mutant, $(2) held inputs, $(3) name of job and log
+define mutant_prove
+$(call mutant_copy,$(1),$(MUTANTS)/in/$(1)); \
+if ! $(call mutant_netlist,$(MUTANTS)/in/$(1)/rtl,$(MUTANTS)/in/$(1).v,$(CHECK_LIBRARIES)); then \
+    tail -5 $(MUTANTS)/in/$(1).v.log; \
+    echo "FAIL mutant_proofs: no netlist of mutant $(1)"; \
+    exit 1; \
+fi; \
+$(call mutant_job,$(MUTANTS)/$(3).yaml,in/reference.v,in/$(1).v,$(CHECK_LIBRARIES),$(3),$(2)); \
+cd $$(realpath $(MUTANTS)) && $(PROVE) $(3).yaml > $(3).out 2>&1; \
+status=$$?; \
+tail -1 $(3).out; \
+exit $$status
+endef
+
+# clock and reset unit against its mutant: $(1) task (functional or shift)
+define miter_prove
+$(call mutant_copy,div4_settle,$(MUTANTS)/div4_settle); \
+sed 's/^module sf_clock_reset (/module sf_clock_reset_mutant (/' $(MUTANTS)/div4_settle/rtl/sf_clock_reset.sv \
+    > $(MUTANTS)/div4_settle/mutant.sv; \
+{ \
+    printf '%s\n' '[tasks]' 'functional' 'shift' '' '[options]' 'mode prove' 'multiclock on' '' \
+        '[engines]' 'abc pdr' '' '[script]'; \
+    for library in $(MITER_LIBRARIES); do echo "read_liberty -ignore_miss_func $$library"; done; \
+    for task in functional shift; do \
+        value=$$([ $$task = functional ] && echo 1 || echo 0); \
+        echo "$$task: read_slang --top clock_reset_miter -G FUNCTIONAL=$$value $(MITER_SOURCES) mutant.sv clock_reset_miter.sv"; \
+    done; \
+    printf '%s\n' 'prep -top clock_reset_miter' 'setundef -zero -init' '' '[files]'; \
+    for source in $(MITER_SOURCES); do realpath rtl/$$source; done; \
+    realpath $(MUTANTS)/div4_settle/mutant.sv tests/cases/clock_reset_miter.sv; \
+} > $(MUTANTS)/div4_settle/proof.sby; \
+rm -rf $(MUTANTS)/div4_settle/proof_$(1); \
+sby -f $(MUTANTS)/div4_settle/proof.sby $(1) > $(MUTANTS)/div4_settle/$(1).log 2>&1; \
+status=$$?; \
+grep -E 'DONE|failed assertion' $(MUTANTS)/div4_settle/$(1).log; \
+exit $$status
+endef
+
+mutant_proofs: $(MUTANTS)/in/reference.v
+	@$(foreach mutant,$(SHIFT_MUTANTS),\
+	if ! ( $(call mutant_prove,$(mutant),$(FUNCTIONAL_MODE),$(mutant)) ); then \
+	    echo "FAIL mutant_proofs: mutant $(mutant) is not proved equal in functional mode, see $(MUTANTS)/$(mutant).log"; \
+	    exit 1; \
+	fi; ) \
+	if ! ( $(call miter_prove,functional) ); then \
+	    echo "FAIL mutant_proofs: mutant div4_settle is not proved equal in functional mode, see $(MUTANTS)/div4_settle/functional.log"; \
+	    exit 1; \
+	fi; \
+	echo "PASS mutant_proofs: div2_bypass, payload_scan_write and div4_settle change no output in functional mode"
+
+fault_mutant_proofs: $(MUTANTS)/in/reference.v
+	@( $(call mutant_prove,div2_bypass,scan_en: 0,shift_div2_bypass) ); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "FAIL fault_mutant_proofs: the proof of div2_bypass with scan_mode free ended with exit $$status, not 1"; \
+	    exit 1; \
+	fi; \
+	( $(call miter_prove,shift) ); \
+	status=$$?; \
+	if [ $$status -ne 2 ]; then \
+	    echo "FAIL fault_mutant_proofs: the property check of div4_settle with scan_mode free ended with exit $$status, not 2"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_mutant_proofs: both proofs find the mutants once scan_mode is free"

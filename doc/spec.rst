@@ -1177,18 +1177,23 @@ together.
    * - test=hotset
      - hot set with ha_cpl_ready held low, full tracker with completion
        back-pressure, misses into full sets, back-to-back eviction and
-       request for the victim, four same-set requests
+       request for the victim, four same-set requests, a request for a
+       victim line in each of 20 tracker entries with every agent in turn
+       answering last
    * - test=credits
-     - credits withheld on one port while the others flow, credit overflow
+     - credits withheld on one port while the others flow, snoop queues as
+       deep as the tracker of each snoop opcode, credit overflow
    * - test=errors
      - single and double error injection, poison, poison clear and reuse of
-       the set, RAS records
+       the set, lookups one to three cycles behind the one that poisons the
+       set, RAS records
    * - test=reset_core
      - rst_core_n alone at its minimum length in mid-traffic, first-cycle
        accesses after it
    * - test=reset_div2
      - rst_div2_n alone (fatal) in mid-traffic, in each clk_core cycle of a
-       clk_div2 period
+       clk_div2 period, and with the tracker and skid buffer full while
+       completions are held
    * - test=reset_div4
      - rst_div4_n alone in mid-traffic, drop counting, first-cycle RAS
        access
@@ -1198,11 +1203,64 @@ together.
    * - test=scenarios
      - the counterexamples of the protocol models
    * - test=registers
-     - every register, SLVERR, strobes, counters against the model
+     - every register and counter at its reset value, SLVERR, strobes,
+       counters against the model
 
 The reset runs start from a random state. The sign-off command runs the
 testbench in two states, and every run also passes in the four-state simulator
 from an all-unknown start.
+
+Mutants
+-------
+
+The runs are also judged by the sign-off command's mutants, and each survivor
+of a draw is answered by a check in the run that should have caught it. The
+checks above that came from survivors are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Check
+   * - test=hotset
+     - a request for a victim line stalls, and is not granted, until the
+       victim's last back-invalidation is answered, for every agent answering
+       last in each of 20 entries
+   * - test=credits
+     - a snoop that waits for a credit carries the opcode of its request,
+       SNP_TO_SHARED and SNP_ONCE included
+   * - test=errors
+     - a lookup that follows the poisoning lookup of its set by one to three
+       cycles is neither counted in UNCORRECTED nor reported
+   * - test=reset_div2
+     - every request accepted before a fatal link reset completes, also the
+       one taken from the skid buffer into the last free entry
+   * - test=registers
+     - every counter and poison word reads 0 after reset
+
+Four survivors change no output in functional mode and stay on the list.
+Three show only while scan_mode is high: the clk_div2 bypass multiplexer
+stuck in its functional input, payload writes while scan_mode is high, and the
+clk_div4 reset hold dropping at R+7, between two clk_div4 edges, which only
+the bypassed clock samples. ``make -f checks.mk mutant_proofs`` proves each
+equal to the RTL from rst_core_n with scan_mode and scan_en held at 0
+(patches ``tests/cases/mutant_*.patch``), and ``fault_mutant_proofs`` shows
+both proofs failing once scan_mode is free. The equivalence checker gives no
+answer for the reset hold, so a property checker was written for that one on
+the clock and reset unit (``tests/cases/clock_reset_miter.sv``). It passed on
+the RTL before the output holds, but the property checker's front end does not
+take the output holds' assertions, so on the current RTL it stops at
+elaboration and ``mutant_proofs`` fails. That proof is open; the two
+equivalence proofs pass.
+
+The fourth sets STATUS.link_fatal while rst_core_n clears the slice. It
+reaches a pin only through a register read whose address is taken at edge S or
+later. Its data is then offered while the register master is in reset and is
+never taken, and axi_rdata keeps it after the clearing while axi_rvalid is
+low. No testbench check can see it, and the equivalence checker gives no
+answer once the master is held in reset with rst_core_n, so it is an open
+survivor.
 
 Where the checks run
 --------------------
@@ -1220,6 +1278,10 @@ Where the checks run
    * - mutants of the RTL against the testbench
      - sign-off command, mutants
      - CI and ``make signoff``
+   * - survivors that only shift mode shows, equal to the RTL in functional
+       mode
+     - mutant_proofs
+     - by hand
    * - line and branch coverage
      - sign-off command, coverage
      - ``make signoff``

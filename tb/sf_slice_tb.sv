@@ -1384,59 +1384,13 @@ module sf_slice_tb;
       end
     end
 
-    // a request for a victim line stalls, whichever entry the victim takes
-    // Back-invalidations to agent 15 stay unanswered, so every step leaves one more victim
-    // entry live and pushes the next victim one entry lower.
-    begin
-      bit met[64];
-      int met_count;
-      int owners[WAYS];
-      met_count = 0;
-      response_hold[15] = 1;
-      for (int step = 0; step < 20; step++) begin
-        logic [45:0] line;
-        int entry;
-        logic [7:0] tag;
-        logic [31:0] stalls_before;
-        logic [31:0] stalls_after;
-        for (int way = 0; way < WAYS; way++) begin
-          owners[way] = 14;
-        end
-        fill_set_owned(170 + step, 0, owners, 0);
-        response_hold[14] = 1;
-        send(OP_READ_UNIQUE, 1, pool_line(170 + step, WAYS));
-        wait_victim(170 + step, "victim entries", line, entry);
-        if (entry < 0) begin
-          break;
-        end
-        axi_read_raw(ADDR_STALLS, stalls_before);
-        send_tagged(OP_READ_SHARED, 2, line, tag);
-        wait_cycles(40);
-        axi_read_raw(ADDR_STALLS, stalls_after);
-        if (stalls_after - stalls_before < 20) begin
-          fail($sformatf("STALLS rose by %0d while a request waited on the victim in entry %0d", stalls_after - stalls_before, entry));
-        end
-        if (tag_completed(tag)) begin
-          fail($sformatf("a request for the victim line in entry %0d completed before its back-invalidations were answered", entry));
-        end
-        response_hold[14] = 0;
-        wait_requests("victim entries", 2000);
-        if (!met[entry]) begin
-          met[entry] = 1;
-          met_count++;
-        end
-
-        for (int way = 0; way < WAYS; way++) begin
-          owners[way] = 15;
-        end
-        fill_set_owned(190 + step, 0, owners, 0);
-        send(OP_READ_UNIQUE, 1, pool_line(190 + step, WAYS));
-        wait_victim(190 + step, "victim entries", line, entry);
-      end
-      response_hold[15] = 0;
-      drain("victim entries");
-      if (met_count < 16) begin
-        fail($sformatf("requests met victims in only %0d tracker entries", met_count));
+    // a request for a victim line stalls until the last back-invalidation is answered, whichever
+    // entry the victim takes and whichever agent answers last
+    victim_walk(15, 0, 15);
+    victim_walk(0, 15, 1);
+    foreach (walk_met[agent]) begin
+      if (walk_met[agent] < 16) begin
+        fail($sformatf("requests met victims that agent %0d answered last in only %0d tracker entries", agent, walk_met[agent]));
       end
     end
 
@@ -1461,6 +1415,148 @@ module sf_slice_tb;
 
     check_registers("hotset");
     $display("FIGURE requests_held_in_full_tracker %0d", tracker_size);
+  endtask
+
+  // Back-invalidations to the parking agent stay unanswered, so every step leaves one more
+  // victim entry live and pushes the next victim one entry lower. At each step every tested
+  // agent in turn owns all eight lines of the step's set, so that the next miss there evicts a
+  // line whose only sharer is that agent.
+  localparam int WALK_SET = 170;
+  localparam int PARK_WALK_SET = 190;
+  localparam int WALK_STEPS = 20;
+  int walk_index[SETS];
+  int walk_met[int];
+
+  function automatic int other_agent(int first, int avoid_a, int avoid_b);
+    int agent;
+    agent = first % AGENTS;
+    while (agent == avoid_a || agent == avoid_b) begin
+      agent = (agent + 1) % AGENTS;
+    end
+    return agent;
+  endfunction
+
+  function automatic int open_set_victims(int set);
+    int count;
+    count = 0;
+    foreach (board.sets[set].victims[i]) begin
+      if (board.sets[set].victims[i].observed && !board.sets[set].victims[i].closed) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_set(int set, string where);
+    int waited;
+    waited = 0;
+    while (!(request_queue.size() == 0 && board.idle() && open_set_victims(set) == 0)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: set %0d did not settle (%0d requests open, %0d victims open)", where, set, board.by_tag.num(), open_set_victims(set)));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // every line of the set held by the agent alone, filling the set when it is empty
+  task automatic own_set(int set, int agent);
+    logic [45:0] lines[$];
+    if (board.sets[set].lines.num() == 0) begin
+      for (int way = 0; way < WAYS; way++) begin
+        send(OP_READ_SHARED, agent, pool_line(set, walk_index[set]));
+        walk_index[set]++;
+      end
+    end else begin
+      foreach (board.sets[set].lines[line]) begin
+        if (board.sets[set].lines[line].presence != 16'(1) << agent) begin
+          lines.push_back(line);
+        end
+      end
+      foreach (lines[i]) begin
+        send(OP_READ_UNIQUE, agent, lines[i]);
+      end
+    end
+    wait_set(set, "own set");
+    if (board.sets[set].lines.num() != WAYS) begin
+      fail($sformatf("set %0d holds %0d lines, not %0d", set, board.sets[set].lines.num(), WAYS));
+    end
+    foreach (board.sets[set].lines[line]) begin
+      if (board.sets[set].lines[line].presence != 16'(1) << agent) begin
+        fail($sformatf("line %h of set %0d has presence %h, not agent %0d alone", line, set, board.sets[set].lines[line].presence, agent));
+      end
+    end
+  endtask
+
+  // a miss evicts a line of the tested agent, whose back-invalidation is held while a
+  // request for the victim line waits at intake
+  task automatic victim_stall(int set, int agent, int parking, output int entry);
+    int requester;
+    logic [45:0] line;
+    logic [7:0] tag;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    own_set(set, agent);
+    response_hold[agent] = 1;
+    requester = other_agent(agent + 1, agent, parking);
+    send(OP_READ_UNIQUE, requester, pool_line(set, walk_index[set]));
+    walk_index[set]++;
+    wait_victim(set, "victim entries", line, entry);
+    if (entry < 0) begin
+      response_hold[agent] = 0;
+      return;
+    end
+    axi_read_raw(ADDR_STALLS, stalls_before);
+    send_tagged(OP_READ_SHARED, other_agent(requester + 1, agent, parking), line, tag);
+    wait_cycles(40);
+    axi_read_raw(ADDR_STALLS, stalls_after);
+    if (stalls_after - stalls_before < 20) begin
+      fail($sformatf("STALLS rose by %0d while a request waited on the victim in entry %0d, agent %0d unanswered", stalls_after - stalls_before, entry, agent));
+    end
+    if (tag_completed(tag)) begin
+      fail($sformatf("a request for the victim line in entry %0d completed before agent %0d answered its back-invalidation", entry, agent));
+    end
+    response_hold[agent] = 0;
+    wait_set(set, "victim entries");
+  endtask
+
+  task automatic victim_walk(int parking, int first_agent, int agent_count);
+    bit met[AGENTS][64];
+    int entry;
+    logic [45:0] line;
+
+    // no line of the walk's sets may wait on the parking agent
+    for (int step = 0; step < WALK_STEPS; step++) begin
+      if (board.sets[WALK_SET + step].lines.num() != 0) begin
+        own_set(WALK_SET + step, first_agent);
+      end
+    end
+
+    response_hold[parking] = 1;
+    for (int step = 0; step < WALK_STEPS; step++) begin
+      for (int k = 0; k < agent_count; k++) begin
+        int agent;
+        agent = other_agent(first_agent + k, parking, parking);
+        victim_stall(WALK_SET + step, agent, parking, entry);
+        if (entry < 0) begin
+          break;
+        end
+        if (!met[agent][entry]) begin
+          met[agent][entry] = 1;
+          walk_met[agent] = walk_met.exists(agent) ? walk_met[agent] + 1 : 1;
+        end
+      end
+
+      // park a victim in the entry just tested
+      own_set(PARK_WALK_SET + step, parking);
+      send(OP_READ_UNIQUE, other_agent(parking + 1, parking, parking), pool_line(PARK_WALK_SET + step, walk_index[PARK_WALK_SET + step]));
+      walk_index[PARK_WALK_SET + step]++;
+      wait_victim(PARK_WALK_SET + step, "victim entries", line, entry);
+    end
+    response_hold[parking] = 0;
+    drain("victim entries");
   endtask
 
   // Two misses into a set whose eight ways are held are replayed and wait for a retirement
@@ -1668,6 +1764,27 @@ module sf_slice_tb;
       drain($sformatf("deep queue on port %0d", port));
     end
 
+    // the same with SNP_TO_SHARED and SNP_ONCE to owners on the withheld port, so that the
+    // waiting snoops take their opcode from the tracker entry
+    for (int port = 0; port < PORTS; port++) begin
+      int requester;
+      requester = 4 * ((port + 1) % PORTS) + 1;
+      for (int i = 0; i < 44; i++) begin
+        send(OP_READ_UNIQUE, 4 * port + i % 4, pool_line(30 + i % 22, port + PORTS * (i / 22)));
+      end
+      wait_idle("owned queue setup", 4000);
+      credit_withhold[port] = 1;
+      for (int i = 0; i < 44; i++) begin
+        send((i % 2 == 0) ? OP_READ_SHARED : OP_READ_ONCE, requester, pool_line(30 + i % 22, port + PORTS * (i / 22)));
+      end
+      wait_cycles(150);
+      if (board.by_tag.num() < 20) begin
+        fail($sformatf("only %0d requests waited for owner snoops on port %0d", board.by_tag.num(), port));
+      end
+      credit_withhold[port] = 0;
+      drain($sformatf("owned queue on port %0d", port));
+    end
+
     // every tracker entry collects responses on every port and lane while one agent of each
     // port answers last, first as request entries and then as victim entries
     round_trip_min = 4;
@@ -1843,6 +1960,42 @@ module sf_slice_tb;
     end
     drain("back-to-back clears");
 
+    // a lookup one to three cycles behind the one that poisons its set finds the set poisoned,
+    // so only the first is counted and reported
+    begin
+      bit distance_seen[4];
+      for (int gap = 0; gap < 4; gap++) begin
+        longint first_accept;
+        set = 240 + gap;
+        fill_set_serial(set, 3, gap);
+        inject(30 + gap, 1);
+        send(OP_READ_SHARED, 9, pool_line(set, 0));
+        wait_idle("double error write", 2000);
+        first_accept = board.requests_accepted;
+        send(OP_READ_ONCE, 10, pool_line(set, 1));
+        wait_cycles(gap);
+        send(OP_READ_ONCE, 11, pool_line(set, 2));
+        wait_idle("poisoned behind", 2000);
+        if (board.requests_accepted == first_accept + 2) begin
+          longint distance;
+          distance = board.accept_log[first_accept + 1] - board.accept_log[first_accept];
+          if (distance >= 1 && distance <= 3) begin
+            distance_seen[distance] = 1;
+          end
+        end
+        board.flush_set(set);
+        axi_write(ADDR_POISON_CLEAR, 32'(set), 4'hf, 2'b00);
+        board.clear_poison(set);
+        drain("poisoned behind");
+      end
+      for (int distance = 1; distance <= 3; distance++) begin
+        if (!distance_seen[distance]) begin
+          fail($sformatf("no lookup followed the poisoning lookup of its set %0d cycles behind", distance));
+        end
+      end
+    end
+    check_registers("poisoned behind");
+
     // a double flip found in the first request after the clear
     inject(17, 1);
     send(OP_READ_SHARED, 1, pool_line(set, 3));
@@ -1876,6 +2029,17 @@ module sf_slice_tb;
     axi_queue.push_back(command);
   endfunction
 
+  // rst_div2_n alone, sampled low at the next edge
+  function automatic void expect_link_fatal();
+    link_fatal = 1;
+    fatal_cycle = cycle;
+    board.at(cycle + 1);
+    board.expect_record(ras_record(RAS_LINK_FATAL, 0, 0, 8'h00, 8'h00));
+    board.ctrl_event_enable = 0;
+    board.ctrl_corrected_report_enable = 1;
+    board.credit_limit = CREDIT_LIMIT_RESET;
+  endfunction
+
   // assert the given resets in mid-traffic at an offset to the clk_div4 phase
   task automatic reset_in_traffic(bit core, bit div2, bit div4, int length, int offset, logic [45:0] lines[$]);
     // snoops wait in the tracker for a port without credits when the reset comes
@@ -1886,13 +2050,7 @@ module sf_slice_tb;
     end while (!div4_tick);
     wait_cycles(offset);
     if (div2 && !core) begin
-      link_fatal = 1;
-      fatal_cycle = cycle;
-      board.at(cycle + 1);
-      board.expect_record(ras_record(RAS_LINK_FATAL, 0, 0, 8'h00, 8'h00));
-      board.ctrl_event_enable = 0;
-      board.ctrl_corrected_report_enable = 1;
-      board.credit_limit = CREDIT_LIMIT_RESET;
+      expect_link_fatal();
     end
     set_resets(!core, !div2, !div4);
     note($sformatf("resets core %0d div2 %0d div4 %0d sampled low from edge %0d", core, div2, div4, cycle + 1));
@@ -1981,6 +2139,46 @@ module sf_slice_tb;
       random_traffic(lines, 80, 0);
       drain($sformatf("port reset %0d", offset));
       check_registers($sformatf("port reset %0d", offset));
+    end
+
+    // a link failure with the tracker and the skid buffer full and completions held, so that
+    // the request taken from the skid buffer after the failure waits in the last entry
+    begin
+      int low_cycles;
+      int waited;
+      cpl_hold = 1;
+      for (int i = 0; i < 32; i++) begin
+        send(OP_READ_SHARED, i % AGENTS, pool_line(100 + i, 0));
+      end
+      low_cycles = 0;
+      waited = 0;
+      while (low_cycles < 20 && waited < 400) begin
+        @(negedge clk_core);
+        low_cycles = ha_req_ready ? 0 : low_cycles + 1;
+        waited++;
+      end
+      if (low_cycles < 20) begin
+        fail("the tracker did not fill with completions held");
+      end
+      expect_link_fatal();
+      set_resets(1, 0, 1);
+      wait_cycles(DIV2_RESET_MIN);
+      queue_first_accesses();
+      set_resets(1, 1, 1);
+      wait_cycles(20);
+      cpl_hold = 0;
+      wait_cycles(300);
+      check_fatal_drained();
+      set_resets(0, 0, 0);
+      @(posedge clk_core);
+      bench_core_reset();
+      wait_cycles(CORE_RESET_MIN);
+      set_resets(1, 1, 1);
+      wait_cycles(SWEEP_CYCLES);
+      wait_ready(200);
+      random_traffic(lines, 80, 0);
+      drain("port reset with a full tracker");
+      check_registers("port reset with a full tracker");
     end
   endtask
 
@@ -2181,6 +2379,15 @@ module sf_slice_tb;
     axi_read(ADDR_STATUS, 32'h1, 32'h0000_7f07, 2'b00, value);
     axi_read(ADDR_ERR_INJECT, 32'h0, 32'h1, 2'b00, value);
     axi_read(ADDR_POISON_CLEAR, 32'h0, '1, 2'b00, value);
+
+    // counters and poison flags from reset
+    axi_read(ADDR_RAS_DROPPED, 32'h0, '1, 2'b00, value);
+    for (int address = int'(ADDR_LOOKUPS); address <= int'(ADDR_UNCORRECTED); address += 4) begin
+      axi_read(12'(address), 32'h0, '1, 2'b00, value);
+    end
+    for (int w = 0; w < 8; w++) begin
+      axi_read(12'(ADDR_POISON_BASE + 4 * w), 32'h0, '1, 2'b00, value);
+    end
 
     // read-write fields and byte strobes
     write_ctrl(1, 0);
