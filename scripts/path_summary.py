@@ -4,6 +4,8 @@ import re
 import sys
 
 ROW = re.compile(r"^\s*(?:\d+\s+)?(?:[-0-9.]+\s+)?(?:[-0-9.]+\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+([\^v])?\s*(\S.*)$")
+SCAN_PORT = re.compile(r"scan_(in|out|en|mode)\b")
+SCAN_PINS = ("SI", "SE")
 
 
 def parse_paths(path):
@@ -33,7 +35,9 @@ def parse_paths(path):
                 edge = time
             if text.startswith(end.group(1) + "/"):
                 capture = time - edge
-        paths.append({"group": group.group(1), "start": start, "end": end.group(1),
+        if not rows:
+            sys.exit(f"FAIL path_summary: no arrival rows for {end.group(1)} in {path}")
+        paths.append({"group": group.group(1), "start": start, "end": end.group(1), "pin": rows[-1][2].split(" (")[0],
                       "slack": float(slack.group(1)), "rows": rows, "capture": capture})
     if not paths:
         sys.exit(f"FAIL path_summary: no path in {path}")
@@ -42,10 +46,13 @@ def parse_paths(path):
 
 def describe(path):
     rows = path["rows"]
+    edge = 0.0
     launch = None
     external = None
     first = None
     for index, (delay, time, text) in enumerate(rows):
+        if text.startswith("clock ") and text.endswith("edge)"):
+            edge = time
         if text == "input external delay":
             external = delay
             launch = time - delay
@@ -69,7 +76,7 @@ def describe(path):
     if external is not None:
         words.append(f"input delay {1000 * external:.1f} ps")
     else:
-        words.append(f"launch clock {1000 * launch:.1f} ps")
+        words.append(f"launch clock {1000 * (launch - edge):.1f} ps")
     if path["capture"] is not None:
         words[-1] += f", capture clock {1000 * path['capture']:.1f} ps"
     else:
@@ -79,6 +86,29 @@ def describe(path):
     return words
 
 
+def clocks(folder):
+    constraints = os.path.join(folder, "effective.sdc")
+    if not os.path.exists(constraints):
+        sys.exit(f"FAIL path_summary: no constraints {constraints}")
+    with open(constraints) as sdc:
+        names = re.findall(r"^create_(?:generated_)?clock\s.*?-name\s+(\S+)", sdc.read(), re.M)
+    if not names:
+        sys.exit(f"FAIL path_summary: no clock in {constraints}")
+    return names
+
+
+# In func mode the scan ports are budgeted on clk_core, so their paths can stand ahead of a clock's functional ones.
+# The report keeps one path per endpoint, so a scan port that reaches a functional pin would hide that pin's own paths.
+def functional(paths, label, report):
+    for path in paths:
+        if SCAN_PORT.match(path["end"]) or path["pin"].rsplit("/", 1)[-1] in SCAN_PINS:
+            continue
+        if SCAN_PORT.match(path["start"]):
+            sys.exit(f"FAIL path_summary: {label} path from {path['start']} to {path['pin']} hides the functional paths to that pin in {report}")
+        return path
+    sys.exit(f"FAIL path_summary: {label} has no functional path among the {len(paths)} paths of {report}")
+
+
 def main():
     folder = sys.argv[1]
     print("worst path of each clock, from the sign-off timing reports in " + folder)
@@ -86,13 +116,26 @@ def main():
         report = os.path.join(folder, mode, corner, check + ".rpt")
         if not os.path.exists(report):
             sys.exit(f"FAIL path_summary: no report {report}")
-        seen = set()
+        groups = {}
         for path in parse_paths(report):
-            if path["group"] in seen:
+            groups.setdefault(path["group"], []).append(path)
+        for clock in clocks(os.path.dirname(report)):
+            if clock not in groups:
+                sys.exit(f"FAIL path_summary: no {check} path of {clock} in {report}")
+        for group, paths in groups.items():
+            label = f"{check} {mode} {corner}"
+            words = describe(paths[0])
+            print(f"{label} {words[0]}")
+            for word in words[1:]:
+                print(f"    {word}")
+            if (mode, check) != ("func", "setup"):
                 continue
-            seen.add(path["group"])
+            path = functional(paths, f"{label} {group}", report)
             words = describe(path)
-            print(f"{check} {mode} {corner} {words[0]}")
+            print(f"{label} {group} functional slack {1000 * path['slack']:.1f} ps")
+            if path is paths[0]:
+                print("    the path above")
+                continue
             for word in words[1:]:
                 print(f"    {word}")
 
