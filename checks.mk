@@ -471,6 +471,9 @@ exit $$status
 endef
 
 # clock and reset unit against its mutant: $(1) task (functional or shift)
+# The unit is read without its own assertions, because read_slang does not
+# support their |=> implication. The miter is read apart, so its comparison of
+# every output stays the property that is proved.
 define miter_prove
 $(call mutant_copy,div4_settle,$(MUTANTS)/div4_settle); \
 sed 's/^module sf_clock_reset (/module sf_clock_reset_mutant (/' $(MUTANTS)/div4_settle/rtl/sf_clock_reset.sv \
@@ -479,9 +482,10 @@ sed 's/^module sf_clock_reset (/module sf_clock_reset_mutant (/' $(MUTANTS)/div4
     printf '%s\n' '[tasks]' 'functional' 'shift' '' '[options]' 'mode prove' 'multiclock on' '' \
         '[engines]' 'abc pdr' '' '[script]'; \
     for library in $(MITER_LIBRARIES); do echo "read_liberty -ignore_miss_func $$library"; done; \
+    echo "read_slang --ignore-assertions $(MITER_SOURCES) mutant.sv"; \
     for task in functional shift; do \
         value=$$([ $$task = functional ] && echo 1 || echo 0); \
-        echo "$$task: read_slang --top clock_reset_miter -G FUNCTIONAL=$$value $(MITER_SOURCES) mutant.sv clock_reset_miter.sv"; \
+        echo "$$task: read_slang --top clock_reset_miter -G FUNCTIONAL=$$value clock_reset_miter.sv"; \
     done; \
     printf '%s\n' 'prep -top clock_reset_miter' 'setundef -zero -init' '' '[files]'; \
     for source in $(MITER_SOURCES); do realpath rtl/$$source; done; \

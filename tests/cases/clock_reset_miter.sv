@@ -9,8 +9,8 @@ module clock_reset_miter #(
   input  logic rst_div4_n
 );
 
-  logic [10:0] original;
-  logic [10:0] mutant;
+  logic [12:0] original;
+  logic [12:0] mutant;
   logic [3:0] edges;
 
   // rst_core_n is held for twelve clk_core edges from a start of zeros
@@ -37,7 +37,9 @@ module clock_reset_miter #(
     .div4_in_reset(original[7]),
     .link_reset_start(original[8]),
     .div2_last(original[9]),
-    .div4_last(original[10])
+    .div4_last(original[10]),
+    .div2_outputs_enable(original[11]),
+    .div4_outputs_enable(original[12])
   );
 
   sf_clock_reset_mutant u_mutant (
@@ -57,7 +59,9 @@ module clock_reset_miter #(
     .div4_in_reset(mutant[7]),
     .link_reset_start(mutant[8]),
     .div2_last(mutant[9]),
-    .div4_last(mutant[10])
+    .div4_last(mutant[10]),
+    .div2_outputs_enable(mutant[11]),
+    .div4_outputs_enable(mutant[12])
   );
 
   always_comb begin
