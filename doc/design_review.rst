@@ -7,7 +7,10 @@ Each row below is a fault that a case showed, with its severity, the fix now in
 the design or the reason for none, and the test or run that covers it. Rows 20
 to 24 were found later, on a second reading of the plan. Rows 25 to 32 are
 faults that the design showed after the plan's review, when the top level, the
-layout and the sign-off command first ran. Test runs are named by their
+layout and the sign-off command first ran. Rows 33 to 37 are the review of
+the clock gating of release 1.1 (specification, *Clock gating*), which a
+reviewer who had no part in it worked through before the RTL. Test runs are
+named by their
 plusargs, and ``make model`` runs the protocol models.
 
 .. list-table::
@@ -338,3 +341,49 @@ plusargs, and ``make model`` runs the protocol models.
        committed ones by more than 5 ps.
      - check_budget in ``make signoff``, fault_budget, and the port slack
        per clock (``make -f checks.mk port_slack``) of the release run
+   * - 33
+     - The gated netlist is about 460 um2 smaller, so in the frozen core of
+       26,109 um2 it starts near 52.2%, against the 54% to which the outline
+       was sized and which the floorplan check holds within half a point.
+     - high
+     - None in this release: the die is fixed for the chip, and no logic is
+       added to reach a size. The starting utilization is listed as open.
+     - check_floorplan, in ``make signoff`` (listed in tb/pending)
+   * - 34
+     - One gate size cannot match a leaf buffer at both 7 and 80 registers,
+       and 380 gate clock pins joined to the tree after it is built are never
+       seen by the tree builder, so the gated registers would miss the 40 ps
+       balance, the crossing skew and the port budgets.
+     - medium
+     - The clock tree stage sizes each gate for its registers from the kit's
+       LVT gates and builds a tree below the larger ones, and the tree
+       builder balances each gated branch, with the delay behind its gate,
+       against the free branches. check_clocks reports the gated registers.
+     - check_clocks and check_budget in sign-off run 7
+   * - 35
+     - A link failure overtakes an entry whose S1 wrote status OK and grant
+       UNIQUE. The result gate never opens again, so the entry would complete
+       with the stale status and grant.
+     - medium
+     - No change: the completion word carries LINK_ERROR and no grant once the
+       link has failed, whatever the fields hold. The plan now says so.
+     - ``test=reset_div2``
+   * - 36
+     - The snoop data duty implies at least 0.75% for the first slot group,
+       not the 0.00% given, and "the count reaches the group" read as count
+       above 4g closes the gate for a push into slot 4g.
+     - medium
+     - The enable is a count of at least the group's first slot, and for the
+       first group also an S1 result with snoops for the port. The duty was
+       measured again from the built enables: 0.75%.
+     - ``make -f checks.mk duty``, ``test=latency``, ``test=credits``
+   * - 37
+     - The divided gates were worked as clk_core gates: the clk_div2 gates'
+       enables are unknown until the domain's reset register is known (R+2),
+       their setup budgets take the capture clock's uncertainty, and their
+       hold stands against the crossing skew.
+     - low
+     - The four-state claim now starts at the domain's known reset register,
+       and the plan gives the enable budget of each class of gate and the
+       hold margin at the crossing gates.
+     - check_xprop, gating and hold checks at SS and FF in sign-off run 7

@@ -157,6 +157,181 @@ assertion that the testbench runs and a written reason in the constraints.
 The SRAM wrappers hold chip enable and write enable low while scan_mode is
 high, because shifting flops drive those enables in shift mode.
 
+Clock gating
+------------
+
+Release 1.1 gates the clocks of register banks that are idle in most cycles.
+Function, ports, pins, latencies, throughput and the outline are those of
+release 1.0. On the workload at TT, release 1.0 spent 17.4 mW outside the
+macros, 9.95 mW of it in registers and 3.9 mW in the clock tree, and 7,378 of
+its 10,533 registers loaded under an enable through a recirculating
+multiplexer. A gated bank loads at every edge of its gated clock, so its
+registers lose that multiplexer.
+
+Every gate is the kit's integrated clock gate (LVT), instantiated in the
+wrapper sf_clock_gate, so that RTL, gate-level and four-state simulation see
+the same latch. The RTL names the smallest size (ICGx1), and the clock tree
+stage sizes each gate for its registers. Its test enable is scan_en, so every
+register is clocked in shift mode. A gate serves one bank and one enable, and
+each enable is a register or a short decode of registered fields.
+
+The duty is the share of a domain's edges at which a gate's enable is high,
+averaged over the bank's gates, in the workload run (``make -f checks.mk duty``, which
+counts the enables of the testbench's workload run in the simulator).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 10 7 40 14
+
+   * - Bank
+     - Clock
+     - Registers
+     - Gates
+     - Enable
+     - Duty
+   * - PLRU state
+     - clk_core
+     - 1,792
+     - 256
+     - core reset, or the S1 lookup of that set
+     - 0.25%
+   * - poison flags
+     - clk_core
+     - 256
+     - 32
+     - core reset, or a poison or poison clear at S1 in that group of eight
+       sets
+     - 0.00%
+   * - tracker allocation fields (line, tag, agent, opcode)
+     - clk_core
+     - 1,488
+     - 24
+     - free entry that is the allocation target while a request waits at the
+       head of the skid buffer, or the victim entry that S1 takes
+     - 3.8%
+   * - tracker result fields (way, snoop opcode, status, grant)
+     - clk_core
+     - 216
+     - 24
+     - the S1 result of the entry's lookup, or the victim allocation
+     - 2.6%
+   * - port slot queues (entry and mask)
+     - clk_core
+     - 960
+     - 24
+     - groups of four slots: a queue count of at least the group's first
+       slot, and for the first group a non-empty queue or an S1 result with
+       snoops for the port
+     - 0.75%
+   * - port head holds
+     - clk_core
+     - 268
+     - 4
+     - div2_last high and a valid queue head
+     - 0.00%
+   * - CCIX snoop data
+     - clk_div2
+     - 640
+     - 8
+     - div2 reset, or the lane's snoop offer
+     - 4.5%
+   * - RAS queue
+     - clk_div4
+     - 256
+     - 8
+     - a push into that slot
+     - 0.00%
+
+The gated banks hold 5,876 registers under 380 gates, from 7 registers a gate
+(PLRU state) to 80 (CCIX snoop data). The result fields of an entry that a link failure overtakes are not loaded
+again, because a completion built after the failure carries LINK_ERROR and no
+grant whatever they hold. The poison flags and the
+port slot queues keep a hold term of their own, because the group's enable
+covers several sets or slots, and a slot's own load depends on the port's
+pick, which is the worst setup path of release 1.0 (port 0, slot_mask to
+slot_entry, 48 ps). Their gate therefore decodes only the registered queue
+count. The other banks load exactly when their gate opens.
+
+Registers that load in most cycles stay ungated. The snoop offers and the
+directory read data load at every edge that can carry them, the pending
+masks and the lookup mirror at every edge, and the completion queue was busy in
+75% of the workload's cycles. The core's record queue, 128 registers, is
+left out because its push comes from the event sources in the same cycle.
+
+The gate's clock pin arrives earlier than its registers by the gated subtree
+(the gate and any buffers below it, about 65 ps). Its enable must settle
+before the gate's clock rises, so the enable's budget at SS is the period less
+that difference, the gate's setup of about 41 ps and the capture clock's
+uncertainty, with 5% derate on the path and the skew between the launching
+register and the gate to come off it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Gates
+     - Launch to gate
+     - Uncertainty
+     - Enable budget at SS
+   * - clk_core banks
+     - clk_core to clk_core
+     - 40 ps
+     - about 1,050 ps
+   * - CCIX snoop data
+     - clk_core to clk_div2
+     - 75 ps
+     - about 940 ps
+   * - RAS queue
+     - clk_core and clk_div4 to clk_div4
+     - 150 ps
+     - about 870 ps
+
+The enables above take a few gates after their registers, so these budgets
+leave several hundred picoseconds. At FF the enable must hold past the gate's
+clock edge. Within clk_core the gate's clock precedes the launching register's
+by the subtree, so hold has that difference and a clock-to-output in hand,
+against a hold requirement of the gate below zero. The snoop data and RAS gates
+are crossing gates, whose enables come from clk_core registers. For them the
+subtree difference and the clock-to-output stand against the crossing skew
+and the 10 ps uncertainty, as at every crossing register, and the sign-off
+timing checks them at FF with the rest.
+
+Every enable is known from its domain's reset: the PLRU and poison enables
+contain core reset, the tracker enables need a free or looking-up entry
+state, which reset sets, the slot groups decode the queue count, which reset
+clears, and the snoop data and RAS gates follow the offer, reset, push and
+tail registers of their domains. No gated clock is unknown in four-state
+simulation once its domain's reset register is known. For the clk_core banks
+that is edge R. The clk_div2 reset register is known from edge R+2 in a run
+from an unknown start, and until then the snoop data gates' enables, and so
+their gated clocks, are unknown. Those registers are cleared by R+4, before
+any output reads them.
+
+The divided domains' banks are gated too. Their trees start one divider
+clock-to-output and one bypass multiplexer late, and the gate adds its own
+delay to a gated branch. The clock tree stage gives each gate the size that drives its
+registers within the slew aim, builds a tree below each gate that needs one,
+and then builds the trees from their roots, where the tree builder balances
+each gate's branch, with the delay behind the gate, against the free
+branches. check_clocks reports the gated registers with the rest. The trees
+stay within the caps (350 ps on clk_core, 420 ps on the divided clocks) and the
+skew and crossing skew limits (80 ps) of *Clock tree*, and check_clocks
+reports them.
+
+From the duties and run 6's register power (0.94 uW for a clk_core register,
+0.47 and 0.24 uW on clk_div2 and clk_div4), the gated banks save about 5.0 mW,
+the subtrees below the gates about 1.2 mW of the tree's 3.9 mW, and the gates
+cost about 0.35 mW, so about 11.5 mW are expected outside the macros. The
+multiplexers removed are about 4,650 cells or 560 um2, and the gates add 100
+um2. Applied to run 6's final cell area of 9,443 um2, that gives about 8,980
+um2.
+
+The outline stays frozen, so the starting utilization falls with the area.
+Release 1.0 started at 53.92% of the core. A netlist about 460 um2 smaller
+starts near 52.2%, below the 54% to which the outline was sized at the RTL
+freeze. The outline is not derived again, because the hand-off to the chip
+fixes the die, and the starting utilization is listed as open.
+
 Resets
 ======
 
