@@ -18,7 +18,7 @@ EQUIV_DATABASE := $(FLOW)/placed.odb
 
 .PHONY: checks check_clocks check_slvt check_scan check_xprop check_budget equiv clock_means view_crossing_skew
 .PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_top_timing fault_equiv
-.PHONY: check_top_timing compare_top_timing
+.PHONY: check_top_timing compare_top_timing duty
 
 checks: check_clocks check_slvt check_scan check_xprop check_budget check_top_timing equiv
 
@@ -352,6 +352,27 @@ fault_xprop: $(CELL_MODELS)
 	    exit 1; \
 	fi; \
 	echo "PASS fault_xprop: check_xprop fails on a RAS queue count without reset"
+
+# clock gate duty on the workload run: the share of each domain's edges at
+# which a bank's gates are open
+BENCH_SOURCES := $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+DUTY := $(CHECKS)/duty
+
+duty: $(CELL_MODELS)
+	@mkdir -p $(DUTY); \
+	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_SOURCES) tests/duty/duty_tb.sv > $(DUTY)/files.f; \
+	if ! $(call simulate,$(DUTY)/files.f,duty_tb,$(DUTY)/workload.log,+test=workload) || \
+	    ! grep -q '^BENCH PASS' $(DUTY)/workload.log; then \
+	    tail -5 $(DUTY)/workload.log; \
+	    echo "FAIL duty: the workload run did not pass"; \
+	    exit 1; \
+	fi; \
+	grep '^DUTY' $(DUTY)/workload.log > $(DUTY)/duty.txt; \
+	if [ $$(grep -c 'gates' $(DUTY)/duty.txt) -ne 8 ]; then \
+	    echo "FAIL duty: $(DUTY)/workload.log does not give all eight banks"; \
+	    exit 1; \
+	fi; \
+	cat $(DUTY)/duty.txt
 
 # equivalence of the placed netlist with the RTL
 EQUIV := $(CHECKS)/equiv

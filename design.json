@@ -5,6 +5,7 @@
     "rtl/sf_clock_mux.sv",
     "rtl/sf_clock_buffer.sv",
     "rtl/sf_clock_divider_flop.sv",
+    "rtl/sf_clock_gate.sv",
     "rtl/sf_clock_reset.sv",
     "rtl/sf_sram_dir.sv",
     "rtl/sf_sram_payload.sv",

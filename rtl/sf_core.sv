@@ -5,6 +5,7 @@ module sf_core
 ) (
   input  logic clk,
   input  logic scan_mode,
+  input  logic scan_en,
 
   // reset and phase from sf_clock_reset
   input  logic core_reset,
@@ -77,6 +78,7 @@ module sf_core
   logic allocate_lookup;
   logic [ENTRY_BITS-1:0] allocate_entry;
   logic [ENTRIES-1:0] allocate_select;
+  logic allocate_waiting;
   logic replay_issue;
   logic payload_write;
   logic [45:0] payload_write_data;
@@ -208,6 +210,7 @@ module sf_core
     .allocate_lookup(allocate_lookup),
     .allocate_entry(allocate_entry),
     .allocate_select(allocate_select),
+    .allocate_waiting(allocate_waiting),
     .replay_issue(replay_issue),
     .payload_write(payload_write),
     .payload_write_data(payload_write_data),
@@ -231,6 +234,7 @@ module sf_core
   sf_dir_pipe u_dir (
     .clk(clk),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .div2_last(div2_last),
     .lookup_valid(lookup_valid),
@@ -286,6 +290,7 @@ module sf_core
     .ENTRIES(ENTRIES)
   ) u_tracker (
     .clk(clk),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .link_reset_start(link_reset_start),
     .div2_last(div2_last),
@@ -294,6 +299,7 @@ module sf_core
     .allocate_valid(allocate_valid),
     .allocate_lookup(allocate_lookup),
     .allocate_select(allocate_select),
+    .allocate_waiting(allocate_waiting),
     .replay_issue(replay_issue),
     .lookup_valid(lookup_valid),
     .lookup_entry(lookup_entry),
@@ -374,6 +380,7 @@ module sf_core
     .ENTRIES(ENTRIES)
   ) u_snoop (
     .clk(clk),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .flush(fatal_now),
     .div2_last(div2_last),

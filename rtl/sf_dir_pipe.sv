@@ -3,6 +3,7 @@ module sf_dir_pipe
 (
   input  logic clk,
   input  logic scan_mode,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic div2_last,
 
@@ -716,22 +717,61 @@ module sf_dir_pipe
   assign victim_on_d2 = result_victim_valid && result_victim_address == d2_line;
   assign victim_on_d3 = result_victim_valid && result_victim_address == d3_line;
 
-  // per-set state written from S1
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      plru_state <= '0;
-    end else if (history_lookup[0]) begin
-      plru_state[history_line[0][SET_LSB+:SET_BITS]] <= history_plru[0];
+  // per-set state written from S1, one clock gate a set
+  // The gate opens only for the set that S1 writes, so the registers need no
+  // hold path.
+  logic [SET_BITS-1:0] s1_set;
+  logic [WAYS-2:0] plru_data;
+
+  assign s1_set = history_line[0][SET_LSB+:SET_BITS];
+  assign plru_data = core_reset ? '0 : history_plru[0];
+
+  for (genvar set = 0; set < SETS; set++) begin : g_plru
+    logic load;
+    logic gated_clock;
+
+    assign load = core_reset || (history_lookup[0] && s1_set == SET_BITS'(set));
+
+    sf_clock_gate u_gate (
+      .clock(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clock(gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      plru_state[set] <= plru_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      poison_flags <= '0;
-    end else if (history_poison[0]) begin
-      poison_flags[history_line[0][SET_LSB+:SET_BITS]] <= 1'b1;
-    end else if (history_token[0]) begin
-      poison_flags[history_line[0][SET_LSB+:SET_BITS]] <= 1'b0;
+  // poison flags, one clock gate for eight sets
+  localparam int POISON_GROUP = 8;
+  localparam int GROUP_BITS = SET_BITS - $clog2(POISON_GROUP);
+
+  for (genvar group = 0; group < SETS / POISON_GROUP; group++) begin : g_poison
+    logic load;
+    logic gated_clock;
+
+    assign load = core_reset
+      || ((history_poison[0] || history_token[0]) && s1_set[SET_BITS-1-:GROUP_BITS] == GROUP_BITS'(group));
+
+    sf_clock_gate u_gate (
+      .clock(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clock(gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      for (int member = 0; member < POISON_GROUP; member++) begin
+        if (core_reset) begin
+          poison_flags[group * POISON_GROUP + member] <= 1'b0;
+        end else if (history_poison[0] && s1_set == SET_BITS'(group * POISON_GROUP + member)) begin
+          poison_flags[group * POISON_GROUP + member] <= 1'b1;
+        end else if (history_token[0] && s1_set == SET_BITS'(group * POISON_GROUP + member)) begin
+          poison_flags[group * POISON_GROUP + member] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -45,6 +45,7 @@ module sf_intake
   output logic allocate_lookup,
   output logic [ENTRY_BITS-1:0] allocate_entry,
   output logic [ENTRIES-1:0] allocate_select,
+  output logic allocate_waiting,
   output logic replay_issue,
   output logic payload_write,
   output logic [45:0] payload_write_data,
@@ -253,6 +254,7 @@ module sf_intake
   assign allocate_lookup = !link_fatal;
   assign allocate_entry = lowest_free;
   assign allocate_select = free_select;
+  assign allocate_waiting = slot_valid[0];
   assign replay_issue = issue && candidate_replay;
   assign payload_write = pop;
   assign payload_write_data = {30'd0, head_opcode, head_agent, head_tag};

@@ -12,10 +12,10 @@ module sf_slice
   output logic div2_phase,
   output logic div4_phase,
 
-  // scan, read only once the chains are stitched
+  // scan, the chains stitched in the layout
   input  logic scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0] scan_out,
@@ -208,6 +208,7 @@ module sf_slice
   ) u_core (
     .clk(clk_core_tree),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .div2_in_reset(div2_in_reset),
     .div4_in_reset(div4_in_reset),
@@ -252,6 +253,7 @@ module sf_slice
 
   sf_port u_port0 (
     .clk(clk_div2),
+    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[0]),
     .snoop_data({ccix0_snp1_data, ccix0_snp0_data}),
@@ -271,6 +273,7 @@ module sf_slice
 
   sf_port u_port1 (
     .clk(clk_div2),
+    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[1]),
     .snoop_data({ccix1_snp1_data, ccix1_snp0_data}),
@@ -290,6 +293,7 @@ module sf_slice
 
   sf_port u_port2 (
     .clk(clk_div2),
+    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[2]),
     .snoop_data({ccix2_snp1_data, ccix2_snp0_data}),
@@ -309,6 +313,7 @@ module sf_slice
 
   sf_port u_port3 (
     .clk(clk_div2),
+    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[3]),
     .snoop_data({ccix3_snp1_data, ccix3_snp0_data}),
@@ -366,6 +371,7 @@ module sf_slice
 
   sf_ras u_ras (
     .clk(clk_div4),
+    .scan_en(scan_en),
     .div4_reset(div4_reset),
     .record_valid(record_valid),
     .record_data(record_data),

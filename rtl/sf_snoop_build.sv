@@ -4,6 +4,7 @@ module sf_snoop_build
   parameter int ENTRIES = 32
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic flush,
   input  logic div2_last,
@@ -49,6 +50,7 @@ module sf_snoop_build
       .ENTRIES(ENTRIES)
     ) u_port (
       .clk(clk),
+      .scan_en(scan_en),
       .core_reset(core_reset),
       .flush(flush),
       .div2_last(div2_last),

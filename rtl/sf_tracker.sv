@@ -4,6 +4,7 @@ module sf_tracker
   parameter int ENTRIES = 32
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic link_reset_start,
   input  logic div2_last,
@@ -14,6 +15,7 @@ module sf_tracker
   input  logic allocate_valid,
   input  logic allocate_lookup,
   input  logic [ENTRIES-1:0] allocate_select,
+  input  logic allocate_waiting,
   input  logic replay_issue,
 
   // lookup issue, mirrored down to S1
@@ -520,33 +522,74 @@ module sf_tracker
     end
   end
 
-  // entry fields
-  // The allocation target takes the I1 fields in every cycle, issued or not,
-  // since a free entry's fields are never used. Only its state waits for the issue.
-  always_ff @(posedge clk) begin
+  // entry fields, two clock gates an entry
+  // The allocation target takes the I1 fields while a request waits, issued
+  // or not, since a free entry's fields are never used. Only its state waits
+  // for the issue. A victim allocation also sets the snoop opcode, so that
+  // field sits behind the result gate, whose other fields a victim never reads.
+  logic [ENTRIES-1:0] victim_allocate;
+  logic [ENTRIES-1:0] request_allocate;
+  logic [ENTRIES-1:0] result_write;
+
+  always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_state[entry] == ENTRY_FREE && victim_take && victim_select[entry]) begin
+      victim_allocate[entry] = entry_state[entry] == ENTRY_FREE && victim_take && victim_select[entry];
+      request_allocate[entry] = entry_state[entry] == ENTRY_FREE && allocate_select[entry] && allocate_waiting;
+      result_write[entry] = entry_state[entry] == ENTRY_LOOKUP && result_request && !result_replay
+        && result_entry == ENTRY_BITS'(entry);
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic allocation_clock;
+    logic result_clock;
+
+    sf_clock_gate u_allocation_gate (
+      .clock(clk),
+      .enable(victim_allocate[entry] || request_allocate[entry]),
+      .test_enable(scan_en),
+      .gated_clock(allocation_clock)
+    );
+
+    sf_clock_gate u_result_gate (
+      .clock(clk),
+      .enable(victim_allocate[entry] || result_write[entry]),
+      .test_enable(scan_en),
+      .gated_clock(result_clock)
+    );
+
+    always_ff @(posedge allocation_clock) begin
+      if (victim_allocate[entry]) begin
         entry_address[entry] <= result_victim_address;
         entry_tag[entry] <= '0;
         entry_agent[entry] <= '0;
         entry_opcode[entry] <= '0;
-        entry_snoop_opcode[entry] <= SNP_INVALIDATE;
-        entry_data[entry] <= 1'b0;
-      end else if (entry_state[entry] == ENTRY_FREE && allocate_select[entry]) begin
+      end else begin
         entry_address[entry] <= lookup_address;
         entry_tag[entry] <= lookup_tag;
         entry_agent[entry] <= lookup_agent;
         entry_opcode[entry] <= lookup_opcode;
+      end
+    end
+
+    always_ff @(posedge result_clock) begin
+      entry_way[entry] <= result_way;
+      entry_status[entry] <= result_status;
+      entry_grant[entry] <= result_grant;
+      if (victim_allocate[entry]) begin
+        entry_snoop_opcode[entry] <= SNP_INVALIDATE;
+      end else begin
+        entry_snoop_opcode[entry] <= result_snoop_opcode;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (victim_allocate[entry] || (entry_state[entry] == ENTRY_FREE && allocate_select[entry])) begin
         entry_data[entry] <= 1'b0;
       end else if (response_data[entry]) begin
         entry_data[entry] <= 1'b1;
-      end
-      if (entry_state[entry] == ENTRY_LOOKUP && result_request && !result_replay
-          && result_entry == ENTRY_BITS'(entry)) begin
-        entry_way[entry] <= result_way;
-        entry_snoop_opcode[entry] <= result_snoop_opcode;
-        entry_status[entry] <= result_status;
-        entry_grant[entry] <= result_grant;
       end
     end
   end

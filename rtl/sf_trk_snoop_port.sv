@@ -4,6 +4,7 @@ module sf_trk_snoop_port
   parameter int ENTRIES = 32
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic flush,
   input  logic div2_last,
@@ -102,10 +103,18 @@ module sf_trk_snoop_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!pick_cycle) begin
-      head_held <= mux_source;
-    end
+  // the held head is read only while head_held_valid, which the same edges load
+  logic head_clock;
+
+  sf_clock_gate u_head_gate (
+    .clock(clk),
+    .enable(!pick_cycle && slot_valid[0]),
+    .test_enable(scan_en),
+    .gated_clock(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_held <= mux_source;
   end
 
   assign head_source = head_held_valid ? head_held : mux_source;
@@ -259,36 +268,70 @@ module sf_trk_snoop_port
     shift_mask[1] = next_left;
   end
 
-  always_ff @(posedge clk) begin
+  logic [ENTRIES-1:0] slot_valid_next;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] slot_entry_next;
+  logic [ENTRIES-1:0][AGENTS_PER_PORT-1:0] slot_mask_next;
+
+  always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      logic valid_next;
-      logic [ENTRY_BITS-1:0] entry_next;
-      logic [AGENTS_PER_PORT-1:0] mask_next;
       if (pop_next) begin
-        valid_next = shift_valid[slot+2];
-        entry_next = shift_entry[slot+2];
-        mask_next = shift_mask[slot+2];
+        slot_valid_next[slot] = shift_valid[slot+2];
+        slot_entry_next[slot] = shift_entry[slot+2];
+        slot_mask_next[slot] = shift_mask[slot+2];
       end else if (pop_head) begin
-        valid_next = shift_valid[slot+1];
-        entry_next = shift_entry[slot+1];
-        mask_next = shift_mask[slot+1];
+        slot_valid_next[slot] = shift_valid[slot+1];
+        slot_entry_next[slot] = shift_entry[slot+1];
+        slot_mask_next[slot] = shift_mask[slot+1];
       end else begin
-        valid_next = shift_valid[slot];
-        entry_next = shift_entry[slot];
-        mask_next = shift_mask[slot];
+        slot_valid_next[slot] = shift_valid[slot];
+        slot_entry_next[slot] = shift_entry[slot];
+        slot_mask_next[slot] = shift_mask[slot];
       end
       if (push && kept_count == COUNT_BITS'(slot)) begin
-        valid_next = 1'b1;
-        entry_next = s1_entry;
-        mask_next = s1_left;
+        slot_valid_next[slot] = 1'b1;
+        slot_entry_next[slot] = s1_entry;
+        slot_mask_next[slot] = s1_left;
       end
-      if (core_reset || flush) begin
-        slot_valid[slot] <= 1'b0;
-      end else begin
-        slot_valid[slot] <= valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || flush) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= slot_valid_next;
+    end
+  end
+
+  // slot fields, one clock gate for four slots
+  // A slot's own load waits for the pick, so the gate decodes only the count:
+  // a push lands at or below the count, and the first group also opens for
+  // an S1 result with snoops for this port. Slots above the count are empty.
+  localparam int SLOT_GROUP = 4;
+  localparam int SLOT_GROUPS = (ENTRIES + SLOT_GROUP - 1) / SLOT_GROUP;
+
+  for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_slot_group
+    logic load;
+    logic gated_clock;
+
+    if (group == 0) begin : g_first
+      assign load = slot_count != '0 || (s1_valid && s1_mask != '0);
+    end else begin : g_rest
+      assign load = slot_count >= COUNT_BITS'(group * SLOT_GROUP);
+    end
+
+    sf_clock_gate u_gate (
+      .clock(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clock(gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      for (int slot = group * SLOT_GROUP; slot < (group + 1) * SLOT_GROUP && slot < ENTRIES; slot++) begin
+        slot_entry[slot] <= slot_entry_next[slot];
+        slot_mask[slot] <= slot_mask_next[slot];
       end
-      slot_entry[slot] <= entry_next;
-      slot_mask[slot] <= mask_next;
     end
   end
 

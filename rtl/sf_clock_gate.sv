@@ -1,0 +1,16 @@
+module sf_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  // the kit's latch-based gate, so that every simulation sees the same latch
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK(clock),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule
