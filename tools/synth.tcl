@@ -33,6 +33,14 @@ foreach name {root_mux div2_mux div4_mux div2_buffer div4_buffer div2_flop div4_
 }
 set_dont_touch $clock_wrappers
 
+# clock gates stay as instantiated, one for each bank's enable
+set clock_gates [get_cells -hierarchical *_gate]
+if {[llength $clock_gates] == 0} {
+    error "no clock gate found"
+}
+puts "clock gates: [llength $clock_gates]"
+set_dont_touch $clock_gates
+
 synthesize
 
 write_netlist $out_dir/synth.v
