@@ -368,8 +368,8 @@ duty: $(CELL_MODELS)
 	    exit 1; \
 	fi; \
 	grep '^DUTY' $(DUTY)/workload.log > $(DUTY)/duty.txt; \
-	if [ $$(grep -c 'gates' $(DUTY)/duty.txt) -ne 8 ]; then \
-	    echo "FAIL duty: $(DUTY)/workload.log does not give all eight banks"; \
+	if [ $$(grep -c 'gates' $(DUTY)/duty.txt) -ne 6 ]; then \
+	    echo "FAIL duty: $(DUTY)/workload.log does not give all six banks"; \
 	    exit 1; \
 	fi; \
 	cat $(DUTY)/duty.txt

@@ -2,7 +2,6 @@ module sf_port
   import sf_pkg::*;
 (
   input  logic clk,
-  input  logic scan_en,
   input  logic div2_reset,
 
   // link side
@@ -64,29 +63,16 @@ module sf_port
       end
     end
 
-    // snoop lane, its data behind a clock gate
-    logic data_clock;
-
-    sf_clock_gate u_data_gate (
-      .clock(clk),
-      .enable(div2_reset || offer_valid[lane]),
-      .test_enable(scan_en),
-      .gated_clock(data_clock)
-    );
-
+    // snoop lane
     always_ff @(posedge clk) begin
       if (div2_reset) begin
         snoop_valid[lane] <= 1'b0;
-      end else begin
-        snoop_valid[lane] <= offer_valid[lane];
-      end
-    end
-
-    always_ff @(posedge data_clock) begin
-      if (div2_reset) begin
         snoop_data[lane] <= '0;
       end else begin
-        snoop_data[lane] <= offer_data[lane];
+        snoop_valid[lane] <= offer_valid[lane];
+        if (offer_valid[lane]) begin
+          snoop_data[lane] <= offer_data[lane];
+        end
       end
     end
 

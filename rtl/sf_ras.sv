@@ -2,7 +2,6 @@ module sf_ras
   import sf_pkg::*;
 (
   input  logic clk,
-  input  logic scan_en,
   input  logic div4_reset,
 
   // record offered by the core
@@ -52,19 +51,9 @@ module sf_ras
     end
   end
 
-  // one clock gate a slot
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    logic gated_clock;
-
-    sf_clock_gate u_gate (
-      .clock(clk),
-      .enable(push && tail == 3'(slot)),
-      .test_enable(scan_en),
-      .gated_clock(gated_clock)
-    );
-
-    always_ff @(posedge gated_clock) begin
-      queue[slot] <= record_data;
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[tail] <= record_data;
     end
   end
 

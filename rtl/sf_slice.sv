@@ -253,7 +253,6 @@ module sf_slice
 
   sf_port u_port0 (
     .clk(clk_div2),
-    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[0]),
     .snoop_data({ccix0_snp1_data, ccix0_snp0_data}),
@@ -273,7 +272,6 @@ module sf_slice
 
   sf_port u_port1 (
     .clk(clk_div2),
-    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[1]),
     .snoop_data({ccix1_snp1_data, ccix1_snp0_data}),
@@ -293,7 +291,6 @@ module sf_slice
 
   sf_port u_port2 (
     .clk(clk_div2),
-    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[2]),
     .snoop_data({ccix2_snp1_data, ccix2_snp0_data}),
@@ -313,7 +310,6 @@ module sf_slice
 
   sf_port u_port3 (
     .clk(clk_div2),
-    .scan_en(scan_en),
     .div2_reset(div2_reset),
     .snoop_valid(unit_snoop_valid[3]),
     .snoop_data({ccix3_snp1_data, ccix3_snp0_data}),
@@ -371,7 +367,6 @@ module sf_slice
 
   sf_ras u_ras (
     .clk(clk_div4),
-    .scan_en(scan_en),
     .div4_reset(div4_reset),
     .record_valid(record_valid),
     .record_data(record_data),

@@ -7,8 +7,6 @@ module duty_tb;
   localparam int ENTRIES = 24;
   localparam int PORTS = 4;
   localparam int SLOT_GROUPS = 6;
-  localparam int LANES = 2;
-  localparam int RAS_SLOTS = 8;
 
   // open gates counted at each edge of their domain, out of reset
   longint core_edges;
@@ -20,8 +18,6 @@ module duty_tb;
   longint result_open;
   longint slot_open;
   longint head_open;
-  longint snoop_open;
-  longint ras_open;
 
   initial begin
     core_edges = 0;
@@ -33,8 +29,6 @@ module duty_tb;
     result_open = 0;
     slot_open = 0;
     head_open = 0;
-    snoop_open = 0;
-    ras_open = 0;
   end
 
   wire core_running = u_bench.dut.u_core.core_reset === 1'b0;
@@ -84,21 +78,6 @@ module duty_tb;
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    always @(posedge u_bench.dut.clk_div2) begin
-      snoop_open += longint'(core_running && u_bench.dut.u_port0.g_lane[lane].u_data_gate.enable === 1'b1);
-      snoop_open += longint'(core_running && u_bench.dut.u_port1.g_lane[lane].u_data_gate.enable === 1'b1);
-      snoop_open += longint'(core_running && u_bench.dut.u_port2.g_lane[lane].u_data_gate.enable === 1'b1);
-      snoop_open += longint'(core_running && u_bench.dut.u_port3.g_lane[lane].u_data_gate.enable === 1'b1);
-    end
-  end
-
-  for (genvar slot = 0; slot < RAS_SLOTS; slot++) begin : g_ras
-    always @(posedge u_bench.dut.clk_div4) begin
-      ras_open += longint'(core_running && u_bench.dut.u_ras.g_slot[slot].u_gate.enable === 1'b1);
-    end
-  end
-
   function automatic real duty(input longint open, input longint edges, input int gates);
     return 100.0 * real'(open) / real'(edges) / real'(gates);
   endfunction
@@ -111,8 +90,6 @@ module duty_tb;
     $display("DUTY result_fields gates %0d duty %.2f%%", ENTRIES, duty(result_open, core_edges, ENTRIES));
     $display("DUTY slot_queues gates %0d duty %.2f%%", PORTS * SLOT_GROUPS, duty(slot_open, core_edges, PORTS * SLOT_GROUPS));
     $display("DUTY head_holds gates %0d duty %.2f%%", PORTS, duty(head_open, core_edges, PORTS));
-    $display("DUTY snoop_data gates %0d duty %.2f%%", PORTS * LANES, duty(snoop_open, div2_edges, PORTS * LANES));
-    $display("DUTY ras_queue gates %0d duty %.2f%%", RAS_SLOTS, duty(ras_open, div4_edges, RAS_SLOTS));
   end
 
 endmodule
