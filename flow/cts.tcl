@@ -44,6 +44,7 @@ dict for {name master} $clock_cells {
         error "clock cell $name is missing"
     }
     $inst swapMaster [[ord::get_db] findMaster $master]
+    set_dont_touch [get_cells [$inst getName]]
     place_inst -name $name -location $centre -status PLACED
     set_dont_touch [get_cells $name]
 }
@@ -106,6 +107,103 @@ set core_root_net [[[[top_block] findInst [get_full_name $core_root]] findITerm 
 detailed_placement
 check_placement
 
+# clock gates copied by location
+# The larger banks lie spread over the logic that reads them, up to the width
+# of the core, and one gate would need a tree of its own far behind the free
+# registers. Each gate's registers are split in halves across the longer side
+# until a group spans at most 25 um, and each group gets a copy of the gate,
+# with the same enable, at its centre, so that every gate drives one local
+# group as a leaf buffer does.
+set gate_group_span 25.0
+set gate_group_least 2
+
+proc sink_groups {sinks} {
+    if {[llength $sinks] <= $::gate_group_least} {
+        return [list $sinks]
+    }
+    set xs [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
+    set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($width, $height) <= $::gate_group_span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+set gate_copies 0
+foreach inst [[top_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm [microns $x] [microns $y]]
+        }
+    }
+    set groups [sink_groups $sinks]
+    $gated_net setSigType CLOCK
+    set copy 0
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        if {$copy == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create [top_block] [$inst getMaster] "[$inst getName]_copy$copy"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create [top_block] "[$gated_net getName]_copy$copy"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                [lindex $sink 0] connect $net
+            }
+            incr gate_copies
+        }
+        $gate setLocation [expr {round($x * [[top_block] getDbUnitsPerMicron])}] [expr {round($y * [[top_block] getDbUnitsPerMicron])}]
+        $gate setPlacementStatus PLACED
+        incr copy
+    }
+}
+puts "clock gates: $gate_copies copies by location"
+detailed_placement
+
+# clock gates sized for their registers, so that a gate drives its bank
+# directly within the slew aim, and its delay is part of the branch that the
+# tree builder balances
+set gate_sizes {10 ICGx1_ASAP7_75t_L 20 ICGx2_ASAP7_75t_L 32 ICGx3_ASAP7_75t_L 48 ICGx4_ASAP7_75t_L}
+set gate_largest ICGx5_ASAP7_75t_L
+set gate_count {}
+
+foreach inst [[top_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks [llength [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }]]
+    set master $gate_largest
+    foreach {most cell} $gate_sizes {
+        if {$sinks <= $most} {
+            set master $cell
+            break
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set_dont_touch [get_cells [$inst getName]]
+    dict incr gate_count $master
+}
+puts "clock gates: $gate_count"
+detailed_placement
+
 # trees
 # skew is bounded, or the tree builder spends it on timing; the slew aim
 # leaves room under the 60 ps limit at the typical corner
@@ -121,15 +219,16 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf 
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
-# SRAM clock pins join the clk_core tree one level above the leaf nearest to
-# them, each through a buffer of its own, so that they arrive with the
-# registers and add no load to a leaf net
+# SRAM clock pins join the leaf net nearest to them, each through a buffer of
+# its own, so that they arrive a buffer after the registers of that leaf and
+# add one small load to it. A buffer that still arrives late is moved one
+# level up, below.
 set sram_clock_cell BUFx12f_ASAP7_75t_L
 set sram_clock 0
+set sram_leaves {}
 foreach iterm $macro_clocks {
-    set leaf_driver [[nearest_leaf $core_root_net $iterm] getFirstOutput]
-    set leaf_buffer [$leaf_driver getInst]
-    set parent [[lindex [lmap input [$leaf_buffer getITerms] { if {[$input isInputSignal]} { set input } else { continue } }] 0] getNet]
+    set parent [nearest_leaf $core_root_net $iterm]
+    lappend sram_leaves $parent
     $iterm connect $parent
     lassign [$iterm getAvgXY] found x y
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -139,6 +238,23 @@ foreach iterm $macro_clocks {
     incr sram_clock
 }
 
+detailed_placement
+estimate_parasitics -placement
+
+# an SRAM whose leaf runs late takes its clock one level higher
+set sram_late 20
+set core_mean [mean_arrival clk_core]
+foreach iterm $macro_clocks leaf $sram_leaves {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [clock_arrival $pin clk_core]
+    if {$arrival ne "" && $arrival > $core_mean + $sram_late} {
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        set leaf_buffer [[$leaf getFirstOutput] getInst]
+        set higher [[lindex [lmap input [$leaf_buffer getITerms] { if {[$input isInputSignal]} { set input } else { continue } }] 0] getNet]
+        [$buffer findITerm A] connect $higher
+        puts "[get_full_name $pin] at [format %.1f $arrival] ps moves up to [$higher getName]"
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -3,8 +3,8 @@ source flow/common.tcl
 
 load_stage floorplan
 
-# shift enable from its port
-set scan_enable [[top_block] findNet scan_en]
+# shift enable from its port, which already drives the clock gates' test pins
+set scan_enable [[[top_block] findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     set scan_enable [odb::dbNet_create [top_block] scan_en]
     [[top_block] findBTerm scan_en] connect $scan_enable
@@ -16,10 +16,31 @@ if {$scan_enable eq "NULL"} {
 # so the flop is made anew under its own name.
 set flops {}
 foreach inst [[top_block] getInsts] {
-    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
         lappend flops $inst
     }
 }
+
+# every clock gate opens on the shift enable, so that shift clocks every flop
+set gates 0
+foreach inst [[top_block] getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        # synthesis may have buffered the enable on its way to the gates
+        set net [[$inst findITerm SE] getNet]
+        for {set level 0} {$level < 4 && $net ne "NULL" && $net ne $scan_enable} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$net ne $scan_enable} {
+            error "clock gate [$inst getName] has its test pin off the shift enable"
+        }
+        incr gates
+    }
+}
+puts "scan: $gates clock gates on the shift enable"
 
 set swapped {}
 set plain {}

@@ -9,7 +9,8 @@ set clock_sources {
     u_clock_reset.u_div4_buffer.u_cell clk_div4
 }
 
-# the clock of a flop, traced back through any buffers on its clock net
+# the clock of a flop, traced back through any buffers and clock gates on its
+# clock net
 proc clock_domain {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set level 0} {$level < 8} {incr level} {
@@ -20,6 +21,10 @@ proc clock_domain {inst} {
         set source [[$driver getInst] getName]
         if {[dict exists $::clock_sources $source]} {
             return [dict get $::clock_sources $source]
+        }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+            continue
         }
         set inputs [lmap iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal]} { set iterm } else { continue }

@@ -272,7 +272,8 @@ foreach layer $supply_pin_layers {
     }
 }
 
-# scan chains, traced back from each scan output through buffers and inverters
+# scan chains, traced back from each scan output through buffers and
+# inverters, and clocks through clock gates too
 proc driver_of {iterm_or_bterm {stop {}}} {
     set net [$iterm_or_bterm getNet]
     while {$net ne "NULL"} {
@@ -286,6 +287,10 @@ proc driver_of {iterm_or_bterm {stop {}}} {
             return {}
         }
         set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match $stop [$inst getName]]} {
             return [list inst $inst]
         }
