@@ -229,21 +229,9 @@ counts the enables of the testbench's workload run in the simulator).
      - 4
      - div2_last high and a valid queue head
      - 0.00%
-   * - CCIX snoop data
-     - clk_div2
-     - 640
-     - 8
-     - div2 reset, or the lane's snoop offer
-     - 4.5%
-   * - RAS queue
-     - clk_div4
-     - 256
-     - 8
-     - a push into that slot
-     - 0.00%
 
-The gated banks hold 5,876 registers under 380 gates, from 7 registers a gate
-(PLRU state) to 80 (CCIX snoop data). The result fields of an entry that a link failure overtakes are not loaded
+The gated banks hold 4,980 registers under 364 gates in the RTL, from 7
+registers a gate (PLRU state) to 67 (port head holds). The result fields of an entry that a link failure overtakes are not loaded
 again, because a completion built after the failure carries LINK_ERROR and no
 grant whatever they hold. The poison flags and the
 port slot queues keep a hold term of their own, because the group's enable
@@ -251,6 +239,15 @@ covers several sets or slots, and a slot's own load depends on the port's
 pick, which is the worst setup path of release 1.0 (port 0, slot_mask to
 slot_entry, 48 ps). Their gate therefore decodes only the registered queue
 count. The other banks load exactly when their gate opens.
+
+The banks of the divided clocks stay ungated. A first clock tree with the CCIX
+snoop data (640 registers on clk_div2, 4.6% duty) and the RAS queue (256 on
+clk_div4) behind gates put clk_div2 at 360 to 385 ps at SS, 40 ps behind
+clk_core, because these banks are most of their domains and the tree builder
+slowed the whole divided tree to the gated branches, and the crossing skew
+between clk_core and clk_div2 reached 90 ps against the limit of 80 ps. Their
+registers run at a half and a quarter of clk_core's rate, so together they
+would save about 0.35 mW.
 
 Registers that load in most cycles stay ungated. The snoop offers and the
 directory read data load at every edge that can carry them, the pending
@@ -277,58 +274,44 @@ register and the gate to come off it:
      - clk_core to clk_core
      - 40 ps
      - about 1,050 ps
-   * - CCIX snoop data
-     - clk_core to clk_div2
-     - 75 ps
-     - about 940 ps
-   * - RAS queue
-     - clk_core and clk_div4 to clk_div4
-     - 150 ps
-     - about 870 ps
 
 The enables above take a few gates after their registers, so these budgets
 leave several hundred picoseconds. At FF the enable must hold past the gate's
 clock edge. Within clk_core the gate's clock precedes the launching register's
 by the subtree, so hold has that difference and a clock-to-output in hand,
-against a hold requirement of the gate below zero. The snoop data and RAS gates
-are crossing gates, whose enables come from clk_core registers. For them the
-subtree difference and the clock-to-output stand against the crossing skew
-and the 10 ps uncertainty, as at every crossing register, and the sign-off
-timing checks them at FF with the rest.
+against a hold requirement of the gate below zero. No gate is on a divided clock, so no gate's
+enable crosses between clocks.
 
 Every enable is known from its domain's reset: the PLRU and poison enables
 contain core reset, the tracker enables need a free or looking-up entry
-state, which reset sets, the slot groups decode the queue count, which reset
-clears, and the snoop data and RAS gates follow the offer, reset, push and
-tail registers of their domains. No gated clock is unknown in four-state
-simulation once its domain's reset register is known. For the clk_core banks
-that is edge R. The clk_div2 reset register is known from edge R+2 in a run
-from an unknown start, and until then the snoop data gates' enables, and so
-their gated clocks, are unknown. Those registers are cleared by R+4, before
-any output reads them.
+state, which reset sets, and the slot groups and head holds decode the queue
+count and the head's valid bit, which reset clears. No gated clock is unknown in four-state
+simulation from edge R.
 
-The divided domains' banks are gated too. Their trees start one divider
-clock-to-output and one bypass multiplexer late, and the gate adds its own
-delay to a gated branch. The clock tree stage gives each gate the size that drives its
-registers within the slew aim, builds a tree below each gate that needs one,
-and then builds the trees from their roots, where the tree builder balances
-each gate's branch, with the delay behind the gate, against the free
-branches. check_clocks reports the gated registers with the rest. The trees
-stay within the caps (350 ps on clk_core, 420 ps on the divided clocks) and the
-skew and crossing skew limits (80 ps) of *Clock tree*, and check_clocks
-reports them.
+Each gate's registers lie where the logic that reads them lies, and the larger
+banks spread over most of the core's width (an entry's line field from 13 to
+164 um). One gate for such a bank would need a tree of its own far behind the
+free registers. The clock tree stage therefore splits each gate's registers in
+halves across the longer side until a group spans at most 25 um, and gives
+each group a copy of the gate with the same enable, placed at the group's
+centre. The copies serve one bank and one enable between them. Each gate is
+then sized for its group from the kit's LVT gates (ICGx1 up to 10 registers,
+ICGx2 up to 20, ICGx3 up to 32, ICGx4 up to 48), and the tree builder balances
+each gated branch, with the delay behind its gate, against the free branches.
+The trees stay within the caps (350 ps on clk_core, 420 ps on the divided
+clocks) and the skew and crossing skew limits (80 ps) of *Clock tree*, and
+check_clocks reports them with the gated registers among the rest.
 
-From the duties and run 6's register power (0.94 uW for a clk_core register,
-0.47 and 0.24 uW on clk_div2 and clk_div4), the gated banks save about 5.0 mW,
-the subtrees below the gates about 1.2 mW of the tree's 3.9 mW, and the gates
-cost about 0.35 mW, so about 11.5 mW are expected outside the macros. The
-multiplexers removed are about 4,650 cells or 560 um2, and the gates add 100
-um2. Applied to run 6's final cell area of 9,443 um2, that gives about 8,980
-um2.
+From the duties and run 6's register power (0.94 uW for a clk_core
+register), the gated banks save about 4.6 mW, the nets below the gates about
+1.2 mW of the tree's 3.9 mW, and the gates cost about 0.6 mW, so about 12.0 mW
+are expected outside the macros. The multiplexers removed are about 3,760
+cells or 450 um2. Synthesis gave 490 um2 less than release 1.0 with every bank
+gated, the divided ones included.
 
 The outline stays frozen, so the starting utilization falls with the area.
-Release 1.0 started at 53.92% of the core. A netlist about 460 um2 smaller
-starts near 52.2%, below the 54% to which the outline was sized at the RTL
+Release 1.0 started at 53.92% of the core. A netlist about 400 um2 smaller
+starts near 52.4%, below the 54% to which the outline was sized at the RTL
 freeze. The outline is not derived again, because the hand-off to the chip
 fixes the die, and the starting utilization is listed as open.
 
