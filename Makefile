@@ -201,7 +201,8 @@ $(BUILD)/final.jpg: $(BUILD)/final.def flow/final_picture.tcl
 # placed cells by class, from the final layout
 cell_classes: $(BUILD)/final.def scripts/cell_classes.py
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/cell_classes.py $(BUILD)/final.def | tee $(BUILD)/reports/cell_classes.rpt
+	python3 scripts/cell_classes.py $(BUILD)/final.def \
+	    $$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh) | tee $(BUILD)/reports/cell_classes.rpt
 
 # hand-off views, a session for each corner and each mode
 # The slow session also writes the abstract, the netlist and the parasitics.

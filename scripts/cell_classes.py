@@ -31,6 +31,16 @@ def read_def(path):
     return components, register_outputs
 
 
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as source:
+            text = source.read()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([0-9.]+) BY ([0-9.]+)", text, re.S | re.M):
+            sizes[name] = float(width) * float(height)
+    return sizes
+
+
 def classify(name, master, register_outputs):
     if master.startswith("FILLER"):
         return "fill"
@@ -48,6 +58,8 @@ def classify(name, master, register_outputs):
         return "port buffers"
     if re.match(r"^(rebuffer|load_slew|remap|split|wire|gate_clone)", name):
         return "timing and slew repair"
+    if master.startswith("ICG"):
+        return "clock gates"
     if SEQUENTIAL.match(master):
         return "registers"
     if name in register_outputs:
@@ -57,17 +69,22 @@ def classify(name, master, register_outputs):
 
 def main():
     components, register_outputs = read_def(sys.argv[1])
+    sizes = read_sizes(sys.argv[2:])
     counts = {}
+    areas = {}
     for name, master in components.items():
         kind = classify(name, master, register_outputs)
         counts[kind] = counts.get(kind, 0) + 1
-    order = ["registers", "register output inverters", "logic", "timing and slew repair", "clock tree",
+        if master not in sizes:
+            sys.exit(f"FAIL cell_classes: no size for {master}")
+        areas[kind] = areas.get(kind, 0.0) + sizes[master]
+    order = ["registers", "clock gates", "register output inverters", "logic", "timing and slew repair", "clock tree",
              "hold buffers", "port buffers", "spare cells", "taps", "end cells", "macros", "fill"]
-    placed = sum(counts.get(kind, 0) for kind in order if kind not in ("taps", "end cells", "macros", "fill"))
-    print(f"{'class':28} {'cells':>8}")
+    placed = [kind for kind in order if kind not in ("taps", "end cells", "macros", "fill")]
+    print(f"{'class':28} {'cells':>8} {'area_um2':>10}")
     for kind in order:
-        print(f"{kind:28} {counts.get(kind, 0):8d}")
-    print(f"{'placed cells':28} {placed:8d}")
+        print(f"{kind:28} {counts.get(kind, 0):8d} {areas.get(kind, 0.0):10.1f}")
+    print(f"{'placed cells':28} {sum(counts.get(kind, 0) for kind in placed):8d} {sum(areas.get(kind, 0.0) for kind in placed):10.1f}")
     unknown = set(counts) - set(order)
     if unknown:
         sys.exit(f"FAIL cell_classes: unclassified {sorted(unknown)}")
