@@ -111,11 +111,12 @@ check_placement
 # The larger banks lie spread over the logic that reads them, up to the width
 # of the core, and one gate would need a tree of its own far behind the free
 # registers. Each gate's registers are split in halves across the longer side
-# until a group spans at most 25 um, and each group gets a copy of the gate,
+# until a group spans at most 25 um and holds at most 16, and each group gets a copy of the gate,
 # with the same enable, at its centre, so that every gate drives one local
 # group as a leaf buffer does.
 set gate_group_span 25.0
 set gate_group_least 2
+set gate_group_most 16
 
 proc sink_groups {sinks} {
     if {[llength $sinks] <= $::gate_group_least} {
@@ -125,7 +126,7 @@ proc sink_groups {sinks} {
     set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
     set width [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {max($width, $height) <= $::gate_group_span} {
+    if {max($width, $height) <= $::gate_group_span && [llength $sinks] <= $::gate_group_most} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
@@ -179,8 +180,8 @@ detailed_placement
 # clock gates sized for their registers, so that a gate drives its bank
 # directly within the slew aim, and its delay is part of the branch that the
 # tree builder balances
-set gate_sizes {10 ICGx1_ASAP7_75t_L 20 ICGx2_ASAP7_75t_L 32 ICGx3_ASAP7_75t_L 48 ICGx4_ASAP7_75t_L}
-set gate_largest ICGx5_ASAP7_75t_L
+set gate_sizes {6 ICGx1_ASAP7_75t_L 12 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L}
+set gate_largest ICGx4_ASAP7_75t_L
 set gate_count {}
 
 foreach inst [[top_block] getInsts] {
@@ -258,14 +259,56 @@ foreach iterm $macro_clocks leaf $sram_leaves {
 detailed_placement
 estimate_parasitics -placement
 
+# a gate whose registers see a slow clock edge takes the next size
+# The sizes by register count leave some spread groups slow, and sign-off
+# holds every register clock pin to 60 ps at TT. The aim is at SS, on the
+# estimated wires.
+set gate_slew_aim 55
+set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set resized 0
+    set still_slow 0
+    foreach inst [[top_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match ICG* $master]} {
+            continue
+        }
+        set slew 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {$slew <= $gate_slew_aim} {
+            continue
+        }
+        set step [lsearch -exact $gate_ladder $master]
+        if {$step < 0 || $step == [llength $gate_ladder] - 1} {
+            incr still_slow
+            continue
+        }
+        unset_dont_touch [get_cells [$inst getName]]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $gate_ladder [expr {$step + 1}]]]
+        set_dont_touch [get_cells [$inst getName]]
+        incr resized
+    }
+    puts "clock gates: $resized resized for slew, $still_slow at the largest size still over [format %.0f $gate_slew_aim] ps"
+    if {!$resized} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # insertion of clk_core
 # The divided trees start a divider flop, a bypass multiplexer and a buffer
 # later, so clk_core is padded at its root, one small buffer at a time, until
 # its registers reach the low end of their window. The estimate here read 12
 # ps above sign-off's extraction of the same tree, so the floor stands that
 # much above 300 ps, with a little to spare.
-set clock_core_floor 315
-set clock_pad_cell BUFx2_ASAP7_75t_L
+set clock_core_floor 305
+set clock_pad_cell BUFx6f_ASAP7_75t_L
 set pads 0
 set pad_net $core_root_net
 while {[set core_mean [mean_arrival clk_core]] < $clock_core_floor} {
