@@ -311,6 +311,7 @@ signoff: final views cell_classes
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	python3 scripts/path_summary.py build/signoff/sf_slice/timing > $(BUILD)/reports/signoff_paths.rpt || echo "path summary" >> $(SIGNOFF_FAILED)
+	$(MAKE) -f checks.mk gating_paths || echo "gating paths" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop check_budget check_top_timing compare_top_timing equiv || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check_floorplan || echo "check_floorplan" >> $(SIGNOFF_FAILED)
 	$(MAKE) eco_signoff || echo "change orders" >> $(SIGNOFF_FAILED)

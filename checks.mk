@@ -18,7 +18,7 @@ EQUIV_DATABASE := $(FLOW)/placed.odb
 
 .PHONY: checks check_clocks check_slvt check_scan check_xprop check_budget equiv clock_means view_crossing_skew
 .PHONY: check_faults fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_top_timing fault_equiv
-.PHONY: check_top_timing compare_top_timing duty
+.PHONY: check_top_timing compare_top_timing duty gating_paths
 
 checks: check_clocks check_slvt check_scan check_xprop check_budget check_top_timing equiv
 
@@ -104,6 +104,22 @@ compare_top_timing:
 	    fi; \
 	done; \
 	$(call top_timing,$(TOP_VIEWS),$(CHECKS)/top,$(CHECKS)/top_timing.rpt,$(CHECKS)/flat/ss.txt $(CHECKS)/flat/ff.txt)
+
+# worst setup and hold at the clock gates' enables, on the layout and the
+# parasitics of a sign-off run, for the run records
+gating_paths:
+	@mkdir -p $(CHECKS)/gating; \
+	for corner in ss ff; do \
+	    rm -f $(CHECKS)/gating/$$corner.rpt; \
+	    if ! env GATING_DATABASE=$(SIGNOFF_OUT)/layout/final.odb GATING_CORNER=$$corner \
+	        GATING_SPEF=$(SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef GATING_REPORT=$(CHECKS)/gating/$$corner.rpt \
+	        $(call SIGNOFF_TIMING_SCRIPT,scripts/gating_paths.tcl,$(CHECKS)/gating/$$corner.log); then \
+	        tail -5 $(CHECKS)/gating/$$corner.log; \
+	        echo "FAIL gating_paths: the $$corner timing of the clock gates in $(SIGNOFF_OUT) did not finish"; \
+	        exit 1; \
+	    fi; \
+	    grep '^gating' $(CHECKS)/gating/$$corner.rpt; \
+	done
 
 # the top timing seen to fail: the RAS ports of both models moved from
 # clk_core to scan_clk, the other clock pin of the slice
