@@ -12,3 +12,6 @@ signoff_5,09549b1,sign-off from a clean clone,sign-off SS and FF,57.8,0.0,,,8.0,
 signoff_6,9ed6a53,sign-off from a clean clone,sign-off SS and FF,48.0,0.0,294.0,218.8,10.4,0,,0,9442.8,66955,signoff_6.rst
 eco_2,9ed6a53,ECO trial on the released layout,sign-off SS and FF,48.0,0.0,,,10.4,,,0,,66955,eco_2.rst
 signoff_6_release,9ed6a53,release sign-off on the build of run 6,sign-off SS and FF,48.0,0.0,294.0,218.8,10.4,0,,0,9442.8,66955,signoff_6.rst
+signoff_7,8e6466c,sign-off from a clean clone,sign-off SS and FF,65.2,0.0,288.9,210.5,7.5,0,,0,9026.5,60255,signoff_7.rst
+signoff_8,0cafae7,sign-off from a clean clone,sign-off SS and FF,31.4,0.0,279.0,241.1,6.2,0,,0,9090.7,60587,signoff_8.rst
+signoff_8_release,0cafae7,release sign-off on the build of run 8,sign-off SS and FF,31.4,0.0,279.0,241.1,6.2,0,,0,9090.7,60587,signoff_8.rst
