@@ -132,7 +132,7 @@ SIGNOFF_JOBS ?= 4
 
 cts: $(BUILD)/cts_shift.odb
 route: $(BUILD)/routed.odb
-final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.jpg
+final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.jpg $(BUILD)/gates.jpg
 gds: $(BUILD)/final.gds
 
 # one repair: $(1) from, $(2) to, $(3) corner, $(4) mode, $(5) checks, $(6) wires
@@ -197,6 +197,13 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 $(BUILD)/final.jpg: $(BUILD)/final.def flow/final_picture.tcl
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final_picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
+
+# the clock gates among the registers that they clock
+$(BUILD)/gates.jpg: $(BUILD)/final.def flow/gates_picture.py
+	@mkdir -p $(BUILD)/logs
+	klayout -zz -r flow/gates_picture.py -rd def=$< -rd image=$@ \
+	    -rd lefs="$$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)" \
+	    > $(BUILD)/logs/gates_picture.log 2>&1 || { tail -5 $(BUILD)/logs/gates_picture.log; rm -f $@; exit 1; }
 
 # placed cells by class, from the final layout
 cell_classes: $(BUILD)/final.def scripts/cell_classes.py

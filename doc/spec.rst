@@ -302,6 +302,16 @@ The trees stay within the caps (350 ps on clk_core, 420 ps on the divided
 clocks) and the skew and crossing skew limits (80 ps) of *Clock tree*, and
 check_clocks reports them with the gated registers among the rest.
 
+.. figure:: images/sf_slice_gates.jpg
+   :width: 480
+   :alt: clock gates of sf_slice among their registers
+
+   The 750 clock gates (red) among the registers (grey) of sign-off run 8
+   (commit 0cafae7), by ``make final``. The PLRU gates fill the register
+   block west of the directory macros, the slot queue gates and the
+   tracker's result gates lie east of them, and the copies of the allocation
+   and head hold gates spread along the north side with their fields.
+
 From the duties and run 6's register power (0.94 uW for a clk_core
 register), the gated banks save about 4.6 mW, the nets below the gates about
 1.2 mW of the tree's 3.9 mW, and the gates cost about 0.6 mW, so about 12.0 mW
@@ -912,7 +922,7 @@ figure is taken.
    :width: 480
    :alt: detailed placement of sf_slice
 
-   The placed design of sign-off run 6 (commit 9ed6a53), from the flow through detailed
+   The placed design of sign-off run 8 (commit 0cafae7), from the flow through detailed
    placement as CI runs it.
 
 Regions and pins
