@@ -918,6 +918,12 @@ starting utilization, which the floorplan report gives and the floorplan
 check holds to 54% within half a point. The spare cells come in after that
 figure is taken.
 
+Release 1.1 changes the RTL after the freeze for its clock gating, which the
+power report of release 1.0 gave reason for (*Clock gating*), with the
+function, ports and outline of release 1.0. Its netlist is about 400 um2
+smaller and starts at 52.37% of the frozen core, so the floorplan check
+fails on that item, which is listed as open.
+
 .. figure:: images/sf_slice_placement.jpg
    :width: 480
    :alt: detailed placement of sf_slice
@@ -1507,11 +1513,12 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 Latest results
 --------------
 
-The design is signed off. Sign-off run 6, ``make signoff`` in a clean clone of
-commit 9ed6a53, ended in SIGNOFF PASS with 29 checks passed, and the project's
-own checks passed on the same layout. The run record (*Sixth whole sign-off,
-from a clean clone*, in runs/) gives the figures per mode and corner, the port
-slack per clock and the worst paths.
+Release 1.1 is not signed off. Sign-off run 8, ``make signoff`` in a clean
+clone of commit 0cafae7, passed 28 checks and ended in SIGNOFF OPEN on the
+release's own goals of power and cell area, and the floorplan check failed on
+the starting utilization of the frozen outline. The three items are listed in
+tb/pending. Release 1.0 was signed off in sign-off run 6 (commit 9ed6a53). The
+run record (*Eighth whole sign-off: release 1.1*, in runs/) compares the two.
 
 .. list-table::
    :header-rows: 1
@@ -1523,57 +1530,72 @@ slack per clock and the worst paths.
    * - testbench
      - all twelve runs pass, 1,000 lookups and 500 updates per 1,000
        cycles, snoop latency 8, completion latency 3
-     - sign-off run 6
+     - sign-off run 8
    * - coverage
-     - lines 99.6%, branches 99.5% (at least 90%)
-     - sign-off run 6
+     - lines 99.5%, branches 99.3% (at least 90%)
+     - sign-off run 8
    * - mutants
-     - 29 of 30 caught (96.7%), control mutants 19 of 20 (95%)
-     - sign-off run 6
+     - 27 of 30 caught (90%), control mutants 19 of 20 (95%)
+     - sign-off run 8
    * - gate-level runs
      - every run passes on the synthesized and the final netlist from all
        four starts
-     - sign-off run 6
+     - sign-off run 8
    * - equivalence
      - final netlist proved equal to synthesis and to the RTL
-     - sign-off run 6
+     - sign-off run 8
    * - setup slack, SS (estimate)
-     - 48.0 ps in func, 4.0 ns in shift
-     - sign-off run 6
+     - 31.4 ps in func, 4.0 ns in shift
+     - sign-off run 8
    * - hold slack (estimate)
-     - 10.4 ps at FF, 16.3 ps at TT, 26.2 ps at SS, in both modes
-     - sign-off run 6
+     - 6.3 ps at FF, 6.2 ps at TT, 10.1 ps at SS in func, 10.0 ps at FF in
+       shift
+     - sign-off run 8
+   * - clock gates' enables
+     - setup 199.2 ps at SS, hold 73.4 ps at FF, over 750 gates
+     - ``make -f checks.mk gating_paths`` on run 8's layout
+   * - power outside the macros, TT (estimate)
+     - 12.99 mW, against release 1.0's 17.44 mW and the target of 12.2 mW
+     - sign-off run 8
+   * - cell area
+     - 9,090.7 um2, against release 1.0's 9,442.8 um2 and the target of
+       8,970 um2
+     - sign-off run 8
    * - static IR drop (estimate)
      - 1.43% (10.0 mV), under the 1.5% design target
-     - sign-off run 6
+     - sign-off run 8
    * - clock insertion, SS
-     - clk_core 315.5 to 342.5 ps, clk_div2 316.0 to 333.7 ps, clk_div4
-       300.7 to 303.5 ps (caps 350, 420 and 420 ps)
-     - check_clocks, sign-off run 6
+     - clk_core 274.1 to 329.0 ps, clk_div2 320.2 to 334.3 ps, clk_div4
+       303.1 to 305.2 ps (caps 350, 420 and 420 ps)
+     - check_clocks, sign-off run 8
    * - skew within each clock, SS
-     - clk_core 27.0 ps, clk_div2 17.7 ps, clk_div4 2.8 ps (limit 80 ps)
-     - check_clocks, sign-off run 6
+     - clk_core 54.9 ps, clk_div2 14.1 ps, clk_div4 2.1 ps (limit 80 ps)
+     - check_clocks, sign-off run 8
    * - crossing skew, SS
-     - clk_core to clk_div2 26.8 ps, to clk_div4 20.3 ps (limit 80 ps),
-       and 20.3 and 14.3 ps at FF
-     - check_clocks, sign-off run 6
+     - clk_core to clk_div2 34.4 ps, to clk_div4 8.4 ps (limit 80 ps),
+       and 22.3 and 8.0 ps at FF
+     - check_clocks, sign-off run 8
    * - neighbour arrival against the committed means
-     - within 2.7 ps of the committed slow-corner means, neighbours at
-       352.6, 423.5 and 421.1 ps at SS
-     - check_budget, sign-off run 6
+     - within 3.8 ps of the committed slow-corner means, neighbours at
+       349.4, 420.6 and 414.6 ps at SS
+     - check_budget, sign-off run 8
    * - SLVT share
-     - 1.85% (limit 35%)
-     - check_slvt, sign-off run 6
+     - 1.28% (limit 35%)
+     - check_slvt, sign-off run 8
    * - scan shift
      - 10,530 scan flops shifted through all eight chains
-     - check_scan, sign-off run 6
+     - check_scan, sign-off run 8
    * - four-state reset
      - 19 control outputs known from R and at their reset values from
        their clearing
-     - check_xprop, sign-off run 6
+     - check_xprop, sign-off run 8
+   * - starting utilization
+     - 52.37% of the frozen core (54% at the RTL freeze), open
+     - check_floorplan, sign-off run 8
    * - placed cells
-     - 66,955 (52,915 synthesized, 720 spare), planned 67,000
-     - sign-off run 6
+     - 60,587 (48,392 synthesized, 720 spare, 750 clock gates), planned
+       67,000
+     - sign-off run 8
 
 The slack, power and IR figures rest on the macros' typical-only views, so
 they are estimates.

@@ -303,10 +303,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 # insertion of clk_core
 # The divided trees start a divider flop, a bypass multiplexer and a buffer
-# later, so clk_core is padded at its root, one small buffer at a time, until
-# its registers reach the low end of their window. The estimate here read 12
-# ps above sign-off's extraction of the same tree, so the floor stands that
-# much above 300 ps, with a little to spare.
+# later, so clk_core is padded at its root, one buffer at a time, until its
+# registers reach the low end of their window. A BUFx2 pad added 30 ps to the
+# tree with the gates, a BUFx6f about 15 ps. The floor on this estimate put
+# the extracted mean of the port budgets at 300.2 ps in sign-off run 8.
 set clock_core_floor 305
 set clock_pad_cell BUFx6f_ASAP7_75t_L
 set pads 0
