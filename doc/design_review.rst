@@ -347,7 +347,8 @@ plusargs, and ``make model`` runs the protocol models.
        was sized and which the floorplan check holds within half a point.
      - high
      - None in this release: the die is fixed for the chip, and no logic is
-       added to reach a size. The starting utilization is listed as open.
+       added to reach a size. The starting utilization, 52.37% in sign-off
+       run 8, is listed as open.
      - check_floorplan, in ``make signoff`` (listed in tb/pending)
    * - 34
      - One gate size cannot match a leaf buffer at both 7 and 80 registers,
@@ -355,11 +356,13 @@ plusargs, and ``make model`` runs the protocol models.
        seen by the tree builder, so the gated registers would miss the 40 ps
        balance, the crossing skew and the port budgets.
      - medium
-     - The clock tree stage sizes each gate for its registers from the kit's
-       LVT gates and builds a tree below the larger ones, and the tree
-       builder balances each gated branch, with the delay behind its gate,
-       against the free branches. check_clocks reports the gated registers.
-     - check_clocks and check_budget in sign-off run 7
+     - The clock tree stage copies each gate for groups of at most 25 um and
+       16 registers, sizes each copy for its group and then for the slew at
+       its registers, and the tree builder balances each gated branch, with
+       the delay behind its gate, against the free branches. The divided
+       banks stay ungated. check_clocks reports the gated registers.
+     - check_clocks and check_budget in sign-off run 8, and the clock check
+       of the sign-off command, which run 7 failed on clock slew
    * - 35
      - A link failure overtakes an entry whose S1 wrote status OK and grant
        UNIQUE. The result gate never opens again, so the entry would complete
@@ -383,7 +386,9 @@ plusargs, and ``make model`` runs the protocol models.
        their setup budgets take the capture clock's uncertainty, and their
        hold stands against the crossing skew.
      - low
-     - The four-state claim now starts at the domain's known reset register,
-       and the plan gives the enable budget of each class of gate and the
-       hold margin at the crossing gates.
-     - check_xprop, gating and hold checks at SS and FF in sign-off run 7
+     - The plan gave the enable budget of each class of gate and the hold
+       margin at the crossing gates. The divided banks were then left
+       ungated after the first clock tree (runs/clock_gating.rst), so no
+       gate is on a divided clock and every gate is known from edge R.
+     - check_xprop and the timing of sign-off run 8, with the gates' enables
+       by ``make -f checks.mk gating_paths``

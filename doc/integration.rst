@@ -47,9 +47,8 @@ Clocks
 clk_core enters at the middle of the south edge on M7. The chip must deliver it
 to the slice's pin and to the neighbours' clock pins at the same time. The
 divided clocks are made inside the slice and are not exported. The insertion
-delay from the clk_core pin to the registers, on the layout that sign-off run
-6 signed off (views/sf_slice_crossing_skew.rpt and the arrival files in
-views/), is:
+delay from the clk_core pin to the registers, on the layout of sign-off run 8
+(views/sf_slice_crossing_skew.rpt and the arrival files in views/), is:
 
 .. list-table::
    :header-rows: 1
@@ -61,26 +60,28 @@ views/), is:
      - Mean, TT
      - Mean, FF
    * - clk_core
-     - 315.2 ps
-     - 315.5 to 342.5 ps
-     - 229.8 ps
-     - 182.5 ps
+     - 300.2 ps
+     - 274.1 to 329.0 ps
+     - 220.1 ps
+     - 176.0 ps
    * - clk_div2
-     - 319.0 ps
-     - 316.0 to 333.7 ps
-     - 233.1 ps
-     - 184.4 ps
+     - 317.2 ps
+     - 320.2 to 334.3 ps
+     - 230.6 ps
+     - 181.5 ps
    * - clk_div4
-     - 293.3 ps
-     - 300.7 to 303.5 ps
-     - 213.6 ps
-     - 168.2 ps
+     - 295.5 ps
+     - 303.1 to 305.2 ps
+     - 214.5 ps
+     - 168.4 ps
 
 The means are those of the port budgets (registers that a rising edge clocks,
 with the on-chip variation derate), the ranges those of the crossing skew
 report (every register and macro clock pin, nominal delays). The crossing skew
-is 26.8 ps between clk_core and clk_div2 and 20.3 ps between clk_core and
-clk_div4 at SS, and 20.3 and 14.3 ps at FF.
+is 34.4 ps between clk_core and clk_div2 and 8.4 ps between clk_core and
+clk_div4 at SS, and 22.3 and 8.0 ps at FF. Six banks of clk_core registers are
+clocked through the slice's own clock gates, whose registers are among those
+of the range.
 
 The neighbours are balanced to the insertion caps at the slow corner, with
 their clk_core registers 350 ps after their pin and their divided-clock
@@ -102,18 +103,18 @@ fast-corner arrival that follows is:
      - Neighbour, FF
    * - clk_core
      - 350 ps
-     - 352.6 ps
-     - 204.1 ps
+     - 349.4 ps
+     - 204.8 ps
    * - clk_div2
      - 420 ps
-     - 423.5 ps
-     - 244.8 ps
+     - 420.6 ps
+     - 240.7 ps
    * - clk_div4
      - 420 ps
-     - 421.1 ps
-     - 241.4 ps
+     - 414.6 ps
+     - 236.3 ps
 
-These are the figures of ``check_budget`` on the layout of sign-off run 6.
+These are the figures of ``check_budget`` on the layout of sign-off run 8.
 The chip team must confirm the fast-corner arrival. A neighbour whose
 fast-corner arrival differs, or one balanced otherwise at the slow corner,
 needs new port budgets and a new timing run of the slice.
@@ -213,7 +214,7 @@ Hand-off views
 ``make views`` writes every view from the final database into
 build/flow/views. The views that sign-off holds to a fresh build are also
 committed in views/, and each file's first line names its script and make
-target. The released set is that of sign-off run 6.
+target. The released set is that of sign-off run 8.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +277,7 @@ a port that is untimed, timed on another interface's clock, or not on one
 period of its own clock, and a group that misses setup or hold.
 ``fault_top_timing`` moves the RAS arcs to scan_clk and must fail, which it
 does with 72 misses. ``compare_top_timing`` sets each group against the flat
-sign-off timing of the same layout. On the layout of sign-off run 6 every
+sign-off timing of the same layout. On the layout of sign-off run 8 every
 group is met and timed on its own clock:
 
 .. list-table::
@@ -291,88 +292,88 @@ group is met and timed on its own clock:
      - Hold, FF
      - Flat
    * - ha in
-     - 68.8
-     - 75.7
-     - 64.3
-     - 51.5
-     - 25.6
-     - 19.5
+     - 31.6
+     - 31.4
+     - 71.5
+     - 60.0
+     - 25.9
+     - 21.2
    * - ha out
-     - 153.4
-     - 154.5
-     - 64.8
-     - 83.7
-     - 23.6
-     - 33.5
+     - 197.5
+     - 212.4
+     - 82.7
+     - 99.8
+     - 27.0
+     - 36.5
    * - ccix1 in
-     - 808.4
-     - 829.0
-     - 40.6
-     - 58.1
-     - 18.8
-     - 28.0
+     - 724.6
+     - 749.9
+     - 80.2
+     - 99.8
+     - 33.1
+     - 45.0
    * - ccix1 out
-     - 517.7
-     - 501.0
-     - 108.8
-     - 118.4
-     - 33.8
-     - 39.6
+     - 564.8
+     - 559.0
+     - 101.1
+     - 110.6
+     - 31.9
+     - 37.9
    * - axi in
-     - 500.4
-     - 534.8
-     - 53.6
-     - 73.9
-     - 19.5
-     - 30.7
+     - 492.2
+     - 524.4
+     - 57.1
+     - 83.5
+     - 22.5
+     - 34.5
    * - axi out
-     - 622.4
-     - 617.2
-     - 144.2
-     - 151.7
-     - 50.3
-     - 55.4
+     - 637.2
+     - 630.5
+     - 142.6
+     - 141.5
+     - 49.6
+     - 52.6
    * - ras in
-     - 1,654.0
-     - 1,676.3
-     - 52.7
-     - 73.2
-     - 19.1
-     - 30.1
+     - 1,628.0
+     - 1,648.2
+     - 65.3
+     - 85.8
+     - 22.6
+     - 35.6
    * - ras out
-     - 1,398.8
-     - 1,393.4
-     - 137.3
-     - 144.9
-     - 48.8
-     - 53.7
+     - 1,490.7
+     - 1,489.8
+     - 115.4
+     - 116.4
+     - 34.7
+     - 43.9
    * - rst in
-     - 398.6
-     - 394.0
-     - 94.5
-     - 77.8
-     - 35.5
-     - 27.9
+     - 392.3
+     - 381.3
+     - 107.2
+     - 94.0
+     - 41.0
+     - 34.9
    * - phase out
-     - 222.8
-     - 240.5
-     - 132.4
-     - 147.9
-     - 63.9
-     - 71.9
+     - 253.7
+     - 257.5
+     - 142.5
+     - 155.9
+     - 59.4
+     - 67.2
 
 Slacks are in ps. The other CCIX ports are like ccix1, and the whole table,
-with 53 differences over 5 ps, is build/checks/top_timing.rpt. The top reads
-up to 34 ps less slack than the flat timing on the divided inputs and on hold,
+with 48 differences over 5 ps, is build/checks/top_timing.rpt. The top reads
+up to 32 ps less slack than the flat timing on the divided inputs and on hold,
 because the flat budgets count from a register inside the slice whose clock
 path shares the slice's tree, so the sign-off gives back most of the 5%
 derate, while the top derates a neighbour in full. The ha and rst inputs read
-more slack at the top (up to 16.7 ps on hold), because the flat reference
+more slack at the top (up to 13.2 ps on hold), because the flat reference
 register's early and late arrivals spread by more than 5%. Up to about 5 ps
 comes from the views being extracted by the layout tool and not by the
-sign-off. On the CCIX outputs the top reads up to 16.7 ps more setup slack at
+sign-off. On the CCIX outputs the top reads up to 10.3 ps more setup slack at
 SS, which was not traced. The top's figures are the ones that hold at the
-chip, and the lowest of them is 16.5 ps of hold on ccix2 inputs at FF.
+chip, and the lowest of them is 20.1 ps of hold on ccix2 inputs at FF.
 
 The top leaves out the slice's multicycle paths from the output hold enables,
 which name inner registers. The top's clock-level multicycles give those
@@ -390,10 +391,12 @@ alternating. The chip grid joins them on those layers, so its straps over the
 slice must match that pitch and offset, which the LEF gives. The static IR
 drop limit of 3% per rail is shared between the levels, because their drops
 add. The slice is designed for 1.5% at its supply pins and takes 1.43%
-(10.0 mV) in sign-off run 6 with ideal supplies on its M9 pins, which leaves
+(10.0 mV) in sign-off run 8 with ideal supplies on its M9 pins, which leaves
 the chip grid 1.57% to those pins. The analysis takes 2 mW for each directory
 macro and 1 mW for the tracker macro, as the specification's limits give, with
-the logic's power from the workload run.
+the logic's power from the workload run. On that workload at TT the slice
+draws 52.7 mW (estimate), 39.7 mW of it in the macros and 13.0 mW in the
+logic and the clock tree.
 
 Scan
 ====
@@ -401,7 +404,7 @@ Scan
 The slice has eight scan chains, scan_in and scan_out 0 to 7 from west to east,
 shifted on scan_clk at 100 MHz with scan_mode and scan_en high. Each chain
 stays in one functional clock domain. The lengths on the layout of sign-off
-run 6 (``make check_floorplan``):
+run 8 (``make check_floorplan``):
 
 .. list-table::
    :header-rows: 1
@@ -410,18 +413,19 @@ run 6 (``make check_floorplan``):
    * - Chain
      - Flops
      - Domain
-   * - 0, 1, 2, 4, 5, 6
+   * - 0, 1, 2, 3, 5, 7
      - 1,561 each
      - clk_core
-   * - 3
+   * - 4
      - 895
      - clk_div2
-   * - 7
+   * - 6
      - 269
      - clk_div4
 
 scan_mode is static and must be low in functional operation. While the chains
 shift, every functional output toggles, so the neighbours must ignore the
-slice's outputs in shift mode. In functional mode each scan_out bit shows the
+slice's outputs in shift mode. Every clock gate opens on scan_en, so shift
+clocks every flop. In functional mode each scan_out bit shows the
 last flop of its chain, so scan_out must be left unused there. The spare
 flops are on no chain.
