@@ -319,6 +319,14 @@ are expected outside the macros. The multiplexers removed are about 3,760
 cells or 450 um2. Synthesis gave 490 um2 less than release 1.0 with every bank
 gated, the divided ones included.
 
+Sign-off run 8 measured 12.99 mW outside the macros and 9,090.7 um2 of
+cells. The registers drew 5.61 mW, against 9.95 mW in release 1.0, close to
+the estimate, but the clock tree kept 3.78 mW of its 3.91 mW, because the 750
+gate cells that the copies and their sizes need for the clock limits
+(*Clock tree*) toggle with the tree above them. The copies also take 208 um2.
+Both targets of release 1.1 (12.2 mW and 8,970 um2) are therefore missed and
+listed as open.
+
 The outline stays frozen, so the starting utilization falls with the area.
 Release 1.0 started at 53.92% of the core. A netlist about 400 um2 smaller
 starts near 52.4%, below the 54% to which the outline was sized at the RTL

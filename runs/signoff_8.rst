@@ -134,7 +134,9 @@ from that mean. Delaying the leaf of entry_state by about 20 ps would move
 that margin to setup, at the cost of the hold into those registers and the
 setup out of them; it was not tried in this release, since the path meets by
 31.4 ps. The worst gating path, the allocation target's find-first over the
-entry states, meets its setup by 199 ps.
+entry states, meets its setup by 199 ps. gating_paths times functional mode.
+In shift mode scan_en holds every gate open, and the gates' checks there are
+among the sign-off command's shift timing, which passed.
 
 Hold at TT and FF reads 6.2 and 6.3 ps, under the flow's 10 ps margin. The
 worst at FF is a scan input port in functional mode, budgeted on clk_core,
