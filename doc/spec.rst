@@ -1421,7 +1421,8 @@ checks above that came from survivors are these:
    * - test=registers
      - every counter and poison word reads 0 after reset
 
-Four survivors change no output in functional mode and stay on the list.
+Four survivors of release 1.0 change no output in functional mode and stay
+on the list.
 Three show only while scan_mode is high: the clk_div2 bypass multiplexer
 stuck in its functional input, payload writes while scan_mode is high, and the
 clk_div4 reset hold dropping at R+7, between two clk_div4 edges, which only
@@ -1430,11 +1431,17 @@ equal to the RTL from rst_core_n with scan_mode and scan_en held at 0
 (patches ``tests/cases/mutant_*.patch``), and ``fault_mutant_proofs`` shows
 both proofs failing once scan_mode is free. The equivalence checker gives no
 answer for the reset hold, so a property checker was written for that one on
-the clock and reset unit (``tests/cases/clock_reset_miter.sv``). It passed on
-the RTL before the output holds, but the property checker's front end does not
-take the output holds' assertions, so on the current RTL it stops at
-elaboration and ``mutant_proofs`` fails. That proof is open; the two
-equivalence proofs pass.
+the clock and reset unit (``tests/cases/clock_reset_miter.sv``), which
+compares all thirteen outputs of the unit and its mutant. The property
+checker's front end does not take the unit's implication assertions, so the
+recipe reads the unit without its assertions and the miter apart, with its
+own. All three proofs pass on the RTL of release 1.1.
+
+The gating added two survivors that the locked testbench does not catch: a
+constant bit inverted in a poison flag's set compare within its group of
+eight, and the clock inverted at the pin of one PLRU set's gate. Neither was
+analysed further, and both are listed in tb/pending until the testbench may
+change.
 
 The fourth sets STATUS.link_fatal while rst_core_n clears the slice. It
 reaches a pin only through a register read whose address is taken at edge S or
