@@ -25,7 +25,9 @@ starting utilization:
     FAIL starting utilization 0.5237, not 0.54
 
 The three items are listed in tb/pending with their figures, so the verdict is
-OPEN, not PASS. Release 1.1 is not signed off. ``signoff run
+OPEN, not PASS. Since commit 6bae5b8 the floorplan check reports a miss whose
+key stands in tb/pending as open, as the sign-off command does, and it still
+fails on the starting utilization once that row is removed. Release 1.1 is not signed off. ``signoff run
 signoff/sf_slice.toml --release -j 6`` then ran on the same build. The release
 bars allow nothing open, so it failed on the goals alone, with record compared
 against the file that this run wrote:
