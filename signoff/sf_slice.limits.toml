@@ -97,11 +97,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# outline frozen at RTL freeze: die 195.426 by 140.940 um
+# outline of the derivative: 1.4:1 at 54% starting utilization of the gated
+# netlist (13,673 um2 at the floorplan), within a quarter point, 2.16 um margin
 [[goal]]
 figure = "die_area_um2"
-min = 27543.0
-max = 27544.0
+min = 26610.0
+max = 26860.0
 
 # throughput, from the workload run
 [[goal]]
