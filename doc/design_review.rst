@@ -9,9 +9,11 @@ to 24 were found later, on a second reading of the plan. Rows 25 to 32 are
 faults that the design showed after the plan's review, when the top level, the
 layout and the sign-off command first ran. Rows 33 to 37 are the review of
 the clock gating of release 1.1 (specification, *Clock gating*), which a
-reviewer who had no part in it worked through before the RTL. Test runs are
-named by their
-plusargs, and ``make model`` runs the protocol models.
+reviewer who had no part in it worked through before the RTL. Rows 38 to 42
+are the review of release 2.0's derivative outline (specification,
+*Derivative outline (release 2.0)*), which a reviewer who had no part in it
+worked through before the layout. Test runs are named by their plusargs, and
+``make model`` runs the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +394,66 @@ plusargs, and ``make model`` runs the protocol models.
        gate is on a divided clock and every gate is known from edge R.
      - check_xprop and the timing of sign-off run 8, with the gates' enables
        by ``make -f checks.mk gating_paths``
+   * - 38
+     - The plan closes release 1.1's clk_core skew of 54.9 ps without a
+       mechanism. The gate copies keep the same groups on the new core (the
+       allocation field still spans about 149 um, about eight copies a
+       gate), and the shorter trunk is worth about 1 ps, so the earliest
+       gated registers stay near 274 ps against a 300 ps mean.
+     - medium
+     - The clock tree stage gives every gate or register clocked more than
+       15 ps before the tree's mean a delay buffer of its own, in groups of
+       at most four within 12 um, and an SRAM clock more than 20 ps early a
+       second buffer (*Clock gating*). check_clocks holds clk_core skew to
+       the release's 40 ps target at SS, and the record gives the worst
+       setup path's capture arrival against the budgets' mean.
+     - check_clocks in ``make signoff`` and runs/signoff_9.rst
+   * - 39
+     - The west pins are spread over the new edge by the same rule, so pin k
+       moves by 0.192 + 0.0163k um (1.92 um at the last pin) and no pin lines
+       up with a home agent pinned for release 1.x. The north ports' spans
+       move by up to 2.8 um.
+     - medium
+     - No change to the layout: the outline changes for the chip, and the
+       pins follow it by the rule of release 1.x. The LEF gives every pin,
+       and the integration notes give the new spans and say that release
+       2.0 is not a drop-in replacement, so that the home agent's pins are
+       placed from the new LEF.
+     - views/sf_slice.lef under [[rebuilt]], check_floorplan's pin sides,
+       and the integration notes
+   * - 40
+     - The plan says that the channels between the macro columns lose their
+       share of the width, but the 12 um channels and the 4 um gap are set in
+       microns and keep their width. The width comes out of the west band
+       and the tracker region, and all the height out of the south band,
+       which loses 8.8% of its area under the cluster while its AXI4-Lite and
+       RAS registers did not shrink. The specification also gave 0.398 um
+       as eight M5 tracks (0.384 um) and a port's span as 42.3 um (42.4 um).
+     - medium
+     - The specification says where the outline shrinks and corrects both
+       figures. The global route's congestion is read by region, the south
+       band and the tracker region included, before detailed routing.
+     - the global route of run 9 and its congestion report, in
+       runs/signoff_9.rst
+   * - 41
+     - The core's centre (96.3, 69.4 um) lies in the halos between the macro
+       rows, so a trunk that ends at the centre would put the dividers and
+       the bypass multiplexers where no row is free, and the divided trees
+       would start from wherever the legalizer moved them.
+     - low
+     - The clock tree stage already ends the trunk at the free point nearest
+       the centre, found by query, which on the release 2.0 layout is in the
+       pin channel east of the inner macro pair (99.8, 69.4 um). The
+       specification now says so.
+     - the clock tree stage's log of run 9, and check_clocks on the divided
+       trees
+   * - 42
+     - The port budgets count from the block's committed slow-corner means,
+       which a new tree moves, so the fast-corner neighbour arrivals that
+       follow from them change, and release 1.1's constraints/clock_means.tcl
+       would be 10 ps or more from the new tree, against check_budget's 5 ps.
+     - medium
+     - constraints/clock_means.tcl is measured again on the release 2.0
+       layout and committed with it. The integration notes give the new
+       neighbour arrivals at SS and FF for the chip team to confirm.
+     - check_budget in ``make signoff`` on run 9

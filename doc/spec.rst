@@ -298,6 +298,17 @@ centre. The copies serve one bank and one enable between them. Each gate is
 then sized for its group from the kit's LVT gates (ICGx1 up to 10 registers,
 ICGx2 up to 20, ICGx3 up to 32, ICGx4 up to 48), and the tree builder balances
 each gated branch, with the delay behind its gate, against the free branches.
+
+The tree builder balances gated branches coarsely. On the release 2.0 outline
+it hung gates of the tracker's allocation and result fields on 16 nets
+a buffer level above the leaves, and their registers were clocked 25 to 35 ps
+before the tree's mean, which made clk_core's skew 51.5 ps at the tree. After
+the tree is built, every gate or register whose registers are clocked more
+than 15 ps before the tree's mean gets a delay buffer of its own (BUFx2 or
+BUFx4), one for each group of at most four within 12 um, measured again for
+up to three passes against the first mean. An SRAM clock more than 20 ps early
+gets a second buffer. Release 2.0 aims at 40 ps of clk_core skew at SS in
+check_clocks, half the limit, with no gated leaf far below the mean.
 The trees stay within the caps (350 ps on clk_core, 420 ps on the divided
 clocks) and the skew and crossing skew limits (80 ps) of *Clock tree*, and
 check_clocks reports them with the gated registers among the rest.
@@ -327,11 +338,9 @@ gate cells that the copies and their sizes need for the clock limits
 Both targets of release 1.1 (12.2 mW and 8,970 um2) are therefore missed and
 listed as open.
 
-The outline stays frozen, so the starting utilization falls with the area.
-Release 1.0 started at 53.92% of the core. A netlist about 400 um2 smaller
-starts near 52.4%, below the 54% to which the outline was sized at the RTL
-freeze. The outline is not derived again, because the hand-off to the chip
-fixes the die, and the starting utilization is listed as open.
+Release 1.1 kept the frozen outline, so its starting utilization fell with
+the area, to 52.37%. Release 2.0 derives the outline again for the gated
+netlist (*Floorplan*, *Derivative outline (release 2.0)*).
 
 Resets
 ======
@@ -930,7 +939,121 @@ Release 1.1 changes the RTL after the freeze for its clock gating, which the
 power report of release 1.0 gave reason for (*Clock gating*), with the
 function, ports and outline of release 1.0. Its netlist is about 400 um2
 smaller and starts at 52.37% of the frozen core, so the floorplan check
-fails on that item, which is listed as open.
+failed on that item in release 1.1.
+
+Derivative outline (release 2.0)
+--------------------------------
+
+Release 2.0 places release 1.1's RTL, unchanged, on an outline sized for the
+gated netlist, so that the area recovered by the gating is also saved on
+the chip. The outline follows the same rule as at the RTL freeze. The
+floorplan report of the gated netlist gives 7,953.1 um2 of cells (scan flops
+at their twins' size) and 5,720.1 um2 of macros, 13,673.2 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Exact
+     - On the grid
+   * - core area at 54%: 13,673.2 / 0.54
+     - 25,320.7 um2
+     - 25,311.3 um2
+   * - core height at 1.4:1, in 0.27 um rows
+     - 134.486 um
+     - 498 rows, 134.460 um
+   * - core width, 1.4 times the height, in 0.054 um sites
+     - 188.244 um
+     - 3,486 sites, 188.244 um
+   * - die, with the 2.16 um margin on each side
+     - 
+     - 192.564 by 138.780 um
+   * - die area
+     - 
+     - 26,724.0 um2
+   * - starting utilization, aspect ratio
+     - 54%, 1.4
+     - 54.02%, 1.400
+
+The height is rounded down to whole rows and the width then taken at 1.4
+times the height, which falls on a whole site. The die is 3.0% smaller than
+release 1.0's 27,543.3 um2, and the specification's limits hold it between
+26,610 and 26,860 um2. This outline is frozen for release 2.0. The LEF
+changes, so release 2.0 cannot replace a release 1.x instance in the chip.
+
+The floorplan script derives every position from the core by query, so the
+macros, channels, pins, grid, taps and spares move with it. What changes is
+listed below, from the floorplan of each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - core
+     - 191.106 by 136.620 um
+     - 188.244 by 134.460 um
+   * - west band, 14% of the core width
+     - 26.8 um
+     - 26.4 um
+   * - directory macro columns, west edges
+     - 30.915, 59.635, 80.355, 109.075 um
+     - 30.514, 59.234, 79.954, 108.674 um
+   * - directory macro rows, south edges
+     - 28.800, 74.784 um
+     - 26.640, 72.624 um
+   * - payload macro, south-west corner
+     - 157.490, 64.416 um
+     - 155.859, 62.256 um
+   * - pin channels at 50% density, x
+     - 49.851 to 57.419, 99.291 to 106.859 um
+     - 49.450 to 57.018, 98.890 to 106.458 um
+   * - south band below the cluster's halo
+     - 24.6 um
+     - 22.5 um
+   * - tracker region, cluster halo to east core edge
+     - 65.5 um
+     - 63.0 um
+   * - west pins (107), span
+     - 15.804 to 125.100 um
+     - 15.612 to 123.180 um
+   * - north pins, span of each port's 214
+     - 43.0 um
+     - 42.4 um
+   * - north pin step, and on each of M5 and M7
+     - 0.202 um, 0.404 um
+     - 0.199 um, 0.398 um
+   * - south pins (171), span
+     - 59.484 to 187.536 um
+     - 58.620 to 184.784 um
+   * - stripe shapes on M5, M6 and M7, VDD and VSS
+     - 45 and 46, 37 and 37, 22 and 21
+     - 45 and 44, 36 and 37, 21 and 21
+   * - M8 and M9 straps, 1.6 um at a 21.6 um pitch
+     - 6 or 7 and 9
+     - 6 or 7 and 9
+   * - tap and end cells
+     - 4,318
+     - 4,274
+   * - spare clusters, bins
+     - 72 in 13 by 9 bins
+     - 72 in 13 by 10 bins of 14.5 by 13.4 um
+
+The north pins alternate between M5 and M7, whose track pitches are 0.048 and
+0.064 um. Within a port, pins of one layer stand 0.398 um apart on average,
+about 8.3 M5 tracks or 6.2 M7 tracks. Each pin is put on a track, so the
+closest pins of one layer stand 0.384 um apart, eight M5 or six M7 tracks. The 4 um gap between the inner macro
+columns and the 12 um pin channels keep their widths, because they are set in
+microns and not as shares of the core. The 2.9 um lost in width comes out of
+the west band (0.4 um) and the tracker region (2.5 um), and the 2.2 um lost in
+height out of the south band. The south band under the cluster loses 8.8% of
+its area (2,436 to 2,223 um2) and holds the AXI4-Lite and RAS logic, whose
+divided-clock registers are not gated and did not shrink in release 1.1, so
+the global route's congestion is read there and in the tracker region before
+detailed routing.
 
 .. figure:: images/sf_slice_placement.jpg
    :width: 480
@@ -954,7 +1077,7 @@ therefore sit between the west and north edges, on both paths.
    * - Region
      - Place
    * - intake and completion
-     - west band, 14% of the core width (26.8 um), centred on the home
+     - west band, 14% of the core width (26.4 um), centred on the home
        agent pins
    * - directory macros
      - two rows of four from the west band eastward, below the port band
@@ -967,7 +1090,8 @@ therefore sit between the west and north edges, on both paths.
      - south band, clock entry at the middle, AXI4-Lite east of it, RAS at
        the east end
    * - dividers and bypass multiplexers
-     - at the end of the clock trunk, at the centre of the core
+     - at the end of the clock trunk, on the free rows nearest the centre of
+       the core
 
 The kit puts the macro pins on the west edge. In each row the first and third
 macros are mirrored (MY), so that each pair of columns faces one vertical
@@ -988,8 +1112,8 @@ channel that holds the pairs' D1 and D2 logic. Every macro keeps a 2 um halo.
      - 84 + 4 + 4
      - 92 um
    * - south band: core height less port band and cluster
-     - 136.6 - 20 - 92
-     - 24.6 um
+     - 134.5 - 20 - 92
+     - 22.5 um
 
 A 12 um channel leaves 8 um of rows between the halos. Placement there is
 limited to 50% density, so that the hold buffers of the macro inputs (about
@@ -1145,8 +1269,11 @@ Clock tree
 
 Every cell on a clock path is LVT, because the same tree in RVT exceeds the 350
 ps cap. The clock enters at the middle of the south edge, passes the root
-multiplexer and runs on a trunk to the centre of the core, where the clk_core
-branches, the divider flops and the bypass multiplexers start. clk_core is
+multiplexer and runs on a trunk to the free rows nearest the centre of the
+core, where the clk_core branches, the divider flops and the bypass
+multiplexers start. The centre itself lies in the halos between the macro
+rows, so the trunk ends in the pin channel east of the inner macro pair (at
+99.8, 69.4 um on the release 2.0 layout). clk_core is
 built from the trunk's end to 300 to 340 ps of insertion, which leaves 10 to 50
 ps under the cap. The divided trees start one divider clock-to-output and one
 bypass multiplexer, about 70 ps, after the trunk's end, and are built that much
