@@ -122,7 +122,8 @@ model:
 
 # clock tree, routing and the final layout
 # Each repair runs in one corner and one mode, as sign-off times them: the
-# tree and setup at the slow corner, hold at the fast corner in both modes.
+# tree and setup at the slow corner, hold at the fast corner in both modes,
+# and once more on the routed layout at the fast and typical corners.
 SESSION := flow/session.tcl constraints/clock_means.tcl $(COMMON)
 REPAIR_INPUTS := flow/repair.tcl constraints/shift.sdc $(SESSION)
 KLAYOUT_TECH := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/KLayout/asap7.lyt
@@ -137,6 +138,10 @@ gds: $(BUILD)/final.gds
 
 # one repair: $(1) from, $(2) to, $(3) corner, $(4) mode, $(5) checks, $(6) wires
 repair = $(call layout_with,repair,$(BUILD),$(2),REPAIR_FROM=$(1) REPAIR_TO=$(2) REPAIR_CORNER=$(3) REPAIR_MODE=$(4) REPAIR_CHECKS=$(5) REPAIR_WIRES=$(6))
+
+# one hold repair on the routed layout: $(1) from, $(2) to, $(3) corner, $(4) mode
+HOLD_INPUTS := flow/routed_hold.tcl constraints/shift.sdc $(SESSION)
+hold_round = $(call layout_with,routed_hold,$(BUILD),$(2),HOLD_FROM=$(1) HOLD_TO=$(2) HOLD_CORNER=$(3) HOLD_MODE=$(4))
 
 $(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
 	@$(STAMP) $@ -- $< flow/cts.tcl flow/clocks.tcl $(SESSION)
@@ -159,7 +164,16 @@ $(BUILD)/route_shift.sum: $(BUILD)/route_hold.odb FORCE
 $(BUILD)/routed.sum: $(BUILD)/route_shift.odb FORCE
 	@$(STAMP) $@ -- $< flow/droute.tcl $(SESSION)
 
-$(BUILD)/final.sum: $(BUILD)/routed.odb FORCE
+$(BUILD)/routed_hold.sum: $(BUILD)/routed.odb FORCE
+	@$(STAMP) $@ fast func -- $< $(HOLD_INPUTS)
+
+$(BUILD)/routed_shift.sum: $(BUILD)/routed_hold.odb FORCE
+	@$(STAMP) $@ fast shift -- $< $(HOLD_INPUTS)
+
+$(BUILD)/routed_typical.sum: $(BUILD)/routed_shift.odb FORCE
+	@$(STAMP) $@ typical func -- $< $(HOLD_INPUTS)
+
+$(BUILD)/final.sum: $(BUILD)/routed_typical.odb FORCE
 	@$(STAMP) $@ -- $< flow/final.tcl $(SESSION)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
@@ -182,6 +196,15 @@ $(BUILD)/route_shift.odb: $(BUILD)/route_shift.sum
 
 $(BUILD)/routed.odb: $(BUILD)/routed.sum
 	$(call layout,droute,$(BUILD))
+
+$(BUILD)/routed_hold.odb: $(BUILD)/routed_hold.sum
+	$(call hold_round,routed,routed_hold,fast,func)
+
+$(BUILD)/routed_shift.odb: $(BUILD)/routed_shift.sum
+	$(call hold_round,routed_hold,routed_shift,fast,shift)
+
+$(BUILD)/routed_typical.odb: $(BUILD)/routed_typical.sum
+	$(call hold_round,routed_shift,routed_typical,typical,func)
 
 $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/final.sum
 	$(call layout,final,$(BUILD))

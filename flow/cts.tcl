@@ -118,7 +118,7 @@ set gate_group_span 25.0
 set gate_group_least 2
 set gate_group_most 16
 
-proc sink_groups {sinks} {
+proc sink_groups {sinks span most} {
     if {[llength $sinks] <= $::gate_group_least} {
         return [list $sinks]
     }
@@ -126,13 +126,13 @@ proc sink_groups {sinks} {
     set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
     set width [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {max($width, $height) <= $::gate_group_span && [llength $sinks] <= $::gate_group_most} {
+    if {max($width, $height) <= $span && [llength $sinks] <= $most} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span $most] [sink_groups [lrange $sorted $half end] $span $most]]
 }
 
 set gate_copies 0
@@ -148,7 +148,7 @@ foreach inst [[top_block] getInsts] {
             lappend sinks [list $iterm [microns $x] [microns $y]]
         }
     }
-    set groups [sink_groups $sinks]
+    set groups [sink_groups $sinks $gate_group_span $gate_group_most]
     $gated_net setSigType CLOCK
     set copy 0
     foreach group $groups {
@@ -242,7 +242,8 @@ foreach iterm $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# an SRAM whose leaf runs late takes its clock one level higher
+# an SRAM whose leaf runs late takes its clock one level higher, and one
+# whose leaf runs early a second buffer
 set sram_late 20
 set core_mean [mean_arrival clk_core]
 foreach iterm $macro_clocks leaf $sram_leaves {
@@ -254,6 +255,12 @@ foreach iterm $macro_clocks leaf $sram_leaves {
         set higher [[lindex [lmap input [$leaf_buffer getITerms] { if {[$input isInputSignal]} { set input } else { continue } }] 0] getNet]
         [$buffer findITerm A] connect $higher
         puts "[get_full_name $pin] at [format %.1f $arrival] ps moves up to [$higher getName]"
+    } elseif {$arrival ne "" && $arrival < $core_mean - $sram_late} {
+        lassign [$iterm getAvgXY] found x y
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [$buffer getName]/A] \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_sram_delay -net_name clock_sram_delay
+        puts "[get_full_name $pin] at [format %.1f $arrival] ps takes a second buffer"
     }
 }
 detailed_placement
@@ -301,6 +308,98 @@ for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
 }
 
+# early sinks
+# The tree builder counts each gate's delay into its branch, but on the
+# derived outline it hung some gates on nets a buffer level above the leaves,
+# and their registers were clocked 25 to 35 ps before the tree's mean. Gates
+# and registers whose registers are clocked more than sink_early ps before
+# the mean of the tree as built get delay buffers of their own, one for each
+# group of at most four within 12 um. A buffer for a whole net's gates
+# reached them late over its long wire. The rest of the net, which may lead
+# to whole subtrees, keeps its timing. The mean is taken once, since it
+# moves as sinks are delayed.
+set sink_early 15
+set delay_group_span 12.0
+set delay_group_most 4
+
+# clock pins of the gates and registers on a net, each with the registers behind it
+proc direct_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[string match ICG* [$master getName]]} {
+            set registers {}
+            foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$gated isInputSignal]} {
+                    lappend registers [get_pins [[$gated getInst] getName]/[[$gated getMTerm] getName]]
+                }
+            }
+            lappend sinks [list $iterm $pin $registers]
+        } elseif {[$master isSequential] && ![$master isBlock]} {
+            lappend sinks [list $iterm $pin [list $pin]]
+        }
+    }
+    return $sinks
+}
+
+# Taking gates off a net also speeds the subtrees below it, so each pass
+# measures again against the same mean, for at most three passes.
+set core_mean [mean_arrival clk_core]
+set sink_delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set early_groups {}
+    foreach net [leaf_nets $core_root_net] {
+        set early {}
+        foreach sink [direct_sinks $net] {
+            lassign $sink iterm pin registers
+            set arrivals {}
+            foreach register $registers {
+                set arrival [clock_arrival $register clk_core]
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
+            }
+            if {[llength $arrivals]} {
+                lassign [statistics $arrivals] low mean high
+                if {$mean < $core_mean - $sink_early} {
+                    lassign [$iterm getAvgXY] found x y
+                    lappend early [list $pin [microns $x] [microns $y]]
+                }
+            }
+        }
+        if {[llength $early]} {
+            lappend early_groups {*}[sink_groups $early $delay_group_span $delay_group_most]
+        }
+    }
+    if {![llength $early_groups]} {
+        break
+    }
+
+    # the gates are under dont_touch, which a buffer in front of them also needs lifted
+    foreach group $early_groups {
+        set loads [lmap sink $group { lindex $sink 0 }]
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        set cell [expr {[llength $loads] <= 2 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set cells [get_cells -of_objects $loads]
+        unset_dont_touch $cells
+        set delay [insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location [list $x $y] -buffer_name clock_sink_delay -net_name clock_sink_delay]
+        set_dont_touch $cells
+        set_dont_touch $delay
+        incr sink_delays
+    }
+    puts "early sinks: [llength $early_groups] groups delayed against a mean of [format %.1f $core_mean] ps"
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "early sinks: $sink_delays delay buffers"
+
 # insertion of clk_core
 # The divided trees start a divider flop, a bypass multiplexer and a buffer
 # later, so clk_core is padded at its root, one buffer at a time, until its
@@ -337,7 +436,7 @@ estimate_parasitics -placement
 
 repair_electrical func
 # the port buffers must stay, so repair removes no buffer
-repair_timing -setup -hold -hold_margin $hold_margin -skip_buffer_removal
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] -skip_buffer_removal
 detailed_placement
 check_placement
 

@@ -48,26 +48,6 @@ read_mode_constraints func
 eco_parasitics
 timing_summary $reports/eco_${corner}_before.rpt
 
-# every pin of every net with the place of its cell, to find the nets that
-# the change touched
-proc net_pins {} {
-    set pins {}
-    foreach net [[top_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend terms [list [$bterm getName]]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
 set pins_before [net_pins]
 set masters_before {}
 foreach inst [[top_block] getInsts] {

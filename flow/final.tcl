@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/session.tcl
 
 set clock_tree_built 1
-load_session routed slow func placement
+load_session routed_typical slow func placement
 
 # fill every gap in the rows
 # Plain fillers hold nothing but the rails, so they cannot come too close to

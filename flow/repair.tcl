@@ -25,8 +25,8 @@ timing_summary $reports/${to}_before.rpt
 # look like waste from here
 switch $::env(REPAIR_CHECKS) {
     setup { repair_timing -setup -skip_buffer_removal }
-    hold { repair_timing -hold -hold_margin $hold_margin }
-    both { repair_timing -setup -hold -hold_margin $hold_margin -skip_buffer_removal }
+    hold { repair_timing -hold -hold_margin $hold_margin {*}[hold_options] }
+    both { repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] -skip_buffer_removal }
     default { error "REPAIR_CHECKS is setup, hold or both" }
 }
 detailed_placement

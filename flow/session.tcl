@@ -2,6 +2,15 @@
 # the block's hold reads 4 to 6 ps worse when it is timed flat inside the chip
 set hold_margin 10
 
+# options of hold repair that the layout tool has beyond OpenROAD's, from
+# tools/tools.mk
+proc hold_options {} {
+    if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+        return $::env(HOLD_REPAIR_OPTIONS)
+    }
+    return {}
+}
+
 # libraries of one corner, macros last because the first file sets the units
 # the macros have a typical view only, which serves every corner
 proc corner_libraries {corner} {
@@ -201,4 +210,25 @@ proc repair_electrical {mode} {
     unset_case_analysis $static
     repair_design -slew_margin 10
     set_case_analysis $value $static
+}
+
+# every pin of every net with the place of its cell, to find the nets that a
+# change order or a repair on the routed layout touched
+proc net_pins {} {
+    set pins {}
+    foreach net [[top_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [list [$bterm getName]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
 }

@@ -42,8 +42,9 @@ set tie_low TIELOx1_ASAP7_75t_R
 # floorplan
 set starting_utilization 0.54
 set aspect_ratio 1.4
-set core_width 191.106
-set core_height 136.620
+# the core of release 2.0, frozen, sized for the gated netlist at 54%
+set core_width 188.244
+set core_height 134.460
 set core_margin 2.16
 set macro_halo 2.0
 set pin_channel 12.0

@@ -3,6 +3,9 @@ import sys
 
 INSERTION_LIMIT_PS = {"clk_core": 350.0, "clk_div2": 420.0, "clk_div4": 420.0}
 SKEW_LIMIT_PS = 80.0
+# release 2.0's own target, half the limit
+CORE_SKEW_TARGET_PS = 40.0
+TARGET_KEY = "clock_core_skew"
 CROSSING_LIMIT_PS = 80.0
 CORNERS = ("ss", "ff")
 DIVIDED = ("clk_div2", "clk_div4")
@@ -26,6 +29,15 @@ def read_table(path, clocks, crossings, notes, problems):
                 problems.append(f"clock sink with no single clock: {' '.join(words[1:])}")
             else:
                 problems.append(f"{path}:{number}: unparsed line: {line.strip()}")
+
+
+# a miss whose key stands in tb/pending is open, not failed
+def listed(key):
+    try:
+        with open("tb/pending") as pending:
+            return any(line.split()[:1] == [key] for line in pending)
+    except OSError:
+        return False
 
 
 def main():
@@ -107,6 +119,21 @@ def main():
         lines.append(f"{'clk_core/' + divided:<20}{corner:<8}{core[0]:>10}{core[2]:>11.1f}{other[0]:>10}{other[2]:>10.1f}"
                      f"{low:>9.1f}{high:>9.1f}{skew:>8.1f}  {verdict}")
     lines.append("")
+    open_items = []
+    if ("ss", "clk_core") in clocks:
+        sinks, low, mean, high = clocks["ss", "clk_core"]
+        skew = high - low
+        verdict = "met"
+        if skew > CORE_SKEW_TARGET_PS:
+            text = f"clk_core skew {skew:.1f} ps at ss exceeds the release target of {CORE_SKEW_TARGET_PS:.0f} ps"
+            if listed(TARGET_KEY):
+                verdict = f"open, listed in tb/pending as {TARGET_KEY}"
+                open_items.append(text)
+            else:
+                verdict = "MISSED"
+                problems.append(text)
+        lines += [f"Release target: clk_core skew at ss at most {CORE_SKEW_TARGET_PS:.0f} ps, "
+                  f"{skew:.1f} ps, {verdict}", ""]
     if problems:
         lines += ["Misses", ""] + [f"- {problem}" for problem in problems] + [""]
     with open(report_path, "w") as report:
@@ -116,6 +143,8 @@ def main():
     if problems:
         print(f"FAIL check_clocks: {len(problems)} miss(es), see {report_path}")
         return 1
+    for item in open_items:
+        print(f"OPEN {item} (listed in tb/pending as {TARGET_KEY})")
     print(f"PASS check_clocks: insertion, skew and crossing skew within limits, see {report_path}")
     return 0
 

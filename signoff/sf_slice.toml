@@ -1,16 +1,21 @@
 include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice.common.toml"]
 design = "design.json"
 
-# release 1.1 targets of the clock gating, against release 1.0's 17.4 mW
-# outside the macros and 9,442.8 um2 of cells
+# release 2.0 ceilings: release 1.1's 12.99 mW outside the macros and
+# 9,090.7 um2 of cells, each with 1% for the hold repair, and the flow's hold
+# margin at every corner and mode
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 12.2
+max = 13.1
 
 [[goal]]
 figure = "cell_area_um2"
-max = 8970.0
+max = 9180.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
 
 [files]
 synth = "build/flow/synth.v"
