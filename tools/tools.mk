@@ -1,5 +1,11 @@
 THREADS ?= 8
 
+# laypnr's hold repair pads every end that meets hold narrowly, against
+# crosstalk that no limit asks for (RSZ-9495). In release 2.0 that took 1,242
+# buffers for 78 ends in one round on the routed layout, so each round keeps
+# only the margin, and the last round reads the extracted wires.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # synthesis: $(1) output folder, $(2) tracker entries
 # the synthesizer only warns of a constraint that fails or matches nothing
 # (SDC-002) and of flops that no clock reaches (SDC-003), so the log is
