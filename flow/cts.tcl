@@ -118,7 +118,7 @@ set gate_group_span 25.0
 set gate_group_least 2
 set gate_group_most 16
 
-proc sink_groups {sinks span most} {
+proc sink_groups {sinks} {
     if {[llength $sinks] <= $::gate_group_least} {
         return [list $sinks]
     }
@@ -126,13 +126,13 @@ proc sink_groups {sinks span most} {
     set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
     set width [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {max($width, $height) <= $span && [llength $sinks] <= $most} {
+    if {max($width, $height) <= $::gate_group_span && [llength $sinks] <= $::gate_group_most} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span $most] [sink_groups [lrange $sorted $half end] $span $most]]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
 }
 
 set gate_copies 0
@@ -148,7 +148,7 @@ foreach inst [[top_block] getInsts] {
             lappend sinks [list $iterm [microns $x] [microns $y]]
         }
     }
-    set groups [sink_groups $sinks $gate_group_span $gate_group_most]
+    set groups [sink_groups $sinks]
     $gated_net setSigType CLOCK
     set copy 0
     foreach group $groups {
@@ -219,57 +219,12 @@ foreach name {u_clock_reset.u_div2_buffer.u_cell u_clock_reset.u_div4_buffer.u_c
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf $clock_root_cell \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
 set_propagated_clock [all_clocks]
-
-# SRAM clock pins join the leaf net nearest to them, each through a buffer of
-# its own, so that they arrive a buffer after the registers of that leaf and
-# add one small load to it. A buffer that still arrives late is moved one
-# level up, below.
-set sram_clock_cell BUFx12f_ASAP7_75t_L
-set sram_clock 0
-set sram_leaves {}
-foreach iterm $macro_clocks {
-    set parent [nearest_leaf $core_root_net $iterm]
-    lappend sram_leaves $parent
-    $iterm connect $parent
-    lassign [$iterm getAvgXY] found x y
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    insert_buffer -buffer_cell $sram_clock_cell -load_pins $pin \
-        -location [list [microns $x] [microns $y]] -buffer_name clock_sram_$sram_clock -net_name clock_sram_$sram_clock
-    puts "[get_full_name $pin] below [$parent getName]"
-    incr sram_clock
-}
-
-detailed_placement
-estimate_parasitics -placement
-
-# an SRAM whose leaf runs late takes its clock one level higher, and one
-# whose leaf runs early a second buffer
-set sram_late 20
-set core_mean [mean_arrival clk_core]
-foreach iterm $macro_clocks leaf $sram_leaves {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [clock_arrival $pin clk_core]
-    if {$arrival ne "" && $arrival > $core_mean + $sram_late} {
-        set buffer [[[$iterm getNet] getFirstOutput] getInst]
-        set leaf_buffer [[$leaf getFirstOutput] getInst]
-        set higher [[lindex [lmap input [$leaf_buffer getITerms] { if {[$input isInputSignal]} { set input } else { continue } }] 0] getNet]
-        [$buffer findITerm A] connect $higher
-        puts "[get_full_name $pin] at [format %.1f $arrival] ps moves up to [$higher getName]"
-    } elseif {$arrival ne "" && $arrival < $core_mean - $sram_late} {
-        lassign [$iterm getAvgXY] found x y
-        set buffer [[[$iterm getNet] getFirstOutput] getInst]
-        insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [$buffer getName]/A] \
-            -location [list [microns $x] [microns $y]] -buffer_name clock_sram_delay -net_name clock_sram_delay
-        puts "[get_full_name $pin] at [format %.1f $arrival] ps takes a second buffer"
-    }
-}
-detailed_placement
 estimate_parasitics -placement
 
 # a gate whose registers see a slow clock edge takes the next size
 # The sizes by register count leave some spread groups slow, and sign-off
 # holds every register clock pin to 60 ps at TT. The aim is at SS, on the
-# estimated wires.
+# estimated wires, with the edges that the first tree gives the gates.
 set gate_slew_aim 55
 set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -308,97 +263,53 @@ for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
 }
 
-# early sinks
-# The tree builder counts each gate's delay into its branch, but on the
-# derived outline it hung some gates on nets a buffer level above the leaves,
-# and their registers were clocked 25 to 35 ps before the tree's mean. Gates
-# and registers whose registers are clocked more than sink_early ps before
-# the mean of the tree as built get delay buffers of their own, one for each
-# group of at most four within 12 um. A buffer for a whole net's gates
-# reached them late over its long wire. The rest of the net, which may lead
-# to whole subtrees, keeps its timing. The mean is taken once, since it
-# moves as sinks are delayed.
-set sink_early 15
-set delay_group_span 12.0
-set delay_group_most 4
+# the tree again, on the gates' final sizes
+# The tree builder balances each gate's branch with the gate's own delay. On
+# the derived outline the first tree had placed the gates that sizing for slew
+# then made faster a level too high, and their registers came 25 to 35 ps
+# before the mean.
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf $clock_root_cell \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+set_propagated_clock [all_clocks]
 
-# clock pins of the gates and registers on a net, each with the registers behind it
-proc direct_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[string match ICG* [$master getName]]} {
-            set registers {}
-            foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[$gated isInputSignal]} {
-                    lappend registers [get_pins [[$gated getInst] getName]/[[$gated getMTerm] getName]]
-                }
-            }
-            lappend sinks [list $iterm $pin $registers]
-        } elseif {[$master isSequential] && ![$master isBlock]} {
-            lappend sinks [list $iterm $pin [list $pin]]
-        }
-    }
-    return $sinks
+# SRAM clock pins join the leaf net nearest to them, each through a buffer of
+# its own, so that they arrive a buffer after the registers of that leaf and
+# add one small load to it. A buffer that still arrives late is moved one
+# level up, below.
+set sram_clock_cell BUFx12f_ASAP7_75t_L
+set sram_clock 0
+set sram_leaves {}
+foreach iterm $macro_clocks {
+    set parent [nearest_leaf $core_root_net $iterm]
+    lappend sram_leaves $parent
+    $iterm connect $parent
+    lassign [$iterm getAvgXY] found x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $sram_clock_cell -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name clock_sram_$sram_clock -net_name clock_sram_$sram_clock
+    puts "[get_full_name $pin] below [$parent getName]"
+    incr sram_clock
 }
 
-# Taking gates off a net also speeds the subtrees below it, so each pass
-# measures again against the same mean, for at most three passes.
+detailed_placement
+estimate_parasitics -placement
+
+# an SRAM whose leaf runs late takes its clock one level higher
+set sram_late 20
 set core_mean [mean_arrival clk_core]
-set sink_delays 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set early_groups {}
-    foreach net [leaf_nets $core_root_net] {
-        set early {}
-        foreach sink [direct_sinks $net] {
-            lassign $sink iterm pin registers
-            set arrivals {}
-            foreach register $registers {
-                set arrival [clock_arrival $register clk_core]
-                if {$arrival ne ""} {
-                    lappend arrivals $arrival
-                }
-            }
-            if {[llength $arrivals]} {
-                lassign [statistics $arrivals] low mean high
-                if {$mean < $core_mean - $sink_early} {
-                    lassign [$iterm getAvgXY] found x y
-                    lappend early [list $pin [microns $x] [microns $y]]
-                }
-            }
-        }
-        if {[llength $early]} {
-            lappend early_groups {*}[sink_groups $early $delay_group_span $delay_group_most]
-        }
+foreach iterm $macro_clocks leaf $sram_leaves {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [clock_arrival $pin clk_core]
+    if {$arrival ne "" && $arrival > $core_mean + $sram_late} {
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        set leaf_buffer [[$leaf getFirstOutput] getInst]
+        set higher [[lindex [lmap input [$leaf_buffer getITerms] { if {[$input isInputSignal]} { set input } else { continue } }] 0] getNet]
+        [$buffer findITerm A] connect $higher
+        puts "[get_full_name $pin] at [format %.1f $arrival] ps moves up to [$higher getName]"
     }
-    if {![llength $early_groups]} {
-        break
-    }
-
-    # the gates are under dont_touch, which a buffer in front of them also needs lifted
-    foreach group $early_groups {
-        set loads [lmap sink $group { lindex $sink 0 }]
-        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
-        set cell [expr {[llength $loads] <= 2 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-        set cells [get_cells -of_objects $loads]
-        unset_dont_touch $cells
-        set delay [insert_buffer -buffer_cell $cell -load_pins $loads \
-            -location [list $x $y] -buffer_name clock_sink_delay -net_name clock_sink_delay]
-        set_dont_touch $cells
-        set_dont_touch $delay
-        incr sink_delays
-    }
-    puts "early sinks: [llength $early_groups] groups delayed against a mean of [format %.1f $core_mean] ps"
-    detailed_placement
-    estimate_parasitics -placement
 }
-puts "early sinks: $sink_delays delay buffers"
+detailed_placement
+estimate_parasitics -placement
 
 # insertion of clk_core
 # The divided trees start a divider flop, a bypass multiplexer and a buffer

@@ -17,9 +17,10 @@ set mode $::env(HOLD_MODE)
 
 # The repairs before routing see estimated wires, and the extracted layout
 # of release 1.1 read hold 4 ps worse than they had left it. Here the repair
-# reads the extracted wires, and keeps 2 ps more than the flow's margin for
-# the wires that it routes anew.
-set routed_hold_margin [expr {$hold_margin + 2}]
+# reads the extracted wires, and keeps 5 ps more than the flow's margin,
+# because sign-off's extraction read hold up to 2.7 ps worse than this
+# round's own, and the wires routed anew move it again.
+set routed_hold_margin [expr {$hold_margin + 5}]
 
 set clock_tree_built 1
 load_session $from $corner $mode extracted
