@@ -401,12 +401,13 @@ worked through before the layout. Test runs are named by their plusargs, and
        gate), and the shorter trunk is worth about 1 ps, so the earliest
        gated registers stay near 274 ps against a 300 ps mean.
      - medium
-     - The clock tree stage gives every gate or register clocked more than
-       15 ps before the tree's mean a delay buffer of its own, in groups of
-       at most four within 12 um, and an SRAM clock more than 20 ps early a
-       second buffer (*Clock gating*). check_clocks holds clk_core skew to
-       the release's 40 ps target at SS, and the record gives the worst
-       setup path's capture arrival against the budgets' mean.
+     - The first tree on the new outline showed the cause: the tree builder
+       balances each gate's branch with the gate's delay, and the gates were
+       sized for slew only after the tree, which made some faster. The clock
+       tree stage now builds the tree again on the gates' final sizes
+       (*Clock gating*). check_clocks holds clk_core skew to the release's
+       40 ps target at SS, and the record gives the worst setup path's
+       capture arrival against the budgets' mean.
      - check_clocks in ``make signoff`` and runs/signoff_9.rst
    * - 39
      - The west pins are spread over the new edge by the same rule, so pin k

@@ -11,10 +11,17 @@ the floorplan and clock budgets in *sf_slice specification*.
 Placement
 =========
 
-The outline is a rectangle of 195.426 by 140.940 um with the long edge to the
-north, fixed at RTL freeze and given in the LEF. The views allow any
-orientation, but the pin plan assumes R0. A mirrored instance needs its
-neighbours mirrored to match.
+The outline of release 2.0 is a rectangle of 192.564 by 138.780 um (26,724.0
+um2) with the long edge to the north, and a core of 188.244 by 134.460 um.
+It is frozen for release 2.0 and given in the LEF. It is 2.862 um narrower
+and 2.160 um lower than the outline of releases 1.0 and 1.1 (195.426 by
+140.940 um), because the gated netlist of release 1.1 is sized again at the
+specification's 54% starting utilization. Release 2.0 is therefore not a
+drop-in replacement for release 1.x: the chip floorplan, the home agent's
+abutting pins and the straps over the slice must follow the new LEF. The
+function, ports, port order, pin layers, clocks, resets and port budgets are
+those of release 1.1. The views allow any orientation, but the pin plan
+assumes R0. A mirrored instance needs its neighbours mirrored to match.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +44,37 @@ neighbours mirrored to match.
        middle on M7, AXI4-Lite east of it, RAS at the east end, on M5 and
        M7
 
+Every pin moves with the outline, because the pins are spread over the same
+shares of each edge as in release 1.x:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Edge
+     - Pins
+     - Release 1.x
+     - Release 2.0
+   * - west
+     - 107
+     - 15.804 to 125.100 um, 1.031 um apart
+     - 15.612 to 123.180 um, 1.015 um apart
+   * - north, each port
+     - 214
+     - 43.0 um of its 47.8 um quarter, 0.202 um apart
+     - 42.4 um of its 47.1 um quarter, 0.199 um apart
+   * - north, all ports
+     - 856
+     - 4.572 to 190.864 um
+     - 4.524 to 188.048 um
+   * - south
+     - 171
+     - 59.484 to 187.536 um, clk_core at 97.744 um
+     - 58.620 to 184.784 um, clk_core at 96.272 um
+
 The home agent abuts the west edge, so its pins must line up with the slice's
-west pins, whose positions the LEF gives. The top routes no signal over the
+west pins, whose positions the LEF gives. No west pin of release 2.0 stands
+where it stood in release 1.x: pin k moves 0.192 + 0.016k um south. The top routes no signal over the
 block, which uses M1 to M7 for its own signals and M8 and M9 for power.
 
 Clocks

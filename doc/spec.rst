@@ -295,21 +295,18 @@ free registers. The clock tree stage therefore splits each gate's registers in
 halves across the longer side until a group spans at most 25 um, and gives
 each group a copy of the gate with the same enable, placed at the group's
 centre. The copies serve one bank and one enable between them. Each gate is
-then sized for its group from the kit's LVT gates (ICGx1 up to 10 registers,
-ICGx2 up to 20, ICGx3 up to 32, ICGx4 up to 48), and the tree builder balances
-each gated branch, with the delay behind its gate, against the free branches.
-
-The tree builder balances gated branches coarsely. On the release 2.0 outline
-it hung gates of the tracker's allocation and result fields on 16 nets
-a buffer level above the leaves, and their registers were clocked 25 to 35 ps
-before the tree's mean, which made clk_core's skew 51.5 ps at the tree. After
-the tree is built, every gate or register whose registers are clocked more
-than 15 ps before the tree's mean gets a delay buffer of its own (BUFx2 or
-BUFx4), one for each group of at most four within 12 um, measured again for
-up to three passes against the first mean. An SRAM clock more than 20 ps early
-gets a second buffer. Release 2.0 aims at 40 ps of clk_core skew at SS in
-check_clocks, half the limit, with no gated leaf far below the mean.
-The trees stay within the caps (350 ps on clk_core, 420 ps on the divided
+then sized for its group from the kit's LVT gates (ICGx1 up to 6 registers,
+ICGx2 up to 12, ICGx3 up to 16), and a gate whose registers see an edge slower
+than 55 ps at SS takes the next size, up to ICGx5. The tree builder balances
+each gated branch, with the delay behind its gate, against the free branches,
+so the tree is built once the gates have their final sizes. The sizes for slew
+need the edges that a tree gives the gates, so the stage builds a first tree,
+sizes the gates for the slew at their registers, and builds the tree again
+on those sizes. On the release 2.0 outline a single tree, built before the
+slew sizing, had hung the gates of 16 nets a buffer level too high, and
+their registers came 25 to 35 ps before the mean (51.5 ps of clk_core
+spread at the tree). Release 2.0 aims at 40 ps of clk_core skew at SS in
+check_clocks, half the limit. The trees stay within the caps (350 ps on clk_core, 420 ps on the divided
 clocks) and the skew and crossing skew limits (80 ps) of *Clock tree*, and
 check_clocks reports them with the gated registers among the rest.
 
