@@ -54,9 +54,11 @@ Attempts on the skew
        three passes against the first mean, and a second buffer for an SRAM
        clock 20 ps early (commit 5ea7f69)
      - 33.4 ps at the tree, 43.9 ps in check_clocks
-     - Kept. The top end is two groups of tracker gates near (130, 110) um,
-       at 14 and 16 ps after the mean in the estimate and 22 and 23 ps after
-       it on extracted wires. Way 2's SRAM clock went from 284.3 to 300.6 ps.
+     - Sign-off run 9 took this layout. The top end is two groups of
+       tracker gates near (130, 110) um, at 14 and 16 ps after the mean in
+       the estimate and 22 and 23 ps after it on extracted wires. Way 2's
+       SRAM clock went from 284.3 to 300.6 ps. The 75 delay buffers drew
+       0.23 mW (runs/signoff_9.rst).
    * - 4. early gates and registers moved to the nearest leaf net at the
        gates' level, in place of a delay
      - 77.5 ps at the tree
@@ -67,11 +69,19 @@ Attempts on the skew
      - 56.1 ps in check_clocks
      - The delays taken out were not the two late groups on extracted wires,
        and their registers fell back to 283 ps. Dropped.
+   * - 6. no delays: the tree built a second time, once the gates are sized
+       for slew (commit af2351a)
+     - 26.8 ps at the tree, 36.0 ps in check_clocks
+     - Kept. The stage sized the gates for slew after the tree, 182 times a
+       size up. The tree builder had balanced their branches with
+       the slower sizes, so those gates hung a level too high. Built again on
+       the final sizes, no sink comes early and no delay buffer is needed.
 
-Attempt 3 is in the release. check_clocks holds its 40 ps target for release
-2.0 and reports the miss as open, listed in tb/pending under
-``clock_core_skew``. The figure of the release run is in
-runs/signoff_9.rst.
+Attempts 1 to 5 treated the symptom. Attempt 6 came from reading the order of
+the stage against the tree builder's rule that a gate's branch is balanced
+with the gate's own delay. check_clocks holds release 2.0's target of 40 ps
+and fails above it, as it did on attempt 3's layout without a row in
+tb/pending. The figures of the release run are in runs/signoff_10.rst.
 
 Hold
 ----
@@ -113,4 +123,15 @@ extracted wires.
        were measured again
      - 9,058.1 um2
      - 12.0 ps, extracted
-     - in runs/signoff_9.rst
+     - not run
+   * - sign-off run 9, 12 ps kept on the routed layout
+     - 9,020.2 um2
+     - 12.1 ps, extracted
+     - 26.9 / 21.6 / 9.4 ps
+   * - the tree built again, 15 ps kept on the routed layout
+     - 9,020.4 um2
+     - 15.0 ps, extracted
+     - 11.5 ps, least
+
+Sign-off's extraction read hold 2.2 to 3.5 ps below the round's own, so the
+round keeps 15 ps, 5 ps over the flow's margin.
