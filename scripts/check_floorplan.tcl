@@ -300,7 +300,8 @@ foreach layer $supply_pin_layers {
 }
 
 # scan chains, traced back from each scan output through buffers and
-# inverters, and clocks through clock gates too
+# inverters, the kit's clock inverters among them, which repair also puts on
+# the scan enable tree, and clocks through clock gates too
 proc driver_of {iterm_or_bterm {stop {}}} {
     set net [$iterm_or_bterm getNet]
     while {$net ne "NULL"} {
@@ -318,7 +319,7 @@ proc driver_of {iterm_or_bterm {stop {}}} {
             set net [[$inst findITerm CLK] getNet]
             continue
         }
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match $stop [$inst getName]]} {
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [string match $stop [$inst getName]]} {
             return [list inst $inst]
         }
         set net [[$inst findITerm A] getNet]
