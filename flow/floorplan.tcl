@@ -91,22 +91,7 @@ dict for {way inst} $ways {
 set cluster_x1 [expr {[lindex $column_x 3] + $sram_width + $macro_halo}]
 set payload_master [$payload getMaster]
 set payload_x [expr {($cluster_x1 + $core_x1) / 2 - [microns [$payload_master getWidth]] / 2}]
-set payload_height [microns [$payload_master getHeight]]
-set payload_y [expr {[lindex $row_y 0] - $macro_halo - $payload_height / 2}]
-
-# The payload macro's own grid meets the core's M8 straps over it, which
-# alternate between VDD and VSS every half pitch from the core's lower edge.
-# The macro moves to the nearest place at which one strap of each net crosses
-# it whole, with the pair centred on it. On the outline of release 2.0 the
-# centred macro had only 0.1 um of the VDD strap and drew 1.89% of IR drop.
-lassign $m8_strap strap_width strap_pitch strap_offset
-set strap_step [expr {$strap_pitch / 2}]
-set first_pair [expr {$core_y0 + $strap_offset + $strap_step / 2}]
-set pair [expr {round(($payload_y + $payload_height / 2 - $first_pair) / $strap_step)}]
-set payload_y [expr {$first_pair + $pair * $strap_step - $payload_height / 2}]
-if {$payload_height < $strap_step + $strap_width} {
-    error "the payload macro is too low for a VDD and a VSS strap on M8"
-}
+set payload_y [expr {[lindex $row_y 0] - $macro_halo - [microns [$payload_master getHeight]] / 2}]
 place_macro -macro_name [$payload getName] -location [list $payload_x $payload_y] -orientation R0
 
 foreach inst [macros] {

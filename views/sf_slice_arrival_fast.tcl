@@ -1,4 +1,4 @@
 # mean clock arrival of sf_slice at the fast corner in ps, written by flow/views.tcl (make views)
-set slice_mean(clk_core) 175.9
-set slice_mean(clk_div2) 183.4
-set slice_mean(clk_div4) 167.2
+set slice_mean(clk_core) 172.0
+set slice_mean(clk_div2) 188.9
+set slice_mean(clk_div4) 169.4

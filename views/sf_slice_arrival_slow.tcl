@@ -1,4 +1,4 @@
 # mean clock arrival of sf_slice at the slow corner in ps, written by flow/views.tcl (make views)
-set slice_mean(clk_core) 301.2
-set slice_mean(clk_div2) 320.1
-set slice_mean(clk_div4) 292.1
+set slice_mean(clk_core) 292.9
+set slice_mean(clk_div2) 328.9
+set slice_mean(clk_div4) 298.7
