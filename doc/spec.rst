@@ -314,8 +314,8 @@ check_clocks reports them with the gated registers among the rest.
    :width: 480
    :alt: clock gates of sf_slice among their registers
 
-   The 750 clock gates (red) among the registers (grey) of sign-off run 8
-   (commit 0cafae7), by ``make final``. The PLRU gates fill the register
+   The 835 clock gates (red) among the registers (grey) of sign-off run 10
+   (commit dc6373c), by ``make final``. The PLRU gates fill the register
    block west of the directory macros, the slot queue gates and the
    tracker's result gates lie east of them, and the copies of the allocation
    and head hold gates spread along the north side with their fields.
@@ -925,9 +925,11 @@ report, a review or a failing test. Sign-off runs 1 and 2 read a layout of the
 RTL of commit 014d055, whose synthesis gave a slightly smaller core of 190.35
 by 136.08 um.
 
-Since the freeze the floorplan sets the core and die to these figures, which
-are a goal of the specification's limits (die area 27,543 to 27,544 um2), and
-no longer sizes them from the netlist. A later netlist then changes only the
+Since the freeze the floorplan sets the core and die to frozen figures, and
+no longer sizes them from the netlist. Releases 1.0 and 1.1 used these, which
+the specification's limits then held to a die area of 27,543 to 27,544 um2.
+Release 2.0 uses the derivative outline below, which they hold to 26,610 to
+26,860 um2. A later netlist then changes only the
 starting utilization, which the floorplan report gives and the floorplan
 check holds to 54% within half a point. The spare cells come in after that
 figure is taken.
@@ -1056,7 +1058,7 @@ detailed routing.
    :width: 480
    :alt: detailed placement of sf_slice
 
-   The placed design of sign-off run 8 (commit 0cafae7), from the flow through detailed
+   The placed design of sign-off run 10 (commit dc6373c), from the flow through detailed
    placement as CI runs it.
 
 Regions and pins
@@ -1652,12 +1654,12 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 Latest results
 --------------
 
-Release 1.1 is not signed off. Sign-off run 8, ``make signoff`` in a clean
-clone of commit 0cafae7, passed 28 checks and ended in SIGNOFF OPEN on the
-release's own goals of power and cell area, and the floorplan check failed on
-the starting utilization of the frozen outline. The three items are listed in
-tb/pending. Release 1.0 was signed off in sign-off run 6 (commit 9ed6a53). The
-run record (*Eighth whole sign-off: release 1.1*, in runs/) compares the two.
+Release 2.0 is signed off. Sign-off run 10, ``make signoff`` in a clean clone
+of commit dc6373c, gave SIGNOFF PASS with every own check passing, on the
+derivative outline (*Derivative outline (release 2.0)*). The run record
+(*Tenth whole sign-off: release 2.0*, in runs/) compares it with release 1.0
+(sign-off run 6, commit 9ed6a53, signed off) and release 1.1 (sign-off run
+8, commit 0cafae7, not signed off).
 
 .. list-table::
    :header-rows: 1
@@ -1669,72 +1671,75 @@ run record (*Eighth whole sign-off: release 1.1*, in runs/) compares the two.
    * - testbench
      - all twelve runs pass, 1,000 lookups and 500 updates per 1,000
        cycles, snoop latency 8, completion latency 3
-     - sign-off run 8
+     - sign-off run 10
    * - coverage
      - lines 99.5%, branches 99.3% (at least 90%)
-     - sign-off run 8
+     - sign-off run 10
    * - mutants
      - 27 of 30 caught (90%), control mutants 19 of 20 (95%)
-     - sign-off run 8
+     - sign-off run 10
    * - gate-level runs
      - every run passes on the synthesized and the final netlist from all
        four starts
-     - sign-off run 8
+     - sign-off run 10
    * - equivalence
      - final netlist proved equal to synthesis and to the RTL
-     - sign-off run 8
+     - sign-off run 10
    * - setup slack, SS (estimate)
-     - 31.4 ps in func, 4.0 ns in shift
-     - sign-off run 8
+     - 41.6 ps in func, 4.1 ns in shift
+     - sign-off run 10
    * - hold slack (estimate)
-     - 6.3 ps at FF, 6.2 ps at TT, 10.1 ps at SS in func, 10.0 ps at FF in
-       shift
-     - sign-off run 8
+     - 11.5 ps at FF, 23.1 ps at TT, 38.8 ps at SS in func, 13.2 ps at FF
+       in shift (release target 10 ps)
+     - sign-off run 10
    * - clock gates' enables
-     - setup 199.2 ps at SS, hold 73.4 ps at FF, over 750 gates
-     - ``make -f checks.mk gating_paths`` on run 8's layout
+     - setup 223.5 ps at SS, hold 79.4 ps at FF, over 835 gates
+     - ``make -f checks.mk gating_paths``, sign-off run 10
    * - power outside the macros, TT (estimate)
-     - 12.99 mW, against release 1.0's 17.44 mW and the target of 12.2 mW
-     - sign-off run 8
+     - 13.00 mW (release target at most 13.1 mW), against release 1.1's
+       12.99 mW and release 1.0's 17.44 mW
+     - sign-off run 10
    * - cell area
-     - 9,090.7 um2, against release 1.0's 9,442.8 um2 and the target of
-       8,970 um2
-     - sign-off run 8
+     - 9,020.4 um2 (release target at most 9,180 um2), against release
+       1.1's 9,090.7 um2
+     - sign-off run 10
    * - static IR drop (estimate)
-     - 1.43% (10.0 mV), under the 1.5% design target
-     - sign-off run 8
+     - 1.89% (13.2 mV) at the payload macro, within the 3% limit and over
+       the 1.5% design target
+     - sign-off run 10
    * - clock insertion, SS
-     - clk_core 274.1 to 329.0 ps, clk_div2 320.2 to 334.3 ps, clk_div4
-       303.1 to 305.2 ps (caps 350, 420 and 420 ps)
-     - check_clocks, sign-off run 8
+     - clk_core 290.0 to 326.0 ps, clk_div2 324.6 to 344.6 ps, clk_div4
+       306.1 to 308.2 ps (caps 350, 420 and 420 ps)
+     - check_clocks, sign-off run 10
    * - skew within each clock, SS
-     - clk_core 54.9 ps, clk_div2 14.1 ps, clk_div4 2.1 ps (limit 80 ps)
-     - check_clocks, sign-off run 8
+     - clk_core 36.0 ps (release target 40 ps), clk_div2 20.0 ps, clk_div4
+       2.1 ps (limit 80 ps)
+     - check_clocks, sign-off run 10
    * - crossing skew, SS
-     - clk_core to clk_div2 34.4 ps, to clk_div4 8.4 ps (limit 80 ps),
-       and 22.3 and 8.0 ps at FF
-     - check_clocks, sign-off run 8
+     - clk_core to clk_div2 50.3 ps, to clk_div4 9.9 ps (limit 80 ps),
+       and 30.9 and 6.7 ps at FF
+     - check_clocks, sign-off run 10
    * - neighbour arrival against the committed means
-     - within 3.8 ps of the committed slow-corner means, neighbours at
-       349.4, 420.6 and 414.6 ps at SS
-     - check_budget, sign-off run 8
+     - within 4.6 ps of the committed slow-corner means, neighbours at
+       352.2, 419.7 and 426.6 ps at SS
+     - check_budget, sign-off run 10
    * - SLVT share
-     - 1.28% (limit 35%)
-     - check_slvt, sign-off run 8
+     - 2.07% (limit 35%)
+     - check_slvt, sign-off run 10
    * - scan shift
      - 10,530 scan flops shifted through all eight chains
-     - check_scan, sign-off run 8
+     - check_scan, sign-off run 10
    * - four-state reset
      - 19 control outputs known from R and at their reset values from
        their clearing
-     - check_xprop, sign-off run 8
+     - check_xprop, sign-off run 10
    * - starting utilization
-     - 52.37% of the frozen core (54% at the RTL freeze), open
-     - check_floorplan, sign-off run 8
+     - 54.02% of the core, 1.400:1
+     - check_floorplan, sign-off run 10
    * - placed cells
-     - 60,587 (48,392 synthesized, 720 spare, 750 clock gates), planned
+     - 60,749 (48,392 synthesized, 720 spare, 835 clock gates), planned
        67,000
-     - sign-off run 8
+     - sign-off run 10
 
 The slack, power and IR figures rest on the macros' typical-only views, so
 they are estimates.
