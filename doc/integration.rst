@@ -83,7 +83,7 @@ Clocks
 clk_core enters at the middle of the south edge on M7. The chip must deliver it
 to the slice's pin and to the neighbours' clock pins at the same time. The
 divided clocks are made inside the slice and are not exported. The insertion
-delay from the clk_core pin to the registers, on the layout of sign-off run 8
+delay from the clk_core pin to the registers, on the layout of sign-off run 10
 (views/sf_slice_crossing_skew.rpt and the arrival files in views/), is:
 
 .. list-table::
@@ -96,26 +96,26 @@ delay from the clk_core pin to the registers, on the layout of sign-off run 8
      - Mean, TT
      - Mean, FF
    * - clk_core
-     - 300.2 ps
-     - 274.1 to 329.0 ps
-     - 220.1 ps
-     - 176.0 ps
+     - 292.9 ps
+     - 290.0 to 326.0 ps
+     - 215.0 ps
+     - 172.0 ps
    * - clk_div2
-     - 317.2 ps
-     - 320.2 to 334.3 ps
-     - 230.6 ps
-     - 181.5 ps
+     - 328.9 ps
+     - 324.6 to 344.6 ps
+     - 239.6 ps
+     - 188.9 ps
    * - clk_div4
-     - 295.5 ps
-     - 303.1 to 305.2 ps
-     - 214.5 ps
-     - 168.4 ps
+     - 298.7 ps
+     - 306.1 to 308.2 ps
+     - 216.4 ps
+     - 169.4 ps
 
 The means are those of the port budgets (registers that a rising edge clocks,
 with the on-chip variation derate), the ranges those of the crossing skew
 report (every register and macro clock pin, nominal delays). The crossing skew
-is 34.4 ps between clk_core and clk_div2 and 8.4 ps between clk_core and
-clk_div4 at SS, and 22.3 and 8.0 ps at FF. Six banks of clk_core registers are
+is 50.3 ps between clk_core and clk_div2 and 9.9 ps between clk_core and
+clk_div4 at SS, and 30.9 and 6.7 ps at FF. Six banks of clk_core registers are
 clocked through the slice's own clock gates, whose registers are among those
 of the range.
 
@@ -139,18 +139,21 @@ fast-corner arrival that follows is:
      - Neighbour, FF
    * - clk_core
      - 350 ps
-     - 349.4 ps
-     - 204.8 ps
+     - 352.2 ps
+     - 206.8 ps
    * - clk_div2
      - 420 ps
-     - 420.6 ps
-     - 240.7 ps
+     - 419.7 ps
+     - 241.1 ps
    * - clk_div4
      - 420 ps
-     - 414.6 ps
-     - 236.3 ps
+     - 426.6 ps
+     - 241.9 ps
 
-These are the figures of ``check_budget`` on the layout of sign-off run 8.
+These are the figures of ``check_budget`` on the layout of sign-off run 10,
+whose means lie within 4.6 ps of the committed ones. Release 2.0's tree is
+not release 1.1's, so the port budgets count from new means and the
+fast-corner arrivals differ from release 1.1's by up to 5.6 ps.
 The chip team must confirm the fast-corner arrival. A neighbour whose
 fast-corner arrival differs, or one balanced otherwise at the slow corner,
 needs new port budgets and a new timing run of the slice.
@@ -250,7 +253,7 @@ Hand-off views
 ``make views`` writes every view from the final database into
 build/flow/views. The views that sign-off holds to a fresh build are also
 committed in views/, and each file's first line names its script and make
-target. The released set is that of sign-off run 8.
+target. The released set is that of sign-off run 10.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +316,7 @@ a port that is untimed, timed on another interface's clock, or not on one
 period of its own clock, and a group that misses setup or hold.
 ``fault_top_timing`` moves the RAS arcs to scan_clk and must fail, which it
 does with 72 misses. ``compare_top_timing`` sets each group against the flat
-sign-off timing of the same layout. On the layout of sign-off run 8 every
+sign-off timing of the same layout. On the layout of sign-off run 10 every
 group is met and timed on its own clock:
 
 .. list-table::
@@ -328,88 +331,87 @@ group is met and timed on its own clock:
      - Hold, FF
      - Flat
    * - ha in
-     - 31.6
-     - 31.4
-     - 71.5
-     - 60.0
-     - 25.9
-     - 21.2
+     - 47.8
+     - 41.6
+     - 68.4
+     - 58.6
+     - 24.6
+     - 19.1
    * - ha out
-     - 197.5
-     - 212.4
-     - 82.7
-     - 99.8
-     - 27.0
-     - 36.5
+     - 217.2
+     - 235.1
+     - 137.8
+     - 149.5
+     - 56.1
+     - 62.8
    * - ccix1 in
-     - 724.6
-     - 749.9
-     - 80.2
-     - 99.8
-     - 33.1
-     - 45.0
+     - 756.6
+     - 783.0
+     - 62.1
+     - 74.6
+     - 20.4
+     - 30.3
    * - ccix1 out
-     - 564.8
-     - 559.0
-     - 101.1
-     - 110.6
-     - 31.9
-     - 37.9
+     - 656.9
+     - 655.4
+     - 64.4
+     - 78.1
+     - 15.5
+     - 24.2
    * - axi in
-     - 492.2
-     - 524.4
-     - 57.1
-     - 83.5
-     - 22.5
-     - 34.5
+     - 511.0
+     - 543.8
+     - 47.0
+     - 72.4
+     - 21.5
+     - 33.9
    * - axi out
-     - 637.2
-     - 630.5
-     - 142.6
-     - 141.5
-     - 49.6
-     - 52.6
+     - 722.6
+     - 718.3
+     - 100.1
+     - 107.1
+     - 25.9
+     - 29.0
    * - ras in
-     - 1,628.0
-     - 1,648.2
-     - 65.3
-     - 85.8
-     - 22.6
-     - 35.6
+     - 1,644.4
+     - 1,666.3
+     - 58.5
+     - 79.3
+     - 19.7
+     - 31.1
    * - ras out
-     - 1,490.7
-     - 1,489.8
-     - 115.4
-     - 116.4
-     - 34.7
-     - 43.9
+     - 1,523.5
+     - 1,523.1
+     - 78.1
+     - 91.0
+     - 16.6
+     - 26.5
    * - rst in
-     - 392.3
-     - 381.3
-     - 107.2
-     - 94.0
-     - 41.0
-     - 34.9
+     - 420.4
+     - 409.8
+     - 68.2
+     - 56.0
+     - 24.6
+     - 19.1
    * - phase out
-     - 253.7
-     - 257.5
-     - 142.5
-     - 155.9
-     - 59.4
-     - 67.2
+     - 243.8
+     - 256.8
+     - 253.5
+     - 258.3
+     - 106.5
+     - 110.4
 
 Slacks are in ps. The other CCIX ports are like ccix1, and the whole table,
-with 48 differences over 5 ps, is build/checks/top_timing.rpt. The top reads
-up to 32 ps less slack than the flat timing on the divided inputs and on hold,
+with 51 differences over 5 ps, is build/checks/top_timing.rpt. The top reads
+up to 45 ps less slack than the flat timing on the divided inputs and on hold,
 because the flat budgets count from a register inside the slice whose clock
 path shares the slice's tree, so the sign-off gives back most of the 5%
 derate, while the top derates a neighbour in full. The ha and rst inputs read
-more slack at the top (up to 13.2 ps on hold), because the flat reference
+more slack at the top (up to 12.2 ps on hold), because the flat reference
 register's early and late arrivals spread by more than 5%. Up to about 5 ps
 comes from the views being extracted by the layout tool and not by the
-sign-off. On the CCIX outputs the top reads up to 10.3 ps more setup slack at
-SS, which was not traced. The top's figures are the ones that hold at the
-chip, and the lowest of them is 20.1 ps of hold on ccix2 inputs at FF.
+sign-off. The top's figures are the ones that hold at the chip, and the
+lowest of them is 13.1 ps of hold on ccix2 outputs at FF.
 
 The top leaves out the slice's multicycle paths from the output hold enables,
 which name inner registers. The top's clock-level multicycles give those
@@ -426,13 +428,16 @@ pitch with a 2.0 um offset from the core's edge on both layers, VDD and VSS
 alternating. The chip grid joins them on those layers, so its straps over the
 slice must match that pitch and offset, which the LEF gives. The static IR
 drop limit of 3% per rail is shared between the levels, because their drops
-add. The slice is designed for 1.5% at its supply pins and takes 1.43%
-(10.0 mV) in sign-off run 8 with ideal supplies on its M9 pins, which leaves
-the chip grid 1.57% to those pins. The analysis takes 2 mW for each directory
-macro and 1 mW for the tracker macro, as the specification's limits give, with
-the logic's power from the workload run. On that workload at TT the slice
-draws 52.7 mW (estimate), 39.7 mW of it in the macros and 13.0 mW in the
-logic and the clock tree.
+add. The slice is designed for 1.5% at its supply pins, but release 2.0
+takes 1.89% (13.2 mV) at its payload macro in sign-off run 10, with ideal
+supplies on its M9 pins, which leaves the chip grid 1.11% to those pins,
+against 1.57% with release 1.x. On the smaller core the payload macro meets
+only one of the M8 straps whole, and moving it cost more clock power than the
+release allows (runs/signoff_11.rst). The analysis takes 2 mW for each
+directory macro and 1 mW for the tracker macro, as the specification's limits
+give, with the logic's power from the workload run. On that workload at TT
+the slice draws 52.7 mW (estimate), 39.7 mW of it in the macros and 13.0 mW
+in the logic and the clock tree.
 
 Scan
 ====
@@ -440,7 +445,7 @@ Scan
 The slice has eight scan chains, scan_in and scan_out 0 to 7 from west to east,
 shifted on scan_clk at 100 MHz with scan_mode and scan_en high. Each chain
 stays in one functional clock domain. The lengths on the layout of sign-off
-run 8 (``make check_floorplan``):
+run 10 (``make check_floorplan``):
 
 .. list-table::
    :header-rows: 1
@@ -449,13 +454,13 @@ run 8 (``make check_floorplan``):
    * - Chain
      - Flops
      - Domain
-   * - 0, 1, 2, 3, 5, 7
+   * - 0, 1, 2, 3, 5, 6
      - 1,561 each
      - clk_core
    * - 4
      - 895
      - clk_div2
-   * - 6
+   * - 7
      - 269
      - clk_div4
 
