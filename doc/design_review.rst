@@ -408,7 +408,8 @@ worked through before the layout. Test runs are named by their plusargs, and
        (*Clock gating*). check_clocks holds clk_core skew to the release's
        40 ps target at SS, and the record gives the worst setup path's
        capture arrival against the budgets' mean.
-     - check_clocks in ``make signoff`` and runs/signoff_9.rst
+     - check_clocks in ``make signoff`` (36.0 ps in sign-off run 10) and
+       runs/signoff_10.rst
    * - 39
      - The west pins are spread over the new edge by the same rule, so pin k
        moves by 0.192 + 0.0163k um (1.92 um at the last pin) and no pin lines
@@ -434,8 +435,8 @@ worked through before the layout. Test runs are named by their plusargs, and
      - The specification says where the outline shrinks and corrects both
        figures. The global route's congestion is read by region, the south
        band and the tracker region included, before detailed routing.
-     - the global route of run 9 and its congestion report, in
-       runs/signoff_9.rst
+     - the global route of sign-off run 10 and its congestion report, in
+       runs/signoff_10.rst
    * - 41
      - The core's centre (96.3, 69.4 um) lies in the halos between the macro
        rows, so a trunk that ends at the centre would put the dividers and
@@ -446,7 +447,8 @@ worked through before the layout. Test runs are named by their plusargs, and
        the centre, found by query, which on the release 2.0 layout is in the
        pin channel east of the inner macro pair (99.8, 69.4 um). The
        specification now says so.
-     - the clock tree stage's log of run 9, and check_clocks on the divided
+     - the clock tree stage's log of sign-off run 10, and check_clocks on
+       the divided
        trees
    * - 42
      - The port budgets count from the block's committed slow-corner means,
@@ -457,4 +459,4 @@ worked through before the layout. Test runs are named by their plusargs, and
      - constraints/clock_means.tcl is measured again on the release 2.0
        layout and committed with it. The integration notes give the new
        neighbour arrivals at SS and FF for the chip team to confirm.
-     - check_budget in ``make signoff`` on run 9
+     - check_budget in ``make signoff`` on sign-off run 10
