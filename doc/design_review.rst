@@ -448,8 +448,7 @@ worked through before the layout. Test runs are named by their plusargs, and
        pin channel east of the inner macro pair (99.8, 69.4 um). The
        specification now says so.
      - the clock tree stage's log of sign-off run 10, and check_clocks on
-       the divided
-       trees
+       the divided trees
    * - 42
      - The port budgets count from the block's committed slow-corner means,
        which a new tree moves, so the fast-corner neighbour arrivals that
