@@ -18,3 +18,4 @@ signoff_8_release,0cafae7,release sign-off on the build of run 8,sign-off SS and
 signoff_9,5cb17be,sign-off from a clean clone,sign-off SS and FF,51.4,0.0,284.0,204.1,9.4,0,89,0,9020.2,60774,signoff_9.rst
 signoff_10,dc6373c,sign-off from a clean clone,sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,signoff_10.rst
 signoff_11,d63bd60,sign-off from a clean clone,sign-off SS and FF,58.7,0.0,273.5,182.8,12.5,0,14,0,8936.1,59446,signoff_11.rst
+signoff_10_release,dc6373c,release sign-off on the build of run 10,sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,signoff_10.rst

@@ -28,8 +28,8 @@ starts at 54.02% of the core.
 
 ``signoff run signoff/sf_slice.toml --release -j 6`` then ran on the same
 build with an output folder of its own, after a first release run on it had
-been stopped for the trial of run 11 (runs/signoff_11.rst). Its verdict is in
-*Release run* below.
+been stopped for the trial of run 11 (runs/signoff_11.rst). It passed (see
+*Release run* below).
 
 Before and after
 ----------------
@@ -161,4 +161,17 @@ own grid in place of 1.5%.
 Release run
 -----------
 
-The verdict of ``--release`` on this build is given below once it has run.
+``signoff run signoff/sf_slice.toml --release -j 6`` on the same build, with
+its own output folder, took 23 minutes and passed every release bar, with
+record comparing its 24 figures against the file that the first run wrote:
+
+::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS sf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 2.0 is commit dc6373c. tb/pending holds the locked row and the two
+mutant survivors that release 1.1's gating added, whose tests wait for a job
+in which the testbench is open. The DRC deck ran on 56 of the die's 280
+windows, as the command draws them.
