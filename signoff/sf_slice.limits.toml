@@ -97,12 +97,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# outline of the derivative: 1.4:1 at 54% starting utilization of the gated
-# netlist (13,673 um2 at the floorplan), within a quarter point, 2.16 um margin
+# frozen outline of release 2.0: die 192.564 by 138.780 um (core 188.244 by
+# 134.460 um, 1.4:1, 54.02% starting utilization, 2.16 um margin)
 [[goal]]
 figure = "die_area_um2"
-min = 26610.0
-max = 26860.0
+min = 26723.5
+max = 26724.5
 
 # throughput, from the workload run
 [[goal]]
