@@ -236,6 +236,7 @@ cell_classes: $(BUILD)/final.def scripts/cell_classes.py
 
 # hand-off views, a session for each corner and each mode
 # The slow session also writes the abstract, the netlist and the parasitics.
+# BUILD=build/eco/NAME makes them from a change order's layout.
 VIEWS := $(BUILD)/views
 CORNERS := slow typical fast
 COMMITTED_VIEWS := views
@@ -259,7 +260,7 @@ $(VIEWS)/sf_slice.gds: $(BUILD)/final.gds
 
 # the figures of check_clocks, measured on the final layout
 $(VIEWS)/sf_slice_crossing_skew.rpt: $(BUILD)/final.def scripts/check_clocks.tcl scripts/clock_report.py $(COMMON)
-	$(MAKE) -f checks.mk view_crossing_skew
+	$(MAKE) -f checks.mk view_crossing_skew FLOW=$(BUILD)
 
 # the views that the repository keeps, copied from the last build
 # The netlist, the parasitics and the GDS stay build outputs.

@@ -1,4 +1,8 @@
+# the build folder of the release, or of a change order's layout for its views
 set build build/flow
+if {[info exists ::env(LAYOUT_BUILD)]} {
+    set build $::env(LAYOUT_BUILD)
+}
 set reports $build/reports
 file mkdir $reports
 
