@@ -37,7 +37,7 @@ endef
 define layout_with
 	@mkdir -p $(2)/logs
 	@start=$$(date +%s); \
-	if ! env $(4) laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl > $(2)/logs/$(3).log 2>&1; then \
+	if ! env LAYOUT_BUILD=$(2) $(4) laypnr -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl > $(2)/logs/$(3).log 2>&1; then \
 	    tail -40 $(2)/logs/$(3).log; exit 1; \
 	fi; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt
