@@ -690,7 +690,7 @@ Registers are 32-bit words at byte addresses. Address bits 1:0 are ignored.
      - CTRL
      - RW
      - 0x00000002
-     - event and report enables
+     - event and report enables, uncorrected report mask
    * - 0x008
      - STATUS
      - RO
@@ -781,6 +781,10 @@ Every other address, 0x01C included, is unmapped.
      - 1
      - 1
      - corrected_report_enable, sends CORRECTED records
+   * - CTRL
+     - 2
+     - 0
+     - uncorrected_report_mask, stops UNCORRECTED records (release 2.1)
    * - STATUS
      - 0
      - 0
@@ -824,6 +828,12 @@ Every other address, 0x01C included, is unmapped.
      - limit of lane m = 2n + l (port n, lane l)
 
 Bits not listed read 0 and ignore writes.
+
+CTRL bit 2 is new in release 2.1, and release 2.0 reads it as 0 and ignores
+writes to it. It is written with bits 0 and 1 when byte 0 is strobed. Its
+reset value is 0, so CTRL still reads 0x00000002 after reset, and software
+that writes whole words to CTRL with bit 2 at 0 sees the behaviour of release
+2.0. While scan_mode is high the bit reads 0 and stops no record.
 
 A write is taken only when AWVALID and WVALID are both high. AWREADY and WREADY
 then rise together for one cycle, and BVALID follows. The next write is taken
@@ -878,7 +888,8 @@ RAS records
      - way 6:4, set 15:8, syndrome 23:16
    * - 2
      - UNCORRECTED
-     - a lookup finds a double-bit error in a set not yet poisoned
+     - a lookup finds a double-bit error in a set not yet poisoned, while
+       uncorrected_report_mask is clear (release 2.1)
      - way 6:4, set 15:8, syndrome 23:16
    * - 3
      - LINK_FATAL
@@ -905,6 +916,13 @@ RAS records
 The kind is in bits 3:0, and every bit not listed is zero. When one lookup
 finds errors in several ways, the record names an uncorrectable way before a
 correctable one, and the lowest such way.
+
+A lookup raises CORRECTED or UNCORRECTED, never both. While
+uncorrected_report_mask is set, a lookup that finds a double-bit error in a
+set not yet poisoned still poisons the set, is counted in UNCORRECTED and
+completes with POISON, but raises no record. The masked record takes no place
+in the order below and is not counted in RAS_DROPPED, and the mask frees no
+CORRECTED record. In release 2.0 every such lookup raises UNCORRECTED.
 
 The core queues at most one record per clk_core cycle in a queue of four. When
 several records are raised in one cycle, the first in the order LINK_FATAL,
@@ -1012,6 +1030,9 @@ LOST_RESPONSE unless the clk_div2 domain is in reset. For a response sampled
 within two clk_core cycles of S+1 it is free whether it is taken or dropped. The
 AXI4-Lite registers return to their reset values, and a register transfer in
 progress is lost, so the register master must be idle or reset with rst_div2_n.
+CTRL reads 0x00000002 again, since uncorrected_report_mask (release 2.1) is
+cleared with bits 0 and 1, and a double-bit error found after the clearing
+raises its UNCORRECTED record.
 When the port units run again their credit counts are zero, and the link
 partners must send no credit and no response before the fourth clk_div2 edge
 after R+1 and must then grant their initial credits again.
