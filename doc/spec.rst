@@ -1417,8 +1417,11 @@ Every order has its own sign-off configuration, signoff/sf_slice_NAME.toml.
 It includes the specification's limits and the design's settings of the
 release, reads the order's build folder and has a [frozen] table against the
 order's start, with goals of its own. A metal-only order keeps the ports,
-pins, outline, placement, base layers, clock tree and logic, and the supply
-grid on V7 to M9.
+pins, pin order, outline, placement and base layers, the supply grid on V7
+to M9, and the cells and places of the clock tree. An order that leaves the
+function as it was, such as the trial, also keeps the logic and every clock
+sink. An order of function changes the logic only through the spares that it
+names, and a spare flop that it uses joins a clock net as a new sink.
 
 .. list-table::
    :header-rows: 1
@@ -1436,9 +1439,483 @@ grid on V7 to M9.
        hands its nets to that spare and takes the spare's place on the tie
        net
      - no
+   * - uncorrected_mask
+     - metal-only change of function: CTRL bit 2, uncorrected_report_mask,
+       built from thirteen spares
+     - yes, release 2.1
 
 ``make signoff`` rebuilds and signs off the orders that RELEASED_ECOS names.
-It names none at present.
+It names uncorrected_mask, whose layout is release 2.1.
+
+Uncorrected report mask (release 2.1)
+-------------------------------------
+
+Release 2.1 is the order uncorrected_mask, a change of function made on
+release 2.0's routed layout with the spare cells only. It adds CTRL bit 2,
+uncorrected_report_mask, so that the chip's RAS handler can stop UNCORRECTED
+records while it clears poisoned sets after a burst of double-bit errors or
+during an error-injection campaign, as clearing bit 1 already stops CORRECTED
+records. While the bit is set, a lookup that finds a double-bit error in a set
+not yet poisoned still poisons the set, is counted in UNCORRECTED and
+completes as in release 2.0, but raises no record. The bit is a mask with
+reset value 0 and not an enable with reset value 1, because software of
+release 2.0 writes whole words to CTRL with bit 2 at 0. CTRL therefore still
+reads 0x00000002 after reset, and software that does not know the bit sees
+release 2.0's behaviour.
+The register and the record are specified in *sf_slice interface*, sections
+*Registers* and *RAS records*.
+
+Release 2.0's RTL, constraints and layout scripts are unchanged, so make still
+rebuilds release 2.0's database from them. The RTL change is a patch in the
+order's folder. It holds the bit beside bits 0 and 1 in the AXI4-Lite
+registers, where the clk_div2 reset clears it and a CTRL write with byte 0
+strobed loads it. The bit is ANDed with the inverse of scan_mode, and the
+result is ORed into bit 2 of CTRL's read value and masks the raise term of
+UNCORRECTED in the core's record logic. ``make eco ECO=uncorrected_mask``
+synthesizes the patched copy, which the equivalence proof reads, and runs the
+order's script in one session at the fast corner, because the new flop's clock
+leaf is chosen by hold slack at FF.
+
+Every tap is found in release 2.0's routed netlist by query from named
+registers and pins. The script stops when a tap differs from the plan, for
+example when a gate is not of the expected cell, a pin does not carry the
+expected signal or a count of loads does not match. The nets below are those
+of release 2.0's final layout, as the order's plan report
+(uncorrected_mask_plan.rpt in the order's build folder) gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Tap
+     - Found from
+     - Net
+   * - CTRL write enable (E)
+     - pin A1 of the AO32 that loads CTRL bit 0 (u_axi.ctrl_event_enable),
+       which must take its write data on A2 and A3 and its own value on B1.
+       Its fan-in must hold the clk_div2 reset register, axi_awaddr[2],
+       axi_awaddr[3], axi_wstrb[0], axi_awvalid and axi_wvalid (15 registers
+       and ports in all).
+     - _028437_
+   * - inverted write enable
+     - pin B2 of the same AO32, which an inverter of E must drive
+     - _028438_
+   * - reset clear, low in reset
+     - the input of the AND2 before the AO32's data pins that comes from the
+       clk_div2 reset register, whose QN is already the clear
+     - net5774
+   * - write data bit 2
+     - axi_wdata[2] after its input and hold buffers, where the load logic of
+       ERR_INJECT bit 2 must take it
+     - net8546
+   * - CTRL select
+     - pin C1 of the AO332 in the read logic of axi_rdata[1] whose C2 takes
+       CTRL bit 1 (corrected_report_enable) through an inverter. It must be a
+       decode of the ten csr_read_address registers and of nothing else.
+     - _027945_
+   * - read value of bit 2
+     - pins A2 and A3 of the AO332 that loads axi_rdata[2], whose A1 must be
+       read_fetch. The value must have no other load.
+     - _033592_
+   * - event_uncorrected
+     - QN of the register u_core.u_dir.event_uncorrected
+     - _010414_
+   * - record loads
+     - the loads of event_uncorrected, followed through buffers and
+       inverters with their polarity, less every load in the fan-in of the
+       UNCORRECTED counter's registers
+     - net7178 (2 pins), _013208_ (3 pins, inverted)
+   * - scan_mode
+     - of the 4 nets that carry scan_mode at its own polarity, the one with a
+       load nearest the CTRL registers, which is the port's own net
+     - scan_mode
+
+CTRL bit 0 loads through its AO32 as ``E & D0 | !E & Q0``. E is high for a
+CTRL write with byte 0 strobed and in the clk_div2 reset, and D0 is
+axi_wdata[0] ANDed with the reset clear. The write tap takes E, its inverse
+and the reset clear from that gate, so bit 2 is written and cleared at the
+same edges as bits 0 and 1.
+
+Bit 2 of CTRL is a constant 0 in release 2.0, so no CTRL term reaches the logic
+of axi_rdata[2]. The read tap therefore replaces the read value of bit 2,
+which every other register feeds, by that value ORed with the CTRL select
+ANDed with the bit. The select already exists in the read logic of bit 1 and is
+taken from there, which saves the ten or so spares of a new decode of the
+address.
+
+event_uncorrected is one register whose output drives both the UNCORRECTED
+counter and the record logic. A gate on its net would stop the count as well
+as the record, and the order's netlist would then differ from the patched RTL.
+The record tap moves only the record-side loads, which are the raise term and
+the logic that counts raised records and selects the core queue's entry by
+priority. These are 5 pins on 4 cells: two inputs of an OA331 on a true copy of
+the event, and an AO21, an AND2 and the carry input of a full adder on an
+inverted copy. The 4 loads in the counter's cone stay on event_uncorrected. In
+the resynthesized patched netlist one gate joins event_uncorrected and the
+mask, and it has 4 loads. The script stops unless it finds exactly one such
+gate and its loads number the cells that the tap moves.
+
+The spare flop (DFFHQNx1) has neither reset nor enable and only an inverted
+output. It holds the bit b, so that its QN gives !b, which is the input that
+the NOR2 gates of the hold term and of the scan forcing need. With E the write
+enable, r the clk_div2 reset, w write data bit 2 and s scan_mode, the flop
+loads::
+
+   next = E & !r & w | !E & b
+
+so a CTRL write with byte 0 strobed loads w, the reset loads 0 because E is
+high in reset, and every other edge keeps b. The bit's effect is
+``m = b & !s``. The read value v of bit 2 becomes ``v | select & m``, and the
+raise term of UNCORRECTED becomes ``event & !m``. The outputs below are the
+new nets, whose names in the layout carry the prefix uncorrected_mask\_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Spare
+     - Cell
+     - Output
+     - Function
+   * - spare_7_flop
+     - DFFHQNx1
+     - mask_n
+     - !b, with next on D and the clock from the clk_div2 leaf
+   * - spare_6_nand1
+     - NAND2x1
+     - write_data_n
+     - !(w & !r), from write data bit 2 and the reset clear
+   * - spare_7_nor0
+     - NOR2x1
+     - write_set
+     - E & !r & w, from write_data_n and the inverted write enable
+   * - spare_7_nor1
+     - NOR2x1
+     - keep
+     - !E & b, from E and mask_n
+   * - spare_6_nor1
+     - NOR2x1
+     - next_n
+     - !(write_set | keep)
+   * - spare_7_inv0
+     - INVx1
+     - next
+     - write_set | keep, to the flop's D
+   * - spare_6_nor0
+     - NOR2x1
+     - mask
+     - b & !s, which is m, from mask_n and scan_mode
+   * - spare_7_buf0
+     - BUFx2
+     - mask_far
+     - m, driven toward the record logic
+   * - spare_7_nand1
+     - NAND2x1
+     - read_term_n
+     - !(select & m)
+   * - spare_7_inv1
+     - INVx1
+     - read_other_n
+     - !v
+   * - spare_7_nand0
+     - NAND2x1
+     - read_value
+     - v | select & m, to A2 and A3 of the AO332 of axi_rdata[2]
+   * - spare_26_nor0
+     - NOR2x1
+     - raise
+     - event & !m, from event_uncorrected's QN and mask_far, to the true
+       loads
+   * - spare_26_inv0
+     - INVx1
+     - raise_n
+     - !(event & !m), to the inverted loads
+
+Before the order is written, the spares that each tap needs are counted
+against the clusters within reach of it. A cluster is within reach when a free
+spare of it lies within 30 um of the tap's point, measured along x and y
+between cell centres. The write tap's point is the centre of the CTRL bit 0
+and bit 1 registers, the read tap's is the AO332 of axi_rdata[2], and the
+record tap's is the centre of the record loads. Each gate takes the nearest
+free spare of its cell, the write gates measured from the flop. The read gates
+take theirs first, since their tap lies on cluster 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - Tap
+     - Point (um)
+     - Spares needed
+     - Clusters within reach, with distance
+   * - write, with the flop and the scan forcing
+     - 121.8, 6.6
+     - flop, NAND2, four NOR2, INV, BUF
+     - 7 (4.4 um), 6 (11.7 um), 15 (17.9 um), 8 (18.9 um), 16 (24.7 um)
+   * - read
+     - 126.6, 7.7
+     - two NAND2, INV
+     - 7 (1.2 um), 8 (13.0 um), 15 (14.7 um), 6 (15.4 um), 14 (26.5 um),
+       9 (27.6 um), 16 (28.4 um)
+   * - record
+     - 165.1, 38.5
+     - NOR2, INV
+     - 26 (5.2 um), 25 (12.3 um), 28 (12.8 um), 12 (18.9 um), 27 (19.6 um),
+       29 (20.0 um), 13 (25.6 um), 24 (26.5 um), 36 (26.8 um)
+
+A cluster holds one flop and two each of NAND2, NOR2, INV and BUF. The order
+uses 13 of the 720 spares: eight of cluster 7 (all but buf1), three of cluster
+6 and two of cluster 26. The write tap needs four NOR2, so cluster 7's two go
+to write_set and keep, and next_n and mask come from cluster 6, about 13 um
+to the west. Three more clusters are within reach of the write tap and
+eight more of the record tap, so the plan does not depend on any one cluster.
+
+The flop's clock pin moves from its cluster's tie net to a clk_div2 leaf net.
+The added pin and branch delay every sink of that leaf, and release 2.0's least
+hold slack is 11.5 ps at FF against the 10 ps goal. The leaf is therefore
+chosen among the clk_div2 leaves with a sink within 10 um of the flop, by the
+least hold slack at FF of the paths that its sinks capture. The slacks are
+those of the order's session on release 2.0's layout before the change, with
+the layout tool's extraction. No buffer is added to the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 20 18
+
+   * - Leaf net
+     - Sinks
+     - Least hold slack at FF
+     - Nearest sink
+   * - clknet_leaf_16_u_clock_reset_u_div2_buffer_clock_out (chosen)
+     - 26
+     - 18.5 ps
+     - 1.0 um
+   * - clknet_leaf_15_u_clock_reset_u_div2_buffer_clock_out
+     - 26
+     - 17.5 ps
+     - 3.5 um
+   * - clknet_leaf_14_u_clock_reset_u_div2_buffer_clock_out
+     - 29
+     - 16.6 ps
+     - 3.4 um
+
+The spares are placed after the chains are stitched, so the new flop is on no
+chain and its output is unknown in scan capture. Its effect is forced to its
+reset value while scan_mode is high by the NOR2 with scan_mode that forms m, so
+the flop puts no unknown into the capture of the record logic or of the read
+data. The chains stay release 2.0's eight with 10,530 flops. In shift mode the
+flop is clocked by scan_clk through the clk_div2 bypass, like every clk_div2
+register.
+
+The order routes 27 nets anew on M1 to M7, 13 new and 14 of release 2.0's
+layout that gain or lose pins. Its sign-off configuration holds the count to
+27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Nets
+     - Role
+   * - uncorrected_mask_next, uncorrected_mask_mask_n
+     - new, the flop's data and output
+   * - uncorrected_mask_write_data_n, _write_set, _keep, _next_n
+     - new, the load logic of the bit
+   * - uncorrected_mask_mask, _mask_far
+     - new, the bit's effect after the scan forcing, and its copy toward the
+       record logic
+   * - uncorrected_mask_read_term_n, _read_other_n, _read_value
+     - new, the read logic
+   * - uncorrected_mask_raise, _raise_n
+     - new, the raise term and its inverse
+   * - _028437_, _028438_
+     - the CTRL write enable and its inverse, each gains a spare input
+   * - net5774, net8546
+     - the reset clear and write data bit 2, each gains a spare input
+   * - _027945_
+     - the CTRL select, gains a spare input
+   * - _033592_
+     - the read value of bit 2, moves from the AO332 to a spare inverter
+   * - _010414_
+     - event_uncorrected's QN, gains the raise gate
+   * - net7178, _013208_
+     - copies of event_uncorrected, lose their 2 and 3 record-side pins
+   * - scan_mode
+     - gains the scan forcing gate
+   * - clknet_leaf_16_u_clock_reset_u_div2_buffer_clock_out
+     - gains the flop's clock pin
+   * - spare_6_low, spare_7_low, spare_26_low
+     - tie nets, lose the inputs of the spares used
+
+Every new path is a timed functional path with no exception. The bit crosses
+from clk_div2 into the record logic on clk_core at one clk_core period, as
+corrected_report_enable does, launched at a clk_div2 edge and captured at the
+next clk_core edge. The distances below add the plan's distances between the
+cells along the path. The setup budgets at SS take 75 ps of uncertainty on
+clk_div2 and 40 ps on clk_core, release 2.0's 20.0 ps of clk_div2 skew and up
+to 80 ps of crossing skew, and about 80 ps of clock to output and 20 ps of
+setup for the spare flop (the kit's slow view at short slews). Each budget is
+the time left for the logic and wires of the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 22 18
+
+   * - Path
+     - Clocks, period
+     - Spares, distance
+     - Setup budget at SS
+     - Setup slack at SS
+   * - AXI4-Lite write pins to the flop
+     - clk_div2, 2.5 ns, input at 55%
+     - NAND2, two NOR2, INV from axi_wdata[2], about 42 um, or two NOR2 and
+       INV from E, about 30 um
+     - about 940 ps after the pin, with 91 ps of neighbour offset
+     - (sign-off run to come)
+   * - flop to flop, the hold term
+     - clk_div2, 2.5 ns
+     - two NOR2, INV, about 32 um
+     - about 2,300 ps
+     - (sign-off run to come)
+   * - flop and CTRL select to axi_rdata[2]
+     - clk_div2, 2.5 ns
+     - NOR2, two NAND2, about 35 um, then the AO332
+     - about 2,300 ps
+     - (sign-off run to come)
+   * - read value of the other registers to axi_rdata[2]
+     - clk_div2, 2.5 ns, and 1.25 ns from the core's read data on clk_core
+     - INV and NAND2 beside the AO332, about 5 um
+     - release 2.0's budget, which now also pays for two cells
+     - (sign-off run to come)
+   * - flop to the record logic
+     - clk_div2 to clk_core, 1.25 ns
+     - NOR2, BUF, NOR2, INV, about 105 um, 70 um of it from cluster 7 to
+       cluster 26
+     - about 1,030 ps, shared with the record logic behind the raise term
+     - (sign-off run to come)
+   * - event_uncorrected to the record logic
+     - clk_core, 1.25 ns
+     - the NOR2, or the NOR2 and INV, of cluster 26, which now drive the
+       record loads
+     - one clk_core period, as in release 2.0
+     - (sign-off run to come)
+
+Hold at FF must keep the release's 10 ps margin. Each new path passes two to
+four spares, and a spare added to a path of release 2.0 only lengthens it. At
+the crossing the clk_div2 register is clocked later than the clk_core
+registers that capture (by 16.9 ps of the means at FF in release 2.0), which
+adds to the hold slack there. The hold that the
+order can lower is that of the paths captured by the chosen leaf's 26 sinks,
+whose clock the new pin delays, which is why the leaf is chosen by that slack.
+
+The order's [frozen] table holds the ports, pins, pin order, outline,
+placement, base layers and clock tree to release 2.0's final layout, and the
+layers V7, M8, V8 and M9, with spare_7_flop exempt from the clock tree and the
+logic left out, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Item
+     - trial_inverter
+     - uncorrected_mask
+   * - ports, pins, pin order, outline
+     - kept
+     - kept
+   * - placement, no cell added, removed, moved or resized
+     - kept
+     - kept
+   * - base layers, with cells, taps and fill
+     - kept
+     - kept
+   * - supply grid on V7 to M9
+     - kept
+     - kept
+   * - clock tree cells and places
+     - kept
+     - kept
+   * - clock sinks
+     - kept
+     - one added, spare_7_flop on the chosen leaf
+   * - logic
+     - kept
+     - changed through 13 spares, proved equal to the patched RTL
+   * - nets routed anew on M1 to M7
+     - 3
+     - 27
+
+Since ports, pins, outline, LEF and SDC are release 2.0's, release 2.1 is a
+drop-in replacement for it. The order's correctness rests on equivalence of its
+routed netlist with the resynthesized patched RTL, on the patched testbench at
+RTL and on that netlist, and on the four-state run, in which the bit is known
+at its reset value. Its timing rests on sign-off in both modes at SS, TT and FF
+with extracted parasitics. On the order's layout check_clocks leaves out only
+the spare flops still tied, so the new flop counts as a clk_div2 register in
+insertion, skew and crossing skew, and check_floorplan holds the spares used to
+the list that the script writes (spares_used.rpt) and every other spare to its
+tie. The configuration keeps release 2.0's ceilings as goals: at most 13.1 mW
+outside the macros, at most 9,180 um2 of cells and at least 10 ps of hold
+slack.
+
+The order's session changed no cell and routed its nets with no violation. Its
+timing after the change still estimates the chosen leaf's wire, since the
+session's extraction predates the new pin, so the sign-off figures decide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Check
+     - Result
+     - Source
+   * - spares used
+     - 13, from clusters 6, 7 and 26
+     - plan report
+   * - nets routed anew
+     - 27 planned, 13 new and 14 existing (goal at most 27)
+     - plan report
+   * - detailed routing of the order's nets
+     - no violation
+     - the order's session
+   * - cells
+     - 60,749 placed, 720 of them spares, 9,020.4 um2, as in release 2.0
+     - the order's session
+   * - least hold slack at FF, before and after the change
+     - 15.0, 15.1 and 15.4 ps on clk_core, clk_div2 and clk_div4, both times
+       (layout tool's extraction)
+     - the order's session
+   * - frozen table, cells added, removed, moved and resized, nets rerouted
+     - (sign-off run to come)
+     - sign-off of the order
+   * - equivalence with the patched RTL
+     - (sign-off run to come)
+     - sign-off of the order
+   * - patched testbench on RTL and netlists, coverage, mutants
+     - (sign-off run to come)
+     - sign-off of the order
+   * - setup slack at SS, the new paths and the least
+     - (sign-off run to come)
+     - sign-off of the order
+   * - hold slack at FF, the new paths, the chosen leaf's sinks and the
+       least
+     - (sign-off run to come)
+     - sign-off of the order
+   * - clk_div2 skew and crossing skew, SS and FF
+     - (sign-off run to come)
+     - check_clocks
+   * - power outside the macros, TT (estimate)
+     - (sign-off run to come)
+     - sign-off of the order
+   * - four-state reset, with the bit known at its reset value
+     - (sign-off run to come)
+     - check_xprop
+   * - scan shift
+     - (sign-off run to come)
+     - check_scan
+   * - spares used against the script's list, other spares on their ties
+     - (sign-off run to come)
+     - check_floorplan
 
 Verification
 ============
