@@ -12,8 +12,11 @@ the clock gating of release 1.1 (specification, *Clock gating*), which a
 reviewer who had no part in it worked through before the RTL. Rows 38 to 42
 are the review of release 2.0's derivative outline (specification,
 *Derivative outline (release 2.0)*), which a reviewer who had no part in it
-worked through before the layout. Test runs are named by their plusargs, and
-``make model`` runs the protocol models.
+worked through before the layout. Rows 43 to 48 are the review of the plan of
+release 2.1's change order (specification, *Uncorrected report mask (release
+2.1)*), which one reviewer who had no part in it worked through before the
+order was written. Test runs are named by their plusargs, and ``make model``
+runs the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +462,87 @@ worked through before the layout. Test runs are named by their plusargs, and
        layout and committed with it. The integration notes give the new
        neighbour arrivals at SS and FF for the chip team to confirm.
      - check_budget in ``make signoff`` on sign-off run 10
+   * - 43
+     - An enable for UNCORRECTED records in CTRL bit 2 with reset value 1
+       breaks release 2.0's software, for which the bit read 0 and ignored
+       writes. A handler that stops CORRECTED records writes CTRL =
+       0x00000001 as a whole word, which now also clears the enable, so
+       every later UNCORRECTED record is lost without notice. CTRL would
+       also read 0x00000006 after reset, not 0x00000002.
+     - high
+     - Bit 2 is uncorrected_report_mask with reset value 0, set to stop the
+       records. CTRL reads 0x00000002 after reset, and a write of 0 to bit
+       2 keeps release 2.0's behaviour.
+     - a check of its own in ``test=errors`` of the order's testbench (CTRL
+       reads 0x00000002 after reset, then a whole-word write of 0x00000001
+       and a double-bit error that must still give its UNCORRECTED record),
+       ``test=registers`` and ``test=reset_div2`` (CTRL at its reset value
+       after rst_core_n and after rst_div2_n alone)
+   * - 44
+     - event_uncorrected is one register whose net drives both the
+       UNCORRECTED counter and the raise term of the record. A mask on that
+       net stops the count too, against the plan, and the order's netlist is
+       then not equal to the patched RTL.
+     - medium
+     - The record tap moves only the record-side loads of event_uncorrected
+       (5 pins on 4 cells) and leaves the counter's cone on it. The script
+       stops unless their cells number the loads of the one gate that joins
+       the event and the mask in the patched synthesis (4).
+     - equivalence of the order's netlist with the patched RTL in sign-off
+       of the order's configuration (sign-off run to come), ``test=errors``
+       of the order's testbench, which counts UNCORRECTED with the mask set
+   * - 45
+     - CTRL bit 2 is a constant 0 in release 2.0, so no CTRL term reaches the
+       logic of axi_rdata[2], and a read tap to be found by query does not
+       exist. A CTRL select decoded from the address takes about ten spares,
+       and the order may need some twenty logic spares in the south band,
+       which the plan did not count.
+     - medium
+     - The read tap ORs the CTRL select ANDed with the bit into the read
+       value of axi_rdata[2], and takes the select from the read logic of
+       CTRL bit 1, so no decode is built. Before the order was written the
+       spares of each tap were counted against the clusters within 30 um,
+       with the distance and setup budget of each new path. The order takes
+       13 spares from clusters 6, 7 and 26.
+     - the specification, *Uncorrected report mask (release 2.1)*, the
+       order's plan report (uncorrected_mask_plan.rpt), setup and hold of the
+       new paths in sign-off of the order's configuration (sign-off run to
+       come)
+   * - 46
+     - Release 2.0's own checks reject or miss the order. check_floorplan
+       wants every spare input on its tie, check_clocks leaves out every
+       spare flop, so the new flop's insertion and crossing skew go
+       unmeasured, and the specification's metal-only order keeps the logic
+       and the clock tree. The new sink also loads a clk_div2 leaf whose
+       sinks may hold release 2.0's least hold slack, 11.5 ps at FF against
+       the 10 ps goal, and no buffer may be added.
+     - medium
+     - check_floorplan holds the spares used to the list that the order's
+       script writes and every other spare to its tie, and check_clocks
+       leaves out only the spare flops still tied. The order's [frozen]
+       table leaves out the logic and exempts the new sink from the clock
+       tree, each with its reason. The leaf is chosen among those within
+       10 um of the flop by its sinks' least hold slack at FF (18.5 ps in
+       the order's session, against 17.5 and 16.6 ps on the other two).
+     - check_floorplan and check_clocks on the order's layout, hold at FF in
+       sign-off of the order's configuration (sign-off run to come)
+   * - 47
+     - The new flop is on no chain, so its output is unknown in scan
+       capture, and so are the raise, priority and queue captures of the
+       record logic wherever event_uncorrected is high, and read data bit 2
+       when CTRL is read.
+     - low
+     - The bit's effect is forced to its reset value while scan_mode is
+       high, by a spare NOR2 of the flop's QN and scan_mode that feeds both
+       the read and the record logic. The chains stay release 2.0's eight
+       with 10,530 flops.
+     - four-state run with scan_mode high and check_scan on the order's
+       layout (sign-off run to come)
+   * - 48
+     - The plan promised a test for the reset value of status_link_fatal,
+       which the specification shows is seen at no pin.
+     - low
+     - No test is promised. It stays an open survivor unless a test at the
+       pins is found.
+     - mutant run of the order's testbench in sign-off of the order's
+       configuration (sign-off run to come)
