@@ -6,7 +6,8 @@ sf_slice is placed 32 times, once for each value of PA[10:6]. The instances are
 identical and have no strap or identity pin, since the home agent routes every
 request to its slice and the slice keeps PA[10:6] in its directory tags. Ports,
 formats, registers and reset behaviour are given in *sf_slice interface*, and
-the floorplan and clock budgets in *sf_slice specification*.
+the floorplan and clock budgets in *sf_slice specification*. Release 2.1
+replaces release 2.0 in place, as given in *Release 2.1*.
 
 Placement
 =========
@@ -470,3 +471,35 @@ slice's outputs in shift mode. Every clock gate opens on scan_en, so shift
 clocks every flop. In functional mode each scan_out bit shows the
 last flop of its chain, so scan_out must be left unused there. The spare
 flops are on no chain.
+
+Release 2.1
+===========
+
+Release 2.1 is a change of function made with the spare cells on release
+2.0's routed layout (*sf_slice specification*, section *Uncorrected report
+mask (release 2.1)*). Its ports, pins, pin order, outline, LEF and SDC are
+release 2.0's, so it is a drop-in replacement for a release 2.0 instance, and
+the chip floorplan, the home agent's abutting pins, the straps over the slice
+and the top's constraints stay as they are for release 2.0. Its sign-off
+holds the views that make builds from its layout (LEF, Liberty, constraints,
+crossing skew report and arrival files) to those committed for release 2.0
+(sign-off run to come).
+
+Software gets CTRL bit 2, uncorrected_report_mask, given in *sf_slice
+interface*, sections *Registers* and *RAS records*. While the bit is set, a
+double-bit error in a set not yet poisoned still poisons the set, counts in
+UNCORRECTED and completes with POISON, but sends no UNCORRECTED record. The
+RAS handler can set it while it clears poisoned sets after a burst of
+double-bit errors or during an error-injection campaign, and then finds the
+masked errors in UNCORRECTED and in the POISON registers. The bit resets to 0
+and is cleared by rst_div2_n alone, like bits 0 and 1, and CTRL still reads
+0x00000002 after reset. Release 2.0 software, which writes whole words to CTRL
+with bit 2 at 0, therefore sees release 2.0's behaviour and every UNCORRECTED
+record.
+
+The bit is held in one functional flop, a spare on a clk_div2 leaf, which is
+on no scan chain because the spares were placed after the chains were
+stitched. Its effect on the record logic and on the read data is forced to
+its reset value while scan_mode is high, so the flop adds no unknown to scan
+capture, and the logic then computes what release 2.0's does. The eight
+chains and their 10,530 flops are release 2.0's, as given in *Scan*.
