@@ -236,8 +236,9 @@ cell_classes: $(BUILD)/final.def scripts/cell_classes.py
 
 # hand-off views, a session for each corner and each mode
 # The slow session also writes the abstract, the netlist and the parasitics.
-# BUILD=build/eco/NAME makes them from a change order's layout.
-VIEWS := $(BUILD)/views
+# VIEW_BUILD=build/eco/NAME makes them from a change order's layout.
+VIEW_BUILD ?= $(BUILD)
+VIEWS := $(VIEW_BUILD)/views
 CORNERS := slow typical fast
 COMMITTED_VIEWS := views
 COMMITTED_FILES := sf_slice.lef $(foreach corner,$(CORNERS),sf_slice_$(corner).lib sf_slice_arrival_$(corner).tcl) \
@@ -245,22 +246,22 @@ COMMITTED_FILES := sf_slice.lef $(foreach corner,$(CORNERS),sf_slice_$(corner).l
 
 views: $(VIEWS)/sf_slice.gds $(VIEWS)/sf_slice.v $(VIEWS)/sf_slice.spef $(addprefix $(VIEWS)/,$(COMMITTED_FILES))
 
-$(VIEWS)/sf_slice_%.lib $(VIEWS)/sf_slice_arrival_%.tcl &: $(BUILD)/final.def flow/views.tcl flow/view_files.tcl flow/clocks.tcl $(SESSION)
-	$(call layout_with,views,$(BUILD),views_$*,VIEW_CORNER=$*)
+$(VIEWS)/sf_slice_%.lib $(VIEWS)/sf_slice_arrival_%.tcl &: $(VIEW_BUILD)/final.def flow/views.tcl flow/view_files.tcl flow/clocks.tcl $(SESSION)
+	$(call layout_with,views,$(VIEW_BUILD),views_$*,VIEW_CORNER=$*)
 
 $(VIEWS)/sf_slice.lef $(VIEWS)/sf_slice.v $(VIEWS)/sf_slice.spef: $(VIEWS)/sf_slice_slow.lib
 	@test -f $@
 
-$(VIEWS)/sf_slice_%.sdc: $(BUILD)/final.def flow/constraints_view.tcl flow/view_files.tcl $(SESSION)
-	$(call layout_with,constraints_view,$(BUILD),constraints_$*,VIEW_MODE=$*)
+$(VIEWS)/sf_slice_%.sdc: $(VIEW_BUILD)/final.def flow/constraints_view.tcl flow/view_files.tcl $(SESSION)
+	$(call layout_with,constraints_view,$(VIEW_BUILD),constraints_$*,VIEW_MODE=$*)
 
-$(VIEWS)/sf_slice.gds: $(BUILD)/final.gds
+$(VIEWS)/sf_slice.gds: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the figures of check_clocks, measured on the final layout
-$(VIEWS)/sf_slice_crossing_skew.rpt: $(BUILD)/final.def scripts/check_clocks.tcl scripts/clock_report.py $(COMMON)
-	$(MAKE) -f checks.mk view_crossing_skew FLOW=$(BUILD)
+$(VIEWS)/sf_slice_crossing_skew.rpt: $(VIEW_BUILD)/final.def scripts/check_clocks.tcl scripts/clock_report.py $(COMMON)
+	$(MAKE) -f checks.mk view_crossing_skew FLOW=$(VIEW_BUILD)
 
 # the views that the repository keeps, copied from the last build
 # The netlist, the parasitics and the GDS stay build outputs.
