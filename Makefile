@@ -1,6 +1,10 @@
 include tools/tools.mk
 
 BUILD := build/flow
+# an order's folder holds only its own layout, never a run of the flow
+ifneq ($(filter build/eco/%,$(BUILD)),)
+$(error BUILD names a change order's folder: make views VIEW_BUILD=$(BUILD) makes its views)
+endif
 TRACKER_ENTRIES ?= 24
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
