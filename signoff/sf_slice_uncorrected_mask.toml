@@ -34,10 +34,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the order's plan: 13 new nets and 14 nets of the layout that gain or lose pins
+# the order's plan: 13 new nets and 15 nets of the layout that gain or lose pins
 [[goal]]
 figure = "nets_rerouted"
-max = 27
+max = 28
 
 # release 2.0's ceilings
 [[goal]]

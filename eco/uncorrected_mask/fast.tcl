@@ -342,9 +342,11 @@ set event_register [find_register {u_core.u_dir.event_uncorrected*}]
 set counter_cells [fanin_cells [find_registers {u_core.u_csr.count_uncorrected*}]]
 set record_loads {}
 set counter_loads 0
+set event_nets {}
 set queue [list [pin_net $event_register QN] 1]
 while {[llength $queue]} {
     set queue [lassign $queue name inverted]
+    lappend event_nets $name $inverted
     foreach iterm [input_loads $name] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
@@ -366,6 +368,9 @@ while {[llength $queue]} {
     }
 }
 set record_cells [lsort -unique [lmap load $record_loads { [lindex $load 0] getName }]]
+if {![llength $record_loads]} {
+    order_fault "event_uncorrected has no record-side load"
+}
 
 # the same count in the resynthesized patched netlist: the loads of the gates
 # that join event_uncorrected and the mask
@@ -476,6 +481,53 @@ if {[llength $record_cells] != [llength $synth_record_cells] || [llength $joins]
     close $plan
     order_fault "[llength $record_cells] record-side loads of event_uncorrected, against [llength $synth_record_cells] in the patched synthesis"
 }
+
+# record count
+# The records raised in a cycle are counted by a tree of full adders, and
+# event_uncorrected, a clk_core register, enters it at the first level. The
+# mask comes from clk_div2 and reaches the record logic some 170 ps later, so
+# the raise term takes the second level's input of the link-failure record,
+# whose inverted term moves to the first level. The count is a sum of one-bit
+# terms, which a full adder takes in any order, so it is unchanged.
+set first_adders [lmap load $record_loads {
+    if {[is_a [lindex $load 0] FA]} { set load } else { continue }
+}]
+if {[llength $first_adders] != 1} {
+    order_fault "event_uncorrected enters [llength $first_adders] full adders of the record count, not one"
+}
+lassign [lindex $first_adders 0] first_adder first_pin first_net first_inverted
+if {!$first_inverted} {
+    order_fault "event_uncorrected enters the record count at its own polarity"
+}
+set second_adders {}
+foreach iterm [input_loads [pin_net $first_adder SN]] {
+    if {[is_a [$iterm getInst] FA]} {
+        lappend second_adders [$iterm getInst]
+    }
+}
+if {[llength $second_adders] != 1} {
+    order_fault "the first adder [$first_adder getName] feeds [llength $second_adders] adders, not one"
+}
+set second_adder [lindex $second_adders 0]
+set link_pin ""
+foreach pin {A B CI} {
+    set name [pin_net $second_adder $pin]
+    set inst [driver $name]
+    if {$inst eq "NULL" || ![is_a $inst INV]} {
+        continue
+    }
+    set sources [lmap source [fanin_sources $name] { plain $source }]
+    if {[llength $sources] == 2 && [lsearch -glob $sources {u_clock_reset.link_reset_start*}] >= 0} {
+        set link_pin $pin
+        set link_term $name
+        set link_term_n [pin_net $inst A]
+        set link_sources $sources
+    }
+}
+if {$link_pin eq ""} {
+    order_fault "the second adder [$second_adder getName] takes no link-failure record term"
+}
+puts $plan "tap count: event_uncorrected enters [$first_adder getName]/$first_pin, the link-failure term $link_term enters [$second_adder getName]/$link_pin ([join $link_sources {, }]), its inverse is $link_term_n"
 
 # scan_mode at its own polarity, nearest to the CTRL registers
 set ctrl_point [mean_point [list $event_enable $corrected_enable]]
@@ -628,27 +680,46 @@ foreach candidate $candidates {
 set leaf [lindex $candidates 0 0]
 puts $plan "leaf chosen $leaf"
 
+# event_uncorrected at its own polarity, nearest to the record logic
+set event ""
+set nearest Inf
+foreach {name inverted} $event_nets {
+    set inst [driver $name]
+    if {!$inverted && [distance [centre $inst] $record_point] < $nearest} {
+        set event $name
+        set nearest [distance [centre $inst] $record_point]
+    }
+}
+if {$event eq ""} {
+    order_fault "event_uncorrected has no net at its own polarity"
+}
+puts $plan "tap event $event: event_uncorrected at its own polarity, [um $nearest] um from the record loads"
+
 # the gates, each placed from the nearest free spare to its tap
 # name, master, tap, inputs, output
-# The read gates go first, since their tap lies on a cluster.
+# The crossing into the record logic has the least slack, so its gates take
+# the nearest spares first: the scan forcing NOR beside the flop, an inverter
+# that drives the wire to the record logic, and one NAND there, which gives
+# the inverted raise term that most record loads take.
+# The gate that holds the bit also loads the flop, so it goes beside it.
 set gates {
+    mask NOR2x1_ASAP7_75t_R write {A mask_n B scan_mode} mask
+    mask_drive INVx1_ASAP7_75t_R write {A mask} mask_far_n
+    raise_n NAND2x1_ASAP7_75t_R record {A event B mask_far_n} raise_n
+    raise INVx1_ASAP7_75t_R record {A raise_n} raise
+    keep NOR2x1_ASAP7_75t_R write {A write_enable B mask_n} keep
     read_term_n NAND2x1_ASAP7_75t_R read {A ctrl_select B mask} read_term_n
     read_other_n INVx1_ASAP7_75t_R read {A read_other} read_other_n
     read_value NAND2x1_ASAP7_75t_R read {A read_other_n B read_term_n} read_value
     write_data_n NAND2x1_ASAP7_75t_R write {A write_data B reset_clear} write_data_n
     write_set NOR2x1_ASAP7_75t_R write {A write_data_n B write_hold} write_set
-    keep NOR2x1_ASAP7_75t_R write {A write_enable B mask_n} keep
     next_n NOR2x1_ASAP7_75t_R write {A write_set B keep} next_n
     next INVx1_ASAP7_75t_R write {A next_n} next
-    mask NOR2x1_ASAP7_75t_R write {A mask_n B scan_mode} mask
-    mask_drive BUFx2_ASAP7_75t_R write {A mask} mask_far
-    raise NOR2x1_ASAP7_75t_R record {A event_n B mask_far} raise
-    raise_n INVx1_ASAP7_75t_R record {A raise} raise_n
 }
 set points [dict create write $flop_point read $read_point record $record_point]
 set taps [dict create write_data $write_data reset_clear $reset_clear write_hold $write_hold \
     write_enable $write_enable scan_mode $scan_net ctrl_select $ctrl_select read_other $read_other \
-    event_n [pin_net $event_register QN]]
+    event $event]
 
 set used [list [list $flop mask_flop]]
 foreach {name master tap inputs output} $gates {
@@ -657,7 +728,7 @@ foreach {name master tap inputs output} $gates {
 
 # the new nets
 set new_nets {}
-foreach name {mask_n next write_data_n write_set keep next_n mask read_term_n read_other_n read_value mask_far raise raise_n} {
+foreach name {mask_n next write_data_n write_set keep next_n mask read_term_n read_other_n read_value mask_far_n raise raise_n} {
     set net [odb::dbNet_create [top_block] ${order}_$name]
     if {$net eq "NULL"} {
         order_fault "net ${order}_$name exists already"
@@ -703,8 +774,13 @@ rewire [$read_select findITerm A2] [dict get $taps read_value]
 rewire [$read_select findITerm A3] [dict get $taps read_value]
 foreach load $record_loads {
     lassign $load inst pin name inverted
+    if {$inst eq $first_adder} {
+        continue
+    }
     rewire [$inst findITerm $pin] [dict get $taps [expr {$inverted ? "raise_n" : "raise"}]]
 }
+rewire [$first_adder findITerm $first_pin] $link_term_n
+rewire [$second_adder findITerm $link_pin] [dict get $taps raise]
 foreach tie [lsort -unique $ties] {
     [net $tie] setDoNotTouch 1
 }
@@ -730,7 +806,7 @@ foreach entry $used {
     lassign $entry inst name
     puts $plan "  $name [$inst getName] [master_of $inst] at [point_um [centre $inst]]"
 }
-set mask_route [distance [centre [lindex [lsearch -inline -index 1 $used mask_drive] 0]] [centre [lindex [lsearch -inline -index 1 $used raise] 0]]]
+set mask_route [distance [centre [lindex [lsearch -inline -index 1 $used mask_drive] 0]] [centre [lindex [lsearch -inline -index 1 $used raise_n] 0]]]
 puts $plan "mask route to the record logic [um $mask_route] um"
 puts $plan "nets planned: [dict size $touched] ([llength $new_nets] new, [expr {[dict size $touched] - [llength $new_nets]}] existing)"
 foreach name [lsort [dict keys $touched]] {
