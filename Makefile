@@ -133,7 +133,7 @@ REPAIR_INPUTS := flow/repair.tcl constraints/shift.sdc $(SESSION)
 KLAYOUT_TECH := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/KLayout/asap7.lyt
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cts route final gds views commit_views eco signoff cell_classes
+.PHONY: cts route final gds views commit_views eco eco_patched signoff cell_classes
 
 cts: $(BUILD)/cts_shift.odb
 route: $(BUILD)/routed.odb
@@ -288,23 +288,35 @@ ECO_SOURCES := Makefile checks.mk design.json constraints flow rtl scripts sim t
 # settings of one session: $(1) order, $(2) corner, $(3) from, $(4) to
 eco_session = ECO_NAME=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_PARASITICS=$(ECO_PARASITICS)
 
-# the patched copy of the sources and its netlist: $(1) order
-# The copy's design file names the patched RTL and testbench for sign-off.
-# The recursive make stands on a line of its own, which make -n runs.
-define eco_sources
+# the patched copy of the sources: $(1) order
+# The copy starts afresh, since a patch that adds a file does not apply twice.
+# Its design file names the patched RTL and testbench for sign-off.
+define eco_patch
+	rm -rf build/eco/$(1)/sources
 	mkdir -p build/eco/$(1)/sources
 	cp -r $(ECO_SOURCES) build/eco/$(1)/sources/
 	@for patch in $(sort $(wildcard eco/$(1)/*.patch)); do \
 	    patch -s -p1 -d build/eco/$(1)/sources < $$patch || { echo "eco $(1): $$patch does not apply"; exit 1; }; \
 	done
+	sed -E 's#"((rtl|sim|tb|tests)/)#"build/eco/$(1)/sources/\1#g' build/eco/$(1)/sources/design.json > build/eco/$(1)/design.json
+endef
+
+# the patched copy and its netlist: $(1) order
+# The recursive make stands on a line of its own, which make -n runs.
+define eco_sources
+	$(call eco_patch,$(1))
 	$(MAKE) -C build/eco/$(1)/sources synth THREADS=$(THREADS)
 	cp build/eco/$(1)/sources/build/flow/synth.v build/eco/$(1)/synth.v
-	sed -E 's#"((rtl|sim|tb|tests)/)#"build/eco/$(1)/sources/\1#g' build/eco/$(1)/sources/design.json > build/eco/$(1)/design.json
 endef
 
 eco:
 	@if [ -z "$(ECO)" ] || [ ! -d eco/$(ECO) ]; then echo "eco: ECO names no folder of eco/"; exit 1; fi
 	$(MAKE) build/eco/$(ECO)/final.gds
+
+# the patched sources alone, for the order's testbench at RTL
+eco_patched:
+	@if [ -z "$(ECO)" ] || [ -z "$(wildcard eco/$(ECO)/*.patch)" ]; then echo "eco_patched: ECO names no folder of eco/ with patches"; exit 1; fi
+	$(call eco_patch,$(ECO))
 
 build/eco/%/eco.sum: $(BUILD)/final.odb $(BUILD)/final.def FORCE
 	@mkdir -p $(@D)
