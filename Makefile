@@ -311,7 +311,7 @@ endef
 
 eco:
 	@if [ -z "$(ECO)" ] || [ ! -d eco/$(ECO) ]; then echo "eco: ECO names no folder of eco/"; exit 1; fi
-	$(MAKE) build/eco/$(ECO)/final.gds
+	$(MAKE) build/eco/$(ECO)/final.gds build/eco/$(ECO)/final.jpg build/eco/$(ECO)/order.png
 
 # the patched sources alone, for the order's testbench at RTL
 eco_patched:
@@ -332,15 +332,29 @@ build/eco/%/final.def: build/eco/%/eco.sum
 	$(if $(wildcard eco/$*/slow.tcl),$(call layout_with,eco,$(@D),eco_slow,$(call eco_session,$*,slow,start,$(if $(wildcard eco/$*/fast.tcl),slow,final))))
 	$(if $(wildcard eco/$*/fast.tcl),$(call layout_with,eco,$(@D),eco_fast,$(call eco_session,$*,fast,$(if $(wildcard eco/$*/slow.tcl),slow,start),final)))
 
-# the released orders, each rebuilt and signed off with its own configuration
-RELEASED_ECOS :=
+# pictures of an order's layout: the routed layout, and the spares and nets
+# of the order over its macros and spare clusters
+build/eco/%/final.jpg: build/eco/%/final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_BUILD=$(@D) $(OPENROAD) flow/final_picture.tcl > $(@D)/logs/final_picture.log 2>&1
+
+build/eco/%/order.png: build/eco/%/final.def flow/eco_picture.py
+	klayout -zz -r flow/eco_picture.py -rd def=$< -rd spares=$(@D)/reports/spares_used.rpt -rd image=$@ \
+	    -rd lefs="$$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)" \
+	    > $(@D)/logs/order_picture.log 2>&1 || { tail -5 $(@D)/logs/order_picture.log; rm -f $@; exit 1; }
+
+# the released orders, each rebuilt with its views and signed off with its
+# own configuration and the project's own checks on its layout
+RELEASED_ECOS := uncorrected_mask
 
 .PHONY: eco_signoff
 eco_signoff: $(addprefix eco_signoff_,$(RELEASED_ECOS))
 
 eco_signoff_%:
 	$(MAKE) eco ECO=$*
-	signoff run signoff/sf_slice_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) views VIEW_BUILD=build/eco/$*
+	signoff run signoff/sf_slice_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run $*" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -f checks.mk order_checks ECO=$* || echo "own checks $*" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ] && grep -q " $*$$" $(SIGNOFF_FAILED); then exit 1; fi
 
 build/eco/%/final.gds: build/eco/%/final.def flow/stream.py
 	klayout -zz -r flow/stream.py -rd def=$< -rd gds=$@ -rd tech=$(KLAYOUT_TECH) \
