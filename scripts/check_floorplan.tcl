@@ -12,6 +12,14 @@ if {[info exists ::env(PLACED_DEF)]} {
     set placed_def $build/placed.def
 }
 
+# The pin channel blockages go before the clock tree, so a routed layout is
+# held to those of the placement that it comes from.
+if {[info exists ::env(CHANNEL_DEF)]} {
+    set channel_def $::env(CHANNEL_DEF)
+} else {
+    set channel_def ""
+}
+
 set faults {}
 proc fault {text} {
     lappend ::faults $text
@@ -167,16 +175,42 @@ foreach row $rows {
         lappend channels [list [lindex $columns $pair 2] [lindex $columns [expr {$pair + 1}] 0] $row [lindex $columns $pair 3]]
     }
 }
-foreach channel $channels {
-    lassign $channel x0 x1 y0 y1
-    set covered 0
+set partial_blockages {}
+if {$channel_def eq ""} {
     foreach blockage [[top_block] getBlockages] {
         set box [$blockage getBBox]
         if {[$blockage getInstance] ne "NULL" || !([$blockage isSoft] || [$blockage getMaxDensity] > 0)} {
             continue
         }
-        if {[microns [$box xMin]] >= $x0 && [microns [$box xMax]] <= $x1 &&
-            [microns [$box yMin]] <= $y0 && [microns [$box yMax]] >= $y1} {
+        lappend partial_blockages [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+    }
+} else {
+    set channel [open $channel_def]
+    set units 0
+    set in_blockages 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+            continue
+        }
+        if {[string match "BLOCKAGES *" $line]} {
+            set in_blockages 1
+        } elseif {[string match "END BLOCKAGES*" $line]} {
+            break
+        } elseif {$in_blockages && [regexp {^\s*- PLACEMENT \+ (SOFT|PARTIAL \S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> kind x0 y0 x1 y1]} {
+            lappend partial_blockages [lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $units} }]
+        }
+    }
+    close $channel
+    if {!$units} {
+        fault "no distance units in $channel_def"
+    }
+}
+foreach channel $channels {
+    lassign $channel x0 x1 y0 y1
+    set covered 0
+    foreach box $partial_blockages {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_x0 >= $x0 && $box_x1 <= $x1 && $box_y0 <= $y0 && $box_y1 >= $y1} {
             set covered 1
         }
     }
@@ -409,8 +443,44 @@ if {$chained != [dict size $scan_flops]} {
     fault "[expr {[dict size $scan_flops] - $chained}] scan flops are in no chain"
 }
 
-# spare cells: the stated set, every input on its cluster's tie cell
+# spares that a change order used, one line each: name, master, role and
+# pin=net for every pin that the order connected
+set used_spares {}
+if {[info exists ::env(SPARES_USED)]} {
+    set spares_used $::env(SPARES_USED)
+    if {![file exists $spares_used]} {
+        fault "no list of used spares $spares_used"
+    } else {
+        set channel [open $spares_used]
+        set lines [split [read $channel] \n]
+        close $channel
+        foreach line $lines {
+            set words [regexp -all -inline {\S+} $line]
+            if {![llength $words]} {
+                continue
+            }
+            set pins {}
+            foreach word [lrange $words 3 end] {
+                if {[regexp {^([^=]+)=(\S+)$} $word -> pin net]} {
+                    dict set pins $pin $net
+                }
+            }
+            if {[llength $words] < 4 || [dict size $pins] != [llength $words] - 3} {
+                fault "unparsed line of $spares_used: $line"
+                continue
+            }
+            dict set used_spares [lindex $words 0] [list [lindex $words 1] $pins]
+        }
+        if {![dict size $used_spares]} {
+            fault "$spares_used lists no spare"
+        }
+    }
+}
+
+# spare cells: the stated set, the used ones on their listed nets and every
+# other input on its cluster's tie cell
 set spares 0
+set used 0
 for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
     foreach {role master} $spare_cells {
         set name ${spare_prefix}${cluster}_$role
@@ -420,8 +490,28 @@ for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
             continue
         }
         incr spares
+        set listed_pins {}
+        if {[dict exists $used_spares $name]} {
+            lassign [dict get $used_spares $name] listed_master listed_pins
+            dict unset used_spares $name
+            incr used
+            if {$listed_master ne $master} {
+                fault "used spare $name is listed as $listed_master, not $master"
+            }
+            dict for {pin listed_net} $listed_pins {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    fault "used spare $name has no pin $pin"
+                    continue
+                }
+                set net [expr {[$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+                if {$net ne $listed_net} {
+                    fault "used spare pin $name/$pin is on $net, listed on $listed_net"
+                }
+            }
+        }
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} {
+            if {![$iterm isInputSignal] || [dict exists $listed_pins [[$iterm getMTerm] getName]]} {
                 continue
             }
             set net [$iterm getNet]
@@ -432,7 +522,13 @@ for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
         }
     }
 }
+foreach name [dict keys $used_spares] {
+    fault "used spare $name is no spare cell of the floorplan"
+}
 puts "spare cells: $spares in $spare_clusters clusters"
+if {[info exists spares_used]} {
+    puts "used spares: $used, as $spares_used lists them"
+}
 
 if {[llength $faults]} {
     puts "check_floorplan: [llength $faults] faults"
