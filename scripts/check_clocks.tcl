@@ -82,7 +82,8 @@ proc clock_pins_of {inst_name} {
 }
 
 # clock sinks: registers and the clock pins of every macro, without the
-# spare flops, whose clock pins are tied low
+# spare flops whose clock pins are still on their cluster's tie cell. A spare
+# flop that a change order clocks is counted as a register of its clock.
 set sinks [all_registers -clock_pins -edge_triggered]
 foreach inst [macros] {
     foreach pin [clock_pins_of [$inst getName]] {
@@ -92,14 +93,32 @@ foreach inst [macros] {
     }
 }
 
+proc tied_spare {inst_name pin} {
+    if {![regexp "^${::spare_prefix}(\\d+)_" $inst_name -> cluster]} {
+        return 0
+    }
+    set iterm [[[top_block] findInst $inst_name] findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [expr {[[[$net getFirstOutput] getInst] getName] eq "${::spare_prefix}${cluster}_tie"}]
+}
+
 set sinks_of {}
 set unclocked {}
 set excluded 0
+set tied_spares 0
+set clocked_spares {}
 foreach pin $sinks {
     set clocks [clock_names $pin]
     set inst [get_full_name [get_cells -of_objects $pin]]
-    if {![llength $clocks] && [string match ${spare_prefix}* $inst]} {
+    if {[tied_spare $inst $pin]} {
+        incr tied_spares
         continue
+    }
+    if {[string match ${spare_prefix}* $inst]} {
+        dict set clocked_spares $inst $pin
     }
     if {[llength $clocks] != 1} {
         lappend unclocked "[get_full_name $pin] ([join $clocks {, }])"
@@ -120,6 +139,7 @@ puts $output "# corner $corner, $parasitics parasitics, nominal delays, from $da
 foreach pin $unclocked {
     puts $output "unclocked $pin"
 }
+puts $output "spares $corner tied $tied_spares"
 
 # insertion delay and skew of each clock
 foreach clock [concat $core_clock $divided_clocks] {
@@ -169,9 +189,17 @@ proc crossing_registers {from to} {
     return [list $launches $captures]
 }
 
+set crossing_spares {}
 foreach clock $divided_clocks {
     lassign [crossing_registers $core_clock $clock] core_launch divided_capture
     lassign [crossing_registers $clock $core_clock] divided_launch core_capture
+    foreach {role registers} [list launch [dict merge $core_launch $divided_launch] capture [dict merge $divided_capture $core_capture]] {
+        dict for {inst pin} $clocked_spares {
+            if {[dict exists $registers [get_full_name $pin]]} {
+                dict lappend crossing_spares $inst "$role:$clock"
+            }
+        }
+    }
     set core_side [dict merge $core_launch $core_capture]
     set divided_side [dict merge $divided_launch $divided_capture]
     if {[dict size $core_side] == 0 || [dict size $divided_side] == 0} {
@@ -182,6 +210,13 @@ foreach clock $divided_clocks {
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         puts $output [format "crossing %s %s %s %d %.1f %.1f %.1f" $corner $clock $side [llength $values] [lindex $values 0] $mean [lindex $values end]]
     }
+}
+
+# spare flops counted as registers, with their crossings
+dict for {inst pin} $clocked_spares {
+    set crossings [expr {[dict exists $crossing_spares $inst] ? [join [dict get $crossing_spares $inst] ,] : "none"}]
+    set clocks [expr {[llength [clock_names $pin]] ? [join [clock_names $pin] ,] : "none"}]
+    puts $output [format "spare %s %s %s %s" $corner $inst $clocks $crossings]
 }
 close $output
 puts "clocks: $corner corner measured from $database into $table"

@@ -11,7 +11,7 @@ CORNERS = ("ss", "ff")
 DIVIDED = ("clk_div2", "clk_div4")
 
 
-def read_table(path, clocks, crossings, notes, problems):
+def read_table(path, clocks, crossings, spares, notes, problems):
     with open(path) as table:
         for number, line in enumerate(table, 1):
             words = line.split()
@@ -25,10 +25,30 @@ def read_table(path, clocks, crossings, notes, problems):
             elif words[0] == "crossing" and len(words) == 8:
                 corner, divided, side = words[1], words[2], words[3]
                 crossings[corner, divided, side] = (int(words[4]), *map(float, words[5:8]))
+            elif words[0] == "spares" and len(words) == 4 and words[2] == "tied" and words[3].isdigit():
+                spares["tied", words[1]] = int(words[3])
+            elif words[0] == "spare" and len(words) == 5:
+                corner, inst = words[1], words[2]
+                spares.setdefault(("clocked", corner), {})[inst] = (words[3], words[4])
             elif words[0] == "unclocked":
                 problems.append(f"clock sink with no single clock: {' '.join(words[1:])}")
             else:
                 problems.append(f"{path}:{number}: unparsed line: {line.strip()}")
+
+
+# flops among the spares that a change order used: name master role pin=net ...
+def used_spare_flops(path, problems):
+    flops = set()
+    with open(path) as used:
+        for number, line in enumerate(used, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) < 4 or not all("=" in word for word in words[3:]):
+                problems.append(f"{path}:{number}: unparsed line: {line.strip()}")
+            elif words[1].startswith("DFF"):
+                flops.add(words[0])
+    return flops
 
 
 # a miss whose key stands in tb/pending is open, not failed
@@ -43,19 +63,26 @@ def listed(key):
 def main():
     arguments = sys.argv[1:]
     target = "-f checks.mk check_clocks"
-    if len(arguments) == 5 and arguments[0] == "--target":
-        target = arguments[1]
+    spares_used = None
+    while len(arguments) > 3 and arguments[0] in ("--target", "--spares"):
+        if arguments[0] == "--target":
+            target = arguments[1]
+        else:
+            spares_used = arguments[1]
         arguments = arguments[2:]
     if len(arguments) != 3:
-        sys.exit("usage: clock_report.py [--target MAKE_TARGET] SS_TABLE FF_TABLE REPORT")
+        sys.exit("usage: clock_report.py [--target MAKE_TARGET] [--spares USED_SPARES] SS_TABLE FF_TABLE REPORT")
     ss_table, ff_table, report_path = arguments
-    clocks, crossings, notes, problems = {}, {}, [], []
-    for path in (ss_table, ff_table):
-        try:
-            read_table(path, clocks, crossings, notes, problems)
-        except OSError as error:
-            print(f"FAIL check_clocks: {error}")
-            return 1
+    clocks, crossings, spares, notes, problems = {}, {}, {}, [], []
+    used_flops = set()
+    try:
+        for path in (ss_table, ff_table):
+            read_table(path, clocks, crossings, spares, notes, problems)
+        if spares_used is not None:
+            used_flops = used_spare_flops(spares_used, problems)
+    except OSError as error:
+        print(f"FAIL check_clocks: {error}")
+        return 1
 
     rows = []
     for corner in CORNERS:
@@ -119,6 +146,38 @@ def main():
         lines.append(f"{'clk_core/' + divided:<20}{corner:<8}{core[0]:>10}{core[2]:>11.1f}{other[0]:>10}{other[2]:>10.1f}"
                      f"{low:>9.1f}{high:>9.1f}{skew:>8.1f}  {verdict}")
     lines.append("")
+
+    # spare flops: those still tied are left out, those clocked are registers
+    spare_rows = []
+    for corner in CORNERS:
+        if ("tied", corner) not in spares:
+            problems.append(f"no count of tied spare flops at {corner}")
+        clocked = spares.get(("clocked", corner), {})
+        for inst in sorted(used_flops - set(clocked)):
+            problems.append(f"spare flop {inst}, which {spares_used} lists, is left out at {corner} as still tied")
+        for inst, (clock, crossing) in sorted(clocked.items()):
+            verdict = "counted"
+            if clock not in ("clk_core",) + DIVIDED:
+                verdict = "MISSED"
+                problems.append(f"spare flop {inst} is off its tie but clocked by {clock} at {corner}")
+            elif spares_used is not None and inst not in used_flops:
+                verdict = "MISSED"
+                problems.append(f"spare flop {inst} is off its tie, but {spares_used} does not list it")
+            spare_rows.append((inst, corner, clock, crossing, verdict))
+    if spare_rows or spares_used is not None:
+        tied = ", ".join(f"{spares.get(('tied', corner), 'none')} at {corner}" for corner in CORNERS)
+        lines += [
+            "Spare flops",
+            "",
+            f"Spare flops whose clock pin is on their cluster's tie are left out ({tied}).",
+            "The others are registers of their clock above, and of the crossings they",
+            "launch or capture.",
+            "",
+            f"{'spare':<20}{'corner':<8}{'clock':<10}{'crossings':<32}  result",
+        ]
+        for inst, corner, clock, crossing, verdict in spare_rows:
+            lines.append(f"{inst:<20}{corner:<8}{clock:<10}{crossing:<32}  {verdict}")
+        lines.append("")
     open_items = []
     if ("ss", "clk_core") in clocks:
         sinks, low, mean, high = clocks["ss", "clk_core"]
