@@ -142,6 +142,7 @@ module xprop_tb #(
   } misses_t;
 
   control_t controls [$];
+  int known_from [string];
 
   function automatic logic value_of(string name);
     case (name)
@@ -164,6 +165,10 @@ module xprop_tb #(
       "axi_rvalid": return axi_rvalid;
       "ras_valid": return ras_valid;
       "scan_out": return ^scan_out;
+`ifdef UNCORRECTED_REPORT_MASK
+      "u_axi.uncorrected_report_mask": return u_slice.u_axi.uncorrected_report_mask;
+      "u_axi.ctrl_uncorrected_report_mask": return u_slice.u_axi.ctrl_uncorrected_report_mask;
+`endif
       default: return 1'bx;
     endcase
   endfunction
@@ -174,6 +179,15 @@ module xprop_tb #(
       return $sformatf("S+%0d", edge_count);
     end
     return $sformatf("R+%0d", edge_count - RESET_CYCLES);
+  endfunction
+
+  // edge from which a control is due known, R unless given
+  function automatic int known_edge(string name);
+    return known_from.exists(name) ? known_from[name] : RESET_CYCLES;
+  endfunction
+
+  function automatic string known_name(string name);
+    return known_edge(name) == RESET_CYCLES ? "R" : edge_name(known_edge(name));
   endfunction
 
   function automatic void miss(ref misses_t misses, input int edge_count);
@@ -220,6 +234,18 @@ module xprop_tb #(
     controls.push_back('{"axi_rvalid", DIV2_CLEARED, DIV2_RUNS});
     controls.push_back('{"ras_valid", DIV4_CLEARED, DIV4_RUNS});
 
+    // registers of a change order inside the slice
+    // A four-state start leaves the divided domains unclocked until the
+    // divider load, so such a register is due known and at its reset value
+    // only from the edge at which its domain runs. Nothing writes it here, so
+    // it keeps that value to the end of the run.
+`ifdef UNCORRECTED_REPORT_MASK
+    controls.push_back('{"u_axi.uncorrected_report_mask", RESET_CYCLES + DIV2_RUNS, RUN_CYCLES + 1});
+    controls.push_back('{"u_axi.ctrl_uncorrected_report_mask", RESET_CYCLES + DIV2_RUNS, RUN_CYCLES + 1});
+    known_from["u_axi.uncorrected_report_mask"] = RESET_CYCLES + DIV2_RUNS;
+    known_from["u_axi.ctrl_uncorrected_report_mask"] = RESET_CYCLES + DIV2_RUNS;
+`endif
+
     unknown = new[controls.size()];
     not_low = new[controls.size()];
     failures = 0;
@@ -234,7 +260,7 @@ module xprop_tb #(
       end
       foreach (controls[i]) begin
         value = value_of(controls[i].name);
-        if (edge_count >= RESET_CYCLES && $isunknown(value)) begin
+        if (edge_count >= known_edge(controls[i].name) && $isunknown(value)) begin
           miss(unknown[i], edge_count);
         end
         if (controls[i].low_from >= 0 && edge_count >= controls[i].low_from
@@ -250,9 +276,10 @@ module xprop_tb #(
 
     foreach (controls[i]) begin
       if (controls[i].low_from >= 0) begin
-        rule = $sformatf("known from R, 0 from S+%0d to R+%0d", controls[i].low_from, controls[i].low_until - 1);
+        rule = $sformatf("known from %s, 0 from %s to R+%0d", known_name(controls[i].name),
+                         edge_name(controls[i].low_from), controls[i].low_until - 1);
       end else begin
-        rule = "known from R";
+        rule = $sformatf("known from %s", known_name(controls[i].name));
       end
       if (unknown[i].count == 0 && not_low[i].count == 0) begin
         $display("%s %s", controls[i].name, rule);
