@@ -27,8 +27,12 @@ check_faults: fault_clocks fault_slvt fault_scan fault_xprop fault_budget fault_
 $(CELL_MODELS): scripts/kit_models.sh
 	@scripts/kit_models.sh $@
 
+# spares that a change order used, held by the clock check on its layout
+SPARES_USED ?= $(wildcard $(FLOW)/reports/spares_used.rpt)
+
 # insertion delay, skew and crossing skew: $(1) database, $(2) folder, $(3) report,
-# $(4) make target named in the report, if not check_clocks
+# $(4) make target named in the report, if not check_clocks, $(5) spares that
+# an order used, if any
 define clock_check
 mkdir -p $(2); \
 rm -f $(2)/ss.txt $(2)/ff.txt $(3); \
@@ -40,7 +44,8 @@ for corner in ss ff; do \
         exit 1; \
     fi; \
 done; \
-$(PYTHON) scripts/clock_report.py $(if $(4),--target "$(4)") $(2)/ss.txt $(2)/ff.txt $(3)
+$(PYTHON) scripts/clock_report.py $(if $(4),--target "$(4)") $(if $(5),--spares $(5)) \
+    $(2)/ss.txt $(2)/ff.txt $(3)
 endef
 
 check_clocks:
@@ -48,7 +53,7 @@ check_clocks:
 	    echo "FAIL check_clocks: neither $(FLOW)/final.odb nor $(FLOW)/cts.odb exists"; \
 	    exit 1; \
 	fi; \
-	$(call clock_check,$(CLOCK_DATABASE),$(CHECKS)/clocks,$(CHECKS)/crossing_skew.rpt)
+	$(call clock_check,$(CLOCK_DATABASE),$(CHECKS)/clocks,$(CHECKS)/crossing_skew.rpt,,$(SPARES_USED))
 
 # the crossing skew report of the hand-off views
 # The views hand over the figures whether or not they meet the limits, which
@@ -61,7 +66,7 @@ view_crossing_skew:
 	    exit 1; \
 	fi; \
 	mkdir -p $(dir $(VIEW_CROSSING_SKEW)); \
-	( $(call clock_check,$(FLOW)/final.odb,$(CHECKS)/view_clocks,$(VIEW_CROSSING_SKEW),views) ) || [ -s $(VIEW_CROSSING_SKEW) ]
+	( $(call clock_check,$(FLOW)/final.odb,$(CHECKS)/view_clocks,$(VIEW_CROSSING_SKEW),views,$(SPARES_USED)) ) || [ -s $(VIEW_CROSSING_SKEW) ]
 
 # port timing at a top that reads only the timing model and constraints/top.sdc,
 # at SS and FF: $(1) folder of the models and arrival files, $(2) folder,
@@ -79,10 +84,11 @@ for corner in ss ff; do \
         exit 1; \
     fi; \
 done; \
-$(PYTHON) scripts/top_report.py signoff/sf_slice.toml $(2)/ss.txt $(2)/ff.txt $(3) $(4)
+$(PYTHON) scripts/top_report.py $(TOP_CONFIG) $(2)/ss.txt $(2)/ff.txt $(3) $(4)
 endef
 
 TOP_VIEWS ?= $(FLOW)/views
+TOP_CONFIG ?= signoff/sf_slice.toml
 
 check_top_timing:
 	@$(call top_timing,$(TOP_VIEWS),$(CHECKS)/top,$(CHECKS)/top_timing.rpt)
@@ -274,7 +280,8 @@ fault_slvt:
 	fi; \
 	echo "PASS fault_slvt: check_slvt fails on 40% SLVT"
 
-# scan shift through every chain: $(1) database, $(2) folder
+# scan shift through every chain: $(1) database, $(2) folder, $(3) layout in
+# DEF whose scan flops the database must keep, if any
 define scan_shift
 mkdir -p $(2); \
 rm -f $(2)/netlist.v $(2)/netlist.v.count; \
@@ -285,6 +292,12 @@ if ! env NETLIST_DATABASE=$(1) NETLIST_FILE=$(2)/netlist.v \
     exit 1; \
 fi; \
 flops=$$(awk '$$1 == "scan_flops" { print $$2 }' $(2)/netlist.v.count); \
+$(if $(3),kept=$$(awk '$$1 == "COMPONENTS" { inside = 1 } $$1 == "END" && $$2 == "COMPONENTS" { exit } \
+    inside && $$1 == "-" && $$3 ~ /^SDF/ { count++ } END { print count + 0 }' $(3)); \
+if [ "$$flops" != "$$kept" ]; then \
+    echo "FAIL check_scan: $(1) has $$flops scan flops and $(3) has $$kept"; \
+    exit 1; \
+fi;) \
 printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv > $(2)/files.f; \
 if ! $(call simulate,$(2)/files.f,scan_shift_tb,$(2)/shift.log,+scan_flops=$$flops) || \
     ! grep -q '^PASS scan shift' $(2)/shift.log; then \
@@ -296,8 +309,10 @@ grep -E '^chain ' $(2)/shift.log; \
 echo "PASS check_scan: $$flops scan flops of $(1) shifted through all eight chains"
 endef
 
+SCAN_KEPT_DEF ?=
+
 check_scan: $(SCAN_DATABASE) $(CELL_MODELS)
-	@$(call scan_shift,$(SCAN_DATABASE),$(CHECKS)/scan)
+	@$(call scan_shift,$(SCAN_DATABASE),$(CHECKS)/scan,$(SCAN_KEPT_DEF))
 
 fault_scan: $(SCAN_DATABASE) $(CELL_MODELS)
 	@rm -rf $(CHECKS)/faults/scan; \
@@ -320,7 +335,8 @@ fault_scan: $(SCAN_DATABASE) $(CELL_MODELS)
 	fi; \
 	echo "PASS fault_scan: check_scan fails on a chain whose scan input is tied high"
 
-# control outputs in and after reset from an all-x start: $(1) RTL folder, $(2) folder
+# control outputs in and after reset from an all-x start: $(1) RTL folder, $(2) folder,
+# $(3) the testbench's switches for registers of a change order
 # every 1-bit output of the top must be in the testbench's list
 define xprop_run
 mkdir -p $(2); \
@@ -336,7 +352,7 @@ for output in $$outputs; do \
     fi; \
 done; \
 { echo $(1)/sf_pkg.sv; ls $(1)/*.sv | grep -v '/sf_pkg\.sv$$'; printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/xprop/xprop_tb.sv; } > $(2)/files.f; \
-if ! $(call simulate,$(2)/files.f,xprop_tb,$(2)/xprop.log,-G TRACKER_ENTRIES=$(TRACKER_ENTRIES)) || \
+if ! $(call simulate,$(2)/files.f,xprop_tb,$(2)/xprop.log,-G TRACKER_ENTRIES=$(TRACKER_ENTRIES) $(addprefix -D ,$(3))) || \
     ! grep -q '^PASS x-propagation' $(2)/xprop.log; then \
     grep -E 'known from|after the' $(2)/xprop.log; \
     echo "FAIL check_xprop: a control output is unknown after reset or off its reset value, see $(2)/xprop.log"; \
@@ -346,8 +362,12 @@ grep 'known from' $(2)/xprop.log; \
 echo "PASS check_xprop: every control output of $(1) is known from R and at its reset value from its clearing"
 endef
 
+# the RTL, and the testbench's switches for registers of a change order
+XPROP_RTL ?= rtl
+XPROP_DEFINES ?=
+
 check_xprop: $(CELL_MODELS)
-	@$(call xprop_run,rtl,$(CHECKS)/xprop)
+	@$(call xprop_run,$(XPROP_RTL),$(CHECKS)/xprop,$(XPROP_DEFINES))
 
 fault_xprop: $(CELL_MODELS)
 	@rm -rf $(CHECKS)/faults/xprop; \
@@ -561,3 +581,151 @@ fault_mutant_proofs: $(MUTANTS)/in/reference.v
 	    exit 1; \
 	fi; \
 	echo "PASS fault_mutant_proofs: both proofs find the mutants once scan_mode is free"
+
+# floorplan and scan targets held against a routed layout, whose pin channel
+# blockages went before its clock tree and are taken from the release's
+# placement: $(1) layout in DEF, $(2) log, $(3) spares that an order used
+FLOORPLAN_START_DEF ?= build/flow/scan.def
+FLOORPLAN_CHANNEL_DEF ?= build/flow/placed.def
+
+define routed_floorplan
+env PLACED_DEF=$(1) START_DEF=$(FLOORPLAN_START_DEF) CHANNEL_DEF=$(FLOORPLAN_CHANNEL_DEF) $(if $(3),SPARES_USED=$(3)) \
+    $(call LAYOUT_SCRIPT,scripts/check_floorplan.tcl,$(2))
+endef
+
+.PHONY: check_routed_floorplan
+check_routed_floorplan:
+	@mkdir -p $(CHECKS); \
+	if ! $(call routed_floorplan,$(FLOW)/final.def,$(CHECKS)/floorplan.log,$(SPARES_USED)); then \
+	    grep -E '^(FAIL|Error|check_floorplan)' $(CHECKS)/floorplan.log | tail -20; \
+	    echo "FAIL check_floorplan: $(FLOW)/final.def, see $(CHECKS)/floorplan.log"; \
+	    exit 1; \
+	fi; \
+	grep -E '^(starting|core|chain|spare|used|OPEN)' $(CHECKS)/floorplan.log; \
+	echo "PASS check_floorplan: $(FLOW)/final.def"
+
+# change orders on the released layout
+# ECO names an order that make has built in build/eco/ECO. order_checks runs
+# every own check on its layout, its patched RTL and its views, with the
+# outputs in the order's checks folder, and order_faults shows each check
+# that an order changes failing on a bad input made from that order.
+ECO ?=
+ORDER := build/eco/$(ECO)
+ORDER_CHECKS := $(ORDER)/checks
+ORDER_FAULTS := $(ORDER_CHECKS)/faults
+ORDER_SPARES := $(ORDER)/reports/spares_used.rpt
+
+# registers of each order that the four-state run checks inside the slice
+ORDER_XPROP_uncorrected_mask := UNCORRECTED_REPORT_MASK
+
+ORDER_SETTINGS = FLOW=$(ORDER) CHECKS=$(ORDER_CHECKS) SPARES_USED=$(ORDER_SPARES) \
+    TOP_VIEWS=$(ORDER)/views TOP_CONFIG=signoff/sf_slice_$(ECO).toml SIGNOFF_OUT=build/signoff/sf_slice-$(ECO) \
+    SCAN_KEPT_DEF=$(ORDER)/start.def XPROP_RTL=$(ORDER)/sources/rtl XPROP_DEFINES="$(ORDER_XPROP_$(ECO))"
+ORDER_CHECK_TARGETS := check_routed_floorplan check_clocks check_slvt check_scan check_xprop check_budget \
+    check_top_timing compare_top_timing
+
+.PHONY: order_built order_checks order_faults fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop
+
+order_built:
+	@if [ -z "$(ECO)" ] || [ ! -f $(ORDER)/final.odb ] || [ ! -f $(ORDER)/final.def ]; then \
+	    echo "FAIL order_checks: ECO names no order with a final layout in build/eco"; \
+	    exit 1; \
+	fi
+
+# The order's netlist is proved against its patched RTL by sign-off alone. The
+# own proof pairs the registers of a placed netlist, and an order has only a
+# routed one, in which the tree's copies of the clock gates and the order's
+# spare flop find no partner in the RTL.
+order_checks: order_built
+	@if ! $(MAKE) -k -f checks.mk $(ORDER_SETTINGS) $(ORDER_CHECK_TARGETS); then \
+	    echo "FAIL order_checks: own checks of $(ORDER) failed"; \
+	    exit 1; \
+	fi; \
+	echo "PASS order_checks: every own check passes on $(ORDER)"
+
+order_faults: fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop
+
+# an unused spare off its tie, and a used one whose inputs differ from the list
+fault_order_floorplan: order_built
+	@rm -rf $(ORDER_FAULTS)/floorplan; \
+	mkdir -p $(ORDER_FAULTS)/floorplan; \
+	for fault in loose swapped; do \
+	    if ! $(PYTHON) tests/faults/spare_fault.py $$fault $(ORDER_SPARES) $(ORDER)/final.def $(ORDER_FAULTS)/floorplan/$$fault.def; then \
+	        echo "FAIL fault_order_floorplan: the $$fault spare could not be made"; \
+	        exit 1; \
+	    fi; \
+	    if $(call routed_floorplan,$(ORDER_FAULTS)/floorplan/$$fault.def,$(ORDER_FAULTS)/floorplan/$$fault.log,$(ORDER_SPARES)); then \
+	        echo "FAIL fault_order_floorplan: check_floorplan passed a $$fault spare"; \
+	        exit 1; \
+	    fi; \
+	    grep '^FAIL' $(ORDER_FAULTS)/floorplan/$$fault.log; \
+	done; \
+	if ! grep -q '^FAIL spare input .* is not tied by its cluster' $(ORDER_FAULTS)/floorplan/loose.log || \
+	    ! grep -q '^FAIL used spare pin .* listed on' $(ORDER_FAULTS)/floorplan/swapped.log; then \
+	    echo "FAIL fault_order_floorplan: check_floorplan failed, but not on the spares"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_order_floorplan: check_floorplan fails on an unused spare off its tie and on a used one off its listed nets"
+
+# the order's list held against its starting layout, on which its spare flop
+# is still tied, so the check leaves it out and must say so
+fault_order_clocks: order_built
+	@rm -rf $(ORDER_FAULTS)/clocks; \
+	mkdir -p $(ORDER_FAULTS)/clocks; \
+	if [ ! -f $(ORDER)/start.odb ]; then \
+	    echo "FAIL fault_order_clocks: $(ORDER)/start.odb does not exist"; \
+	    exit 1; \
+	fi; \
+	if ( $(call clock_check,$(ORDER)/start.odb,$(ORDER_FAULTS)/clocks,$(ORDER_FAULTS)/clocks/crossing_skew.rpt,,$(ORDER_SPARES)) ) \
+	    > $(ORDER_FAULTS)/clocks/check.log 2>&1; then \
+	    echo "FAIL fault_order_clocks: check_clocks passed a used spare flop on its tie"; \
+	    exit 1; \
+	fi; \
+	grep -E '^(clk_div2 |clk_core/clk_div2|spare_|- |FAIL)' $(ORDER_FAULTS)/clocks/check.log; \
+	if ! grep -q '^- spare flop .* is left out at ss as still tied' $(ORDER_FAULTS)/clocks/check.log; then \
+	    echo "FAIL fault_order_clocks: check_clocks failed, but not on the tied spare flop"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_order_clocks: check_clocks fails when a spare flop that the order lists is left out as tied"
+
+# the order's layout held to a release with one scan flop fewer
+fault_order_scan: order_built
+	@rm -rf $(ORDER_FAULTS)/scan; \
+	mkdir -p $(ORDER_FAULTS)/scan; \
+	awk '!done && $$1 == "-" && $$3 ~ /^SDF/ { done = 1; next } { print }' $(ORDER)/start.def > $(ORDER_FAULTS)/scan/short.def; \
+	if ( $(call scan_shift,$(ORDER)/final.odb,$(ORDER_FAULTS)/scan,$(ORDER_FAULTS)/scan/short.def) ) \
+	    > $(ORDER_FAULTS)/scan/check.log 2>&1; then \
+	    echo "FAIL fault_order_scan: check_scan passed a layout with a scan flop more than its release"; \
+	    exit 1; \
+	fi; \
+	cat $(ORDER_FAULTS)/scan/check.log; \
+	if ! grep -q '^FAIL check_scan: .* scan flops and .* has' $(ORDER_FAULTS)/scan/check.log; then \
+	    echo "FAIL fault_order_scan: check_scan failed, but not on the count"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_order_scan: check_scan fails when the scan flops differ from the release's"
+
+# the order's patched RTL with its new register left without reset
+fault_order_xprop: order_built $(CELL_MODELS)
+	@rm -rf $(ORDER_FAULTS)/xprop; \
+	mkdir -p $(ORDER_FAULTS)/xprop; \
+	if [ -z "$(ORDER_XPROP_$(ECO))" ] || [ ! -f tests/faults/$(ECO)_unreset.patch ]; then \
+	    echo "FAIL fault_order_xprop: no register of $(ECO) for the four-state run"; \
+	    exit 1; \
+	fi; \
+	cp -r $(ORDER)/sources/rtl $(ORDER_FAULTS)/xprop/rtl; \
+	if ! patch -s -p1 -d $(ORDER_FAULTS)/xprop < tests/faults/$(ECO)_unreset.patch; then \
+	    echo "FAIL fault_order_xprop: the patch does not apply"; \
+	    exit 1; \
+	fi; \
+	if ( $(call xprop_run,$(ORDER_FAULTS)/xprop/rtl,$(ORDER_FAULTS)/xprop,$(ORDER_XPROP_$(ECO))) ) \
+	    > $(ORDER_FAULTS)/xprop/check.log 2>&1; then \
+	    echo "FAIL fault_order_xprop: check_xprop passed the order's register without reset"; \
+	    exit 1; \
+	fi; \
+	grep -E 'u_axi|FAIL' $(ORDER_FAULTS)/xprop/check.log; \
+	if ! grep -q '^u_axi\..* unknown' $(ORDER_FAULTS)/xprop/check.log; then \
+	    echo "FAIL fault_order_xprop: check_xprop failed, but not on the order's register"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_order_xprop: check_xprop fails on the order's register without reset"
