@@ -22,23 +22,23 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# hand-off views, held to the ones that make views just built
+# hand-off views of release 2.0, held to the ones that make views just built
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release_2.0/*.lef"
 built = "build/flow/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_2.0/*.lib"
 built = "build/flow/views/*.lib"
 
 [[rebuilt]]
-committed = "views/sf_slice_*.sdc"
+committed = "views/release_2.0/sf_slice_*.sdc"
 built = "build/flow/views/sf_slice_*.sdc"
 
 [[rebuilt]]
-committed = "views/sf_slice_crossing_skew.rpt"
+committed = "views/release_2.0/sf_slice_crossing_skew.rpt"
 built = "build/flow/views/sf_slice_crossing_skew.rpt"
 
 [[rebuilt]]
-committed = "views/*.tcl"
+committed = "views/release_2.0/*.tcl"
 built = "build/flow/views/*.tcl"
