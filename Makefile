@@ -244,7 +244,9 @@ cell_classes: $(BUILD)/final.def scripts/cell_classes.py
 VIEW_BUILD ?= $(BUILD)
 VIEWS := $(VIEW_BUILD)/views
 CORNERS := slow typical fast
-COMMITTED_VIEWS := views
+# views/ holds the hand-off of the release, which is the released order's
+# layout, and views/release_2.0 the base layout's
+COMMITTED_VIEWS ?= $(if $(filter build/eco/%,$(VIEW_BUILD)),views,views/release_2.0)
 COMMITTED_FILES := sf_slice.lef $(foreach corner,$(CORNERS),sf_slice_$(corner).lib sf_slice_arrival_$(corner).tcl) \
     sf_slice_func.sdc sf_slice_shift.sdc sf_slice_crossing_skew.rpt
 
