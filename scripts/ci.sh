@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Every landing: function checks of the sign-off command, the flow through
-# placement with its own checks, equivalence of the placed netlist, and the
-# early sign-off on the placed DEF.
+# Every landing: function checks of the sign-off command, the testbench of
+# each change order on its patched sources, the flow through placement with
+# its own checks, equivalence of the placed netlist, and the early sign-off on
+# the placed DEF.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,9 +25,16 @@ step() {
     fi
 }
 
+# a change order: its patches applied to a copy of these sources, and the
+# patched testbench at RTL with the order's own configuration
+order_bench() {
+    make eco_patched ECO="$1" && signoff run "signoff/sf_slice_$1.toml" --only design,bench -j 4 --out "build/ci/$1"
+}
+
 mkdir -p build/ci
 
 step function signoff run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+step "order uncorrected_mask" order_bench uncorrected_mask
 step place make place
 step floorplan make check_floorplan
 step equivalence make -f checks.mk equiv
