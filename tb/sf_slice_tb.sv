@@ -454,9 +454,15 @@ module sf_slice_tb;
       "workload": test_workload();
       "latency": test_latency();
       "random": test_random();
-      "hotset": test_hotset();
+      "hotset": begin
+        test_hotset();
+        test_plru_spacing();
+      end
       "credits": test_credits();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_poison_every_set();
+      end
       "reset_core": test_reset_core();
       "reset_div2": test_reset_div2();
       "reset_div4": test_reset_div4();
@@ -1718,6 +1724,105 @@ module sf_slice_tb;
     drain($sformatf("replay window %0d", offset));
   endtask
 
+  // pseudo-LRU order of every set under back-to-back lookups of that set
+  // The first lookup hits the way that the pseudo-LRU points at, or misses, and a miss of the
+  // same set follows one to four cycles later with lookups of another set in between. Taken from
+  // the bits as they were before the first lookup, the second victim would be another way, both
+  // when the bits come through the bypass and when they come from the set's own registers.
+  int plru_line_index[SETS];
+
+  function automatic longint accept_of(logic [7:0] tag);
+    for (int i = board.accepted_list.size() - 1; i >= 0; i--) begin
+      if (board.accepted_list[i].tag == tag) begin
+        return board.accepted_list[i].accept_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic plru_step(int set, bit hit_first, int spacing);
+    logic [7:0] first_tag;
+    logic [7:0] second_tag;
+    longint distance;
+    int filler_set;
+
+    // each step starts behind the write slot of the step before
+    wait_sent();
+    wait_cycles(6);
+
+    if (hit_first) begin
+      bit found;
+      logic [45:0] line;
+      line = board.sets[set].line_at(plru_victim(board.sets[set].plru, 8'hff), found);
+      if (!found) begin
+        fail($sformatf("set %0d has no line in the way that its pseudo-LRU points at", set));
+        return;
+      end
+      send_tagged(OP_READ_ONCE, 15, line, first_tag);
+    end else begin
+      send_tagged(OP_READ_SHARED, set % AGENTS, pool_line(set, plru_line_index[set]), first_tag);
+      plru_line_index[set]++;
+    end
+    filler_set = (set + SETS / 2) % SETS;
+    for (int k = 1; k < spacing; k++) begin
+      send(OP_READ_ONCE, 15, pool_line(filler_set, 100 + k));
+    end
+    send_tagged(OP_READ_SHARED, (set + 1) % AGENTS, pool_line(set, plru_line_index[set]), second_tag);
+    plru_line_index[set]++;
+    wait_sent();
+    wait_cycles(2);
+
+    distance = accept_of(second_tag) - accept_of(first_tag);
+    note($sformatf("set %0d: first hit %0d, second taken %0d cycles behind", set, hit_first, distance));
+    if (distance != spacing) begin
+      fail($sformatf("set %0d: the second lookup was taken %0d cycles behind the first, not %0d", set, distance, spacing));
+    end
+  endtask
+
+  task automatic test_plru_spacing();
+    int exact_before;
+    int misses;
+    start_up();
+    round_trip_min = 4;
+    round_trip_max = 4;
+    grant_delay_min = 1;
+    grant_delay_max = 1;
+    ack_delay_max = 0;
+    credit_delay_max = 0;
+
+    // eight shared lines in every set, in way order
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        send(OP_READ_SHARED, (set + way) % AGENTS, pool_line(set, way));
+      end
+    end
+    drain("pseudo-LRU spacing fill");
+    for (int set = 0; set < SETS; set++) begin
+      plru_line_index[set] = WAYS;
+    end
+
+    // Four cycles apart the second lookup takes the bits from the set's registers, and one to
+    // three apart from the bypass. A miss taken four cycles behind a miss enters I1 a cycle
+    // later, after the first one's write slot.
+    exact_before = board.exact_victims;
+    misses = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int set = 0; set < SETS; set++) begin
+        bit hit_first;
+        int spacing;
+        hit_first = pass % 2 == 0;
+        spacing = (pass < 2) ? 4 : 1 + ((pass == 2) ? set : set / 3) % 3;
+        plru_step(set, hit_first, spacing);
+        misses += hit_first ? 1 : 2;
+      end
+      drain($sformatf("pseudo-LRU spacing pass %0d", pass));
+    end
+    if (board.exact_victims - exact_before != misses) begin
+      fail($sformatf("the model named %0d of the %0d victims of the pseudo-LRU spacing steps", board.exact_victims - exact_before, misses));
+    end
+    check_registers("pseudo-LRU spacing");
+  endtask
+
   // credits withheld on one port while the others flow
   task automatic test_credits();
     logic [45:0] lines[$];
@@ -1857,6 +1962,53 @@ module sf_slice_tb;
     random_traffic(lines, 100, 0);
     drain("credits after overflow");
     check_registers("credits");
+  endtask
+
+  // a queued request taken and completed
+  task automatic wait_completed(logic [7:0] tag, string where);
+    int waited;
+    wait_sent();
+    waited = 0;
+    while (!tag_completed(tag)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: tag %0d did not complete", where, tag));
+        return;
+      end
+    end
+  endtask
+
+  // poison and clear of every set in turn
+  // One set at a time is poisoned, so its POISON word shows that set alone. The eight sets one
+  // address bit away are looked up while it is poisoned, and the set itself after its clear.
+  task automatic test_poison_every_set();
+    logic [31:0] value;
+    logic [7:0] tag;
+    start_up();
+    write_ctrl(1, 1);
+    for (int set = 0; set < SETS; set++) begin
+      // two flips in the first line of the set, found by the next lookup
+      inject(set % 64, 1);
+      send_tagged(OP_READ_SHARED, set % AGENTS, pool_line(set, 0), tag);
+      wait_completed(tag, "poison write");
+      send_tagged(OP_READ_SHARED, (set + 1) % AGENTS, pool_line(set, 1), tag);
+      wait_completed(tag, "poisoning lookup");
+
+      // the neighbours are not poisoned
+      for (int b = 0; b < SET_BITS; b++) begin
+        send(OP_READ_ONCE, 14, pool_line(set ^ (1 << b), 2));
+      end
+      axi_read(12'(ADDR_POISON_BASE + 4 * (set / 32)), board.poison_word(set / 32), '1, 2'b00, value);
+
+      // cleared, the set completes normally again
+      board.flush_set(set);
+      axi_write(ADDR_POISON_CLEAR, 32'(set), 4'hf, 2'b00);
+      board.clear_poison(set);
+      send(OP_READ_ONCE, 15, pool_line(set, 0));
+    end
+    drain("poison of every set");
+    check_registers("poison of every set");
   endtask
 
   // error injection, poison and its clearing
