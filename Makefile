@@ -355,6 +355,7 @@ eco_signoff_%:
 	$(MAKE) eco ECO=$*
 	$(MAKE) views VIEW_BUILD=build/eco/$*
 	signoff run signoff/sf_slice_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run $*" >> $(SIGNOFF_FAILED)
+	$(MAKE) -f checks.mk order_paths ECO=$* || echo "order paths $*" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k -f checks.mk order_checks ECO=$* || echo "own checks $*" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ] && grep -q " $*$$" $(SIGNOFF_FAILED); then exit 1; fi
 

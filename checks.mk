@@ -729,3 +729,23 @@ fault_order_xprop: order_built $(CELL_MODELS)
 	    exit 1; \
 	fi; \
 	echo "PASS fault_order_xprop: check_xprop fails on the order's register without reset"
+
+# worst setup and hold slack through every spare that an order used, on the
+# layout and the parasitics of its sign-off run, for the run records
+ORDER_SIGNOFF_OUT = build/signoff/sf_slice-$(ECO)
+
+.PHONY: order_paths
+order_paths: order_built
+	@mkdir -p $(ORDER_CHECKS)/paths; \
+	for corner in ss tt ff; do \
+	    rm -f $(ORDER_CHECKS)/paths/$$corner.rpt; \
+	    if ! env ORDER_DATABASE=$(ORDER_SIGNOFF_OUT)/layout/final.odb ORDER_CORNER=$$corner \
+	        ORDER_SPEF=$(ORDER_SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef ORDER_SPARES=$(ORDER_SPARES) \
+	        ORDER_REPORT=$(ORDER_CHECKS)/paths/$$corner.rpt \
+	        $(call SIGNOFF_TIMING_SCRIPT,scripts/order_paths.tcl,$(ORDER_CHECKS)/paths/$$corner.log); then \
+	        tail -5 $(ORDER_CHECKS)/paths/$$corner.log; \
+	        echo "FAIL order_paths: the $$corner timing of $(ORDER_SIGNOFF_OUT) did not finish"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	cat $(ORDER_CHECKS)/paths/ss.rpt $(ORDER_CHECKS)/paths/tt.rpt $(ORDER_CHECKS)/paths/ff.rpt
