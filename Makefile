@@ -258,8 +258,17 @@ $(VIEWS)/sf_slice_%.lib $(VIEWS)/sf_slice_arrival_%.tcl &: $(VIEW_BUILD)/final.d
 $(VIEWS)/sf_slice.lef $(VIEWS)/sf_slice.v $(VIEWS)/sf_slice.spef: $(VIEWS)/sf_slice_slow.lib
 	@test -f $@
 
+# A change order keeps the release's ports and their constraints, so its
+# views take the release's SDC as it stands. Written afresh, it would name
+# another reference register, whose arrival is as near the clock's mean.
+ifneq ($(filter build/eco/%,$(VIEW_BUILD)),)
+$(VIEWS)/sf_slice_%.sdc: $(BUILD)/views/sf_slice_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+else
 $(VIEWS)/sf_slice_%.sdc: $(VIEW_BUILD)/final.def flow/constraints_view.tcl flow/view_files.tcl $(SESSION)
 	$(call layout_with,constraints_view,$(VIEW_BUILD),constraints_$*,VIEW_MODE=$*)
+endif
 
 $(VIEWS)/sf_slice.gds: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(@D)
