@@ -1517,14 +1517,24 @@ of release 2.0's final layout, as the order's plan report
      - pins A2 and A3 of the AO332 that loads axi_rdata[2], whose A1 must be
        read_fetch. The value must have no other load.
      - _033592_
-   * - event_uncorrected
-     - QN of the register u_core.u_dir.event_uncorrected
-     - _010414_
    * - record loads
-     - the loads of event_uncorrected, followed through buffers and
-       inverters with their polarity, less every load in the fan-in of the
-       UNCORRECTED counter's registers
+     - the loads of event_uncorrected, followed from the register's QN
+       through buffers and inverters with their polarity, less every load in
+       the fan-in of the UNCORRECTED counter's registers
      - net7178 (2 pins), _013208_ (3 pins, inverted)
+   * - event_uncorrected, true copy
+     - of the nets that carry event_uncorrected at its own polarity, the one
+       whose driver lies nearest the centre of the record loads (an inverter
+       on the register's QN, 45.8 um away)
+     - net7178
+   * - record count
+     - the one full adder among the record loads (_057251_, carry input),
+       which must take the event inverted, the one adder that its sum output
+       feeds (_065417_), and the input of that adder driven by an inverter
+       whose fan-in is exactly the registers u_clock_reset.link_reset_start
+       and u_core.u_tracker.link_fatal. That input carries the link-failure
+       record term, and the inverter's input is the term's inverse.
+     - _013748_ on _065417_ CI, its inverse _013747_
    * - scan_mode
      - of the 4 nets that carry scan_mode at its own polarity, the one with a
        load nearest the CTRL registers, which is the port's own net
@@ -1555,6 +1565,34 @@ the resynthesized patched netlist one gate joins event_uncorrected and the
 mask, and it has 4 loads. The script stops unless it finds exactly one such
 gate and its loads number the cells that the tap moves.
 
+The records raised in a cycle are counted by a tree of full adders, and the
+count less the record queued is registered as the cycle's drops for RAS_DROPPED
+(u_core.u_csr.dropped_registered). In release 2.0 event_uncorrected enters that
+tree at the first level, on the carry input of _057251_. The mask is launched
+from clk_div2, whose leaves arrive about 345 ps after the clock pin at SS
+against about 300 ps for clk_core, and it crosses 70 um of the die to the
+record logic, so it reaches that input some 170 ps after the event. A raise
+term on that input, built with a buffer on the wire and a NOR2 at the record
+logic, misses setup at SS by 92 ps in sign-off, on the path from spare_7_flop
+through the scan forcing gate, the buffer, the raise term and the adder's carry
+input to dropped_registered[4]. The raise term therefore takes the carry input
+of the second-level adder _065417_, which in release 2.0 takes the link-failure
+record term (raised while link_reset_start is set and link_fatal is clear), and
+that term moves to the first-level input. The first level takes its terms
+inverted, so the term enters there as its inverse (_013747_). The count is a
+sum of one-bit terms of equal weight, which a full adder takes in any order, so
+the count is unchanged, and the equivalence proof of the order's netlist with
+the patched RTL covers the swap. The raise term then passes one adder fewer,
+and the crossing meets setup at SS with 74.2 ps of slack.
+
+For the same reason the spares nearest the flop go to the crossing, and no
+buffer is used on it. The scan forcing NOR2 (mask) and an INVx1 (mask_drive)
+that drives the wire to the record logic stand beside the flop in cluster 7.
+At the record logic one NAND2 (raise_n) forms the inverted raise term, which
+the two inverted record loads take, and an INV (raise) gives the raise term to
+the two true loads and the second-level adder input. The gate that holds the
+bit (keep) also takes the flop's output, so it stands beside the flop as well.
+
 The spare flop (DFFHQNx1) has neither reset nor enable and only an inverted
 output. It holds the bit b, so that its QN gives !b, which is the input that
 the NOR2 gates of the hold term and of the scan forcing need. With E the write
@@ -1566,79 +1604,94 @@ loads::
 so a CTRL write with byte 0 strobed loads w, the reset loads 0 because E is
 high in reset, and every other edge keeps b. The bit's effect is
 ``m = b & !s``. The read value v of bit 2 becomes ``v | select & m``, and the
-raise term of UNCORRECTED becomes ``event & !m``. The outputs below are the
-new nets, whose names in the layout carry the prefix uncorrected_mask\_.
+raise term of UNCORRECTED becomes ``event & !m``, formed at the record logic
+from the event's true copy and the inverse of m that the wire carries. The
+outputs below are the new nets, whose names in the layout carry the prefix
+uncorrected_mask\_. The cluster of each spare is the number in its name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 18 48
+   :widths: 14 18 12 16 40
 
-   * - Spare
+   * - Role
+     - Spare
      - Cell
      - Output
      - Function
-   * - spare_7_flop
+   * - mask_flop
+     - spare_7_flop
      - DFFHQNx1
      - mask_n
      - !b, with next on D and the clock from the clk_div2 leaf
-   * - spare_6_nand1
-     - NAND2x1
-     - write_data_n
-     - !(w & !r), from write data bit 2 and the reset clear
-   * - spare_7_nor0
-     - NOR2x1
-     - write_set
-     - E & !r & w, from write_data_n and the inverted write enable
-   * - spare_7_nor1
-     - NOR2x1
-     - keep
-     - !E & b, from E and mask_n
-   * - spare_6_nor1
-     - NOR2x1
-     - next_n
-     - !(write_set | keep)
-   * - spare_7_inv0
-     - INVx1
-     - next
-     - write_set | keep, to the flop's D
-   * - spare_6_nor0
+   * - mask
+     - spare_7_nor0
      - NOR2x1
      - mask
-     - b & !s, which is m, from mask_n and scan_mode
-   * - spare_7_buf0
-     - BUFx2
-     - mask_far
-     - m, driven toward the record logic
-   * - spare_7_nand1
+     - ``b & !s``, which is m, from mask_n and scan_mode
+   * - mask_drive
+     - spare_7_inv0
+     - INVx1
+     - mask_far_n
+     - !m, driven to the record logic
+   * - raise_n
+     - spare_26_nand0
+     - NAND2x1
+     - raise_n
+     - ``!(event & !m)``, from net7178 and mask_far_n, to the inverted record
+       loads
+   * - raise
+     - spare_26_inv0
+     - INVx1
+     - raise
+     - ``event & !m``, to the true record loads and the carry input of the
+       second-level adder
+   * - keep
+     - spare_7_nor1
+     - NOR2x1
+     - keep
+     - ``!E & b``, from E and mask_n
+   * - read_term_n
+     - spare_7_nand1
      - NAND2x1
      - read_term_n
-     - !(select & m)
-   * - spare_7_inv1
+     - ``!(select & m)``
+   * - read_other_n
+     - spare_7_inv1
      - INVx1
      - read_other_n
      - !v
-   * - spare_7_nand0
+   * - read_value
+     - spare_7_nand0
      - NAND2x1
      - read_value
-     - v | select & m, to A2 and A3 of the AO332 of axi_rdata[2]
-   * - spare_26_nor0
+     - ``v | select & m``, to A2 and A3 of the AO332 of axi_rdata[2]
+   * - write_data_n
+     - spare_6_nand1
+     - NAND2x1
+     - write_data_n
+     - ``!(w & !r)``, from write data bit 2 and the reset clear
+   * - write_set
+     - spare_6_nor1
      - NOR2x1
-     - raise
-     - event & !m, from event_uncorrected's QN and mask_far, to the true
-       loads
-   * - spare_26_inv0
+     - write_set
+     - ``E & !r & w``, from write_data_n and the inverted write enable
+   * - next_n
+     - spare_6_nor0
+     - NOR2x1
+     - next_n
+     - ``!(write_set | keep)``
+   * - next
+     - spare_6_inv1
      - INVx1
-     - raise_n
-     - !(event & !m), to the inverted loads
+     - next
+     - ``write_set | keep``, to the flop's D
 
 Before the order is written, the spares that each tap needs are counted
 against the clusters within reach of it. A cluster is within reach when a free
 spare of it lies within 30 um of the tap's point, measured along x and y
 between cell centres. The write tap's point is the centre of the CTRL bit 0
 and bit 1 registers, the read tap's is the AO332 of axi_rdata[2], and the
-record tap's is the centre of the record loads. Each gate takes the nearest
-free spare of its cell, the write gates measured from the flop. The read gates
-take theirs first, since their tap lies on cluster 7.
+record tap's is the centre of the record loads.
 
 .. list-table::
    :header-rows: 1
@@ -1648,9 +1701,9 @@ take theirs first, since their tap lies on cluster 7.
      - Point (um)
      - Spares needed
      - Clusters within reach, with distance
-   * - write, with the flop and the scan forcing
+   * - write, with the flop, the scan forcing and the drive
      - 121.8, 6.6
-     - flop, NAND2, four NOR2, INV, BUF
+     - flop, NAND2, four NOR2, two INV
      - 7 (4.4 um), 6 (11.7 um), 15 (17.9 um), 8 (18.9 um), 16 (24.7 um)
    * - read
      - 126.6, 7.7
@@ -1659,16 +1712,22 @@ take theirs first, since their tap lies on cluster 7.
        9 (27.6 um), 16 (28.4 um)
    * - record
      - 165.1, 38.5
-     - NOR2, INV
+     - NAND2, INV
      - 26 (5.2 um), 25 (12.3 um), 28 (12.8 um), 12 (18.9 um), 27 (19.6 um),
        29 (20.0 um), 13 (25.6 um), 24 (26.5 um), 36 (26.8 um)
 
-A cluster holds one flop and two each of NAND2, NOR2, INV and BUF. The order
-uses 13 of the 720 spares: eight of cluster 7 (all but buf1), three of cluster
-6 and two of cluster 26. The write tap needs four NOR2, so cluster 7's two go
-to write_set and keep, and next_n and mask come from cluster 6, about 13 um
-to the west. Three more clusters are within reach of the write tap and
-eight more of the record tap, so the plan does not depend on any one cluster.
+A cluster holds one flop and two each of NAND2, NOR2, INV and BUF. The flop is
+the free spare flop nearest the write tap's point. Each gate then takes the
+nearest free spare of its cell, the write gates measured from the flop, in
+this order: the crossing's four gates, keep, the three read gates, and the
+rest of the write logic. The order uses 13 of the 720 spares and no BUF:
+seven of cluster 7 (the flop and both of its NAND2, NOR2 and INV), four of
+cluster 6 (nand1, nor0, nor1 and inv1) and two of cluster 26 (nand0 and
+inv0). Cluster 7 has no free NAND2, NOR2 or INV left for write_data_n,
+write_set, next_n and next, so they come from cluster 6, about 12 um west of
+the flop. The wire from mask_drive to raise_n is 70.1 um long. Three more
+clusters are within reach of the write tap and eight more of the record tap,
+so the plan does not depend on any one cluster.
 
 The flop's clock pin moves from its cluster's tie net to a clk_div2 leaf net.
 The added pin and branch delay every sink of that leaf, and release 2.0's least
@@ -1707,9 +1766,9 @@ data. The chains stay release 2.0's eight with 10,530 flops. In shift mode the
 flop is clocked by scan_clk through the clk_div2 bypass, like every clk_div2
 register.
 
-The order routes 27 nets anew on M1 to M7, 13 new and 14 of release 2.0's
+The order routes 28 nets anew on M1 to M7, 13 new and 15 of release 2.0's
 layout that gain or lose pins. Its sign-off configuration holds the count to
-27.
+28.
 
 .. list-table::
    :header-rows: 1
@@ -1717,17 +1776,17 @@ layout that gain or lose pins. Its sign-off configuration holds the count to
 
    * - Nets
      - Role
-   * - uncorrected_mask_next, uncorrected_mask_mask_n
+   * - uncorrected_mask_next, _mask_n
      - new, the flop's data and output
    * - uncorrected_mask_write_data_n, _write_set, _keep, _next_n
      - new, the load logic of the bit
-   * - uncorrected_mask_mask, _mask_far
-     - new, the bit's effect after the scan forcing, and its copy toward the
-       record logic
+   * - uncorrected_mask_mask, _mask_far_n
+     - new, the bit's effect after the scan forcing, and its inverse driven to
+       the record logic
    * - uncorrected_mask_read_term_n, _read_other_n, _read_value
      - new, the read logic
-   * - uncorrected_mask_raise, _raise_n
-     - new, the raise term and its inverse
+   * - uncorrected_mask_raise_n, _raise
+     - new, the inverted raise term and the raise term
    * - _028437_, _028438_
      - the CTRL write enable and its inverse, each gains a spare input
    * - net5774, net8546
@@ -1736,10 +1795,18 @@ layout that gain or lose pins. Its sign-off configuration holds the count to
      - the CTRL select, gains a spare input
    * - _033592_
      - the read value of bit 2, moves from the AO332 to a spare inverter
-   * - _010414_
-     - event_uncorrected's QN, gains the raise gate
-   * - net7178, _013208_
-     - copies of event_uncorrected, lose their 2 and 3 record-side pins
+   * - net7178
+     - the true copy of event_uncorrected, loses its 2 record-side pins and
+       gains raise_n
+   * - _013208_
+     - the inverted copy of event_uncorrected, loses its 3 record-side pins,
+       the first-level adder input among them, and is left with its driver
+       alone
+   * - _013748_
+     - the link-failure record term, loses the second-level adder input
+   * - _013747_
+     - the inverse of the link-failure record term, gains the first-level
+       adder input
    * - scan_mode
      - gains the scan forcing gate
    * - clknet_leaf_16_u_clock_reset_u_div2_buffer_clock_out
@@ -1755,7 +1822,10 @@ cells along the path. The setup budgets at SS take 75 ps of uncertainty on
 clk_div2 and 40 ps on clk_core, release 2.0's 20.0 ps of clk_div2 skew and up
 to 80 ps of crossing skew, and about 80 ps of clock to output and 20 ps of
 setup for the spare flop (the kit's slow view at short slews). Each budget is
-the time left for the logic and wires of the path.
+the time left for the logic and wires of the path. The slack is the least
+through the path's spares on the sign-off layout and parasitics (``make -f
+checks.mk order_paths``), so a spare that two paths share gives the lesser of
+their slacks.
 
 .. list-table::
    :header-rows: 1
@@ -1768,45 +1838,47 @@ the time left for the logic and wires of the path.
      - Setup slack at SS
    * - AXI4-Lite write pins to the flop
      - clk_div2, 2.5 ns, input at 55%
-     - NAND2, two NOR2, INV from axi_wdata[2], about 42 um, or two NOR2 and
-       INV from E, about 30 um
+     - NAND2, two NOR2, INV from axi_wdata[2], about 25 um, or NOR2 (keep),
+       NOR2, INV from E, about 42 um
      - about 940 ps after the pin, with 91 ps of neighbour offset
-     - (sign-off run to come)
+     - 568.3 ps
    * - flop to flop, the hold term
      - clk_div2, 2.5 ns
      - two NOR2, INV, about 32 um
      - about 2,300 ps
-     - (sign-off run to come)
+     - 613.6 ps, through keep, which the write enable's paths share
    * - flop and CTRL select to axi_rdata[2]
      - clk_div2, 2.5 ns
-     - NOR2, two NAND2, about 35 um, then the AO332
+     - NOR2, two NAND2, about 8 um, then the AO332
      - about 2,300 ps
-     - (sign-off run to come)
+     - 1,982.7 ps, through read_term_n
    * - read value of the other registers to axi_rdata[2]
      - clk_div2, 2.5 ns, and 1.25 ns from the core's read data on clk_core
      - INV and NAND2 beside the AO332, about 5 um
      - release 2.0's budget, which now also pays for two cells
-     - (sign-off run to come)
+     - 831.3 ps
    * - flop to the record logic
      - clk_div2 to clk_core, 1.25 ns
-     - NOR2, BUF, NOR2, INV, about 105 um, 70 um of it from cluster 7 to
+     - NOR2, INV, NAND2, INV, about 80 um, 70 um of it from cluster 7 to
        cluster 26
      - about 1,030 ps, shared with the record logic behind the raise term
-     - (sign-off run to come)
+     - 74.2 ps
    * - event_uncorrected to the record logic
      - clk_core, 1.25 ns
-     - the NOR2, or the NOR2 and INV, of cluster 26, which now drive the
-       record loads
+     - the NAND2, or the NAND2 and INV, of cluster 26 on net7178, which now
+       drive the record loads
      - one clk_core period, as in release 2.0
-     - (sign-off run to come)
+     - 74.2 ps, through the crossing's gates
 
 Hold at FF must keep the release's 10 ps margin. Each new path passes two to
 four spares, and a spare added to a path of release 2.0 only lengthens it. At
 the crossing the clk_div2 register is clocked later than the clk_core
 registers that capture (by 16.9 ps of the means at FF in release 2.0), which
-adds to the hold slack there. The hold that the
-order can lower is that of the paths captured by the chosen leaf's 26 sinks,
-whose clock the new pin delays, which is why the leaf is chosen by that slack.
+adds to the hold slack there. The hold that the order can lower is that of the
+paths captured by the chosen leaf's 26 sinks, whose clock the new pin delays,
+which is why the leaf is chosen by that slack. On the order's layout the least
+hold slack through its spares is 54.1 ps at FF, and the least of the design is
+13.7 ps at FF in func.
 
 The order's [frozen] table holds the ports, pins, pin order, outline,
 placement, base layers and clock tree to release 2.0's final layout, and the
@@ -1843,7 +1915,7 @@ logic left out, each with its reason.
      - changed through 13 spares, proved equal to the patched RTL
    * - nets routed anew on M1 to M7
      - 3
-     - 27
+     - 28
 
 Since ports, pins, outline, LEF and SDC are release 2.0's, release 2.1 is a
 drop-in replacement for it. The order's correctness rests on equivalence of its
@@ -1862,6 +1934,15 @@ The order's session changed no cell and routed its nets with no violation. Its
 timing after the change still estimates the chosen leaf's wire, since the
 session's extraction predates the new pin, so the sign-off figures decide.
 
+Sign-off's logic and timing checks were run on the order's layout with
+its configuration (``--only logic,timing``), and every item passed. The
+project's own checks were run with ``make -f checks.mk order_checks
+ECO=uncorrected_mask`` and ``order_paths``, and all passed. The patched
+testbench's figures are those of the sign-off command's function checks on
+the patched RTL. The whole sign-off of the order's configuration, which adds
+the gate-level runs, power, IR drop, DRC and LVS and gives the verdict, is
+still to be run.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 44 22
@@ -1873,7 +1954,7 @@ session's extraction predates the new pin, so the sign-off figures decide.
      - 13, from clusters 6, 7 and 26
      - plan report
    * - nets routed anew
-     - 27 planned, 13 new and 14 existing (goal at most 27)
+     - 28 planned, 13 new and 15 existing (goal at most 28)
      - plan report
    * - detailed routing of the order's nets
      - no violation
@@ -1882,40 +1963,129 @@ session's extraction predates the new pin, so the sign-off figures decide.
      - 60,749 placed, 720 of them spares, 9,020.4 um2, as in release 2.0
      - the order's session
    * - least hold slack at FF, before and after the change
-     - 15.0, 15.1 and 15.4 ps on clk_core, clk_div2 and clk_div4, both times
-       (layout tool's extraction)
+     - 15.0, 15.1 and 15.4 ps on clk_core, clk_div2 and clk_div4 before,
+       15.0, 15.2 and 15.4 ps after (layout tool's extraction)
      - the order's session
-   * - frozen table, cells added, removed, moved and resized, nets rerouted
+   * - frozen table
+     - 12 of 12 items kept, with the one clock-tree exception
+       (spare_7_flop)
+     - sign-off, logic
+   * - equivalence of the final netlist with the patched synthesis
+     - 6 of 6 items pass
+     - sign-off, logic
+   * - final netlist against the patched RTL
+     - 7 of 7 items pass
+     - sign-off, logic
+   * - crossings, clocks, SDC, exceptions, constrained paths
+     - pass
+     - sign-off, logic and timing
+   * - setup slack at SS
+     - 42.1 ps, on release 2.0's worst path (ha_cpl_ready to entry_state),
+       and 74.2 ps through the order's spares (the crossing)
+     - sign-off, timing, and order_paths
+   * - hold slack
+     - 13.7 ps at FF in func and 13.2 ps in shift, 24.6 ps at TT, and 54.1
+       ps at FF through the order's spares
+     - sign-off, timing, and order_paths
+   * - patched testbench on the RTL
+     - every run passes, with the checks of release 2.1 in *Verification*
+     - sign-off, function
+   * - coverage of the patched RTL
+     - lines 99.65%, branches 99.54%
+     - sign-off, function
+   * - mutants of the patched RTL
+     - 28 of 30 caught, control mutants 19 of 20, none drawn in the new
+       logic, and eight faults planted in the new logic each caught
+     - sign-off, function
+   * - patched testbench on the netlists
      - (sign-off run to come)
      - sign-off of the order
-   * - equivalence with the patched RTL
-     - (sign-off run to come)
-     - sign-off of the order
-   * - patched testbench on RTL and netlists, coverage, mutants
-     - (sign-off run to come)
-     - sign-off of the order
-   * - setup slack at SS, the new paths and the least
-     - (sign-off run to come)
-     - sign-off of the order
-   * - hold slack at FF, the new paths, the chosen leaf's sinks and the
-       least
-     - (sign-off run to come)
-     - sign-off of the order
-   * - clk_div2 skew and crossing skew, SS and FF
-     - (sign-off run to come)
+   * - clk_div2 insertion and skew
+     - 896 sinks, up to 344.6 ps at SS, skew 20.0 ps at SS and FF, and
+       clk_core skew 36.0 ps
      - check_clocks
+   * - crossing skew clk_core to clk_div2
+     - 50.2 ps at SS and 30.8 ps at FF, over 852 clk_div2 crossing registers
+       (851 in release 2.0)
+     - check_clocks
+   * - neighbour arrival against the committed means
+     - within 5 ps (+1.9, -0.3 and +4.7 ps on clk_core, clk_div2 and
+       clk_div4)
+     - check_budget
+   * - four-state reset, with the bit known at its reset value
+     - uncorrected_report_mask and ctrl_uncorrected_report_mask known and 0
+       from R+8, where the clk_div2 domain runs, to the end of the run
+     - check_xprop
+   * - scan shift
+     - 10,530 flops in eight chains, as in release 2.0
+     - check_scan
+   * - spares used against the script's list, other spares on their ties
+     - the 13 used on exactly their listed nets, the other 707 on their ties
+     - check_floorplan
+   * - hand-off views
+     - LEF and SDC identical to release 2.0's
+     - ``make views`` on the order's layout
    * - power outside the macros, TT (estimate)
      - (sign-off run to come)
      - sign-off of the order
-   * - four-state reset, with the bit known at its reset value
+   * - static IR drop (estimate)
      - (sign-off run to come)
-     - check_xprop
-   * - scan shift
+     - sign-off of the order
+   * - DRC and LVS
      - (sign-off run to come)
-     - check_scan
-   * - spares used against the script's list, other spares on their ties
+     - sign-off of the order
+   * - sign-off verdict of the order's configuration
      - (sign-off run to come)
-     - check_floorplan
+     - sign-off of the order
+
+The least slack through each spare of the order, on the sign-off layout and
+parasitics, is given below in ps. The crossing's gates carry the least setup
+slack of the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Spares (role)
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - spare_7_flop D (write)
+     - 568.3
+     - 117.2
+     - 802.5
+     - 54.1
+   * - spare_7_flop QN, mask, mask_drive, raise_n, raise (crossing)
+     - 74.2
+     - 127.6, 155.8, 271.1, 268.6, 319.6
+     - 653.1
+     - 54.1, 65.4, 109.8, 109.8, 137.3
+   * - keep
+     - 613.6
+     - 127.6
+     - 823.5
+     - 54.1
+   * - read_term_n
+     - 1,982.7
+     - 155.8
+     - 2,210.0
+     - 65.4
+   * - read_other_n, read_value (read)
+     - 831.3
+     - 143.9
+     - 1,007.7
+     - 60.3
+   * - write_data_n
+     - 722.8
+     - 117.2
+     - 876.6
+     - 54.8
+   * - write_set, next_n, next
+     - 568.3
+     - 117.2
+     - 802.5
+     - 54.8, 54.1, 54.1
 
 Verification
 ============
@@ -1964,14 +2134,16 @@ together.
        back-pressure, misses into full sets, back-to-back eviction and
        request for the victim, four same-set requests, a request for a
        victim line in each of 20 tracker entries with every agent in turn
-       answering last
+       answering last, and from release 2.1 the victim of every set one to
+       four cycles behind a hit or a miss of the set
    * - test=credits
      - credits withheld on one port while the others flow, snoop queues as
        deep as the tracker of each snoop opcode, credit overflow
    * - test=errors
      - single and double error injection, poison, poison clear and reuse of
        the set, lookups one to three cycles behind the one that poisons the
-       set, RAS records
+       set, RAS records, and from release 2.1 each of the 256 sets poisoned
+       by its own double-bit injection and cleared
    * - test=reset_core
      - rst_core_n alone at its minimum length in mid-traffic, first-cycle
        accesses after it
@@ -1994,6 +2166,37 @@ together.
 The reset runs start from a random state. The sign-off command runs the
 testbench in two states, and every run also passes in the four-state simulator
 from an all-unknown start.
+
+Release 2.1's testbench is the order's patch on this one (*Uncorrected report
+mask (release 2.1)*). Its reference model keeps CTRL bit 2 and raises no
+UNCORRECTED record while the bit is set, and it adds the checks below to the
+runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Checks added for release 2.1
+   * - test=registers
+     - CTRL reads 0x00000002 after reset, bit 2 is written when byte 0 is
+       strobed and kept when it is not, and CTRL reads 0 on bit 2 while
+       scan_mode is high
+   * - test=errors
+     - a double-bit error with the mask set poisons the set and counts in
+       UNCORRECTED, raises no record and leaves RAS_DROPPED unchanged. After
+       a whole-word write of 0x00000001 the same error gives its record as in
+       release 2.0. CORRECTED records are checked in all four combinations of
+       the mask and corrected_report_enable. A stray acknowledgement swept
+       over offsets 2 to 8 from the lookup shows a masked record's place in
+       the priority (unmasked, one record is dropped, masked, none). Masked
+       records are not counted while the clk_div4 domain is in reset or the
+       queues are full.
+   * - test=reset_div2
+     - rst_div2_n alone in mid-traffic with the mask set, and the first
+       access after that reset reads CTRL as 0x00000002
+   * - test=reset_div4, test=reset_core, test=reset_all
+     - CTRL read at the first access after the reset
 
 Mutants
 -------
@@ -2018,6 +2221,13 @@ checks above that came from survivors are these:
    * - test=errors
      - a lookup that follows the poisoning lookup of its set by one to three
        cycles is neither counted in UNCORRECTED nor reported
+   * - test=errors
+     - each of the 256 sets is poisoned by its own double-bit injection, the
+       POISON words show exactly that set, the eight sets one address bit
+       away complete OK, and the clear restores the set (release 2.1)
+   * - test=hotset
+     - the victim of every set one to four cycles behind a hit or a miss of
+       the set (release 2.1)
    * - test=reset_div2
      - every request accepted before a fatal link reset completes, also the
        one taken from the skid buffer into the last free entry
@@ -2040,11 +2250,15 @@ checker's front end does not take the unit's implication assertions, so the
 recipe reads the unit without its assertions and the miter apart, with its
 own. All three proofs pass on the RTL of release 1.1.
 
-The gating added two survivors that the locked testbench does not catch: a
-constant bit inverted in a poison flag's set compare within its group of
-eight, and the clock inverted at the pin of one PLRU set's gate. Neither was
-analysed further, and both are listed in tb/pending until the testbench may
-change.
+The gating added two survivors that the locked testbench of releases 1.1 and
+2.0 did not catch. The first, a constant bit inverted in a poison flag's set
+compare within its group of eight, is caught by the check that poisons every
+set in turn. The second inverts the clock at the pin of the gate
+of one PLRU set (set 95), which then writes the set's bits at the falling
+edge, half a cycle early. Only the lookup two behind the writing one reads the
+set in that half cycle, and it takes the bits from the D3 bypass, so no pin
+shows the change. The check of every set's victim behind a hit or a miss
+passes on it, and it stays in tb/pending.
 
 The fourth sets STATUS.link_fatal while rst_core_n clears the slice. It
 reaches a pin only through a register read whose address is taken at edge S or
@@ -2053,6 +2267,36 @@ never taken, and axi_rdata keeps it after the clearing while axi_rvalid is
 low. No testbench check can see it, and the equivalence checker gives no
 answer once the master is held in reset with rst_core_n, so it is an open
 survivor.
+
+With the two checks of release 2.1 the draw catches 28 of 30 mutants and 19
+of the 20 in control logic, and the runs cover 99.65% of lines and 99.54% of
+branches. Three mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 15
+     - clock inverted at the gate of PLRU set 95
+     - the D3 bypass covers the half cycle
+   * - 5
+     - reset value of STATUS.link_fatal
+     - seen at no pin
+   * - 92
+     - payload writes allowed while scan_mode is high
+     - seen in shift mode only, and proved equal to the RTL in functional
+       mode by mutant_proofs
+
+The order's patched testbench on the patched RTL gives the same figures,
+28 of 30 and 19 of 20, with lines 99.65% and branches 99.54%. No mutant of
+the draw falls in the new logic, so eight faults were planted in it by hand,
+and the patched testbench catches each: the bit's reset lost, a write without
+byte 0 strobed, the UNCORRECTED count gated by the mask, a masked record
+counted in RAS_DROPPED, a masked record kept in the priority, CORRECTED gated
+by the mask, the read bit stuck at 0, and the scan forcing removed.
 
 Where the checks run
 --------------------
@@ -2067,6 +2311,10 @@ Where the checks run
    * - testbench on the RTL, all twelve runs
      - sign-off command, bench
      - CI and ``make signoff``
+   * - release 2.1's testbench on the patched RTL, with the order's
+       configuration
+     - sign-off command, bench
+     - CI and ``make signoff``
    * - mutants of the RTL against the testbench
      - sign-off command, mutants
      - CI and ``make signoff``
@@ -2076,7 +2324,7 @@ Where the checks run
      - by hand
    * - line and branch coverage
      - sign-off command, coverage
-     - ``make signoff``
+     - CI and ``make signoff``
    * - every run on the synthesized and final netlists, from three random
        starts and an all-ones start
      - sign-off command, gate-level
@@ -2108,15 +2356,20 @@ Where the checks run
    * - early sign-off on the placed DEF
      - sign-off command, early
      - CI
+   * - the own checks on release 2.1's layout, and the slack through each
+       spare of the order
+     - order_checks, order_paths
+     - ``make signoff``
 
-CI runs five steps on every landing, in this order: the sign-off command's
-lock, design, bench and mutant checks, the flow through detailed placement, the
-floorplan check, the equivalence proof and the early sign-off. It aims at 20
-minutes. ``make signoff`` rebuilds every stage from a clean checkout to GDS and
-the hand-off views, runs the whole sign-off command and then the project's own
-checks, whatever the command's verdict. The own checks print PASS or FAIL, and
-each fails on a missing input, an unparsed line or a tool that does not finish.
-Each of check_clocks, check_slvt, check_scan, check_xprop and equiv has a fault
+CI runs six steps on every landing, in this order: the sign-off command's lock,
+design, bench, coverage and mutant checks, release 2.1's testbench on the
+patched RTL, the flow through detailed placement, the floorplan check, the
+equivalence proof and the early sign-off. It aims at 20 minutes. ``make
+signoff`` rebuilds every stage from a clean checkout to GDS and the hand-off
+views, runs the whole sign-off command and then the project's own checks,
+whatever the command's verdict. The own checks print PASS or FAIL, and each
+fails on a missing input, an unparsed line or a tool that does not finish. Each
+of check_clocks, check_slvt, check_scan, check_xprop and equiv has a fault
 target (``make -f checks.mk check_faults``) that plants a bad input and passes
 only when the check rejects it. check_floorplan has its own, ``make
 fault_floorplan``, which turns one mirrored directory macro back to R0.
