@@ -1030,9 +1030,8 @@ LOST_RESPONSE unless the clk_div2 domain is in reset. For a response sampled
 within two clk_core cycles of S+1 it is free whether it is taken or dropped. The
 AXI4-Lite registers return to their reset values, and a register transfer in
 progress is lost, so the register master must be idle or reset with rst_div2_n.
-CTRL reads 0x00000002 again, since uncorrected_report_mask (release 2.1) is
-cleared with bits 0 and 1, and a double-bit error found after the clearing
-raises its UNCORRECTED record.
+CTRL bit 2, uncorrected_report_mask (release 2.1), reads 0 after this reset,
+as bits 0 and 1 return to their reset values, so CTRL reads 0x00000002 again.
 When the port units run again their credit counts are zero, and the link
 partners must send no credit and no response before the fourth clk_div2 edge
 after R+1 and must then grant their initial credits again.
