@@ -473,11 +473,14 @@ runs the protocol models.
      - Bit 2 is uncorrected_report_mask with reset value 0, set to stop the
        records. CTRL reads 0x00000002 after reset, and a write of 0 to bit
        2 keeps release 2.0's behaviour.
-     - a check of its own in ``test=errors`` of the order's testbench (CTRL
-       reads 0x00000002 after reset, then a whole-word write of 0x00000001
-       and a double-bit error that must still give its UNCORRECTED record),
-       ``test=registers`` and ``test=reset_div2`` (CTRL at its reset value
-       after rst_core_n and after rst_div2_n alone)
+     - the order's testbench on the patched RTL: ``test=errors`` (after a
+       whole-word write of 0x00000001 a double-bit error gives its
+       UNCORRECTED record as in release 2.0), ``test=registers`` (CTRL reads
+       0x00000002 after reset, bit 2 is written only with byte 0 strobed),
+       ``test=reset_div2`` (the first access after rst_div2_n alone reads
+       0x00000002), and ``test=reset_div4``, ``test=reset_core`` and
+       ``test=reset_all`` (CTRL at the first access). A planted fault that
+       loses the bit's reset is caught.
    * - 44
      - event_uncorrected is one register whose net drives both the
        UNCORRECTED counter and the raise term of the record. A mask on that
@@ -487,10 +490,16 @@ runs the protocol models.
      - The record tap moves only the record-side loads of event_uncorrected
        (5 pins on 4 cells) and leaves the counter's cone on it. The script
        stops unless their cells number the loads of the one gate that joins
-       the event and the mask in the patched synthesis (4).
-     - equivalence of the order's netlist with the patched RTL in sign-off
-       of the order's configuration (sign-off run to come), ``test=errors``
-       of the order's testbench, which counts UNCORRECTED with the mask set
+       the event and the mask in the patched synthesis (4). The raise term
+       enters the record count at a second-level adder input in place of
+       the link-failure term, which moves to the first level, and the count
+       is the same.
+     - sign-off's logic checks on the order's configuration (equivalence
+       with the patched synthesis 6 of 6, the final netlist against the
+       patched RTL 7 of 7), ``test=errors`` of the order's testbench, which
+       counts UNCORRECTED with the mask set and finds no record, and the
+       planted faults that gate the count or count a masked record in
+       RAS_DROPPED, both caught
    * - 45
      - CTRL bit 2 is a constant 0 in release 2.0, so no CTRL term reaches the
        logic of axi_rdata[2], and a read tap to be found by query does not
@@ -505,9 +514,11 @@ runs the protocol models.
        with the distance and setup budget of each new path. The order takes
        13 spares from clusters 6, 7 and 26.
      - the specification, *Uncorrected report mask (release 2.1)*, the
-       order's plan report (uncorrected_mask_plan.rpt), setup and hold of the
-       new paths in sign-off of the order's configuration (sign-off run to
-       come)
+       order's plan report (uncorrected_mask_plan.rpt), sign-off's timing on
+       the order's configuration (setup 42.1 ps at SS, hold 13.7 ps at FF),
+       and ``make -f checks.mk order_paths`` (through the order's spares
+       74.2 ps of setup at SS and 54.1 ps of hold at FF, the read tap's
+       least setup 831.3 ps)
    * - 46
      - Release 2.0's own checks reject or miss the order. check_floorplan
        wants every spare input on its tie, check_clocks leaves out every
@@ -524,8 +535,13 @@ runs the protocol models.
        tree, each with its reason. The leaf is chosen among those within
        10 um of the flop by its sinks' least hold slack at FF (18.5 ps in
        the order's session, against 17.5 and 16.6 ps on the other two).
-     - check_floorplan and check_clocks on the order's layout, hold at FF in
-       sign-off of the order's configuration (sign-off run to come)
+     - check_floorplan on the order's layout (the 13 spares used on their
+       listed nets, the other 707 on their ties), check_clocks (spare_7_flop
+       counted, 896 clk_div2 sinks, skew 20.0 ps, crossing skew 50.2 ps at
+       SS and 30.8 ps at FF over 852 crossing registers), the frozen check
+       in sign-off's logic checks (12 of 12 with the one clock-tree
+       exception), and hold in sign-off's timing (13.7 ps at FF in func,
+       13.2 ps in shift, 24.6 ps at TT)
    * - 47
      - The new flop is on no chain, so its output is unknown in scan
        capture, and so are the raise, priority and queue captures of the
@@ -536,13 +552,18 @@ runs the protocol models.
        high, by a spare NOR2 of the flop's QN and scan_mode that feeds both
        the read and the record logic. The chains stay release 2.0's eight
        with 10,530 flops.
-     - four-state run with scan_mode high and check_scan on the order's
-       layout (sign-off run to come)
+     - ``test=registers`` of the order's testbench (bit 2 reads 0 while
+       scan_mode is high, and a planted fault that removes the forcing is
+       caught), equivalence of the order's netlist with the patched RTL,
+       which holds the forcing, check_scan on the order's layout (10,530
+       flops in eight chains), and check_xprop (the bit known and 0 from
+       R+8 to the end of the run)
    * - 48
      - The plan promised a test for the reset value of status_link_fatal,
        which the specification shows is seen at no pin.
      - low
      - No test is promised. It stays an open survivor unless a test at the
        pins is found.
-     - mutant run of the order's testbench in sign-off of the order's
-       configuration (sign-off run to come)
+     - the mutant run of the order's testbench on the patched RTL (28 of 30,
+       control mutants 19 of 20), in which mutant 5, the reset value of
+       STATUS.link_fatal, survives and stays in tb/pending
