@@ -85,7 +85,8 @@ clk_core enters at the middle of the south edge on M7. The chip must deliver it
 to the slice's pin and to the neighbours' clock pins at the same time. The
 divided clocks are made inside the slice and are not exported. The insertion
 delay from the clk_core pin to the registers, on the layout of sign-off run 10
-(views/sf_slice_crossing_skew.rpt and the arrival files in views/), is:
+(views/release_2.0/sf_slice_crossing_skew.rpt and the arrival files there),
+is:
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,8 @@ Hand-off views
 ``make views`` writes every view from the final database into
 build/flow/views. The views that sign-off holds to a fresh build are also
 committed in views/, and each file's first line names its script and make
-target. The released set is that of sign-off run 10.
+target. views/ holds the set of release 2.1, made from the order's layout
+(*Release 2.1*), and views/release_2.0 that of sign-off run 10.
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +482,51 @@ Release 2.1 is a change of function made with the spare cells on release
 mask (release 2.1)*). Its ports, pins, pin order, outline, LEF and SDC are
 release 2.0's, so it is a drop-in replacement for a release 2.0 instance, and
 the chip floorplan, the home agent's abutting pins, the straps over the slice
-and the top's constraints stay as they are for release 2.0. Its sign-off
-holds the views that make builds from its layout (LEF, Liberty, constraints,
-crossing skew report and arrival files) to those committed for release 2.0
-(sign-off run to come).
+and the top's constraints stay as they are for release 2.0. The LEF and SDC
+that make builds from its layout are identical to release 2.0's. Its Liberty
+models, arrival files and crossing skew report are written from its own
+layout, with the new clk_div2 flop. views/ holds release 2.1's views, and
+views/release_2.0 holds release 2.0's. The order's sign-off holds views/ to
+the views that make builds from its layout (sign-off run to come).
+
+The new flop is one more sink on an existing clk_div2 leaf, and the clock
+tree is otherwise release 2.0's. The figures below are those of check_clocks
+on each release's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - clk_div2 sinks
+     - 895
+     - 896
+   * - clk_div2 insertion, SS
+     - 324.6 to 344.6 ps
+     - 324.6 to 344.6 ps
+   * - clk_div2 skew, SS and FF
+     - 20.0 ps
+     - 20.0 ps
+   * - clk_core skew, SS
+     - 36.0 ps
+     - 36.0 ps
+   * - clk_div2 crossing registers
+     - 851
+     - 852
+   * - crossing skew clk_core to clk_div2, SS
+     - 50.3 ps
+     - 50.2 ps
+   * - crossing skew clk_core to clk_div2, FF
+     - 30.9 ps
+     - 30.8 ps
+
+The slice's mean arrivals move by 0.1 ps at most, and check_budget finds them
+within 5 ps of the committed slow-corner means (+1.9, -0.3 and +4.7 ps on
+clk_core, clk_div2 and clk_div4). The port budgets are release 2.0's, since
+the SDC is, and the neighbour arrivals given in *Clocks* move by 0.1 ps at
+most.
 
 Software gets CTRL bit 2, uncorrected_report_mask, given in *sf_slice
 interface*, sections *Registers* and *RAS records*. While the bit is set, a
