@@ -515,7 +515,7 @@ runs the protocol models.
        13 spares from clusters 6, 7 and 26.
      - the specification, *Uncorrected report mask (release 2.1)*, the
        order's plan report (uncorrected_mask_plan.rpt), sign-off's timing on
-       the order's configuration (setup 42.1 ps at SS, hold 13.7 ps at FF),
+       the order's configuration (setup 42.1 ps at SS, hold 11.5 ps at FF),
        and ``make -f checks.mk order_paths`` (through the order's spares
        74.2 ps of setup at SS and 54.1 ps of hold at FF, the read tap's
        least setup 831.3 ps)
@@ -540,7 +540,7 @@ runs the protocol models.
        counted, 896 clk_div2 sinks, skew 20.0 ps, crossing skew 50.2 ps at
        SS and 30.8 ps at FF over 852 crossing registers), the frozen check
        in sign-off's logic checks (12 of 12 with the one clock-tree
-       exception), and hold in sign-off's timing (13.7 ps at FF in func,
+       exception), and hold in sign-off's timing (11.5 ps at FF in func,
        13.2 ps in shift, 24.6 ps at TT)
    * - 47
      - The new flop is on no chain, so its output is unknown in scan

@@ -1729,6 +1729,17 @@ the flop. The wire from mask_drive to raise_n is 70.1 um long. Three more
 clusters are within reach of the write tap and eight more of the record tap,
 so the plan does not depend on any one cluster.
 
+.. figure:: images/sf_slice_uncorrected_mask.png
+   :width: 600
+   :alt: the order's spares and routed nets over the macros and spare clusters
+
+   The 13 spares that the order uses (red) and the routed wires of the 22
+   nets that join them, tie nets aside (blue), over the macros and the other
+   spare clusters (grey), from sign-off run 12 (``make eco``, order.png in
+   the order's build folder). The long wires are tapped nets of the layout,
+   scan_mode among them. The link-failure term and its inverse, which
+   join no spare, are not drawn.
+
 The flop's clock pin moves from its cluster's tie net to a clk_div2 leaf net.
 The added pin and branch delay every sink of that leaf, and release 2.0's least
 hold slack is 11.5 ps at FF against the 10 ps goal. The leaf is therefore
@@ -1878,7 +1889,7 @@ adds to the hold slack there. The hold that the order can lower is that of the
 paths captured by the chosen leaf's 26 sinks, whose clock the new pin delays,
 which is why the leaf is chosen by that slack. On the order's layout the least
 hold slack through its spares is 54.1 ps at FF, and the least of the design is
-13.7 ps at FF in func.
+11.5 ps at FF in func, as in release 2.0.
 
 The order's [frozen] table holds the ports, pins, pin order, outline,
 placement, base layers and clock tree to release 2.0's final layout, and the
@@ -1984,8 +1995,8 @@ still to be run.
        and 74.2 ps through the order's spares (the crossing)
      - sign-off, timing, and order_paths
    * - hold slack
-     - 13.7 ps at FF in func and 13.2 ps in shift, 24.6 ps at TT, and 54.1
-       ps at FF through the order's spares
+     - 11.5 ps at FF in func and 13.2 ps in shift, 23.2 and 24.6 ps at TT,
+       and 54.1 ps at FF through the order's spares
      - sign-off, timing, and order_paths
    * - patched testbench on the RTL
      - every run passes, with the checks of release 2.1 in *Verification*
@@ -1998,8 +2009,9 @@ still to be run.
        logic, and eight faults planted in the new logic each caught
      - sign-off, function
    * - patched testbench on the netlists
-     - (sign-off run to come)
-     - sign-off of the order
+     - every run passes on the patched synthesized netlist and the order's
+       final netlist, from three random starts and from all ones
+     - sign-off run 12, gatesim
    * - clk_div2 insertion and skew
      - 896 sinks, up to 344.6 ps at SS, skew 20.0 ps at SS and FF, and
        clk_core skew 36.0 ps
@@ -2026,17 +2038,20 @@ still to be run.
      - LEF and SDC identical to release 2.0's
      - ``make views`` on the order's layout
    * - power outside the macros, TT (estimate)
-     - (sign-off run to come)
-     - sign-off of the order
+     - 13.01 mW (13.00 mW in release 2.0, at most 13.1 mW)
+     - sign-off run 12, power
    * - static IR drop (estimate)
-     - (sign-off run to come)
-     - sign-off of the order
+     - 1.89% (13.2 mV), as release 2.0
+     - sign-off run 12, ir
    * - DRC and LVS
-     - (sign-off run to come)
-     - sign-off of the order
+     - no DRC violation on 56 of the 280 windows, LVS traced to the cells'
+       pins, router violations 0
+     - sign-off run 12, drc and lvs
    * - sign-off verdict of the order's configuration
-     - (sign-off run to come)
-     - sign-off of the order
+     - SIGNOFF PASS, 30 passed, goals 14 of 14 (no cell added, removed,
+       moved or resized, 28 nets rerouted), and every own check passing on
+       the order's layout
+     - sign-off run 12 (runs/eco_3.rst)
 
 The least slack through each spare of the order, on the sign-off layout and
 parasitics, is given below in ps. The crossing's gates carry the least setup
@@ -2384,9 +2399,18 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 Latest results
 --------------
 
-Release 2.0 is signed off. Sign-off run 10, ``make signoff`` in a clean clone
-of commit dc6373c, gave SIGNOFF PASS with every own check passing, on the
-derivative outline (*Derivative outline (release 2.0)*). The run record
+Release 2.1 is signed off. Sign-off run 12, ``make signoff`` in a clean
+clone of commit 69dc8d8, built release 2.0's layout and the change order on
+it, and gave SIGNOFF PASS for both configurations with every own check
+passing on both layouts. The order's results are in *Uncorrected report mask
+(release 2.1)* and in runs/ (*Change order uncorrected_mask: release 2.1*).
+The table below gives release 2.0's results. Run 12 rebuilt release 2.0's
+final layout byte for byte and gave the same figures as run 10, apart from
+coverage and mutants, which the testbench's two new checks raised.
+
+Release 2.0 was signed off in sign-off run 10, ``make signoff`` in a clean
+clone of commit dc6373c, with every own check passing, on the derivative
+outline (*Derivative outline (release 2.0)*). The run record
 (*Tenth whole sign-off: release 2.0*, in runs/) compares it with release 1.0
 (sign-off run 6, commit 9ed6a53, signed off) and release 1.1 (sign-off run
 8, commit 0cafae7, not signed off).
@@ -2403,11 +2427,13 @@ derivative outline (*Derivative outline (release 2.0)*). The run record
        cycles, snoop latency 8, completion latency 3
      - sign-off run 10
    * - coverage
-     - lines 99.5%, branches 99.3% (at least 90%)
-     - sign-off run 10
+     - lines 99.6%, branches 99.5% (at least 90%); 99.5% and 99.3% in run
+       10
+     - sign-off run 12
    * - mutants
-     - 27 of 30 caught (90%), control mutants 19 of 20 (95%)
-     - sign-off run 10
+     - 28 of 30 caught (93.3%), control mutants 19 of 20 (95%); 27 of 30
+       in run 10
+     - sign-off run 12
    * - gate-level runs
      - every run passes on the synthesized and the final netlist from all
        four starts

@@ -19,3 +19,8 @@ signoff_9,5cb17be,sign-off from a clean clone,sign-off SS and FF,51.4,0.0,284.0,
 signoff_10,dc6373c,sign-off from a clean clone,sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,signoff_10.rst
 signoff_11,d63bd60,sign-off from a clean clone,sign-off SS and FF,58.7,0.0,273.5,182.8,12.5,0,14,0,8936.1,59446,signoff_11.rst
 signoff_10_release,dc6373c,release sign-off on the build of run 10,sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,signoff_10.rst
+uncorrected_mask_1,6c79738,change order routed; sign-off logic and timing,sign-off SS and FF,-92.1,-222.1,,,11.5,,,,9020.4,60749,eco_3.rst
+uncorrected_mask_2,08a91fe,change order routed; sign-off logic and timing,sign-off SS and FF,42.1,0.0,,,11.5,,,,9020.4,60749,eco_3.rst
+signoff_12,69dc8d8,sign-off from a clean clone (release 2.0 base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_3.rst
+signoff_12_order,69dc8d8,sign-off from a clean clone (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_3.rst
+signoff_12_release,69dc8d8,release sign-off on the build of run 12 (base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_3.rst

@@ -21,3 +21,25 @@ sf_slice,setup_slack_ns,0.041642
 sf_slice,synth_cells,48392
 sf_slice,timed_endpoints,46536
 sf_slice,wire_length_um,602232
+sf_slice-uncorrected_mask,bench_completion_latency_cycles,3
+sf_slice-uncorrected_mask,bench_grant_round_trip_cycles,6
+sf_slice-uncorrected_mask,bench_lookup_per_kcycle,1000
+sf_slice-uncorrected_mask,bench_peak_requests_in_flight,18
+sf_slice-uncorrected_mask,bench_requests_held_in_full_tracker,25
+sf_slice-uncorrected_mask,bench_snoop_latency_cycles,8
+sf_slice-uncorrected_mask,bench_snoop_round_trip_cycles,16
+sf_slice-uncorrected_mask,bench_update_per_kcycle,500
+sf_slice-uncorrected_mask,cell_area_um2,9020.41
+sf_slice-uncorrected_mask,core_area_um2,25311.3
+sf_slice-uncorrected_mask,die_area_um2,26724
+sf_slice-uncorrected_mask,excepted_endpoints,28
+sf_slice-uncorrected_mask,exceptions,8
+sf_slice-uncorrected_mask,hold_slack_ns,0.011549
+sf_slice-uncorrected_mask,logic_power_mw,13.0078
+sf_slice-uncorrected_mask,multicycles,10
+sf_slice-uncorrected_mask,period_ns,1.25
+sf_slice-uncorrected_mask,power_mw,52.7345
+sf_slice-uncorrected_mask,setup_slack_ns,0.042131
+sf_slice-uncorrected_mask,synth_cells,49042
+sf_slice-uncorrected_mask,timed_endpoints,46538
+sf_slice-uncorrected_mask,wire_length_um,602396
