@@ -13,7 +13,10 @@ configurations gave SIGNOFF PASS and every own check passed.
 The base build is release 2.0's: its final DEF is byte-identical to that of
 sign-off run 10, and every sign-off figure of the base configuration equals
 run 10's apart from the testbench's coverage, mutants and run time, which the
-testbench's two new checks changed.
+testbench's two new checks changed. Setup in func is 41.6, 248.3 and 327.1 ps
+at SS, TT and FF, hold 38.8, 23.1 and 11.5 ps in func and 38.8, 24.6 and
+13.2 ps in shift, power outside the macros 13.00 mW, cell area 9,020.4 um2,
+signal wire length 602,232 um and static IR drop 1.89%, as in run 10.
 
 ::
 
@@ -160,7 +163,9 @@ proof. The whole run took 76 minutes.
 
 ``signoff run --release`` then ran on the same build for each configuration,
 each with its own output folder. The base configuration gave ``SIGNOFF PASS
-sf_slice: 30 passed`` (33 minutes). @ORDER_RELEASE@
+sf_slice: 30 passed`` (33 minutes). The order's configuration gave ``SIGNOFF PASS
+sf_slice-uncorrected_mask: 31 passed``, with record 24 of 24 and goals 14 of
+14 (22 minutes).
 
 Not run or not judged
 ---------------------

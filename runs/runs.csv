@@ -24,3 +24,4 @@ uncorrected_mask_2,08a91fe,change order routed; sign-off logic and timing,sign-o
 signoff_12,69dc8d8,sign-off from a clean clone (release 2.0 base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_3.rst
 signoff_12_order,69dc8d8,sign-off from a clean clone (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_3.rst
 signoff_12_release,69dc8d8,release sign-off on the build of run 12 (base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_3.rst
+signoff_12_order_release,69dc8d8,release sign-off on the build of run 12 (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_3.rst
