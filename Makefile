@@ -244,9 +244,11 @@ cell_classes: $(BUILD)/final.def scripts/cell_classes.py
 VIEW_BUILD ?= $(BUILD)
 VIEWS := $(VIEW_BUILD)/views
 CORNERS := slow typical fast
-# views/ holds the hand-off of the release, which is the released order's
-# layout, and views/release_2.0 the base layout's
-COMMITTED_VIEWS ?= $(if $(filter build/eco/%,$(VIEW_BUILD)),views,views/release_2.0)
+# views/ holds the hand-off of the release, which is the last released
+# order's layout, and views/release_N that of each earlier release
+RELEASE_VIEWS.build/eco/uncorrected_mask := views/release_2.1
+RELEASE_VIEWS.build/eco/payload_grid := views
+COMMITTED_VIEWS ?= $(or $(RELEASE_VIEWS.$(VIEW_BUILD)),views/release_2.0)
 COMMITTED_FILES := sf_slice.lef $(foreach corner,$(CORNERS),sf_slice_$(corner).lib sf_slice_arrival_$(corner).tcl) \
     sf_slice_func.sdc sf_slice_shift.sdc sf_slice_crossing_skew.rpt
 
@@ -329,16 +331,23 @@ eco_patched:
 	@if [ -z "$(ECO)" ] || [ -z "$(wildcard eco/$(ECO)/*.patch)" ]; then echo "eco_patched: ECO names no folder of eco/ with patches"; exit 1; fi
 	$(call eco_patch,$(ECO))
 
-build/eco/%/eco.sum: $(BUILD)/final.odb $(BUILD)/final.def FORCE
+# an order stacked on another starts from that order's final layout, with
+# its netlist and design file
+ECO_ON.payload_grid := uncorrected_mask
+eco_start = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1)),$(BUILD))
+eco_design = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1))/design.json,design.json)
+
+.SECONDEXPANSION:
+build/eco/%/eco.sum: $$(call eco_start,$$*)/final.def FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ ECO_PARASITICS=$(ECO_PARASITICS) -- $< $(BUILD)/synth.v $(sort $(wildcard eco/$*/*)) flow/eco.tcl $(SESSION)
+	@$(STAMP) $@ ECO_PARASITICS=$(ECO_PARASITICS) -- $(call eco_start,$*)/final.odb $< $(call eco_start,$*)/synth.v $(sort $(wildcard eco/$*/*)) flow/eco.tcl $(SESSION)
 
 build/eco/%/final.def: build/eco/%/eco.sum
 	@rm -rf $(@D)/sources $(@D)/reports $(@D)/logs
 	@mkdir -p $(@D)/logs
-	cp $(BUILD)/final.odb $(@D)/start.odb
-	cp $(BUILD)/final.def $(@D)/start.def
-	$(if $(wildcard eco/$*/*.patch),$(call eco_sources,$*),cp $(BUILD)/synth.v design.json $(@D)/)
+	cp $(call eco_start,$*)/final.odb $(@D)/start.odb
+	cp $(call eco_start,$*)/final.def $(@D)/start.def
+	$(if $(wildcard eco/$*/*.patch),$(call eco_sources,$*),cp $(call eco_start,$*)/synth.v $(call eco_design,$*) $(@D)/)
 	$(if $(wildcard eco/$*/slow.tcl eco/$*/fast.tcl),,@echo "eco $*: neither slow.tcl nor fast.tcl"; exit 1)
 	$(if $(wildcard eco/$*/slow.tcl),$(call layout_with,eco,$(@D),eco_slow,$(call eco_session,$*,slow,start,$(if $(wildcard eco/$*/fast.tcl),slow,final))))
 	$(if $(wildcard eco/$*/fast.tcl),$(call layout_with,eco,$(@D),eco_fast,$(call eco_session,$*,fast,$(if $(wildcard eco/$*/slow.tcl),slow,start),final)))
@@ -353,9 +362,16 @@ build/eco/%/order.png: build/eco/%/final.def flow/eco_picture.py
 	    -rd lefs="$$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)" \
 	    > $(@D)/logs/order_picture.log 2>&1 || { tail -5 $(@D)/logs/order_picture.log; rm -f $@; exit 1; }
 
+# the grid order's picture: its new straps over the payload macro, with the
+# M7 and M9 straps that they join
+build/eco/payload_grid/order.png: build/eco/payload_grid/final.def flow/grid_picture.py
+	klayout -zz -r flow/grid_picture.py -rd def=$< -rd plan=$(@D)/reports/payload_grid_plan.rpt -rd image=$@ \
+	    -rd lefs="$$(echo 'source flow/settings.tcl; puts $$macro_lefs' | tclsh)" \
+	    > $(@D)/logs/order_picture.log 2>&1 || { tail -5 $(@D)/logs/order_picture.log; rm -f $@; exit 1; }
+
 # the released orders, each rebuilt with its views and signed off with its
 # own configuration and the project's own checks on its layout
-RELEASED_ECOS := uncorrected_mask
+RELEASED_ECOS := uncorrected_mask payload_grid
 
 .PHONY: eco_signoff
 eco_signoff: $(addprefix eco_signoff_,$(RELEASED_ECOS))

@@ -613,7 +613,9 @@ ECO ?=
 ORDER := build/eco/$(ECO)
 ORDER_CHECKS := $(ORDER)/checks
 ORDER_FAULTS := $(ORDER_CHECKS)/faults
-ORDER_SPARES := $(ORDER)/reports/spares_used.rpt
+# an order stacked on another keeps that order's spares
+ORDER_BASE_payload_grid := uncorrected_mask
+ORDER_SPARES := $(if $(ORDER_BASE_$(ECO)),build/eco/$(ORDER_BASE_$(ECO)),$(ORDER))/reports/spares_used.rpt
 
 # registers of each order that the four-state run checks inside the slice
 ORDER_XPROP_uncorrected_mask := UNCORRECTED_REPORT_MASK
@@ -621,8 +623,10 @@ ORDER_XPROP_uncorrected_mask := UNCORRECTED_REPORT_MASK
 ORDER_SETTINGS = FLOW=$(ORDER) CHECKS=$(ORDER_CHECKS) SPARES_USED=$(ORDER_SPARES) \
     TOP_VIEWS=$(ORDER)/views TOP_CONFIG=signoff/sf_slice_$(ECO).toml SIGNOFF_OUT=build/signoff/sf_slice-$(ECO) \
     SCAN_KEPT_DEF=$(ORDER)/start.def XPROP_RTL=$(ORDER)/sources/rtl XPROP_DEFINES="$(ORDER_XPROP_$(ECO))"
-ORDER_CHECK_TARGETS := check_routed_floorplan check_clocks check_slvt check_scan check_xprop check_budget \
-    check_top_timing compare_top_timing
+# The grid order keeps release 2.1's netlist and RTL, so its four-state run
+# is release 2.1's.
+ORDER_CHECK_TARGETS := check_routed_floorplan check_clocks check_slvt check_scan $(if $(ORDER_BASE_$(ECO)),,check_xprop) \
+    check_budget check_top_timing compare_top_timing
 
 .PHONY: order_built order_checks order_faults fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop
 
@@ -643,7 +647,43 @@ order_checks: order_built
 	fi; \
 	echo "PASS order_checks: every own check passes on $(ORDER)"
 
-order_faults: fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop
+ORDER_FAULTS_uncorrected_mask := fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop
+ORDER_FAULTS_payload_grid := fault_order_supply fault_order_layers fault_order_scan
+order_faults: $(ORDER_FAULTS_$(ECO))
+
+# the grid order's supply check with a strap drawn on M7
+.PHONY: fault_order_supply fault_order_layers
+fault_order_supply: order_built
+	@rm -rf $(ORDER_FAULTS)/supply; \
+	mkdir -p $(ORDER_FAULTS)/supply; \
+	if ! env ORDER_START=$(ORDER)/start.odb $(call LAYOUT_SCRIPT,tests/faults/payload_grid_m7.tcl,$(ORDER_FAULTS)/supply/check.log); then \
+	    tail -5 $(ORDER_FAULTS)/supply/check.log; \
+	    echo "FAIL fault_order_supply: the faulty layout could not be made"; \
+	    exit 1; \
+	fi; \
+	grep '^payload_grid:' $(ORDER_FAULTS)/supply/check.log; \
+	if ! grep -q '^payload_grid: new strap VDD M7' $(ORDER_FAULTS)/supply/check.log; then \
+	    echo "FAIL fault_order_supply: the order's supply check passed a strap drawn on M7"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_order_supply: the order's supply check rejects a strap drawn on M7"
+
+# check_floorplan on the order's layout with one signal wire moved to M8
+fault_order_layers: order_built
+	@rm -rf $(ORDER_FAULTS)/layers; \
+	mkdir -p $(ORDER_FAULTS)/layers; \
+	awk '/^NETS / { nets = 1 } nets && !done && / NEW M7 / { sub(/ NEW M7 /, " NEW M8 "); done = 1 } { print }' \
+	    $(ORDER)/final.def > $(ORDER_FAULTS)/layers/m8.def; \
+	if $(call routed_floorplan,$(ORDER_FAULTS)/layers/m8.def,$(ORDER_FAULTS)/layers/m8.log,$(ORDER_SPARES)); then \
+	    echo "FAIL fault_order_layers: check_floorplan passed a signal wire on M8"; \
+	    exit 1; \
+	fi; \
+	grep '^FAIL' $(ORDER_FAULTS)/layers/m8.log; \
+	if ! grep -q '^FAIL .*signal wire segments on M8 or M9' $(ORDER_FAULTS)/layers/m8.log; then \
+	    echo "FAIL fault_order_layers: check_floorplan failed, but not on the layers"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_order_layers: check_floorplan rejects a signal wire on M8"
 
 # an unused spare off its tie, and a used one whose inputs differ from the list
 fault_order_floorplan: order_built
@@ -729,6 +769,83 @@ fault_order_xprop: order_built $(CELL_MODELS)
 	    exit 1; \
 	fi; \
 	echo "PASS fault_order_xprop: check_xprop fails on the order's register without reset"
+
+# static drop of the grid order, from the sign-off's power of its run and its
+# feed on the M9 pins: each plan of eco/payload_grid/candidates drawn on the
+# order's start layout, the order's layout itself, and maps of the drop over
+# the payload macro before and after
+GRID_POWER ?= build/signoff/sf_slice-payload_grid/power/instances.tsv
+GRID_DROP := build/eco/payload_grid/checks/drop
+GRID_CANDIDATES := $(basename $(notdir $(wildcard eco/payload_grid/candidates/*.tcl)))
+grid_solve = env IR_DEF=$(1) IR_POWER=$(GRID_POWER) IR_NET=$(2) IR_OUT=$(3) IR_PLAN=$(4) \
+    openroad -no_init -no_splash -threads 2 -exit scripts/ir_static.tcl > $(3).log 2>&1
+
+.PHONY: grid_drop
+grid_drop:
+	@if [ ! -f $(GRID_POWER) ] || [ ! -f build/eco/payload_grid/final.def ]; then \
+	    echo "FAIL grid_drop: needs build/eco/payload_grid/final.def and the sign-off's power at $(GRID_POWER)"; \
+	    exit 1; \
+	fi; \
+	rm -rf $(GRID_DROP); \
+	mkdir -p $(GRID_DROP); \
+	for net in VDD VSS; do \
+	    for candidate in $(GRID_CANDIDATES); do \
+	        ( $(call grid_solve,build/eco/payload_grid/start.def,$$net,$(GRID_DROP)/$${candidate}_$$net,eco/payload_grid/candidates/$$candidate.tcl) ) & \
+	    done; \
+	    ( $(call grid_solve,build/eco/payload_grid/final.def,$$net,$(GRID_DROP)/order_$$net,) ) & \
+	    wait; \
+	done; \
+	for run in $(GRID_CANDIDATES) order; do \
+	    for net in VDD VSS; do \
+	        if ! python3 scripts/drop_worst.py $(GRID_DROP)/$${run}_$$net.voltage.csv $$net $(GRID_DROP)/$${run}_$$net.log; then \
+	            echo "FAIL grid_drop: no result for $$run on $$net"; \
+	            exit 1; \
+	        fi; \
+	    done; \
+	done | tee $(GRID_DROP)/drop.rpt; \
+	for net in VDD VSS; do \
+	    klayout -zz -r flow/drop_map.py -rd before=$(GRID_DROP)/0_none_$$net.voltage.csv \
+	        -rd after=$(GRID_DROP)/order_$$net.voltage.csv -rd net=$$net -rd image=$(GRID_DROP)/drop_$$net.png \
+	        > $(GRID_DROP)/drop_$$net.map.log 2>&1 || { echo "FAIL grid_drop: no map of $$net"; exit 1; }; \
+	done; \
+	if awk '$$1 == "order" && $$3 + 0 > 1.5 { bad = 1 } END { exit !bad }' $(GRID_DROP)/drop.rpt; then \
+	    echo "FAIL grid_drop: the order's drop exceeds 1.5% on a net"; \
+	    exit 1; \
+	fi; \
+	echo "PASS grid_drop: the order's drop is within 1.5% on VDD and VSS"
+
+# the flow's own DRC deck over the grid order's new shapes with 2 um around
+# them, on release 2.1's GDS and on the order's, with every M8, V7 and V8
+# rule judged: the order may add no marker there
+GRID_DRC := build/eco/payload_grid/checks/drc
+GRID_DRC_BOX := 141.7 62.0 179.8 79.6
+GRID_DECK := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/drc/asap7.lydrc
+
+.PHONY: grid_drc
+grid_drc:
+	@rm -rf $(GRID_DRC); \
+	mkdir -p $(GRID_DRC); \
+	for order in uncorrected_mask payload_grid; do \
+	    if ! klayout -zz -r scripts/drc_clip.py -rd gds=build/eco/$$order/final.gds -rd box="$(GRID_DRC_BOX)" \
+	        -rd out=$(GRID_DRC)/$$order.gds > $(GRID_DRC)/$$order.clip.log 2>&1; then \
+	        echo "FAIL grid_drc: no clip of build/eco/$$order/final.gds"; \
+	        exit 1; \
+	    fi; \
+	    ( klayout -b -r $(GRID_DECK) -rd in_gds=$(GRID_DRC)/$$order.gds -rd report_file=$(CURDIR)/$(GRID_DRC)/$$order.lyrdb \
+	        > $(GRID_DRC)/$$order.log 2>&1 ) & \
+	done; \
+	wait; \
+	for order in uncorrected_mask payload_grid; do \
+	    if [ ! -s $(GRID_DRC)/$$order.lyrdb ]; then \
+	        echo "FAIL grid_drc: the deck gave no report for $$order"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	python3 scripts/drc_compare.py $(GRID_DRC)/uncorrected_mask.lyrdb $(GRID_DRC)/payload_grid.lyrdb '^(M8|V7|V8)\.' \
+	    | tee $(GRID_DRC)/compare.rpt; \
+	python3 scripts/drc_compare.py $(GRID_DRC)/uncorrected_mask.lyrdb $(GRID_DRC)/payload_grid.lyrdb '.*' \
+	    > $(GRID_DRC)/all_rules.rpt || true; \
+	grep -q '^PASS' $(GRID_DRC)/compare.rpt
 
 # worst setup and hold slack through every spare that an order used, on the
 # layout and the parasitics of its sign-off run, for the run records

@@ -96,9 +96,12 @@ dict for {name terms} $pins_after {
 puts "eco: [llength $rerouted] nets routed anew"
 global_route -end_incremental
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-    -output_drc $reports/eco_${corner}_drc.rpt -verbose 1
-check_violations $reports/eco_${corner}_drc.rpt
+# a change of the supply grid alone leaves every signal wire as it is
+if {[llength $rerouted] || $eco_placement} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+        -output_drc $reports/eco_${corner}_drc.rpt -verbose 1
+    check_violations $reports/eco_${corner}_drc.rpt
+}
 
 if {$eco_placement} {
     set fill_cells {}

@@ -317,6 +317,27 @@ foreach net [[top_block] getNets] {
         fault "special net [$net getName] is no supply"
     }
 }
+
+# M8 and M9 carry the supplies alone: no signal wire of the DEF's nets there
+set routed [open $placed_def]
+set in_nets 0
+set high_wires 0
+while {[gets $routed line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS } $line]
+        continue
+    }
+    if {[string match "END NETS*" $line]} {
+        break
+    }
+    if {[regexp {(ROUTED|NEW) M[89] } $line]} {
+        incr high_wires
+    }
+}
+close $routed
+if {$high_wires} {
+    fault "$high_wires signal wire segments on M8 or M9"
+}
 foreach layer $supply_pin_layers {
     set straps 0
     foreach net [[top_block] getNets] {

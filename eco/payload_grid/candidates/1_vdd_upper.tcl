@@ -1,0 +1,3 @@
+set payload_plan {
+    {VDD 70.96 72.56}
+}

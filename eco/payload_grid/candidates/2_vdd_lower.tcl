@@ -1,0 +1,3 @@
+set payload_plan {
+    {VDD 64.00 65.60}
+}
