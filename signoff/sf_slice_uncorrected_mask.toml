@@ -56,21 +56,21 @@ min = 0.010
 # hand-off views of release 2.1, held to the ones that make builds from the
 # order's layout
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release_2.1/*.lef"
 built = "build/eco/uncorrected_mask/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_2.1/*.lib"
 built = "build/eco/uncorrected_mask/views/*.lib"
 
 [[rebuilt]]
-committed = "views/sf_slice_*.sdc"
+committed = "views/release_2.1/sf_slice_*.sdc"
 built = "build/eco/uncorrected_mask/views/sf_slice_*.sdc"
 
 [[rebuilt]]
-committed = "views/sf_slice_crossing_skew.rpt"
+committed = "views/release_2.1/sf_slice_crossing_skew.rpt"
 built = "build/eco/uncorrected_mask/views/sf_slice_crossing_skew.rpt"
 
 [[rebuilt]]
-committed = "views/*.tcl"
+committed = "views/release_2.1/*.tcl"
 built = "build/eco/uncorrected_mask/views/*.tcl"
