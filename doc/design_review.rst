@@ -567,3 +567,63 @@ runs the protocol models.
      - the mutant run of the order's testbench on the patched RTL (28 of 30,
        control mutants 19 of 20), in which mutant 5, the reset value of
        STATUS.link_fatal, survives and stays in tb/pending
+   * - 49
+     - The frozen check counts as rerouted every net whose wires differ on
+       any layer, supply nets too. VDD and VSS gain M8 straps and V7 and V8
+       cuts, so a correct grid order reads two rerouted nets, and a goal of
+       none fails it.
+     - high
+     - The grid order's goal is at most two nets rerouted, VDD and VSS, with
+       that reason written. Signal nets stay held by the frozen layers.
+     - the frozen check and goals of payload_grid's sign-off (nets_rerouted
+       2, cells added, removed, moved and resized 0)
+   * - 50
+     - The frozen check counts a via on the layers below and above its cut.
+       With M7 and M9 frozen, every new V7 array shows new VDD or VSS metal
+       on M7 and every V8 array new metal on M9, and frozen fails a correct
+       order.
+     - high
+     - The order's [frozen] table holds M1 to M6 and V1 to V6 for every net,
+       and M7 and M9 for every net but VDD and VSS, with the reason written.
+       The order's script stops unless the only new supply shapes on M7 and
+       M9 are the metal of its own arrays inside existing straps.
+     - the frozen check of payload_grid's sign-off, and the script's own
+       check, seen to fail on a VDD strap drawn on M7 over the macro
+       (fault_order_supply)
+   * - 51
+     - Sign-off's DRC counts the kit's M8 width and spacing rules and the V7
+       and V8 enclosure rules as rules that stock blocks break, and does not
+       judge them, and its windows need not cover the macro. A VDD strap
+       0.5 um from the VSS strap at y 68.16 to 69.76 breaks M8 spacing and
+       still passes, and so does a strap 0.16 um from one of its own net.
+     - medium
+     - The flow's own deck runs over the new shapes with 2 um around them,
+       on release 2.1's GDS and the order's, with every M8, V7 and V8 rule
+       judged. The new straps keep at least 1.2 um from every existing M8
+       strap of either net and 1.0 um from each other, and the order's
+       script stops on a smaller gap.
+     - ``make -f checks.mk grid_drc`` (the counts by rule are in the
+       specification's *Supply grid over the payload macro (release 2.2)*)
+       and the spacing checks of eco/payload_grid/straps.tcl
+   * - 52
+     - The chip's grid joins the slice on M8 as well as M9, on the slice's
+       pitch and offset. A chip VSS strap 2.0 um wide centred on the slice's
+       strap at y 68.96 reaches 69.96, and a new VDD strap 1.0 um from the
+       slice's own strap would start 0.8 um from it, under the kit's 1.0 um.
+     - medium
+     - New straps keep at least 1.2 um from the edges of existing straps.
+       Their boxes are M8 keep-outs for the chip's wires in the integration
+       notes, and release 2.2 replaces release 2.1 for a chip that keeps its
+       M8 wires out of them.
+     - the integration notes' release 2.2 section, and the diff of release
+       2.2's LEF against release 2.1's, which differ only by the three new
+       M8 pin shapes
+   * - 53
+     - Release 2.1's configuration holds the LEF in views/ to the LEF built from
+       its layout. Once views/ holds release 2.2's LEF with the new M8
+       shapes, release 2.1's rebuilt check fails, and make signoff cannot
+       pass on every configuration.
+     - low
+     - Release 2.1's views move to views/release_2.1, and its configuration
+       holds them there, as release 2.0's are held in views/release_2.0.
+     - the rebuilt check of each configuration in make signoff

@@ -7,7 +7,9 @@ identical and have no strap or identity pin, since the home agent routes every
 request to its slice and the slice keeps PA[10:6] in its directory tags. Ports,
 formats, registers and reset behaviour are given in *sf_slice interface*, and
 the floorplan and clock budgets in *sf_slice specification*. Release 2.1
-replaces release 2.0 in place, as given in *Release 2.1*.
+replaces release 2.0 in place, as given in *Release 2.1*, and release 2.2
+replaces release 2.1 where the chip keeps its M8 wires out of three boxes, as
+given in *Release 2.2*.
 
 Placement
 =========
@@ -255,8 +257,9 @@ Hand-off views
 ``make views`` writes every view from the final database into
 build/flow/views. The views that sign-off holds to a fresh build are also
 committed in views/, and each file's first line names its script and make
-target. views/ holds the set of release 2.1, made from the order's layout
-(*Release 2.1*), and views/release_2.0 that of sign-off run 10.
+target. views/ holds the set of release 2.2, made from the grid order's
+layout (*Release 2.2*), views/release_2.1 that of release 2.1 and
+views/release_2.0 that of sign-off run 10.
 
 .. list-table::
    :header-rows: 1
@@ -547,3 +550,68 @@ stitched. Its effect on the record logic and on the read data is forced to
 its reset value while scan_mode is high, so the flop adds no unknown to scan
 capture, and the logic then computes what release 2.0's does. The eight
 chains and their 10,530 flops are release 2.0's, as given in *Scan*.
+
+Release 2.2
+===========
+
+Release 2.2 is a metal-only change of the supply grid on release 2.1's
+layout (*sf_slice specification*, section *Supply grid over the payload macro
+(release 2.2)*). It adds three M8 straps over the payload macro, with V7 and
+V8 arrays inside the straps that they join, and changes no cell, no signal
+wire and no shape of M1 to M7 or M9 outside those arrays. Its function,
+registers, ports, pin order, outline and SDC are release 2.1's.
+
+Release 2.1 read a static drop of 1.89% on VDD at the payload macro, so the
+chip grid had 1.11% of the 3% left to the slice's pins, not the 1.5% that the
+floorplan gives it. Release 2.2 reads 0.86% on VDD and 0.61% on VSS at
+sign-off's power with a feed on the M9 pins, which leaves the chip grid 2.14%
+and 2.39%, and the 1.5% of the chip grid's budget with margin.
+
+The LEF gains the new straps as M8 shapes of the VDD and VSS pins and is
+otherwise release 2.1's. The diff of views/release_2.1/sf_slice.lef against
+views/sf_slice.lef is exactly this::
+
+    <     PORT
+    <       LAYER M8 ;
+    <         RECT  143.76 64 166.96 65.6 ;
+    <     END
+    <     PORT
+    <       LAYER M8 ;
+    <         RECT  143.76 70.96 166.96 72.56 ;
+    <     END
+    (in PIN VDD)
+    <     END
+    <     PORT
+    <       LAYER M8 ;
+    <         RECT  154.088 76 177.76 77.6 ;
+    (in PIN VSS)
+
+The chip's grid joins the slice on M8 as well as M9, on the slice's pitch and
+offset. Its M8 straps over the slice must stay on the slice's own strap
+tracks, and no other chip M8 wire may enter these boxes, which are keep-outs
+for the chip's wires (um, in the slice's coordinates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - M8 keep-out
+   * - VDD
+     - (143.760, 64.000) to (166.960, 65.600)
+   * - VDD
+     - (143.760, 70.960) to (166.960, 72.560)
+   * - VSS
+     - (154.088, 76.000) to (177.760, 77.600)
+
+Each box keeps at least 1.2 um from the slice's existing M8 straps, so a chip
+strap up to 2.0 um wide centred on a slice strap keeps the kit's 1.0 um from
+them. Release 2.2 is a drop-in replacement for release 2.1 for a chip that
+keeps its M8 wires out of these boxes, and a chip that joins the slice only
+on M9 needs no change.
+
+The new M8 shapes lie above M7 signal wires and add to their capacitance.
+The Liberty models, arrival files and crossing skew report are written from
+release 2.2's layout. The slice's mean arrivals move by 0.1 ps at most
+(clk_core 293.1 ps against 293.0 ps at SS), and the clock skews by 0.1 ps.
+views/ holds release 2.2's views, and views/release_2.1 release 2.1's.

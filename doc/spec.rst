@@ -1377,7 +1377,10 @@ the block's when the slice is placed, and the chip keeps the other 1.5%. Each
 directory macro is taken at 2 mW and the payload macro at 1 mW on top of their
 Liberty power, and the logic's power comes from the workload run's activity.
 Sign-off run 5 read 1.43% (10.0 mV) at the payload macro, an estimate, since
-the macros' power comes from their views and these figures.
+the macros' power comes from their views and these figures. On release 2.0's
+smaller outline the payload macro lies under one whole M8 strap of VSS and
+only the edge of one of VDD, and read 1.89%. Release 2.2 adds M8 straps over
+it (*Supply grid over the payload macro (release 2.2)*).
 
 Scan
 ====
@@ -1443,9 +1446,16 @@ names, and a spare flop that it uses joins a clock net as a new sink.
      - metal-only change of function: CTRL bit 2, uncorrected_report_mask,
        built from thirteen spares
      - yes, release 2.1
+   * - payload_grid
+     - metal-only change of the supply grid: M8 straps of VDD and VSS over
+       the payload macro, on release 2.1's layout
+     - yes, release 2.2
 
-``make signoff`` rebuilds and signs off the orders that RELEASED_ECOS names.
-It names uncorrected_mask, whose layout is release 2.1.
+``make signoff`` rebuilds and signs off the orders that RELEASED_ECOS names,
+in turn. It names uncorrected_mask, whose layout is release 2.1, and
+payload_grid, whose layout is release 2.2. An order may start from another
+order's final layout (ECO_ON in the Makefile): payload_grid starts from
+uncorrected_mask's, and takes its netlist and design file.
 
 Uncorrected report mask (release 2.1)
 -------------------------------------
@@ -2102,6 +2112,241 @@ slack of the order.
      - 802.5
      - 54.8, 54.1, 54.1
 
+Supply grid over the payload macro (release 2.2)
+------------------------------------------------
+
+Release 2.2 is the order payload_grid, a metal-only change of the supply grid
+on release 2.1's final layout. It adds M8 straps of VDD and VSS over the
+payload macro, with V7 arrays to the M7 straps of their net and V8 arrays to
+the M9 straps, and changes nothing else. The cells, the placement, the clock
+tree, the netlist and every wire and via of M1 to M7 and of M9 are release
+2.1's, so the function, the RTL, the scan chains and the testbench's results
+are release 2.1's too.
+
+Cause
+~~~~~
+
+The payload macro (u_core.u_payload.g_rows32.u_macro) lies at x 155.859 to
+161.939 um and y 62.256 to 79.056 um, and draws 5.44 mW, about 7.8 mA a rail,
+in sign-off's power. Its own grid runs from M5 to M7 and is sound. Current
+leaves it only through the core's M8 straps that cross it, and runs along M8
+to the nearest M9 strap of its net. The VSS strap at y 68.16 to 69.76 crosses
+the macro whole and meets its three VSS M7 straps with arrays of 147 cuts,
+and the VSS M9 strap at x 154.56 lies across the macro's west edge. The VDD
+strap at y 78.96 to 80.56 overlaps only the top 0.1 um of the macro. Two of
+the macro grid's VDD M7 straps (x 157.167 and 161.487) reach it with 147 cuts
+each and the third only with 14, and the current then runs along that one
+strap to the VDD M9 straps at x 165.36 and 143.76. VDD therefore drops 1.89%
+at the macro and VSS 0.82%, against the 1.5% for which the grid is designed.
+
+Static solver
+~~~~~~~~~~~~~
+
+The straps were chosen with OpenROAD's static solver on release 2.1's layout
+(``make -f checks.mk grid_drop``, scripts/ir_static.tcl). It takes sign-off's
+power of each instance from the power report of a sign-off run, adds the
+specification's 2 mW to each 256x64 macro and 1 mW to the payload macro, and
+feeds each net over its M9 pins alone, as sign-off does. Sheet resistances
+are the kit's: the platform's resistance per um times each layer's width,
+with M7's 0.401 ohm a square for M8 and M9. On release 2.1's layout and the
+power of sign-off run 12 it gives 1.89% on VDD and 0.82% on VSS at the
+payload macro, sign-off's figures. Each candidate is drawn on release 2.1's
+layout by the order's own procedure before the net is solved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 22 11 22
+
+   * - Straps added (y in um, 1.6 um wide)
+     - VDD
+     - Worst point on VDD
+     - VSS
+     - Worst point on VSS
+   * - none (release 2.1)
+     - 1.89%
+     - payload macro
+     - 0.82%
+     - payload macro
+   * - VDD 70.96
+     - 0.96%
+     - payload macro
+     - 0.82%
+     - payload macro
+   * - VDD 64.00
+     - 0.94%
+     - payload macro
+     - 0.82%
+     - payload macro
+   * - VDD 64.00 and 70.96
+     - 0.86%
+     - cell at (106.1, 68.3), macro 0.69%
+     - 0.82%
+     - payload macro
+   * - VDD 64.00 and 70.96, VSS 76.00 (chosen)
+     - 0.86%
+     - cell at (106.1, 68.3), macro 0.69%
+     - 0.61%
+     - directory way 0 at (38.9, 93.4), payload macro 0.55%
+
+One VDD strap over the macro takes VDD below 1%, but leaves the macro with
+one whole VDD strap, as in sign-off run 11, whose moved macro read 1.57%.
+With two VDD straps the worst VDD point moves to a standard cell west of the
+macro, at release 2.0's figure, and the macro reads 0.69%. The VSS strap gives
+VSS its second whole strap over the macro, and its worst point moves to
+directory way 0. Both nets then stay under 1.3% with margin.
+
+Straps
+~~~~~~
+
+Each strap runs from the nearest M9 strap of its net west of the macro to the
+nearest east of it, or further where an M7 strap of its net lies across its
+end, and is a pin shape of its net. Where it crosses a whole M7 or M9 strap of
+its net it takes the array that the grid already uses for that crossing
+(via7_8_544_1600_21_7_78_78 of 147 cuts, via8_9_1600_1600_14_14_114_114 of 196
+cuts). The metal of these arrays lies inside both straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 36 10 22 16
+
+   * - Net
+     - Layer
+     - Box (um)
+     - Width
+     - V7 arrays at M7 x
+     - V8 arrays at M9 x
+   * - VDD
+     - M8
+     - (143.760, 64.000) to (166.960, 65.600)
+     - 1.6 um
+     - 148.688, 157.167, 159.327, 161.487
+     - 143.76, 165.36
+   * - VDD
+     - M8
+     - (143.760, 70.960) to (166.960, 72.560)
+     - 1.6 um
+     - 148.688, 157.167, 159.327, 161.487
+     - 143.76, 165.36
+   * - VSS
+     - M8
+     - (154.088, 76.000) to (177.760, 77.600)
+     - 1.6 um
+     - 154.088, 156.087, 158.247, 160.407, 164.888, 175.688
+     - 154.56, 176.16
+
+.. figure:: images/sf_slice_payload_grid.png
+   :width: 560
+
+   The new straps (orange VDD, cyan VSS) over the payload macro (grey
+   outline), with the M8 straps of release 2.1 (red VDD, blue VSS), the M7
+   straps of the macro's grid and of the core (hatched, light) and the M9
+   straps (dark), from (140, 56) to (180, 86) um. Drawn by flow/grid_picture.py
+   from the order's DEF.
+
+.. figure:: images/sf_slice_drop_VDD.png
+   :width: 560
+
+   Static drop on VDD from (150, 58) to (170, 84) um, release 2.1 on the left
+   and the order on the right, the worst node in each 0.5 um square, in bands
+   of 0.2% from blue (under 0.2%) to red (2% and over). The payload macro is
+   one node of the solver at (158.9, 70.8) um: red (1.89%) before and green
+   (0.69%) after. Drawn by flow/drop_map.py from ``make -f checks.mk
+   grid_drop``.
+
+.. figure:: images/sf_slice_drop_VSS.png
+   :width: 560
+
+   The same for VSS (0.82% at the macro before, 0.55% after).
+
+The order adds 14 V7 arrays (2,058 cuts) and 6 V8 arrays (1,176 cuts). The
+chip's grid joins the slice's straps on M8 too, on the slice's pitch and
+offset and up to 2 um wide, and the kit wants 1.0 um beside an M8 strap wider
+than 1 um. Every new strap therefore keeps at least 1.2 um from the edges of
+the existing straps of either net, and 1.0 um from the other new straps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - New strap
+     - Strap below (gap)
+     - Strap above (gap)
+   * - VDD 64.00 to 65.60
+     - VDD 57.36 to 58.96 (5.04 um)
+     - VSS 68.16 to 69.76 (2.56 um)
+   * - VDD 70.96 to 72.56
+     - VSS 68.16 to 69.76 (1.20 um)
+     - new VSS 76.00 to 77.60 (3.44 um)
+   * - VSS 76.00 to 77.60
+     - new VDD 70.96 to 72.56 (3.44 um)
+     - VDD 78.96 to 80.56 (1.36 um)
+
+The order's script (eco/payload_grid/fast.tcl, with straps.tcl and plan.tcl)
+finds the payload macro, the M7 straps of its grid and the core's M8 and M9
+straps by query. It stops on a strap that does not lie whole over the macro,
+on a gap under the figures above, on a crossing strap of another width, or on
+a strap that meets other than two M9 straps. It then compares the supply
+shapes of both nets on M7 and M9 with those before the change, and stops
+unless the only new ones are the metal of its own arrays inside existing
+straps. ``make -f checks.mk order_faults ECO=payload_grid`` shows that check
+failing on a VDD strap drawn on M7 over the macro, and check_floorplan
+failing on a signal wire moved to M8. Its report is
+reports/payload_grid_plan.rpt.
+
+The new M8 shapes lie above M7 signal wires and add to their capacitance, so
+timing is signed off again with extracted parasitics in both modes at SS, TT
+and FF. Sign-off's DRC runs on a sample of the die's windows and counts the
+kit's M8 width and spacing and its V7 and V8 enclosure rules as rules that
+stock blocks break, so the flow's own deck also runs over the new shapes with
+2 um around them (``make -f checks.mk grid_drc``), on release 2.1's GDS and on
+the order's, with every rule reported and the M8, V7 and V8 rules judged.
+The region is (141.7, 62.0) to (179.8, 79.6) um, flattened, so that it holds
+the cells and vias under the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Rule
+     - Release 2.1
+     - Order
+     - New markers
+   * - every M8 rule
+     - 0
+     - 0
+     - 0
+   * - V7.W.1
+     - 28
+     - 28
+     - 0
+   * - V8.W.1
+     - 56
+     - 56
+     - 0
+   * - V7.M8.AUX.2
+     - 1,295
+     - 3,353
+     - 2,058
+   * - every other V7 and V8 rule
+     - 0
+     - 0
+     - 0
+   * - the deck's 64 other rules with markers
+     - 9,043
+     - 9,043
+     - 0
+
+V7.M8.AUX.2 asks that a V7 cut be exactly as wide as the M8 wire across it,
+which only a minimum-width M8 wire can meet. It marks every cut of every V7
+array of the grid, release 2.1's 1,295 in the region among them, and the
+2,058 new markers are exactly the cuts of the order's 14 arrays, which are
+the grid's own array for that crossing. No other rule gains a marker, and no
+M8 spacing or width marker appears. The order therefore does not meet the
+plan's bar of no new marker in the region on this rule, and the run is
+listed as a miss with this reason (``make -f checks.mk grid_drc`` fails on
+it). Sign-off's drc decides, and counts this rule among those that stock
+blocks break.
+
 Verification
 ============
 
@@ -2398,6 +2643,13 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 
 Latest results
 --------------
+
+Release 2.2's order, payload_grid, passed every check of its own sign-off
+configuration in sign-off run 13 on the working build, with record passing
+in its record run. It reads 0.86% on VDD and 0.61% on VSS, and every other
+figure is release 2.1's within 0.5 ps of setup (runs/, *Change order
+payload_grid: release 2.2*). A clean-clone sign-off of the three
+configurations was not made.
 
 Release 2.1 is signed off. Sign-off run 12, ``make signoff`` in a clean
 clone of commit 69dc8d8, built release 2.0's layout and the change order on

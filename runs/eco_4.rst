@@ -1,0 +1,128 @@
+Change order payload_grid: release 2.2
+======================================
+
+Release 2.2 adds three M8 straps of VDD and VSS over the payload macro to
+release 2.1's routed layout, as a metal-only change order of the supply grid
+(eco/payload_grid, and the specification's *Supply grid over the payload
+macro (release 2.2)*). ``make eco ECO=payload_grid`` rebuilds release 2.0's
+database, applies uncorrected_mask, whose final DEF is byte-identical to that
+of sign-off run 12, and then applies payload_grid in 53 s. The order changed
+no cell and rerouted no signal net.
+
+Sign-off run 13 is ``make eco_signoff_payload_grid SIGNOFF_JOBS=6`` on the
+working build at commit 810ac60, not on a clean clone. It rebuilt the order
+and its views, signed off the order's configuration and ran the own checks on
+its layout. Every check passed but record, which failed because
+runs/signoff.csv had no row for the new configuration yet. The same
+configuration was then run once with ``--record`` on that build, which wrote
+the rows.
+
+::
+
+    SIGNOFF FAIL sf_slice-payload_grid (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+    PASS  ir           2 of 2 items passed, 1408 s
+        pass drop/VDD: 0.85686 % (at most 3), 6 mV at clock_sram_29729 (106.056, 68.31)
+        pass drop/VSS: 0.61171 % (at most 3), 4.28 mV at u_core.u_dir.u_way0.u_macro (38.874, 93.408)
+    PASS  frozen       23 of 23 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+Cause and fix
+-------------
+
+On release 2.0's outline, which release 2.1 keeps, the payload macro lies
+under one whole M8 strap of VSS and only the top 0.1 um of one of VDD, so
+VDD's current leaves the macro's grid through two arrays at its top edge and
+runs along one strap to the M9 straps. The order adds two VDD straps and one
+VSS strap over the macro, each from the nearest M9 strap of its net on one
+side to the nearest on the other, with the grid's own V7 and V8 arrays
+wherever they cross a whole strap of their net. Each net then meets at least
+two whole M8 straps over the macro.
+
+The static solver (``make -f checks.mk grid_drop``) first reproduced
+sign-off's 1.89% on VDD and 0.82% on VSS on release 2.1's layout with the
+power of sign-off run 12. Each candidate was then drawn on that layout by the
+order's own procedure and solved:
+
+======================================  ======  ======================  ======  ===========================
+Straps added (y in um)                  VDD     worst VDD point         VSS     worst VSS point
+======================================  ======  ======================  ======  ===========================
+none (release 2.1)                      1.89%   payload macro           0.82%   payload macro
+VDD 70.96                               0.96%   payload macro           0.82%   payload macro
+VDD 64.00                               0.94%   payload macro           0.82%   payload macro
+VDD 64.00 and 70.96                     0.86%   cell at (106.1, 68.3)   0.82%   payload macro
+VDD 64.00 and 70.96, VSS 76.00          0.86%   cell at (106.1, 68.3)   0.61%   way 0 at (38.9, 93.4)
+======================================  ======  ======================  ======  ===========================
+
+The last was chosen: with it the payload macro reads 0.69% on VDD and 0.55%
+on VSS, and both nets stay under 1.3%. The order's layout solved alone gives
+the same figures, and sign-off's ir gives 0.86% and 0.61% at the same points.
+
+Before and after
+----------------
+
+Release 2.1's figures are those of sign-off run 12 on its order; release
+2.2's are those of run 13.
+
+=================================  ===============================  ===============================
+Figure                             Release 2.1 (run 12)             Release 2.2 (run 13)
+=================================  ===============================  ===============================
+IR drop, VDD                       1.89% (13.2 mV), payload macro   0.86% (6.0 mV), cell at
+                                                                    (106.1, 68.3)
+IR drop, VSS                       0.82%, payload macro             0.61% (4.3 mV), directory way 0
+setup, func SS / TT / FF           42.1 / 248.4 / 326.4 ps          41.6 / 249.1 / 326.6 ps
+hold, func SS / TT / FF            38.8 / 23.2 / 11.5 ps            38.8 / 23.2 / 11.5 ps
+setup, shift SS / TT / FF          4,089.4 / 4,281.9 / 4,382.4 ps   4,090.4 / 4,281.9 / 4,382.6 ps
+hold, shift SS / TT / FF           38.8 / 24.6 / 13.2 ps            38.8 / 24.6 / 13.2 ps
+wire capacitance, SS               104.134 pF                       104.145 pF
+power, workload at TT              52.734 mW                        52.735 mW
+power outside the macros           13.008 mW                        13.008 mW
+cell area                          9,020.4 um2                      9,020.4 um2
+placed cells                       60,749                           60,749
+signal wire length                 602,396 um                       602,396 um
+signal vias                        746,685                          746,685
+router violations                  0                                0
+sign-off drc                       0 judged, 40,959 stock markers   0 judged, 41,253 stock markers
+                                   in 56 of 280 windows             in 56 of 280 windows
+nets rerouted                      28                               2 (VDD, VSS)
+=================================  ===============================  ===============================
+
+The new M8 over M7 signal wires adds 0.011 pF of wire capacitance at SS and
+costs the worst setup path 0.5 ps at SS, and no hold figure moves. Sign-off's
+drc windows gained 294 stock markers, in rules that it does not judge.
+
+Region DRC
+----------
+
+``make -f checks.mk grid_drc`` ran the flow's own deck over (141.7, 62.0) to
+(179.8, 79.6) um of release 2.1's GDS and of the order's, flattened, in about
+five minutes each. No M8 rule marks either layout, V7.W.1 (28) and V8.W.1
+(56) mark the same places in both, and the other 64 rules with markers give
+9,043 in each, at the same places. V7.M8.AUX.2, which asks for a V7 cut
+exactly as wide as the M8 wire across it, marks every cut of the grid's V7
+arrays: 1,295 in release 2.1's region and 3,353 in the order's. The 2,058 new
+markers are exactly the cuts of the order's 14 arrays, which use the grid's
+own array for that crossing, so no array on a power strap can meet the rule.
+The run fails the plan's bar of no new marker on this rule, and it stays a
+listed miss.
+
+Own checks
+----------
+
+The order's faults (``make -f checks.mk order_faults ECO=payload_grid``)
+passed: the script's supply check rejects a VDD strap drawn on M7 over the
+macro (``payload_grid: new strap VDD M7 156459 62256 157003 79056``),
+check_floorplan rejects a signal wire moved to M8, and check_scan rejects a
+release with one scan flop fewer. The four-state run and the equivalence of
+release 2.1 carry over, because the netlist and the RTL are release 2.1's,
+and they were not run again on the order.
+
+Not run
+-------
+
+- ``make signoff`` from a clean clone on the three configurations, and the
+  ``--release`` runs, were not made in this job for lack of time. Release
+  2.0's and release 2.1's layouts are byte-identical to those of sign-off run
+  12, which signed both off; their configurations were not run again, apart
+  from release 2.1's rebuilt check against views/release_2.1 (10 of 10).
+- The region DRC was run on the order's own region only, not on the whole
+  die.
