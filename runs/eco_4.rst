@@ -108,6 +108,23 @@ listed miss.
 Own checks
 ----------
 
+``make eco_signoff_payload_grid`` ran the own checks on the order's layout
+after sign-off, and every one passed::
+
+    PASS check_floorplan: build/eco/payload_grid/final.def
+    PASS check_clocks: insertion, skew and crossing skew within limits
+    PASS check_slvt: SLVT share 2.07%, limit 35%
+    PASS check_scan: 10530 scan flops of build/eco/payload_grid/final.odb shifted through all eight chains
+    PASS check_budget: the built tree's slow-corner means are within 5 ps of constraints/clock_means.tcl
+    PASS top_timing: every port group is timed on its own clock and met at ss and ff
+    PASS order_checks: every own check passes on build/eco/payload_grid
+
+check_floorplan now also finds no signal wire on M8 or M9. check_clocks gives
+clk_div2 skew 20.0 ps and crossing skew 50.1 ps at SS over the 852 crossing
+registers. order_paths, on run 13's parasitics, gives the paths through
+release 2.1's spares 74.4 ps of setup at SS on the crossing (74.2 ps in run
+12) and at least 54.1 ps of hold at FF, as before.
+
 The order's faults (``make -f checks.mk order_faults ECO=payload_grid``)
 passed: the script's supply check rejects a VDD strap drawn on M7 over the
 macro (``payload_grid: new strap VDD M7 156459 62256 157003 79056``),

@@ -21,6 +21,28 @@ sf_slice,setup_slack_ns,0.041642
 sf_slice,synth_cells,48392
 sf_slice,timed_endpoints,46536
 sf_slice,wire_length_um,602232
+sf_slice-payload_grid,bench_completion_latency_cycles,3
+sf_slice-payload_grid,bench_grant_round_trip_cycles,6
+sf_slice-payload_grid,bench_lookup_per_kcycle,1000
+sf_slice-payload_grid,bench_peak_requests_in_flight,18
+sf_slice-payload_grid,bench_requests_held_in_full_tracker,25
+sf_slice-payload_grid,bench_snoop_latency_cycles,8
+sf_slice-payload_grid,bench_snoop_round_trip_cycles,16
+sf_slice-payload_grid,bench_update_per_kcycle,500
+sf_slice-payload_grid,cell_area_um2,9020.41
+sf_slice-payload_grid,core_area_um2,25311.3
+sf_slice-payload_grid,die_area_um2,26724
+sf_slice-payload_grid,excepted_endpoints,28
+sf_slice-payload_grid,exceptions,8
+sf_slice-payload_grid,hold_slack_ns,0.011549
+sf_slice-payload_grid,logic_power_mw,13.008
+sf_slice-payload_grid,multicycles,10
+sf_slice-payload_grid,period_ns,1.25
+sf_slice-payload_grid,power_mw,52.7347
+sf_slice-payload_grid,setup_slack_ns,0.04161
+sf_slice-payload_grid,synth_cells,49042
+sf_slice-payload_grid,timed_endpoints,46538
+sf_slice-payload_grid,wire_length_um,602396
 sf_slice-uncorrected_mask,bench_completion_latency_cycles,3
 sf_slice-uncorrected_mask,bench_grant_round_trip_cycles,6
 sf_slice-uncorrected_mask,bench_lookup_per_kcycle,1000
