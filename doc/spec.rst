@@ -2394,16 +2394,20 @@ together.
        back-pressure, misses into full sets, back-to-back eviction and
        request for the victim, four same-set requests, a request for a
        victim line in each of 20 tracker entries with every agent in turn
-       answering last, and from release 2.1 the victim of every set one to
-       four cycles behind a hit or a miss of the set
+       answering last, from release 2.1 the victim of every set one to
+       four cycles behind a hit or a miss of the set, and from release 2.2
+       a request for the victim line 0 to 11 cycles behind the miss that
+       evicts it and one for the pseudo-LRU way's line 0 to 9 cycles behind
+       a hit of its full set
    * - test=credits
      - credits withheld on one port while the others flow, snoop queues as
        deep as the tracker of each snoop opcode, credit overflow
    * - test=errors
-     - single and double error injection, poison, poison clear and reuse of
-       the set, lookups one to three cycles behind the one that poisons the
-       set, RAS records, and from release 2.1 each of the 256 sets poisoned
-       by its own double-bit injection and cleared
+     - single error injection at every codeword bit of every way (release
+       2.2), double error injection, poison, poison clear and reuse of the
+       set, lookups one to three cycles behind the one that poisons the set,
+       RAS records, and from release 2.1 each of the 256 sets poisoned by its
+       own double-bit injection and cleared
    * - test=reset_core
      - rst_core_n alone at its minimum length in mid-traffic, first-cycle
        accesses after it
@@ -2493,6 +2497,18 @@ checks above that came from survivors are these:
        one taken from the skid buffer into the last free entry
    * - test=registers
      - every counter and poison word reads 0 after reset
+   * - test=errors
+     - a single flip at each of the 64 codeword bits of every way is
+       corrected, counted in CORRECTED and reported with its syndrome
+       (release 2.2)
+   * - test=hotset
+     - a request for the line in the way that the pseudo-LRU points at,
+       0 to 9 cycles behind a hit of its full set, leaves STALLS unchanged,
+       because a hit names no victim (release 2.2)
+   * - test=hotset
+     - a request for the victim line, 0 to 11 cycles behind the miss that
+       evicts it, waits for the back-invalidation (release 2.2). It does
+       not catch mutant 93 of seed 3, which stays in tb/pending
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -2557,6 +2573,57 @@ and the patched testbench catches each: the bit's reset lost, a write without
 byte 0 strobed, the UNCORRECTED count gated by the mask, a masked record
 counted in RAS_DROPPED, a masked record kept in the priority, CORRECTED gated
 by the mask, the read bit stuck at 0, and the scan forcing removed.
+
+Release 2.2 also judges the testbench by the draws with seeds 2, 3 and 4 on
+release 2.1's patched RTL and testbench, since sign-off draws with its default
+seed only. The check of every codeword bit catches mutant 9 of seed 4, a
+constant bit of one syndrome compare in the decoder of way 4. The STALLS check
+behind a hit catches mutant 17 of seed 4, which inverts the victim's valid into
+the conflict check, so that a request for a hit's pseudo-LRU line stalls.
+Every other survivor is listed in tb/pending with its change and the reason
+that no run catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 15 15 15 15 26
+
+   * - Draw
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+     - Runs
+   * - default
+     - 28 of 30
+     - 19 of 20
+     - not rerun
+     - not rerun
+     - sign-off run 12
+   * - seed 2
+     - 29 of 30
+     - 17 of 20
+     - 29 of 30
+     - 17 of 20
+     - mutant runs of the release 2.2 job, seed 2
+   * - seed 3
+     - 29 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+     - mutant runs of the release 2.2 job, seed 3
+   * - seed 4
+     - 24 of 30
+     - 18 of 20
+     - 26 of 30
+     - 18 of 20
+     - mutant runs of the release 2.2 job, seed 4
+
+The bars are 26 of 30 and 14 of 20. Mutant 23 of seed 4 enables the payload
+macro's read while scan_mode is high. Like the payload write of the default
+draw it acts only in scan mode. In functional mode scan_mode is low and the
+enable is the RTL's, and the testbench raises scan_mode only at the end of
+test=registers, with no request in flight, so no pin sees it. It has no proof
+of its own.
 
 Where the checks run
 --------------------

@@ -1419,6 +1419,14 @@ module sf_slice_tb;
       end
     end
 
+    // a request for the victim line at every offset behind the evicting miss
+    for (int offset = 0; offset < VICTIM_OFFSETS; offset++) begin
+      victim_request_offset(offset);
+    end
+    for (int offset = 0; offset < HIT_OFFSETS; offset++) begin
+      hit_then_plru_line(offset);
+    end
+
     check_registers("hotset");
     $display("FIGURE requests_held_in_full_tracker %0d", tracker_size);
   endtask
@@ -1526,6 +1534,91 @@ module sf_slice_tb;
     end
     response_hold[agent] = 0;
     wait_set(set, "victim entries");
+  endtask
+
+  // A request for the line that a miss evicts follows the miss by a given number of cycles,
+  // so that over the offsets it reaches the conflict check in the cycle in which S1 takes the
+  // victim, before the victim has an entry. It must wait for the back-invalidation like any
+  // later request.
+  localparam int OFFSET_SET = 20;
+  localparam int VICTIM_OFFSETS = 12;
+
+  task automatic victim_request_offset(int offset);
+    int set;
+    int agent;
+    int requester;
+    int entry;
+    bit found;
+    logic [45:0] predicted;
+    logic [45:0] line;
+    logic [7:0] tag;
+    set = OFFSET_SET + offset;
+    agent = offset % AGENTS;
+    requester = other_agent(agent + 1, agent, agent);
+    own_set(set, agent);
+    predicted = board.sets[set].line_at(plru_victim(board.sets[set].plru, 8'hff), found);
+    if (!found || board.sets[set].plru_known != 7'h7f) begin
+      fail($sformatf("set %0d: the model does not know the victim of the next miss", set));
+      return;
+    end
+
+    response_hold[agent] = 1;
+    send(OP_READ_UNIQUE, requester, pool_line(set, walk_index[set]));
+    walk_index[set]++;
+    wait_cycles(offset);
+    send_tagged(OP_READ_SHARED, other_agent(requester + 1, agent, requester), predicted, tag);
+    wait_victim(set, "victim request offset", line, entry);
+    if (entry >= 0 && line != predicted) begin
+      fail($sformatf("set %0d: the miss evicted line %h, not the line %h that the pseudo-LRU names", set, line, predicted));
+    end
+    wait_cycles(40);
+    if (tag_completed(tag)) begin
+      fail($sformatf("a request for the victim line %0d cycles behind the miss completed before agent %0d answered its back-invalidation", offset, agent));
+    end
+    response_hold[agent] = 0;
+    wait_set(set, "victim request offset");
+  endtask
+
+  // A hit in a full set names no victim, so a request that follows it for the line in the way
+  // that the pseudo-LRU points at meets no line conflict and must not stall, whatever the gap.
+  localparam int HIT_SET = 0;
+  localparam int HIT_OFFSETS = 10;
+
+  task automatic hit_then_plru_line(int offset);
+    int set;
+    int way;
+    int hit_agent;
+    int next_agent;
+    bit found;
+    logic [3:0] hit_opcode;
+    logic [3:0] next_opcode;
+    logic [45:0] hit_line;
+    logic [45:0] next_line;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    set = HIT_SET + offset;
+    own_set(set, offset % AGENTS);
+    if (board.sets[set].lines.num() != WAYS || board.sets[set].plru_known != 7'h7f) begin
+      fail($sformatf("set %0d is not full with a known pseudo-LRU state", set));
+      return;
+    end
+    way = plru_victim(board.sets[set].plru, 8'hff);
+    next_line = board.sets[set].line_at(way, found);
+    hit_line = board.sets[set].line_at((way + 1) % WAYS, found);
+    if (!pick_no_update(hit_line, hit_opcode, hit_agent) || !pick_no_update(next_line, next_opcode, next_agent)) begin
+      fail($sformatf("set %0d has no request without a directory write", set));
+      return;
+    end
+
+    axi_read_raw(ADDR_STALLS, stalls_before);
+    send(hit_opcode, hit_agent, hit_line);
+    wait_cycles(offset);
+    send(next_opcode, next_agent, next_line);
+    wait_set(set, "hit then pseudo-LRU line");
+    axi_read_raw(ADDR_STALLS, stalls_after);
+    if (stalls_after != stalls_before) begin
+      fail($sformatf("STALLS rose by %0d for a request %0d cycles behind a hit of its set, with no line in flight", stalls_after - stalls_before, offset));
+    end
   endtask
 
   task automatic victim_walk(int parking, int first_agent, int agent_count);
@@ -2026,20 +2119,22 @@ module sf_slice_tb;
     start_up();
     write_ctrl(1, 1);
 
-    // single flips in every way, at every check bit and at random data bits, corrected and reported
+    // a single flip at every codeword bit of every way, corrected and reported
     for (int way = 0; way < WAYS; way++) begin
       int extra_agent;
       set = 200 + way;
       fill_set_serial(set, WAYS, way);
       extra_agent = (2 * way + 1) % AGENTS;
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 64; k++) begin
         int position;
-        position = (k < 8) ? 56 + k : int'($urandom_range(55));
+        position = (k + 56) % 64;
         if (way == 3 && k == 8) begin
           write_ctrl(1, 0);
         end
         inject(position, 0);
-        axi_read(ADDR_STATUS, 32'h0000_4001, 32'h0000_4001, 2'b00, value);
+        if (k < 8) begin
+          axi_read(ADDR_STATUS, 32'h0000_4001, 32'h0000_4001, 2'b00, value);
+        end
         // line i sits in way i; adding and dropping a second sharer writes it each time
         send((k % 2 == 0) ? OP_READ_SHARED : OP_EVICT, extra_agent, pool_line(set, way));
         wait_idle("single error write", 2000);
