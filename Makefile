@@ -340,7 +340,7 @@ eco_design = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1))/design.json,design.jso
 .SECONDEXPANSION:
 build/eco/%/eco.sum: $$(call eco_start,$$*)/final.def FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ ECO_PARASITICS=$(ECO_PARASITICS) -- $(call eco_start,$*)/final.odb $< $(call eco_start,$*)/synth.v $(sort $(wildcard eco/$*/*)) flow/eco.tcl $(SESSION)
+	@$(STAMP) $@ ECO_PARASITICS=$(ECO_PARASITICS) -- $(call eco_start,$*)/final.odb $< $(call eco_start,$*)/synth.v $(shell find eco/$* -type f | sort) flow/eco.tcl $(SESSION)
 
 build/eco/%/final.def: build/eco/%/eco.sum
 	@rm -rf $(@D)/sources $(@D)/reports $(@D)/logs
