@@ -2596,9 +2596,11 @@ that no run catches it.
    * - default
      - 28 of 30
      - 19 of 20
-     - not rerun
-     - not rerun
-     - sign-off run 12
+     - 28 of 30
+     - 19 of 20
+     - sign-off run 12 before; after, the release 2.2 job's runs of design,
+       bench, coverage and mutants on release 2.0's and release 2.2's
+       configurations
    * - seed 2
      - 29 of 30
      - 17 of 20
@@ -2617,6 +2619,13 @@ that no run catches it.
      - 26 of 30
      - 18 of 20
      - mutant runs of the release 2.2 job, seed 4
+
+Runs of the same three draws on the same RTL and testbench, made before this
+job and kept outside the repository, had given 27, 26 and 21 of 30 and 17,
+18 and 17 of 20, with mutants survived that the reruns catch (4 and 20 of
+seed 2, 2, 11 and 17 of seed 3, 2, 12, 28 and control 106 of seed 4). The
+cause of the difference was not found, so the figures above are those of the
+reruns alone.
 
 The bars are 26 of 30 and 14 of 20. Mutant 23 of seed 4 enables the payload
 macro's read while scan_mode is high. Like the payload write of the default

@@ -133,6 +133,31 @@ release with one scan flop fewer. The four-state run and the equivalence of
 release 2.1 carry over, because the netlist and the RTL are release 2.1's,
 and they were not run again on the order.
 
+Mutant draws
+------------
+
+The mutant check ran on release 2.1's configuration with seeds 2, 3 and 4,
+before and after the testbench's new checks (every codeword bit of every
+way in test=errors, and two hotset checks), with outputs outside the
+repository. The default draw was run after the change on release 2.0's
+configuration (``--only design,bench,coverage,mutants``), where the twelve
+runs passed in 5.7 s of simulation, and on release 2.2's.
+
+=============  ==================  ==================  ===========================
+Draw           before: all, ctrl   after: all, ctrl    survivors after
+=============  ==================  ==================  ===========================
+default        28/30, 19/20        28/30, 19/20        5, 15; control 92
+seed 2         29/30, 17/20        29/30, 17/20        8; control 90, 105, 107
+seed 3         29/30, 18/20        29/30, 18/20        9; control 93, 110
+seed 4         24/30, 18/20        26/30, 18/20        7, 10, 21, 23; control 91, 96
+=============  ==================  ==================  ===========================
+
+The new checks catch mutants 9 and 17 of seed 4. Each survivor is listed in
+tb/pending, with its change and why no run catches it, or that no test was
+written for it in this job. Coverage stays at 99.65% of lines and 99.54% of
+branches. Runs of the same three draws made before this job had given 27, 26
+and 21 of 30; the cause of the difference from the reruns was not found.
+
 Not run
 -------
 
@@ -143,3 +168,10 @@ Not run
   from release 2.1's rebuilt check against views/release_2.1 (10 of 10).
 - The region DRC was run on the order's own region only, not on the whole
   die.
+- The full sign-off of release 2.2's configuration (run 13 and its record
+  run) ran with the testbench before its new checks. Only design, bench,
+  coverage and mutants were run again with the new checks, on release 2.0's
+  and release 2.2's configurations; release 2.1's configuration was not run
+  again with them, apart from the seeds' mutant runs.
+- Mutant 23 of seed 4, which acts only in scan mode, has no proof of its
+  own, and eleven survivors have no test yet.
