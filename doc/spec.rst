@@ -2150,7 +2150,8 @@ feeds each net over its M9 pins alone, as sign-off does. Sheet resistances
 are the kit's: the platform's resistance per um times each layer's width,
 with M7's 0.401 ohm a square for M8 and M9. On release 2.1's layout and the
 power of sign-off run 12 it gives 1.89% on VDD and 0.82% on VSS at the
-payload macro, sign-off's figures. Each candidate is drawn on release 2.1's
+payload macro, sign-off's figures, and the power of sign-off run 13 gives the
+same figures to 0.01%. Each candidate is drawn on release 2.1's
 layout by the order's own procedure before the net is solved.
 
 .. list-table::
