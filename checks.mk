@@ -821,6 +821,22 @@ GRID_DRC := build/eco/payload_grid/checks/drc
 GRID_DRC_BOX := 141.7 62.0 179.8 79.6
 GRID_DECK := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)/drc/asap7.lydrc
 
+# the deck's V7.M8.AUX.2 on single crossings: which cuts it passes
+GRID_PROBE := build/checks/drc_via_probe
+
+.PHONY: grid_drc_probe
+grid_drc_probe:
+	@rm -rf $(GRID_PROBE); \
+	mkdir -p $(GRID_PROBE); \
+	klayout -zz -r scripts/drc_via_probe.py -rd out=$(GRID_PROBE)/probe.gds > $(GRID_PROBE)/draw.log 2>&1 \
+	    || { echo "FAIL grid_drc_probe: no probe layout"; exit 1; }; \
+	klayout -b -r $(GRID_DECK) -rd in_gds=$(CURDIR)/$(GRID_PROBE)/probe.gds -rd report_file=$(CURDIR)/$(GRID_PROBE)/probe.lyrdb \
+	    > $(GRID_PROBE)/deck.log 2>&1; \
+	[ -s $(GRID_PROBE)/probe.lyrdb ] || { echo "FAIL grid_drc_probe: the deck gave no report"; exit 1; }; \
+	klayout -zz -r scripts/drc_via_probe.py -rd out=$(GRID_PROBE)/probe.gds -rd lyrdb=$(GRID_PROBE)/probe.lyrdb \
+	    > $(GRID_PROBE)/probe.rpt 2>&1 || { cat $(GRID_PROBE)/probe.rpt; echo "FAIL grid_drc_probe: report not read"; exit 1; }; \
+	cat $(GRID_PROBE)/probe.rpt
+
 .PHONY: grid_drc
 grid_drc:
 	@rm -rf $(GRID_DRC); \

@@ -2337,16 +2337,39 @@ the cells and vias under the straps.
      - 9,043
      - 0
 
-V7.M8.AUX.2 asks that a V7 cut be exactly as wide as the M8 wire across it,
-which only a minimum-width M8 wire can meet. It marks every cut of every V7
-array of the grid, release 2.1's 1,295 in the region among them, and the
-2,058 new markers are exactly the cuts of the order's 14 arrays, which are
-the grid's own array for that crossing. No other rule gains a marker, and no
-M8 spacing or width marker appears. The order therefore does not meet the
-plan's bar of no new marker in the region on this rule, and the run is
-listed as a miss with this reason (``make -f checks.mk grid_drc`` fails on
-it). Sign-off's drc decides, and counts this rule among those that stock
-blocks break.
+V7.M8.AUX.2 is described as asking that a V7 cut be exactly as wide as the
+M8 wire across it. As coded, it passes a cut only where an M8 wire ends
+flush with the cut. ``make -f checks.mk grid_drc_probe`` draws single
+crossings and runs the deck on them, with this result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Crossing
+     - V7 and M8 markers
+   * - the kit's VIA78 cut on a 40 nm M8 wire
+     - V7.M8.AUX.2
+   * - a 32 nm cut on a 32 nm M8 wire
+     - V7.M8.AUX.2, M8.W.1, M8.L.1
+   * - a 32 nm cut inside a 1.6 um strap
+     - V7.M8.AUX.2
+   * - a cut 1.6 um tall across a 1.6 um strap
+     - V7.M8.AUX.2
+   * - a cut as tall as a 40 nm wire
+     - V7.M8.AUX.2
+   * - a 40 nm wire that ends at the cut
+     - M8.W.3 (the probe wire's length)
+
+No cut inside a strap, of any shape, passes the rule, so it marks every cut
+of every V7 array of the grid, release 2.1's 1,295 in the region among them.
+The 2,058 new markers are exactly the cuts of the order's 14 arrays, which
+are the grid's own array for that crossing. No other rule gains a marker, and
+no M8 spacing or width marker appears. The order therefore does not meet the
+plan's bar of no new marker in the region on this rule, and no strap joined
+to the M7 straps that it crosses could meet it. The run is listed as a miss
+with this reason (``make -f checks.mk grid_drc`` fails on it). Sign-off's drc
+decides, and counts this rule among those that stock blocks break.
 
 Verification
 ============

@@ -97,11 +97,22 @@ Region DRC
 (179.8, 79.6) um of release 2.1's GDS and of the order's, flattened, in about
 five minutes each. No M8 rule marks either layout, V7.W.1 (28) and V8.W.1
 (56) mark the same places in both, and the other 64 rules with markers give
-9,043 in each, at the same places. V7.M8.AUX.2, which asks for a V7 cut
-exactly as wide as the M8 wire across it, marks every cut of the grid's V7
+9,043 in each, at the same places. V7.M8.AUX.2 marks every cut of the grid's V7
 arrays: 1,295 in release 2.1's region and 3,353 in the order's. The 2,058 new
 markers are exactly the cuts of the order's 14 arrays, which use the grid's
-own array for that crossing, so no array on a power strap can meet the rule.
+own array for that crossing. ``make -f checks.mk grid_drc_probe`` shows
+that the rule, as coded, passes a cut only where an M8 wire ends at it. The
+kit's own VIA78 on a 40 nm wire, a cut inside a strap and a cut as tall as
+the strap are all marked::
+
+    kit_via78_on_wire      V7.M8.AUX.2
+    wire_as_wide_as_cut    M8.L.1 M8.W.1 V7.M8.AUX.2
+    cut_in_strap           V7.M8.AUX.2
+    bar_cut_across_strap   V7.M8.AUX.2
+    cut_as_tall_as_wire    V7.M8.AUX.2
+    wire_ends_at_cut       M8.W.3
+
+No strap joined to the M7 straps that it crosses can therefore meet it.
 The run fails the plan's bar of no new marker on this rule, and it stays a
 listed miss.
 
