@@ -485,7 +485,7 @@ fault_equiv: $(EQUIV_DATABASE) $(EQUIV)/in/synthesis/synth.v $(EQUIV)/in/referen
 # divider hold, so a property checker proves that one on the clock and reset
 # unit alone, which holds the mutant, and must fail once scan_mode is free.
 MUTANTS := $(CHECKS)/mutants
-SHIFT_MUTANTS := div2_bypass payload_scan_write
+SHIFT_MUTANTS := div2_bypass payload_scan_write payload_scan_read
 FUNCTIONAL_MODE := scan_en: 0$(comma) scan_mode: 0
 MITER_LIBRARIES = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 MITER_SOURCES := sf_clock_mux.sv sf_clock_buffer.sv sf_clock_divider_flop.sv sf_clock_reset.sv
@@ -565,7 +565,7 @@ mutant_proofs: $(MUTANTS)/in/reference.v
 	    echo "FAIL mutant_proofs: mutant div4_settle is not proved equal in functional mode, see $(MUTANTS)/div4_settle/functional.log"; \
 	    exit 1; \
 	fi; \
-	echo "PASS mutant_proofs: div2_bypass, payload_scan_write and div4_settle change no output in functional mode"
+	echo "PASS mutant_proofs: div2_bypass, payload_scan_write, payload_scan_read and div4_settle change no output in functional mode"
 
 fault_mutant_proofs: $(MUTANTS)/in/reference.v
 	@( $(call mutant_prove,div2_bypass,scan_en: 0,shift_div2_bypass) ); \

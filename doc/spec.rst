@@ -2533,6 +2533,24 @@ checks above that came from survivors are these:
      - a request for the victim line, 0 to 11 cycles behind the miss that
        evicts it, waits for the back-invalidation (release 2.2). It does
        not catch mutant 93 of seed 3, which stays in tb/pending
+   * - every run
+     - under rst_core_n every control output of the divided domains is low
+       from S+1, ahead of the clearing, until its domain runs (release 2.2)
+   * - test=reset_div4
+     - at each of the four clk_div4 phases of rst_div4_n, a full RAS queue
+       keeps ras_valid high with ras_ready low until S+5, since the unit is
+       cleared at S+6 at the earliest (release 2.2)
+   * - test=credits
+     - with credits withheld while more snoops wait for the port than its
+       lanes hold credits, every lane of the port spends its last credit
+       (release 2.2)
+   * - test=hotset
+     - a replayed miss that re-enters with one free entry takes it as its
+       victim entry, and STATUS shows all 24 entries in use before and after
+       (release 2.2)
+   * - test=hotset
+     - a replayed miss is not woken while no entry of its set retires,
+       after a victim entry of the same set has retired (release 2.2)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -2548,7 +2566,9 @@ the clock and reset unit (``tests/cases/clock_reset_miter.sv``), which
 compares all thirteen outputs of the unit and its mutant. The property
 checker's front end does not take the unit's implication assertions, so the
 recipe reads the unit without its assertions and the miter apart, with its
-own. All three proofs pass on the RTL of release 1.1.
+own. All three proofs pass on the RTL of release 1.1. Release 2.2 adds a
+fourth patch, the payload macro's read enabled while scan_mode is high, and
+``mutant_proofs`` proves all four on release 2.0's RTL.
 
 The gating added two survivors that the locked testbench of releases 1.1 and
 2.0 did not catch. The first, a constant bit inverted in a poison flag's set
@@ -2600,12 +2620,18 @@ by the mask, the read bit stuck at 0, and the scan forcing removed.
 
 Release 2.2 also judges the testbench by the draws with seeds 2, 3 and 4 on
 release 2.1's patched RTL and testbench, since sign-off draws with its default
-seed only. The check of every codeword bit catches mutant 9 of seed 4, a
-constant bit of one syndrome compare in the decoder of way 4. The STALLS check
-behind a hit catches mutant 17 of seed 4, which inverts the victim's valid into
-the conflict check, so that a request for a hit's pseudo-LRU line stalls.
-Every other survivor is listed in tb/pending with its change and the reason
-that no run catches it.
+seed only. Every survivor of these draws has a check in the table above, a
+proof, or a reason below why no pin shows it. The check of every codeword bit
+catches mutant 9 of seed 4, a constant bit of one syndrome compare in the
+decoder of way 4, and the STALLS check behind a hit catches mutant 17 of seed
+4, which inverts the victim's valid into the conflict check. The later checks
+catch control mutant 107 of seed 2, which sets the clk_div2 output hold during
+rst_core_n, mutant 9 of seed 3, which leaves port 1, lane 1 idle with one
+credit, mutant 7 of seed 4, which lets the clk_div4 reset hold change at a
+clk_div4 edge, mutant 10 of seed 4, which never takes entry 0 as a victim
+entry, and control mutant 91 of seed 4, which counts a free entry as an idle
+victim, so that its retirement pick wakes the replays of the set of that
+entry's last line.
 
 .. list-table::
    :header-rows: 1
@@ -2622,41 +2648,79 @@ that no run catches it.
      - 19 of 20
      - 28 of 30
      - 19 of 20
-     - sign-off run 12 before; after, the release 2.2 job's runs of design,
-       bench, coverage and mutants on release 2.0's and release 2.2's
-       configurations
+     - sign-off run 12 before; after, the testbench job's run of design,
+       bench, coverage and mutants on release 2.0's configuration
    * - seed 2
      - 29 of 30
      - 17 of 20
      - 29 of 30
-     - 17 of 20
-     - mutant runs of the release 2.2 job, seed 2
+     - 18 of 20
+     - mutant runs of the release 2.2 job before, of the testbench job
+       after
    * - seed 3
      - 29 of 30
      - 18 of 20
-     - 29 of 30
+     - 30 of 30
      - 18 of 20
-     - mutant runs of the release 2.2 job, seed 3
+     - as for seed 2
    * - seed 4
-     - 24 of 30
-     - 18 of 20
      - 26 of 30
      - 18 of 20
-     - mutant runs of the release 2.2 job, seed 4
+     - 28 of 30
+     - 19 of 20
+     - as for seed 2
 
-Runs of the same three draws on the same RTL and testbench, made before this
-job and kept outside the repository, had given 27, 26 and 21 of 30 and 17,
-18 and 17 of 20, with mutants survived that the reruns catch (4 and 20 of
-seed 2, 2, 11 and 17 of seed 3, 2, 12, 28 and control 106 of seed 4). The
-cause of the difference was not found, so the figures above are those of the
-reruns alone.
+Seed 4 had caught 24 of 30 before the codeword and STALLS checks. Runs of the
+same three draws made before those and kept outside the repository had given
+27, 26 and 21 of 30 and 17, 18 and 17 of 20, with mutants survived that the
+reruns catch (4 and 20 of seed 2, 2, 11 and 17 of seed 3, 2, 12, 28 and
+control 106 of seed 4). The cause of the difference was not found, so the
+figures above are those of the reruns alone. The bars are 26 of 30 and 14 of
+20.
 
-The bars are 26 of 30 and 14 of 20. Mutant 23 of seed 4 enables the payload
-macro's read while scan_mode is high. Like the payload write of the default
-draw it acts only in scan mode. In functional mode scan_mode is low and the
-enable is the RTL's, and the testbench raises scan_mode only at the end of
-test=registers, with no request in flight, so no pin sees it. It has no proof
-of its own.
+The other survivors of the three draws change nothing that a pin shows while
+scan_mode is low and the link partners follow *sf_slice interface*:
+
+- Mutant 8 of seed 2 drops the clk_div4 reset hold at R+7 and raises it
+  again at R+8, between two clk_div4 edges. It is the change that the reset
+  hold proof above covers.
+- Mutant 23 of seed 4 enables the payload macro's read while scan_mode is
+  high. mutant_proofs proves it equal to the RTL with scan_mode and scan_en
+  held at 0, like the payload write of the default draw.
+- Control mutant 90 of seed 2 holds the gate of slot group 2 of port 3 open.
+  The slot queues keep a hold term of their own under their gates, so only
+  the power changes.
+- Control mutant 105 of seed 2 writes every lookup result into the result
+  fields of each entry that waits for its own lookup. Results arrive in
+  lookup order, so such an entry takes its own result last, and no result
+  field is read before it: the way only once the entry holds it, status and
+  grant when the entry completes, and the snoop opcode when it has snoops to
+  send. Under a link failure no result is written, and the completions carry
+  LINK_ERROR whatever the fields hold.
+- Control mutant 110 of seed 3 no longer holds a write to ERR_INJECT or
+  POISON_CLEAR back while the core still shows the previous injection's used
+  flag or the previous clear's done flag. A write that the early ready admits
+  is taken at the next clk_div2 edge. The used flag is high at one clk_div2
+  edge only. The done flag falls one clk_core cycle after the clear's
+  request, which falls when the write response is raised, and no later
+  write is admitted before that response is taken. Neither flag is
+  therefore still high when the write is taken.
+- Control mutant 93 of seed 3 drops the compare of the intake head with the
+  victim that S1 takes in the same cycle. Every eviction writes the
+  directory at S1, so no request issues in that cycle, and from the next
+  cycle the victim entry stalls the head. Only one cycle of STALLS is lost,
+  and STALLS depends on timing.
+- Mutant 21 of seed 4 lets entry 12 finish with a snoop still queued at a
+  port, once its pending mask is empty. The mask is loaded with every agent
+  snooped in the cycle in which the snoops are queued, and a link failure
+  clears it and flushes the queues together, so it empties early only
+  through a response to a snoop that has not left the slice.
+- Control mutant 96 of seed 4 holds a poison clear token in D1 through
+  rst_core_n. The token reaches S1 at R+3, during the sweep, writes the zero
+  codewords that the sweep writes to that set anyway, clears a flag that
+  rst_core_n has cleared and meets no lookup. Its POISON_CLEARED record is
+  raised only with CTRL.event_enable, which keeps its reset value 0 until the
+  clk_div2 domain runs at R+8.
 
 Where the checks run
 --------------------

@@ -384,9 +384,10 @@ module sf_slice_tb;
     sweep_window = (core_low_edge >= 0 && cycle >= core_low_edge + 1 && release_edge < 0)
       || (release_edge >= 0 && cycle < release_edge + SWEEP_CYCLES + 1);
     ready_due = release_edge >= 0 && cycle == release_edge + SWEEP_CYCLES + 1;
-    div2_held = (core_low_edge >= 0 && cycle >= core_low_edge + 5 && (release_edge < 0 || cycle < div2_run_edge))
+    // under rst_core_n the output holds take the divided control outputs low from S+1, ahead of the clearing
+    div2_held = (core_low_edge >= 0 && cycle >= core_low_edge + 1 && (release_edge < 0 || cycle < div2_run_edge))
       || (div2_low_edge >= 0 && cycle >= div2_low_edge + 5 && (!div2_pin_seen || cycle < div2_run_edge));
-    div4_held = (core_low_edge >= 0 && cycle >= core_low_edge + 9 && (release_edge < 0 || cycle < div4_run_edge))
+    div4_held = (core_low_edge >= 0 && cycle >= core_low_edge + 1 && (release_edge < 0 || cycle < div4_run_edge))
       || (div4_low_edge >= 0 && cycle >= div4_low_edge + 9 && (!div4_pin_seen || cycle < div4_run_edge));
     fatal_window = link_fatal && cycle >= fatal_cycle + 3;
 
@@ -1427,6 +1428,9 @@ module sf_slice_tb;
       hit_then_plru_line(offset);
     end
 
+    replay_into_last_entry();
+    replay_after_victim();
+
     check_registers("hotset");
     $display("FIGURE requests_held_in_full_tracker %0d", tracker_size);
   endtask
@@ -1619,6 +1623,110 @@ module sf_slice_tb;
     if (stalls_after != stalls_before) begin
       fail($sformatf("STALLS rose by %0d for a request %0d cycles behind a hit of its set, with no line in flight", stalls_after - stalls_before, offset));
     end
+  endtask
+
+  // A replay re-enters with a single free entry, which its eviction must take as the victim
+  // entry. Eight hits hold the ways of the set and wait for their grants, the replayed miss and
+  // fillers hold every other entry but one, and a miss elsewhere takes that one as its victim
+  // entry. The first hit's grant then retires the only entry that frees.
+  localparam int TRACKER_ENTRIES = 24;
+  localparam int LAST_SET = 252;
+  localparam int LAST_VICTIM_SET = 253;
+  localparam int LAST_FILLER_SETS[13] = '{115, 116, 117, 118, 119, 140, 141, 157, 158, 159, 167, 168, 169};
+
+  task automatic replay_into_last_entry();
+    logic [31:0] value;
+    logic [45:0] line;
+    int entry;
+    own_set(LAST_SET, 0);
+    own_set(LAST_VICTIM_SET, 4);
+    foreach (LAST_FILLER_SETS[i]) begin
+      if (board.sets[LAST_FILLER_SETS[i]].lines.num() >= WAYS) begin
+        fail($sformatf("filler set %0d is full", LAST_FILLER_SETS[i]));
+      end
+    end
+
+    grant_hold[1] = 1;
+    grant_hold[2] = 1;
+    grant_hold[3] = 1;
+    send(OP_READ_SHARED, 1, pool_line(LAST_SET, 0));
+    for (int way = 1; way < WAYS; way++) begin
+      send(OP_READ_SHARED, 2, pool_line(LAST_SET, way));
+    end
+    wait_sent();
+    wait_cycles(20);
+    send(OP_READ_SHARED, 2, pool_line(LAST_SET, walk_index[LAST_SET]));
+    walk_index[LAST_SET]++;
+    foreach (LAST_FILLER_SETS[i]) begin
+      send(OP_READ_SHARED, 3, pool_line(LAST_FILLER_SETS[i], walk_index[LAST_FILLER_SETS[i]] + 40));
+    end
+    wait_sent();
+    wait_cycles(20);
+    response_hold[4] = 1;
+    send(OP_READ_SHARED, 3, pool_line(LAST_VICTIM_SET, walk_index[LAST_VICTIM_SET]));
+    walk_index[LAST_VICTIM_SET]++;
+    wait_sent();
+    wait_cycles(60);
+    axi_read(ADDR_STATUS, 32'(TRACKER_ENTRIES) << 8, 32'h0000_3f00, 2'b00, value);
+
+    // the retirement wakes the replay, whose eviction needs the entry that it freed
+    response_hold[0] = 1;
+    grant_hold[1] = 0;
+    wait_victim(LAST_SET, "replay into the last entry", line, entry);
+    wait_cycles(20);
+    axi_read(ADDR_STATUS, 32'(TRACKER_ENTRIES) << 8, 32'h0000_3f00, 2'b00, value);
+    response_hold[0] = 0;
+    response_hold[4] = 0;
+    grant_hold[2] = 0;
+    grant_hold[3] = 0;
+    drain("replay into the last entry");
+  endtask
+
+  // A victim entry of the set has retired before the miss is replayed, and no entry of the set
+  // retires while the replay waits, so the replay is not woken.
+  localparam int STALE_SET = 254;
+
+  task automatic replay_after_victim();
+    int agents[WAYS];
+    logic [45:0] held_lines[$];
+    logic [31:0] replays_before;
+    logic [31:0] replayed;
+    logic [31:0] replays_after;
+    for (int way = 0; way < WAYS; way++) begin
+      agents[way] = (way == 0) ? 4 : 5;
+    end
+    fill_set_owned(STALE_SET, 0, agents, 0);
+    send(OP_READ_SHARED, 8, pool_line(STALE_SET, WAYS));
+    wait_set(STALE_SET, "replay after a victim");
+
+    foreach (board.sets[STALE_SET].lines[line]) begin
+      held_lines.push_back(line);
+    end
+    response_hold[4] = 1;
+    response_hold[5] = 1;
+    response_hold[8] = 1;
+    foreach (held_lines[i]) begin
+      send(OP_READ_UNIQUE, 6, held_lines[i]);
+    end
+    wait_sent();
+    wait_cycles(30);
+    axi_read_raw(ADDR_REPLAYS, replays_before);
+    send(OP_READ_SHARED, 7, pool_line(STALE_SET, WAYS + 1));
+    wait_sent();
+    wait_cycles(30);
+    axi_read_raw(ADDR_REPLAYS, replayed);
+    if (replayed - replays_before != 1) begin
+      fail($sformatf("%0d replays of a miss into a set whose eight ways are held", replayed - replays_before));
+    end
+    wait_cycles(100);
+    axi_read_raw(ADDR_REPLAYS, replays_after);
+    if (replays_after != replayed) begin
+      fail($sformatf("REPLAYS rose from %0d to %0d while no entry of the replayed set retired, after a victim of the set had retired", replayed, replays_after));
+    end
+    response_hold[4] = 0;
+    response_hold[5] = 0;
+    response_hold[8] = 0;
+    drain("replay after a victim");
   endtask
 
   task automatic victim_walk(int parking, int first_agent, int agent_count);
@@ -1917,6 +2025,23 @@ module sf_slice_tb;
   endtask
 
   // credits withheld on one port while the others flow
+  // more snoops wait for the port than its lanes hold credits, so a lane that still holds one
+  // has failed to send
+  task automatic check_credits_spent(int port);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int count;
+      case (port)
+        0: count = u_partner0.credit_count[lane];
+        1: count = u_partner1.credit_count[lane];
+        2: count = u_partner2.credit_count[lane];
+        default: count = u_partner3.credit_count[lane];
+      endcase
+      if (count != 0) begin
+        fail($sformatf("port %0d lane %0d kept %0d credits while snoops for the port waited", port, lane, count));
+      end
+    end
+  endtask
+
   task automatic test_credits();
     logic [45:0] lines[$];
     start_up();
@@ -1958,6 +2083,7 @@ module sf_slice_tb;
       if (board.by_tag.num() < 20) begin
         fail($sformatf("only %0d requests waited for snoops on port %0d", board.by_tag.num(), port));
       end
+      check_credits_spent(port);
       credit_withhold[port] = 0;
       drain($sformatf("deep queue on port %0d", port));
     end
@@ -1979,6 +2105,7 @@ module sf_slice_tb;
       if (board.by_tag.num() < 20) begin
         fail($sformatf("only %0d requests waited for owner snoops on port %0d", board.by_tag.num(), port));
       end
+      check_credits_spent(port);
       credit_withhold[port] = 0;
       drain($sformatf("owned queue on port %0d", port));
     end
@@ -2468,17 +2595,16 @@ module sf_slice_tb;
       random_traffic(lines, 40, 0);
       drain($sformatf("RAS reset %0d", offset));
 
-      // a full RAS queue loses its eight records, the core queue keeps its four
-      if (offset % 2 == 0) begin
-        reset_div4_with_full_queues();
-      end
+      // a full RAS queue loses its eight records, the core queue keeps its four and offers
+      // them from the second clk_div4 edge after R+1, at each phase of the release
+      reset_div4_with_full_queues(offset);
       random_traffic(lines, 80, 0);
       drain($sformatf("RAS reset %0d", offset));
       check_registers($sformatf("RAS reset %0d", offset));
     end
   endtask
 
-  task automatic reset_div4_with_full_queues();
+  task automatic reset_div4_with_full_queues(int offset);
     ras_ready_percent = 0;
     wait_cycles(8);
     for (int k = 0; k < 8; k++) begin
@@ -2492,8 +2618,20 @@ module sf_slice_tb;
       @(negedge clk_core);
     end
     wait_cycles(8);
+    do begin
+      @(negedge clk_core);
+    end while (!div4_tick);
+    wait_cycles(offset);
     rst_div4_n = 0;
-    wait_cycles(DIV4_RESET_MIN);
+
+    // the full queue is offered until its clearing, at S+6 at the earliest
+    for (int edge_index = 0; edge_index <= 5; edge_index++) begin
+      @(negedge clk_core);
+      if (!ras_valid) begin
+        fail($sformatf("ras_valid fell at S+%0d of rst_div4_n, before the RAS unit was cleared", edge_index));
+      end
+    end
+    wait_cycles(DIV4_RESET_MIN - 6);
     rst_div4_n = 1;
     ras_ready_percent = 100;
     wait_cycles(60);

@@ -70,10 +70,10 @@ module sf_tb_monitor
         fail("ha_cpl_valid high during rst_core_n");
       end
       if (div2_held && (snoop_valid != '0 || axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid)) begin
-        fail("port or AXI4-Lite handshake signal high while the clk_div2 domain is in reset");
+        fail("port or AXI4-Lite handshake signal high while the clk_div2 domain is in reset or its outputs are held");
       end
       if (div4_held && ras_valid) begin
-        fail("ras_valid high while the clk_div4 domain is in reset");
+        fail("ras_valid high while the clk_div4 domain is in reset or its outputs are held");
       end
 
       // divided-clock outputs change only on their own edges

@@ -33,7 +33,7 @@
      .axi_awvalid(axi_awvalid),
      .axi_awready(axi_awready),
      .axi_awaddr(axi_awaddr),
-@@ -670,10 +671,16 @@
+@@ -671,10 +672,16 @@
      axi_access(command);
    endtask
  
@@ -52,7 +52,7 @@
    endtask
  
    // counters and status against the model, with the slice idle
-@@ -703,7 +710,7 @@
+@@ -704,7 +711,7 @@
        axi_read(12'(ADDR_POISON_BASE + 4 * w), board.poison_word(w), '1, 2'b00, value);
      end
      axi_read(ADDR_CREDIT_LIMIT, board.credit_limit, '1, 2'b00, value);
@@ -61,7 +61,7 @@
      note($sformatf("%s: registers checked, %0d lookups, %0d replays", where, board.model_lookups, replays));
      board.expected_records.delete();
    endtask
-@@ -2117,6 +2124,7 @@
+@@ -2244,6 +2251,7 @@
      logic [31:0] value;
      int set;
      start_up();
@@ -69,7 +69,7 @@
      write_ctrl(1, 1);
  
      // a single flip at every codeword bit of every way, corrected and reported
-@@ -2255,6 +2263,181 @@
+@@ -2382,6 +2390,181 @@
      send(OP_READ_SHARED, 2, pool_line(set, 4));
      drain("second clear");
      check_registers("errors");
@@ -251,7 +251,7 @@
    endtask
  
    // resets
-@@ -2268,6 +2451,14 @@
+@@ -2395,6 +2578,14 @@
      sf_axi_command command;
      command = new();
      command.write = 0;
@@ -266,7 +266,7 @@
      command.address = ADDR_ID;
      command.expected = ID_VALUE;
      command.compare_mask = '1;
-@@ -2282,8 +2473,7 @@
+@@ -2409,8 +2600,7 @@
      fatal_cycle = cycle;
      board.at(cycle + 1);
      board.expect_record(ras_record(RAS_LINK_FATAL, 0, 0, 8'h00, 8'h00));
@@ -276,7 +276,7 @@
      board.credit_limit = CREDIT_LIMIT_RESET;
    endfunction
  
-@@ -2332,7 +2522,7 @@
+@@ -2459,7 +2649,7 @@
        end
      end
      for (int offset = 0; offset < 4; offset++) begin
@@ -285,7 +285,7 @@
        reset_in_traffic(1, 0, 0, CORE_RESET_MIN, offset, lines);
        // a request waits from the first cycle after the release
        accepted_before = board.requests_accepted;
-@@ -2350,8 +2540,7 @@
+@@ -2477,8 +2667,7 @@
  
    task automatic write_ctrl_after_reset();
      // the CTRL write lands during the sweep, so the end of the sweep is reported
@@ -295,7 +295,7 @@
      write_ctrl(1, 1);
      board.at(cycle);
      board.expect_record(ras_record(RAS_INIT_DONE, 0, 0, 8'h00, 8'h00));
-@@ -2368,6 +2557,9 @@
+@@ -2495,6 +2684,9 @@
      for (int offset = 0; offset < 2; offset++) begin
        round_trip_min = 30;
        round_trip_max = 60;
@@ -305,7 +305,7 @@
        reset_in_traffic(0, 1, 0, DIV2_RESET_MIN + offset, offset, lines);
        wait_cycles(40);
        queue_stray_response(1 + offset, 2, 5 + offset, RSP_INVALID);
-@@ -2407,6 +2599,8 @@
+@@ -2534,6 +2726,8 @@
        if (low_cycles < 20) begin
          fail("the tracker did not fill with completions held");
        end
@@ -314,7 +314,7 @@
        expect_link_fatal();
        set_resets(1, 0, 1);
        wait_cycles(DIV2_RESET_MIN);
-@@ -2459,7 +2653,8 @@
+@@ -2586,7 +2780,8 @@
        end
      end
      for (int offset = 0; offset < 4; offset++) begin
@@ -324,7 +324,7 @@
        reset_in_traffic(0, 0, 1, DIV4_RESET_MIN, offset, lines);
        drain($sformatf("RAS reset %0d", offset));
  
-@@ -2529,6 +2724,7 @@
+@@ -2667,6 +2862,7 @@
        end
      end
      for (int offset = 0; offset < 4; offset++) begin
@@ -332,7 +332,7 @@
        reset_in_traffic(1, 1, 1, CORE_RESET_MIN, offset, lines);
        accepted_before = board.requests_accepted;
        send(OP_READ_UNIQUE, offset, lines[offset]);
-@@ -2642,9 +2838,27 @@
+@@ -2780,9 +2976,27 @@
      axi_write(ADDR_CTRL, 32'h0000_0002, 4'h0, 2'b00);
      axi_read(ADDR_CTRL, 32'h1, 32'h3, 2'b00, value);
      axi_write(ADDR_CTRL, 32'h0000_0002, 4'h1, 2'b00);
@@ -362,7 +362,7 @@
      axi_write(ADDR_CREDIT_LIMIT, 32'h1234_5678, 4'h5, 2'b00);
      axi_read(ADDR_CREDIT_LIMIT, 32'h8834_8878, '1, 2'b00, value);
      axi_write(ADDR_CREDIT_LIMIT, 32'h7766_5544, 4'ha, 2'b00);
-@@ -2700,6 +2914,29 @@
+@@ -2838,6 +3052,29 @@
      send(OP_READ_ONCE, 4, pool_line(250, 1));
      drain("injection found");
      check_registers("registers");
