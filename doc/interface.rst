@@ -854,6 +854,12 @@ codeword of that lookup's own way. The reset sweep, correction write-backs and
 poison clears are never injected. A write to ERR_INJECT is taken only after the
 slice has finished the previous injection's handshake.
 
+Releases up to 2.2 break this in one case. A write to ERR_INJECT whose
+handshake falls on the clk_div2 edge at which the core uses the previous
+injection is answered OKAY, but the use clears the new arm. Software that
+re-arms an injection while the previous one may still be in use reads
+ERR_INJECT back and writes it again if bit 0 reads 0.
+
 A write to POISON_CLEAR writes the zero codeword into all eight ways of the set
 in one write slot, ahead of new lookups, then clears the set's flag and raises
 POISON_CLEARED. Its write response waits until the clear is done, and no clear

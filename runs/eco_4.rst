@@ -154,20 +154,43 @@ repository. The default draw was run after the change on release 2.0's
 configuration (``--only design,bench,coverage,mutants``), where the twelve
 runs passed in 5.7 s of simulation, and on release 2.2's.
 
-=============  ==================  ==================  ===========================
-Draw           before: all, ctrl   after: all, ctrl    survivors after
-=============  ==================  ==================  ===========================
-default        28/30, 19/20        28/30, 19/20        5, 15; control 92
-seed 2         29/30, 17/20        29/30, 17/20        8; control 90, 105, 107
-seed 3         29/30, 18/20        29/30, 18/20        9; control 93, 110
-seed 4         24/30, 18/20        26/30, 18/20        7, 10, 21, 23; control 91, 96
-=============  ==================  ==================  ===========================
+=============  ==============  ==============  ==============  ======================
+Draw           before          codeword and    replay, credit  survivors at the end
+                               STALLS checks   and reset
+                                               checks
+=============  ==============  ==============  ==============  ======================
+default        28/30, 19/20    28/30, 19/20    28/30, 19/20    5, 15; control 92
+seed 2         29/30, 17/20    29/30, 17/20    29/30, 18/20    8; control 90, 105
+seed 3         29/30, 18/20    29/30, 18/20    30/30, 18/20    control 93, 110
+seed 4         24/30, 18/20    26/30, 18/20    28/30, 19/20    21, 23; control 96
+=============  ==============  ==============  ==============  ======================
 
-The new checks catch mutants 9 and 17 of seed 4. Each survivor is listed in
-tb/pending, with its change and why no run catches it, or that no test was
-written for it in this job. Coverage stays at 99.65% of lines and 99.54% of
-branches. Runs of the same three draws made before this job had given 27, 26
-and 21 of 30; the cause of the difference from the reruns was not found.
+Figures are all, then control. The codeword and STALLS checks catch mutants 9
+and 17 of seed 4. The later checks (the divided domains' outputs held low from
+S+1 under rst_core_n, the full RAS queue's reset at each clk_div4 phase, the
+last credit of every lane, and two replay checks of a full tracker) catch
+control mutant 107 of seed 2, mutant 9 of seed 3, and mutants 7 and 10 and
+control mutant 91 of seed 4. The default draw's runs after the later checks
+passed design, bench, coverage (99.65% of lines, 99.54% of branches) and
+mutants on release 2.0's configuration, with the bench's twelve runs in 5.2 s
+of simulation.
+
+Every survivor at the end is listed in tb/pending. Mutant 8 of seed 2 and
+mutant 23 of seed 4 are proved equal to the RTL in functional mode by
+``make -f checks.mk mutant_proofs``. Control mutants 90 and 105 of seed 2,
+110 of seed 3, mutant 21 and control mutant 96 of seed 4 are shown in the
+specification's *Mutants* section to reach no pin. Control mutant 93 of seed
+3 changes only one cycle of STALLS, which the specification leaves to timing,
+and has no pin-level check. Runs of the same three draws made before this
+job had given 27, 26 and 21 of 30; the cause of the difference from the
+reruns was not found.
+
+While writing the replay checks, a simulation outside the testbench found
+that a write to ERR_INJECT whose handshake falls on the clk_div2 edge at
+which the core uses the previous injection is answered OKAY but loses its
+arm, against the interface's *Registers* section. It is a weakness of the
+RTL of every release, listed in tb/pending and the README, and release 2.2,
+a metal-only grid order, does not change it.
 
 Not run
 -------
