@@ -410,6 +410,51 @@ duty: $(CELL_MODELS)
 	fi; \
 	cat $(DUTY)/duty.txt
 
+# an ERR_INJECT write whose handshake meets the previous injection's use, on
+# a patched copy of the testbench, swept over the offsets of the request that
+# uses the first arm from -8 (the request leads) to 23 clk_core cycles
+# It is a listed miss of the RTL, so it fails on every release up to 2.2 and
+# stays out of sign-off.
+INJECT := $(CHECKS)/inject_collision
+INJECT_OFFSETS := 32
+
+.PHONY: inject_collision
+inject_collision: $(CELL_MODELS)
+	@rm -rf $(INJECT); \
+	mkdir -p $(INJECT); \
+	cp -r tb $(INJECT)/tb; \
+	if ! patch -s -p1 -d $(INJECT) < tests/cases/inject_collision.patch; then \
+	    echo "FAIL inject_collision: tests/cases/inject_collision.patch does not apply"; \
+	    exit 1; \
+	fi; \
+	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(patsubst tb/%,$(INJECT)/tb/%,$(BENCH_SOURCES)) > $(INJECT)/files.f; \
+	$(call simulate,$(INJECT)/files.f,sf_slice_tb,$(INJECT)/bench.log,+test=inject_collision +seed=1); \
+	status=$$?; \
+	grep '^INJECT offset' $(INJECT)/bench.log; \
+	offsets=$$(grep -c '^INJECT offset' $(INJECT)/bench.log); \
+	summary=$$(grep '^INJECT summary' $(INJECT)/bench.log); \
+	other=$$(grep '^BENCH FAIL cycle' $(INJECT)/bench.log | grep -vc 'inject_collision offset'); \
+	if [ "$$offsets" -ne $(INJECT_OFFSETS) ] || [ -z "$$summary" ]; then \
+	    tail -5 $(INJECT)/bench.log; \
+	    echo "FAIL inject_collision: the run stopped after $$offsets of $(INJECT_OFFSETS) offsets, see $(INJECT)/bench.log"; \
+	    exit 1; \
+	fi; \
+	if [ "$$other" -ne 0 ]; then \
+	    grep '^BENCH FAIL cycle' $(INJECT)/bench.log | grep -v 'inject_collision offset' | head -5; \
+	    echo "FAIL inject_collision: the testbench failed apart from the injection checks, see $(INJECT)/bench.log"; \
+	    exit 1; \
+	fi; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(INJECT)/bench.log && echo "$$summary" | grep -q 'no offset'; then \
+	    echo "PASS inject_collision: every ERR_INJECT write answered OKAY took effect at all $(INJECT_OFFSETS) offsets"; \
+	    exit 0; \
+	fi; \
+	if grep -q '^BENCH FAIL' $(INJECT)/bench.log && echo "$$summary" | grep -q 'offsets broken:'; then \
+	    echo "FAIL inject_collision: an ERR_INJECT write answered OKAY lost its arm at offsets$${summary#*broken:}"; \
+	    exit 1; \
+	fi; \
+	echo "FAIL inject_collision: no verdict in $(INJECT)/bench.log (exit $$status)"; \
+	exit 1
+
 # equivalence of the placed netlist with the RTL
 EQUIV := $(CHECKS)/equiv
 

@@ -856,9 +856,9 @@ slice has finished the previous injection's handshake.
 
 Releases up to 2.2 break this in one case. A write to ERR_INJECT whose
 handshake falls on the clk_div2 edge at which the core uses the previous
-injection is answered OKAY, but the use clears the new arm. Software that
-re-arms an injection while the previous one may still be in use reads
-ERR_INJECT back and writes it again if bit 0 reads 0.
+injection is answered OKAY, but the use clears the new arm. Software arms a
+new injection only once ERR_INJECT bit 0 reads 0, after the previous one has
+been used.
 
 A write to POISON_CLEAR writes the zero codeword into all eight ways of the set
 in one write slot, ahead of new lookups, then clears the set's flag and raises

@@ -188,9 +188,18 @@ reruns was not found.
 While writing the replay checks, a simulation outside the testbench found
 that a write to ERR_INJECT whose handshake falls on the clk_div2 edge at
 which the core uses the previous injection is answered OKAY but loses its
-arm, against the interface's *Registers* section. It is a weakness of the
-RTL of every release, listed in tb/pending and the README, and release 2.2,
-a metal-only grid order, does not change it.
+arm, against the interface's *Registers* section. ``make -f checks.mk
+inject_collision`` now holds it as a failing test, outside the sign-off
+bench: it applies tests/cases/inject_collision.patch to a copy of the
+testbench and sweeps the request that uses the first arm over 32 offsets
+around a second write::
+
+    FAIL inject_collision: an ERR_INJECT write answered OKAY lost its arm at offsets -4 -3 -2 -1
+
+The other 28 offsets keep both injections, so the check passes where the
+RTL keeps its promise. It is a weakness of the RTL of every release, listed
+in tb/pending and the README, and release 2.2, a metal-only grid order, does
+not change it.
 
 Not run
 -------
