@@ -626,4 +626,5 @@ runs the protocol models.
      - low
      - Release 2.1's views move to views/release_2.1, and its configuration
        holds them there, as release 2.0's are held in views/release_2.0.
-     - the rebuilt check of each configuration in make signoff
+     - the rebuilt check of each configuration in make signoff (10 of 10 on
+       each in sign-off runs 14 and 15)

@@ -560,6 +560,7 @@ layout (*sf_slice specification*, section *Supply grid over the payload macro
 V8 arrays inside the straps that they join, and changes no cell, no signal
 wire and no shape of M1 to M7 or M9 outside those arrays. Its function,
 registers, ports, pin order, outline and SDC are release 2.1's.
+Release 2.2 is commit 1ef8056, signed off in sign-off run 15.
 
 Release 2.1 read a static drop of 1.89% on VDD at the payload macro, so the
 chip grid had 1.11% of the 3% left to the slice's pins, not the 1.5% that the

@@ -2808,12 +2808,13 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 Latest results
 --------------
 
-Release 2.2's order, payload_grid, passed every check of its own sign-off
-configuration in sign-off run 13 on the working build, with record passing
-in its record run. It reads 0.86% on VDD and 0.61% on VSS, and every other
-figure is release 2.1's within 0.5 ps of setup (runs/, *Change order
-payload_grid: release 2.2*). A clean-clone sign-off of the three
-configurations was not made.
+Release 2.2 is signed off. Sign-off run 15, ``make signoff`` in a clean
+clone of commit 1ef8056, built release 2.0's layout, uncorrected_mask on it
+and payload_grid on that, and gave SIGNOFF PASS for all three configurations
+with every own check passing on each layout, and ``--release`` on the same
+build gave SIGNOFF PASS for each. Release 2.2 reads 0.86% on VDD and 0.61% on
+VSS, and every other figure is release 2.1's within 0.5 ps of setup (runs/,
+*Change order payload_grid: release 2.2*).
 
 Release 2.1 is signed off. Sign-off run 12, ``make signoff`` in a clean
 clone of commit 69dc8d8, built release 2.0's layout and the change order on

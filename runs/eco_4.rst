@@ -9,22 +9,60 @@ database, applies uncorrected_mask, whose final DEF is byte-identical to that
 of sign-off run 12, and then applies payload_grid in 53 s. The order changed
 no cell and rerouted no signal net.
 
-Sign-off run 13 is ``make eco_signoff_payload_grid SIGNOFF_JOBS=6`` on the
-working build at commit 810ac60, not on a clean clone. It rebuilt the order
-and its views, signed off the order's configuration and ran the own checks on
-its layout. Every check passed but record, which failed because
-runs/signoff.csv had no row for the new configuration yet. The same
-configuration was then run once with ``--record`` on that build, which wrote
-the rows.
+Release 2.2 was signed off in sign-off run 15, ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in a fresh clone of commit 1ef8056
+with an empty build folder. It built release 2.0's database from the sources
+and signed it off, then built uncorrected_mask (release 2.1) and payload_grid
+(release 2.2) on it, and signed off each with its own configuration and the
+own checks on its layout. All three gave SIGNOFF PASS and every own check
+passed. ``signoff run --release`` then ran on the same build for each
+configuration, each with its own output folder, and each gave SIGNOFF PASS.
+The final DEFs of release 2.0 and of uncorrected_mask are byte-identical to
+those of sign-off run 12, and payload_grid's to that of run 13.
 
 ::
 
-    SIGNOFF FAIL sf_slice-payload_grid (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
-    PASS  ir           2 of 2 items passed, 1408 s
+    SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS sf_slice-uncorrected_mask: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS sf_slice-payload_grid: 30 passed; not applicable: antenna, levels, faults, record
+    PASS  ir           2 of 2 items passed
         pass drop/VDD: 0.85686 % (at most 3), 6 mV at clock_sram_29729 (106.056, 68.31)
         pass drop/VSS: 0.61171 % (at most 3), 4.28 mV at u_core.u_dir.u_way0.u_macro (38.874, 93.408)
-    PASS  frozen       23 of 23 items passed
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+The ``--release`` runs::
+
+    SIGNOFF PASS sf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS sf_slice-uncorrected_mask: 31 passed; not applicable: antenna, levels, faults
+    PASS  frozen       23 of 23 items passed, 195 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS sf_slice-payload_grid: 31 passed; not applicable: antenna, levels, faults
+
+=====================  ==========================  =========================  ========
+Configuration          make signoff (--record)     --release                  Minutes
+=====================  ==========================  =========================  ========
+release 2.0            PASS, 29 passed             PASS, 30 passed            35
+uncorrected_mask       PASS, 30 passed             PASS, 31 passed            36
+payload_grid           PASS, 30 passed             PASS, 31 passed            37
+=====================  ==========================  =========================  ========
+
+The minutes are those of the ``--release`` runs. The whole ``make signoff``
+took 124 minutes, sharing the machine with other runs. The ir lines above are
+payload_grid's report in run 15. Coverage is 99.65% of lines and 99.54% of
+branches, and mutants 28 of 30 and 19 of 20, on each configuration.
+
+Sign-off run 14 had made the same ``make signoff`` in a fresh
+clone of commit c231c59, before the testbench's later checks, and also gave
+SIGNOFF PASS on all three configurations with every own check passing (132
+minutes); only its release 2.0 configuration was also run with
+``--release`` (PASS, 30 passed). Run 15 repeats it with the testbench of the
+release.
+
+Sign-off run 13 had been ``make eco_signoff_payload_grid SIGNOFF_JOBS=6`` on
+the working build at commit 810ac60. Every check passed but record, which
+failed because runs/signoff.csv had no row for the new configuration yet, and
+a run with ``--record`` on that build wrote the rows.
 
 Cause and fix
 -------------
@@ -61,7 +99,8 @@ Before and after
 ----------------
 
 Release 2.1's figures are those of sign-off run 12 on its order; release
-2.2's are those of run 13.
+2.2's are those of run 13. Runs 14 and 15 give every figure of the table
+again, unchanged.
 
 =================================  ===============================  ===============================
 Figure                             Release 2.1 (run 12)             Release 2.2 (run 13)
@@ -204,17 +243,14 @@ not change it.
 Not run
 -------
 
-- ``make signoff`` from a clean clone on the three configurations, and the
-  ``--release`` runs, were not made in this job for lack of time. Release
-  2.0's and release 2.1's layouts are byte-identical to those of sign-off run
-  12, which signed both off; their configurations were not run again, apart
-  from release 2.1's rebuilt check against views/release_2.1 (10 of 10).
 - The region DRC was run on the order's own region only, not on the whole
-  die.
-- The full sign-off of release 2.2's configuration (run 13 and its record
-  run) ran with the testbench before its new checks. Only design, bench,
-  coverage and mutants were run again with the new checks, on release 2.0's
-  and release 2.2's configurations; release 2.1's configuration was not run
-  again with them, apart from the seeds' mutant runs.
-- Mutant 23 of seed 4, which acts only in scan mode, has no proof of its
-  own, and eleven survivors have no test yet.
+  die, and it fails the plan's bar on V7.M8.AUX.2 (see *Region DRC*).
+- The four-state run and the project's own equivalence were not run on the
+  order's layout. Its netlist and RTL are release 2.1's, and sign-off's
+  equivalence and rtl checks ran on it in runs 14 and 15.
+- Control mutant 93 of seed 3 has no pin-level check.
+- ``make -f checks.mk inject_collision`` fails on the RTL of every release.
+  It is a listed miss, kept outside ``make signoff`` and CI.
+- ``make -f checks.mk grid_drop`` and ``grid_drc`` are not part of
+  ``make signoff``. Their figures above come from the working build of this
+  job, whose order layout is byte-identical to that of runs 14 and 15.

@@ -26,3 +26,13 @@ signoff_12_order,69dc8d8,sign-off from a clean clone (release 2.1 order),sign-of
 signoff_12_release,69dc8d8,release sign-off on the build of run 12 (base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_3.rst
 signoff_12_order_release,69dc8d8,release sign-off on the build of run 12 (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_3.rst
 signoff_13_order,810ac60,sign-off of the grid order on the working build (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_4.rst
+signoff_14,c231c59,sign-off from a clean clone (release 2.0 base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_4.rst
+signoff_14_order,c231c59,sign-off from a clean clone (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_4.rst
+signoff_14_grid,c231c59,sign-off from a clean clone (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_4.rst
+signoff_14_release,c231c59,release sign-off on the build of run 14 (base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_4.rst
+signoff_15,1ef8056,sign-off from a clean clone (release 2.0 base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_4.rst
+signoff_15_order,1ef8056,sign-off from a clean clone (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_4.rst
+signoff_15_grid,1ef8056,sign-off from a clean clone (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_4.rst
+signoff_15_release,1ef8056,release sign-off on the build of run 15 (base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_4.rst
+signoff_15_order_release,1ef8056,release sign-off on the build of run 15 (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_4.rst
+signoff_15_grid_release,1ef8056,release sign-off on the build of run 15 (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_4.rst
