@@ -247,7 +247,8 @@ CORNERS := slow typical fast
 # views/ holds the hand-off of the release, which is the last released
 # order's layout, and views/release_N that of each earlier release
 RELEASE_VIEWS.build/eco/uncorrected_mask := views/release_2.1
-RELEASE_VIEWS.build/eco/payload_grid := views
+RELEASE_VIEWS.build/eco/payload_grid := views/release_2.2
+RELEASE_VIEWS.build/eco/inject_handshake := views
 COMMITTED_VIEWS ?= $(or $(RELEASE_VIEWS.$(VIEW_BUILD)),views/release_2.0)
 COMMITTED_FILES := sf_slice.lef $(foreach corner,$(CORNERS),sf_slice_$(corner).lib sf_slice_arrival_$(corner).tcl) \
     sf_slice_func.sdc sf_slice_shift.sdc sf_slice_crossing_skew.rpt
@@ -301,14 +302,27 @@ ECO_SOURCES := Makefile checks.mk design.json constraints flow rtl scripts sim t
 # settings of one session: $(1) order, $(2) corner, $(3) from, $(4) to
 eco_session = ECO_NAME=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_PARASITICS=$(ECO_PARASITICS)
 
+# an order stacked on another starts from that order's final layout, with
+# its netlist and design file
+ECO_ON.payload_grid := uncorrected_mask
+ECO_ON.inject_handshake := payload_grid
+eco_start = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1)),$(BUILD))
+eco_design = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1))/design.json,design.json)
+
+# the orders from release 2.0's layout up to $(1), and their patches in order
+eco_chain = $(if $(ECO_ON.$(1)),$(call eco_chain,$(ECO_ON.$(1))) )$(1)
+eco_patches = $(foreach order,$(call eco_chain,$(1)),$(sort $(wildcard eco/$(order)/*.patch)))
+
 # the patched copy of the sources: $(1) order
 # The copy starts afresh, since a patch that adds a file does not apply twice.
-# Its design file names the patched RTL and testbench for sign-off.
+# Every order's patches along the chain go in, since a later order changes
+# lines that an earlier one changed. Its design file names the patched RTL and
+# testbench for sign-off.
 define eco_patch
 	rm -rf build/eco/$(1)/sources
 	mkdir -p build/eco/$(1)/sources
 	cp -r $(ECO_SOURCES) build/eco/$(1)/sources/
-	@for patch in $(sort $(wildcard eco/$(1)/*.patch)); do \
+	@for patch in $(call eco_patches,$(1)); do \
 	    patch -s -p1 -d build/eco/$(1)/sources < $$patch || { echo "eco $(1): $$patch does not apply"; exit 1; }; \
 	done
 	sed -E 's#"((rtl|sim|tb|tests)/)#"build/eco/$(1)/sources/\1#g' build/eco/$(1)/sources/design.json > build/eco/$(1)/design.json
@@ -328,14 +342,8 @@ eco:
 
 # the patched sources alone, for the order's testbench at RTL
 eco_patched:
-	@if [ -z "$(ECO)" ] || [ -z "$(wildcard eco/$(ECO)/*.patch)" ]; then echo "eco_patched: ECO names no folder of eco/ with patches"; exit 1; fi
+	@if [ -z "$(ECO)" ] || [ -z "$(call eco_patches,$(ECO))" ]; then echo "eco_patched: ECO names no folder of eco/ with patches along its chain"; exit 1; fi
 	$(call eco_patch,$(ECO))
-
-# an order stacked on another starts from that order's final layout, with
-# its netlist and design file
-ECO_ON.payload_grid := uncorrected_mask
-eco_start = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1)),$(BUILD))
-eco_design = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1))/design.json,design.json)
 
 .SECONDEXPANSION:
 build/eco/%/eco.sum: $$(call eco_start,$$*)/final.def FORCE
@@ -371,7 +379,7 @@ build/eco/payload_grid/order.png: build/eco/payload_grid/final.def flow/grid_pic
 
 # the released orders, each rebuilt with its views and signed off with its
 # own configuration and the project's own checks on its layout
-RELEASED_ECOS := uncorrected_mask payload_grid
+RELEASED_ECOS := uncorrected_mask payload_grid inject_handshake
 
 .PHONY: eco_signoff
 eco_signoff: $(addprefix eco_signoff_,$(RELEASED_ECOS))
@@ -382,6 +390,7 @@ eco_signoff_%:
 	signoff run signoff/sf_slice_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run $*" >> $(SIGNOFF_FAILED)
 	$(MAKE) -f checks.mk order_paths ECO=$* || echo "order paths $*" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k -f checks.mk order_checks ECO=$* || echo "own checks $*" >> $(SIGNOFF_FAILED)
+	$(if $(ORDER_TESTS.$*),$(MAKE) -k -f checks.mk $(ORDER_TESTS.$*) || echo "order tests $*" >> $(SIGNOFF_FAILED))
 	@if [ -s $(SIGNOFF_FAILED) ] && grep -q " $*$$" $(SIGNOFF_FAILED); then exit 1; fi
 
 build/eco/%/final.gds: build/eco/%/final.def flow/stream.py

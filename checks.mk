@@ -28,7 +28,11 @@ $(CELL_MODELS): scripts/kit_models.sh
 	@scripts/kit_models.sh $@
 
 # spares that a change order used, held by the clock check on its layout
-SPARES_USED ?= $(wildcard $(FLOW)/reports/spares_used.rpt)
+# An order stacked on another that used spares holds the union of the lists
+# along its chain, which make writes beside its checks.
+FLOW_ORDER := $(patsubst build/eco/%,%,$(filter build/eco/%,$(FLOW)))
+FLOW_SPARE_LISTS = $(if $(wildcard $(FLOW)/reports/spares_used.rpt),$(foreach order,$(filter $(SPARE_ORDERS),$(call order_chain,$(FLOW_ORDER))),build/eco/$(order)/reports/spares_used.rpt))
+SPARES_USED ?= $(if $(word 2,$(FLOW_SPARE_LISTS)),$(CHECKS)/spares_chain.rpt,$(wildcard $(FLOW)/reports/spares_used.rpt))
 
 # insertion delay, skew and crossing skew: $(1) database, $(2) folder, $(3) report,
 # $(4) make target named in the report, if not check_clocks, $(5) spares that
@@ -65,7 +69,8 @@ view_crossing_skew:
 	    echo "FAIL view_crossing_skew: $(FLOW)/final.odb does not exist"; \
 	    exit 1; \
 	fi; \
-	mkdir -p $(dir $(VIEW_CROSSING_SKEW)); \
+	mkdir -p $(dir $(VIEW_CROSSING_SKEW)) $(CHECKS); \
+	$(if $(word 2,$(FLOW_SPARE_LISTS)),cat $(FLOW_SPARE_LISTS) > $(CHECKS)/spares_chain.rpt || exit 1;) \
 	( $(call clock_check,$(FLOW)/final.odb,$(CHECKS)/view_clocks,$(VIEW_CROSSING_SKEW),views,$(SPARES_USED)) ) || [ -s $(VIEW_CROSSING_SKEW) ]
 
 # port timing at a top that reads only the timing model and constraints/top.sdc,
@@ -658,28 +663,46 @@ ECO ?=
 ORDER := build/eco/$(ECO)
 ORDER_CHECKS := $(ORDER)/checks
 ORDER_FAULTS := $(ORDER_CHECKS)/faults
-# an order stacked on another keeps that order's spares
+# an order stacked on another keeps the spares of every order below it, so
+# the checks take the union of the lists along the chain
 ORDER_BASE_payload_grid := uncorrected_mask
-ORDER_SPARES := $(if $(ORDER_BASE_$(ECO)),build/eco/$(ORDER_BASE_$(ECO)),$(ORDER))/reports/spares_used.rpt
+ORDER_BASE_inject_handshake := payload_grid
+order_chain = $(if $(ORDER_BASE_$(1)),$(call order_chain,$(ORDER_BASE_$(1))) )$(1)
+SPARE_ORDERS := uncorrected_mask inject_handshake
+ORDER_SPARE_LISTS = $(foreach order,$(filter $(SPARE_ORDERS),$(call order_chain,$(ECO))),build/eco/$(order)/reports/spares_used.rpt)
+ORDER_SPARES = $(ORDER_CHECKS)/spares_chain.rpt
 
 # registers of each order that the four-state run checks inside the slice
 ORDER_XPROP_uncorrected_mask := UNCORRECTED_REPORT_MASK
+ORDER_XPROP_inject_handshake := UNCORRECTED_REPORT_MASK INJECT_PENDING
 
 ORDER_SETTINGS = FLOW=$(ORDER) CHECKS=$(ORDER_CHECKS) SPARES_USED=$(ORDER_SPARES) \
     TOP_VIEWS=$(ORDER)/views TOP_CONFIG=signoff/sf_slice_$(ECO).toml SIGNOFF_OUT=build/signoff/sf_slice-$(ECO) \
     SCAN_KEPT_DEF=$(ORDER)/start.def XPROP_RTL=$(ORDER)/sources/rtl XPROP_DEFINES="$(ORDER_XPROP_$(ECO))"
 # The grid order keeps release 2.1's netlist and RTL, so its four-state run
 # is release 2.1's.
-ORDER_CHECK_TARGETS := check_routed_floorplan check_clocks check_slvt check_scan $(if $(ORDER_BASE_$(ECO)),,check_xprop) \
+ORDER_CHECK_TARGETS = check_routed_floorplan check_clocks check_slvt check_scan $(if $(ORDER_XPROP_$(ECO)),check_xprop) \
     check_budget check_top_timing compare_top_timing
 
-.PHONY: order_built order_checks order_faults fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop
+.PHONY: order_built order_checks order_faults fault_order_floorplan fault_order_union fault_order_clocks fault_order_scan fault_order_xprop
 
 order_built:
 	@if [ -z "$(ECO)" ] || [ ! -f $(ORDER)/final.odb ] || [ ! -f $(ORDER)/final.def ]; then \
 	    echo "FAIL order_checks: ECO names no order with a final layout in build/eco"; \
 	    exit 1; \
-	fi
+	fi; \
+	if [ -z "$(ORDER_SPARE_LISTS)" ]; then \
+	    echo "FAIL order_checks: no order along the chain of $(ECO) uses spares"; \
+	    exit 1; \
+	fi; \
+	for list in $(ORDER_SPARE_LISTS); do \
+	    if [ ! -s $$list ]; then \
+	        echo "FAIL order_checks: no list of used spares $$list"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	mkdir -p $(ORDER_CHECKS); \
+	cat $(ORDER_SPARE_LISTS) > $(ORDER_SPARES)
 
 # The order's netlist is proved against its patched RTL by sign-off alone. The
 # own proof pairs the registers of a placed netlist, and an order has only a
@@ -694,6 +717,7 @@ order_checks: order_built
 
 ORDER_FAULTS_uncorrected_mask := fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop
 ORDER_FAULTS_payload_grid := fault_order_supply fault_order_layers fault_order_scan
+ORDER_FAULTS_inject_handshake := fault_order_floorplan fault_order_clocks fault_order_scan fault_order_xprop fault_order_union
 order_faults: $(ORDER_FAULTS_$(ECO))
 
 # the grid order's supply check with a strap drawn on M7
@@ -752,6 +776,30 @@ fault_order_floorplan: order_built
 	fi; \
 	echo "PASS fault_order_floorplan: check_floorplan fails on an unused spare off its tie and on a used one off its listed nets"
 
+# check_floorplan on a stacked order with one list of used spares in place
+# of the union along its chain: each list alone leaves the other order's
+# spares off their ties
+fault_order_union: order_built
+	@rm -rf $(ORDER_FAULTS)/union; \
+	mkdir -p $(ORDER_FAULTS)/union; \
+	if [ $(words $(ORDER_SPARE_LISTS)) -lt 2 ]; then \
+	    echo "FAIL fault_order_union: $(ECO) stacks on no other order that uses spares"; \
+	    exit 1; \
+	fi; \
+	for list in $(ORDER_SPARE_LISTS); do \
+	    name=$$(basename $$(dirname $$(dirname $$list))); \
+	    if $(call routed_floorplan,$(ORDER)/final.def,$(ORDER_FAULTS)/union/$$name.log,$$list); then \
+	        echo "FAIL fault_order_union: check_floorplan passed $(ECO) with the spares of $$name alone"; \
+	        exit 1; \
+	    fi; \
+	    grep '^FAIL' $(ORDER_FAULTS)/union/$$name.log | head -3; \
+	    if ! grep -q '^FAIL spare input .* is not tied by its cluster' $(ORDER_FAULTS)/union/$$name.log; then \
+	        echo "FAIL fault_order_union: check_floorplan failed with the spares of $$name alone, but not on an untied spare"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	echo "PASS fault_order_union: check_floorplan fails on $(ECO) with the list of any one order of its chain alone"
+
 # the order's list held against its starting layout, on which its spare flop
 # is still tied, so the check leaves it out and must say so
 fault_order_clocks: order_built
@@ -790,30 +838,37 @@ fault_order_scan: order_built
 	fi; \
 	echo "PASS fault_order_scan: check_scan fails when the scan flops differ from the release's"
 
-# the order's patched RTL with its new register left without reset
+# the order's patched RTL with its new register off its reset value
+# The pending flag left without reset is not seen: the first clk_div2 edge
+# samples the domain's reset as unknown, takes the flag's hold term, and
+# clears the flag while the core holds inject_used low. It is set high at
+# reset instead, which raises the arm after reset.
+ORDER_XPROP_FAULT_uncorrected_mask := tests/faults/uncorrected_mask_unreset.patch
+ORDER_XPROP_FAULT_inject_handshake := tests/faults/inject_handshake_reset_high.patch
+
 fault_order_xprop: order_built $(CELL_MODELS)
 	@rm -rf $(ORDER_FAULTS)/xprop; \
 	mkdir -p $(ORDER_FAULTS)/xprop; \
-	if [ -z "$(ORDER_XPROP_$(ECO))" ] || [ ! -f tests/faults/$(ECO)_unreset.patch ]; then \
+	if [ -z "$(ORDER_XPROP_$(ECO))" ] || [ ! -f "$(ORDER_XPROP_FAULT_$(ECO))" ]; then \
 	    echo "FAIL fault_order_xprop: no register of $(ECO) for the four-state run"; \
 	    exit 1; \
 	fi; \
 	cp -r $(ORDER)/sources/rtl $(ORDER_FAULTS)/xprop/rtl; \
-	if ! patch -s -p1 -d $(ORDER_FAULTS)/xprop < tests/faults/$(ECO)_unreset.patch; then \
+	if ! patch -s -p1 -d $(ORDER_FAULTS)/xprop < $(ORDER_XPROP_FAULT_$(ECO)); then \
 	    echo "FAIL fault_order_xprop: the patch does not apply"; \
 	    exit 1; \
 	fi; \
 	if ( $(call xprop_run,$(ORDER_FAULTS)/xprop/rtl,$(ORDER_FAULTS)/xprop,$(ORDER_XPROP_$(ECO))) ) \
 	    > $(ORDER_FAULTS)/xprop/check.log 2>&1; then \
-	    echo "FAIL fault_order_xprop: check_xprop passed the order's register without reset"; \
+	    echo "FAIL fault_order_xprop: check_xprop passed $(ORDER_XPROP_FAULT_$(ECO))"; \
 	    exit 1; \
 	fi; \
 	grep -E 'u_axi|FAIL' $(ORDER_FAULTS)/xprop/check.log; \
-	if ! grep -q '^u_axi\..* unknown' $(ORDER_FAULTS)/xprop/check.log; then \
+	if ! grep -Eq '^u_axi\..* (unknown|not 0)' $(ORDER_FAULTS)/xprop/check.log; then \
 	    echo "FAIL fault_order_xprop: check_xprop failed, but not on the order's register"; \
 	    exit 1; \
 	fi; \
-	echo "PASS fault_order_xprop: check_xprop fails on the order's register without reset"
+	echo "PASS fault_order_xprop: check_xprop fails on $(ORDER_XPROP_FAULT_$(ECO))"
 
 # static drop of the grid order, from the sign-off's power of its run and its
 # feed on the M9 pins: each plan of eco/payload_grid/candidates drawn on the
@@ -911,13 +966,15 @@ grid_drc:
 # worst setup and hold slack through every spare that an order used, on the
 # layout and the parasitics of its sign-off run, for the run records
 ORDER_SIGNOFF_OUT = build/signoff/sf_slice-$(ECO)
+# the clk_core register whose crossing into an order's flop is listed too
+ORDER_CROSSING_inject_handshake := u_core.u_dir.inject_used*
 
 .PHONY: order_paths
 order_paths: order_built
 	@mkdir -p $(ORDER_CHECKS)/paths; \
 	for corner in ss tt ff; do \
 	    rm -f $(ORDER_CHECKS)/paths/$$corner.rpt; \
-	    if ! env ORDER_DATABASE=$(ORDER_SIGNOFF_OUT)/layout/final.odb ORDER_CORNER=$$corner \
+	    if ! env ORDER_DATABASE=$(ORDER_SIGNOFF_OUT)/layout/final.odb ORDER_CORNER=$$corner ORDER_CROSSING='$(ORDER_CROSSING_$(ECO))' \
 	        ORDER_SPEF=$(ORDER_SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef ORDER_SPARES=$(ORDER_SPARES) \
 	        ORDER_REPORT=$(ORDER_CHECKS)/paths/$$corner.rpt \
 	        $(call SIGNOFF_TIMING_SCRIPT,scripts/order_paths.tcl,$(ORDER_CHECKS)/paths/$$corner.log); then \

@@ -35,6 +35,7 @@ mkdir -p build/ci
 
 step function signoff run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 step "order uncorrected_mask" order_bench uncorrected_mask
+step "order inject_handshake" order_bench inject_handshake
 step place make place
 step floorplan make check_floorplan
 step equivalence make -f checks.mk equiv

@@ -55,5 +55,51 @@ foreach line $lines {
         puts $table $row
     }
 }
+
+# a crossing into the order's flops, from the register that ORDER_CROSSING
+# names
+if {[info exists ::env(ORDER_CROSSING)] && $::env(ORDER_CROSSING) ne ""} {
+    set sources [get_cells -quiet $::env(ORDER_CROSSING)]
+    if {![llength $sources]} {
+        error "no register $::env(ORDER_CROSSING)"
+    }
+    set crossings 0
+    foreach line $lines {
+        lassign $line name master role
+        if {![string match DFF* $master]} {
+            continue
+        }
+        set row "$corner crossing [get_full_name [lindex $sources 0]] to $name/D"
+        set found 0
+        foreach side {max min} {
+            # the slack is read from the end report, since a path end's
+            # properties crash this version of the timer
+            sta::redirect_string_begin
+            report_checks -from $sources -to [get_pins $name/D] -path_delay $side -format end
+            set text [sta::redirect_string_end]
+            set slack ""
+            foreach report_line [split $text \n] {
+                if {[lindex $report_line 0] eq "$name/D"} {
+                    set slack [lindex [regexp -all -inline {[-0-9.]+} [lrange $report_line 1 end]] end]
+                }
+            }
+            if {$slack ne ""} {
+                append row [format " %s %.1f" [dict get {max setup min hold} $side] $slack]
+                incr found
+            }
+        }
+        if {$found == 0} {
+            continue
+        }
+        if {$found != 2} {
+            error "only one of setup and hold is timed from $::env(ORDER_CROSSING) to $name/D"
+        }
+        puts $table $row
+        incr crossings
+    }
+    if {!$crossings} {
+        error "no path from $::env(ORDER_CROSSING) to a spare flop"
+    }
+}
 close $table
 puts [exec cat $report]

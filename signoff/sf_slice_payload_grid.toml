@@ -63,21 +63,21 @@ min = 0.010
 # hand-off views of release 2.2, held to the ones that make builds from the
 # order's layout
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release_2.2/*.lef"
 built = "build/eco/payload_grid/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_2.2/*.lib"
 built = "build/eco/payload_grid/views/*.lib"
 
 [[rebuilt]]
-committed = "views/sf_slice_*.sdc"
+committed = "views/release_2.2/sf_slice_*.sdc"
 built = "build/eco/payload_grid/views/sf_slice_*.sdc"
 
 [[rebuilt]]
-committed = "views/sf_slice_crossing_skew.rpt"
+committed = "views/release_2.2/sf_slice_crossing_skew.rpt"
 built = "build/eco/payload_grid/views/sf_slice_crossing_skew.rpt"
 
 [[rebuilt]]
-committed = "views/*.tcl"
+committed = "views/release_2.2/*.tcl"
 built = "build/eco/payload_grid/views/*.tcl"

@@ -1,4 +1,4 @@
 # mean clock arrival of sf_slice at the typical corner in ps, written by flow/views.tcl (make views)
-set slice_mean(clk_core) 215.2
+set slice_mean(clk_core) 215.1
 set slice_mean(clk_div2) 239.6
-set slice_mean(clk_div4) 216.5
+set slice_mean(clk_div4) 216.4

@@ -169,6 +169,11 @@ module xprop_tb #(
       "u_axi.uncorrected_report_mask": return u_slice.u_axi.uncorrected_report_mask;
       "u_axi.ctrl_uncorrected_report_mask": return u_slice.u_axi.ctrl_uncorrected_report_mask;
 `endif
+`ifdef INJECT_PENDING
+      "u_axi.inject_pending": return u_slice.u_axi.inject_pending;
+      "u_axi.inject_pending_live": return u_slice.u_axi.inject_pending_live;
+      "u_axi.inject_armed": return u_slice.u_axi.inject_armed;
+`endif
       default: return 1'bx;
     endcase
   endfunction
@@ -244,6 +249,16 @@ module xprop_tb #(
     controls.push_back('{"u_axi.ctrl_uncorrected_report_mask", RESET_CYCLES + DIV2_RUNS, RUN_CYCLES + 1});
     known_from["u_axi.uncorrected_report_mask"] = RESET_CYCLES + DIV2_RUNS;
     known_from["u_axi.ctrl_uncorrected_report_mask"] = RESET_CYCLES + DIV2_RUNS;
+`endif
+`ifdef INJECT_PENDING
+    controls.push_back('{"u_axi.inject_pending", RESET_CYCLES + DIV2_RUNS, RUN_CYCLES + 1});
+    controls.push_back('{"u_axi.inject_pending_live", RESET_CYCLES + DIV2_RUNS, RUN_CYCLES + 1});
+    known_from["u_axi.inject_pending"] = RESET_CYCLES + DIV2_RUNS;
+    known_from["u_axi.inject_pending_live"] = RESET_CYCLES + DIV2_RUNS;
+    // the flag raises the arm again, so an unknown flag leaves the arm unknown
+    // after the flag itself is cleared
+    controls.push_back('{"u_axi.inject_armed", RESET_CYCLES + DIV2_RUNS, RUN_CYCLES + 1});
+    known_from["u_axi.inject_armed"] = RESET_CYCLES + DIV2_RUNS;
 `endif
 
     unknown = new[controls.size()];
