@@ -380,6 +380,9 @@ build/eco/payload_grid/order.png: build/eco/payload_grid/final.def flow/grid_pic
 # the released orders, each rebuilt with its views and signed off with its
 # own configuration and the project's own checks on its layout
 RELEASED_ECOS := uncorrected_mask payload_grid inject_handshake
+# an order's own tests beyond its bench: the collision sweep on release 2.2's
+# RTL and the faults planted in the pending flag
+ORDER_TESTS.inject_handshake := inject_sweep_before inject_handshake_faults
 
 .PHONY: eco_signoff
 eco_signoff: $(addprefix eco_signoff_,$(RELEASED_ECOS))

@@ -460,6 +460,86 @@ inject_collision: $(CELL_MODELS)
 	echo "FAIL inject_collision: no verdict in $(INJECT)/bench.log (exit $$status)"; \
 	exit 1
 
+# the ERR_INJECT collision sweep of release 2.3 on a copy of the sources
+# with patches applied in order: $(1) folder, $(2) patches, $(3) plusargs
+define order_bench
+rm -rf $(1); \
+mkdir -p $(1)/sources; \
+cp -r design.json rtl tb $(1)/sources/; \
+for patch in $(2); do \
+    if ! patch -s -p1 -d $(1)/sources < $$patch; then \
+        echo "FAIL $@: $$patch does not apply"; \
+        exit 1; \
+    fi; \
+done; \
+{ printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS); \
+  $(PYTHON) -c "import json; d = json.load(open('$(1)/sources/design.json')); print('\n'.join('$(1)/sources/' + f for f in d['files'] + d['bench']['files']))"; } > $(1)/files.f; \
+$(call simulate,$(1)/files.f,sf_slice_tb,$(1)/bench.log,$(3))
+endef
+
+SWEEP := $(CHECKS)/inject_sweep
+SWEEP_ROUNDS := 96
+SWEEP_TEST := +test=inject_collision +seed=1
+SWEEP_BEFORE := $(sort $(wildcard eco/uncorrected_mask/*.patch)) eco/inject_handshake/20-tb.patch
+SWEEP_AFTER := $(sort $(wildcard eco/uncorrected_mask/*.patch)) $(sort $(wildcard eco/inject_handshake/*.patch))
+# rounds whose request meets the second write's use on release 2.2, as offset/phase/kind
+SWEEP_COLLIDING := -2/0/single -2/1/single -1/0/double -1/1/double
+SWEEP_FAULTS := $(sort $(wildcard tests/cases/inject_handshake_fault_*.patch))
+
+.PHONY: inject_sweep inject_sweep_before inject_handshake_faults
+
+inject_sweep: $(CELL_MODELS)
+	@( $(call order_bench,$(SWEEP)/after,$(SWEEP_AFTER),$(SWEEP_TEST)) ); \
+	status=$$?; \
+	rounds=$$(grep -c '^INJECT offset' $(SWEEP)/after/bench.log); \
+	grep '^INJECT summary' $(SWEEP)/after/bench.log; \
+	if [ $$status -eq 0 ] && [ "$$rounds" -eq $(SWEEP_ROUNDS) ] && grep -q '^BENCH PASS' $(SWEEP)/after/bench.log \
+	    && grep -q '^INJECT summary: no round' $(SWEEP)/after/bench.log; then \
+	    echo "PASS inject_sweep: all $(SWEEP_ROUNDS) rounds kept the injection rule on release 2.3"; \
+	    exit 0; \
+	fi; \
+	grep '^BENCH FAIL' $(SWEEP)/after/bench.log | head -5; \
+	echo "FAIL inject_sweep: $$rounds of $(SWEEP_ROUNDS) rounds ran (exit $$status), see $(SWEEP)/after/bench.log"; \
+	exit 1
+
+# the sweep on release 2.2's RTL must break at the colliding rounds and nowhere else
+inject_sweep_before: $(CELL_MODELS)
+	@( $(call order_bench,$(SWEEP)/before,$(SWEEP_BEFORE),$(SWEEP_TEST)) ); \
+	rounds=$$(grep -c '^INJECT offset' $(SWEEP)/before/bench.log); \
+	broken=$$(grep '^INJECT summary' $(SWEEP)/before/bench.log | sed -n 's/.*(offset\/phase\/kind)://p' | xargs); \
+	grep '^INJECT offset.*BROKEN' $(SWEEP)/before/bench.log; \
+	if [ "$$rounds" -ne $(SWEEP_ROUNDS) ]; then \
+	    tail -5 $(SWEEP)/before/bench.log; \
+	    echo "FAIL inject_sweep_before: the run stopped after $$rounds of $(SWEEP_ROUNDS) rounds"; \
+	    exit 1; \
+	fi; \
+	if [ "$$broken" != "$(SWEEP_COLLIDING)" ] || grep -q '^BENCH PASS' $(SWEEP)/before/bench.log; then \
+	    echo "FAIL inject_sweep_before: release 2.2 broke rounds '$$broken', expected '$(SWEEP_COLLIDING)'"; \
+	    exit 1; \
+	fi; \
+	echo "PASS inject_sweep_before: release 2.2 breaks exactly the colliding rounds $(SWEEP_COLLIDING)"
+
+# faults planted in the pending flag, each caught by the sweep
+inject_handshake_faults: $(CELL_MODELS)
+	@missed=""; \
+	for fault in $(SWEEP_FAULTS); do \
+	    name=$$(basename $$fault .patch | sed 's/^inject_handshake_fault_//'); \
+	    ( $(call order_bench,$(SWEEP)/fault_$$name,$(SWEEP_AFTER) $$fault,$(SWEEP_TEST)) ); \
+	    rounds=$$(grep -c '^INJECT offset' $(SWEEP)/fault_$$name/bench.log); \
+	    first=$$(grep -m 1 '^BENCH FAIL cycle' $(SWEEP)/fault_$$name/bench.log); \
+	    if [ "$$rounds" -eq $(SWEEP_ROUNDS) ] && [ -n "$$first" ] && ! grep -q '^BENCH PASS' $(SWEEP)/fault_$$name/bench.log; then \
+	        echo "caught $$name: $$first"; \
+	    else \
+	        echo "missed $$name: $$rounds rounds, $$(grep '^INJECT summary\|^BENCH PASS' $(SWEEP)/fault_$$name/bench.log | xargs)"; \
+	        missed="$$missed $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ]; then \
+	    echo "FAIL inject_handshake_faults: not caught:$$missed"; \
+	    exit 1; \
+	fi; \
+	echo "PASS inject_handshake_faults: every planted fault is caught"
+
 # equivalence of the placed netlist with the RTL
 EQUIV := $(CHECKS)/equiv
 
