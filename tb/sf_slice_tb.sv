@@ -289,6 +289,7 @@ module sf_slice_tb;
   logic sweep_window;
   logic ready_due;
   logic div2_held;
+  logic intake_held;
   logic div4_held;
   logic fatal_window;
   logic phase_known;
@@ -383,10 +384,12 @@ module sf_slice_tb;
     core_held = core_low_edge >= 0 && cycle >= core_low_edge + 1 && (release_edge < 0 || cycle < release_edge + 1);
     sweep_window = (core_low_edge >= 0 && cycle >= core_low_edge + 1 && release_edge < 0)
       || (release_edge >= 0 && cycle < release_edge + SWEEP_CYCLES + 1);
-    ready_due = release_edge >= 0 && cycle == release_edge + SWEEP_CYCLES + 1;
+    ready_due = release_edge >= 0 && cycle == release_edge + SWEEP_CYCLES + 1 && div2_pin_seen;
     // under rst_core_n the output holds take the divided control outputs low from S+1, ahead of the clearing
     div2_held = (core_low_edge >= 0 && cycle >= core_low_edge + 1 && (release_edge < 0 || cycle < div2_run_edge))
       || (div2_low_edge >= 0 && cycle >= div2_low_edge + 5 && (!div2_pin_seen || cycle < div2_run_edge));
+    // intake may open one cycle ahead, since a request sampled at the run edge is taken by running logic
+    intake_held = div2_low_edge >= 0 && cycle >= div2_low_edge + 5 && (!div2_pin_seen || cycle + 1 < div2_run_edge);
     div4_held = (core_low_edge >= 0 && cycle >= core_low_edge + 1 && (release_edge < 0 || cycle < div4_run_edge))
       || (div4_low_edge >= 0 && cycle >= div4_low_edge + 9 && (!div4_pin_seen || cycle < div4_run_edge));
     fatal_window = link_fatal && cycle >= fatal_cycle + 3;
@@ -406,6 +409,7 @@ module sf_slice_tb;
     .core_held(core_held),
     .sweep_window(sweep_window),
     .div2_held(div2_held),
+    .intake_held(intake_held),
     .div4_held(div4_held),
     .fatal_window(fatal_window),
     .ready_due(ready_due),
@@ -2179,6 +2183,26 @@ module sf_slice_tb;
     queue_stray_response(3, 2, 7, 2'd3);
     wait_cycles(20);
     drain("stray responses");
+
+    // a response of the reserved kind for a pending bit clears nothing, so each entry still
+    // waits for its own response and takes it without a LOST_RESPONSE record
+    for (int port = 0; port < PORTS; port++) begin
+      for (int i = 0; i < 8; i++) begin
+        send(OP_READ_SHARED, 4 * port + i % 4, pool_line(190 + i, port));
+      end
+      wait_idle("reserved kind setup", 4000);
+      for (int a = 0; a < AGENTS_PER_PORT; a++) begin
+        response_hold[4 * port + a] = 1;
+      end
+      for (int i = 0; i < 8; i++) begin
+        send(OP_READ_UNIQUE, 4 * ((port + 1) % PORTS), pool_line(190 + i, port));
+      end
+      wait_sent();
+      wait_cycles(40);
+      send_reserved_responses(port);
+      wait_cycles(20);
+      drain($sformatf("reserved kind on port %0d", port));
+    end
     random_traffic(lines, 100, 0);
     drain("credits after overflow");
     check_registers("credits");
@@ -2556,6 +2580,24 @@ module sf_slice_tb;
     end
   endtask
 
+  // one reserved response for every snoop that the port's partner holds
+  task automatic send_reserved_responses(int port);
+    sf_snoop held[$];
+    case (port)
+      0: foreach (u_partner0.responses[i]) held.push_back(u_partner0.responses[i].snoop);
+      1: foreach (u_partner1.responses[i]) held.push_back(u_partner1.responses[i].snoop);
+      2: foreach (u_partner2.responses[i]) held.push_back(u_partner2.responses[i].snoop);
+      default: foreach (u_partner3.responses[i]) held.push_back(u_partner3.responses[i].snoop);
+    endcase
+    if (held.size() < 8) begin
+      fail($sformatf("only %0d snoops held on port %0d", held.size(), port));
+    end
+    foreach (held[i]) begin
+      queue_stray_response(port, int'(held[i].data[47:46]), int'(held[i].data[53:48]), 2'd3);
+      wait_cycles(8);
+    end
+  endtask
+
   function automatic void queue_stray_response(int port, int agent, int entry, logic [1:0] kind);
     sf_stray stray;
     stray = new();
@@ -2679,6 +2721,20 @@ module sf_slice_tb;
       drain($sformatf("all resets %0d", offset));
       check_registers($sformatf("all resets %0d", offset));
     end
+
+    // rst_div2_n held past the sweep keeps intake closed until the clk_div2 domain runs
+    @(negedge clk_core);
+    set_resets(0, 0, 0);
+    @(posedge clk_core);
+    bench_core_reset();
+    wait_cycles(CORE_RESET_MIN);
+    set_resets(1, 0, 1);
+    wait_cycles(SWEEP_CYCLES + 40);
+    set_resets(1, 1, 1);
+    wait_ready(40);
+    random_traffic(lines, 80, 0);
+    drain("clk_div2 reset held past the sweep");
+    check_registers("clk_div2 reset held past the sweep");
   endtask
 
   // counterexamples of the protocol models

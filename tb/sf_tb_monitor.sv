@@ -6,6 +6,7 @@ module sf_tb_monitor
   input  logic core_held,
   input  logic sweep_window,
   input  logic div2_held,
+  input  logic intake_held,
   input  logic div4_held,
   input  logic fatal_window,
   input  logic ready_due,
@@ -63,8 +64,8 @@ module sf_tb_monitor
       end
 
       // no port accepts a transfer while the logic behind it is in reset
-      if ((core_held || sweep_window || fatal_window || div2_held) && ha_req_ready) begin
-        fail($sformatf("ha_req_ready high during reset, sweep or link failure (core %0d sweep %0d fatal %0d div2 %0d)", core_held, sweep_window, fatal_window, div2_held));
+      if ((core_held || sweep_window || fatal_window || intake_held) && ha_req_ready) begin
+        fail($sformatf("ha_req_ready high during reset, sweep or link failure (core %0d sweep %0d fatal %0d div2 %0d)", core_held, sweep_window, fatal_window, intake_held));
       end
       if (core_held && ha_cpl_valid) begin
         fail("ha_cpl_valid high during rst_core_n");
