@@ -65,7 +65,7 @@ diff -ruN a/tb/sf_ref_pkg.sv b/tb/sf_ref_pkg.sv
 diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 --- a/tb/sf_slice_tb.sv
 +++ b/tb/sf_slice_tb.sv
-@@ -402,6 +402,16 @@
+@@ -405,6 +405,16 @@
      return (first > second) ? first : second;
    endfunction
  
@@ -82,7 +82,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    sf_tb_monitor u_monitor (
      .clk_core(clk_core),
      .core_held(core_held),
-@@ -464,6 +474,7 @@
+@@ -468,6 +478,7 @@
        "errors": begin
          test_errors();
          test_poison_every_set();
@@ -90,7 +90,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
        end
        "reset_core": test_reset_core();
        "reset_div2": test_reset_div2();
-@@ -471,6 +482,7 @@
+@@ -475,6 +486,7 @@
        "reset_all": test_reset_all();
        "scenarios": test_scenarios();
        "registers": test_registers();
@@ -98,7 +98,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -705,7 +717,7 @@
+@@ -709,7 +721,7 @@
      status = '0;
      status[0] = 1;
      status[2] = board.poison_any();
@@ -107,7 +107,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
      axi_read(ADDR_STATUS, status, 32'h0000_7f07, 2'b00, value);
      for (int w = 0; w < 8; w++) begin
        axi_read(12'(ADDR_POISON_BASE + 4 * w), board.poison_word(w), '1, 2'b00, value);
-@@ -2241,10 +2253,6 @@
+@@ -2265,10 +2277,6 @@
    // error injection, poison and its clearing
    task automatic inject(int bit_index, bit double_flip);
      axi_write(ADDR_ERR_INJECT, {24'd0, 6'(bit_index), double_flip, 1'b1}, 4'hf, 2'b00);
@@ -118,7 +118,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    endtask
  
    task automatic test_errors();
-@@ -2948,6 +2956,242 @@
+@@ -3004,6 +3012,243 @@
      request_queue.push_back(board.build(request_opcode(data), request_agent(data), line));
    endtask
  
@@ -229,6 +229,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +        end else begin
 +          $display("INJECT scan: scan_mode rises %0d edges after the second write", cycle - write_edge);
 +          phase_locked = 0;
++          scan_entered = 1;
 +          scan_mode = 1;
 +          u_axi_master.scan_clock_read(ADDR_ERR_INJECT, value, response, answered);
 +          if (!answered) begin
@@ -452,6 +453,20 @@ diff -ruN a/tb/sf_tb_axi_master.sv b/tb/sf_tb_axi_master.sv
  
    task automatic finish(logic [1:0] response, logic [31:0] data);
      if ($isunknown({response, command.write ? 32'h0 : data})) begin
+diff -ruN a/tb/sf_tb_home_agent.sv b/tb/sf_tb_home_agent.sv
+--- a/tb/sf_tb_home_agent.sv
++++ b/tb/sf_tb_home_agent.sv
+@@ -69,6 +69,10 @@
+ 
+   task automatic take_completion();
+     bit ready;
++    if (scan_entered) begin
++      ha_cpl_ready <= 1'b0;
++      return;
++    end
+     if (completion_waiting) begin
+       if (!ha_cpl_valid || ha_cpl_data !== completion_data) begin
+         fail($sformatf("ha_cpl_valid or ha_cpl_data changed before the handshake (%h to %h)", completion_data, ha_cpl_data));
 diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
 --- a/tb/sf_tb_pkg.sv
 +++ b/tb/sf_tb_pkg.sv
@@ -466,7 +481,18 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
  
    // bench time and state, written by the top
    longint cycle;
-@@ -78,7 +81,7 @@
+@@ -36,6 +39,10 @@
+   bit grant_hold[AGENTS];
+   int ras_ready_percent = 100;
+ 
++  // set once scan_mode rises at the end of a run, when the home agent stops
++  // taking completions, since the slice then runs from scan_clk
++  bit scan_entered;
++
+   // divided clock edges as the bench derives them from the reset release
+   bit phase_locked;
+   bit div2_tick;
+@@ -78,7 +85,7 @@
    function automatic void fail(string message);
      errors++;
      $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -475,7 +501,7 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
        $display("BENCH FAIL: stopped after %0d errors", errors);
        $error("sf_slice_tb failed");
        $finish;
-@@ -292,10 +295,8 @@
+@@ -292,10 +299,8 @@
      bit ctrl_corrected_report_enable = 1;
      bit ctrl_uncorrected_report_mask;
      logic [31:0] credit_limit = CREDIT_LIMIT_RESET;
@@ -488,7 +514,7 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
  
      // RAS records
      sf_record expected_records[$];
-@@ -325,6 +326,7 @@
+@@ -325,6 +330,7 @@
          entry_kind[e] = 0;
        end
        next_tag = 1;
@@ -496,7 +522,7 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
      endfunction
  
      // pin cycle of the event that the next call reports
-@@ -358,7 +360,7 @@
+@@ -358,7 +364,7 @@
        model_uncorrected = 0;
        ctrl_reset();
        credit_limit = CREDIT_LIMIT_RESET;
@@ -505,7 +531,7 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
        expected_records.delete();
        early_records.delete();
        records_raised = 0;
-@@ -443,6 +445,7 @@
+@@ -443,6 +449,7 @@
        sets[request.set].pending.push_back(request);
        accepted_list.push_back(request);
        accept_log.push_back(stamp);
@@ -513,7 +539,7 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
        requests_accepted++;
        note($sformatf("accept tag %0d %s agent %0d line %h set %0d", request.tag, opcode_name(request.opcode), request.agent, request.line, request.set));
      endfunction
-@@ -890,6 +893,8 @@
+@@ -890,6 +897,8 @@
        logic [31:0] expected;
        int error_way;
        int way;
@@ -522,7 +548,7 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
  
        if (request.after_fatal || link_fatal) begin
          request.processed = 1;
-@@ -1016,13 +1021,13 @@
+@@ -1016,13 +1025,13 @@
  
        if (outcome.write) begin
          model_updates++;
