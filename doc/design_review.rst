@@ -15,6 +15,9 @@ are the review of release 2.0's derivative outline (specification,
 worked through before the layout. Rows 43 to 48 are the review of the plan of
 release 2.1's change order (specification, *Uncorrected report mask (release
 2.1)*), which one reviewer who had no part in it worked through before the
+order was written. Rows 49 to 53 are the review of the plan of release 2.2's
+grid order. Rows 54 to 58 are the review of the plan of release 2.3's change
+order (specification, *Injection handshake (release 2.3)*), made before the
 order was written. Test runs are named by their plusargs, and ``make model``
 runs the protocol models.
 
@@ -628,3 +631,76 @@ runs the protocol models.
        holds them there, as release 2.0's are held in views/release_2.0.
      - the rebuilt check of each configuration in make signoff (10 of 10 on
        each in sign-off runs 14 and 15)
+   * - 54
+     - The fault spans two clk_div2 edges, and a flag set only when a write
+       meets inject_used high mends one. inject_used loads only at clk_core
+       edges between clk_div2 edges, so a take at clk_div2 edge E0 shows at
+       E0+1. A write with bit 0 set at E0 sees no use, keeps the arm, and
+       loses it at E0+1 when the use clears it. This is why the sweep fails
+       at four offsets.
+     - critical
+     - The flag is set by every ERR_INJECT write taken with bit 0 set and
+       byte 0 strobed, held while the block sees inject_used high, and at
+       the first clk_div2 edge with inject_used low it raises the arm and
+       clears. A use that first shows two or more edges after the write was
+       of the new arm, and the flag is already clear, so nothing is injected
+       twice. Reads of ERR_INJECT bit 0 and STATUS bit 14 OR the flag. The
+       sweep puts the using D3 in both clk_core cycles of a clk_div2 period.
+     - the collision sweep of the order's errors run in both phases, 96
+       rounds kept on release 2.3 and the four colliding rounds broken on
+       release 2.2 (inject_sweep, inject_sweep_before)
+   * - 55
+     - The promised meaning contradicts release 2.2's, which the plan keeps.
+       At sweep offsets 0 to 23 the second write replaces the untaken first
+       arm, so bit 10 is never injected, which is correct, and a check that
+       every OKAY write with bit 0 set is injected once fires there and
+       before every disarming write. The first directory write by a lookup
+       that starts once the arm reached the core is also wrong, since the
+       take is decided at D3 and a lookup already in I1 to D2 takes it.
+     - high
+     - One arm; a later write replaces an untaken arm; the arm goes to the
+       first own-write D3 in a clk_core cycle in which the core sees it. The
+       check is per arm: fields of the last write taken before the
+       injection, never injected twice, never lost unless a later ERR_INJECT
+       write or a reset is taken before its use. The interface's *Registers*
+       section states it.
+     - the reference model's injection rule, checked at the pins in every
+       test of the order's bench, and the sweep's rounds in which the
+       second write replaces the first arm
+   * - 56
+     - Stacking drops release 2.1's RTL change. make applies only the
+       order's own patches to a copy of release 2.0's RTL. uncorrected_mask's
+       patch changes the same lines of the register block, so a patch made
+       against release 2.2's RTL does not apply, and one made against release
+       2.0's loses CTRL bit 2, whose spares are in the layout, so equivalence
+       fails and the order's bench loses release 2.1's tests.
+     - high
+     - The order's patches are made against the copy that uncorrected_mask's
+       patches give, and make applies every order's patches along the chain
+       in turn in make eco, CI's patched copy and make signoff.
+     - sign-off's equivalence of the order's routed netlist with the chain's
+       patched RTL, and the order's bench of 16 items in CI and make signoff
+   * - 57
+     - The own checks reject a stacked order or lose a check. They take one
+       list of used spares, so check_floorplan reports release 2.1's thirteen
+       spares as untied and the clock check reports spare_7_flop as off its
+       tie, and taking release 2.1's list instead drops the four-state run
+       of the new flop.
+     - medium
+     - The own checks of a stacked order take the union of the used spares
+       along its chain, and the four-state run goes on the order's patched
+       RTL with the flag, its forced copy and the armed term watched.
+     - order_checks on the order's layout and check_xprop on the patched
+       RTL, seen to fail on either order's list alone (fault_order_union),
+       on the order's start (fault_order_clocks) and on the flag reset to 1
+       (fault_order_xprop)
+   * - 58
+     - Sign-off's draw of 30 mutants over about 4,800 lines of RTL will
+       seldom land in the dozen new lines (release 2.1's draw put none in
+       its new logic), so the order's mutants show nothing about the fix.
+     - low
+     - Faults are planted in the new logic (set term, hold term, raise term
+       without inject_used, each read OR, scan forcing), and each is shown
+       caught by the sweep.
+     - inject_handshake_faults, six of six caught, with the table in the
+       specification

@@ -257,9 +257,10 @@ Hand-off views
 ``make views`` writes every view from the final database into
 build/flow/views. The views that sign-off holds to a fresh build are also
 committed in views/, and each file's first line names its script and make
-target. views/ holds the set of release 2.2, made from the grid order's
-layout (*Release 2.2*), views/release_2.1 that of release 2.1 and
-views/release_2.0 that of sign-off run 10.
+target. views/ holds the set of release 2.3, made from the layout of the
+order inject_handshake (*Release 2.3*), views/release_2.2 that of release
+2.2, views/release_2.1 that of release 2.1 and views/release_2.0 that of
+sign-off run 10.
 
 .. list-table::
    :header-rows: 1
@@ -488,10 +489,10 @@ the chip floorplan, the home agent's abutting pins, the straps over the slice
 and the top's constraints stay as they are for release 2.0. The LEF and SDC
 that make builds from its layout are identical to release 2.0's. Its Liberty
 models, arrival files and crossing skew report are written from its own
-layout, with the new clk_div2 flop. views/ holds release 2.1's views, and
-views/release_2.0 holds release 2.0's. The order's sign-off holds views/ to
-the views that make builds from its layout, and the rebuilt check passed
-10 of 10 in sign-off run 12.
+layout, with the new clk_div2 flop. views/release_2.1 holds release 2.1's
+views, and views/release_2.0 holds release 2.0's. The order's sign-off holds
+them to the views that make builds from its layout, and the rebuilt check
+passed 10 of 10 in sign-off run 12.
 
 The new flop is one more sink on an existing clk_div2 leaf, and the clock
 tree is otherwise release 2.0's. The figures below are those of check_clocks
@@ -615,4 +616,45 @@ The new M8 shapes lie above M7 signal wires and add to their capacitance.
 The Liberty models, arrival files and crossing skew report are written from
 release 2.2's layout. The slice's mean arrivals move by 0.1 ps at most
 (clk_core 293.1 ps against 293.0 ps at SS), and the clock skews by 0.1 ps.
-views/ holds release 2.2's views, and views/release_2.1 release 2.1's.
+views/release_2.2 holds release 2.2's views, and views/release_2.1 release
+2.1's.
+
+Release 2.3
+===========
+
+Release 2.3 is a change of function made with the spare cells on release
+2.2's routed layout (*sf_slice specification*, section *Injection handshake
+(release 2.3)*). It mends ERR_INJECT, which every release up to 2.2 can lose
+when a write meets the use of the previous injection. Its ports, pins, pin
+order, outline, LEF and SDC are release 2.2's, so it is a drop-in replacement
+for a release 2.2 instance, and the chip floorplan, the M8 keep-outs of
+*Release 2.2*, the straps over the slice and the top's constraints stay as
+they are. The LEF and both SDC files that make builds from its layout are
+identical to release 2.2's, as ``diff views/release_2.2/sf_slice.lef
+views/sf_slice.lef`` and the same for sf_slice_func.sdc and
+sf_slice_shift.sdc show (no line differs). Its Liberty models, arrival files
+and crossing skew report are written from its own layout, with the new
+clk_div2 flop. views/ holds release 2.3's views. Release 2.3 is commit
+1e84c6c, whose order sign-off run 17 passed (runs/eco_5.rst).
+
+The new flop is one more sink on clk_div2 leaf 16, and the clock tree is
+otherwise release 2.2's. check_clocks on the order's layout finds 897
+clk_div2 sinks (896 in release 2.2), insertion 324.6 to 344.6 ps and skew
+20.0 ps at SS, clk_core skew 35.9 ps, and crossing skew 50.2 ps at SS and
+30.9 ps at FF from clk_core to clk_div2. The slice's mean arrivals move by
+0.1 ps at most, and check_budget finds them within 5 ps of the committed
+slow-corner means.
+
+Software sees the rule of the interface's *Registers* section. An ERR_INJECT
+write answered OKAY is applied exactly once, unless a later ERR_INJECT write
+or a reset is taken first, so an error-injection campaign no longer needs to
+wait for bit 0 to read 0 before it arms the next injection, and driver code
+written for release 2.2, which waits, runs unchanged. The arm reaches the
+core up to 4 clk_core cycles after the write response when the write meets
+the previous use.
+
+The pending flag is held in one functional flop, a spare on a clk_div2 leaf,
+which is on no scan chain. Its effect is forced to its reset value while
+scan_mode is high, so it adds no unknown to scan capture, and the eight
+chains and their 10,530 flops are release 2.2's.
+

@@ -849,16 +849,29 @@ a read of POISON_CLEAR returns 0 with OKAY. A write acts only on its strobed
 bytes. CTRL, ERR_INJECT and POISON_CLEAR act only when byte 0 is strobed, and
 CREDIT_LIMIT takes each strobed byte.
 
-An armed injection is applied to the next directory write by a lookup, to the
-codeword of that lookup's own way. The reset sweep, correction write-backs and
-poison clears are never injected. A write to ERR_INJECT is taken only after the
-slice has finished the previous injection's handshake.
+ERR_INJECT holds one arm. A write with bit 0 set arms it with the written
+fields, a later write replaces an arm that the slice has not yet applied, and
+a write with bit 0 clear disarms it. The arm is applied once, to the directory
+write of the first lookup whose D3 falls in a clk_core cycle in which the core
+sees the arm, to the codeword of that lookup's own way, so a lookup already in
+I1 to D2 can take it. Each injection carries the fields of the last write
+taken before it. The reset sweep, correction write-backs and poison clears are
+never injected. ERR_INJECT bit 0 and STATUS bit 14 read 1 from the write
+response until the injection is applied.
 
-Releases up to 2.2 break this in one case. A write to ERR_INJECT whose
-handshake falls on the clk_div2 edge at which the core uses the previous
-injection is answered OKAY, but the use clears the new arm. Software arms a
-new injection only once ERR_INJECT bit 0 reads 0, after the previous one has
-been used.
+From release 2.3, an arm written by a write answered OKAY is applied exactly
+once, unless a later ERR_INJECT write or a reset is taken before its use, and
+no arm is applied twice. The arm reaches the core at the write response, or 2
+or 4 clk_core cycles after it when the write meets the use of the previous
+arm. A lookup that takes the arm at a clk_div2 edge clears bit 0 two clk_core
+cycles later, and one that takes it between edges three cycles later.
+
+Releases up to 2.2 break this rule in one case. A write to ERR_INJECT with bit
+0 set that is taken at either of the two clk_div2 edges after the core took
+the previous arm is answered OKAY and takes bits 7:1, but the use of the
+previous arm clears bit 0 and no second injection is made. With those
+releases, software arms a new injection only once ERR_INJECT bit 0 reads 0,
+after the previous one has been used.
 
 A write to POISON_CLEAR writes the zero codeword into all eight ways of the set
 in one write slot, ahead of new lookups, then clears the set's flag and raises

@@ -1450,12 +1450,21 @@ names, and a spare flop that it uses joins a clock net as a new sink.
      - metal-only change of the supply grid: M8 straps of VDD and VSS over
        the payload macro, on release 2.1's layout
      - yes, release 2.2
+   * - inject_handshake
+     - metal-only change of function: the ERR_INJECT pending flag, built
+       from eight spares, on release 2.2's layout
+     - yes, release 2.3
 
 ``make signoff`` rebuilds and signs off the orders that RELEASED_ECOS names,
-in turn. It names uncorrected_mask, whose layout is release 2.1, and
-payload_grid, whose layout is release 2.2. An order may start from another
-order's final layout (ECO_ON in the Makefile): payload_grid starts from
-uncorrected_mask's, and takes its netlist and design file.
+in turn. It names uncorrected_mask, whose layout is release 2.1,
+payload_grid, whose layout is release 2.2, and inject_handshake, whose layout
+is release 2.3. An order may start from another order's final layout (ECO_ON
+in the Makefile): payload_grid starts from uncorrected_mask's, and takes its
+netlist and design file, and inject_handshake starts from payload_grid's. The
+patched copy of an order's sources takes the patches of every order along its
+chain in turn, since a later order may change lines that an earlier one
+changed, and the own checks of a stacked order take the union of the spares
+that the orders along its chain used.
 
 Uncorrected report mask (release 2.1)
 -------------------------------------
@@ -2371,6 +2380,430 @@ to the M7 straps that it crosses could meet it. The run is listed as a miss
 with this reason (``make -f checks.mk grid_drc`` fails on it). Sign-off's drc
 decides, and counts this rule among those that stock blocks break.
 
+Injection handshake (release 2.3)
+---------------------------------
+
+Release 2.3 is the order inject_handshake, a metal-only change of function on
+release 2.2's final layout made with the spare cells only. It mends the
+ERR_INJECT arm, which every release up to 2.2 can lose when a write meets the
+use of the previous injection. Only the logic of the arm in the AXI4-Lite
+registers changes. Cells, placement, fill and every wire and via of V7 to M9
+are release 2.2's, and the order's nets alone are routed anew on M1 to M7.
+Ports, pins, outline, LEF and SDC are release 2.2's, so the block is a drop-in
+replacement for it.
+
+Cause
+~~~~~
+
+The core takes an armed injection at the D3 of a lookup's own directory
+write, which sets inject_taken. inject_used loads inject_taken and the arm
+only at the clk_core edges between clk_div2 edges, so that it is stable
+across each clk_div2 edge, and the register block reads it at its clk_div2
+edges. A take at a clk_div2 edge t therefore shows in the register block at
+t+2, and a take between edges at t+3 (clk_core edges). The block waits with a
+new ERR_INJECT write while it sees the use, but it decides that one clk_div2
+edge before the write is taken.
+
+In the table, edge 0 is the clk_div2 edge at which a write to ERR_INJECT
+with bit 0 set is taken and BVALID rises. A take at edge -3 or -2 shows at
+edge 0, and the use, which wins over a write of the same edge, clears the new
+arm at once. A take at edge -1 or 0 shows at edge 2 and clears the arm that
+the write had set. Either way the core sees the arm fall, ends its handshake,
+and makes no second injection. The write was answered OKAY and its bits 7:1
+were taken. A take at edge -4 or earlier shows at edge -2, in time to hold
+the write back, and a take at edge 1 or later is of the new arm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Take at
+     - Use seen at
+     - Release 2.2
+   * - -4 or earlier
+     - -2 or earlier
+     - the write waits for the use, correct
+   * - -3, -2
+     - 0
+     - the use clears the new arm at the write's own edge
+   * - -1, 0
+     - 2
+     - the use clears the new arm one clk_div2 edge after the write
+   * - 1 or later
+     - 4 or later
+     - the take is of the new arm, correct
+
+These are the four offsets at which the testbench's collision sweep fails on
+release 2.2 (the request leads the write by 1 to 4 clk_core cycles). A flag
+that is set only when a write meets a use already seen mends the first pair
+and not the second.
+
+Rule
+~~~~
+
+There is one arm. A write with bit 0 set arms it with the written fields, a
+later write replaces an arm that the core has not taken, and a write with bit
+0 clear disarms. The core applies the arm once, to the first own-write D3 in a
+clk_core cycle in which it sees the arm, so a lookup already in I1 to D2 can
+take it. From release 2.3, an arm written by a write answered OKAY is never
+cleared by the use of an earlier arm. It is applied exactly once, unless a
+later ERR_INJECT write or a reset is taken before its use, and no arm is
+applied twice. Each injection carries the fields of the last write taken
+before it. A write that meets no use behaves as in release 2.2, and the reset
+sweep, poison clears and correction write-backs are never injected. From the
+write response until the use, ERR_INJECT bit 0 and STATUS bit 14 read 1.
+
+Pending flag
+~~~~~~~~~~~~
+
+The register block gains a flag, inject_pending, on clk_div2. Every
+ERR_INJECT write taken with byte 0 strobed loads it with bit 0, the domain's
+reset clears it, and otherwise it is held while the block sees inject_used
+high and cleared at the first edge at which it sees inject_used low. The arm
+is held with the flag ORed in, so at that edge the flag raises the arm again,
+which is harmless where the arm is still set. Reads of ERR_INJECT bit 0 and
+STATUS bit 14 take the arm ORed with the flag. The flag is held outside the
+scan chains, so it is ANDed with the inverse of scan_mode before any use, and
+scan capture sees its reset value. In the RTL:
+
+.. code-block:: systemverilog
+
+   inject_pending_live = inject_pending && !scan_mode
+   inject_armed = inject_arm || inject_pending_live
+
+   write taken (byte 0): inject_arm <= D[0], inject_pending <= D[0]
+   otherwise:            inject_arm <= inject_armed
+                         inject_pending <= inject_pending_live && inject_used
+   inject_used seen:     inject_arm <= 0
+
+The tables give the edges of the register block (even) and the core's edges
+between them (odd) for the three cases. P is the flag and A the arm.
+
+A take at the write's clk_div2 edge (edge 0), seen at edge 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register block
+     - Core
+   * - 0
+     - write: A 1 with the new fields, P 1
+     - inject_taken 1, S1 carries the old fields
+   * - 1
+     -
+     - inject_used 1
+   * - 2
+     - use seen: A 0, P held
+     -
+   * - 3
+     -
+     - A low: inject_taken 0, inject_used 0
+   * - 4
+     - no use: A raised, P 0
+     -
+   * - 5 or later
+     -
+     - the first own-write D3 takes the new arm
+
+A take between edges (edge -3), seen at the write's edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register block
+     - Core
+   * - -3
+     -
+     - inject_taken 1, S1 carries the old fields
+   * - -1
+     -
+     - inject_used 1
+   * - 0
+     - write and use: A 0 with the new fields, P 1
+     -
+   * - 1
+     -
+     - A low: inject_taken 0, inject_used 0
+   * - 2
+     - no use: A raised, P 0
+     -
+   * - 3 or later
+     -
+     - the first own-write D3 takes the new arm
+
+A write whose arm the core takes first (take at edge 1, seen at edge 4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register block
+     - Core
+   * - 0
+     - write: A 1 with the new fields, P 1
+     -
+   * - 1
+     -
+     - inject_taken 1, S1 carries the new fields
+   * - 2
+     - no use: A held, P 0
+     -
+   * - 3
+     -
+     - inject_used 1
+   * - 4
+     - use seen: A 0, P stays 0
+     -
+
+No arm is lost. A write was too late for the previous use exactly when the
+block sees that use at the write's edge or the next, and in both cases the
+flag is still set when the use is seen, outlives it, and raises the arm one
+edge after the block sees inject_used low. The core saw the arm fall at the
+clk_core edge between, so it has cleared inject_taken and takes a fresh
+injection with the fields of the write.
+
+No arm is applied twice. A use that first shows at the write's edge or the
+next is of a take at edge 0 or earlier, whose D3 read the fields before the
+write changed them, so it was the previous arm's. A use that first shows two
+or more clk_div2 edges after the write is of the new arm, and the flag was
+cleared at the edge after the write, when the block still saw inject_used
+low, so nothing raises the arm again. The next ERR_INJECT write is taken three
+clk_div2 edges after the last at the earliest (write response, then idle),
+and the flag is always clear by then, so a write never meets a set flag.
+
+The arm reaches the core at the write's edge, or 2 clk_core cycles later when
+the use shows at that edge, or 4 cycles later (two clk_div2 cycles, 5 ns at
+800 MHz) when it shows at the next. A take then shows in ERR_INJECT bit 0 and
+STATUS bit 14 2 clk_core cycles after a take at a clk_div2 edge and 3 after
+one between edges.
+
+Taps and spares
+~~~~~~~~~~~~~~~
+
+The order's RTL and test patches are made against the copy that
+uncorrected_mask's patches give, since both orders change the same lines of
+the register block, and make applies the patches of every order along the
+chain in turn (uncorrected_mask, then inject_handshake) in ``make eco``, in
+CI's patched copy and in ``make signoff``. The equivalence of the routed
+netlist is therefore with RTL that holds CTRL bit 2 and the fix. The script
+(eco/inject_handshake/fast.tcl) runs in one session at the fast corner on
+payload_grid's final database. It finds every tap by query from named
+registers and pins and stops where one differs from the plan. The nets below
+are those of release 2.2's final layout, from the order's plan report
+(inject_handshake_plan.rpt in its build folder).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Tap
+     - Found from
+     - Net
+   * - arm
+     - pin A1 of the AO32 that selects the arm's next value, behind the AND3
+       that loads u_axi.inject_arm with the clk_div2 reset clear and QN of
+       u_core.u_dir.inject_used. A1 must be the arm through one inverter,
+       A2 and A3 the inverted write enable, B1 axi_wdata[0] and B2 the write
+       enable.
+     - _013689_
+   * - loads of the arm
+     - every load of the arm must lie in exactly one cone: the arm's own
+       (the AO32), the read logic of axi_rdata[0] (an OA332) or of
+       axi_rdata[14] (an AO332), or the core's inject_taken, s1_inject and
+       inject_used. The first three move to the armed term, the four core
+       loads stay.
+     -
+   * - arm, inverted
+     - QN of u_axi.inject_arm
+     - _010152_
+   * - use, inverted
+     - QN of u_core.u_dir.inject_used, on the AND3
+     - _010482_
+   * - write enable or reset (E)
+     - pin A1 of the AO32 that loads ERR_INJECT bit 2 (inject_bit[0]), an
+       OR2 of the write enable and the clk_div2 reset. The write enable's
+       fan-in must hold axi_awaddr[5:2], axi_wstrb[0], axi_awvalid and
+       axi_wvalid (14 registers and ports).
+     - _028025_
+   * - write data bit 0, cleared by the reset
+     - the one AND2 that takes axi_wdata[0] and the reset clear (net5774)
+     - _020006_
+   * - scan_mode
+     - of the four nets that carry scan_mode at its own polarity, the one
+       nearest the arm
+     - scan_mode
+
+The flag's next state is E D0 + E_n P used, with D0 the cleared write data
+and P the flag after its scan forcing. Seven gates and the flop take it from
+the nearest free spares of each kind (the clusters nearest the arm have spent
+their gates on release 2.1's order):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Gate
+     - Spare
+     - Inputs
+     - Output
+   * - flag
+     - spare_6_flop, DFFHQNx1
+     - next, clock leaf 16 of clk_div2
+     - pending_n
+   * - live
+     - spare_16_nor1, NOR2
+     - pending_n, scan_mode
+     - P after scan forcing
+   * - seen
+     - spare_16_nor0, NOR2
+     - used_n, E
+     - use seen and no write or reset
+   * - hold_n
+     - spare_6_nand0, NAND2
+     - live, seen
+     - hold term, inverted
+   * - set_n
+     - spare_16_nand1, NAND2
+     - E, D0
+     - set term, inverted
+   * - next
+     - spare_16_nand0, NAND2
+     - set_n, hold_n
+     - flag's next state
+   * - live_n
+     - spare_6_inv0, INV
+     - live
+     -
+   * - armed
+     - spare_15_nand0, NAND2
+     - arm_n, live_n
+     - the arm ORed with the flag, to the hold input and both reads
+
+clk_div2 has one leaf within 10 um of the flop, leaf 16 (27 sinks, least
+hold slack 18.1 ps at FF), and the flop joins it. The plan counts 18 nets: 8
+new and 10 of the layout that gain or lose pins (the arm, its inverse, the
+use, E, D0, scan_mode, the clock leaf and the tie nets of clusters 6, 15 and
+16). The goal of rerouted nets is that count. The new nets' half perimeters
+are 3.0 um (set_n) to 27.4 um (live_n), and at FF with the new wires
+estimated the least setup slack through the new gates is 760 ps (the use's
+crossing from clk_core) and the least hold slack 38.9 ps (the flop's data).
+Sign-off gives the slow corner (*Verification* below and runs/).
+
+Clusters within 30 um of the arm were 6 (10.7 um), 7, 16, 15 and 8 (24.4
+um), and of the read logic 7 (4.8 um), 6, 15, 8 and 16. Cluster 7 has only
+its buffers left, so eight spares came from clusters 6, 15 and 16, within the
+plan's estimate of 18 spares and 40 nets.
+
+.. figure:: images/sf_slice_inject_handshake.png
+   :width: 600
+   :alt: the order's spares and routed nets over the macros and spare clusters
+
+   The eight spares that the order uses (red) and the routed wires of the
+   nets that join them, tie nets aside (blue), over the macros and the other
+   spare clusters (grey), from sign-off run 16 (``make eco``, order.png in
+   the order's build folder). The long wire is scan_mode, which the order
+   taps and which is therefore routed anew.
+
+Tests of the order
+~~~~~~~~~~~~~~~~~~
+
+The order's test patch (eco/inject_handshake/20-tb.patch, made against the
+testbench of uncorrected_mask's patches) gives the reference model the rule
+above. It keeps the ERR_INJECT writes and resets that the bench sees at the
+pins, each with its clk_div2 edge, and an own directory write whose D3 ends
+at edge E takes the arm of the last write before E if that arm is set and
+not yet used. The model then expects the injection's record and poison and
+the read-back of ERR_INJECT bit 0 and STATUS bit 14. It runs in every test,
+so the rule is held per arm in every run. A wrong field shows at once as a
+wrong syndrome and a second use as an unexpected record. A lost arm shows
+when a later lookup reads the set that it should have flipped, which the
+collision sweep always sends and the other tests only sometimes (tb/pending).
+The bench reaches no signal inside the slice, so this check at the pins
+stands for an assertion on the core.
+
+The collision sweep runs in the errors run of the order's bench, so it runs
+in ``make signoff`` and in CI on the order's configuration. For each of 32
+offsets (-16 to 15 clk_div2 cycles) it arms bit 10, sends a request that
+writes the directory, and sends a second ERR_INJECT write that arms bit 20.
+The request leads or trails the second write by 2 x offset + phase clk_core
+cycles, so at every offset the request's D3 ends once in each clk_core cycle
+of a clk_div2 period. Each offset runs three rounds: both phases, with two
+single flips or two double flips by the offset's parity, and a third round
+whose second write disarms. Each injection is checked at the pins by its
+CORRECTED or UNCORRECTED record and, for a double flip, by the poison that it
+leaves (completion status, POISON words and STATUS), which is cleared before
+the next round. ERR_INJECT is read after the write response and after both
+uses, and a read of ERR_INJECT (phase 0) or STATUS (phase 1) whose address
+goes out with the write response must read bit 0 as 1. The sweep ends with
+a scan step, in which scan_mode rises while only the flag holds the arm, and
+ERR_INJECT must then read the arm alone. From then on the home agent takes
+no completion, since the slice runs from scan_clk and a completion in flight
+stays valid over several clk_core cycles. The sweep takes about 2 s.
+
+``make -f checks.mk inject_sweep`` runs the sweep alone on release 2.3's RTL
+and passes when all 96 rounds keep the rule. ``inject_sweep_before`` runs it
+on release 2.2's RTL (uncorrected_mask's patches and the order's test patch
+only) and passes only when exactly the four colliding rounds break: offset -2
+in both phases (single flips) and offset -1 in both phases (double flips),
+the requests whose D3 ends 0 to 3 clk_core cycles before the second write's
+edge. ``make -f checks.mk inject_collision`` stays the listed miss of the
+releases up to 2.2 on their own testbench.
+
+Sign-off's draw of 30 mutants seldom lands in a dozen new lines, so faults
+were planted in the new logic, each as a patch on the patched sources
+(tests/cases/inject_handshake_fault_*.patch). ``make -f checks.mk
+inject_handshake_faults`` runs the sweep on each and fails unless each is
+caught. ``make signoff`` runs it and inject_sweep_before with the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Fault
+     - Rounds broken
+     - First failing check
+   * - set term (a write never sets the flag)
+     - 4
+     - a CORRECTED record of the second arm never arrives
+   * - hold term (the flag not held while the use is seen)
+     - 2
+     - a completion lacks the poison of the second double flip
+   * - raise term without inject_used (the arm raised while the use is
+       seen)
+     - 2
+     - a completion lacks the poison of the second double flip
+   * - ERR_INJECT read OR left out
+     - 1
+     - ERR_INJECT bit 0 reads 0 with the second write's response
+   * - STATUS read OR left out
+     - 1
+     - STATUS bit 14 reads 0 with the second write's response
+   * - scan forcing left out
+     - scan step
+     - ERR_INJECT bit 0 reads 1 while scan_mode is high and only the flag is
+       set
+
+The own checks of the order take the union of the spares along its chain:
+release 2.1's thirteen and the order's eight. check_floorplan, the clock
+check, the scan shift, the SLVT share, the port budgets and top timing run
+on the order's layout, and the four-state run on its patched RTL with the
+flag, the flag after its scan forcing and the armed term among the watched
+registers (XPROP define INJECT_PENDING, with UNCORRECTED_REPORT_MASK). Each
+changed check is seen to fail once on a bad input. check_floorplan fails on
+the order's layout with either order's list alone (fault_order_union), the
+clock check on the list held against the order's start, where the new flop
+is still tied (fault_order_clocks), and the four-state run on the flag reset
+to 1, which raises the arm after reset (fault_order_xprop). The four-state
+run does not see the flag left without reset: the first clk_div2 edge samples
+the domain's reset as unknown, the RTL takes the hold term, which is 0 while
+the core holds inject_used low, and the flag is known from then on. This is
+listed in tb/pending.
+
 Verification
 ============
 
@@ -2551,6 +2984,14 @@ checks above that came from survivors are these:
    * - test=hotset
      - a replayed miss is not woken while no entry of its set retires,
        after a victim entry of the same set has retired (release 2.2)
+   * - test=credits
+     - a response of the reserved kind for a pending bit of each of eight
+       waiting entries, on every port, is dropped and reported, and each
+       entry completes only after its own response (after release 2.3)
+   * - test=reset_all
+     - rst_div2_n asserted with rst_core_n and held 40 cycles past the
+       sweep keeps ha_req_ready low until the cycle before the clk_div2
+       domain runs (after release 2.3)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -2674,9 +3115,63 @@ Seed 4 had caught 24 of 30 before the codeword and STALLS checks. Runs of the
 same three draws made before those and kept outside the repository had given
 27, 26 and 21 of 30 and 17, 18 and 17 of 20, with mutants survived that the
 reruns catch (4 and 20 of seed 2, 2, 11 and 17 of seed 3, 2, 12, 28 and
-control 106 of seed 4). The cause of the difference was not found, so the
-figures above are those of the reruns alone. The bars are 26 of 30 and 14 of
-20.
+control 106 of seed 4). The bars are 26 of 30 and 14 of 20.
+
+Release 2.3 ran the draws with seeds 1 to 4 twice each on one build of
+release 2.0's configuration (signoff/sf_slice.toml), one run at a time with
+three jobs. Each draw repeats exactly: both runs of a seed drew the same
+mutants under the same numbers, with the same counts and survivors. A mutant
+is drawn from the text of its expression, so the draws of release 2.0's and
+release 2.1's sources hold the same mutants, with other line numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Draw
+     - First run
+     - Second run
+     - Survivors, both runs
+   * - seed 1
+     - 25 of 30, 16 of 20
+     - 25 of 30, 16 of 20
+     - 3, 7, 13, 26, 29, control 99, 101, 104, 105
+   * - seed 2
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 8, 20, control 90, 105
+   * - seed 3
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 2, control 93, 110
+   * - seed 4
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 21, 23, control 96
+
+Only the label of some caught mutants changes between runs. A mutant whose
+bench run reports its failure and runs on to the 200,000-cycle watchdog is
+stopped by the check's CPU limit in one run and ends with its failure in
+the other (mutant 12 of seed 1, control 108 and 109 of seed 4), and both
+count as caught. The limit follows each run's own time without a mutant, so
+the label follows the machine's load. No proof was decided differently.
+
+The earlier counts came from an older testbench, not from the draw or the
+load. Those runs were made on a working copy of release 2.1's testbench that
+lacked the checks of every set's poison and pseudo-LRU victim and the CTRL
+read while scan_mode is high, and their draws are identical to the reruns'.
+Each of the nine mutants listed above was run again on both kept bench
+binaries. Each passes on the old one and fails on the new one by one of those
+checks (mutant 2 of seed 4, for example, by "pseudo-LRU spacing pass 0:
+predicted eviction of line 113c12fc4821 in set 65 never came").
+
+On release 2.0's testbench, seeds 2 and 3 catch one mutant fewer than on
+release 2.1's. Mutant 20 of seed 2 and mutant 2 of seed 3 hold the select of
+a clock multiplexer (the clk_div2 bypass, the root) at its functional input,
+and only the CTRL read while scan_mode is high of uncorrected_mask's test
+patch catches them. The seed 1 draw, not run before, caught 25 of 30 in both
+runs, under the bar of 26, and two later checks raise it to 27 of 30 (below).
+The draws with another job count were not run.
 
 The other survivors of the three draws change nothing that a pin shows while
 scan_mode is low and the link partners follow *sf_slice interface*:
@@ -2722,6 +3217,41 @@ scan_mode is low and the link partners follow *sf_slice interface*:
   raised only with CTRL.event_enable, which keeps its reset value 0 until the
   clk_div2 domain runs at R+8.
 
+Release 2.3 adds the draw with seed 1 on release 2.0's RTL and testbench. It
+caught 25 of 30 and 16 of 20 in two runs, and the two checks of test=credits and
+test=reset_all in the table above were added after release 2.3's sign-off run
+(commit dd82d0f). The reserved-kind check catches
+mutant 29, which lets a response of kind 3 on port 0, lane 0 clear a pending
+bit of entry 1, and the check of rst_div2_n held past the sweep catches
+mutant 13, which lets ha_req_ready rise in every other cycle while the clk_div2
+domain is still in reset. The draw then catches 27 of 30 and 16 of 20, and the
+default draw and those with seeds 2, 3 and 4 keep their figures and survivors.
+The other survivors change nothing that a pin shows in the draw's simulation:
+
+- Mutant 3 leaves entry 15 out of port 3's queued flags, and control mutant
+  105 drops snoop_queued from victim_idle. snoop_queued only qualifies an
+  empty pending mask, which is the case of mutant 21 of seed 4.
+- Mutant 7 inverts bit 1 at the hold multiplexer of record_data, so the bit
+  toggles at every clk_div4 edge. In zero-delay simulation the RAS unit takes
+  the register after the clk_core update of the same edge, which turns the bit
+  back, so every record at ras_data is right. In silicon bit 1 of every record
+  would be wrong. The assertion record_data_stable fails on it, but the draw
+  simulates without assertions.
+- Mutant 26 no longer clears d3_token with core_reset. The token is clear
+  from S+2, and its readers are held clear until R, which the minimum length
+  of rst_core_n puts well after S+2.
+- Control mutant 101 changes the mask of the last slot of port 3's snoop
+  queue, which is valid only while all 24 entries wait at that port. The 24th
+  live entry is always the victim entry of a lookup that missed, whose own
+  entry snoops nothing, so at most 23 entries wait at one port.
+- Control mutant 104 opens the hold of ras_valid at R+2 instead of R+14.
+  The clk_div4 domain is cleared before R, so ras_valid is low in two-state
+  simulation, and only a four-state run from an all-unknown start would show
+  it.
+- Control mutant 99 lets a staged replay issue with fewer free entries than
+  lookups in flight plus one. No test reaches the timing that would need it,
+  and it has not been shown whether one can.
+
 Where the checks run
 --------------------
 
@@ -2739,6 +3269,14 @@ Where the checks run
        configuration
      - sign-off command, bench
      - CI and ``make signoff``
+   * - release 2.3's testbench, the collision sweep among its runs, on the
+       RTL of both orders' patches, with inject_handshake's configuration
+     - sign-off command, bench
+     - CI and ``make signoff``
+   * - the collision sweep on release 2.2's RTL, and the six faults planted
+       in the pending flag
+     - inject_sweep_before, inject_handshake_faults
+     - ``make signoff``
    * - mutants of the RTL against the testbench
      - sign-off command, mutants
      - CI and ``make signoff``
@@ -2780,15 +3318,16 @@ Where the checks run
    * - early sign-off on the placed DEF
      - sign-off command, early
      - CI
-   * - the own checks on release 2.1's layout, and the slack through each
-       spare of the order
+   * - the own checks on each order's layout, and the slack through each
+       spare along its chain and of the inject_used crossing
      - order_checks, order_paths
      - ``make signoff``
 
-CI runs six steps on every landing, in this order: the sign-off command's lock,
-design, bench, coverage and mutant checks, release 2.1's testbench on the
-patched RTL, the flow through detailed placement, the floorplan check, the
-equivalence proof and the early sign-off. It aims at 20 minutes. ``make
+CI runs seven steps on every landing, in this order: the sign-off command's
+lock, design, bench, coverage and mutant checks, release 2.1's testbench on
+its patched RTL, release 2.3's on the RTL of both orders' patches, the flow
+through detailed placement, the floorplan check, the equivalence proof and
+the early sign-off. It aims at 20 minutes. ``make
 signoff`` rebuilds every stage from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off command and then the project's own checks,
 whatever the command's verdict. The own checks print PASS or FAIL, and each
@@ -2807,6 +3346,18 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 
 Latest results
 --------------
+
+Release 2.3 is commit 1e84c6c. Sign-off run 16, ``make signoff`` in a clean
+clone of commit 396b36a, built release 2.0's layout and the three orders on
+it in turn, and gave SIGNOFF PASS for release 2.0, uncorrected_mask and
+payload_grid with every own check passing. inject_handshake failed one
+gate-level run at the scan step of the collision sweep, a fault of the test
+patch, which commit 1e84c6c mends. Sign-off run 17 rebuilt the order in the
+same clone at that commit and gave SIGNOFF PASS with every own check and the
+order's tests passing. Release 2.3's timing differs from release 2.2's by 1.5
+ps of setup at SS at most, and its other figures are release 2.2's (runs/,
+*Change order inject_handshake: release 2.3*). A ``make signoff`` of all four
+configurations from one clean clone of 1e84c6c has not been run.
 
 Release 2.2 is signed off. Sign-off run 15, ``make signoff`` in a clean
 clone of commit 1ef8056, built release 2.0's layout, uncorrected_mask on it

@@ -36,3 +36,8 @@ signoff_15_grid,1ef8056,sign-off from a clean clone (release 2.2 order),sign-off
 signoff_15_release,1ef8056,release sign-off on the build of run 15 (base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_4.rst
 signoff_15_order_release,1ef8056,release sign-off on the build of run 15 (release 2.1 order),sign-off SS and FF,42.1,0.0,276.0,194.6,11.5,0,,0,9020.4,60749,eco_4.rst
 signoff_15_grid_release,1ef8056,release sign-off on the build of run 15 (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_4.rst
+signoff_16,396b36a,sign-off from a clean clone (release 2.0 base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_5.rst
+signoff_16_order,396b36a,sign-off from a clean clone (release 2.1 order),sign-off SS and FF,42.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_16_grid,396b36a,sign-off from a clean clone (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_16_handshake,396b36a,sign-off from a clean clone (release 2.3 order; gatesim failed in the test patch),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_17_handshake,1e84c6c,order sign-off in the clone of run 16 (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst

@@ -21,6 +21,28 @@ sf_slice,setup_slack_ns,0.041642
 sf_slice,synth_cells,48392
 sf_slice,timed_endpoints,46536
 sf_slice,wire_length_um,602232
+sf_slice-inject_handshake,bench_completion_latency_cycles,3
+sf_slice-inject_handshake,bench_grant_round_trip_cycles,6
+sf_slice-inject_handshake,bench_lookup_per_kcycle,1000
+sf_slice-inject_handshake,bench_peak_requests_in_flight,18
+sf_slice-inject_handshake,bench_requests_held_in_full_tracker,25
+sf_slice-inject_handshake,bench_snoop_latency_cycles,8
+sf_slice-inject_handshake,bench_snoop_round_trip_cycles,16
+sf_slice-inject_handshake,bench_update_per_kcycle,500
+sf_slice-inject_handshake,cell_area_um2,9020.41
+sf_slice-inject_handshake,core_area_um2,25311.3
+sf_slice-inject_handshake,die_area_um2,26724
+sf_slice-inject_handshake,excepted_endpoints,28
+sf_slice-inject_handshake,exceptions,8
+sf_slice-inject_handshake,hold_slack_ns,0.011475
+sf_slice-inject_handshake,logic_power_mw,13.009
+sf_slice-inject_handshake,multicycles,10
+sf_slice-inject_handshake,period_ns,1.25
+sf_slice-inject_handshake,power_mw,52.7357
+sf_slice-inject_handshake,setup_slack_ns,0.043059
+sf_slice-inject_handshake,synth_cells,48436
+sf_slice-inject_handshake,timed_endpoints,46540
+sf_slice-inject_handshake,wire_length_um,602625
 sf_slice-payload_grid,bench_completion_latency_cycles,3
 sf_slice-payload_grid,bench_grant_round_trip_cycles,6
 sf_slice-payload_grid,bench_lookup_per_kcycle,1000
