@@ -388,6 +388,7 @@ ORDER_TESTS.inject_handshake := inject_sweep_before inject_handshake_faults
 eco_signoff: $(addprefix eco_signoff_,$(RELEASED_ECOS))
 
 eco_signoff_%:
+	@if [ -f $(SIGNOFF_FAILED) ]; then sed -i '/ $*$$/d' $(SIGNOFF_FAILED); fi
 	$(MAKE) eco ECO=$*
 	$(MAKE) views VIEW_BUILD=build/eco/$*
 	signoff run signoff/sf_slice_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run $*" >> $(SIGNOFF_FAILED)
