@@ -3354,7 +3354,7 @@ payload_grid with every own check passing. inject_handshake failed one
 gate-level run at the scan step of the collision sweep, a fault of the test
 patch, which commit 1e84c6c mends. Sign-off run 17 rebuilt the order in the
 same clone at that commit and gave SIGNOFF PASS with every own check and the
-order's tests passing. Release 2.3's timing differs from release 2.2's by 1.5
+order's tests passing, and ``--release`` on its build gave SIGNOFF PASS. Release 2.3's timing differs from release 2.2's by 1.5
 ps of setup at SS at most, and its other figures are release 2.2's (runs/,
 *Change order inject_handshake: release 2.3*). A ``make signoff`` of all four
 configurations from one clean clone of 1e84c6c has not been run.

@@ -288,7 +288,15 @@ Not run
 Release run
 -----------
 
-The ``--release`` run of inject_handshake on run 17's build had not finished
-when this record was written, so release 2.3 has no ``--release`` verdict
-here.
+``signoff run signoff/sf_slice_inject_handshake.toml --release -j 6`` on run
+17's build, with its own output folder, took 26 minutes and gave SIGNOFF
+PASS::
 
+    PASS  frozen       12 of 12 items passed, 195 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS sf_slice-inject_handshake: 31 passed; not applicable: antenna, levels, faults
+
+CI (``.ci/run`` in a fresh clone with an empty environment) passed 7 of 7
+steps on commit 1543295 in 11.6 minutes, the order's bench among them, and
+7 of 7 on dd82d0f and 396b36a before it.

@@ -41,3 +41,4 @@ signoff_16_order,396b36a,sign-off from a clean clone (release 2.1 order),sign-of
 signoff_16_grid,396b36a,sign-off from a clean clone (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
 signoff_16_handshake,396b36a,sign-off from a clean clone (release 2.3 order; gatesim failed in the test patch),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
 signoff_17_handshake,1e84c6c,order sign-off in the clone of run 16 (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_17_handshake_release,1e84c6c,release sign-off on the build of run 17 (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
