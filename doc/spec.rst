@@ -2964,8 +2964,14 @@ checks above that came from survivors are these:
        because a hit names no victim (release 2.2)
    * - test=hotset
      - a request for the victim line, 0 to 11 cycles behind the miss that
-       evicts it, waits for the back-invalidation (release 2.2). It does
-       not catch mutant 93 of seed 3, which stays in tb/pending
+       evicts it, waits for the back-invalidation (release 2.2)
+   * - test=hotset
+     - with the back-invalidation answered 48 cycles after the miss is
+       accepted, every such request that stalls without a replay ends its
+       stall at the same cycle, so the cycles counted in STALLS and the
+       gap between the two acceptances add up to one figure at every
+       offset, the cycle in which S1 takes the victim included (after
+       release 2.3)
    * - every run
      - under rst_core_n every control output of the divided domains is low
        from S+1, ahead of the clearing, until its domain runs (release 2.2)
@@ -3203,8 +3209,10 @@ scan_mode is low and the link partners follow *sf_slice interface*:
 - Control mutant 93 of seed 3 drops the compare of the intake head with the
   victim that S1 takes in the same cycle. Every eviction writes the
   directory at S1, so no request issues in that cycle, and from the next
-  cycle the victim entry stalls the head. Only one cycle of STALLS is lost,
-  and STALLS depends on timing.
+  cycle the victim entry stalls the head. Only one cycle of STALLS is lost.
+  The check of test=hotset added after release 2.3, which holds the end of
+  each stall on a victim to one cycle over the offsets, catches it at the
+  offset whose conflict check falls in that S1 cycle.
 - Mutant 21 of seed 4 lets entry 12 finish with a snoop still queued at a
   port, once its pending mask is empty. The mask is loaded with every agent
   snooped in the cycle in which the snoops are queued, and a link failure

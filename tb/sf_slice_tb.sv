@@ -1425,8 +1425,31 @@ module sf_slice_tb;
     end
 
     // a request for the victim line at every offset behind the evicting miss
-    for (int offset = 0; offset < VICTIM_OFFSETS; offset++) begin
-      victim_request_offset(offset);
+    // Each request that stalls waits for the same retirement, so the cycles that STALLS counts
+    // and the gap between the two acceptances add up to the same figure at every offset.
+    begin
+      longint stall_end;
+      int stalled_rounds;
+      stall_end = -1;
+      stalled_rounds = 0;
+      for (int offset = 0; offset < VICTIM_OFFSETS; offset++) begin
+        int stalled;
+        longint gap;
+        bit replayed;
+        victim_request_offset(offset, stalled, gap, replayed);
+        if (replayed || stalled == 0) begin
+          continue;
+        end
+        stalled_rounds++;
+        if (stall_end < 0) begin
+          stall_end = gap + stalled;
+        end else if (gap + stalled != stall_end) begin
+          fail($sformatf("a request for the victim line accepted %0d cycles after the miss stalled %0d cycles, so its stall ends %0d cycles after the miss, where earlier offsets end at %0d", gap, stalled, gap + stalled, stall_end));
+        end
+      end
+      if (stalled_rounds < 4) begin
+        fail($sformatf("only %0d of %0d requests for the victim line stalled without a replay", stalled_rounds, VICTIM_OFFSETS));
+      end
     end
     for (int offset = 0; offset < HIT_OFFSETS; offset++) begin
       hit_then_plru_line(offset);
@@ -1547,11 +1570,13 @@ module sf_slice_tb;
   // A request for the line that a miss evicts follows the miss by a given number of cycles,
   // so that over the offsets it reaches the conflict check in the cycle in which S1 takes the
   // victim, before the victim has an entry. It must wait for the back-invalidation like any
-  // later request.
+  // later request. The back-invalidation is answered a fixed time after the miss is accepted,
+  // so every request that stalls waits for the same retirement.
   localparam int OFFSET_SET = 20;
   localparam int VICTIM_OFFSETS = 12;
+  localparam int VICTIM_HOLD = 48;
 
-  task automatic victim_request_offset(int offset);
+  task automatic victim_request_offset(int offset, output int stalled, output longint gap, output bit replayed);
     int set;
     int agent;
     int requester;
@@ -1560,6 +1585,14 @@ module sf_slice_tb;
     logic [45:0] predicted;
     logic [45:0] line;
     logic [7:0] tag;
+    logic [7:0] miss_tag;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    stalled = 0;
+    gap = -1;
+    replayed = 1;
     set = OFFSET_SET + offset;
     agent = offset % AGENTS;
     requester = other_agent(agent + 1, agent, agent);
@@ -1570,8 +1603,10 @@ module sf_slice_tb;
       return;
     end
 
+    axi_read_raw(ADDR_STALLS, stalls_before);
+    axi_read_raw(ADDR_REPLAYS, replays_before);
     response_hold[agent] = 1;
-    send(OP_READ_UNIQUE, requester, pool_line(set, walk_index[set]));
+    send_tagged(OP_READ_UNIQUE, requester, pool_line(set, walk_index[set]), miss_tag);
     walk_index[set]++;
     wait_cycles(offset);
     send_tagged(OP_READ_SHARED, other_agent(requester + 1, agent, requester), predicted, tag);
@@ -1579,12 +1614,20 @@ module sf_slice_tb;
     if (entry >= 0 && line != predicted) begin
       fail($sformatf("set %0d: the miss evicted line %h, not the line %h that the pseudo-LRU names", set, line, predicted));
     end
-    wait_cycles(40);
+    while (cycle < accept_of(miss_tag) + VICTIM_HOLD) begin
+      @(negedge clk_core);
+    end
     if (tag_completed(tag)) begin
       fail($sformatf("a request for the victim line %0d cycles behind the miss completed before agent %0d answered its back-invalidation", offset, agent));
     end
     response_hold[agent] = 0;
     wait_set(set, "victim request offset");
+    axi_read_raw(ADDR_STALLS, stalls_after);
+    axi_read_raw(ADDR_REPLAYS, replays_after);
+    stalled = int'(stalls_after - stalls_before);
+    replayed = replays_after != replays_before;
+    gap = accept_of(tag) - accept_of(miss_tag);
+    note($sformatf("victim request offset %0d: accepted %0d cycles after the miss, stalled %0d cycles, replays %0d", offset, gap, stalled, replays_after - replays_before));
   endtask
 
   // A hit in a full set names no victim, so a request that follows it for the line in the way
