@@ -2998,6 +2998,14 @@ checks above that came from survivors are these:
      - rst_div2_n asserted with rst_core_n and held 40 cycles past the
        sweep keeps ha_req_ready low until the cycle before the clk_div2
        domain runs (after release 2.3)
+   * - test=hotset
+     - with 22 of 24 entries in use, a miss into a set whose eight ways are
+       held is followed by a miss into another full set, and the first
+       hit's acknowledgement is swept over ten cycles. In some round the
+       retirement meets the first miss at D2 or D3 and the second miss
+       issues before the replay is ready, and the replay then waits for the
+       victim reserve. In every round the replay evicts the freed way with
+       its back-invalidation (after release 2.3)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -3257,8 +3265,13 @@ The other survivors change nothing that a pin shows in the draw's simulation:
   simulation, and only a four-state run from an all-unknown start would show
   it.
 - Control mutant 99 lets a staged replay issue with fewer free entries than
-  lookups in flight plus one. No test reaches the timing that would need it,
-  and it has not been shown whether one can.
+  lookups in flight plus one. A retirement that lands while a miss is at D2
+  or D3 marks the replay ready at S1, two or three cycles before it is
+  staged, and a new request can issue in that gap with two entries free and
+  take the last of them as its victim entry. The replay then finds no entry
+  for its own victim. The check of test=hotset added after release 2.3
+  reaches that timing, and catches the mutant through a back-invalidation
+  that names a tracker entry still in use, or none at all.
 
 Where the checks run
 --------------------

@@ -1458,6 +1458,20 @@ module sf_slice_tb;
     replay_into_last_entry();
     replay_after_victim();
 
+    // a new request that issues between a retirement and the replay that it wakes
+    begin
+      int held_rounds;
+      held_rounds = 0;
+      for (int offset = 0; offset < RESERVE_OFFSETS; offset++) begin
+        bit held;
+        replay_behind_new_miss(offset, held);
+        held_rounds += int'(held);
+      end
+      if (held_rounds == 0) begin
+        fail($sformatf("the replayed miss waited for the victim reserve in none of %0d rounds", RESERVE_OFFSETS));
+      end
+    end
+
     check_registers("hotset");
     $display("FIGURE requests_held_in_full_tracker %0d", tracker_size);
   endtask
@@ -1774,6 +1788,86 @@ module sf_slice_tb;
     response_hold[5] = 0;
     response_hold[8] = 0;
     drain("replay after a victim");
+  endtask
+
+  // A retirement wakes a replay two or three cycles before the replay is ready, and a new
+  // request may issue meanwhile, so only the reserve rule for replays keeps a victim entry for
+  // the replay. Eight hits hold the ways of the set and wait for their grants, and misses that
+  // do not allocate hold every other entry but two. A miss into the held set is followed by a
+  // miss into a full set elsewhere, and the first hit's acknowledgement lands one cycle later
+  // in each round. When it lands while the first miss is at D2 or D3, the second miss takes the
+  // last two entries, and the replay must wait for a retirement before it evicts the freed way.
+  localparam int RESERVE_SET = 12;
+  localparam int RESERVE_VICTIM_SET = 13;
+  localparam int RESERVE_FILLER_SETS[14] = '{14, 15, 16, 17, 18, 19, 32, 33, 34, 35, 36, 37, 38, 39};
+  localparam int RESERVE_OFFSETS = 10;
+
+  task automatic replay_behind_new_miss(int offset, output bit held);
+    logic [45:0] held_lines[$];
+    logic [45:0] replay_line;
+    logic [7:0] replay_tag;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [31:0] value;
+    int saved_ack_max;
+    int waited;
+    bit evicted;
+
+    own_set(RESERVE_SET, 0);
+    own_set(RESERVE_VICTIM_SET, 4);
+    foreach (board.sets[RESERVE_SET].lines[line]) begin
+      held_lines.push_back(line);
+    end
+
+    grant_hold[1] = 1;
+    grant_hold[2] = 1;
+    grant_hold[3] = 1;
+    send(OP_READ_SHARED, 1, held_lines[0]);
+    for (int way = 1; way < WAYS; way++) begin
+      send(OP_READ_SHARED, 2, held_lines[way]);
+    end
+    foreach (RESERVE_FILLER_SETS[i]) begin
+      send(OP_READ_ONCE, 3, pool_line(RESERVE_FILLER_SETS[i], 64));
+    end
+    wait_sent();
+    wait_cycles(40);
+    axi_read(ADDR_STATUS, 32'(TRACKER_ENTRIES - 2) << 8, 32'h0000_3f00, 2'b00, value);
+
+    // the acknowledgement follows the grant in the same cycle
+    saved_ack_max = ack_delay_max;
+    ack_delay_max = 0;
+    response_hold[4] = 1;
+    axi_read_raw(ADDR_REPLAYS, replays_before);
+    replay_line = pool_line(RESERVE_SET, walk_index[RESERVE_SET]);
+    walk_index[RESERVE_SET]++;
+    send_tagged(OP_READ_SHARED, 2, replay_line, replay_tag);
+    send(OP_READ_SHARED, 3, pool_line(RESERVE_VICTIM_SET, walk_index[RESERVE_VICTIM_SET]));
+    walk_index[RESERVE_VICTIM_SET]++;
+    wait_cycles(offset);
+    @(posedge clk_core);
+    grant_hold[1] = 0;
+    wait_cycles(40);
+    axi_read_raw(ADDR_REPLAYS, replays_after);
+    held = replays_after != replays_before && !tag_completed(replay_tag);
+
+    // the victim entry of the second miss is the first to retire
+    response_hold[4] = 0;
+    waited = 0;
+    evicted = 0;
+    while (!evicted && waited < 300) begin
+      foreach (board.sets[RESERVE_SET].victims[i]) begin
+        if (board.sets[RESERVE_SET].victims[i].observed && board.sets[RESERVE_SET].victims[i].line == held_lines[0]) begin
+          evicted = 1;
+        end
+      end
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!evicted) begin
+      fail($sformatf("offset %0d: the miss for line %h took the way of line %h with no back-invalidation", offset, replay_line, held_lines[0]));
+    end
+    ack_delay_max = saved_ack_max;
+    drain($sformatf("replay behind a new miss %0d", offset));
   endtask
 
   task automatic victim_walk(int parking, int first_agent, int agent_count);
