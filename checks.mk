@@ -712,6 +712,29 @@ fault_mutant_proofs: $(MUTANTS)/in/reference.v
 	fi; \
 	echo "PASS fault_mutant_proofs: both proofs find the mutants once scan_mode is free"
 
+# a survivor of the draws that only a four-state start shows
+# Opening the clk_div4 output hold while the domain is still in reset leaves
+# ras_valid at 0 in the two-state draw, and unknown in the four-state run.
+.PHONY: mutant_xprop
+mutant_xprop: $(CELL_MODELS)
+	@rm -rf $(MUTANTS)/xprop; \
+	mkdir -p $(MUTANTS)/xprop; \
+	cp -r rtl $(MUTANTS)/xprop/rtl; \
+	if ! patch -s -p1 -d $(MUTANTS)/xprop < tests/cases/mutant_div4_enable.patch; then \
+	    echo "FAIL mutant_xprop: tests/cases/mutant_div4_enable.patch does not apply"; \
+	    exit 1; \
+	fi; \
+	if ( $(call xprop_run,$(MUTANTS)/xprop/rtl,$(MUTANTS)/xprop/run) ) > $(MUTANTS)/xprop/check.log 2>&1; then \
+	    echo "FAIL mutant_xprop: check_xprop passed the clk_div4 output hold opened in reset"; \
+	    exit 1; \
+	fi; \
+	grep -E '^ras_valid' $(MUTANTS)/xprop/check.log; \
+	if ! grep -q '^ras_valid unknown' $(MUTANTS)/xprop/check.log; then \
+	    echo "FAIL mutant_xprop: check_xprop failed, but not on ras_valid unknown"; \
+	    exit 1; \
+	fi; \
+	echo "PASS mutant_xprop: check_xprop finds the clk_div4 output hold opened in reset"
+
 # floorplan and scan targets held against a routed layout, whose pin channel
 # blockages went before its clock tree and are taken from the release's
 # placement: $(1) layout in DEF, $(2) log, $(3) spares that an order used

@@ -3262,8 +3262,9 @@ The other survivors change nothing that a pin shows in the draw's simulation:
   entry snoops nothing, so at most 23 entries wait at one port.
 - Control mutant 104 opens the hold of ras_valid at R+2 instead of R+14.
   The clk_div4 domain is cleared before R, so ras_valid is low in two-state
-  simulation, and only a four-state run from an all-unknown start would show
-  it.
+  simulation. The four-state run from an all-unknown start shows ras_valid
+  unknown from R+2 to R+5, and ``make -f checks.mk mutant_xprop`` holds that
+  on the mutant's patch (``tests/cases/mutant_div4_enable.patch``).
 - Control mutant 99 lets a staged replay issue with fewer free entries than
   lookups in flight plus one. A retirement that lands while a miss is at D2
   or D3 marks the replay ready at S1, two or three cycles before it is
@@ -3304,6 +3305,10 @@ Where the checks run
    * - survivors that only shift mode shows, equal to the RTL in functional
        mode
      - mutant_proofs
+     - by hand
+   * - the survivor that only a four-state start shows, failing the
+       four-state run
+     - mutant_xprop
      - by hand
    * - line and branch coverage
      - sign-off command, coverage
