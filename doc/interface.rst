@@ -1036,6 +1036,12 @@ every remote copy, the home agent and the CCIX port controllers must be reset
 with rst_core_n, every remote cache must be invalidated, and no snoop or
 response sent before the reset may arrive after it.
 
+When rst_div2_n is released after rst_core_n, so that the sweep ends while
+the clk_div2 domain is still in reset, ha_req_ready stays low until that
+domain runs. It can rise one clk_core cycle before the domain's first running
+clk_div2 edge, because a request taken at that edge already meets running
+logic.
+
 rst_div2_n while the clk_core logic is out of reset is a fatal link reset. The
 slice sees it at S+1, sets STATUS.link_fatal and raises LINK_FATAL. Intake
 closes from S+2 until rst_core_n. A request whose completion was already valid
