@@ -220,7 +220,23 @@ release 2.1's mask crossing     +69.8 ps             +53.5 ps
 
 Release 2.1's crossing from the mask flop into the record logic read +74.4
 ps at SS on release 2.2's layout and reads +69.8 ps here. It is met, and
-the order does not change its cells or nets. The cause was not looked into.
+the order does not change its cells or nets. The mask flop (spare_7_flop)
+hangs on clk_div2 leaf 16, the same leaf as the order's new flop. A scratch
+timing session on each layout's sign-off database and SS parasitics, from
+runs 16 and 17, read the pin figures below. The added clock pin and its
+wire slow the leaf's edge, so the mask flop is clocked later and its output
+leaves later. That accounts for 2.3 ps of the 4.5 ps. The rest lies further
+along the path or on its capture side, and was not traced, because
+report_checks through the flop did not finish in that session.
+
+===========================  ================  ================
+spare_7_flop, SS             release 2.2       release 2.3
+===========================  ================  ================
+clock arrival at CLK         346.5 ps          347.9 ps
+clock slew at CLK            40.4 ps           44.0 ps
+arrival at QN                448.5 ps          450.9 ps
+setup slack through QN       +74.4 ps          +69.8 ps
+===========================  ================  ================
 
 The order's faults (``make -f checks.mk order_faults ECO=inject_handshake``,
 run on the working build) passed: check_floorplan rejects an unused spare off
