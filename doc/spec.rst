@@ -3242,6 +3242,11 @@ bit of entry 1, and the check of rst_div2_n held past the sweep catches
 mutant 13, which lets ha_req_ready rise in every other cycle while the clk_div2
 domain is still in reset. The draw then catches 27 of 30 and 16 of 20, and the
 default draw and those with seeds 2, 3 and 4 keep their figures and survivors.
+The two checks of test=hotset added after release 2.3 catch control mutant
+99 of seed 1 and control mutant 93 of seed 3. At commit 6a9073b, run once
+each with three jobs, seeds 1 to 4 catch 27, 28, 29 and 28 of 30 and 17,
+18, 19 and 19 of 20. Their survivors are those of the table above, less
+the mutants that this paragraph names as caught.
 The other survivors change nothing that a pin shows in the draw's simulation:
 
 - Mutant 3 leaves entry 15 out of port 3's queued flags, and control mutant
