@@ -635,8 +635,9 @@ views/sf_slice.lef`` and the same for sf_slice_func.sdc and
 sf_slice_shift.sdc show (no line differs). Its Liberty models, arrival files
 and crossing skew report are written from its own layout, with the new
 clk_div2 flop. views/ holds release 2.3's views. Release 2.3 is commit
-1e84c6c, whose order sign-off run 17 and its ``--release`` run passed
-(runs/eco_5.rst).
+1e84c6c. Sign-off run 18, from a clean clone of 6a9073b, which adds only
+testbench checks and records, passed on all four configurations, and its
+``--release`` run on the order passed (runs/eco_5.rst).
 
 The new flop is one more sink on clk_div2 leaf 16, and the clock tree is
 otherwise release 2.2's. check_clocks on the order's layout finds 897

@@ -3387,8 +3387,12 @@ patch, which commit 1e84c6c mends. Sign-off run 17 rebuilt the order in the
 same clone at that commit and gave SIGNOFF PASS with every own check and the
 order's tests passing, and ``--release`` on its build gave SIGNOFF PASS. Release 2.3's timing differs from release 2.2's by 1.5
 ps of setup at SS at most, and its other figures are release 2.2's (runs/,
-*Change order inject_handshake: release 2.3*). A ``make signoff`` of all four
-configurations from one clean clone of 1e84c6c has not been run.
+*Change order inject_handshake: release 2.3*). Sign-off run 18, ``make signoff``
+in a clean clone of commit 6a9073b, whose RTL, orders, flow and constraints
+are those of 1e84c6c and whose testbench has two more checks of
+test=hotset, gave SIGNOFF PASS on all four configurations with every own
+check and the order's tests passing, rebuilt the four layouts byte for
+byte, and ``--release`` on its build gave SIGNOFF PASS on inject_handshake.
 
 Release 2.2 is signed off. Sign-off run 15, ``make signoff`` in a clean
 clone of commit 1ef8056, built release 2.0's layout, uncorrected_mask on it

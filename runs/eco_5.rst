@@ -93,20 +93,42 @@ no line to it. It took 46 minutes.
 
 The base testbench had gained two checks between 396b36a and 1e84c6c
 (dd82d0f), and release 2.0, uncorrected_mask and payload_grid were not signed
-off again with it. Their gate-level runs with it passed on the working build
-(``--only gatesim``, 24 of 24 on release 2.0 and on uncorrected_mask), and CI
-passed on dd82d0f. A ``make signoff`` of all four configurations from one
-clean clone of 1e84c6c is still to be run.
+off again with it in run 16 or 17.
 
-``signoff run signoff/sf_slice_inject_handshake.toml --release`` then ran
-on the same build, with its own output folder (*Release run* below).
+Sign-off run 18 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in
+a fresh clone of commit 6a9073b with an empty build folder. Against
+release 2.3's commit 1e84c6c, 6a9073b changes the testbench (two checks of
+test=hotset, see *Mutant draws*), the documents and records, and one line of
+the Makefile that clears an order's stale failure lines. The RTL, the
+orders' patches and scripts, the flow and the constraints are those of
+1e84c6c. The run built and signed off all four configurations with every own
+check and the order's tests in 164 minutes, and each gave SIGNOFF PASS::
+
+    SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS sf_slice-uncorrected_mask: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS sf_slice-payload_grid: 30 passed; not applicable: antenna, levels, faults, record
+    PASS  gatesim      24 of 24 items passed, 1430 s
+    PASS  frozen       12 of 12 items passed, 216 s
+    PASS  goals        15 of 15 items passed, 0 s
+    SIGNOFF PASS sf_slice-inject_handshake: 30 passed; not applicable: antenna, levels, faults, record
+    PASS order_checks: every own check passes on build/eco/inject_handshake
+    PASS inject_sweep_before: release 2.2 breaks exactly the colliding rounds -2/0/single -2/1/single -1/0/double -1/1/double
+    PASS inject_handshake_faults: every planted fault is caught
+
+The failure list stayed empty. The four final DEFs are byte-identical to
+those of runs 16 and 17, the order's views to those in views/, and every
+sign-off figure of the four configurations equals run 16's (run 17's for
+the order) except the simulation time. order_paths read the same slacks as
+in run 17. ``signoff run signoff/sf_slice_inject_handshake.toml --release``
+then ran on run 18's build, with its own output folder (*Release run*
+below).
 
 Before and after
 ----------------
 
 Release 2.2's figures are those of sign-off run 15 on payload_grid, and
-release 2.3's those of run 16 on inject_handshake, whose layout run 17
-rebuilt byte for byte.
+release 2.3's those of run 16 on inject_handshake, whose layout runs 17 and
+18 rebuilt byte for byte with the same figures.
 
 =================================  ===============================  ===============================
 Figure                             Release 2.2 (run 15)             Release 2.3 (run 16)
@@ -284,13 +306,32 @@ catch mutants 29 and 13 of seed 1, which then catches 27 of 30 and 16 of 20.
 The default draw and seeds 2 to 4 keep their figures. Each was run once on
 that commit.
 
+Two more checks of test=hotset followed (commits c728c63 and 6a9073b). Every
+request for a victim line that stalls must end its stall at the same cycle
+over the offsets, with the back-invalidation answered 48 cycles after the
+miss. That catches control mutant 93 of seed 3, which loses the stall cycle
+in which S1 takes the victim. A new request that issues between a
+retirement and the replay that it wakes must leave the replay waiting for
+the victim reserve. That catches control mutant 99 of seed 1. Both checks
+fail on their mutant's change and pass on the RTL, on the gate-level
+netlists of release 2.0 (``--only gatesim``, 24 of 24) and in both orders'
+benches. ``make -f checks.mk mutant_xprop`` shows control mutant 104 of
+seed 1 failing the four-state run (ras_valid unknown from R+2 to R+5).
+Run once each at 6a9073b with three jobs, the draws on release 2.0's
+configuration give:
+
+=============  ==============  ==========================================
+Draw           6a9073b         survivors
+=============  ==============  ==========================================
+default        28/30, 19/20    5, 15; control 92 (run 18)
+seed 1         27/30, 17/20    3, 7, 26; control 101, 104, 105
+seed 2         28/30, 18/20    8, 20; control 90, 105
+seed 3         29/30, 19/20    2; control 110
+seed 4         28/30, 19/20    21, 23; control 96
+=============  ==============  ==========================================
+
 Not run
 -------
-
-- A ``make signoff`` of all four configurations from one clean clone of
-  1e84c6c. Release 2.0, uncorrected_mask and payload_grid were signed off at
-  396b36a (run 16), and only their gate-level runs and CI ran with the base
-  testbench of 1e84c6c.
 
 - The draws with another job count, and the draws on the order's
   configuration a second time.
@@ -305,14 +346,18 @@ Release run
 -----------
 
 ``signoff run signoff/sf_slice_inject_handshake.toml --release -j 6`` on run
-17's build, with its own output folder, took 26 minutes and gave SIGNOFF
+18's build, with its own output folder, took 26 minutes and gave SIGNOFF
 PASS::
 
-    PASS  frozen       12 of 12 items passed, 195 s
+    PASS  rebuilt      10 of 10 items passed, 4 s
+    PASS  frozen       12 of 12 items passed, 228 s
     PASS  goals        15 of 15 items passed, 0 s
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS sf_slice-inject_handshake: 31 passed; not applicable: antenna, levels, faults
 
+The same run on run 17's build had given the same verdict, with 31 passed.
+
 CI (``.ci/run`` in a fresh clone with an empty environment) passed 7 of 7
-steps on commit 1543295 in 11.6 minutes, the order's bench among them, and
-7 of 7 on dd82d0f and 396b36a before it.
+steps on commit 8110cdc in 12.7 minutes, with both new checks of test=hotset
+in its bench steps. It had passed 7 of 7 on 1543295, dd82d0f and 396b36a
+before.

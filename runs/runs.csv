@@ -42,3 +42,8 @@ signoff_16_grid,396b36a,sign-off from a clean clone (release 2.2 order),sign-off
 signoff_16_handshake,396b36a,sign-off from a clean clone (release 2.3 order; gatesim failed in the test patch),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
 signoff_17_handshake,1e84c6c,order sign-off in the clone of run 16 (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
 signoff_17_handshake_release,1e84c6c,release sign-off on the build of run 17 (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_18,6a9073b,sign-off from a clean clone (release 2.0 base),sign-off SS and FF,41.6,0.0,275.6,194.2,11.5,0,90,0,9020.4,60749,eco_5.rst
+signoff_18_order,6a9073b,sign-off from a clean clone (release 2.1 order),sign-off SS and FF,42.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_18_grid,6a9073b,sign-off from a clean clone (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_18_handshake,6a9073b,sign-off from a clean clone (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+signoff_18_handshake_release,6a9073b,release sign-off on the build of run 18 (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
