@@ -118,7 +118,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
    endtask
  
    task automatic test_errors();
-@@ -3004,6 +3012,243 @@
+@@ -3004,6 +3012,248 @@
      request_queue.push_back(board.build(request_opcode(data), request_agent(data), line));
    endtask
  
@@ -192,6 +192,7 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +    logic [31:0] value;
 +    logic [1:0] response;
 +    bit answered;
++    int scan_edges;
 +
 +    set = 192;
 +    fill_set_serial(set, 2, 0);
@@ -202,7 +203,11 @@ diff -ruN a/tb/sf_slice_tb.sv b/tb/sf_slice_tb.sv
 +    // the write response is taken at once, so no transfer is open at that edge
 +    u_axi_master.ready_percent = 100;
 +    @(negedge scan_clk);
-+    start = cycle + 6;
++    // the wait follows the two periods: two scan_clk periods (10 ns each) are
++    // 16 clk_core edges at 1.25 ns and 18 at 1.111 ns, and start comes all but
++    // 10 of them after this fall
++    scan_edges = $rtoi(2.0 * 10.0 / period_ns + 0.5);
++    start = cycle + scan_edges - 10;
 +    while (cycle < start || div2_tick) begin
 +      @(negedge clk_core);
 +    end
