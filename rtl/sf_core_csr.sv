@@ -42,6 +42,7 @@ module sf_core_csr
   output logic [31:0] csr_read_data,
   input  logic ctrl_event_enable,
   input  logic ctrl_corrected_report_enable,
+  input  logic ctrl_uncorrected_report_mask,
   output logic status_init_done,
   output logic status_link_fatal,
   output logic status_poison_any,
@@ -185,7 +186,7 @@ module sf_core_csr
     raised[0] = link_reset_start && !link_fatal;
     source_record[0][3:0] = RAS_LINK_FATAL;
 
-    raised[1] = event_uncorrected;
+    raised[1] = event_uncorrected && !ctrl_uncorrected_report_mask;
     source_record[1] = {8'd0, event_syndrome, event_set, 1'b0, event_way, RAS_UNCORRECTED};
 
     raised[2] = event_corrected && ctrl_corrected_report_enable;

@@ -145,6 +145,7 @@ module sf_slice
   logic [31:0] csr_read_data;
   logic ctrl_event_enable;
   logic ctrl_corrected_report_enable;
+  logic ctrl_uncorrected_report_mask;
   logic inject_arm;
   logic inject_double;
   logic [5:0] inject_bit;
@@ -235,6 +236,7 @@ module sf_slice
     .csr_read_data(csr_read_data),
     .ctrl_event_enable(ctrl_event_enable),
     .ctrl_corrected_report_enable(ctrl_corrected_report_enable),
+    .ctrl_uncorrected_report_mask(ctrl_uncorrected_report_mask),
     .inject_arm(inject_arm),
     .inject_double(inject_double),
     .inject_bit(inject_bit),
@@ -330,6 +332,7 @@ module sf_slice
   sf_axi_regs u_axi (
     .clk(clk_div2),
     .div2_reset(div2_reset),
+    .scan_mode(scan_mode),
     .axi_awvalid(axi_awvalid),
     .axi_awready(unit_awready),
     .axi_awaddr(axi_awaddr),
@@ -355,6 +358,7 @@ module sf_slice
     .status_occupancy(status_occupancy),
     .ctrl_event_enable(ctrl_event_enable),
     .ctrl_corrected_report_enable(ctrl_corrected_report_enable),
+    .ctrl_uncorrected_report_mask(ctrl_uncorrected_report_mask),
     .inject_arm(inject_arm),
     .inject_double(inject_double),
     .inject_bit(inject_bit),
