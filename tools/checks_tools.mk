@@ -88,6 +88,25 @@ printf '%s\n' \
     'log_file: $(5).log' > $(1)
 endef
 
+# proof of two netlists of the RTL, register by register, with every port and
+# both clocks free: $(1) job file, $(2) golden, $(3) candidate, $(4) libraries,
+# $(5) name of the log and report
+define release_job
+printf '%s\n' \
+    'input_paths: [$(2), $(3)]' \
+    'verilog_design1_top: sf_slice' \
+    'verilog_design2_top: sf_slice' \
+    'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(4)))]' \
+    'registers: paired' \
+    'golden_x: free' \
+    'clock: [clk_core, scan_clk]' \
+    'control_rule: off' \
+    'threads: $(CHECK_THREADS)' \
+    'budget_wall_s: 600' \
+    'report_json: $(5).json' \
+    'log_file: $(5).log' > $(1)
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
