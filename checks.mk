@@ -1087,3 +1087,79 @@ order_paths: order_built
 	    fi; \
 	done; \
 	cat $(ORDER_CHECKS)/paths/ss.rpt $(ORDER_CHECKS)/paths/tt.rpt $(ORDER_CHECKS)/paths/ff.rpt
+
+# release 3.0's RTL against release 2.3's: commit 6a9073b's RTL with the two
+# orders' RTL patches in order, and the current RTL, each synthesized alike,
+# proved equal register by register. Every port and both clocks are free.
+# It needs the commit in the repository's history.
+RELEASE_PREVIOUS := 6a9073b
+RELEASE_PATCHES := eco/uncorrected_mask/10-rtl.patch eco/inject_handshake/10-rtl.patch
+RELEASE_EQUIV := $(CHECKS)/equiv_release
+
+.PHONY: equiv_release fault_equiv_release
+
+# netlist of release 2.3's RTL: $(1) folder, $(2) extra patch or nothing
+define release_previous_netlist
+rm -rf $(1); \
+mkdir -p $(1)/src; \
+if ! git cat-file -e $(RELEASE_PREVIOUS)^{commit} 2>/dev/null; then \
+    echo "FAIL $@: commit $(RELEASE_PREVIOUS) is not in this repository's history"; \
+    exit 1; \
+fi; \
+git archive $(RELEASE_PREVIOUS) rtl $(RELEASE_PATCHES) | tar -x -C $(1)/src; \
+for patch in $(RELEASE_PATCHES) $(2); do \
+    if [ -f $(1)/src/$$patch ]; then patch_file=$(1)/src/$$patch; else patch_file=$$patch; fi; \
+    if ! patch -s -p1 -d $(1)/src < $$patch_file; then \
+        echo "FAIL $@: $$patch does not apply"; \
+        exit 1; \
+    fi; \
+done; \
+if ! $(call mutant_netlist,$(1)/src/rtl,$(1)/release_2.3.v,$(CHECK_LIBRARIES)); then \
+    tail -5 $(1)/release_2.3.v.log; \
+    echo "FAIL $@: no netlist of release 2.3's RTL"; \
+    exit 1; \
+fi
+endef
+
+# proof: $(1) folder holding in/release_3.0.v and in/release_2.3.v
+define release_prove
+$(call release_job,$(1)/release.yaml,in/release_3.0.v,in/release_2.3.v,$(CHECK_LIBRARIES),release); \
+cd $$(realpath $(1)) && $(PROVE) release.yaml > release.out 2>&1; \
+status=$$?; \
+tail -1 release.out; \
+exit $$status
+endef
+
+$(RELEASE_EQUIV)/in/release_3.0.v: $(CHECK_RTL)
+	@mkdir -p $(@D); \
+	if ! $(call mutant_netlist,rtl,$@,$(CHECK_LIBRARIES)); then \
+	    tail -5 $@.log; \
+	    rm -f $@; \
+	    echo "FAIL equiv_release: no netlist of the RTL"; \
+	    exit 1; \
+	fi
+
+equiv_release: $(RELEASE_EQUIV)/in/release_3.0.v
+	@( $(call release_previous_netlist,$(RELEASE_EQUIV)/previous,) ); \
+	cp $(RELEASE_EQUIV)/previous/release_2.3.v $(RELEASE_EQUIV)/in/release_2.3.v; \
+	( $(call release_prove,$(RELEASE_EQUIV)) ); \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	    echo "FAIL equiv_release: the proof of release 2.3's RTL against rtl/ ended with exit $$status, see $(RELEASE_EQUIV)/release.log"; \
+	    exit 1; \
+	fi; \
+	echo "PASS equiv_release: rtl/ is proved equal to release 2.3's RTL, register by register"
+
+# the same proof on release 2.3's RTL with the pending flag's scan term removed
+fault_equiv_release: $(RELEASE_EQUIV)/in/release_3.0.v
+	@mkdir -p $(CHECKS)/faults/equiv_release/in; \
+	cp $(RELEASE_EQUIV)/in/release_3.0.v $(CHECKS)/faults/equiv_release/in/; \
+	( $(call release_previous_netlist,$(CHECKS)/faults/equiv_release/previous,tests/cases/inject_handshake_fault_scan.patch) ); \
+	cp $(CHECKS)/faults/equiv_release/previous/release_2.3.v $(CHECKS)/faults/equiv_release/in/release_2.3.v; \
+	( $(call release_prove,$(CHECKS)/faults/equiv_release) ); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "FAIL fault_equiv_release: the proof against a planted scan fault ended with exit $$status, not 1"; \
+	    exit 1; \
+	fi; \
+	echo "PASS fault_equiv_release: the proof finds the planted scan fault"
