@@ -6,6 +6,12 @@ THREADS ?= 8
 # only the margin, and the last round reads the extracted wires.
 export HOLD_REPAIR_OPTIONS := -hold_missed_only
 
+# Before detailed routing laypnr's setup repair sizes every cell together,
+# most of them on paths that met (RSZ-9969); at 1.111 ns that resized 15,491
+# cells after the tree. The speed grade sizes and swaps thresholds on the
+# failing paths alone.
+export SETUP_REPAIR_OPTIONS := -few_cells
+
 # synthesis: $(1) output folder, $(2) tracker entries
 # the synthesizer only warns of a constraint that fails or matches nothing
 # (SDC-002) and of flops that no clock reaches (SDC-003), so the log is
