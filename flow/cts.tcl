@@ -347,7 +347,7 @@ estimate_parasitics -placement
 
 repair_electrical func
 # the port buffers must stay, so repair removes no buffer
-repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] -skip_buffer_removal
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] {*}[setup_options] -skip_buffer_removal
 detailed_placement
 check_placement
 

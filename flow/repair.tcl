@@ -24,9 +24,9 @@ timing_summary $reports/${to}_before.rpt
 # setup repair keeps every buffer, since the hold buffers of the other corner
 # look like waste from here
 switch $::env(REPAIR_CHECKS) {
-    setup { repair_timing -setup -skip_buffer_removal }
+    setup { repair_timing -setup {*}[setup_options] -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin $hold_margin {*}[hold_options] }
-    both { repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] -skip_buffer_removal }
+    both { repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] {*}[setup_options] -skip_buffer_removal }
     default { error "REPAIR_CHECKS is setup, hold or both" }
 }
 detailed_placement

@@ -15,7 +15,7 @@ route_globally
 estimate_parasitics -global_routing
 timing_summary $reports/route_before.rpt
 repair_electrical func
-repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] -skip_buffer_removal
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_options] {*}[setup_options] -skip_buffer_removal
 detailed_placement
 check_placement
 route_globally

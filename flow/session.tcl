@@ -2,8 +2,15 @@
 # the block's hold reads 4 to 6 ps worse when it is timed flat inside the chip
 set hold_margin 10
 
-# options of hold repair that the layout tool has beyond OpenROAD's, from
+# options of setup and hold repair that the layout tool has beyond OpenROAD's, from
 # tools/tools.mk
+proc setup_options {} {
+    if {[info exists ::env(SETUP_REPAIR_OPTIONS)]} {
+        return $::env(SETUP_REPAIR_OPTIONS)
+    }
+    return {}
+}
+
 proc hold_options {} {
     if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
         return $::env(HOLD_REPAIR_OPTIONS)
