@@ -64,6 +64,28 @@ add_pdn_connect -grid payload -layers {M7 M8}
 
 pdngen
 
+# M8 straps over the payload macro, which draws eight times the directory
+# macros' power per area: with the core's straps alone the static drop
+# exceeds its design target. Only V7, M8 and V8 gain shapes; the script stops
+# where a strap or its spacing differs from the plan, or where a supply shape
+# on M7 or M9 is more than the metal of the straps' own via arrays.
+source flow/payload_straps.tcl
+set before [payload_supply_shapes]
+set drawn [payload_straps_draw $payload_plan]
+set faults [payload_supply_check $before [payload_supply_shapes]]
+if {[llength $faults]} {
+    foreach fault $faults {
+        puts "payload straps: $fault"
+    }
+    error "payload straps: [llength $faults] supply shapes on M7 or M9 beyond the straps' via arrays"
+}
+set report [open $reports/payload_straps.rpt w]
+puts $report [format "%-4s %9s %9s %9s %9s %4s %4s" net x_low y_low x_high y_high V7 V8]
+foreach strap $drawn {
+    puts $report [format "%-4s %9.3f %9.3f %9.3f %9.3f %4d %4d" {*}$strap]
+}
+close $report
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 check_supplies

@@ -1,4 +1,5 @@
-# M8 straps of VDD and VSS over the payload macro, with their V7 and V8 arrays
+# M8 straps of VDD and VSS over the payload macro, with their V7 and V8 arrays,
+# as release 2.2 drew them (the grid script draws them since release 3.0)
 # A plan is a list of {net y_low y_high} in um. Each strap runs from the
 # nearest M9 strap of its net west of the macro to the nearest east of it,
 # and takes an array wherever it crosses a whole M7 or M9 strap of its net.
@@ -9,7 +10,7 @@ set payload_strap_space 1.2
 set payload_strap_new_space 1.0
 
 proc payload_fault {message} {
-    error "payload_grid: $message"
+    error "payload straps: $message"
 }
 
 proc um {value} {

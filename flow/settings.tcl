@@ -92,6 +92,15 @@ set m8_strap {1.6 21.6 2.0}
 set m9_strap {1.6 21.6 2.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
+# M8 straps over the payload macro, {net y_low y_high} in um, each 1.6 um
+# wide, at release 2.2's places: two VDD straps fill the gaps on both sides of
+# the VSS strap at 68.16, and the VSS strap lies 1.36 um below the VDD strap
+# at 78.96
+set payload_plan {
+    {VDD 64.00 65.60}
+    {VDD 70.96 72.56}
+    {VSS 76.00 77.60}
+}
 set supply_pin_layers {M8 M9}
 
 # routing layers

@@ -1,1 +1,0 @@
-set payload_plan {}

@@ -1,3 +1,0 @@
-set payload_plan {
-    {VDD 64.00 65.60}
-}
