@@ -1,4 +1,5 @@
 include tools/tools.mk
+include bench.mk
 
 BUILD := build/flow
 # an order's folder holds only its own layout, never a run of the flow
@@ -45,7 +46,7 @@ $(BUILD)/scan.sum: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ -- $< flow/scan.tcl $(COMMON)
 
 $(BUILD)/grid.sum: $(BUILD)/scan.odb FORCE
-	@$(STAMP) $@ -- $< flow/grid.tcl $(COMMON)
+	@$(STAMP) $@ -- $< flow/grid.tcl flow/payload_straps.tcl $(COMMON)
 
 $(BUILD)/global.sum: $(BUILD)/grid.odb FORCE
 	@$(STAMP) $@ -- $< flow/global.tcl $(COMMON)
@@ -244,12 +245,9 @@ cell_classes: $(BUILD)/final.def scripts/cell_classes.py
 VIEW_BUILD ?= $(BUILD)
 VIEWS := $(VIEW_BUILD)/views
 CORNERS := slow typical fast
-# views/ holds the hand-off of the release, which is the last released
-# order's layout, and views/release_N that of each earlier release
-RELEASE_VIEWS.build/eco/uncorrected_mask := views/release_2.1
-RELEASE_VIEWS.build/eco/payload_grid := views/release_2.2
-RELEASE_VIEWS.build/eco/inject_handshake := views
-COMMITTED_VIEWS ?= $(or $(RELEASE_VIEWS.$(VIEW_BUILD)),views/release_2.0)
+# views/ holds the hand-off of release 3.0, and views/release_N that of each
+# earlier release, which builds from its own commit
+COMMITTED_VIEWS ?= views
 COMMITTED_FILES := sf_slice.lef $(foreach corner,$(CORNERS),sf_slice_$(corner).lib sf_slice_arrival_$(corner).tcl) \
     sf_slice_func.sdc sf_slice_shift.sdc sf_slice_crossing_skew.rpt
 
@@ -293,7 +291,7 @@ commit_views: views
 # Each runs in build/eco/ECO from a copy of the final database, which it only
 # reads, and a patch goes into a copy of the sources, whose synthesis gives
 # the order's netlist. ECO_PARASITICS may name sign-off's parasitics for the
-# timing of the sessions (eco/repair, a round of repair on them).
+# timing of the sessions.
 ECO ?=
 ECO_PARASITICS ?=
 ECO_SOURCES := Makefile checks.mk design.json constraints flow rtl scripts sim tb tests tools
@@ -304,8 +302,6 @@ eco_session = ECO_NAME=$(1) ECO_CORNER=$(2) ECO_FROM=$(3) ECO_TO=$(4) ECO_PARASI
 
 # an order stacked on another starts from that order's final layout, with
 # its netlist and design file
-ECO_ON.payload_grid := uncorrected_mask
-ECO_ON.inject_handshake := payload_grid
 eco_start = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1)),$(BUILD))
 eco_design = $(if $(ECO_ON.$(1)),build/eco/$(ECO_ON.$(1))/design.json,design.json)
 
@@ -370,33 +366,6 @@ build/eco/%/order.png: build/eco/%/final.def flow/eco_picture.py
 	    -rd lefs="$$(echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)" \
 	    > $(@D)/logs/order_picture.log 2>&1 || { tail -5 $(@D)/logs/order_picture.log; rm -f $@; exit 1; }
 
-# the grid order's picture: its new straps over the payload macro, with the
-# M7 and M9 straps that they join
-build/eco/payload_grid/order.png: build/eco/payload_grid/final.def flow/grid_picture.py
-	klayout -zz -r flow/grid_picture.py -rd def=$< -rd plan=$(@D)/reports/payload_grid_plan.rpt -rd image=$@ \
-	    -rd lefs="$$(echo 'source flow/settings.tcl; puts $$macro_lefs' | tclsh)" \
-	    > $(@D)/logs/order_picture.log 2>&1 || { tail -5 $(@D)/logs/order_picture.log; rm -f $@; exit 1; }
-
-# the released orders, each rebuilt with its views and signed off with its
-# own configuration and the project's own checks on its layout
-RELEASED_ECOS := uncorrected_mask payload_grid inject_handshake
-# an order's own tests beyond its bench: the collision sweep on release 2.2's
-# RTL and the faults planted in the pending flag
-ORDER_TESTS.inject_handshake := inject_sweep_before inject_handshake_faults
-
-.PHONY: eco_signoff
-eco_signoff: $(addprefix eco_signoff_,$(RELEASED_ECOS))
-
-eco_signoff_%:
-	@if [ -f $(SIGNOFF_FAILED) ]; then sed -i '/ $*$$/d' $(SIGNOFF_FAILED); fi
-	$(MAKE) eco ECO=$*
-	$(MAKE) views VIEW_BUILD=build/eco/$*
-	signoff run signoff/sf_slice_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run $*" >> $(SIGNOFF_FAILED)
-	$(MAKE) -f checks.mk order_paths ECO=$* || echo "order paths $*" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k -f checks.mk order_checks ECO=$* || echo "own checks $*" >> $(SIGNOFF_FAILED)
-	$(if $(ORDER_TESTS.$*),$(MAKE) -k -f checks.mk $(ORDER_TESTS.$*) || echo "order tests $*" >> $(SIGNOFF_FAILED))
-	@if [ -s $(SIGNOFF_FAILED) ] && grep -q " $*$$" $(SIGNOFF_FAILED); then exit 1; fi
-
 build/eco/%/final.gds: build/eco/%/final.def flow/stream.py
 	klayout -zz -r flow/stream.py -rd def=$< -rd gds=$@ -rd tech=$(KLAYOUT_TECH) \
 	    -rd lefs="$$(echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)" \
@@ -407,17 +376,21 @@ build/eco/%/final.gds: build/eco/%/final.def flow/stream.py
 # checks, which run whatever the command's verdict
 # Each step is a line of its own, because make -n still runs a line that
 # holds a recursive make, and would start the whole sign-off with it.
+SIGNOFF_CONFIG := signoff/sf_slice_900.toml
+SIGNOFF_OUT := build/signoff/sf_slice_900
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS ?=
+# own checks of the release, each run whatever the others give
+OWN_CHECKS := check_clocks check_slvt check_scan check_xprop check_budget check_top_timing compare_top_timing equiv \
+    equiv_release scan_step_periods inject_sweep inject_handshake_faults
 
-signoff: final views cell_classes
+signoff: bench final views cell_classes
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
-	python3 scripts/path_summary.py build/signoff/sf_slice/timing > $(BUILD)/reports/signoff_paths.rpt || echo "path summary" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	python3 scripts/path_summary.py $(SIGNOFF_OUT)/timing > $(BUILD)/reports/signoff_paths.rpt || echo "path summary" >> $(SIGNOFF_FAILED)
 	$(MAKE) -f checks.mk gating_paths || echo "gating paths" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k -f checks.mk check_clocks check_slvt check_scan check_xprop check_budget check_top_timing compare_top_timing equiv || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -f checks.mk $(OWN_CHECKS) || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) check_floorplan || echo "check_floorplan" >> $(SIGNOFF_FAILED)
-	$(MAKE) eco_signoff || echo "change orders" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
 
 # the floorplan check seen to fail: way 0 turned from its mirrored orientation
@@ -431,3 +404,11 @@ fault_floorplan: $(BUILD)/placed.odb
 	else \
 	    tail -5 build/checks/faults/flipped_way0.log; echo "FAIL fault_floorplan: the check failed for another reason"; exit 1; \
 	fi
+
+# setup paths by class at the slow corner, from a stage's database
+# (CLASS_STAGE, default placed), for the speed grade's timing table
+CLASS_STAGE ?= placed
+.PHONY: path_classes
+path_classes: $(BUILD)/$(CLASS_STAGE).odb flow/path_classes.tcl scripts/path_classes.py
+	$(call layout_with,path_classes,$(BUILD),path_classes_$(CLASS_STAGE),CLASS_STAGE=$(CLASS_STAGE))
+	python3 scripts/path_classes.py $(BUILD)/reports/$(CLASS_STAGE)_paths.tsv | tee $(BUILD)/reports/$(CLASS_STAGE)_classes.rpt

@@ -1,4 +1,5 @@
 include tools/checks_tools.mk
+include bench.mk
 
 CHECKS := build/checks
 FLOW := build/flow
@@ -93,14 +94,14 @@ $(PYTHON) scripts/top_report.py $(TOP_CONFIG) $(2)/ss.txt $(2)/ff.txt $(3) $(4)
 endef
 
 TOP_VIEWS ?= $(FLOW)/views
-TOP_CONFIG ?= signoff/sf_slice.toml
+TOP_CONFIG ?= signoff/sf_slice_900.toml
 
 check_top_timing:
 	@$(call top_timing,$(TOP_VIEWS),$(CHECKS)/top,$(CHECKS)/top_timing.rpt)
 
 # the same against the flat block's sign-off timing, from the layout and the
 # parasitics of a sign-off run
-SIGNOFF_OUT ?= build/signoff/sf_slice
+SIGNOFF_OUT ?= build/signoff/sf_slice_900
 
 compare_top_timing:
 	@mkdir -p $(CHECKS)/flat; \
@@ -367,9 +368,10 @@ grep 'known from' $(2)/xprop.log; \
 echo "PASS check_xprop: every control output of $(1) is known from R and at its reset value from its clearing"
 endef
 
-# the RTL, and the testbench's switches for registers of a change order
+# the RTL, and the testbench's switches for registers that release 3.0's RTL
+# took from the change orders: CTRL bit 2 and the ERR_INJECT pending flag
 XPROP_RTL ?= rtl
-XPROP_DEFINES ?=
+XPROP_DEFINES ?= UNCORRECTED_REPORT_MASK INJECT_PENDING
 
 check_xprop: $(CELL_MODELS)
 	@$(call xprop_run,$(XPROP_RTL),$(CHECKS)/xprop,$(XPROP_DEFINES))
@@ -415,116 +417,56 @@ duty: $(CELL_MODELS)
 	fi; \
 	cat $(DUTY)/duty.txt
 
-# an ERR_INJECT write whose handshake meets the previous injection's use, on
-# a patched copy of the testbench, swept over the offsets of the request that
-# uses the first arm from -8 (the request leads) to 23 clk_core cycles
-# It is a listed miss of the RTL, so it fails on every release up to 2.2 and
-# stays out of sign-off.
-INJECT := $(CHECKS)/inject_collision
-INJECT_OFFSETS := 32
-
-.PHONY: inject_collision
-inject_collision: $(CELL_MODELS)
-	@rm -rf $(INJECT); \
-	mkdir -p $(INJECT); \
-	cp -r tb $(INJECT)/tb; \
-	if ! patch -s -p1 -d $(INJECT) < tests/cases/inject_collision.patch; then \
-	    echo "FAIL inject_collision: tests/cases/inject_collision.patch does not apply"; \
-	    exit 1; \
-	fi; \
-	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(patsubst tb/%,$(INJECT)/tb/%,$(BENCH_SOURCES)) > $(INJECT)/files.f; \
-	$(call simulate,$(INJECT)/files.f,sf_slice_tb,$(INJECT)/bench.log,+test=inject_collision +seed=1); \
-	status=$$?; \
-	grep '^INJECT offset' $(INJECT)/bench.log; \
-	offsets=$$(grep -c '^INJECT offset' $(INJECT)/bench.log); \
-	summary=$$(grep '^INJECT summary' $(INJECT)/bench.log); \
-	other=$$(grep '^BENCH FAIL cycle' $(INJECT)/bench.log | grep -vc 'inject_collision offset'); \
-	if [ "$$offsets" -ne $(INJECT_OFFSETS) ] || [ -z "$$summary" ]; then \
-	    tail -5 $(INJECT)/bench.log; \
-	    echo "FAIL inject_collision: the run stopped after $$offsets of $(INJECT_OFFSETS) offsets, see $(INJECT)/bench.log"; \
-	    exit 1; \
-	fi; \
-	if [ "$$other" -ne 0 ]; then \
-	    grep '^BENCH FAIL cycle' $(INJECT)/bench.log | grep -v 'inject_collision offset' | head -5; \
-	    echo "FAIL inject_collision: the testbench failed apart from the injection checks, see $(INJECT)/bench.log"; \
-	    exit 1; \
-	fi; \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(INJECT)/bench.log && echo "$$summary" | grep -q 'no offset'; then \
-	    echo "PASS inject_collision: every ERR_INJECT write answered OKAY took effect at all $(INJECT_OFFSETS) offsets"; \
-	    exit 0; \
-	fi; \
-	if grep -q '^BENCH FAIL' $(INJECT)/bench.log && echo "$$summary" | grep -q 'offsets broken:'; then \
-	    echo "FAIL inject_collision: an ERR_INJECT write answered OKAY lost its arm at offsets$${summary#*broken:}"; \
-	    exit 1; \
-	fi; \
-	echo "FAIL inject_collision: no verdict in $(INJECT)/bench.log (exit $$status)"; \
-	exit 1
-
-# the ERR_INJECT collision sweep of release 2.3 on a copy of the sources
-# with patches applied in order: $(1) folder, $(2) patches, $(3) plusargs
-define order_bench
+# release 3.0's testbench on a copy of the RTL and the locked testbench, with
+# the two orders' test patches and then any further patch applied in order:
+# $(1) folder, $(2) further patches, $(3) plusargs
+define release_bench
 rm -rf $(1); \
 mkdir -p $(1)/sources; \
-cp -r design.json rtl tb $(1)/sources/; \
-for patch in $(2); do \
-    if ! patch -s -p1 -d $(1)/sources < $$patch; then \
+cp -r rtl tb $(1)/sources/; \
+for patch in $(BENCH_PATCHES) $(2); do \
+    if ! patch -s -p1 --no-backup-if-mismatch -d $(1)/sources < $$patch; then \
         echo "FAIL $@: $$patch does not apply"; \
         exit 1; \
     fi; \
 done; \
 { printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS); \
-  $(PYTHON) -c "import json; d = json.load(open('$(1)/sources/design.json')); print('\n'.join('$(1)/sources/' + f for f in d['files'] + d['bench']['files']))"; } > $(1)/files.f; \
+  $(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join('$(1)/sources/' + f.replace('$(BENCH_DIR)/', '') for f in d['files'] + d['bench']['files']))"; } > $(1)/files.f; \
 $(call simulate,$(1)/files.f,sf_slice_tb,$(1)/bench.log,$(3))
 endef
 
+# the ERR_INJECT collision sweep of release 2.3's order, test=inject_collision
+# of the bench: 96 rounds, each a single or double injection or a disarming
+# write, at 32 offsets around the second write's use
 SWEEP := $(CHECKS)/inject_sweep
 SWEEP_ROUNDS := 96
-SWEEP_TEST := +test=inject_collision +seed=1
-SWEEP_BEFORE := $(sort $(wildcard eco/uncorrected_mask/*.patch)) eco/inject_handshake/20-tb.patch
-SWEEP_AFTER := $(sort $(wildcard eco/uncorrected_mask/*.patch)) $(sort $(wildcard eco/inject_handshake/*.patch))
-# rounds whose request meets the second write's use on release 2.2, as offset/phase/kind
-SWEEP_COLLIDING := -2/0/single -2/1/single -1/0/double -1/1/double
+# the period of the design file's first clock, which sign-off's bench also takes
+DESIGN_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+SWEEP_TEST := +test=inject_collision +seed=1 +period_ns=$(DESIGN_PERIOD)
 SWEEP_FAULTS := $(sort $(wildcard tests/cases/inject_handshake_fault_*.patch))
 
-.PHONY: inject_sweep inject_sweep_before inject_handshake_faults
+.PHONY: inject_sweep inject_handshake_faults scan_step_periods
 
 inject_sweep: $(CELL_MODELS)
-	@( $(call order_bench,$(SWEEP)/after,$(SWEEP_AFTER),$(SWEEP_TEST)) ); \
+	@( $(call release_bench,$(SWEEP)/after,,$(SWEEP_TEST)) ); \
 	status=$$?; \
 	rounds=$$(grep -c '^INJECT offset' $(SWEEP)/after/bench.log); \
 	grep '^INJECT summary' $(SWEEP)/after/bench.log; \
 	if [ $$status -eq 0 ] && [ "$$rounds" -eq $(SWEEP_ROUNDS) ] && grep -q '^BENCH PASS' $(SWEEP)/after/bench.log \
 	    && grep -q '^INJECT summary: no round' $(SWEEP)/after/bench.log; then \
-	    echo "PASS inject_sweep: all $(SWEEP_ROUNDS) rounds kept the injection rule on release 2.3"; \
+	    echo "PASS inject_sweep: all $(SWEEP_ROUNDS) rounds kept the injection rule"; \
 	    exit 0; \
 	fi; \
 	grep '^BENCH FAIL' $(SWEEP)/after/bench.log | head -5; \
 	echo "FAIL inject_sweep: $$rounds of $(SWEEP_ROUNDS) rounds ran (exit $$status), see $(SWEEP)/after/bench.log"; \
 	exit 1
 
-# the sweep on release 2.2's RTL must break at the colliding rounds and nowhere else
-inject_sweep_before: $(CELL_MODELS)
-	@( $(call order_bench,$(SWEEP)/before,$(SWEEP_BEFORE),$(SWEEP_TEST)) ); \
-	rounds=$$(grep -c '^INJECT offset' $(SWEEP)/before/bench.log); \
-	broken=$$(grep '^INJECT summary' $(SWEEP)/before/bench.log | sed -n 's/.*(offset\/phase\/kind)://p' | xargs); \
-	grep '^INJECT offset.*BROKEN' $(SWEEP)/before/bench.log; \
-	if [ "$$rounds" -ne $(SWEEP_ROUNDS) ]; then \
-	    tail -5 $(SWEEP)/before/bench.log; \
-	    echo "FAIL inject_sweep_before: the run stopped after $$rounds of $(SWEEP_ROUNDS) rounds"; \
-	    exit 1; \
-	fi; \
-	if [ "$$broken" != "$(SWEEP_COLLIDING)" ] || grep -q '^BENCH PASS' $(SWEEP)/before/bench.log; then \
-	    echo "FAIL inject_sweep_before: release 2.2 broke rounds '$$broken', expected '$(SWEEP_COLLIDING)'"; \
-	    exit 1; \
-	fi; \
-	echo "PASS inject_sweep_before: release 2.2 breaks exactly the colliding rounds $(SWEEP_COLLIDING)"
-
 # faults planted in the pending flag, each caught by the sweep
 inject_handshake_faults: $(CELL_MODELS)
 	@missed=""; \
 	for fault in $(SWEEP_FAULTS); do \
 	    name=$$(basename $$fault .patch | sed 's/^inject_handshake_fault_//'); \
-	    ( $(call order_bench,$(SWEEP)/fault_$$name,$(SWEEP_AFTER) $$fault,$(SWEEP_TEST)) ); \
+	    ( $(call release_bench,$(SWEEP)/fault_$$name,$$fault,$(SWEEP_TEST)) ); \
 	    rounds=$$(grep -c '^INJECT offset' $(SWEEP)/fault_$$name/bench.log); \
 	    first=$$(grep -m 1 '^BENCH FAIL cycle' $(SWEEP)/fault_$$name/bench.log); \
 	    if [ "$$rounds" -eq $(SWEEP_ROUNDS) ] && [ -n "$$first" ] && ! grep -q '^BENCH PASS' $(SWEEP)/fault_$$name/bench.log; then \
@@ -539,6 +481,38 @@ inject_handshake_faults: $(CELL_MODELS)
 	    exit 1; \
 	fi; \
 	echo "PASS inject_handshake_faults: every planted fault is caught"
+
+# the scan step of test=errors at both grades' periods: it must pass on the
+# RTL with scan_mode 2 or 3 clk_core edges after the second write, and fail
+# with the pending flag's scan term removed
+SCAN_STEP := $(CHECKS)/scan_step
+SCAN_STEP_PERIODS := 1.25 1.111
+
+scan_step_periods: $(CELL_MODELS)
+	@failed=""; \
+	for period in $(SCAN_STEP_PERIODS); do \
+	    ( $(call release_bench,$(SCAN_STEP)/rtl_$$period,,+test=errors +period_ns=$$period) ); \
+	    step=$$(grep '^INJECT scan: scan_mode rises' $(SCAN_STEP)/rtl_$$period/bench.log); \
+	    if grep -q '^BENCH PASS' $(SCAN_STEP)/rtl_$$period/bench.log && echo "$$step" | grep -Eq 'rises [23] edges'; then \
+	        echo "pass at $$period ns: $$step"; \
+	    else \
+	        echo "test=errors at $$period ns: $$(grep -m 1 'BENCH FAIL' $(SCAN_STEP)/rtl_$$period/bench.log)"; \
+	        failed="$$failed rtl_$$period"; \
+	    fi; \
+	    ( $(call release_bench,$(SCAN_STEP)/fault_$$period,tests/cases/inject_handshake_fault_scan.patch,+test=errors +period_ns=$$period) ); \
+	    if grep -q '^BENCH FAIL cycle.*while scan_mode is high' $(SCAN_STEP)/fault_$$period/bench.log \
+	        && ! grep -q '^BENCH PASS' $(SCAN_STEP)/fault_$$period/bench.log; then \
+	        echo "scan fault caught at $$period ns: $$(grep -m 1 '^BENCH FAIL' $(SCAN_STEP)/fault_$$period/bench.log)"; \
+	    else \
+	        echo "scan fault missed at $$period ns"; \
+	        failed="$$failed fault_$$period"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "FAIL scan_step_periods:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "PASS scan_step_periods: test=errors passes at $(SCAN_STEP_PERIODS) ns and fails on the scan fault at each"
 
 # equivalence of the placed netlist with the RTL
 EQUIV := $(CHECKS)/equiv

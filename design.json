@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "scan_clk",
@@ -60,14 +60,14 @@
   "bench": {
     "top": "sf_slice_tb",
     "files": [
-      "tb/sf_ref_pkg.sv",
-      "tb/sf_tb_pkg.sv",
-      "tb/sf_tb_home_agent.sv",
-      "tb/sf_tb_ccix_partner.sv",
-      "tb/sf_tb_axi_master.sv",
-      "tb/sf_tb_ras_sink.sv",
-      "tb/sf_tb_monitor.sv",
-      "tb/sf_slice_tb.sv"
+      "build/bench/tb/sf_ref_pkg.sv",
+      "build/bench/tb/sf_tb_pkg.sv",
+      "build/bench/tb/sf_tb_home_agent.sv",
+      "build/bench/tb/sf_tb_ccix_partner.sv",
+      "build/bench/tb/sf_tb_axi_master.sv",
+      "build/bench/tb/sf_tb_ras_sink.sv",
+      "build/bench/tb/sf_tb_monitor.sv",
+      "build/bench/tb/sf_slice_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -90,7 +90,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/sf_ref_pkg.sv",
+  "model": "build/bench/tb/sf_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_32x46"

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Every landing: function checks of the sign-off command, the testbench of
-# each change order on its patched sources, the flow through placement with
-# its own checks, equivalence of the placed netlist, and the early sign-off on
-# the placed DEF.
+# Every landing: function checks of the sign-off command on release 3.0's
+# bench at 1.111 ns, the bench's scan step at both grades' periods and the
+# injection sweep, the flow through placement at 1.111 ns with its own
+# checks, equivalence of the placed netlist, and the early sign-off on the
+# placed DEF.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,21 +26,15 @@ step() {
     fi
 }
 
-# a change order: its patches applied to a copy of these sources, and the
-# patched testbench at RTL with the order's own configuration
-order_bench() {
-    make eco_patched ECO="$1" && signoff run "signoff/sf_slice_$1.toml" --only design,bench -j 4 --out "build/ci/$1"
-}
-
 mkdir -p build/ci
 
-step function signoff run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
-step "order uncorrected_mask" order_bench uncorrected_mask
-step "order inject_handshake" order_bench inject_handshake
+step function bash -c 'make bench && signoff run signoff/sf_slice_900.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function'
+step "scan step" make -f checks.mk scan_step_periods
+step "injection sweep" make -f checks.mk inject_sweep
 step place make place
 step floorplan make check_floorplan
 step equivalence make -f checks.mk equiv
-step early signoff run signoff/sf_slice.toml --early build/flow/placed.def -j 8 --out build/ci/early
+step early signoff run signoff/sf_slice_900.toml --early build/flow/placed.def -j 8 --out build/ci/early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

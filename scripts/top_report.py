@@ -5,7 +5,8 @@ import re
 import sys
 import tomllib
 
-PERIOD_PS = {"clk_core": 1250, "clk_div2": 2500, "clk_div4": 5000}
+# the periods of the functional clocks, from the configuration's limits
+PERIOD_PS = {}
 GROUPS = (
     ("ha", r"ha_", "clk_core"),
     ("ccix0", r"ccix0_", "clk_div2"),
@@ -42,6 +43,21 @@ def unread_inputs(config):
     for path in included:
         names += unread_inputs(path)
     return names
+
+
+def clock_periods(config):
+    with open(config, "rb") as source:
+        settings = tomllib.load(source)
+    periods = {}
+    for clock in settings.get("timing", {}).get("clock", []):
+        for name in clock["name"]:
+            periods[name] = round(clock["period_ns"] * 1000)
+    included = settings.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    for path in included:
+        periods.update(clock_periods(path))
+    return periods
 
 
 # the configuration's names are globs in which brackets stand for themselves,
@@ -105,6 +121,11 @@ def main():
     worst, flat, problems, notes = {}, {}, [], []
     try:
         allowed = unread_inputs(config)
+        PERIOD_PS.update(clock_periods(config))
+        missing = [clock for clock in ("clk_core", "clk_div2", "clk_div4") if clock not in PERIOD_PS]
+        if missing:
+            print(f"FAIL top_timing: {config} gives no period of {', '.join(missing)}")
+            return 1
         for corner, path in zip(CORNERS, (ss_top, ff_top)):
             read_top(path, corner, allowed, worst, problems, notes)
         if len(arguments) == 6:

@@ -1,4 +1,0 @@
-# hold on sign-off's parasitics
-remove_fillers
-set eco_placement 1
-repair_timing -hold -hold_margin $hold_margin
