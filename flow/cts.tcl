@@ -311,6 +311,47 @@ foreach iterm $macro_clocks leaf $sram_leaves {
 detailed_placement
 estimate_parasitics -placement
 
+# a clock gate whose registers run late takes its clock one level higher
+# The tree builder balances a gate's clock pin with the registers, so a gate
+# under a late leaf adds its own delay on top of that leaf's. At 1.111 ns the
+# two registers behind copy 9 of entry 9's allocation gate came 27 ps after
+# the mean at SS with extracted wires, and put clk_core's skew at 41.3 ps.
+# Such a gate leaves its leaf for the net that drives the leaf's buffer.
+set gate_late 15
+set arrivals [sink_arrivals clk_core]
+lassign [statistics [dict values $arrivals]] low core_mean high
+set gates_moved 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set latest ""
+    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set key [get_full_name $load]
+            if {[dict exists $arrivals $key] && ($latest eq "" || [dict get $arrivals $key] > $latest)} {
+                set latest [dict get $arrivals $key]
+            }
+        }
+    }
+    if {$latest eq "" || $latest <= $core_mean + $gate_late} {
+        continue
+    }
+    set inst [[top_block] findInst [get_full_name $gate]]
+    set clock_input [$inst findITerm CLK]
+    set leaf_buffer [[[$clock_input getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_* [$leaf_buffer getName]]} {
+        puts "[get_full_name $gate]: registers at [format %.1f $latest] ps, but its clock comes from [$leaf_buffer getName], no leaf buffer"
+        continue
+    }
+    set higher [[lindex [lmap input [$leaf_buffer getITerms] { if {[$input isInputSignal]} { set input } else { continue } }] 0] getNet]
+    unset_dont_touch $gate
+    $clock_input disconnect
+    $clock_input connect $higher
+    set_dont_touch $gate
+    puts "[get_full_name $gate]: registers at [format %.1f $latest] ps against a mean of [format %.1f $core_mean], moves up to [$higher getName]"
+    incr gates_moved
+}
+puts "clock gates moved up: $gates_moved"
+estimate_parasitics -placement
+
 # insertion of clk_core
 # The divided trees start a divider flop, a bypass multiplexer and a buffer
 # later, so clk_core is padded at its root, one buffer at a time, until its
