@@ -18,7 +18,9 @@ release 2.1's change order (specification, *Uncorrected report mask (release
 order was written. Rows 49 to 53 are the review of the plan of release 2.2's
 grid order. Rows 54 to 58 are the review of the plan of release 2.3's change
 order (specification, *Injection handshake (release 2.3)*), made before the
-order was written. Test runs are named by their plusargs, and ``make model``
+order was written. Rows 59 to 63 are the review of the plan of release 3.0's
+speed grade (specification, *Speed grade 900 (release 3.0)*), made before the
+work on it. Test runs are named by their plusargs, and ``make model``
 runs the protocol models.
 
 .. list-table::
@@ -704,3 +706,64 @@ runs the protocol models.
        caught by the sweep.
      - inject_handshake_faults, six of six caught, with the table in the
        specification
+   * - 59
+     - The bench cannot pass at 1.111 ns on any RTL. inject_handshake's test
+       patch waits six clk_core edges after a scan_clk fall and raises
+       scan_mode at the second scan_clk fall after that, which must come 2
+       or 3 edges after the second ERR_INJECT write. scan_clk stays at 10 ns,
+       so two of its periods are 16 clk_core periods at 1.25 ns but 18 at
+       1.111 ns, and on release 2.3's RTL test=errors fails with "D3 at +6
+       and the second write at +7, scan_mode due at +12, so the flag may not
+       be set"; the other eleven tests pass.
+     - critical
+     - The scan step alone changes: its wait is two scan_clk periods in
+       clk_core edges less 10 (6 at 1.25 ns, 8 at 1.111 ns). No other line
+       changes and no check is removed or widened. The patch stays out of
+       the lock for this release.
+     - scan_step_periods: test=errors at 1.25 and 1.111 ns, scan_mode 2 or 3
+       edges after the write, and the planted scan fault caught at both
+       periods; release 3.0's bench and gate-level simulation at 1.111 ns
+   * - 60
+     - Moving macros can take the payload macro out from under release 2.2's
+       M8 straps, which stay as supply pins of the abstract (VDD 64.00 to
+       65.60 and 70.96 to 72.56 um, VSS 76.00 to 77.60 um, over a macro at y
+       62.256 to 79.056 um). A shift of the upper row by more than 6.5 um down
+       or 8.7 um up leaves VDD with one whole strap: 1.57% at 800 MHz, about
+       1.77% with the power scaled to 900 MHz, over the 1.5% design target.
+     - medium
+     - The payload macro keeps release 2.3's box and orientation; the grid
+       script draws the three straps at release 2.2's places.
+     - the [frozen] pins of sf_slice_900 against release 2.3's die and pins,
+       check_floorplan, and sign-off's static drop of release 3.0
+   * - 61
+     - Starting utilization has 121 um2 of room. The floorplan check holds
+       it to 54% plus or minus 0.5%, release 2.3 starts at 54.02% of the
+       frozen 25,311.3 um2 core (13,673 um2), so a synthesis at 1.111 ns or
+       duplication for fanout that grows the netlist by more than 1.5% of its
+       cells misses the requirements' 54%.
+     - medium
+     - The netlist at the floorplan stays at most 13,794 um2 (54.5%). RTL
+       changes share the 121 um2, and sizing, threshold swap and repair after
+       placement take the rest of the area allowance.
+     - check_floorplan on release 3.0's placed design; the cell classes of
+       release 3.0 against release 2.3's
+   * - 62
+     - The ceilings did not follow their own derivations: 9,180 um2 plus 5%
+       is 9,639, not 9,650, and 13.009 mW scaled by 900/800 is 14.64 mW, to
+       which the 619 um2 of the area allowance add about 0.52 mW, more than
+       the 0.4 mW allowed, before any SLVT leakage.
+     - low
+     - At most 9,639 um2 of cells, and at most 15.3 mW outside the macros
+       (14.64 mW, 0.52 mW for the area allowance and 0.15 mW for SLVT
+       leakage).
+     - the goals of sf_slice_900
+   * - 63
+     - The lock gains sf_slice_900.limits.toml, which commit 6a9073b does not
+       hold, so a sign-off of releases 2.0 to 2.3 rebuilt from that commit
+       beside the present lock fails its lock check.
+     - low
+     - The README states that releases up to 2.3 build from commit 6a9073b,
+       were signed off in run 18 against the lock of that time, and that a
+       sign-off beside the present lock fails the lock check on that one file
+       and on nothing else.
+     - the README; a lock check of commit 6a9073b beside the present lock
