@@ -87,3 +87,25 @@ sf_slice-uncorrected_mask,setup_slack_ns,0.042131
 sf_slice-uncorrected_mask,synth_cells,49042
 sf_slice-uncorrected_mask,timed_endpoints,46538
 sf_slice-uncorrected_mask,wire_length_um,602396
+sf_slice_900,bench_completion_latency_cycles,3
+sf_slice_900,bench_grant_round_trip_cycles,6
+sf_slice_900,bench_lookup_per_kcycle,1000
+sf_slice_900,bench_peak_requests_in_flight,18
+sf_slice_900,bench_requests_held_in_full_tracker,25
+sf_slice_900,bench_snoop_latency_cycles,8
+sf_slice_900,bench_snoop_round_trip_cycles,16
+sf_slice_900,bench_update_per_kcycle,500
+sf_slice_900,cell_area_um2,9033.01
+sf_slice_900,core_area_um2,25311.3
+sf_slice_900,die_area_um2,26724
+sf_slice_900,excepted_endpoints,28
+sf_slice_900,exceptions,8
+sf_slice_900,hold_slack_ns,0.013824
+sf_slice_900,logic_power_mw,14.637
+sf_slice_900,multicycles,10
+sf_slice_900,period_ns,1.111
+sf_slice_900,power_mw,59.2102
+sf_slice_900,setup_slack_ns,0.039223
+sf_slice_900,synth_cells,48677
+sf_slice_900,timed_endpoints,46312
+sf_slice_900,wire_length_um,613290
