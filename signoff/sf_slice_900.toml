@@ -29,6 +29,14 @@ min = 0.010
 figure = "ir_drop_pct"
 max = 1.5
 
+# register reads on scan_clk after entry to scan mode, at both phases of
+# clk_div2 against scan_clk, for the two clock multiplexers held at their
+# functional input
+[[extra_bench]]
+top = "sf_scan_entry_tb"
+files = ["tests/extra/sf_scan_entry_tb.sv"]
+plusargs = ["+phase=0", "+phase=1"]
+
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/final.def"
