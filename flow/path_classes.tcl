@@ -14,8 +14,16 @@ if {[info exists ::env(CLASS_MARGIN)]} {
     set margin $::env(CLASS_MARGIN)
 }
 
-load_stage $stage
-estimate_parasitics -placement
+# a layout with its tree is timed as the sessions time it, with propagated
+# clocks, and a routed one with extracted wires
+if {$stage in {global placed}} {
+    load_stage $stage
+    estimate_parasitics -placement
+} else {
+    source flow/session.tcl
+    set clock_tree_built 1
+    load_session $stage slow func [expr {$stage eq "final" ? "extracted" : "placement"}]
+}
 
 proc clock_name {clock} {
     if {$clock eq "" || $clock eq "NULL"} {
@@ -34,7 +42,7 @@ proc pin_text {pin} {
 }
 
 set out [open $reports/${stage}_paths.tsv w]
-puts $out "# setup paths of stage $stage at the slow corner, endpoints with slack under $margin ps"
+puts $out "# setup paths of stage $stage at the slow corner ([expr {$stage eq "final" ? "extracted wires" : "estimated wires"}]), endpoints with slack under $margin ps"
 puts $out "slack_ps\tstart_clock\tend_clock\tstages\twire_ps\tstartpoint\tstart_cell\tendpoint\tend_cell"
 set count 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
