@@ -9,7 +9,8 @@ formats, registers and reset behaviour are given in *sf_slice interface*, and
 the floorplan and clock budgets in *sf_slice specification*. Release 2.1
 replaces release 2.0 in place, as given in *Release 2.1*, and release 2.2
 replaces release 2.1 where the chip keeps its M8 wires out of three boxes, as
-given in *Release 2.2*.
+given in *Release 2.2*. Release 3.0, the speed grade 900, takes release 2.3's
+slot on a chip that runs clk_core at 900 MHz, as given in *Release 3.0*.
 
 Placement
 =========
@@ -660,3 +661,139 @@ which is on no scan chain. Its effect is forced to its reset value while
 scan_mode is high, so it adds no unknown to scan capture, and the eight
 chains and their 10,530 flops are release 2.2's.
 
+Release 3.0
+===========
+
+Release 3.0 is sf_slice hardened at a clk_core period of 1.111 ns, for a chip
+that runs clk_core at 900 MHz (*sf_slice specification*, section *Speed grade
+900 (release 3.0)*). It takes release 2.3's slot. Its function, ports, pins,
+pin order, pin layers, outline and supply pins (release 2.2's M8 straps over
+the payload macro included) are release 2.3's, and every pin behaves as in
+release 2.3 in every clk_core cycle, so the chip floorplan, the M8 keep-outs
+of *Release 2.2*, the grid, the routing and the software stay as they are.
+``diff views/release_2.3/sf_slice.lef views/sf_slice.lef`` shows no line
+that differs. views/ holds release 3.0's views, and views/release_2.3 release
+2.3's. The SDC files, Liberty models, arrival files and crossing skew report
+are written from release 3.0's layout at the new periods. A chip that keeps
+clk_core at 800 MHz can take either release.
+
+Port budgets
+------------
+
+The budgets keep their shares of the period, so in picoseconds they follow
+the new periods. The neighbour offset is the cap less the slice's committed
+slow-corner mean (constraints/clock_means.tcl, the tree at 1.111 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 10 16 16 16
+
+   * - Ports
+     - Clock
+     - Share
+     - Budget
+     - Release 2.3
+     - Offset at SS
+   * - ha_*
+     - clk_core, 1.111 ns
+     - 40%
+     - 444.4 ps
+     - 500.0 ps
+     - 56.1 ps
+   * - rst_*, div2_phase, div4_phase
+     - clk_core, 1.111 ns
+     - 40%
+     - 444.4 ps
+     - 500.0 ps
+     - 56.1 ps
+   * - scan_* in functional mode
+     - clk_core, 1.111 ns
+     - 50%
+     - 555.5 ps
+     - 625.0 ps
+     - 56.1 ps
+   * - ccix*
+     - clk_div2, 2.222 ns
+     - 50%
+     - 1,111.0 ps
+     - 1,250.0 ps
+     - 104.6 ps
+   * - axi_*
+     - clk_div2, 2.222 ns
+     - 55%
+     - 1,222.1 ps
+     - 1,375.0 ps
+     - 104.6 ps
+   * - ras_*
+     - clk_div4, 4.444 ns
+     - 55%
+     - 2,444.2 ps
+     - 2,750.0 ps
+     - 129.0 ps
+   * - every port in shift mode
+     - scan_clk, 10 ns
+     - 50%
+     - 5,000 ps
+     - 5,000 ps
+     - none
+
+A neighbour must meet the slice's input budgets and take its outputs within
+them. check_top_timing reads the slice's timing model at a top with these
+constraints and finds every port group met at SS and FF; the least setup slack
+is the ha_* inputs' +40.7 ps at SS, and the least hold slack the ras_* outputs' 14.3 ps at FF
+(build/checks/top_timing.rpt of sign-off run 19).
+
+Clock means
+-----------
+
+The tree of release 3.0 is new, with the same structure and the same caps. The
+means of the port budgets, from the arrival files of views/, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Mean, SS
+     - Mean, TT
+     - Mean, FF
+     - Range, SS
+     - Committed SS mean
+     - Release 2.3, SS
+   * - clk_core
+     - 294.7 ps
+     - 215.7 ps
+     - 171.9 ps
+     - 291.4 to 328.3 ps
+     - 293.9 ps
+     - 292.9 ps
+   * - clk_div2
+     - 317.0 ps
+     - 230.0 ps
+     - 180.7 ps
+     - 319.0 to 334.7 ps
+     - 315.4 ps
+     - 328.9 ps
+   * - clk_div4
+     - 293.2 ps
+     - 212.4 ps
+     - 166.5 ps
+     - 300.7 to 302.1 ps
+     - 291.0 ps
+     - 298.7 ps
+
+clk_core's skew is 36.9 ps at SS and 23.6 ps at FF, and the crossing skew
+from clk_core to clk_div2 is 40.3 ps at SS and 21.0 ps at FF (views/
+sf_slice_crossing_skew.rpt). With the neighbours at the caps at SS, their
+fast-corner arrival that the budgets assume is about 205 ps on clk_core and
+240 ps on the divided clocks, which the chip team must confirm, as for
+release 2.3.
+
+Scan
+----
+
+CTRL bit 2 and the ERR_INJECT pending flag are scan flops on the chains in
+release 3.0, so the eight chains hold 10,532 flops (10,530 in release 2.3).
+Both keep their scan_mode terms, so they still read as clear while scan_mode
+is high. The chains are stitched again by location, so the order of flops on
+each chain differs from release 2.3's.

@@ -10,7 +10,9 @@ coherent accelerator. The home agent interleaves the physical address space
 over 32 slices on PA[10:6], so every slice sees the requests for one
 thirty-second of the lines. The slices are identical. The block is hardened
 once in ASAP7 as one flat level and placed 32 times, and it is timed for
-sign-off at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+sign-off at the slow corner (SS, 0.63 V, 100 C): at 800 MHz up to release 2.3,
+and at 900 MHz in release 3.0, the speed grade 900 (*Speed grade 900 (release
+3.0)*), which takes release 2.3's slot on chips that run clk_core at 900 MHz.
 
 The slice tracks which remote caching agents may hold each line. Sixteen agents
 sit behind four CCIX ports, four on each port (agent a is on port a[3:2] with
@@ -46,16 +48,16 @@ Clocks and modes
      - Clocks
    * - clk_core
      - pin clk_core
-     - 1.25 ns
+     - 1.25 ns (1.111 ns in release 3.0)
      - intake, tracker, directory pipeline, snoop build, completion, event
        counters, dividers
    * - clk_div2
      - divider on clk_core
-     - 2.5 ns
+     - 2.5 ns (2.222 ns)
      - four port units, AXI4-Lite registers
    * - clk_div4
      - divider on clk_core
-     - 5.0 ns
+     - 5.0 ns (4.444 ns)
      - RAS unit
    * - scan_clk
      - pin scan_clk
@@ -814,6 +816,11 @@ pays for. The corrected planned size is 67,000 placed cells, taps and end
 cells aside. Clock gating and other area recovery are left for later work and
 are not counted here.
 
+Release 3.0, synthesized at 1.111 ns with the two orders' registers folded
+in, holds 48,686 synthesized cells with 10,535 registers and 60,803 placed
+cells, against 48,401, 10,533 and 60,749 in release 2.x. Its cell classes
+beside release 2.3's are in runs/ (*Speed grade 900: release 3.0*).
+
 An entry is held from its I1 cycle until the acknowledgement of its completion,
 so the tracker must cover the remote round trip. The testbench's agents use
 these round trips in the workload run:
@@ -1284,9 +1291,17 @@ are left out of clk_core's balance and skew, since balancing them with the
 leaves would start the divided trees about 300 ps late. The SRAM clock pins are
 disconnected before tree synthesis and joined to the register tree afterwards.
 
-Setup uncertainty is 3% of each clock's period (40 ps on clk_core, 75 ps on
-clk_div2, 150 ps on clk_div4, 300 ps on scan_clk) and hold uncertainty is 10
-ps. Cells and nets are derated by 5% for on-chip variation. The macros have a
+The tree builder balances a clock gate's clock pin with the registers, so a
+gate under a late leaf adds its own delay on top of that leaf's. From release
+3.0 on, a gate whose registers arrive more than 15 ps after clk_core's mean,
+on the placement estimate, leaves its leaf for the net that drives the leaf's
+buffer, as a late SRAM clock pin does. Release 3.0 holds clk_core's skew at
+SS to 40 ps, and the rule moved one gate (copy 9 of entry 9's allocation
+gate), which brought that skew from 41.3 to 36.9 ps.
+
+Setup uncertainty is 3% of each clock's period at 800 MHz (40 ps on clk_core,
+75 ps on clk_div2, 150 ps on clk_div4, 300 ps on scan_clk), kept in
+picoseconds at 900 MHz, and hold uncertainty is 10 ps. Cells and nets are derated by 5% for on-chip variation. The macros have a
 typical view only, so their timing is an estimate and is derated by 10%. SLVT
 cells are used only on paths that fail without them, and make up at most 35% of
 the cells.
@@ -2804,6 +2819,325 @@ the domain's reset as unknown, the RTL takes the hold term, which is 0 while
 the core holds inject_used low, and the flag is known from then on. This is
 listed in tb/pending.
 
+Speed grade 900 (release 3.0)
+=============================
+
+Release 3.0 is sf_slice at a clk_core period of 1.111 ns at the slow corner
+(SS, 0.63 V, 100 C), for the chip's faster part, which runs clk_core at 900
+MHz. It is made from release 2.3's function and takes release 2.3's slot: the
+outline, ports, pins (signal and supply, release 2.2's M8 straps over the
+payload macro included), pin order and pin layers are release 2.3's, and so is
+the behaviour of every pin in every clk_core cycle. The chip takes release 3.0
+in place of release 2.3 with no change to its floorplan, grid, routing or
+software. The level keeps its name, sf_slice, and its clocks, modes and port
+prefixes. Releases 2.0 to 2.3 stay as signed off at 800 MHz and build from
+commit 6a9073b.
+
+Periods and limits
+------------------
+
+The grade's limits scale the three functional periods by 800/900 and keep the
+clock uncertainty in picoseconds, because the chip clock's jitter and the
+tree's noise do not shrink with the period. scan_clk stays at 10 ns. The SRAM
+power estimates scale by 900/800, to 2.25 mW for each 256x64 directory macro
+and 1.125 mW for the payload macro. The die is release 2.0's frozen die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 20 32
+
+   * - Clock
+     - Period
+     - Release 2.x
+     - Uncertainty, setup and hold
+     - Mode
+   * - clk_core
+     - 1.111 ns
+     - 1.25 ns
+     - 40 ps and 10 ps
+     - func
+   * - clk_div2
+     - 2.222 ns
+     - 2.5 ns
+     - 75 ps and 10 ps
+     - func
+   * - clk_div4
+     - 4.444 ns
+     - 5.0 ns
+     - 150 ps and 10 ps
+     - func
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+     - 300 ps and 10 ps
+     - shift
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets keep their shares of the period (*Port budgets*), so in
+picoseconds they shrink with it. Each counts from the block's own mean clock
+arrival at its registers, and the neighbour offset at SS is the cap less that
+mean (350 ps on clk_core, 420 ps on the divided clocks), from the means that
+constraints/clock_means.tcl holds for release 3.0's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 14 14 14 14
+
+   * - Ports
+     - Clock
+     - Share
+     - Budget at 1.111 ns
+     - Budget at 1.25 ns
+     - Neighbour offset, SS
+     - Release 2.x offset
+   * - ha_*
+     - clk_core
+     - 40%
+     - 444.4 ps
+     - 500.0 ps
+     - 56.1 ps
+     - 58.9 ps
+   * - rst_*, div2_phase, div4_phase
+     - clk_core
+     - 40%
+     - 444.4 ps
+     - 500.0 ps
+     - 56.1 ps
+     - 58.9 ps
+   * - scan_* in func mode
+     - clk_core
+     - 50%
+     - 555.5 ps
+     - 625.0 ps
+     - 56.1 ps
+     - 58.9 ps
+   * - ccix*
+     - clk_div2
+     - 50%
+     - 1,111.0 ps
+     - 1,250.0 ps
+     - 104.6 ps
+     - 90.8 ps
+   * - axi_*
+     - clk_div2
+     - 55%
+     - 1,222.1 ps
+     - 1,375.0 ps
+     - 104.6 ps
+     - 90.8 ps
+   * - ras_*
+     - clk_div4
+     - 55%
+     - 2,444.2 ps
+     - 2,750.0 ps
+     - 129.0 ps
+     - 125.9 ps
+
+An input may arrive its budget plus the offset after the block's mean, and an
+output must leave time for its budget less the offset's early part; the
+integration notes give the same figures for the chip team.
+
+Clock means
+~~~~~~~~~~~
+
+``make -f checks.mk clock_means`` measured the slow-corner means of the tree
+at 1.111 ns on the final layout, with extracted wires, and
+constraints/clock_means.tcl holds them: clk_core 293.9 ps, clk_div2 315.4 ps
+and clk_div4 291.0 ps, against release 2.x's 291.1, 329.2 and 294.1 ps.
+``check_budget`` holds the built tree to them within 5 ps in every sign-off.
+The neighbour arrival at SS therefore stays at each cap.
+
+Pipeline and cycles
+-------------------
+
+Every pipeline table of this specification holds unchanged in clk_core cycles
+(*Pipeline and latency*, *Throughput*): a lookup is accepted at edge 0, a snoop
+leaves at edge 8, the completion follows 3 cycles after the last response, and
+the testbench's cycle bounds are the same. No stage, latency or stall is added,
+since the snoop latency is at its limit of 8 cycles.
+
+RTL
+---
+
+rtl/ holds release 3.0's RTL: release 2.0's RTL with both orders' RTL patches
+folded in unchanged, as ordinary RTL.
+
+- CTRL bit 2 (uncorrected_mask, release 2.1) is a register with reset in the
+  AXI4-Lite register block. Synthesis makes it a scan flop, and the scan
+  stitch puts it on a chain like every other register. The mask keeps its
+  scan_mode term: while scan_mode is high the core sees it clear.
+- The ERR_INJECT pending flag (inject_handshake, release 2.3) is a register
+  with reset beside the arm, on the chains likewise. It keeps its scan_mode
+  term, which the test patch of inject_handshake reads: while scan_mode is
+  high the flag reads as clear, so ERR_INJECT bit 0 and STATUS bit 14 read the
+  arm alone.
+
+Only comments change against the patched RTL. ``make -f checks.mk
+equiv_release`` synthesizes commit 6a9073b's RTL with the two RTL patches and
+the present RTL alike and proves them equal register by register, with every
+port and both clocks free; fault_equiv_release shows the proof failing on
+release 2.3's RTL with the pending flag's scan term removed.
+
+The timing table at 1.111 ns (below) called for no restructuring: the
+failing paths met with sizing and threshold swap on the failing paths alone,
+so release 3.0's RTL holds no timing change, and its synthesized netlist
+differs from release 2.3's only by synthesis at the new period (48,686 cells
+and 12,804.9 um2 with the macros, against 48,401 and 12,771.6 um2).
+
+Timing by path class
+--------------------
+
+The first synthesis and global placement at 1.111 ns, with scan flops, clock
+gates, OCV and uncertainty in, gave the setup slack by path class below
+(``make path_classes``, SS, estimated wires, ideal clocks). A path falls in the
+first class whose rule its worst path meets (scripts/path_classes.py). The
+column *wires* is the part of the worst path's delay that lies on wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Class
+     - Global placement
+     - Detailed placement
+     - Worst placed path
+   * - clock gate enables
+     - over 150 ps
+     - over 150 ps
+     - none
+   * - crossings
+     - +94.0 ps
+     - -55.3 ps, 24 failing, TNS -316 ps
+     - 26 stages, 33 ps on wires
+   * - home agent inputs
+     - +35.7 ps
+     - +16.7 ps
+     - 19 stages, 95 ps on wires
+   * - other ports
+     - +124.9 ps
+     - +88.2 ps
+     - 6 stages, 65 ps on wires
+   * - SRAM addresses and enables
+     - +31.9 ps
+     - +18.8 ps
+     - 12 stages, 37 ps on wires
+   * - I1 conflict check and allocation
+     - +34.2 ps
+     - over 150 ps
+     - none
+   * - D2 correction and tag compare
+     - -56.1 ps, 4 failing, TNS -178 ps
+     - +27.2 ps
+     - 17 stages, 28 ps on wires
+   * - D3 merge and victim choice
+     - -51.1 ps, 6 failing, TNS -121 ps
+     - +23.1 ps
+     - 32 stages, 18 ps on wires
+   * - snoop pick
+     - +89.5 ps
+     - +81.6 ps
+     - 22 stages, 11 ps on wires
+   * - completion
+     - +129.9 ps
+     - +110.3 ps
+     - 17 stages, 64 ps on wires
+   * - tracker
+     - +15.1 ps
+     - +16.5 ps
+     - 22 stages, 91 ps on wires
+   * - other
+     - -16.4 ps, 1 failing, TNS -16 ps
+     - +57.4 ps
+     - 14 stages, 104 ps on wires
+
+The failing classes were the crossings from the CCIX port units' response
+registers (clk_div2) into the tracker's entry state and, at global placement,
+D2's tag compare and the D3 bypass from the result history. The crossings
+fell from +94.0 ps to -55.3 ps between global and detailed placement, once
+the scan chains were stitched and the design repaired for slew and load: the
+worst one's response register then drove 8.2 fF and took 131 ps. Each is
+logic-deep (14 to 26 stages) with 33 to 101 ps of its delay on wires, so no
+placement of its cells could recover its loss, and the first lever that
+reached them was the second: sizing and threshold swap on the failing paths.
+Placed timing at SS was -55.3 ps, within 5% of the period (55.6 ps), so the
+tree and routing went ahead.
+
+- Placement: no change. The flow's global placement is already timing
+  driven, and the failing paths hold at most a tenth of their delay on wires.
+- Sizing and threshold swap on failing paths only: the layout tool's setup
+  repair before detailed routing otherwise sizes every cell together, most
+  of them on paths that met (15,491 cells resized after the tree at 1.111
+  ns). The grade takes the repair that changes the failing paths' cells
+  alone. After the tree clk_core read -94.7 ps at 212 endpoints, which
+  that repair left as they were. After global routing it read -97.4 ps at
+  251 endpoints, and the repair resized 190 cells (81 up, 3 down, 106
+  threshold swaps) and met setup at +12.5 ps.
+- Restructuring in the RTL: none needed.
+
+Layout
+------
+
+The floorplan is release 2.3's: the same macros in the same places and
+orientations, the same regions, channels and pins, so the payload macro keeps
+its box under release 2.2's straps. The grid script draws those three M8
+straps itself, at release 2.2's places, with the same V7 and V8 arrays. The
+clock tree stays LVT. One change of the tree came from the grade: a clock
+gate whose registers run more than 15 ps after clk_core's mean on the
+placement estimate takes its clock one level higher (*Clock tree*), which
+moved one gate and brought clk_core's skew at SS from 41.3 ps to 36.9 ps.
+Release 2.0's 720 spares stay, and the eight chains are stitched again.
+
+Results
+-------
+
+Sign-off run 19, ``make signoff`` in a clean clone, gave the figures below at
+1.111 ns (runs/, *Speed grade 900: release 3.0*, with release 2.3's figures
+at 800 MHz beside them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0, 1.111 ns
+     - Release 2.3, 1.25 ns
+   * - setup at SS, func
+     - +39.2 ps
+     - +43.1 ps
+   * - hold at FF, TT and SS
+     - +13.8, +24.5 and +32.0 ps
+     - +11.5, +23.0 and +38.8 ps
+   * - clk_core insertion and skew at SS
+     - 291.4 to 328.3 ps, 36.9 ps
+     - 290.1 to 326.0 ps, 35.9 ps
+   * - crossing skew at SS, clk_div2 and clk_div4
+     - 40.3 and 8.9 ps
+     - 50.2 and 9.7 ps
+   * - cell area
+     - 9,033.0 um2
+     - 9,020.4 um2
+   * - power outside the macros, TT
+     - 14.64 mW
+     - 13.01 mW
+   * - SLVT share
+     - 6.30%
+     - 2.07%
+   * - static drop, worse net
+     - 0.95%
+     - 0.86%
+   * - starting utilization
+     - 54.15%
+     - 54.02%
+
+The paths that bound a faster grade are the tracker's entry state update from
+the pending masks, the home agent's ha_cpl_ready into the tracker, the
+crossings from the CCIX ports' response registers into the intake and the
+tracker, and D2's tag compare, which read +23.1 to +36.3 ps at SS on the
+flow's extraction of the final layout. Each is 13 to 27 stages deep with
+little of its delay on wires, so a faster grade needs restructuring there.
+
 Verification
 ============
 
@@ -3006,6 +3340,9 @@ checks above that came from survivors are these:
        issues before the replay is ready, and the replay then waits for the
        victim reserve. In every round the replay evicts the freed way with
        its back-invalidation (after release 2.3)
+   * - sf_scan_entry_tb
+     - after entry to scan mode at either clk_div2 level, each register read
+       on scan_clk is answered exactly once (release 3.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -3187,6 +3524,36 @@ patch catches them. The seed 1 draw, not run before, caught 25 of 30 in both
 runs, under the bar of 26, and two later checks raise it to 27 of 30 (below).
 The draws with another job count were not run.
 
+Release 3.0's testbench at a clk_core period of 1.111 ns no longer catches
+mutant 20 of seed 2, which holds the clk_div2 bypass multiplexer at its
+functional input (select_inverted stuck at 1 at pin A2 of u_div2_mux). The
+mutant changes nothing while scan_mode is low. While scan_mode is high,
+clk_div2 is div2_level ORed with scan_clk, and the divider still toggles at
+every scan_clk rising edge, so clk_div2 rises only at every second one. Which
+edges those are follows the divider's level when scan_mode rises. The CTRL
+read of test=registers holds ARVALID for one scan_clk period. At 1.25 ns a
+scan_clk period is exactly eight clk_core periods, so the divider has the same
+level at every scan_clk fall, and in this testbench that level puts the
+address in a period without a clk_div2 edge. The read is never answered. At
+1.111 ns a scan_clk period is about nine clk_core periods, the divider has the
+other level when scan_mode rises, the address meets a clk_div2 edge, and the
+read completes at half speed within the wait of the test. Mutant 2 of seed 3
+holds the root multiplexer at its functional input, so every clk_core edge
+in the low half of scan_clk reaches all three trees. The read is then taken,
+answered and ended within that half period at either level, and
+test=registers still catches it at both periods.
+
+The extra bench sf_scan_entry_tb (``tests/extra/sf_scan_entry_tb.sv``) enters
+scan mode at a falling edge of scan_clk with clk_core running and reads ID and
+CTRL twice each on scan_clk with RREADY held high. It counts a transfer at
+every scan_clk rising edge with valid and ready high, and requires exactly one
+response for each address, in order and with the register's value. Its two
+runs release the resets one clk_core cycle apart (+phase=0 and +phase=1), which
+puts the divider at both levels when scan_mode rises. At 1.25 and 1.111 ns
+mutant 20 of seed 2 loses the first address in one run and answers each
+address twice in the other, mutant 2 of seed 3 loses every response in both,
+and both runs pass on the RTL.
+
 The other survivors of the three draws change nothing that a pin shows while
 scan_mode is low and the link partners follow *sf_slice interface*:
 
@@ -3278,6 +3645,25 @@ The other survivors change nothing that a pin shows in the draw's simulation:
   for its own victim. The check of test=hotset added after release 2.3
   reaches that timing, and catches the mutant through a back-invalidation
   that names a tracker entry still in use, or none at all.
+
+Release 3.0's draw with seed 3 on its own configuration, run with three
+jobs, catches 30 of 30 and 18 of the 20 control mutants that sign-off did not
+prove equivalent. Control mutant 110 is the write_blocked mutant above.
+Control mutant 95 holds !result_replay at 1 in the update of entry_holds_way
+(rtl/sf_tracker.sv), so a replayed result also writes result_holds_way into
+the entry that it names. That write never changes the bit. The directory
+pipeline raises holds only for a lookup that proceeds, and it registers
+result_holds_way and result_replay from the same D3 cycle under the same
+reset, so a replayed result carries result_holds_way at 0. The entry's bit is
+0 as well, because it is cleared in every cycle in which the entry is free,
+it is set only by a result that moves the entry from lookup to active, and an
+active entry returns to lookup only through the free state. The held ways,
+the victim choice and the replays are therefore unchanged, and no pin sees
+the mutant. Sign-off's proof of the whole slice gives no answer within its
+time limit, because it needs both facts as invariants of the tracker and the
+directory pipeline. A property check of each fact on its own unit passed, and
+failed once the fact's assumption or the clearing of the free entry was
+removed; it was run apart from the project and is not one of its checks.
 
 Where the checks run
 --------------------
@@ -3377,6 +3763,12 @@ count, which leaves ras_valid unknown once the clk_div4 domain runs.
 
 Latest results
 --------------
+
+Release 3.0, the speed grade 900, is sf_slice at a clk_core period of 1.111
+ns in release 2.3's slot (*Speed grade 900 (release 3.0)*). Sign-off run 19,
+``make signoff`` in a clean clone, gave the results of that section; the table
+below holds release 2.0's at 800 MHz, as before. Releases 2.0 to 2.3 build
+from commit 6a9073b.
 
 Release 2.3 is commit 1e84c6c. Sign-off run 16, ``make signoff`` in a clean
 clone of commit 396b36a, built release 2.0's layout and the three orders on
