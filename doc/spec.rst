@@ -2935,9 +2935,7 @@ constraints/clock_means.tcl holds for release 3.0's tree.
      - 129.0 ps
      - 125.9 ps
 
-An input may arrive its budget plus the offset after the block's mean, and an
-output must leave time for its budget less the offset's early part; the
-integration notes give the same figures for the chip team.
+The integration notes give the same figures for the chip team.
 
 Clock means
 ~~~~~~~~~~~
@@ -3645,6 +3643,13 @@ The other survivors change nothing that a pin shows in the draw's simulation:
   for its own victim. The check of test=hotset added after release 2.3
   reaches that timing, and catches the mutant through a back-invalidation
   that names a tracker entry still in use, or none at all.
+
+Release 3.0's draws with seeds 1 to 4, run once each with three jobs on
+sign-off run 19's build, catch 27, 29, 30 and 28 of 30 and 17, 18, 18 and 19 of
+20. Seed 2's 29 counts sf_scan_entry_tb, above; by the testbench alone it is
+28. Their survivors are those of release 2.3's draws, renumbered in seed 1,
+apart from mutant 2 of seed 3, now caught, and control mutant 95 of seed 3,
+which the folded RTL brought into the draw.
 
 Release 3.0's draw with seed 3 on its own configuration, run with three
 jobs, catches 30 of 30 and 18 of the 20 control mutants that sign-off did not

@@ -47,3 +47,6 @@ signoff_18_order,6a9073b,sign-off from a clean clone (release 2.1 order),sign-of
 signoff_18_grid,6a9073b,sign-off from a clean clone (release 2.2 order),sign-off SS and FF,41.6,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
 signoff_18_handshake,6a9073b,sign-off from a clean clone (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
 signoff_18_handshake_release,6a9073b,release sign-off on the build of run 18 (release 2.3 order),sign-off SS and FF,43.1,0.0,,,11.5,0,,0,9020.4,60749,eco_5.rst
+place_900,4b414c0,placed (speed grade 900),estimate SS,-55.3,-315.7,192.0,232.2,,,,,,57021,speed_900.rst
+signoff_900_working,9fbc133,sign-off of the working build with --record (release 3.0),sign-off SS and FF,39.2,0.0,170.6,116.2,13.8,0,2,0,9033.0,60803,speed_900.rst
+signoff_19,e1bf78b,sign-off from a clean clone (release 3.0),sign-off SS and FF,39.2,0.0,170.6,116.2,13.8,0,2,0,9033.0,60803,speed_900.rst
