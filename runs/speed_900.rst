@@ -179,6 +179,14 @@ its clock one level higher; it moved that gate, and the skew is 36.9 ps.
 Cells and area
 --------------
 
+What each lever added, on run 19's stage reports: synthesis at 1.111 ns gave
+12,804.9 um2 with the macros against 12,771.6 um2 at 1.25 ns (+33.2 um2, the
+two folded registers included); placement added nothing; the repair after
+global routing, with its sizing, its 106 threshold swaps, 66 buffers of the
+electrical repair and 9 hold buffers, took the cells from 8,948.8 to 8,960.4
+um2 (+11.6 um2, 75 cells); restructuring added nothing. The hold rounds on the
+routed layout then added 50.0 um2, against 47.0 um2 in release 2.3.
+
 Placed cells by class (``make cell_classes``), release 2.3's from run 18's
 release 2.0 layout, whose cells the orders keep.
 
