@@ -1470,8 +1470,8 @@ names, and a spare flop that it uses joins a clock net as a new sink.
        from eight spares, on release 2.2's layout
      - yes, release 2.3
 
-``make signoff`` rebuilds and signs off the orders that RELEASED_ECOS names,
-in turn. It names uncorrected_mask, whose layout is release 2.1,
+At commit 6a9073b, which builds releases 2.0 to 2.3, ``make signoff``
+rebuilds and signs off the orders that RELEASED_ECOS names, in turn. It names uncorrected_mask, whose layout is release 2.1,
 payload_grid, whose layout is release 2.2, and inject_handshake, whose layout
 is release 2.3. An order may start from another order's final layout (ECO_ON
 in the Makefile): payload_grid starts from uncorrected_mask's, and takes its
@@ -2760,8 +2760,9 @@ ERR_INJECT must then read the arm alone. From then on the home agent takes
 no completion, since the slice runs from scan_clk and a completion in flight
 stays valid over several clk_core cycles. The sweep takes about 2 s.
 
-``make -f checks.mk inject_sweep`` runs the sweep alone on release 2.3's RTL
-and passes when all 96 rounds keep the rule. ``inject_sweep_before`` runs it
+At commit 6a9073b, ``make -f checks.mk inject_sweep`` runs the sweep alone on
+release 2.3's RTL and passes when all 96 rounds keep the rule, and
+``inject_sweep_before`` runs it
 on release 2.2's RTL (uncorrected_mask's patches and the order's test patch
 only) and passes only when exactly the four colliding rounds break: offset -2
 in both phases (single flips) and offset -1 in both phases (double flips),
@@ -2773,7 +2774,10 @@ Sign-off's draw of 30 mutants seldom lands in a dozen new lines, so faults
 were planted in the new logic, each as a patch on the patched sources
 (tests/cases/inject_handshake_fault_*.patch). ``make -f checks.mk
 inject_handshake_faults`` runs the sweep on each and fails unless each is
-caught. ``make signoff`` runs it and inject_sweep_before with the order.
+caught. ``make signoff`` runs it and inject_sweep_before with the order at
+that commit. From release 3.0 on, inject_sweep and inject_handshake_faults run
+on rtl/, which holds the flag, at the period of the design file, and
+inject_sweep_before and inject_collision build from 6a9073b only.
 
 .. list-table::
    :header-rows: 1
@@ -3680,20 +3684,23 @@ Where the checks run
    * - Check
      - Run by
      - Where
-   * - testbench on the RTL, all twelve runs
+   * - release 3.0's testbench (the locked testbench with both orders'
+       test patches) on the RTL at 1.111 ns, all twelve runs, and the
+       extra bench sf_scan_entry_tb
      - sign-off command, bench
      - CI and ``make signoff``
-   * - release 2.1's testbench on the patched RTL, with the order's
-       configuration
-     - sign-off command, bench
+   * - the scan step of test=errors at 1.25 and 1.111 ns, and the planted
+       scan fault at both
+     - scan_step_periods
      - CI and ``make signoff``
-   * - release 2.3's testbench, the collision sweep among its runs, on the
-       RTL of both orders' patches, with inject_handshake's configuration
-     - sign-off command, bench
+   * - the collision sweep on the RTL
+     - inject_sweep
      - CI and ``make signoff``
-   * - the collision sweep on release 2.2's RTL, and the six faults planted
-       in the pending flag
-     - inject_sweep_before, inject_handshake_faults
+   * - the six faults planted in the pending flag
+     - inject_handshake_faults
+     - ``make signoff``
+   * - the RTL proved equal to release 2.3's, register by register
+     - equiv_release
      - ``make signoff``
    * - mutants of the RTL against the testbench
      - sign-off command, mutants
@@ -3740,15 +3747,11 @@ Where the checks run
    * - early sign-off on the placed DEF
      - sign-off command, early
      - CI
-   * - the own checks on each order's layout, and the slack through each
-       spare along its chain and of the inject_used crossing
-     - order_checks, order_paths
-     - ``make signoff``
 
 CI runs seven steps on every landing, in this order: the sign-off command's
-lock, design, bench, coverage and mutant checks, release 2.1's testbench on
-its patched RTL, release 2.3's on the RTL of both orders' patches, the flow
-through detailed placement, the floorplan check, the equivalence proof and
+lock, design, bench, coverage and mutant checks on release 3.0's testbench at
+1.111 ns, the scan step at both periods, the collision sweep, the flow through
+detailed placement at 1.111 ns, the floorplan check, the equivalence proof and
 the early sign-off. It aims at 20 minutes. ``make
 signoff`` rebuilds every stage from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off command and then the project's own checks,
