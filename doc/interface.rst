@@ -30,7 +30,7 @@ Clocks, resets and scan
      - in
      - 1
      -
-     - 800 MHz clock
+     - 800 MHz clock (900 MHz for release 3.0)
    * - scan_clk
      - in
      - 1
@@ -299,8 +299,8 @@ driven by BUFx4_ASAP7_75t_R and every output carries 4 fF.
    * - ha_*
      - func
      - clk_core
-     - 40% (500 ps)
-     - 40% (500 ps)
+     - 40% (500 ps; 444.4 ps in release 3.0)
+     - 40% (500 ps; 444.4 ps)
    * - rst_*, div2_phase, div4_phase
      - func
      - clk_core
@@ -314,18 +314,18 @@ driven by BUFx4_ASAP7_75t_R and every output carries 4 fF.
    * - ccix*
      - func
      - clk_div2
-     - 50% (1.25 ns)
-     - 50% (1.25 ns)
+     - 50% (1.25 ns; 1.111 ns)
+     - 50% (1.25 ns; 1.111 ns)
    * - axi_*
      - func
      - clk_div2
-     - 55% (1.375 ns)
-     - 55% (1.375 ns)
+     - 55% (1.375 ns; 1.222 ns)
+     - 55% (1.375 ns; 1.222 ns)
    * - ras_*
      - func
      - clk_div4
-     - 55% (2.75 ns)
-     - 55% (2.75 ns)
+     - 55% (2.75 ns; 2.444 ns)
+     - 55% (2.75 ns; 2.444 ns)
    * - every port
      - shift
      - scan_clk
