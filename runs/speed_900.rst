@@ -337,7 +337,8 @@ minutes and left runs/signoff.csv unchanged::
 
 CI (``.ci/run`` in a fresh clone of d5f4f0c, which adds documents to
 e1bf78b, with an empty environment) passed 7 of 7 in 9.2 minutes while run 19
-was running.
+was running. On 8b72ffd, after the records, it passed 7 of 7 in 10.0
+minutes.
 
 Mutant draws
 ------------
