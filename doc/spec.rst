@@ -3670,9 +3670,8 @@ active entry returns to lookup only through the free state. The held ways,
 the victim choice and the replays are therefore unchanged, and no pin sees
 the mutant. Sign-off's proof of the whole slice gives no answer within its
 time limit, because it needs both facts as invariants of the tracker and the
-directory pipeline. A property check of each fact on its own unit passed, and
-failed once the fact's assumption or the clearing of the free entry was
-removed; it was run apart from the project and is not one of its checks.
+directory pipeline. The argument above is the project's only ground for it:
+no committed check proves either fact.
 
 Where the checks run
 --------------------

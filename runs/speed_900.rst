@@ -483,5 +483,3 @@ Not run or not met
 - Sign-off's DRC ran on 56 of the die's 280 windows.
 - The extra bench sf_scan_entry_tb was not run at gate level, and counts for
   coverage and mutants but not at a release.
-- The property check behind control mutant 95 of seed 3 was run apart from
-  the project and is not one of its checks.
