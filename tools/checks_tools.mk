@@ -6,7 +6,7 @@ LAYOUT_SCRIPT = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit $(1) 
 # simulation: $(1) file list, $(2) top, $(3) log, $(4) further options and plusargs
 # the kit's cell models carry timing checks that a zero-delay run must not see
 define simulate
-poppy sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS) $(4) > $(3) 2>&1
+poppy sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS) -D SF_TRACKER_ENTRIES=$(TRACKER_ENTRIES) $(4) > $(3) 2>&1
 endef
 
 # synthesis again with its inner stages, which guide the equivalence proof:
@@ -23,7 +23,7 @@ endef
 # scan_out is left out, because the RTL ties it low and the netlist drives it
 # from the chains
 define equivalence_reference
-gatesyn ref --top sf_slice -G TRACKER_ENTRIES=$(2) $(addprefix --lib ,$(3)) \
+gatesyn ref --top sf_slice -D SF_TRACKER_ENTRIES=$(2) $(addprefix --lib ,$(3)) \
     --remove-port scan_out --findings $(1).findings -o $(1) $(4) > $(1).log 2>&1
 endef
 
@@ -57,12 +57,12 @@ endef
 # scan_en at 0, so a mutant that only shift mode shows is proved equal.
 # reference: $(1) output, $(2) libraries, $(3) sources
 define mutant_reference
-gatesyn ref --top sf_slice $(addprefix --lib ,$(2)) -o $(1) $(3) > $(1).log 2>&1
+gatesyn ref --top sf_slice -D SF_TRACKER_ENTRIES=$(TRACKER_ENTRIES) $(addprefix --lib ,$(2)) -o $(1) $(3) > $(1).log 2>&1
 endef
 
 # netlist of a patched copy: $(1) RTL folder, $(2) output, $(3) libraries
 define mutant_netlist
-gatesyn --top sf_slice $(addprefix --lib ,$(3)) --threads $(CHECK_THREADS) --same-polarity -o $(2) \
+gatesyn --top sf_slice -D SF_TRACKER_ENTRIES=$(TRACKER_ENTRIES) $(addprefix --lib ,$(3)) --threads $(CHECK_THREADS) --same-polarity -o $(2) \
     $(1)/sf_pkg.sv $$(ls $(1)/*.sv | grep -v '/sf_pkg\.sv$$') > $(2).log 2>&1
 endef
 
@@ -82,25 +82,6 @@ printf '%s\n' \
     'clock: [clk_core, scan_clk]' \
     'control_rule: off' \
     'constants: {$(6)}' \
-    'threads: $(CHECK_THREADS)' \
-    'budget_wall_s: 600' \
-    'report_json: $(5).json' \
-    'log_file: $(5).log' > $(1)
-endef
-
-# proof of two netlists of the RTL, register by register, with every port and
-# both clocks free: $(1) job file, $(2) golden, $(3) candidate, $(4) libraries,
-# $(5) name of the log and report
-define release_job
-printf '%s\n' \
-    'input_paths: [$(2), $(3)]' \
-    'verilog_design1_top: sf_slice' \
-    'verilog_design2_top: sf_slice' \
-    'liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(4)))]' \
-    'registers: paired' \
-    'golden_x: free' \
-    'clock: [clk_core, scan_clk]' \
-    'control_rule: off' \
     'threads: $(CHECK_THREADS)' \
     'budget_wall_s: 600' \
     'report_json: $(5).json' \

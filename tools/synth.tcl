@@ -10,7 +10,7 @@ flow_source $platform_dir/setRC.tcl
 
 # design
 set sources [lsort [glob rtl/*.sv]]
-read_rtl -top $design -parameter TRACKER_ENTRIES=$tracker_entries {*}$sources
+read_rtl -top $design -define SF_TRACKER_ENTRIES=$tracker_entries {*}$sources
 
 # registers stay one for one with the RTL, as stored, for the equivalence check
 set_register_policy keep
