@@ -1,12 +1,11 @@
+include design.mk
 include tools/tools.mk
-include bench.mk
 
 BUILD := build/flow
 # an order's folder holds only its own layout, never a run of the flow
 ifneq ($(filter build/eco/%,$(BUILD)),)
 $(error BUILD names a change order's folder: make views VIEW_BUILD=$(BUILD) makes its views)
 endif
-TRACKER_ENTRIES ?= 24
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -376,15 +375,15 @@ build/eco/%/final.gds: build/eco/%/final.def flow/stream.py
 # checks, which run whatever the command's verdict
 # Each step is a line of its own, because make -n still runs a line that
 # holds a recursive make, and would start the whole sign-off with it.
-SIGNOFF_CONFIG := signoff/sf_slice_900.toml
-SIGNOFF_OUT := build/signoff/sf_slice_900
+SIGNOFF_CONFIG := signoff/sf_slice_48.toml
+SIGNOFF_OUT := build/signoff/sf_slice_48
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS ?=
 # own checks of the release, each run whatever the others give
 OWN_CHECKS := check_clocks check_slvt check_scan check_xprop check_budget check_top_timing compare_top_timing equiv \
-    equiv_release scan_step_periods inject_sweep inject_handshake_faults
+    scan_step_periods inject_sweep inject_handshake_faults
 
-signoff: bench final views cell_classes
+signoff: final views cell_classes
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	python3 scripts/path_summary.py $(SIGNOFF_OUT)/timing > $(BUILD)/reports/signoff_paths.rpt || echo "path summary" >> $(SIGNOFF_FAILED)

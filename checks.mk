@@ -1,9 +1,8 @@
+include design.mk
 include tools/checks_tools.mk
-include bench.mk
 
 CHECKS := build/checks
 FLOW := build/flow
-TRACKER_ENTRIES ?= 24
 PYTHON ?= python3
 
 CHECK_RTL := $(sort $(wildcard rtl/*.sv))
@@ -358,7 +357,7 @@ for output in $$outputs; do \
     fi; \
 done; \
 { echo $(1)/sf_pkg.sv; ls $(1)/*.sv | grep -v '/sf_pkg\.sv$$'; printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) tests/xprop/xprop_tb.sv; } > $(2)/files.f; \
-if ! $(call simulate,$(2)/files.f,xprop_tb,$(2)/xprop.log,-G TRACKER_ENTRIES=$(TRACKER_ENTRIES) $(addprefix -D ,$(3))) || \
+if ! $(call simulate,$(2)/files.f,xprop_tb,$(2)/xprop.log,$(addprefix -D ,$(3))) || \
     ! grep -q '^PASS x-propagation' $(2)/xprop.log; then \
     grep -E 'known from|after the' $(2)/xprop.log; \
     echo "FAIL check_xprop: a control output is unknown after reset or off its reset value, see $(2)/xprop.log"; \
@@ -398,7 +397,7 @@ fault_xprop: $(CELL_MODELS)
 
 # clock gate duty on the workload run: the share of each domain's edges at
 # which a bank's gates are open
-BENCH_SOURCES := $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_SOURCES := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
 DUTY := $(CHECKS)/duty
 
 duty: $(CELL_MODELS)
@@ -417,21 +416,20 @@ duty: $(CELL_MODELS)
 	fi; \
 	cat $(DUTY)/duty.txt
 
-# release 3.0's testbench on a copy of the RTL and the locked testbench, with
-# the two orders' test patches and then any further patch applied in order:
-# $(1) folder, $(2) further patches, $(3) plusargs
+# the testbench on a copy of the RTL and tb/, with any further patches
+# applied in order: $(1) folder, $(2) further patches, $(3) plusargs
 define release_bench
 rm -rf $(1); \
 mkdir -p $(1)/sources; \
 cp -r rtl tb $(1)/sources/; \
-for patch in $(BENCH_PATCHES) $(2); do \
+for patch in $(2); do \
     if ! patch -s -p1 --no-backup-if-mismatch -d $(1)/sources < $$patch; then \
         echo "FAIL $@: $$patch does not apply"; \
         exit 1; \
     fi; \
 done; \
 { printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS); \
-  $(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join('$(1)/sources/' + f.replace('$(BENCH_DIR)/', '') for f in d['files'] + d['bench']['files']))"; } > $(1)/files.f; \
+  $(PYTHON) -c "import json; d = json.load(open('$(DESIGN)')); print('\n'.join('$(1)/sources/' + f for f in d['files'] + d['bench']['files']))"; } > $(1)/files.f; \
 $(call simulate,$(1)/files.f,sf_slice_tb,$(1)/bench.log,$(3))
 endef
 
@@ -441,7 +439,7 @@ endef
 SWEEP := $(CHECKS)/inject_sweep
 SWEEP_ROUNDS := 96
 # the period of the design file's first clock, which sign-off's bench also takes
-DESIGN_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+DESIGN_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
 SWEEP_TEST := +test=inject_collision +seed=1 +period_ns=$(DESIGN_PERIOD)
 SWEEP_FAULTS := $(sort $(wildcard tests/cases/inject_handshake_fault_*.patch))
 
@@ -1061,79 +1059,3 @@ order_paths: order_built
 	    fi; \
 	done; \
 	cat $(ORDER_CHECKS)/paths/ss.rpt $(ORDER_CHECKS)/paths/tt.rpt $(ORDER_CHECKS)/paths/ff.rpt
-
-# release 3.0's RTL against release 2.3's: commit 6a9073b's RTL with the two
-# orders' RTL patches in order, and the current RTL, each synthesized alike,
-# proved equal register by register. Every port and both clocks are free.
-# It needs the commit in the repository's history.
-RELEASE_PREVIOUS := 6a9073b
-RELEASE_PATCHES := eco/uncorrected_mask/10-rtl.patch eco/inject_handshake/10-rtl.patch
-RELEASE_EQUIV := $(CHECKS)/equiv_release
-
-.PHONY: equiv_release fault_equiv_release
-
-# netlist of release 2.3's RTL: $(1) folder, $(2) extra patch or nothing
-define release_previous_netlist
-rm -rf $(1); \
-mkdir -p $(1)/src; \
-if ! git cat-file -e $(RELEASE_PREVIOUS)^{commit} 2>/dev/null; then \
-    echo "FAIL $@: commit $(RELEASE_PREVIOUS) is not in this repository's history"; \
-    exit 1; \
-fi; \
-git archive $(RELEASE_PREVIOUS) rtl $(RELEASE_PATCHES) | tar -x -C $(1)/src; \
-for patch in $(RELEASE_PATCHES) $(2); do \
-    if [ -f $(1)/src/$$patch ]; then patch_file=$(1)/src/$$patch; else patch_file=$$patch; fi; \
-    if ! patch -s -p1 -d $(1)/src < $$patch_file; then \
-        echo "FAIL $@: $$patch does not apply"; \
-        exit 1; \
-    fi; \
-done; \
-if ! $(call mutant_netlist,$(1)/src/rtl,$(1)/release_2.3.v,$(CHECK_LIBRARIES)); then \
-    tail -5 $(1)/release_2.3.v.log; \
-    echo "FAIL $@: no netlist of release 2.3's RTL"; \
-    exit 1; \
-fi
-endef
-
-# proof: $(1) folder holding in/release_3.0.v and in/release_2.3.v
-define release_prove
-$(call release_job,$(1)/release.yaml,in/release_3.0.v,in/release_2.3.v,$(CHECK_LIBRARIES),release); \
-cd $$(realpath $(1)) && $(PROVE) release.yaml > release.out 2>&1; \
-status=$$?; \
-tail -1 release.out; \
-exit $$status
-endef
-
-$(RELEASE_EQUIV)/in/release_3.0.v: $(CHECK_RTL)
-	@mkdir -p $(@D); \
-	if ! $(call mutant_netlist,rtl,$@,$(CHECK_LIBRARIES)); then \
-	    tail -5 $@.log; \
-	    rm -f $@; \
-	    echo "FAIL equiv_release: no netlist of the RTL"; \
-	    exit 1; \
-	fi
-
-equiv_release: $(RELEASE_EQUIV)/in/release_3.0.v
-	@( $(call release_previous_netlist,$(RELEASE_EQUIV)/previous,) ); \
-	cp $(RELEASE_EQUIV)/previous/release_2.3.v $(RELEASE_EQUIV)/in/release_2.3.v; \
-	( $(call release_prove,$(RELEASE_EQUIV)) ); \
-	status=$$?; \
-	if [ $$status -ne 0 ]; then \
-	    echo "FAIL equiv_release: the proof of release 2.3's RTL against rtl/ ended with exit $$status, see $(RELEASE_EQUIV)/release.log"; \
-	    exit 1; \
-	fi; \
-	echo "PASS equiv_release: rtl/ is proved equal to release 2.3's RTL, register by register"
-
-# the same proof on release 2.3's RTL with the pending flag's scan term removed
-fault_equiv_release: $(RELEASE_EQUIV)/in/release_3.0.v
-	@mkdir -p $(CHECKS)/faults/equiv_release/in; \
-	cp $(RELEASE_EQUIV)/in/release_3.0.v $(CHECKS)/faults/equiv_release/in/; \
-	( $(call release_previous_netlist,$(CHECKS)/faults/equiv_release/previous,tests/cases/inject_handshake_fault_scan.patch) ); \
-	cp $(CHECKS)/faults/equiv_release/previous/release_2.3.v $(CHECKS)/faults/equiv_release/in/release_2.3.v; \
-	( $(call release_prove,$(CHECKS)/faults/equiv_release) ); \
-	status=$$?; \
-	if [ $$status -ne 1 ]; then \
-	    echo "FAIL fault_equiv_release: the proof against a planted scan fault ended with exit $$status, not 1"; \
-	    exit 1; \
-	fi; \
-	echo "PASS fault_equiv_release: the proof finds the planted scan fault"

@@ -28,11 +28,14 @@
     "rtl/sf_slice.sv"
   ],
   "inc": [],
+  "defines": {
+    "SF_TRACKER_ENTRIES": "48"
+  },
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.25,
+      "target_ns": 1.25
     },
     {
       "port": "scan_clk",
@@ -60,16 +63,19 @@
   "bench": {
     "top": "sf_slice_tb",
     "files": [
-      "build/bench/tb/sf_ref_pkg.sv",
-      "build/bench/tb/sf_tb_pkg.sv",
-      "build/bench/tb/sf_tb_home_agent.sv",
-      "build/bench/tb/sf_tb_ccix_partner.sv",
-      "build/bench/tb/sf_tb_axi_master.sv",
-      "build/bench/tb/sf_tb_ras_sink.sv",
-      "build/bench/tb/sf_tb_monitor.sv",
-      "build/bench/tb/sf_slice_tb.sv"
+      "tb/sf_ref_pkg.sv",
+      "tb/sf_tb_pkg.sv",
+      "tb/sf_tb_home_agent.sv",
+      "tb/sf_tb_ccix_partner.sv",
+      "tb/sf_tb_axi_master.sv",
+      "tb/sf_tb_ras_sink.sv",
+      "tb/sf_tb_monitor.sv",
+      "tb/sf_slice_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "SF_TRACKER_ENTRIES": "48"
+    },
     "data": [
       "tests/cases"
     ],
@@ -90,10 +96,10 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/bench/tb/sf_ref_pkg.sv",
+  "model": "tb/sf_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_32x46"
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

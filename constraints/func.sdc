@@ -1,7 +1,7 @@
 # times in ps, capacitance in fF
 
 # clk_core
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period 1250 [get_ports clk_core]
 set_clock_uncertainty -setup 40 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -41,9 +41,9 @@ set_load 4 [all_outputs]
 # port budgets
 source /opt/signoff/sdc.tcl
 
-set clock_period(clk_core) 1111
-set clock_period(clk_div2) 2222
-set clock_period(clk_div4) 4444
+set clock_period(clk_core) 1250
+set clock_period(clk_div2) 2500
+set clock_period(clk_div4) 5000
 
 # the neighbours' registers are balanced to the insertion caps at the slow
 # corner, not to this block's own mean arrival, so every port also carries the

@@ -1,7 +1,8 @@
 module sf_slice
   import sf_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 24
+  // the tracker size, which each configuration's design description sets
+  parameter int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES
 ) (
   // clocks, resets and phase
   input  logic clk_core,

@@ -28,13 +28,14 @@ step() {
 
 mkdir -p build/ci
 
-step function bash -c 'make bench && signoff run signoff/sf_slice_900.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function'
+step function signoff run signoff/sf_slice_48.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+step "bench at 24 entries" signoff run signoff/sf_slice_24.toml --only design,bench -j 8 --out build/ci/bench_24
 step "scan step" make -f checks.mk scan_step_periods
 step "injection sweep" make -f checks.mk inject_sweep
 step place make place
 step floorplan make check_floorplan
 step equivalence make -f checks.mk equiv
-step early signoff run signoff/sf_slice_900.toml --early build/flow/placed.def -j 8 --out build/ci/early
+step early signoff run signoff/sf_slice_48.toml --early build/flow/placed.def -j 8 --out build/ci/early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -10,10 +10,6 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["sim/fakeregfile_32x46.v"]
-
 [power]
 mode = "func"
 

@@ -279,6 +279,22 @@ package sf_ref_pkg;
     return syndrome;
   endfunction
 
+  // CTRL
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0002;
+
+  function automatic logic [31:0] ctrl_word(bit event_enable, bit corrected_report_enable, bit uncorrected_report_mask);
+    return {29'd0, uncorrected_report_mask, corrected_report_enable, event_enable};
+  endfunction
+
+  // record kind that a lookup raises for the error that it names, 0 for none
+  // A lookup that finds a double-bit error raises no CORRECTED record, so the mask frees none.
+  function automatic logic [3:0] error_record_kind(bit uncorrectable, bit corrected_report_enable, bit uncorrected_report_mask);
+    if (uncorrectable) begin
+      return uncorrected_report_mask ? 4'd0 : RAS_UNCORRECTED;
+    end
+    return corrected_report_enable ? RAS_CORRECTED : 4'd0;
+  endfunction
+
   // RAS records
   function automatic logic [31:0] ras_record(logic [3:0] kind, int way, int set, logic [7:0] byte2, logic [7:0] byte3);
     logic [31:0] data;
@@ -302,5 +318,61 @@ package sf_ref_pkg;
     detail = {source, port[1:0], lane[0], 1'b0};
     return ras_record(RAS_PROTOCOL, 0, 0, (source == PROTOCOL_STRAY_ACK) ? {2'b00, entry[5:0]} : 8'h00, detail);
   endfunction
+
+  // ERR_INJECT arm: one arm, which a later write replaces or disarms, applied
+  // to one own directory write with the fields of the last write taken before
+  // its D3 ends, and never again
+  typedef struct {
+    longint write_edge;
+    bit arm;
+    bit double_flip;
+    int bit_index;
+    bit used;
+    int set_index;
+    longint d3_edge;
+  } inject_write_t;
+
+  class sf_inject_rule;
+    inject_write_t writes[$];
+    int uses;
+
+    // a write taken at a clk_div2 edge, or a reset, which clears the arm
+    function void write(bit arm, bit double_flip, int bit_index, longint at_edge);
+      writes.push_back('{at_edge, arm, double_flip, bit_index, 0, -1, -1});
+    endfunction
+
+    function void reset(longint at_edge);
+      if (writes.size() == 0 || writes[$].arm) begin
+        writes.push_back('{at_edge, 0, 0, 0, 0, -1, -1});
+      end
+    endfunction
+
+    // the own directory write of a lookup whose D3 ends at edge d3_edge takes
+    // the arm of the last write before that edge, unless it was used
+    function bit take(longint d3_edge, int set_index, output bit double_flip, output int bit_index);
+      double_flip = 0;
+      bit_index = 0;
+      for (int i = writes.size() - 1; i >= 0; i--) begin
+        if (writes[i].write_edge < d3_edge) begin
+          if (!writes[i].arm || writes[i].used) begin
+            return 0;
+          end
+          writes[i].used = 1;
+          writes[i].set_index = set_index;
+          writes[i].d3_edge = d3_edge;
+          double_flip = writes[i].double_flip;
+          bit_index = writes[i].bit_index;
+          uses++;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // ERR_INJECT bit 0 and STATUS bit 14 as far as the model has seen the uses
+    function bit armed();
+      return writes.size() > 0 && writes[$].arm && !writes[$].used;
+    endfunction
+  endclass
 
 endpackage

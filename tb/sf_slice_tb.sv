@@ -250,6 +250,7 @@ module sf_slice_tb;
 
   sf_tb_axi_master u_axi_master (
     .clk_core(clk_core),
+    .scan_clk(scan_clk),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -404,6 +405,16 @@ module sf_slice_tb;
     return (first > second) ? first : second;
   endfunction
 
+  // ERR_INJECT writes and resets at the pins, for the injection rule
+  always @(negedge clk_core) begin
+    if (!rst_core_n || !rst_div2_n) begin
+      board.inject_rule.reset(cycle);
+    end else if (phase_known && !div2_tick && axi_awvalid && axi_awready && axi_wvalid
+                 && axi_awaddr[11:2] == ADDR_ERR_INJECT[11:2] && axi_wstrb[0]) begin
+      board.inject_rule.write(axi_wdata[0], axi_wdata[1], int'(axi_wdata[7:2]), cycle + 1);
+    end
+  end
+
   sf_tb_monitor u_monitor (
     .clk_core(clk_core),
     .core_held(core_held),
@@ -467,6 +478,7 @@ module sf_slice_tb;
       "errors": begin
         test_errors();
         test_poison_every_set();
+        test_inject_collision();
       end
       "reset_core": test_reset_core();
       "reset_div2": test_reset_div2();
@@ -474,6 +486,7 @@ module sf_slice_tb;
       "reset_all": test_reset_all();
       "scenarios": test_scenarios();
       "registers": test_registers();
+      "inject_collision": test_inject_collision();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -675,10 +688,16 @@ module sf_slice_tb;
     axi_access(command);
   endtask
 
-  task automatic write_ctrl(bit event_enable, bit corrected_enable);
-    axi_write(ADDR_CTRL, {30'd0, corrected_enable, event_enable}, 4'hf, 2'b00);
+  task automatic write_ctrl(bit event_enable, bit corrected_enable, bit uncorrected_mask = 0);
+    axi_write(ADDR_CTRL, ctrl_word(event_enable, corrected_enable, uncorrected_mask), 4'hf, 2'b00);
     board.ctrl_event_enable = event_enable;
     board.ctrl_corrected_report_enable = corrected_enable;
+    board.ctrl_uncorrected_report_mask = uncorrected_mask;
+  endtask
+
+  task automatic check_ctrl();
+    logic [31:0] value;
+    axi_read(ADDR_CTRL, board.ctrl_value(), '1, 2'b00, value);
   endtask
 
   // counters and status against the model, with the slice idle
@@ -702,13 +721,13 @@ module sf_slice_tb;
     status = '0;
     status[0] = 1;
     status[2] = board.poison_any();
-    status[14] = board.inject_armed;
+    status[14] = board.inject_rule.armed();
     axi_read(ADDR_STATUS, status, 32'h0000_7f07, 2'b00, value);
     for (int w = 0; w < 8; w++) begin
       axi_read(12'(ADDR_POISON_BASE + 4 * w), board.poison_word(w), '1, 2'b00, value);
     end
     axi_read(ADDR_CREDIT_LIMIT, board.credit_limit, '1, 2'b00, value);
-    axi_read(ADDR_CTRL, {30'd0, board.ctrl_corrected_report_enable, board.ctrl_event_enable}, 32'h3, 2'b00, value);
+    axi_read(ADDR_CTRL, board.ctrl_value(), '1, 2'b00, value);
     note($sformatf("%s: registers checked, %0d lookups, %0d replays", where, board.model_lookups, replays));
     board.expected_records.delete();
   endtask
@@ -1690,7 +1709,7 @@ module sf_slice_tb;
   // entry. Eight hits hold the ways of the set and wait for their grants, the replayed miss and
   // fillers hold every other entry but one, and a miss elsewhere takes that one as its victim
   // entry. The first hit's grant then retires the only entry that frees.
-  localparam int TRACKER_ENTRIES = 24;
+  localparam int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES;
   localparam int LAST_SET = 252;
   localparam int LAST_VICTIM_SET = 253;
   localparam int LAST_FILLER_SETS[13] = '{115, 116, 117, 118, 119, 140, 141, 157, 158, 159, 167, 168, 169};
@@ -2395,16 +2414,13 @@ module sf_slice_tb;
   // error injection, poison and its clearing
   task automatic inject(int bit_index, bit double_flip);
     axi_write(ADDR_ERR_INJECT, {24'd0, 6'(bit_index), double_flip, 1'b1}, 4'hf, 2'b00);
-    board.inject_armed = 1;
-    board.inject_double = double_flip;
-    board.inject_bit = bit_index;
-    board.inject_arm_cycle = cycle;
   endtask
 
   task automatic test_errors();
     logic [31:0] value;
     int set;
     start_up();
+    check_ctrl();
     write_ctrl(1, 1);
 
     // a single flip at every codeword bit of every way, corrected and reported
@@ -2543,6 +2559,181 @@ module sf_slice_tb;
     send(OP_READ_SHARED, 2, pool_line(set, 4));
     drain("second clear");
     check_registers("errors");
+    uncorrected_mask_errors();
+  endtask
+
+  task automatic clear_set(int set);
+    board.flush_set(set);
+    axi_write(ADDR_POISON_CLEAR, 32'(set), 4'hf, 2'b00);
+    board.clear_poison(set);
+  endtask
+
+  // two flips written into way 0 of an empty set, found by the next lookup of the set
+  task automatic write_double_error(int set, int position);
+    inject(position, 1);
+    send(OP_READ_SHARED, 2, pool_line(set, 0));
+    wait_idle("double error write", 2000);
+  endtask
+
+  task automatic wait_accepted(longint count, string where);
+    int waited;
+    waited = 0;
+    while (board.requests_accepted < count) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: the request was not accepted", where));
+        return;
+      end
+    end
+  endtask
+
+  task automatic uncorrected_mask_errors();
+    logic [31:0] value;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    longint masked_before;
+    longint received_before;
+    int set;
+
+    // CORRECTED records follow corrected_report_enable with the mask set and clear
+    for (int round = 0; round < 4; round++) begin
+      set = 170 + round;
+      write_ctrl(1, round < 2, round % 2);
+      check_ctrl();
+      fill_set_serial(set, 2, round);
+      for (int k = 0; k < 4; k++) begin
+        inject(int'($urandom_range(63)), 0);
+        send((k % 2 == 0) ? OP_READ_SHARED : OP_EVICT, 9, pool_line(set, 0));
+        wait_idle("single error write", 2000);
+        send(OP_READ_ONCE, 14, pool_line(set, 1));
+        wait_idle("single error read", 2000);
+      end
+    end
+    check_registers("single errors and the mask");
+
+    // a double-bit error with the mask set poisons the set and counts, but no record leaves
+    // and none is counted as dropped
+    write_ctrl(1, 1, 1);
+    set = 174;
+    write_double_error(set, 11);
+    wait_records("masked double error");
+    axi_read_raw(ADDR_RAS_DROPPED, dropped_before);
+    masked_before = board.records_masked;
+    received_before = board.records_received;
+    send(OP_READ_ONCE, 3, pool_line(set, 1));
+    wait_idle("masked double error", 2000);
+    send(OP_READ_UNIQUE, 5, pool_line(set, 2));
+    wait_idle("masked double error", 2000);
+    wait_cycles(60);
+    if (board.records_masked != masked_before + 1) begin
+      fail("the double-bit error under the mask was not found by the model");
+    end
+    if (board.records_received != received_before) begin
+      fail($sformatf("%0d RAS records left while the only error found was masked", board.records_received - received_before));
+    end
+    axi_read(ADDR_RAS_DROPPED, dropped_before, '1, 2'b00, value);
+    check_registers("masked double error");
+    clear_set(set);
+
+    // a release 2.0 handler that stops CORRECTED records writes the whole word 0x00000001,
+    // which clears the mask, so a double-bit error is reported as before
+    axi_write(ADDR_CTRL, 32'h0000_0001, 4'hf, 2'b00);
+    board.ctrl_event_enable = 1;
+    board.ctrl_corrected_report_enable = 0;
+    board.ctrl_uncorrected_report_mask = 0;
+    check_ctrl();
+    set = 175;
+    write_double_error(set, 50);
+    masked_before = board.records_masked;
+    send(OP_READ_ONCE, 3, pool_line(set, 1));
+    wait_idle("double error after a release 2.0 write", 2000);
+    if (board.records_masked != masked_before) begin
+      fail("the model masked an UNCORRECTED record after CTRL was written with bit 2 clear");
+    end
+    check_registers("double error after a release 2.0 write");
+    clear_set(set);
+
+    // A masked record takes no place in the priority: a stray acknowledgement is raised in
+    // the same cycle as the lookup's record at one of the offsets. Unmasked, the UNCORRECTED
+    // record drops the PROTOCOL record there.
+    for (int masked = 0; masked < 2; masked++) begin
+      write_ctrl(1, 1, masked);
+      wait_records("record priority");
+      axi_read_raw(ADDR_RAS_DROPPED, dropped_before);
+      for (int offset = 2; offset <= 8; offset++) begin
+        longint accepted;
+        set = 176 + offset;
+        write_double_error(set, 20 + offset);
+        accepted = board.requests_accepted;
+        send(OP_READ_ONCE, 3, pool_line(set, 1));
+        wait_accepted(accepted + 1, "record priority");
+
+        // pushed after edge E, sampled at edge E + 1
+        wait_cycles(int'(board.accept_log[accepted] + offset - 2 - cycle));
+        @(posedge clk_core);
+        stray_acks.push_back((masked ? 0 : STRAY_DROPPED) | offset);
+        wait_idle("record priority", 2000);
+        clear_set(set);
+      end
+      wait_records("record priority");
+      axi_read_raw(ADDR_RAS_DROPPED, dropped_after);
+      if (masked && dropped_after != dropped_before) begin
+        fail($sformatf("RAS_DROPPED rose by %0d when stray acknowledgements met masked UNCORRECTED records", dropped_after - dropped_before));
+      end
+      if (!masked && dropped_after == dropped_before) begin
+        fail("no stray acknowledgement was raised in the cycle of an UNCORRECTED record");
+      end
+      check_registers("record priority");
+    end
+
+    // A record raised while the clk_div4 domain is in reset is dropped and counted, unless
+    // it is masked.
+    for (int masked = 0; masked < 2; masked++) begin
+      write_ctrl(1, 1, masked);
+      set = 190 + masked;
+      write_double_error(set, 5 + masked);
+      wait_records("double error in a RAS reset");
+      axi_read_raw(ADDR_RAS_DROPPED, dropped_before);
+      rst_div4_n = 0;
+      wait_cycles(DIV4_RESET_MIN);
+      send(OP_READ_ONCE, 3, pool_line(set, 1));
+      wait_idle("double error in a RAS reset", 2000);
+      rst_div4_n = 1;
+      wait_cycles(40);
+      axi_read(ADDR_RAS_DROPPED, dropped_before + (masked ? 0 : 1), '1, 2'b00, value);
+      check_registers("double error in a RAS reset");
+      clear_set(set);
+    end
+
+    // nor while the core queue is full: twelve stray acknowledgements fill both queues, and
+    // the one after the masked error is dropped
+    write_ctrl(1, 1, 1);
+    set = 192;
+    write_double_error(set, 60);
+    wait_records("masked double error with full queues");
+    axi_read_raw(ADDR_RAS_DROPPED, dropped_before);
+    ras_ready_percent = 0;
+    wait_cycles(8);
+    for (int k = 0; k < 12; k++) begin
+      @(posedge clk_core);
+      stray_acks.push_back(16 + k);
+      wait_cycles(8);
+    end
+    send(OP_READ_ONCE, 3, pool_line(set, 1));
+    wait_idle("masked double error with full queues", 2000);
+    @(posedge clk_core);
+    stray_acks.push_back(STRAY_DROPPED | 28);
+    wait_cycles(8);
+    ras_ready_percent = 100;
+    wait_records("masked double error with full queues");
+    axi_read(ADDR_RAS_DROPPED, dropped_before + 1, '1, 2'b00, value);
+    check_registers("masked double error with full queues");
+    clear_set(set);
+
+    write_ctrl(1, 1);
+    drain("report mask");
+    check_registers("report mask");
   endtask
 
   // resets
@@ -2554,6 +2745,14 @@ module sf_slice_tb;
 
   function automatic void queue_first_accesses();
     sf_axi_command command;
+    command = new();
+    command.write = 0;
+    command.address = ADDR_CTRL;
+    command.expected = board.ctrl_value();
+    command.compare_mask = '1;
+    command.expected_response = 2'b00;
+    command.check = 1;
+    axi_queue.push_back(command);
     command = new();
     command.write = 0;
     command.address = ADDR_ID;
@@ -2570,8 +2769,7 @@ module sf_slice_tb;
     fatal_cycle = cycle;
     board.at(cycle + 1);
     board.expect_record(ras_record(RAS_LINK_FATAL, 0, 0, 8'h00, 8'h00));
-    board.ctrl_event_enable = 0;
-    board.ctrl_corrected_report_enable = 1;
+    board.ctrl_reset();
     board.credit_limit = CREDIT_LIMIT_RESET;
   endfunction
 
@@ -2620,7 +2818,7 @@ module sf_slice_tb;
       end
     end
     for (int offset = 0; offset < 4; offset++) begin
-      write_ctrl(1, 1);
+      write_ctrl(1, 1, 1);
       reset_in_traffic(1, 0, 0, CORE_RESET_MIN, offset, lines);
       // a request waits from the first cycle after the release
       accepted_before = board.requests_accepted;
@@ -2638,8 +2836,7 @@ module sf_slice_tb;
 
   task automatic write_ctrl_after_reset();
     // the CTRL write lands during the sweep, so the end of the sweep is reported
-    board.ctrl_event_enable = 0;
-    board.ctrl_corrected_report_enable = 1;
+    board.ctrl_reset();
     write_ctrl(1, 1);
     board.at(cycle);
     board.expect_record(ras_record(RAS_INIT_DONE, 0, 0, 8'h00, 8'h00));
@@ -2656,6 +2853,9 @@ module sf_slice_tb;
     for (int offset = 0; offset < 2; offset++) begin
       round_trip_min = 30;
       round_trip_max = 60;
+      // the mask is set, and reads 0 from the first access after the reset
+      write_ctrl(0, 1, 1);
+      check_ctrl();
       reset_in_traffic(0, 1, 0, DIV2_RESET_MIN + offset, offset, lines);
       wait_cycles(40);
       queue_stray_response(1 + offset, 2, 5 + offset, RSP_INVALID);
@@ -2695,6 +2895,8 @@ module sf_slice_tb;
       if (low_cycles < 20) begin
         fail("the tracker did not fill with completions held");
       end
+      write_ctrl(1, 0, 1);
+      check_ctrl();
       expect_link_fatal();
       set_resets(1, 0, 1);
       wait_cycles(DIV2_RESET_MIN);
@@ -2765,7 +2967,8 @@ module sf_slice_tb;
       end
     end
     for (int offset = 0; offset < 4; offset++) begin
-      // minimum length in mid-traffic
+      // minimum length in mid-traffic, with the mask kept
+      write_ctrl(0, 1, offset % 2);
       reset_in_traffic(0, 0, 1, DIV4_RESET_MIN, offset, lines);
       drain($sformatf("RAS reset %0d", offset));
 
@@ -2846,6 +3049,7 @@ module sf_slice_tb;
       end
     end
     for (int offset = 0; offset < 4; offset++) begin
+      write_ctrl(0, 1, 1);
       reset_in_traffic(1, 1, 1, CORE_RESET_MIN, offset, lines);
       accepted_before = board.requests_accepted;
       send(OP_READ_UNIQUE, offset, lines[offset]);
@@ -2945,6 +3149,248 @@ module sf_slice_tb;
     request_queue.push_back(board.build(request_opcode(data), request_agent(data), line));
   endtask
 
+  // ERR_INJECT writes around the use of the previous arm
+  // The second write leads or trails the request by 2 * offset + phase clk_core
+  // cycles, so at every offset the request's D3 ends in each clk_core cycle of
+  // a clk_div2 period.
+  localparam int FIRST_BIT = 10;
+  localparam int SECOND_BIT = 20;
+
+  task automatic test_inject_collision();
+    string broken;
+    int broken_count;
+    int phases_seen[int];
+    start_up();
+    write_ctrl(1, 1);
+
+    // write data with its address, so the second write's edge follows the
+    // offset, and every round is run even when several are broken
+    u_axi_master.data_delay_max = 0;
+    error_limit = 400;
+    broken = "";
+    broken_count = 0;
+    for (int offset = -16; offset < 16; offset++) begin
+      phases_seen[offset] = 0;
+      for (int round = 0; round < 3; round++) begin
+        string problem;
+        int phase;
+        int kind;
+        int d3_phase;
+        phase = (round < 2) ? round : (offset & 1);
+        kind = (round < 2) ? (offset & 1) : 2;
+        inject_collision_round(offset, phase, kind, 6 * (offset + 16) + 2 * round, problem, d3_phase);
+        if (round < 2) begin
+          phases_seen[offset] |= 1 << d3_phase;
+        end
+        if (problem != "") begin
+          broken = {broken, $sformatf(" %0d/%0d/%s", offset, phase, kind_name(kind))};
+          broken_count++;
+          fail($sformatf("inject_collision offset %0d phase %0d %s: %s", offset, phase, kind_name(kind), problem));
+
+          // a reset brings the model's counters and sets back in step with the slice
+          start_up();
+          write_ctrl(1, 1);
+        end
+      end
+      if (phases_seen[offset] != 3) begin
+        fail($sformatf("inject_collision offset %0d: the request's D3 did not end in both clk_core cycles of a clk_div2 period", offset));
+      end
+    end
+    if (broken_count == 0) begin
+      $display("INJECT summary: no round of 32 offsets broken, each with a single or double flip in both phases and a disarming write");
+    end else begin
+      $display("INJECT summary: %0d rounds broken (offset/phase/kind):%s", broken_count, broken);
+    end
+    inject_scan_forcing();
+    u_axi_master.data_delay_max = 1;
+    error_limit = ERROR_LIMIT;
+  endtask
+
+  // ERR_INJECT bit 0 reads the arm alone while scan_mode is high
+  // scan_mode rises in the clk_div2 cycle in which only the pending flag holds
+  // the second arm, after a use seen two edges after the second write. It
+  // rises at a falling edge of scan_clk, where clk_core falls too, and every
+  // clock then runs from scan_clk, so the run ends here.
+  task automatic inject_scan_forcing();
+    int set;
+    longint start;
+    longint write_edge;
+    longint d3_edge;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    int scan_edges;
+
+    set = 192;
+    fill_set_serial(set, 2, 0);
+    axi_write(ADDR_ERR_INJECT, {24'd0, 6'(FIRST_BIT), 1'b0, 1'b1}, 4'hf, 2'b00);
+
+    // request one clk_div2 cycle ahead of the second write, as at offset -1
+    // phase 0, with the second falling edge of scan_clk 9 or 10 edges later;
+    // the write response is taken at once, so no transfer is open at that edge
+    u_axi_master.ready_percent = 100;
+    @(negedge scan_clk);
+    // the wait follows the two periods: two scan_clk periods (10 ns each) are
+    // 16 clk_core edges at 1.25 ns and 18 at 1.111 ns, and start comes all but
+    // 10 of them after this fall
+    scan_edges = $rtoi(2.0 * 10.0 / period_ns + 0.5);
+    start = cycle + scan_edges - 10;
+    while (cycle < start || div2_tick) begin
+      @(negedge clk_core);
+    end
+    start = cycle;
+    fork
+      begin
+        @(posedge clk_core);
+        send(OP_READ_SHARED, 5, pool_line(set, 0));
+      end
+      begin
+        wait_cycles(2);
+        @(posedge clk_core);
+        axi_write(ADDR_ERR_INJECT, {24'd0, 6'(SECOND_BIT), 1'b0, 1'b1}, 4'hf, 2'b00);
+      end
+      begin
+        repeat (2) begin
+          @(negedge scan_clk);
+        end
+        write_edge = board.inject_rule.writes[$].write_edge;
+        d3_edge = board.accept_of_line[pool_line(set, 0)] + INJECT_D3_AFTER_ACCEPT;
+        if (write_edge - d3_edge > 1 || write_edge < d3_edge || cycle - write_edge < 2 || cycle - write_edge > 3) begin
+          fail($sformatf("inject scan forcing: D3 at +%0d and the second write at +%0d, scan_mode due at +%0d, so the flag may not be set",
+                         d3_edge - start, write_edge - start, cycle - start));
+        end else begin
+          $display("INJECT scan: scan_mode rises %0d edges after the second write", cycle - write_edge);
+          phase_locked = 0;
+          scan_entered = 1;
+          scan_mode = 1;
+          u_axi_master.scan_clock_read(ADDR_ERR_INJECT, value, response, answered);
+          if (!answered) begin
+            fail("an ERR_INJECT read while scan_mode is high was not answered");
+          end else if (value !== {24'd0, 6'(SECOND_BIT), 2'b00} || response !== 2'b00) begin
+            fail($sformatf("ERR_INJECT read %h with response %0d while scan_mode is high, expected %h", value, response, {24'd0, 6'(SECOND_BIT), 2'b00}));
+          end
+        end
+      end
+    join
+  endtask
+
+  function automatic string kind_name(int kind);
+    return (kind == 0) ? "single" : ((kind == 1) ? "double" : "disarm");
+  endfunction
+
+  // kind 0 two single flips, 1 two double flips, 2 a single flip and a disarming write
+  // The sets of a round are first_set and the next, fresh in every round.
+  task automatic inject_collision_round(int offset, int phase, int kind, int first_set, output string problem, output int d3_phase);
+    int sets[2];
+    int first_write;
+    int errors_before;
+    longint start;
+    longint requested;
+    longint answered;
+    logic [31:0] after_response;
+    logic [31:0] after_use;
+    bit double_flip;
+    bit second_arm;
+    bit armed_with_response;
+    sf_axi_command with_response;
+    inject_write_t first;
+    inject_write_t second;
+
+    sets[0] = first_set;
+    sets[1] = first_set + 1;
+    double_flip = kind == 1;
+    second_arm = kind != 2;
+    for (int i = 0; i < 2; i++) begin
+      fill_set_serial(sets[i], 2, 0);
+    end
+    errors_before = errors;
+
+    // first arm
+    axi_write(ADDR_ERR_INJECT, {24'd0, 6'(FIRST_BIT), double_flip, 1'b1}, 4'hf, 2'b00);
+    first_write = board.inject_rule.writes.size() - 1;
+
+    // request that writes the directory, against the second write
+    @(negedge clk_core);
+    while (div2_tick) begin
+      @(negedge clk_core);
+    end
+    start = cycle;
+    fork
+      begin
+        // queued at a rising edge, so the home agent drives it at the next falling one
+        wait_cycles(2 * ((offset > 0) ? offset : 0) + phase);
+        @(posedge clk_core);
+        send(OP_READ_SHARED, 5, pool_line(sets[0], 0));
+        requested = cycle - start;
+      end
+      begin
+        wait_cycles(2 * ((offset < 0) ? -offset : 0));
+        @(posedge clk_core);
+        with_response = new();
+        with_response.write = 0;
+        with_response.address = (phase == 0) ? ADDR_ERR_INJECT : ADDR_STATUS;
+        u_axi_master.start_side_read(with_response);
+        axi_write(ADDR_ERR_INJECT, {24'd0, 6'(SECOND_BIT), double_flip, second_arm}, 4'hf, 2'b00);
+        answered = cycle - start;
+        while (!with_response.done) begin
+          @(negedge clk_core);
+        end
+        axi_read_raw(ADDR_ERR_INJECT, after_response);
+      end
+    join
+    wait_idle("inject collision write", 2000);
+
+    // a later directory write for an arm that is still waiting
+    send(OP_READ_SHARED, 5, pool_line(sets[1], 0));
+    wait_idle("inject collision second write", 2000);
+    axi_read_raw(ADDR_ERR_INJECT, after_use);
+
+    // lookups that find the flips, and a second that finds the poison
+    for (int look = 0; look < 2; look++) begin
+      for (int i = 0; i < 2; i++) begin
+        send(OP_READ_ONCE, 14, pool_line(sets[i], 1));
+      end
+      wait_idle("inject collision read", 2000);
+    end
+    check_registers("inject collision");
+    for (int i = 0; i < 2; i++) begin
+      if (board.sets[sets[i]].poisoned) begin
+        board.flush_set(sets[i]);
+        axi_write(ADDR_POISON_CLEAR, 32'(sets[i]), 4'hf, 2'b00);
+        board.clear_poison(sets[i]);
+      end
+    end
+    wait_records("inject collision");
+
+    // the model's view of both writes
+    first = board.inject_rule.writes[first_write];
+    second = board.inject_rule.writes[first_write + 1];
+    armed_with_response = (with_response.address == ADDR_STATUS) ? with_response.result[14] : with_response.result[0];
+    d3_phase = int'((board.accept_of_line[pool_line(sets[0], 0)] + INJECT_D3_AFTER_ACCEPT - release_edge) % 2);
+    problem = "";
+    if (board.inject_rule.writes.size() != first_write + 2 || first.write_edge >= second.write_edge) begin
+      problem = "the bench did not see both ERR_INJECT writes at the pins";
+    end else if (after_response[7:1] != {6'(SECOND_BIT), double_flip}) begin
+      problem = $sformatf("ERR_INJECT read %h after the second write's response", after_response);
+    end else if (second.set_index != sets[0] && after_response[0] != second_arm) begin
+      problem = $sformatf("ERR_INJECT read %h after the second write's response, second arm %s", after_response,
+                          (second.set_index == sets[0]) ? "used by the request" : "not used by then");
+    end else if (second.set_index != sets[0] && armed_with_response != second_arm) begin
+      problem = $sformatf("%s read %h with the second write's response, second arm not used by then",
+                          (with_response.address == ADDR_STATUS) ? "STATUS" : "ERR_INJECT", with_response.result);
+    end else if (after_use[0]) begin
+      problem = $sformatf("ERR_INJECT read %h after both directory writes", after_use);
+    end else if (errors != errors_before) begin
+      problem = "the slice's records, poison or completions differ from the injection rule";
+    end
+
+    $display("INJECT offset %0d phase %0d: %s, request at +%0d, D3 ends at +%0d (phase %0d), second write at +%0d answered at +%0d, ERR_INJECT then %h, bit %0d to set %0d, bit %0d to set %0d, %s",
+             offset, phase, kind_name(kind), requested,
+             board.accept_of_line[pool_line(sets[0], 0)] + INJECT_D3_AFTER_ACCEPT - start, d3_phase,
+             second.write_edge - start, answered, after_response, FIRST_BIT, first.set_index, SECOND_BIT, second.set_index,
+             (problem == "") ? "kept" : {"BROKEN: ", problem});
+  endtask
+
   // every register
   task automatic test_registers();
     logic [31:0] value;
@@ -2973,9 +3419,27 @@ module sf_slice_tb;
     axi_write(ADDR_CTRL, 32'h0000_0002, 4'h0, 2'b00);
     axi_read(ADDR_CTRL, 32'h1, 32'h3, 2'b00, value);
     axi_write(ADDR_CTRL, 32'h0000_0002, 4'h1, 2'b00);
-    board.ctrl_event_enable = 0;
-    board.ctrl_corrected_report_enable = 1;
+    board.ctrl_reset();
     axi_read(ADDR_CTRL, 32'h2, 32'h3, 2'b00, value);
+
+    // uncorrected_report_mask takes a write only with byte 0 strobed
+    axi_write(ADDR_CTRL, 32'hffff_ff04, 4'he, 2'b00);
+    check_ctrl();
+    axi_write(ADDR_CTRL, 32'h0000_0006, 4'h1, 2'b00);
+    board.ctrl_uncorrected_report_mask = 1;
+    check_ctrl();
+    axi_write(ADDR_CTRL, 32'h0000_00f8, 4'he, 2'b00);
+    check_ctrl();
+    axi_write(ADDR_CTRL, 32'hffff_fffd, 4'h1, 2'b00);
+    board.ctrl_event_enable = 1;
+    board.ctrl_corrected_report_enable = 0;
+    check_ctrl();
+    axi_write(ADDR_CTRL, 32'h0000_00fb, 4'h1, 2'b00);
+    board.ctrl_corrected_report_enable = 1;
+    board.ctrl_uncorrected_report_mask = 0;
+    check_ctrl();
+    write_ctrl(0, 1);
+    check_ctrl();
     axi_write(ADDR_CREDIT_LIMIT, 32'h1234_5678, 4'h5, 2'b00);
     axi_read(ADDR_CREDIT_LIMIT, 32'h8834_8878, '1, 2'b00, value);
     axi_write(ADDR_CREDIT_LIMIT, 32'h7766_5544, 4'ha, 2'b00);
@@ -3031,6 +3495,29 @@ module sf_slice_tb;
     send(OP_READ_ONCE, 4, pool_line(250, 1));
     drain("injection found");
     check_registers("registers");
+    scan_mode_ctrl();
+  endtask
+
+  // CTRL bit 2 reads 0 while scan_mode is high, since its flop is on no chain
+  // Every clock then runs from scan_clk, so the run ends here. scan_mode rises at a
+  // falling edge of scan_clk, where clk_core falls too, so the clock multiplexers
+  // switch between two low inputs.
+  task automatic scan_mode_ctrl();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit answered;
+    write_ctrl(1, 0, 1);
+    check_ctrl();
+    wait_cycles(16);
+    phase_locked = 0;
+    @(negedge scan_clk);
+    scan_mode = 1;
+    u_axi_master.scan_clock_read(ADDR_CTRL, value, response, answered);
+    if (!answered) begin
+      fail("a CTRL read while scan_mode is high was not answered");
+    end else if (value !== 32'h0000_0001 || response !== 2'b00) begin
+      fail($sformatf("CTRL read %h with response %0d while scan_mode is high, expected %h", value, response, 32'h0000_0001));
+    end
   endtask
 
 endmodule

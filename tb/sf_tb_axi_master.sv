@@ -3,6 +3,7 @@ module sf_tb_axi_master
   import sf_tb_pkg::*;
 (
   input  logic clk_core,
+  input  logic scan_clk,
   output logic axi_awvalid,
   input  logic axi_awready,
   output logic [11:0] axi_awaddr,
@@ -32,12 +33,17 @@ module sf_tb_axi_master
   logic [31:0] read_seen;
   logic [1:0] response_seen;
   int ready_percent = 70;
+  int data_delay_max = 1;
   int running;
   int read_idle_ticks;
   logic axi_awvalid_seen;
   logic axi_wvalid_seen;
   logic axi_awvalid_next;
   logic axi_wvalid_next;
+  bit scan_driving;
+  sf_axi_command side_read;
+  bit side_started;
+  bit side_address_done;
 
   initial begin
     axi_awvalid = 0;
@@ -54,7 +60,7 @@ module sf_tb_axi_master
   end
 
   always @(negedge clk_core) begin
-    if (!axi_enabled || div2_tick) begin
+    if (!scan_driving && (!axi_enabled || div2_tick)) begin
       if (!axi_enabled) begin
         // a transfer in progress is lost with the clk_div2 domain
         if (command != null) begin
@@ -99,6 +105,9 @@ module sf_tb_axi_master
       write_open = command.write && address_done && data_done;
       read_open = !command.write && address_done;
     end
+    if (side_read != null && side_address_done) begin
+      read_open = 1;
+    end
     if (axi_arready && read_open) begin
       fail("axi_arready high while a read is in progress");
     end
@@ -125,12 +134,12 @@ module sf_tb_axi_master
 
   task automatic run_command();
     bit ready;
-    if (command == null && axi_queue.size() > 0) begin
+    if (command == null && axi_queue.size() > 0 && !(side_read != null && side_started)) begin
       command = axi_queue.pop_front();
       address_done = 0;
       data_done = 0;
       response_waiting = 0;
-      data_delay = command.write ? random_range(0, 1) : 0;
+      data_delay = command.write ? random_range(0, data_delay_max) : 0;
     end
     ready = chance(ready_percent);
     axi_awvalid_next = 0;
@@ -146,6 +155,9 @@ module sf_tb_axi_master
     axi_arprot <= 3'($urandom());
     axi_bready <= ready;
     axi_rready <= ready;
+    if (side_read != null) begin
+      run_side_read();
+    end
     if (command == null) begin
       return;
     end
@@ -202,6 +214,34 @@ module sf_tb_axi_master
     end
   endtask
 
+  // a read whose address goes out with the next write response, while that
+  // write command is still open
+  task automatic start_side_read(sf_axi_command read);
+    side_read = read;
+    side_started = 0;
+    side_address_done = 0;
+  endtask
+
+  task automatic run_side_read();
+    axi_rready <= 1;
+    if (side_address_done) begin
+      if (axi_rvalid) begin
+        side_read.response = axi_rresp;
+        side_read.result = axi_rdata;
+        side_read.done = 1;
+        side_read.done_cycle = cycle + 2;
+        side_read = null;
+      end
+    end else if (side_started || axi_bvalid) begin
+      side_started = 1;
+      axi_arvalid <= 1;
+      axi_araddr <= side_read.address;
+      if (axi_arready) begin
+        side_address_done = 1;
+      end
+    end
+  endtask
+
   task automatic finish(logic [1:0] response, logic [31:0] data);
     if ($isunknown({response, command.write ? 32'h0 : data})) begin
       fail($sformatf("AXI %s of 0x%03h returned unknown bits: response %b data %h", command.write ? "write" : "read", command.address, response, data));
@@ -220,6 +260,49 @@ module sf_tb_axi_master
     end
     command = null;
     response_waiting = 0;
+  endtask
+
+  // A read clocked by scan_clk while scan_mode is high, which ends the run. Inputs
+  // change and outputs are sampled at its falling edges, half a period from the
+  // rising edges that the slice takes.
+  task automatic scan_clock_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response, output bit answered);
+    bit ready;
+    int waited;
+    scan_driving = 1;
+    answered = 0;
+    @(negedge scan_clk);
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+    axi_arvalid = 1;
+    axi_araddr = address;
+    axi_rready = 1;
+
+    // address taken at the rising edge after a falling edge that saw arready
+    waited = 0;
+    do begin
+      ready = axi_arready;
+      @(negedge scan_clk);
+      waited++;
+    end while (!ready && waited < 20);
+    axi_arvalid = 0;
+    if (!ready) begin
+      return;
+    end
+
+    waited = 0;
+    while (!axi_rvalid && waited < 20) begin
+      @(negedge scan_clk);
+      waited++;
+    end
+    if (!axi_rvalid) begin
+      return;
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+    answered = 1;
+    @(negedge scan_clk);
+    axi_rready = 0;
   endtask
 
 endmodule

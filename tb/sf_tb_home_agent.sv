@@ -69,6 +69,10 @@ module sf_tb_home_agent
 
   task automatic take_completion();
     bit ready;
+    if (scan_entered) begin
+      ha_cpl_ready <= 1'b0;
+      return;
+    end
     if (completion_waiting) begin
       if (!ha_cpl_valid || ha_cpl_data !== completion_data) begin
         fail($sformatf("ha_cpl_valid or ha_cpl_data changed before the handshake (%h to %h)", completion_data, ha_cpl_data));

@@ -6,7 +6,10 @@ package sf_tb_pkg;
   // a lookup enters I1 no earlier than edge 1 after acceptance and ends D3 at least 4 edges before its completion
   localparam longint LOOKUP_AFTER_ACCEPT = 1;
   localparam longint COMPLETION_AFTER_LOOKUP = 4;
+  // an unstalled lookup's D3 ends 4 edges after its acceptance edge
+  localparam longint INJECT_D3_AFTER_ACCEPT = 4;
   localparam int ERROR_LIMIT = 20;
+  int error_limit = ERROR_LIMIT;
 
   // bench time and state, written by the top
   longint cycle;
@@ -35,6 +38,10 @@ package sf_tb_pkg;
   bit response_hold[AGENTS];
   bit grant_hold[AGENTS];
   int ras_ready_percent = 100;
+
+  // set once scan_mode rises at the end of a run, when the home agent stops
+  // taking completions, since the slice then runs from scan_clk
+  bit scan_entered;
 
   // divided clock edges as the bench derives them from the reset release
   bit phase_locked;
@@ -78,7 +85,7 @@ package sf_tb_pkg;
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", errors);
       $error("sf_slice_tb failed");
       $finish;
@@ -290,11 +297,10 @@ package sf_tb_pkg;
     // control registers held by the model
     bit ctrl_event_enable;
     bit ctrl_corrected_report_enable = 1;
+    bit ctrl_uncorrected_report_mask;
     logic [31:0] credit_limit = CREDIT_LIMIT_RESET;
-    bit inject_armed;
-    bit inject_double;
-    int inject_bit;
-    longint inject_arm_cycle;
+    sf_inject_rule inject_rule;
+    longint accept_of_line[logic [45:0]];
 
     // RAS records
     sf_record expected_records[$];
@@ -302,6 +308,7 @@ package sf_tb_pkg;
     longint records_raised;
     longint records_received;
     longint records_lost;
+    longint records_masked;
 
     // acceptance times, for the throughput figures
     longint accept_log[$];
@@ -323,6 +330,7 @@ package sf_tb_pkg;
         entry_kind[e] = 0;
       end
       next_tag = 1;
+      inject_rule = new();
     endfunction
 
     // pin cycle of the event that the next call reports
@@ -354,15 +362,37 @@ package sf_tb_pkg;
       victims_seen = 0;
       model_corrected = 0;
       model_uncorrected = 0;
-      ctrl_event_enable = 0;
-      ctrl_corrected_report_enable = 1;
+      ctrl_reset();
       credit_limit = CREDIT_LIMIT_RESET;
-      inject_armed = 0;
+      inject_rule.reset(stamp);
       expected_records.delete();
       early_records.delete();
       records_raised = 0;
       records_received = 0;
       records_lost = 0;
+      records_masked = 0;
+    endfunction
+
+    // CTRL as reset leaves it
+    function void ctrl_reset();
+      ctrl_event_enable = 0;
+      ctrl_corrected_report_enable = 1;
+      ctrl_uncorrected_report_mask = 0;
+    endfunction
+
+    function logic [31:0] ctrl_value();
+      return ctrl_word(ctrl_event_enable, ctrl_corrected_report_enable, ctrl_uncorrected_report_mask);
+    endfunction
+
+    // the record of an error that a lookup names, unless CTRL stops it
+    function void expect_error_record(bit uncorrectable, int way, int set_index, logic [7:0] syndrome);
+      logic [3:0] kind;
+      kind = error_record_kind(uncorrectable, ctrl_corrected_report_enable, ctrl_uncorrected_report_mask);
+      if (kind != 0) begin
+        expect_record(ras_record(kind, way, set_index, syndrome, 8'h00));
+      end else if (uncorrectable) begin
+        records_masked++;
+      end
     endfunction
 
     // requests from the home agent
@@ -419,6 +449,7 @@ package sf_tb_pkg;
       sets[request.set].pending.push_back(request);
       accepted_list.push_back(request);
       accept_log.push_back(stamp);
+      accept_of_line[request.line] = stamp;
       requests_accepted++;
       note($sformatf("accept tag %0d %s agent %0d line %h set %0d", request.tag, opcode_name(request.opcode), request.agent, request.line, request.set));
     endfunction
@@ -866,6 +897,8 @@ package sf_tb_pkg;
       logic [31:0] expected;
       int error_way;
       int way;
+      bit double_flip;
+      int bit_index;
 
       if (request.after_fatal || link_fatal) begin
         request.processed = 1;
@@ -933,7 +966,7 @@ package sf_tb_pkg;
         model_lookups++;
         if (!set.poisoned) begin
           model_uncorrected++;
-          expect_record(ras_record(RAS_UNCORRECTED, error_way, set.index, set.ecc_syndrome[error_way], 8'h00));
+          expect_error_record(1, error_way, set.index, set.ecc_syndrome[error_way]);
           set.poisoned = 1;
         end
         expected[9:8] = STATUS_POISON;
@@ -957,9 +990,7 @@ package sf_tb_pkg;
       model_lookups++;
       if (error_way >= 0) begin
         model_corrected++;
-        if (ctrl_corrected_report_enable) begin
-          expect_record(ras_record(RAS_CORRECTED, error_way, set.index, set.ecc_syndrome[error_way], 8'h00));
-        end
+        expect_error_record(0, error_way, set.index, set.ecc_syndrome[error_way]);
         set.ecc_kind[error_way] = 0;
       end
 
@@ -994,13 +1025,13 @@ package sf_tb_pkg;
 
       if (outcome.write) begin
         model_updates++;
-        if (inject_armed && request.accept_cycle > inject_arm_cycle) begin
-          inject_armed = 0;
+        if (inject_rule.take(request.accept_cycle + INJECT_D3_AFTER_ACCEPT, set.index, double_flip, bit_index)) begin
+          note($sformatf("set %0d: tag %0d takes the injection of bit %0d%s", set.index, request.tag, bit_index, double_flip ? " and the next" : ""));
           if (request.way < 0) begin
             fail("error injection went into a way that the bench cannot name");
           end else begin
-            set.ecc_kind[request.way] = inject_double ? 2 : 1;
-            set.ecc_syndrome[request.way] = flip_syndrome(inject_bit, inject_double);
+            set.ecc_kind[request.way] = double_flip ? 2 : 1;
+            set.ecc_syndrome[request.way] = flip_syndrome(bit_index, double_flip);
           end
         end
       end

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module xprop_tb #(
-  parameter int TRACKER_ENTRIES = 24
+  parameter int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES
 );
   localparam time HALF_PERIOD = 625ps;
   localparam int RESET_CYCLES = 12;
