@@ -57,7 +57,7 @@ $(BUILD)/spares.sum: $(BUILD)/stitched.odb FORCE
 	@$(STAMP) $@ -- $< flow/spares.tcl $(COMMON)
 
 $(BUILD)/placed.sum: $(BUILD)/spares.odb FORCE
-	@$(STAMP) $@ -- $< flow/detail.tcl $(COMMON)
+	@$(STAMP) $@ -- $< flow/detail.tcl flow/session.tcl $(COMMON)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	$(call layout,floorplan,$(BUILD))

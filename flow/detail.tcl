@@ -24,6 +24,13 @@ foreach blockage [[top_block] getBlockages] {
 
 detailed_placement
 optimize_mirroring
+
+# sizing and threshold swap on the failing paths alone, so that the tree
+# starts from placed timing within reach of the period
+source flow/session.tcl
+estimate_parasitics -placement
+repair_timing -setup {*}[setup_options] -skip_buffer_removal
+detailed_placement
 check_placement -verbose
 
 global_connect

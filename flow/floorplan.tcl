@@ -76,8 +76,42 @@ lappend column_x [expr {[lindex $column_x 0] + $sram_width + $pin_channel}]
 lappend column_x [expr {[lindex $column_x 1] + $sram_width + 2 * $macro_halo}]
 lappend column_x [expr {[lindex $column_x 2] + $sram_width + $pin_channel}]
 set column_orient {MY R0 MY R0}
-set row_y [list [expr {$core_y1 - $port_band - $macro_halo - $sram_height}]]
-lappend row_y [expr {[lindex $row_y 0] - 2 * $macro_halo - $sram_height}]
+
+# M8 straps of the core grid, as the grid stage draws them: VSS centred at
+# the offset above the core's lower edge, VDD half a pitch above, each net
+# at the pitch
+lassign $m8_strap strap_width strap_pitch strap_offset
+proc whole_straps {bottom height} {
+    global core_y0 strap_width strap_pitch strap_offset
+    set counts {}
+    foreach {net shift} [list VSS 0.0 VDD [expr {$strap_pitch / 2}]] {
+        set count 0
+        set first [expr {$core_y0 + $strap_offset + $shift - $strap_width / 2}]
+        for {set low $first} {$low < $bottom + $height} {set low [expr {$low + $strap_pitch}]} {
+            if {$low >= $bottom - 1e-6 && $low + $strap_width <= $bottom + $height + 1e-6} {
+                incr count
+            }
+        }
+        lappend counts $count
+    }
+    return [tcl::mathfunc::min {*}$counts]
+}
+
+# directory macro rows below the port band, each lowered by whole rows until
+# both rows lie under two whole straps of each net
+set row_top [expr {$core_y1 - $port_band - $macro_halo - $sram_height}]
+set row_y {}
+for {set step 0} {$step < 80} {incr step} {
+    set upper [expr {$core_y0 + $row_height * floor(($row_top - $core_y0) / $row_height + 1e-6) - $step * $row_height}]
+    set lower [expr {$upper - 2 * $macro_halo - $sram_height}]
+    if {[whole_straps $upper $sram_height] >= 2 && [whole_straps $lower $sram_height] >= 2} {
+        set row_y [list $upper $lower]
+        break
+    }
+}
+if {![llength $row_y]} {
+    error "no directory macro rows under two whole M8 straps of each net"
+}
 
 dict for {way inst} $ways {
     set column [expr {$way % 4}]
@@ -91,7 +125,16 @@ dict for {way inst} $ways {
 set cluster_x1 [expr {[lindex $column_x 3] + $sram_width + $macro_halo}]
 set payload_master [$payload getMaster]
 set payload_x [expr {($cluster_x1 + $core_x1) / 2 - [microns [$payload_master getWidth]] / 2}]
-set payload_y [expr {[lindex $row_y 0] - $macro_halo - [microns [$payload_master getHeight]] / 2}]
+set payload_height [microns [$payload_master getHeight]]
+set payload_y [expr {[lindex $row_y 0] - $macro_halo - $payload_height / 2}]
+
+# centred in a VDD strap's window, so that two whole VDD straps of the core
+# cross it and the grid stage adds the VSS strap that it lacks
+set vdd_low [expr {$core_y0 + $strap_offset + $strap_pitch / 2 - $strap_width / 2}]
+set window [expr {$payload_height - $strap_pitch - $strap_width}]
+set pitches [expr {round(($payload_y + $window / 2 - $vdd_low) / $strap_pitch)}]
+set payload_y [expr {$vdd_low + $pitches * $strap_pitch - $window / 2}]
+set payload_y [expr {$core_y0 + $row_height * round(($payload_y - $core_y0) / $row_height)}]
 place_macro -macro_name [$payload getName] -location [list $payload_x $payload_y] -orientation R0
 
 foreach inst [macros] {

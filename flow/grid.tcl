@@ -71,7 +71,7 @@ pdngen
 # on M7 or M9 is more than the metal of the straps' own via arrays.
 source flow/payload_straps.tcl
 set before [payload_supply_shapes]
-set drawn [payload_straps_draw $payload_plan]
+set drawn [payload_straps_draw [payload_plan_from_box]]
 set faults [payload_supply_check $before [payload_supply_shapes]]
 if {[llength $faults]} {
     foreach fault $faults {

@@ -1,5 +1,5 @@
 # M8 straps of VDD and VSS over the payload macro, with their V7 and V8 arrays,
-# as release 2.2 drew them (the grid script draws them since release 3.0)
+# by release 2.2's rules
 # A plan is a list of {net y_low y_high} in um. Each strap runs from the
 # nearest M9 strap of its net west of the macro to the nearest east of it,
 # and takes an array wherever it crosses a whole M7 or M9 strap of its net.
@@ -51,6 +51,56 @@ proc grid_via {prefix} {
         }
     }
     payload_fault "the grid has no via $prefix*"
+}
+
+# the plan from the macro's box: each net gets M8 straps over the macro until
+# two of its straps lie whole over it, each new strap centred in the widest
+# free span that keeps the spacings above, on a 0.04 um grid
+proc payload_plan_from_box {} {
+    set macro [[payload_macro] getBBox]
+    set bottom [$macro yMin]
+    set top [$macro yMax]
+    set strap_width [um 1.6]
+    set taken {}
+    set whole {VDD 0 VSS 0}
+    foreach net {VDD VSS} {
+        foreach box [supply_boxes $net M8] {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx1 <= [$macro xMin] || $bx0 >= [$macro xMax] || $by1 <= $bottom - [um 2.0] || $by0 >= $top + [um 2.0]} {
+                continue
+            }
+            lappend taken [list [expr {$by0 - [um $::payload_strap_space]}] [expr {$by1 + [um $::payload_strap_space]}]]
+            if {$by0 >= $bottom && $by1 <= $top} {
+                dict incr whole $net
+            }
+        }
+    }
+
+    set plan {}
+    foreach net {VDD VSS} {
+        while {[dict get $whole $net] < 2} {
+            # free spans inside the macro between the kept-out bands
+            set best {0 0}
+            set edge $bottom
+            foreach band [concat [lsort -integer -index 0 $taken] [list [list $top $top]]] {
+                lassign $band low high
+                set low [expr {min($low, $top)}]
+                if {$low - $edge > [lindex $best 1] - [lindex $best 0]} {
+                    set best [list $edge $low]
+                }
+                set edge [expr {max($edge, $high)}]
+            }
+            if {[lindex $best 1] - [lindex $best 0] < $strap_width} {
+                payload_fault "no room over the macro for a second whole $net strap"
+            }
+            set low [expr {40 * round((([lindex $best 0] + [lindex $best 1]) / 2.0 - $strap_width / 2.0) / 40.0)}]
+            set high [expr {$low + $strap_width}]
+            lappend plan [list $net [format %.2f [expr {$low / 1000.0}]] [format %.2f [expr {$high / 1000.0}]]]
+            lappend taken [list [expr {$low - [um $::payload_strap_new_space]}] [expr {$high + [um $::payload_strap_new_space]}]]
+            dict incr whole $net
+        }
+    }
+    return $plan
 }
 
 proc payload_straps_draw {plan} {

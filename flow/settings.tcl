@@ -42,9 +42,9 @@ set tie_low TIELOx1_ASAP7_75t_R
 # floorplan
 set starting_utilization 0.54
 set aspect_ratio 1.4
-# the core of release 2.0, frozen, sized for the gated netlist at 54%
-set core_width 188.244
-set core_height 134.460
+# the core of sf_slice_48, sized for its first synthesis at 54%
+set core_width 210.924
+set core_height 150.660
 set core_margin 2.16
 set macro_halo 2.0
 set pin_channel 12.0
@@ -65,10 +65,10 @@ set plain_flops {u_clock_reset.u_div2_flop.* u_clock_reset.u_div4_flop0.* u_cloc
 set chain_end_excluded {u_clock_reset.*}
 
 # spare cells
-# 72 clusters of nine, about 1% of the cells of the final layout, each with a
+# 100 clusters of nine, release 2.0's 1.2% of the placed cells, each with a
 # tie cell of its own that holds every input low
 set spare_prefix spare_
-set spare_clusters 72
+set spare_clusters 100
 set spare_cells {
     flop DFFHQNx1_ASAP7_75t_R
     nand0 NAND2x1_ASAP7_75t_R
@@ -92,15 +92,6 @@ set m8_strap {1.6 21.6 2.0}
 set m9_strap {1.6 21.6 2.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
-# M8 straps over the payload macro, {net y_low y_high} in um, each 1.6 um
-# wide, at release 2.2's places: two VDD straps fill the gaps on both sides of
-# the VSS strap at 68.16, and the VSS strap lies 1.36 um below the VDD strap
-# at 78.96
-set payload_plan {
-    {VDD 64.00 65.60}
-    {VDD 70.96 72.56}
-    {VSS 76.00 77.60}
-}
 set supply_pin_layers {M8 M9}
 
 # routing layers
