@@ -404,6 +404,21 @@ fault_floorplan: $(BUILD)/placed.odb
 	    tail -5 build/checks/faults/flipped_way0.log; echo "FAIL fault_floorplan: the check failed for another reason"; exit 1; \
 	fi
 
+# the same check seen to fail: the M8 strap added over the payload macro moved to M7
+fault_floorplan_straps: $(BUILD)/placed.odb
+	@mkdir -p build/checks/faults
+	sed -E 's/\+ ROUTED M8 1600 \+ SHAPE STRIPE/+ ROUTED M7 1600 + SHAPE STRIPE/' $(BUILD)/placed.def > build/checks/faults/payload_strap_m7.def
+	@if cmp -s $(BUILD)/placed.def build/checks/faults/payload_strap_m7.def; then \
+	    echo "FAIL fault_floorplan_straps: no added M8 strap in $(BUILD)/placed.def to move"; exit 1; \
+	fi
+	@if PLACED_DEF=build/checks/faults/payload_strap_m7.def $(OPENROAD) scripts/check_floorplan.tcl > build/checks/faults/payload_strap_m7.log 2>&1; then \
+	    echo "FAIL fault_floorplan_straps: the check passed a payload macro with one whole VSS strap"; exit 1; \
+	elif grep -q "FAIL macro u_core.u_payload.* whole M8 straps of VSS" build/checks/faults/payload_strap_m7.log; then \
+	    echo "PASS fault_floorplan_straps: the check rejects a payload macro with one whole VSS strap"; \
+	else \
+	    tail -5 build/checks/faults/payload_strap_m7.log; echo "FAIL fault_floorplan_straps: the check failed for another reason"; exit 1; \
+	fi
+
 # setup paths by class at the slow corner, from a stage's database
 # (CLASS_STAGE, default placed), for the speed grade's timing table
 CLASS_STAGE ?= placed

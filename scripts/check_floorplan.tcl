@@ -152,6 +152,30 @@ if {[llength $sram_boxes] != 8 || [llength $rows] != 2} {
     }
 }
 
+# every macro lies under two whole M8 straps of each supply net, the core's
+# or those added over the payload macro
+foreach inst [macros] {
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set whole 0
+        foreach wire [[[top_block] findNet $net] getSWires] {
+            foreach strap [$wire getWires] {
+                if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M8"} {
+                    continue
+                }
+                if {[$strap xMin] <= [$box xMin] && [$strap xMax] >= [$box xMax] &&
+                    [$strap yMin] >= [$box yMin] && [$strap yMax] <= [$box yMax]} {
+                    incr whole
+                }
+            }
+        }
+        puts "[$inst getName]: $whole whole M8 straps of $net"
+        if {$whole < 2} {
+            fault "macro [$inst getName] lies under $whole whole M8 straps of $net, not two"
+        }
+    }
+}
+
 # keep-outs: no row and no cell within a macro's halo, blockages in the pin channels
 set halo [dbu $macro_halo]
 foreach inst [macros] {
