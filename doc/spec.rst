@@ -13,6 +13,8 @@ once in ASAP7 as one flat level and placed 32 times, and it is timed for
 sign-off at the slow corner (SS, 0.63 V, 100 C): at 800 MHz up to release 2.3,
 and at 900 MHz in release 3.0, the speed grade 900 (*Speed grade 900 (release
 3.0)*), which takes release 2.3's slot on chips that run clk_core at 900 MHz.
+Release 4.0 holds 48 tracker entries at 800 MHz for a chip with longer snoop
+round trips (*Deep tracker derivative (release 4.0)*).
 
 The slice tracks which remote caching agents may hold each line. Sixteen agents
 sit behind four CCIX ports, four on each port (agent a is on port a[3:2] with
@@ -500,10 +502,10 @@ Units
        victim reserve, tracker allocation, replay arbitration
    * - tracker
      - clk_core
-     - 24 entries (TRACKER_ENTRIES) of line address, way, pending-response
-       mask, to-send mask, snoop type, snoops sent and state in flops,
-       searched every cycle, and a payload row per entry in a two-port
-       32x46 SRAM (64x64 above 32 entries)
+     - 24 entries (TRACKER_ENTRIES, 48 in release 4.0) of line address,
+       way, pending-response mask, to-send mask, snoop type, snoops sent and
+       state in flops, searched every cycle, and a payload row per entry in
+       a two-port 32x46 SRAM (64x64 above 32 entries)
    * - directory pipeline
      - clk_core
      - eight 256x64 single-port SRAMs, one way each, SEC-DED check and
@@ -881,7 +883,9 @@ With 24 entries both streams are sustained at the testbench's round trips, with
 5 and 4.5 entries to spare. The workload run measures 1,000 lookups and 500
 updates per 1,000 cycles, both at their goals, with at most 18 requests in
 flight (commit b93c465). Victim entries add to the count only in streams that
-evict, which the workload does not measure.
+evict, which the workload does not measure. The same rule sizes the tracker of
+release 4.0 at 48 entries for a snoop round trip of 56 cycles (*Deep tracker
+derivative (release 4.0)*).
 
 Floorplan
 =========
@@ -3139,6 +3143,243 @@ crossings from the CCIX ports' response registers into the intake and the
 tracker, and D2's tag compare, which read +23.1 to +36.3 ps at SS on the
 flow's extraction of the final layout. Each is 13 to 27 stages deep with
 little of its delay on wires, so a faster grade needs restructuring there.
+
+Deep tracker derivative (release 4.0)
+=====================================
+
+Release 4.0 is sf_slice with 48 tracker entries, the configuration
+sf_slice_48, for a chip whose remote caching agents take longer to answer a
+snoop. It is release 3.0's RTL with TRACKER_ENTRIES set to 48, the largest
+size that the design allows, and with the payload in the 64x64 macro. It is
+hardened at the clocks of *Clocks and modes*: clk_core at 1.25 ns, clk_div2 at
+2.5 ns and clk_div4 at 5.0 ns at the slow corner. The define
+SF_TRACKER_ENTRIES sets the size for the RTL's top and the testbench alike, to
+48 in design.json and to 24 in design_24.json, whose configuration sf_slice_24
+checks the function at 24 entries. Release 3.0 builds from commit e1bf78b and
+releases 2.0 to 2.3 from commit 6a9073b, as before.
+
+The limits of release 4.0 are release 2.x's without the die area, with the
+64x64 payload macro at 1 mW in the IR analysis, a ceiling of 170,000 placed
+cells (twice the planned 85,000) and a goal of at least 500 updates per 1,000
+cycles in the workload's long-trip phase (FIGURE update_long_trip_per_kcycle). The die area joins them
+at the derivative's RTL freeze (*Outline and floorplan*). The configuration
+holds 10 ps of hold and the 1.5% drop of the grid's design as goals of its
+own.
+
+Round trips
+-----------
+
+The derivative's chip keeps release 3.0's links and home agent and attaches
+larger remote caching agents. Their snoop service, a lookup in a larger cache
+and the write-back of a dirty line, takes about 40 clk_core cycles more, so the
+snoop round trip S of *Tracker size* is 56 clk_core cycles, from the clk_div2
+edge that loads a snoop to the clk_div2 edge that samples its response. The
+grant round trip G crosses the same links as before and stays at up to 6
+cycles. The testbench's long-trip phase uses these round trips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Round trip
+     - Release 3.0 and earlier
+     - Release 4.0
+     - Cycles added
+   * - snoop (S)
+     - 16
+     - 56
+     - 40
+   * - grant (G)
+     - up to 6
+     - up to 6
+     - none
+
+Tracker size at 48 entries
+--------------------------
+
+The rule of *Tracker size* holds unchanged. An all-update request holds its
+entry for T = 9 + S + G cycles and a no-update request for T = 7 + G. A stream
+of rate r holds r T entries, and intake needs L + 2 more free, 4 for the
+all-update stream (r = 0.5) and 6 for the no-update stream (r = 1). At S = 56
+and G = 6 the all-update entry life is 71 cycles, the stream holds 35.5
+entries, and it needs 39.5. The no-update stream still needs 19.
+
+At 24 entries the all-update stream is sustained only while 0.5 T + 4 is at
+most 24, which is T up to 40 and S + G up to 31. At S = 56 and G = 6 the
+stream can hold at most 20 entries over a life of 71 cycles, so it falls to
+about 20/71 of a request per cycle, about 280 updates per 1,000 cycles. A
+slower stream has fewer lookups in flight and may keep as few as 2 entries in
+reserve, which gives at most 22/71, about 310, still far below the goal of
+500. With 48 entries the all-update stream is sustained up to S + G = 79 and
+the no-update stream up to G = 35, so 48 entries carry the chip's round trips
+with 8.5 entries to spare (29 in the no-update stream).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 20 20
+
+   * - Stream
+     - Entry life T
+     - Entries needed, r T + L + 2
+     - Sustained at 24 entries
+     - Sustained at 48 entries
+   * - no-update
+     - 7 + G
+     - 13 + G
+     - G up to 11
+     - G up to 35
+   * - all-update
+     - 9 + S + G
+     - 8.5 + (S + G) / 2
+     - S + G up to 31
+     - S + G up to 79
+
+48 entries carry a chip whose round trips meet both conditions (G at most 35
+and S + G at most 79). A chip whose grant round trip grows with a longer
+link, as with remote agents on other packages, is outside every size from 24
+to 48. With S = 56 and G = 46 an all-update request holds its entry for 111
+cycles and the stream needs 59.5 entries, and a no-update request holds its
+entry for 53 cycles and that stream needs 59. The figures
+below follow from the same rule, with the rate limited to the entries that are
+not kept in reserve over the entry life.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 29 29
+
+   * - Chip
+     - S
+     - G
+     - 24 entries, per 1,000 cycles
+     - 48 entries, per 1,000 cycles
+   * - release 3.0's testbench
+     - 16
+     - 6
+     - 1,000 lookups, 500 updates
+     - 1,000 lookups, 500 updates
+   * - release 4.0's chip
+     - 56
+     - 6
+     - 1,000 lookups, about 280 updates
+     - 1,000 lookups, 500 updates
+   * - longer grant link
+     - 56
+     - 46
+     - about 340 lookups, about 180 updates
+     - about 792 lookups, about 396 updates
+
+The workload run measures the all-update stream at S = 56 in a long-trip
+phase, and the limits hold its figure to at least 500 at 48 entries. The same
+phase at 24 entries is expected near 280, below the goal, which shows that the
+figure follows the tracker's depth.
+
+Payload macro
+-------------
+
+Above 32 entries the payload is in the two-port 64x64 macro
+fakeregfile_64x64 (8.36 by 28.0 um, 234.1 um2), in place of the 32x46 macro.
+Entry n uses row n, so rows 0 to 47 are used and rows 48 to 63 are never
+addressed. The wrapper writes the 46 payload bits into bits 45:0 of the row
+with the upper 18 bits (63:46) as zero, writes every bit of the row, and
+returns bits 45:0 of a read, so bits 63:46 are never read. It holds both
+enables low while scan_mode is high, as the 32x46 wrapper does. At 24 entries
+the 32x46 macro stays, with rows 0 to 23 used.
+
+Ports and registers
+-------------------
+
+The level keeps its name, sf_slice, and its clocks, modes, ports, port
+prefixes and message formats. The snoop and response messages and
+ha_ack_entry already carry 6-bit entry numbers, which now run from 0 to 47,
+and STATUS bits 13:8 count up to 48 entries in use. What more entries in
+flight change at the ports is given in *sf_slice interface*, section *Tracker
+size*.
+
+One fault of every release up to 3.0 is mended. The completion unit of those
+releases picks the lowest-numbered done entry, not the oldest, so a done entry
+can wait behind later ones for as long as a stream keeps making lower-numbered
+entries done. Release 4.0 picks done entries in age order at both sizes, as
+*sf_slice interface*, section *Completion port*, requires, and the integration
+notes give the fault of the earlier releases as an erratum.
+
+Scan chains
+-----------
+
+The stitch rule of *Scan* stays: eight chains, each in one functional clock
+domain, every domain with at least one chain, and the rest shared out by flop
+count. The 24 added entries bring about 3,500 registers (the trial counts of
+*Tracker size* differ by 3,508), all on clk_core, in the tracker's address,
+masks, way and state and in the four ports' slot queues of the snoop build,
+which grow with the entry count. The divided domains do not change, so
+clk_div2 (897 flops in release 3.0) and clk_div4 (269) keep one chain each.
+Release 3.0's six clk_core chains hold 9,366 flops, so the six chains of
+release 4.0 share about 12,870, about 2,145 flops each. These lengths are the
+rule's figures from that estimate. The layout's scan check holds the chains to
+the rule, and its count replaces the estimate once release 4.0 is stitched.
+
+Outline and floorplan
+---------------------
+
+The outline follows the rule of *Floorplan* and *Derivative outline (release
+2.0)*. The derivative's own first synthesis at 1.25 ns gives the cell area,
+with every flop counted at the size of its scan twin, and the macro area of
+the eight 256x64 macros and the 64x64 payload macro. The core is sized for 54%
+starting utilization at 1.4:1 with the north edge long. Its height is rounded
+down to whole rows of 0.27 um and its width taken at 1.4 times the height in
+whole sites of 0.054 um, and the die adds a 2.16 um margin on each side. The
+outline is stated here at the derivative's RTL freeze and only then locked as
+a die-area goal, as release 1.0's was. Until then the limits hold no die area.
+
+The floorplan keeps release 2.0's data flow: the home agent on the west edge,
+the four port buses on the north edge in the port controllers' order, the
+eight directory macros in two rows between the west and north edges, the
+tracker and its payload macro east of them, and the AXI4-Lite, RAS, clock,
+reset and scan pins on the south edge. The I1 conflict check and allocation
+must still decide accept or stall in one clk_core cycle, now against 48
+entries, including the entry allocated in the previous cycle and one that a
+response retires in the same cycle. Its compare fans out to 48 address
+registers, and its reduction and the free-entry pick each gain a level. The
+skid buffer's head, the tracker's address and state registers and the accept
+logic are therefore placed as one compact region, and the home agent's
+inputs, which have 60% of the period, carry the request to it.
+
+Every macro lies under at least two whole M8 straps of each net, the lesson
+of release 2.2. The M8 straps are 1.6 um wide and alternate between VDD and
+VSS every 10.8 um, so the straps of one net are 21.6 um apart. A macro of
+height h lies under two whole straps of a net when its lower edge is from
+23.2 - h um below the lower edge t of a strap of that net up to t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Macro
+     - Two whole straps of the net of strap t
+     - Two whole straps of each net
+   * - 256x64 directory, h = 42.0 um
+     - t - 18.8 to t
+     - lower edge within 8.0 um below the lower edge of any M8 strap, 16.0
+       um of every 21.6 um
+   * - 64x64 payload, h = 28.0 um
+     - t - 4.8 to t
+     - at no height, because the two nets' windows are 4.8 um long and 10.8
+       um apart
+
+The directory macro rows are therefore placed at heights where each macro's
+lower edge lies within 8.0 um below a strap's lower edge. With release 2.0's
+4 um gap the rows' lower edges are 46 um apart, 2.8 um more than four strap
+spacings of 10.8 um, so both rows fit when the lower row's edge lies 2.8 to
+8.0 um below the lower edge of a strap.
+
+The 28 um payload macro cannot lie under two whole straps of each net, so it
+gets added M8 straps over it by the rules of release 2.2 (*Supply grid over
+the payload macro (release 2.2)*). Each added strap runs past the nearest M9
+strap of its net on either side of the macro and joins it with V8 arrays. It
+joins the M7 straps of its net that it crosses with V7 arrays whose metal
+stays inside both straps, and it keeps at least 1.2 um from the edges of
+every other M8 strap of either net. The grid script places these straps from
+the macro's box by query, not at fixed heights, and their boxes are M8
+keep-outs for the chip's wires in the integration notes.
 
 Verification
 ============
