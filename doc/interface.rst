@@ -135,7 +135,8 @@ Home agent
      - in
      - 6
      - clk_core
-     - tracker entry named by the acknowledged completion
+     - tracker entry named by the acknowledged completion (0 to 23, or 0
+       to 47 with 48 entries)
 
 CCIX ports
 ----------
@@ -667,6 +668,66 @@ in reset. A change of the limit never lowers the count, so while the
 count is at or above a new, lower limit every returned credit is dropped. A
 limit of 0 drops every credit, and the lane then sends nothing.
 
+Tracker size
+============
+
+The tracker holds 24 entries up to release 3.0 and in the configuration
+sf_slice_24, and 48 in release 4.0 (*sf_slice specification*, section *Deep
+tracker derivative (release 4.0)*). Formats, handshakes and cycle bounds are
+the same at both sizes. The size shows at the ports only in the range of
+entry numbers, in STATUS, and in how many requests and snoops can wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Item
+     - 24 entries
+     - 48 entries
+   * - entry numbers on ha_ack_entry, in snoop bits 53:48, response bits 5:0
+       and completion bits 26:21
+     - 0 to 23
+     - 0 to 47
+   * - STATUS bits 13:8, entries in use
+     - 0 to 24
+     - 0 to 48
+   * - request entries in use at once, at most
+     - 23
+     - 47
+   * - entries in use from which a new request waits at the head of intake
+     - 23 - L
+     - 47 - L
+   * - entries with snoops waiting at one port, at most
+     - 24
+     - 48
+   * - snoops waiting at one port, at most
+     - 96
+     - 192
+
+A new request waits at the head of intake while fewer than L + 2 entries are
+free at the start of the cycle, and a replay while fewer than L + 1 are free.
+L (0 to 4) counts the lookups in D1, D2 and D3 and a lookup in S1 that takes a
+victim entry. The tracker therefore holds intake back only once 19 to 23 of
+24 entries, or 43 to 47 of 48, are in use. The skid buffer then fills and
+ha_req_ready falls, as given in *Handshakes*. Write slots, line conflicts and
+waiting replays stall intake at both sizes alike. After a new request is
+admitted at least one entry stays free, so request entries number at most 23
+or 47, and only victim entries take the last one. At the round trips of the
+specification's testbench (S = 16, G up to 6) both streams need at most 19.5
+entries with their reserve, so intake never waits for an entry there at either
+size. At the
+derivative's snoop round trip of 56 cycles the all-update stream needs 39.5
+entries, so 24 entries hold intake back and 48 do not.
+
+Each port keeps the entries that have snoops for its four agents in age
+order, with room for every entry of the tracker. Every live entry can
+therefore wait at one port with up to four snoops, and none is dropped
+however long the port's lanes stay without credit (*Credits*).
+
+An acknowledgement or a response that names entry 24 to 63, or 48 to 63 at 48
+entries, names no entry. It is dropped and reported as one that names a free
+entry (PROTOCOL, source 2, or LOST_RESPONSE).
+
 Registers
 =========
 
@@ -800,7 +861,7 @@ Every other address, 0x01C included, is unmapped.
    * - STATUS
      - 13:8
      - 0
-     - tracker entries in use
+     - tracker entries in use (0 to 24, or 0 to 48 with 48 entries)
    * - STATUS
      - 14
      - 0
