@@ -11,6 +11,10 @@ replaces release 2.0 in place, as given in *Release 2.1*, and release 2.2
 replaces release 2.1 where the chip keeps its M8 wires out of three boxes, as
 given in *Release 2.2*. Release 3.0, the speed grade 900, takes release 2.3's
 slot on a chip that runs clk_core at 900 MHz, as given in *Release 3.0*.
+Release 4.0, the deep tracker derivative, holds 48 tracker entries for a chip
+whose remote caching agents answer snoops more slowly, on an outline of its
+own, as given in *Release 4.0*, which also gives an erratum of releases 1.0 to
+3.0.
 
 Placement
 =========
@@ -250,7 +254,8 @@ it that the grant has arrived. A tracker entry stays busy until its
 acknowledgement, so a slow acknowledgement lowers throughput. With 24 entries
 the specification's tracker sizing sustains a stream of one request per cycle
 for a grant round trip of at most 11 cycles, and a stream of one update per two
-cycles for a snoop and grant round trip of at most 31 cycles together.
+cycles for a snoop and grant round trip of at most 31 cycles together. With
+the 48 entries of release 4.0 the bounds are 35 and 79 cycles.
 
 Hand-off views
 ==============
@@ -797,3 +802,70 @@ release 3.0, so the eight chains hold 10,532 flops (10,530 in release 2.3).
 Both keep their scan_mode terms, so they still read as clear while scan_mode
 is high. The chains are stitched again by location, so the order of flops on
 each chain differs from release 2.3's.
+
+Release 4.0
+===========
+
+Release 4.0 is sf_slice with 48 tracker entries, for a chip whose remote
+caching agents take about 40 clk_core cycles longer to answer a snoop, behind
+the links and home agent of release 3.0 (*sf_slice specification*, section
+*Deep tracker derivative (release 4.0)*). It runs clk_core at 800 MHz (1.25
+ns), with clk_div2 at 2.5 ns and clk_div4 at 5.0 ns. Its ports, port order by
+edge, pin layers, message formats, registers, clocks, modes and reset
+behaviour are release 3.0's, so the home agent, the CCIX port controllers, the
+register master, the RAS consumer and software work with it unchanged. Entry
+numbers run from 0 to 47 and STATUS counts up to 48 entries in use (*sf_slice
+interface*, section *Tracker size*). The port budgets are release 2.x's shares
+at 1.25 ns, the column *Release 2.3* of the table in *Release 3.0*.
+
+The outline is new and larger than release 2.0's, since it is sized for the
+netlist at 48 entries by the specification's rule, and the pins, the supply
+straps and the M8 keep-outs follow it. Release 4.0 is therefore not a
+drop-in replacement for any earlier release. The chip floorplan, the home
+agent's abutting pins and the straps over the slice must follow release
+4.0's LEF, and the M8 keep-outs of *Release 2.2* do not apply to it.
+
+The tracker sustains one request per cycle for a grant round trip G of up to
+35 cycles, and one update per two cycles for a snoop and grant round trip S +
+G of up to 79 cycles. The derivative's chip, with S = 56 and G up to 6, is
+inside both bounds with 8.5 entries to spare. A chip whose grant round trip
+grows with a longer link is outside every tracker size from 24 to 48. At S =
+56 and G = 46, for example, 48 entries give about 792 lookups and about 396
+updates per 1,000 cycles against the goals of 1,000 and 500. A chip team
+checks its own round trips against the specification's table of the region
+that 48 entries carry. Up to 47 requests of the home agent can wait in one
+slice at once, against 23 in earlier releases.
+
+Release 4.0 serves done entries in age order at both sizes, as *sf_slice
+interface*, section *Completion port*, requires, and so mends the erratum
+below.
+
+Completion order of releases 1.0 to 3.0
+---------------------------------------
+
+Releases 1.0 to 3.0 do not serve done entries in age order. Their completion
+unit picks the lowest-numbered done entry, and one completion leaves per
+clk_core cycle. Once ha_cpl_ready has been low for a cycle, done entries are
+left waiting, and a stream that then makes one lower-numbered entry done in
+every cycle takes every pick. A higher-numbered done entry waits until the
+stream pauses, and the slice sets no bound on that wait. With this pick at 48
+entries, a no-update stream keeps such an entry waiting for about 2,000
+cycles. Entries that become done in the same cycle, as when several responses
+arrive together, also leave all but one of them waiting.
+
+Every completion still leaves exactly once, and the interface leaves the
+order of completions of different requests free, so coherence is not
+affected. The waiting request's latency grows, and its tracker entry stays
+taken meanwhile. A home agent on releases 1.0 to 3.0 can avoid or bound the
+wait in two ways:
+
+- It keeps ha_cpl_ready high. This removes the usual start of the wait, but
+  not the case of several entries done in one cycle.
+- It bounds its own wait. It watches the age of its oldest request without a
+  completion and holds ha_req_valid low once that age passes its limit. No
+  new lookup then enters, every request in flight is done within its round
+  trip, and each completes once. Only the requests already taken, at most 22
+  other entries and the two in the skid buffer at 24 entries, can then
+  complete ahead of the waiting one.
+
+The fault is listed for those releases and is not mended in their layouts.
