@@ -20,7 +20,9 @@ grid order. Rows 54 to 58 are the review of the plan of release 2.3's change
 order (specification, *Injection handshake (release 2.3)*), made before the
 order was written. Rows 59 to 63 are the review of the plan of release 3.0's
 speed grade (specification, *Speed grade 900 (release 3.0)*), made before the
-work on it. Test runs are named by their plusargs, and ``make model``
+work on it. Rows 64 to 68 are the review of the plan of release 4.0's deep
+tracker derivative (specification, *Deep tracker derivative (release 4.0)*),
+made before the work on it. Test runs are named by their plusargs, and ``make model``
 runs the protocol models.
 
 .. list-table::
@@ -767,3 +769,81 @@ runs the protocol models.
        sign-off beside the present lock fails the lock check on that one file
        and on nothing else.
      - the README; a lock check of commit 6a9073b beside the present lock
+   * - 64
+     - The derivative was first planned for remote agents on other packages
+       behind longer links, which lengthen the grant round trip with the
+       snoop round trip. At S = 56 and G = 46 an all-update request holds its
+       entry for 111 cycles and the stream needs 59.5 entries, so 48 entries
+       give about 396 updates per 1,000 cycles, and the no-update stream
+       (T = 53) needs 59 and gives about 792 lookups per 1,000. A long-trip
+       run with G at most 6 would pass both goals while that chip misses
+       both throughput requirements.
+     - critical
+     - The derivative's chip keeps release 3.0's links and home agent, so G
+       stays at up to 6 and only S grows, by the larger agents' snoop
+       service. The specification gives the region that 48 entries carry
+       (all-update S + G up to 79, no-update G up to 35) and states that a
+       chip whose grant round trip grows with a longer link is outside every
+       size from 24 to 48.
+     - the tracker-size derivation in the specification's *Deep tracker
+       derivative (release 4.0)*; the long-trip phase of test=workload at 48
+       entries and at 24 entries
+   * - 65
+     - The interface promises done entries in age order, so that no entry
+       waits behind later ones, but the completion unit picks the
+       lowest-numbered done entry. Once ha_cpl_ready has been low for a
+       cycle, a no-update stream that makes a lower-numbered entry done in
+       every cycle keeps entry 40 waiting until the stream pauses, about
+       2,000 cycles in the workload at 48 entries. Every release up to 3.0
+       has the fault.
+     - medium
+     - Release 4.0 picks done entries in age order at both sizes. A check
+       at the completion port fails when a completion leaves while an older
+       request's entry has been done for longer than the pick's pipeline.
+       Releases 1.0 to 3.0 list the fault, and the integration notes give it
+       as an erratum with what a home agent can do.
+     - the completion-order check at the completion port in every test at
+       24 and 48 entries, and its failure on release 3.0's RTL (``make -f
+       checks.mk completion_order_release``)
+   * - 66
+     - Two whole M8 straps of each net cannot lie over the 28 um payload
+       macro. The straps are 1.6 um wide, 21.6 um apart within a net and
+       10.8 um between nets, so two whole VDD straps need the macro's lower
+       edge within s - 4.8 to s of a VDD strap's lower edge s, and two whole
+       VSS straps within s + 6.0 to s + 10.8, which never overlap. The grid
+       script also draws release 2.2's payload straps at fixed heights of the
+       old die.
+     - medium
+     - The directory macro rows sit at heights where each 42 um macro gets
+       two whole straps of each net. The payload macro gets added M8 straps
+       by release 2.2's rules, placed from its box by query, and their boxes
+       are M8 keep-outs in the integration notes.
+     - sign-off's static drop of release 4.0, at most 1.5% per rail at every
+       macro; the M8 keep-outs in the integration notes' *Release 4.0*
+   * - 67
+     - make signoff's own checks include equiv_release, which proves rtl/
+       equal to release 2.3's RTL register by register. At 48 entries rtl/
+       has about 3,500 more registers, and with the completion fix it
+       differs at 24 entries too, so the proof fails and make signoff with
+       it. The README's statement that a sign-off of releases 2.0 to 2.3
+       beside the lock fails on one file becomes false, since two files are
+       then missing.
+     - low
+     - The proof belongs to commit e1bf78b and leaves the head's make
+       signoff. The README states, per older commit, which locked files its
+       lock check misses: sf_slice_48.limits.toml for e1bf78b (release 3.0),
+       and that file and sf_slice_900.limits.toml for 6a9073b (releases 2.0
+       to 2.3).
+     - make signoff from a clean clone of the head; the lock check of
+       e1bf78b and of 6a9073b beside the present lock
+   * - 68
+     - The stitch rule keeps each chain in one domain, gives each domain a
+       chain and shares the rest by flop count, so all of the about 3,500
+       new registers go to clk_core. clk_div2 (897 flops) and clk_div4 (269)
+       keep one chain each, and the six clk_core chains carry about 2,145
+       flops each, not the 1,740 of an even share over eight chains.
+     - low
+     - The specification states the lengths that the rule gives, and the
+       scan check uses them.
+     - check_scan on release 4.0's layout, with the chain lengths in the
+       specification's *Deep tracker derivative (release 4.0)*
