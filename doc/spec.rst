@@ -3314,8 +3314,9 @@ which grow with the entry count. The divided domains do not change, so
 clk_div2 (897 flops in release 3.0) and clk_div4 (269) keep one chain each.
 Release 3.0's six clk_core chains hold 9,366 flops, so the six chains of
 release 4.0 share about 12,870, about 2,145 flops each. These lengths are the
-rule's figures from that estimate. The layout's scan check holds the chains to
-the rule, and its count replaces the estimate once release 4.0 is stitched.
+rule's figures from that estimate. check_scan shifts through every chain of
+release 4.0's layout, and the layout's count of each chain replaces the
+estimate.
 
 Outline and floorplan
 ---------------------
