@@ -4,9 +4,14 @@ module sf_completion
   parameter int ENTRIES = 32
 ) (
   input  logic clk,
+  input  logic scan_en,
   input  logic core_reset,
   input  logic link_fatal,
   input  logic link_reset_start,
+
+  // allocation target from intake
+  input  logic allocate_waiting,
+  input  logic [ENTRIES-1:0] allocate_select,
 
   // finished entries
   input  logic [ENTRIES-1:0] entry_done,
@@ -46,22 +51,58 @@ module sf_completion
   logic flight_data;
   logic [3:0] flight_snoop_count;
 
-  // pick the lowest finished entry
+  // allocation order, one bit for each pair of entries
+  // Row r holds, for each lower entry c, whether c was allocated before r. The
+  // allocation target is written as the youngest entry whenever a request
+  // waits, accepted or not: the target is free, so none of its pairs is read
+  // before its own allocation writes them again.
+  logic [ENTRIES-1:0] ahead [ENTRIES];
+
+  for (genvar row = 0; row < ENTRIES; row++) begin : g_order
+    assign ahead[row][row] = 1'b0;
+
+    if (row > 0) begin : g_row
+      logic [row-1:0] older;
+      logic row_clock;
+
+      sf_clock_gate u_gate (
+        .clock(clk),
+        .enable(allocate_waiting),
+        .test_enable(scan_en),
+        .gated_clock(row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        for (int column = 0; column < row; column++) begin
+          if (allocate_select[row]) begin
+            older[column] <= 1'b1;
+          end else if (allocate_select[column]) begin
+            older[column] <= 1'b0;
+          end
+        end
+      end
+
+      for (genvar column = 0; column < row; column++) begin : g_pair
+        assign ahead[row][column] = older[column];
+        assign ahead[column][row] = !older[column];
+      end
+    end
+  end
+
+  // pick the oldest finished entry
   // A read is started only while the queue and the read in flight leave a slot
   // free, so that ha_cpl_ready does not reach the payload read enable.
   logic [ENTRIES-1:0] pick;
   logic room;
-
   logic any_done;
 
-  sf_trk_first_one #(
-    .WIDTH(ENTRIES)
-  ) u_pick (
-    .bits(entry_done),
-    .first(pick),
-    .any(any_done)
-  );
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pick[entry] = entry_done[entry] && (ahead[entry] & entry_done) == '0;
+    end
+  end
 
+  assign any_done = |entry_done;
   assign room = 3'(queue_count) + 3'(flight_valid) <= 3'd2;
   assign read_select = pick;
   assign read_valid = any_done && room;
@@ -181,6 +222,10 @@ module sf_completion
     if (!core_reset && flight_valid) begin
       assert (kept_count < 2'(QUEUE_DEPTH))
         else $error("completion queue overflow");
+    end
+    if (!core_reset && any_done) begin
+      assert ($onehot(pick))
+        else $error("completion pick %h is not one of the finished entries %h", pick, entry_done);
     end
   end
 `endif

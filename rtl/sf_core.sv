@@ -426,9 +426,12 @@ module sf_core
     .ENTRIES(ENTRIES)
   ) u_completion (
     .clk(clk),
+    .scan_en(scan_en),
     .core_reset(core_reset),
     .link_fatal(link_fatal),
     .link_reset_start(link_reset_start),
+    .allocate_waiting(allocate_waiting),
+    .allocate_select(allocate_select),
     .entry_done(entry_done),
     .entry_status(entry_status),
     .entry_grant(entry_grant),
