@@ -70,6 +70,7 @@
       "tb/sf_tb_axi_master.sv",
       "tb/sf_tb_ras_sink.sv",
       "tb/sf_tb_monitor.sv",
+      "tb/sf_tb_completion_order.sv",
       "tb/sf_slice_tb.sv"
     ],
     "inc": [],

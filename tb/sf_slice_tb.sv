@@ -449,6 +449,30 @@ module sf_slice_tb;
     .ras_data(ras_data)
   );
 
+  sf_tb_completion_order u_completion_order (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .rst_div2_n(rst_div2_n),
+    .scan_mode(scan_mode),
+    .div2_phase(div2_phase),
+    .ha_req_valid(ha_req_valid),
+    .ha_req_ready(ha_req_ready),
+    .ha_req_data(ha_req_data),
+    .ha_cpl_valid(ha_cpl_valid),
+    .ha_cpl_ready(ha_cpl_ready),
+    .ha_cpl_data(ha_cpl_data),
+    .ha_ack_valid(ha_ack_valid),
+    .ha_ack_entry(ha_ack_entry),
+    .snoop_valid({ccix3_snp1_valid, ccix3_snp0_valid, ccix2_snp1_valid, ccix2_snp0_valid,
+                  ccix1_snp1_valid, ccix1_snp0_valid, ccix0_snp1_valid, ccix0_snp0_valid}),
+    .snoop_data({ccix3_snp1_data, ccix3_snp0_data, ccix2_snp1_data, ccix2_snp0_data,
+                 ccix1_snp1_data, ccix1_snp0_data, ccix0_snp1_data, ccix0_snp0_data}),
+    .rsp_valid({ccix3_rsp1_valid, ccix3_rsp0_valid, ccix2_rsp1_valid, ccix2_rsp0_valid,
+                ccix1_rsp1_valid, ccix1_rsp0_valid, ccix0_rsp1_valid, ccix0_rsp0_valid}),
+    .rsp_data({ccix3_rsp1_data, ccix3_rsp0_data, ccix2_rsp1_data, ccix2_rsp0_data,
+               ccix1_rsp1_data, ccix1_rsp0_data, ccix0_rsp1_data, ccix0_rsp0_data})
+  );
+
   // run
   initial begin
     board = new();
