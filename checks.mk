@@ -417,11 +417,20 @@ duty: $(CELL_MODELS)
 	cat $(DUTY)/duty.txt
 
 # the testbench on a copy of the RTL and tb/, with any further patches
-# applied in order: $(1) folder, $(2) further patches, $(3) plusargs
+# applied in order: $(1) folder, $(2) further patches, $(3) plusargs, $(4) the
+# commit whose rtl/ is taken instead of the working tree's, if any
 define release_bench
 rm -rf $(1); \
 mkdir -p $(1)/sources; \
-cp -r rtl tb $(1)/sources/; \
+if [ -n "$(4)" ]; then \
+    if ! git cat-file -e "$(4)^{commit}" 2>/dev/null; then \
+        echo "FAIL $@: commit $(4) is not in this repository"; \
+        exit 1; \
+    fi; \
+    git archive $(4) rtl | tar -x -C $(1)/sources && cp -r tb $(1)/sources/ || exit 1; \
+else \
+    cp -r rtl tb $(1)/sources/; \
+fi; \
 for patch in $(2); do \
     if ! patch -s -p1 --no-backup-if-mismatch -d $(1)/sources < $$patch; then \
         echo "FAIL $@: $$patch does not apply"; \
@@ -511,6 +520,40 @@ scan_step_periods: $(CELL_MODELS)
 	    exit 1; \
 	fi; \
 	echo "PASS scan_step_periods: test=errors passes at $(SCAN_STEP_PERIODS) ns and fails on the scan fault at each"
+
+# the completion order check seen to fail: release 3.0's completion unit picks
+# the lowest-numbered finished entry, which test=credits must catch at the
+# completion port, while the head's RTL passes the same run. Release 3.0's top
+# fixes 24 entries, so the patch gives it the size of the design description.
+COMPLETION_ORDER := $(CHECKS)/completion_order
+COMPLETION_ORDER_RELEASE := e1bf78b
+COMPLETION_ORDER_TEST := +test=credits +period_ns=$(DESIGN_PERIOD)
+COMPLETION_ORDER_MESSAGE := ^BENCH FAIL cycle [0-9]*: completion of entry [0-9]* .* completions of later requests
+
+.PHONY: completion_order_release
+
+completion_order_release: $(CELL_MODELS)
+	@( $(call release_bench,$(COMPLETION_ORDER)/head,,$(COMPLETION_ORDER_TEST)) ); \
+	if ! grep -q '^BENCH PASS' $(COMPLETION_ORDER)/head/bench.log; then \
+	    grep -m 3 '^BENCH FAIL' $(COMPLETION_ORDER)/head/bench.log; \
+	    echo "FAIL completion_order_release: test=credits does not pass on the head's RTL, see $(COMPLETION_ORDER)/head/bench.log"; \
+	    exit 1; \
+	fi; \
+	echo "pass on the head's RTL: BENCH PASS, no order failure"; \
+	( $(call release_bench,$(COMPLETION_ORDER)/release,tests/cases/release_tracker_size.patch,$(COMPLETION_ORDER_TEST),$(COMPLETION_ORDER_RELEASE)) ); \
+	status=$$?; \
+	if [ ! -s $(COMPLETION_ORDER)/release/bench.log ]; then \
+	    echo "FAIL completion_order_release: the run on commit $(COMPLETION_ORDER_RELEASE) did not start (exit $$status)"; \
+	    exit 1; \
+	fi; \
+	first=$$(grep -m 1 '$(COMPLETION_ORDER_MESSAGE)' $(COMPLETION_ORDER)/release/bench.log); \
+	if [ -z "$$first" ] || grep -q '^BENCH PASS' $(COMPLETION_ORDER)/release/bench.log; then \
+	    grep -m 3 '^BENCH' $(COMPLETION_ORDER)/release/bench.log; \
+	    echo "FAIL completion_order_release: the order check missed the lowest-numbered pick of commit $(COMPLETION_ORDER_RELEASE), see $(COMPLETION_ORDER)/release/bench.log"; \
+	    exit 1; \
+	fi; \
+	echo "caught on commit $(COMPLETION_ORDER_RELEASE): $$first"; \
+	echo "PASS completion_order_release: the order check fails on release 3.0's completion pick and passes on the head's"
 
 # equivalence of the placed netlist with the RTL
 EQUIV := $(CHECKS)/equiv
