@@ -21,15 +21,13 @@ module sf_tb_completion_order
   input  logic [PORTS*LANES*24-1:0] rsp_data
 );
 
-  // The rule, from the pins: a request's entry is done one edge after the
-  // clk_div2 edge that samples the last response to its snoops, or, without
-  // snoops, at its S1, which comes after the S1 of every earlier request unless
-  // the request is replayed. From then on at most three completions of later
-  // requests, which the completion register and the payload read may already
-  // hold, are transferred ahead of its own. A replay needs an earlier request
-  // of the same set still live, so a request without snoops is judged only
-  // when none was live at its acceptance, and then no later request may
-  // complete first. Nothing is judged from a link failure to the next rst_core_n.
+  // An entry is done one edge after the clk_div2 edge that samples its last
+  // response, or without snoops at its S1, which follows every earlier S1 unless
+  // the request is replayed. After that at most HELD_AHEAD later completions,
+  // already in the completion register or payload read, may leave first. A
+  // replay needs a live earlier request of the same set, so a request without
+  // snoops is judged only when none was live at its acceptance, and then with
+  // none ahead.
   localparam int HELD_AHEAD = 3;
 
   class order_request;
