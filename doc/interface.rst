@@ -1169,7 +1169,13 @@ Completion port
 
 At most one completion is transferred per clk_core cycle. The order of
 completions of different requests is free. The slice serves done entries in age
-order, so no entry waits behind later ones.
+order, so no entry waits behind later ones. An entry is done when its lookup
+has finished and every response to its snoops has been taken, one clk_core
+cycle after the clk_div2 edge that samples the last response. While an entry
+is the oldest done entry and ha_cpl_ready is high, its completion is valid at
+most 3 cycles after the entry became done and is transferred at most 4 cycles
+after it. Up to three completions of later requests, picked before the entry
+was done, can be transferred ahead of it.
 
 RAS queue
 ---------

@@ -575,6 +575,20 @@ is built from the entry when a lane is loaded. No snoop queue can overflow, and
 the pipeline never stalls on credits. A response is always accepted, since
 every snoop has a pending bit in its entry.
 
+The completion unit picks the oldest done entry, by the order in which the
+entries were allocated, which is the order of acceptance. An age matrix holds
+one bit in flops for each pair of entries (1,128 at 48 entries, 276 at 24), in
+one row per entry behind a clock gate of its own. The allocation target is
+written as the youngest entry in every cycle in which a request waits at
+intake, accepted or not. The target is free, so none of its pairs is read
+before its own allocation writes them again, and the matrix takes nothing from
+the accept decision. An entry is picked when it is done and no entry that the
+matrix places ahead of it is done, one AND-OR level over the done vector, which
+is no deeper than the first-one search that it replaces. Releases up to 3.0
+picked the lowest-numbered done entry, so that a stream which made a
+lower-numbered entry done in every cycle held a higher-numbered one back until
+the stream paused. With at most one entry done both picks agree.
+
 Pipeline and latency
 ====================
 
@@ -679,6 +693,25 @@ against the limit of 6. The core takes responses in the first clk_core cycle
 after the clk_div2 edge, so the figure is the same in both divider phases. An
 entry that sends no snoop is done at the end of S1, and its completion is valid
 from edge 7 after acceptance.
+
+An entry that is the oldest done entry is picked at the next edge, or one edge
+later when the completion register and the payload read already hold three
+completions. With ha_cpl_ready high, its completion is therefore valid at the
+pins at most 3 edges after the edge at which it became done (edge 4 above) and
+is transferred at most 4 edges after it.
+
+The testbench checks this order at the completion port in every run, from the
+pins alone. A request with snoops is done one edge after the clk_div2 edge that
+samples the last response to its snoops. A request without snoops is done at
+its S1, which follows the S1 of every earlier request unless the request is
+replayed. Once a request's entry is done, at most three completions of later
+requests, those that the completion register and the payload read may already
+hold, are transferred before its own. A replay needs an earlier request of the
+same set that is still live, so a request without snoops is judged only when
+no earlier request of its set was live (accepted and not yet acknowledged) at
+its acceptance, and then no later request may complete before it. Nothing is
+judged from a link failure to the next rst_core_n. On release 3.0's RTL the
+check fails in test=credits (``make -f checks.mk completion_order_release``).
 
 A single-bit error is corrected, used, written back in the lookup's S1 slot and
 reported. A double-bit error poisons its set, since the lost entry's sharers
