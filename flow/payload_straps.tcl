@@ -210,8 +210,9 @@ proc payload_straps_draw {plan} {
                 dict incr arrays $cut
             }
         }
-        if {[dict get $arrays V8] != 2} {
-            payload_fault "$net strap at $low meets [dict get $arrays V8] M9 straps, not 2"
+        # the straps at both ends, and any that crosses over the macro
+        if {[dict get $arrays V8] < 2} {
+            payload_fault "$net strap at $low meets [dict get $arrays V8] M9 straps, fewer than 2"
         }
         lappend report [list $net [expr {$x0 / 1000.0}] $low [expr {$x1 / 1000.0}] $high [dict get $arrays V7] [dict get $arrays V8]]
     }

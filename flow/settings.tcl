@@ -43,8 +43,8 @@ set tie_low TIELOx1_ASAP7_75t_R
 set starting_utilization 0.54
 set aspect_ratio 1.4
 # the core of sf_slice_48, sized for its first synthesis at 54%
-set core_width 210.924
-set core_height 150.660
+set core_width 216.216
+set core_height 154.440
 set core_margin 2.16
 set macro_halo 2.0
 set pin_channel 12.0
