@@ -3415,6 +3415,128 @@ every other M8 strap of either net. The grid script places these straps from
 the macro's box by query, not at fixed heights, and their boxes are M8
 keep-outs for the chip's wires in the integration notes.
 
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis at 48 entries and 1.25 ns ran on release 3.0's function
+(commit 0917e9b) and again once the age-ordered completion pick was in
+(commit 49dc477). Both carry release 1.1's clock gates and keep every
+register, so they count fewer cells than the trial of *Tracker size*, which
+had no gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Plan estimate
+     - Release 3.0's function
+     - With the age-ordered pick
+   * - synthesized cells
+     - about 76,500 (before gating)
+     - 69,512
+     - 75,844
+   * - registers
+     - 13,907
+     - 14,067
+     - 15,195
+   * - cells at the floorplan, scan flops at their twins' size
+     - about 11,300 um2
+     - 11,357.1 um2
+     - 12,194.8 um2
+   * - placed cells, spares included
+     - about 85,000
+     -
+     - 91,458
+
+Release 3.0's function met the estimate within 0.5% in area. The completion
+pick's age matrix holds one register for each pair of entries (1,128 at 48
+entries, 276 at 24) with its compare logic, and adds 837.7 um2 (7.4%) at the
+floorplan and about 6,300 synthesized cells. The planned size of release 4.0
+is therefore about 12,200 um2 of cells at the floorplan and about 91,500
+placed cells, which the ceiling of 170,000 allows 1.9 times over.
+
+Outline
+~~~~~~~
+
+The outline comes from the second synthesis, the RTL that release 4.0
+carries: 12,194.8 um2 of cells and 5,852.0 um2 of macros (eight 256x64 at
+702.2 um2 and the 64x64 at 234.1 um2), 18,046.8 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Exact
+     - On the grid
+   * - core area at 54%: 18,046.8 / 0.54
+     - 33,420.0 um2
+     - 33,392.4 um2
+   * - core height at 1.4:1, in 0.27 um rows
+     - 154.504 um
+     - 572 rows, 154.440 um
+   * - core width, 1.4 times the height, in 0.054 um sites
+     - 216.216 um
+     - 4,004 sites, 216.216 um
+   * - die, with the 2.16 um margin on each side
+     -
+     - 220.536 by 158.760 um
+   * - die area
+     -
+     - 35,012.3 um2
+   * - starting utilization, aspect ratio
+     - 54%, 1.4
+     - 54.04%, 1.400
+
+The die is 31.0% larger than release 2.0's 26,724.0 um2. These figures are
+set in the floorplan as frozen, and check_floorplan holds the starting
+utilization to 54% within half a point.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script derives every position from the core by query, as in
+release 2.0, and adds two rules for the supply straps. The directory macro
+rows start one port band and halo below the north edge and are lowered by
+whole rows until both rows lie under two whole M8 straps of each net. The
+payload macro is centred in a VDD strap's window, where two whole VDD straps
+of the core cross it, and the grid script adds the VSS strap that it lacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.0
+     - Release 4.0
+   * - core
+     - 188.244 by 134.460 um
+     - 216.216 by 154.440 um
+   * - directory macro columns, west edges
+     - 30.514, 59.234, 79.954, 108.674 um
+     - 34.430, 63.150, 83.870, 112.590 um
+   * - directory macro rows, south edges
+     - 26.640, 72.624 um
+     - 43.680, 89.664 um
+   * - payload macro, south-west corner
+     - 155.859, 62.256 um (32x46)
+     - 170.663, 76.704 um (64x64)
+   * - M8 straps over the payload macro, added
+     - none (three in release 2.2)
+     - VSS at y 84.360 to 85.960 um, x 154.088 to 199.360 um
+   * - spare cells
+     - 720 in 72 clusters
+     - 1,000 in 100 clusters
+
+Every directory macro then lies under two whole M8 straps of each net, and
+the payload macro under the core's VDD straps at 78.96 and 100.56 um, the
+core's VSS strap at 89.76 um and the added VSS strap. check_floorplan counts
+the whole straps over every macro, and ``make fault_floorplan_straps`` shows
+it failing when the added strap is moved to M7. The added strap crosses one
+VSS M9 strap over the macro besides those at its ends, and takes a V8 array
+at each of the three.
+
 Verification
 ============
 
