@@ -11,6 +11,7 @@ module sf_slice_tb;
   localparam int DIV4_RESET_MIN = 9;
   localparam int SWEEP_CYCLES = 256;
   localparam longint WATCHDOG_CYCLES = 200000;
+  localparam int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES;
 
   real period_ns = 1.25;
   string test_name;
@@ -451,7 +452,7 @@ module sf_slice_tb;
 
   // run
   initial begin
-    board = new();
+    board = new(TRACKER_ENTRIES);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
     end
@@ -1188,8 +1189,8 @@ module sf_slice_tb;
       fill_set(60 + s, 8, s);
     end
     cpl_hold = 1;
-    for (int i = 0; i < 20; i++) begin
-      send(OP_READ_SHARED, (i + 3) % 16, pool_line(120 + i, 3));
+    for (int i = 0; i < TRACKER_ENTRIES - 4; i++) begin
+      send(OP_READ_SHARED, (i + 3) % 16, pool_line(120 + i % 20, 3 + i / 20));
     end
     for (int i = 0; i < 16; i++) begin
       send(OP_READ_UNIQUE, i, pool_line(60 + i % 4, 8 + i / 4));
@@ -1419,14 +1420,14 @@ module sf_slice_tb;
     victim_walk(15, 0, 15);
     victim_walk(0, 15, 1);
     foreach (walk_met[agent]) begin
-      if (walk_met[agent] < 16) begin
+      if (walk_met[agent] < TRACKER_ENTRIES - 8) begin
         fail($sformatf("requests met victims that agent %0d answered last in only %0d tracker entries", agent, walk_met[agent]));
       end
     end
 
     // replays in every tracker entry
-    for (int round = 0; round < 26; round++) begin
-      replay_round(round % 13, (round < 13) ? 2 : 0, round);
+    for (int round = 0; round < 2 * REPLAY_PARKED; round++) begin
+      replay_round(round % REPLAY_PARKED, (round < REPLAY_PARKED) ? 2 : 0, round);
     end
 
     // a retirement that lands while the lookup of its set is between D2 and S1
@@ -1499,9 +1500,13 @@ module sf_slice_tb;
   // victim entry live and pushes the next victim one entry lower. At each step every tested
   // agent in turn owns all eight lines of the step's set, so that the next miss there evicts a
   // line whose only sharer is that agent.
+  // The twenty walk sets are used again from step 20 on. Parking sets beyond the twenty of
+  // PARK_WALK_SET are taken from sets 40 and up, which hold a line or a full set by then.
   localparam int WALK_SET = 170;
+  localparam int WALK_SETS = 20;
   localparam int PARK_WALK_SET = 190;
-  localparam int WALK_STEPS = 20;
+  localparam int PARK_WALK_SPILL_SET = 40;
+  localparam int WALK_STEPS = TRACKER_ENTRIES - 4;
   int walk_index[SETS];
   int walk_met[int];
 
@@ -1539,23 +1544,25 @@ module sf_slice_tb;
     wait_cycles(4);
   endtask
 
-  // every line of the set held by the agent alone, filling the set when it is empty
+  // every line of the set held by the agent alone, filling the free ways of the set
   task automatic own_set(int set, int agent);
     logic [45:0] lines[$];
-    if (board.sets[set].lines.num() == 0) begin
-      for (int way = 0; way < WAYS; way++) begin
-        send(OP_READ_SHARED, agent, pool_line(set, walk_index[set]));
+    int free_ways;
+    free_ways = WAYS - board.sets[set].lines.num();
+    foreach (board.sets[set].lines[line]) begin
+      if (board.sets[set].lines[line].presence != 16'(1) << agent) begin
+        lines.push_back(line);
+      end
+    end
+    foreach (lines[i]) begin
+      send(OP_READ_UNIQUE, agent, lines[i]);
+    end
+    for (int way = 0; way < free_ways; way++) begin
+      while (board.sets[set].lines.exists(pool_line(set, walk_index[set]))) begin
         walk_index[set]++;
       end
-    end else begin
-      foreach (board.sets[set].lines[line]) begin
-        if (board.sets[set].lines[line].presence != 16'(1) << agent) begin
-          lines.push_back(line);
-        end
-      end
-      foreach (lines[i]) begin
-        send(OP_READ_UNIQUE, agent, lines[i]);
-      end
+      send(OP_READ_SHARED, agent, pool_line(set, walk_index[set]));
+      walk_index[set]++;
     end
     wait_set(set, "own set");
     if (board.sets[set].lines.num() != WAYS) begin
@@ -1709,10 +1716,13 @@ module sf_slice_tb;
   // entry. Eight hits hold the ways of the set and wait for their grants, the replayed miss and
   // fillers hold every other entry but one, and a miss elsewhere takes that one as its victim
   // entry. The first hit's grant then retires the only entry that frees.
-  localparam int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES;
   localparam int LAST_SET = 252;
   localparam int LAST_VICTIM_SET = 253;
   localparam int LAST_FILLER_SETS[13] = '{115, 116, 117, 118, 119, 140, 141, 157, 158, 159, 167, 168, 169};
+
+  // Eight hits, the replayed miss and the miss with its victim entry take eleven entries,
+  // and the fillers take the rest.
+  localparam int LAST_FILLERS = TRACKER_ENTRIES - 11;
 
   task automatic replay_into_last_entry();
     logic [31:0] value;
@@ -1721,8 +1731,10 @@ module sf_slice_tb;
     own_set(LAST_SET, 0);
     own_set(LAST_VICTIM_SET, 4);
     foreach (LAST_FILLER_SETS[i]) begin
-      if (board.sets[LAST_FILLER_SETS[i]].lines.num() >= WAYS) begin
-        fail($sformatf("filler set %0d is full", LAST_FILLER_SETS[i]));
+      int room;
+      room = (LAST_FILLERS - i + $size(LAST_FILLER_SETS) - 1) / $size(LAST_FILLER_SETS);
+      if (board.sets[LAST_FILLER_SETS[i]].lines.num() + room > WAYS) begin
+        fail($sformatf("filler set %0d has no room for %0d lines", LAST_FILLER_SETS[i], room));
       end
     end
 
@@ -1737,8 +1749,10 @@ module sf_slice_tb;
     wait_cycles(20);
     send(OP_READ_SHARED, 2, pool_line(LAST_SET, walk_index[LAST_SET]));
     walk_index[LAST_SET]++;
-    foreach (LAST_FILLER_SETS[i]) begin
-      send(OP_READ_SHARED, 3, pool_line(LAST_FILLER_SETS[i], walk_index[LAST_FILLER_SETS[i]] + 40));
+    for (int k = 0; k < LAST_FILLERS; k++) begin
+      int set;
+      set = LAST_FILLER_SETS[k % $size(LAST_FILLER_SETS)];
+      send(OP_READ_SHARED, 3, pool_line(set, walk_index[set] + 40 + k / $size(LAST_FILLER_SETS)));
     end
     wait_sent();
     wait_cycles(20);
@@ -1819,6 +1833,7 @@ module sf_slice_tb;
   localparam int RESERVE_SET = 12;
   localparam int RESERVE_VICTIM_SET = 13;
   localparam int RESERVE_FILLER_SETS[14] = '{14, 15, 16, 17, 18, 19, 32, 33, 34, 35, 36, 37, 38, 39};
+  localparam int RESERVE_FILLERS = TRACKER_ENTRIES - 10;
   localparam int RESERVE_OFFSETS = 10;
 
   task automatic replay_behind_new_miss(int offset, output bit held);
@@ -1845,8 +1860,8 @@ module sf_slice_tb;
     for (int way = 1; way < WAYS; way++) begin
       send(OP_READ_SHARED, 2, held_lines[way]);
     end
-    foreach (RESERVE_FILLER_SETS[i]) begin
-      send(OP_READ_ONCE, 3, pool_line(RESERVE_FILLER_SETS[i], 64));
+    for (int k = 0; k < RESERVE_FILLERS; k++) begin
+      send(OP_READ_ONCE, 3, pool_line(RESERVE_FILLER_SETS[k % $size(RESERVE_FILLER_SETS)], 64 + k / $size(RESERVE_FILLER_SETS)));
     end
     wait_sent();
     wait_cycles(40);
@@ -1895,7 +1910,7 @@ module sf_slice_tb;
     logic [45:0] line;
 
     // no line of the walk's sets may wait on the parking agent
-    for (int step = 0; step < WALK_STEPS; step++) begin
+    for (int step = 0; step < WALK_SETS; step++) begin
       if (board.sets[WALK_SET + step].lines.num() != 0) begin
         own_set(WALK_SET + step, first_agent);
       end
@@ -1903,10 +1918,12 @@ module sf_slice_tb;
 
     response_hold[parking] = 1;
     for (int step = 0; step < WALK_STEPS; step++) begin
+      int park_set;
+      park_set = (step < WALK_SETS) ? PARK_WALK_SET + step : PARK_WALK_SPILL_SET + step - WALK_SETS;
       for (int k = 0; k < agent_count; k++) begin
         int agent;
         agent = other_agent(first_agent + k, parking, parking);
-        victim_stall(WALK_SET + step, agent, parking, entry);
+        victim_stall(WALK_SET + step % WALK_SETS, agent, parking, entry);
         if (entry < 0) begin
           break;
         end
@@ -1917,10 +1934,10 @@ module sf_slice_tb;
       end
 
       // park a victim in the entry just tested
-      own_set(PARK_WALK_SET + step, parking);
-      send(OP_READ_UNIQUE, other_agent(parking + 1, parking, parking), pool_line(PARK_WALK_SET + step, walk_index[PARK_WALK_SET + step]));
-      walk_index[PARK_WALK_SET + step]++;
-      wait_victim(PARK_WALK_SET + step, "victim entries", line, entry);
+      own_set(park_set, parking);
+      send(OP_READ_UNIQUE, other_agent(parking + 1, parking, parking), pool_line(park_set, walk_index[park_set]));
+      walk_index[park_set]++;
+      wait_victim(park_set, "victim entries", line, entry);
     end
     response_hold[parking] = 0;
     drain("victim entries");
@@ -1930,10 +1947,41 @@ module sf_slice_tb;
   // in their set. Entries below them are parked on unanswered snoops, and temporary
   // entries free up just before the misses arrive, so that the misses take the entries
   // that the round names. The second miss has every tag bit of the first inverted.
+  // Parked entries, the eight held ways, two temporary entries and the two misses fill the
+  // tracker in the last round. Each round has a set of its own up to REPLAY_SETS, and later
+  // rounds use those sets again once every agent has evicted their lines.
+  localparam int REPLAY_PARKED = TRACKER_ENTRIES - 11;
   localparam int REPLAY_SET = 210;
+  localparam int REPLAY_SETS = 26;
   localparam int PARK_SET = 142;
+  localparam int PARK_SETS = 14;
   localparam int BACKGROUND_SET = 156;
   int background_index;
+
+  function automatic logic [45:0] park_line(int index, int round);
+    return pool_line(PARK_SET + index % PARK_SETS, round + 2 * REPLAY_PARKED * (index / PARK_SETS));
+  endfunction
+
+  // every line of the set evicted by each of its sharers
+  task automatic empty_set(int set);
+    logic [45:0] lines[$];
+    int agents[$];
+    foreach (board.sets[set].lines[line]) begin
+      for (int agent = 0; agent < AGENTS; agent++) begin
+        if (board.sets[set].lines[line].presence[agent]) begin
+          lines.push_back(line);
+          agents.push_back(agent);
+        end
+      end
+    end
+    foreach (lines[i]) begin
+      send(OP_EVICT, agents[i], lines[i]);
+    end
+    wait_set(set, "empty set");
+    if (board.sets[set].lines.num() != 0) begin
+      fail($sformatf("set %0d still holds %0d lines after every sharer evicted them", set, board.sets[set].lines.num()));
+    end
+  endtask
 
   task automatic replay_round(int parked, int temporary, int round);
     int agents[WAYS];
@@ -1947,13 +1995,16 @@ module sf_slice_tb;
     logic [31:0] replayed;
     logic [31:0] replays_after;
 
-    set = REPLAY_SET + round;
+    set = REPLAY_SET + round % REPLAY_SETS;
+    if (round >= REPLAY_SETS) begin
+      empty_set(set);
+    end
     for (int way = 0; way < WAYS; way++) begin
       agents[way] = (way == 0) ? 4 : 5;
     end
     fill_set_owned(set, 0, agents, 0);
     for (int i = 0; i < parked + temporary; i++) begin
-      send(OP_READ_SHARED, (i < parked) ? 10 : 11, pool_line(PARK_SET + i, round));
+      send(OP_READ_SHARED, (i < parked) ? 10 : 11, park_line(i, round));
     end
     wait_requests("replay setup", 4000);
 
@@ -1962,7 +2013,7 @@ module sf_slice_tb;
     response_hold[10] = 1;
     response_hold[11] = 1;
     for (int i = 0; i < parked + temporary; i++) begin
-      send(OP_READ_UNIQUE, 9, pool_line(PARK_SET + i, round));
+      send(OP_READ_UNIQUE, 9, park_line(i, round));
     end
     for (int way = 0; way < WAYS; way++) begin
       send(OP_READ_UNIQUE, 6, pool_line(set, way));
@@ -2202,6 +2253,12 @@ module sf_slice_tb;
     end
   endtask
 
+  // Intake keeps two entries free, so a queue of every entry but two has one set for each
+  // request entry, and each set takes two lines of each port.
+  localparam int QUEUE_SETS = TRACKER_ENTRIES - 2;
+  localparam int OWNED_QUEUE_SET = QUEUE_SETS + 8;
+  localparam int BROAD_SET = 100;
+
   task automatic test_credits();
     logic [45:0] lines[$];
     start_up();
@@ -2228,19 +2285,19 @@ module sf_slice_tb;
     for (int port = 0; port < PORTS; port++) begin
       int requester;
       requester = 4 * ((port + 1) % PORTS);
-      for (int i = 0; i < 44; i++) begin
-        send(OP_READ_SHARED, 4 * port + i % 4, pool_line(i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send(OP_READ_SHARED, 4 * port + i % 4, pool_line(i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
         if (i % 3 == 0) begin
-          send(OP_READ_SHARED, 4 * port + (i + 1) % 4, pool_line(i % 22, port + PORTS * (i / 22)));
+          send(OP_READ_SHARED, 4 * port + (i + 1) % 4, pool_line(i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
         end
       end
       wait_idle("deep queue setup", 4000);
       credit_withhold[port] = 1;
-      for (int i = 0; i < 44; i++) begin
-        send(OP_READ_UNIQUE, requester, pool_line(i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send(OP_READ_UNIQUE, requester, pool_line(i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
       end
       wait_cycles(150);
-      if (board.by_tag.num() < 20) begin
+      if (board.by_tag.num() < TRACKER_ENTRIES - 4) begin
         fail($sformatf("only %0d requests waited for snoops on port %0d", board.by_tag.num(), port));
       end
       check_credits_spent(port);
@@ -2253,16 +2310,16 @@ module sf_slice_tb;
     for (int port = 0; port < PORTS; port++) begin
       int requester;
       requester = 4 * ((port + 1) % PORTS) + 1;
-      for (int i = 0; i < 44; i++) begin
-        send(OP_READ_UNIQUE, 4 * port + i % 4, pool_line(30 + i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send(OP_READ_UNIQUE, 4 * port + i % 4, pool_line(OWNED_QUEUE_SET + i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
       end
       wait_idle("owned queue setup", 4000);
       credit_withhold[port] = 1;
-      for (int i = 0; i < 44; i++) begin
-        send((i % 2 == 0) ? OP_READ_SHARED : OP_READ_ONCE, requester, pool_line(30 + i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send((i % 2 == 0) ? OP_READ_SHARED : OP_READ_ONCE, requester, pool_line(OWNED_QUEUE_SET + i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
       end
       wait_cycles(150);
-      if (board.by_tag.num() < 20) begin
+      if (board.by_tag.num() < TRACKER_ENTRIES - 4) begin
         fail($sformatf("only %0d requests waited for owner snoops on port %0d", board.by_tag.num(), port));
       end
       check_credits_spent(port);
@@ -2278,23 +2335,23 @@ module sf_slice_tb;
       int requester;
       requester = 4 * batch + (batch + 1) % 4;
       for (int agent = 0; agent < AGENTS; agent++) begin
-        for (int i = 0; i < 22; i++) begin
+        for (int i = 0; i < QUEUE_SETS; i++) begin
           if (agent != requester) begin
-            send(OP_READ_SHARED, agent, pool_line(100 + i, batch));
+            send(OP_READ_SHARED, agent, pool_line(BROAD_SET + i, batch));
           end
         end
       end
       for (int agent = 0; agent < AGENTS; agent++) begin
         for (int i = 0; i < WAYS; i++) begin
-          send(OP_READ_SHARED, agent, pool_line(122 + batch, i));
+          send(OP_READ_SHARED, agent, pool_line(BROAD_SET + QUEUE_SETS + batch, i));
         end
       end
       wait_idle("broad sharers setup", 8000);
       for (int port = 0; port < PORTS; port++) begin
         response_hold[4 * port + batch] = 1;
       end
-      for (int i = 0; i < 22; i++) begin
-        send(OP_READ_UNIQUE, requester, pool_line(100 + i, batch));
+      for (int i = 0; i < QUEUE_SETS; i++) begin
+        send(OP_READ_UNIQUE, requester, pool_line(BROAD_SET + i, batch));
       end
       wait_sent();
       wait_cycles(150);
@@ -2305,8 +2362,8 @@ module sf_slice_tb;
       for (int port = 0; port < PORTS; port++) begin
         response_hold[4 * port + batch] = 1;
       end
-      send(OP_READ_SHARED, requester, pool_line(122 + batch, WAYS));
-      send(OP_READ_SHARED, requester, pool_line(122 + batch, WAYS + 1));
+      send(OP_READ_SHARED, requester, pool_line(BROAD_SET + QUEUE_SETS + batch, WAYS));
+      send(OP_READ_SHARED, requester, pool_line(BROAD_SET + QUEUE_SETS + batch, WAYS + 1));
       wait_sent();
       wait_cycles(150);
       drain($sformatf("broad sharers %0d", batch));
@@ -2882,7 +2939,7 @@ module sf_slice_tb;
       int low_cycles;
       int waited;
       cpl_hold = 1;
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < TRACKER_ENTRIES + 8; i++) begin
         send(OP_READ_SHARED, i % AGENTS, pool_line(100 + i, 0));
       end
       low_cycles = 0;

@@ -281,8 +281,9 @@ package sf_tb_pkg;
     int cache[AGENTS][logic [45:0]];
 
     // tracker entries seen at the pins
-    int entry_kind[64];
-    sf_victim entry_victim[64];
+    int entries;
+    int entry_kind[];
+    sf_victim entry_victim[];
 
     // counters of the reference model
     longint model_lookups;
@@ -322,11 +323,14 @@ package sf_tb_pkg;
     int exact_ways;
     bit phase_seen[2];
 
-    function new();
+    function new(int entries);
+      this.entries = entries;
+      entry_kind = new[entries];
+      entry_victim = new[entries];
       for (int s = 0; s < SETS; s++) begin
         sets[s] = new(s);
       end
-      for (int e = 0; e < 64; e++) begin
+      for (int e = 0; e < entries; e++) begin
         entry_kind[e] = 0;
       end
       next_tag = 1;
@@ -353,7 +357,7 @@ package sf_tb_pkg;
       for (int a = 0; a < AGENTS; a++) begin
         cache[a].delete();
       end
-      for (int e = 0; e < 64; e++) begin
+      for (int e = 0; e < entries; e++) begin
         entry_kind[e] = 0;
       end
       model_lookups = 0;
@@ -456,6 +460,10 @@ package sf_tb_pkg;
 
     // tracker entry bookkeeping: 1 request, 2 victim
     function void claim_entry(int entry, int kind, string what);
+      if (entry >= entries) begin
+        fail($sformatf("%s names tracker entry %0d of %0d", what, entry, entries));
+        return;
+      end
       // a victim retires on its last response, which the bench knows only once the model has its presence
       if (entry_kind[entry] == 2 && entry_victim[entry] != null) begin
         sf_victim owner;
@@ -475,6 +483,9 @@ package sf_tb_pkg;
     endfunction
 
     function void release_entry(int entry);
+      if (entry < 0 || entry >= entries) begin
+        return;
+      end
       entry_kind[entry] = 0;
     endfunction
 
@@ -633,7 +644,9 @@ package sf_tb_pkg;
         victim.first_cycle = snoop.cycle;
         victims_seen++;
         claim_entry(entry, 2, $sformatf("back-invalidation of line %h", line));
-        entry_victim[entry] = victim;
+        if (entry < entries) begin
+          entry_victim[entry] = victim;
+        end
       end
       if (victim.snooped[snoop.agent]) begin
         fail($sformatf("back-invalidation of line %h snooped agent %0d twice", line, snoop.agent));
@@ -1315,7 +1328,7 @@ package sf_tb_pkg;
           if (victim.observed && victim.responded != victim.snooped) begin
             fail($sformatf("%s: back-invalidation of line %h still waits for responses", where, victim.line));
           end
-          if (victim.observed && victim.entry >= 0 && entry_kind[victim.entry] == 2) begin
+          if (victim.observed && victim.entry >= 0 && victim.entry < entries && entry_kind[victim.entry] == 2) begin
             release_entry(victim.entry);
           end
           set.victims.delete(i);
