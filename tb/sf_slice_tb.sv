@@ -811,15 +811,22 @@ module sf_slice_tb;
     return 1;
   endfunction
 
-  // workload: a stream without directory writes, then a stream of writes, at the stated round trips
+  // workload: a stream without directory writes, then a stream of writes, at the stated round
+  // trips, and the stream of writes again at the long snoop round trip
+  localparam int LONG_SNOOP_ROUND_TRIP = 56;
+
   task automatic test_workload();
     logic [45:0] lines[$];
     int sent;
     longint accepted_before;
     int lookup_rate;
     int update_rate;
+    int long_trip_rate;
     int stream_length;
     int peak_entries;
+    int long_trip_peak;
+    int snoop_round_trip;
+    int grant_round_trip;
 
     round_trip_min = 16;
     round_trip_max = 16;
@@ -861,10 +868,37 @@ module sf_slice_tb;
     drain("no-update stream");
 
     // READ_UNIQUE to lines of one holder, one per two cycles
+    update_stream(lines, 1000, update_rate, peak_entries);
+    drain("update stream");
+    check_registers("workload");
+    snoop_round_trip = round_trip_max;
+    grant_round_trip = grant_delay_max + 3;
+
+    // the same stream at the long snoop round trip, with the same grant round trip
+    round_trip_min = LONG_SNOOP_ROUND_TRIP;
+    round_trip_max = LONG_SNOOP_ROUND_TRIP;
+    update_stream(lines, 1000, long_trip_rate, long_trip_peak);
+    drain("long-trip update stream");
+    check_registers("long-trip workload");
+
+    $display("FIGURE lookup_per_kcycle %0d", lookup_rate);
+    $display("FIGURE update_per_kcycle %0d", update_rate);
+    $display("FIGURE snoop_round_trip_cycles %0d", snoop_round_trip);
+    $display("FIGURE grant_round_trip_cycles %0d", grant_round_trip);
+    $display("FIGURE peak_requests_in_flight %0d", peak_entries);
+    $display("FIGURE update_long_trip_per_kcycle %0d", long_trip_rate);
+    $display("FIGURE long_trip_snoop_round_trip_cycles %0d", round_trip_max);
+    $display("FIGURE long_trip_grant_round_trip_cycles %0d", grant_delay_max + 3);
+    $display("FIGURE long_trip_peak_requests_in_flight %0d", long_trip_peak);
+  endtask
+
+  // READ_UNIQUE to lines of one holder, as fast as intake takes them
+  task automatic update_stream(logic [45:0] lines[$], int count, output int update_rate, inout int peak);
+    int sent;
+    longint accepted_before;
     sent = 0;
     accepted_before = board.requests_accepted;
-    stream_length = 1000;
-    while (sent < stream_length) begin
+    while (sent < count) begin
       if (request_queue.size() < 4) begin
         logic [3:0] opcode;
         int agent;
@@ -876,20 +910,12 @@ module sf_slice_tb;
         end
       end else begin
         @(negedge clk_core);
-        peak_entries = (board.by_tag.num() + board.awaiting_ack.num() > peak_entries) ? board.by_tag.num() + board.awaiting_ack.num() : peak_entries;
+        peak = (board.by_tag.num() + board.awaiting_ack.num() > peak) ? board.by_tag.num() + board.awaiting_ack.num() : peak;
       end
     end
     wait_sent();
     wait_cycles(2);
-    update_rate = rate(accepted_before, stream_length);
-    drain("update stream");
-    check_registers("workload");
-
-    $display("FIGURE lookup_per_kcycle %0d", lookup_rate);
-    $display("FIGURE update_per_kcycle %0d", update_rate);
-    $display("FIGURE snoop_round_trip_cycles %0d", round_trip_max);
-    $display("FIGURE grant_round_trip_cycles %0d", grant_delay_max + 3);
-    $display("FIGURE peak_requests_in_flight %0d", peak_entries);
+    update_rate = rate(accepted_before, count);
   endtask
 
   function automatic int rate(longint first_index, int count);
