@@ -12,6 +12,9 @@ module sf_slice_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES;
+  // parked entries, the eight held ways, two temporary entries and the two misses of the
+  // last replay round fill the tracker
+  localparam int REPLAY_PARKED = TRACKER_ENTRIES - 11;
 
   real period_ns = 1.25;
   string test_name;
@@ -1973,10 +1976,8 @@ module sf_slice_tb;
   // in their set. Entries below them are parked on unanswered snoops, and temporary
   // entries free up just before the misses arrive, so that the misses take the entries
   // that the round names. The second miss has every tag bit of the first inverted.
-  // Parked entries, the eight held ways, two temporary entries and the two misses fill the
-  // tracker in the last round. Each round has a set of its own up to REPLAY_SETS, and later
-  // rounds use those sets again once every agent has evicted their lines.
-  localparam int REPLAY_PARKED = TRACKER_ENTRIES - 11;
+  // Each round has a set of its own up to REPLAY_SETS, and later rounds use those sets again
+  // once every agent has evicted their lines.
   localparam int REPLAY_SET = 210;
   localparam int REPLAY_SETS = 26;
   localparam int PARK_SET = 142;
@@ -3579,12 +3580,12 @@ module sf_slice_tb;
     drain("injection found");
     check_registers("registers");
     scan_mode_ctrl();
+    scan_entry_other_level();
   endtask
 
   // CTRL bit 2 reads 0 while scan_mode is high, since its flop is on no chain
-  // Every clock then runs from scan_clk, so the run ends here. scan_mode rises at a
-  // falling edge of scan_clk, where clk_core falls too, so the clock multiplexers
-  // switch between two low inputs.
+  // Every clock then runs from scan_clk. scan_mode rises at a falling edge of scan_clk, where
+  // clk_core falls too, so the clock multiplexers switch between two low inputs.
   task automatic scan_mode_ctrl();
     logic [31:0] value;
     logic [1:0] response;
@@ -3594,6 +3595,7 @@ module sf_slice_tb;
     wait_cycles(16);
     phase_locked = 0;
     @(negedge scan_clk);
+    scan_entry_level = int'((cycle - release_edge) % 2);
     scan_mode = 1;
     u_axi_master.scan_clock_read(ADDR_CTRL, value, response, answered);
     if (!answered) begin
@@ -3601,6 +3603,72 @@ module sf_slice_tb;
     end else if (value !== 32'h0000_0001 || response !== 2'b00) begin
       fail($sformatf("CTRL read %h with response %0d while scan_mode is high, expected %h", value, response, 32'h0000_0001));
     end
+    scan_register_reads();
+  endtask
+
+  // The clk_div2 bypass takes scan_clk only while scan_mode is high, and the divider level at
+  // entry decides which scan_clk edges a bypass held at its divider input lets through. The
+  // reads are made after an entry at each level, which the number of clk_core edges since the
+  // release of rst_core_n gives.
+  int scan_entry_level;
+
+  function automatic string level_name(int level);
+    return (level == 0) ? "with clk_div2 high" : "with clk_div2 low";
+  endfunction
+
+  task automatic scan_register_reads();
+    string where;
+    where = $sformatf("scan entry %s", level_name(scan_entry_level));
+    u_axi_master.scan_counting_start();
+    u_axi_master.scan_counted_read(ADDR_ID, ID_VALUE, where);
+    u_axi_master.scan_counted_read(ADDR_CTRL, board.ctrl_value() & ~32'h4, where);
+    u_axi_master.scan_counted_read(ADDR_ID, ID_VALUE, where);
+    u_axi_master.scan_counted_read(ADDR_CTRL, board.ctrl_value() & ~32'h4, where);
+    u_axi_master.scan_counting_stop(where);
+    $display("SCAN reads after entry %s: %0d addresses, %0d responses", level_name(scan_entry_level), u_axi_master.scan_addresses, u_axi_master.scan_responses);
+  endtask
+
+  // leave scan mode under every reset, then enter again at the other clk_div2 level
+  // The release follows a falling edge of scan_clk by a fixed count of clk_core cycles, one more
+  // in the second attempt, so that one of two entries finds the other level.
+  task automatic scan_entry_other_level();
+    int first_level;
+    bit entered;
+    first_level = scan_entry_level;
+    entered = 0;
+    for (int attempt = 0; attempt < 2 && !entered; attempt++) begin
+      @(negedge scan_clk);
+      set_resets(0, 0, 0);
+      repeat (2) begin
+        @(negedge scan_clk);
+      end
+      scan_mode = 0;
+      scan_entered = 0;
+      u_axi_master.scan_release();
+      @(posedge clk_core);
+      bench_core_reset();
+      @(negedge scan_clk);
+      wait_cycles(CORE_RESET_MIN + attempt);
+      set_resets(1, 1, 1);
+      wait_cycles(SWEEP_CYCLES);
+      wait_ready(200);
+      wait_cycles(16);
+      for (int fall = 0; fall < 2 && !entered; fall++) begin
+        @(negedge scan_clk);
+        if (int'((cycle - release_edge) % 2) != first_level) begin
+          phase_locked = 0;
+          scan_entered = 1;
+          scan_mode = 1;
+          scan_entry_level = 1 - first_level;
+          entered = 1;
+        end
+      end
+    end
+    if (!entered) begin
+      fail($sformatf("scan mode was not entered %s", level_name(1 - first_level)));
+      return;
+    end
+    scan_register_reads();
   endtask
 
 endmodule

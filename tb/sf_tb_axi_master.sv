@@ -44,6 +44,11 @@ module sf_tb_axi_master
   sf_axi_command side_read;
   bit side_started;
   bit side_address_done;
+  bit scan_counting;
+  int scan_addresses;
+  int scan_responses;
+  logic [31:0] scan_data;
+  logic [1:0] scan_code;
 
   initial begin
     axi_awvalid = 0;
@@ -262,7 +267,90 @@ module sf_tb_axi_master
     response_waiting = 0;
   endtask
 
-  // A read clocked by scan_clk while scan_mode is high, which ends the run. Inputs
+  // transfers on scan_clk
+  // Every tree carries scan_clk while scan_mode is high, so a transfer takes place at each
+  // rising edge of scan_clk with valid and ready high. The pins are sampled 100 ps ahead of
+  // that edge, since a response that is taken there has fallen by the next falling edge.
+  always @(negedge scan_clk) begin
+    #4.9;
+    if (scan_counting && axi_arvalid && axi_arready) begin
+      scan_addresses++;
+    end
+    if (scan_counting && axi_rvalid && axi_rready) begin
+      scan_responses++;
+      scan_data = axi_rdata;
+      scan_code = axi_rresp;
+      if (scan_responses > scan_addresses) begin
+        fail($sformatf("read response %0d on scan_clk follows only %0d read addresses", scan_responses, scan_addresses));
+      end
+    end
+  end
+
+  // reads on scan_clk with RREADY held high, each answered exactly once
+  task automatic scan_counting_start();
+    scan_driving = 1;
+    @(negedge scan_clk);
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+    axi_arvalid = 0;
+    axi_rready = 1;
+    scan_addresses = 0;
+    scan_responses = 0;
+    scan_counting = 1;
+  endtask
+
+  task automatic scan_counted_read(logic [11:0] address, logic [31:0] expected, string where);
+    int addresses;
+    int responses;
+    int waited;
+    addresses = scan_addresses;
+    responses = scan_responses;
+    @(negedge scan_clk);
+    axi_araddr = address;
+    axi_arvalid = 1;
+
+    waited = 0;
+    while (scan_addresses == addresses && waited < 8) begin
+      @(negedge scan_clk);
+      waited++;
+    end
+    axi_arvalid = 0;
+    if (scan_addresses == addresses) begin
+      fail($sformatf("%s: read of 0x%03h on scan_clk, address not taken in 8 scan_clk periods", where, address));
+      return;
+    end
+
+    waited = 0;
+    while (scan_responses == responses && waited < 8) begin
+      @(negedge scan_clk);
+      waited++;
+    end
+    if (scan_responses == responses) begin
+      fail($sformatf("%s: read of 0x%03h on scan_clk, no response in 8 scan_clk periods", where, address));
+    end else if (scan_data !== expected || scan_code !== 2'b00) begin
+      fail($sformatf("%s: read of 0x%03h on scan_clk gave %h with response %0d, expected %h", where, address, scan_data, scan_code, expected));
+    end
+  endtask
+
+  task automatic scan_counting_stop(string where);
+    repeat (8) begin
+      @(negedge scan_clk);
+    end
+    if (scan_responses != scan_addresses) begin
+      fail($sformatf("%s: %0d read responses on scan_clk for %0d read addresses", where, scan_responses, scan_addresses));
+    end
+    scan_counting = 0;
+  endtask
+
+  // the master runs on clk_core again, from reset
+  task automatic scan_release();
+    axi_arvalid = 0;
+    axi_rready = 0;
+    scan_driving = 0;
+  endtask
+
+  // A read clocked by scan_clk while scan_mode is high. Inputs
   // change and outputs are sampled at its falling edges, half a period from the
   // rising edges that the slice takes.
   task automatic scan_clock_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response, output bit answered);
