@@ -707,6 +707,35 @@ mutant_xprop: $(CELL_MODELS)
 	fi; \
 	echo "PASS mutant_xprop: check_xprop finds the clk_div4 output hold opened in reset"
 
+# the clk_div2 bypass held at its divider input (mutant 20 of the draw with
+# seed 2), which the register reads of test=registers after entry to scan mode
+# must catch at both divider levels, at both grades' periods
+SCAN_ENTRY := $(MUTANTS)/scan_entry
+.PHONY: mutant_scan_entry
+mutant_scan_entry: $(CELL_MODELS)
+	@failed=""; \
+	for period in $(SCAN_STEP_PERIODS); do \
+	    ( $(call release_bench,$(SCAN_ENTRY)/rtl_$$period,,+test=registers +period_ns=$$period) ); \
+	    if ! grep -q '^BENCH PASS' $(SCAN_ENTRY)/rtl_$$period/bench.log; then \
+	        echo "test=registers at $$period ns: $$(grep -m 1 'BENCH FAIL' $(SCAN_ENTRY)/rtl_$$period/bench.log)"; \
+	        failed="$$failed rtl_$$period"; \
+	    fi; \
+	    ( $(call release_bench,$(SCAN_ENTRY)/mutant_$$period,tests/cases/mutant_div2_bypass.patch,+test=registers +period_ns=$$period) ); \
+	    for level in high low; do \
+	        first=$$(grep -m 1 "^BENCH FAIL cycle [0-9]*: scan entry with clk_div2 $$level" $(SCAN_ENTRY)/mutant_$$period/bench.log); \
+	        if [ -n "$$first" ]; then \
+	            echo "caught at $$period ns: $$first"; \
+	        else \
+	            failed="$$failed mutant_$${period}_$$level"; \
+	        fi; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "FAIL mutant_scan_entry:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "PASS mutant_scan_entry: test=registers passes on the RTL and catches the held clk_div2 bypass after entry at both levels, at $(SCAN_STEP_PERIODS) ns"
+
 # floorplan and scan targets held against a routed layout, whose pin channel
 # blockages went before its clock tree and are taken from the release's
 # placement: $(1) layout in DEF, $(2) log, $(3) spares that an order used

@@ -3342,9 +3342,10 @@ checks above that came from survivors are these:
        issues before the replay is ready, and the replay then waits for the
        victim reserve. In every round the replay evicts the freed way with
        its back-invalidation (after release 2.3)
-   * - sf_scan_entry_tb
+   * - test=registers
      - after entry to scan mode at either clk_div2 level, each register read
-       on scan_clk is answered exactly once (release 3.0)
+       on scan_clk is answered exactly once (release 3.0 in an extra bench,
+       the testbench's own from release 4.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -3545,16 +3546,23 @@ in the low half of scan_clk reaches all three trees. The read is then taken,
 answered and ended within that half period at either level, and
 test=registers still catches it at both periods.
 
-The extra bench sf_scan_entry_tb (``tests/extra/sf_scan_entry_tb.sv``) enters
-scan mode at a falling edge of scan_clk with clk_core running and reads ID and
-CTRL twice each on scan_clk with RREADY held high. It counts a transfer at
-every scan_clk rising edge with valid and ready high, and requires exactly one
-response for each address, in order and with the register's value. Its two
-runs release the resets one clk_core cycle apart (+phase=0 and +phase=1), which
-puts the divider at both levels when scan_mode rises. At 1.25 and 1.111 ns
-mutant 20 of seed 2 loses the first address in one run and answers each
-address twice in the other, mutant 2 of seed 3 loses every response in both,
-and both runs pass on the RTL.
+Release 3.0 added an extra bench, sf_scan_entry_tb, for these reads, and
+release 4.0 folds them into test=registers and removes it. After the CTRL
+read in scan mode the run reads ID and CTRL twice each on scan_clk with
+RREADY held high. It counts a transfer at every rising edge of scan_clk with
+valid and ready high, sampled 100 ps ahead of the edge, and requires exactly
+one response for each address, in order and with the register's value. It
+then leaves scan mode with every reset asserted, releases rst_core_n a fixed
+number of clk_core cycles after a falling edge of scan_clk, one more in a
+second attempt where needed, and enters scan mode again at the falling edge
+of scan_clk at which the divider has the other level. The same reads follow,
+and the run fails unless both levels were entered. The extra bench's two runs
+(+phase=0 and +phase=1) covered the same two levels. At 1.25 and 1.111 ns,
+on the simulator of the project's own checks, mutant 20 of seed 2 (the change
+of ``tests/cases/mutant_div2_bypass.patch``) and mutant 2 of seed 3 fail the
+reads after both entries, at either tracker size, and the run passes on the
+RTL. At 1.111 ns the CTRL read alone passes on mutant 20, as above, and the
+counted reads catch it at both levels.
 
 The other survivors of the three draws change nothing that a pin shows while
 scan_mode is low and the link partners follow *sf_slice interface*:
@@ -3650,8 +3658,8 @@ The other survivors change nothing that a pin shows in the draw's simulation:
 
 Release 3.0's draws with seeds 1 to 4, run once each with three jobs on
 sign-off run 19's build, catch 27, 29, 30 and 28 of 30 and 17, 18, 18 and 19 of
-20. Seed 2's 29 counts sf_scan_entry_tb, above; by the testbench alone it is
-28. Their survivors are those of release 2.3's draws, renumbered in seed 1,
+20. Seed 2's 29 counts release 3.0's extra bench, above; by that testbench
+alone it is 28. Their survivors are those of release 2.3's draws, renumbered in seed 1,
 apart from mutant 2 of seed 3, now caught, and control mutant 95 of seed 3,
 which the folded RTL brought into the draw.
 
@@ -3684,8 +3692,7 @@ Where the checks run
      - Run by
      - Where
    * - release 3.0's testbench (the locked testbench with both orders'
-       test patches) on the RTL at 1.111 ns, all twelve runs, and the
-       extra bench sf_scan_entry_tb
+       test patches) on the RTL at 1.111 ns, all twelve runs
      - sign-off command, bench
      - CI and ``make signoff``
    * - the scan step of test=errors at 1.25 and 1.111 ns, and the planted
