@@ -918,6 +918,8 @@ module sf_slice_tb;
     end
     wait_sent();
     wait_cycles(2);
+    // at the long round trip the last request can still wait for a free entry
+    wait_accepted(accepted_before + count, "update stream");
     update_rate = rate(accepted_before, count);
   endtask
 
