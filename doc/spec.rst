@@ -883,6 +883,36 @@ updates per 1,000 cycles, both at their goals, with at most 18 requests in
 flight (commit b93c465). Victim entries add to the count only in streams that
 evict, which the workload does not measure.
 
+The workload run ends with a long-trip phase, the all-update stream again with
+the remote agents answering at S = 56 and the grant round trip still up to 6.
+These are the round trips of the deep tracker derivative's remote agents
+(release 4.0). A request then holds its entry for T = 71 cycles, so the stream
+holds 35.5 entries and needs 39.5 with the reserve. The phase prints FIGURE
+update_long_trip_per_kcycle, counted from the first to the last acceptance of
+its 1,000 requests as update_per_kcycle is, and sf_slice_48's limits hold it
+to at least 500.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Long-trip phase (S = 56, G up to 6)
+     - 24 entries
+     - 48 entries
+   * - update_long_trip_per_kcycle
+     - 309
+     - 500
+   * - peak requests in flight
+     - 25
+     - 38
+
+At 48 entries the stream is sustained, with 8.5 entries to spare. At 24 entries
+it is sustained only while S + G is at most 31, and the rule gives about 280
+(20 entries over 71 cycles). The testbench measures more because it draws the
+grant round trip from 4 to 6 cycles and fewer lookups are in flight at that
+rate. The figure at 24 entries is recorded only, since sf_slice_24 has no goal
+for it (commit e43d6d7).
+
 Floorplan
 =========
 
@@ -3159,7 +3189,10 @@ models*, and every counterexample is a scenario of the testbench.
 
 The self-checking top-level testbench is written from this specification and
 the interface document, not from the RTL. Its reference model acts as
-scoreboard for every completion, snoop, register read and RAS record. Its home
+scoreboard for every completion, snoop, register read and RAS record. It takes
+the tracker size from SF_TRACKER_ENTRIES, as the RTL does, and every test that
+fills the tracker sizes its requests from it, so the same testbench runs at 24
+and at 48 entries. Its home
 agent and remote agents keep the remote caches' state and check at every grant
 and at the end that no line has two owners and that every copy is in the
 presence vector. Every run has a watchdog, and all runs take under 40 s
@@ -3174,7 +3207,9 @@ together.
    * - test=workload
      - no-update stream then all-update stream at the round trips above,
        prints FIGURE lookup_per_kcycle and FIGURE update_per_kcycle beside
-       the round trips, and gives the activity for power
+       the round trips, and gives the activity for power. From release 4.0
+       the all-update stream follows again at S = 56 and prints FIGURE
+       update_long_trip_per_kcycle
    * - test=latency
      - no contention, both divider phases, up to four sharers on one port,
        prints FIGURE snoop_latency_cycles and FIGURE
@@ -3186,8 +3221,8 @@ together.
      - hot set with ha_cpl_ready held low, full tracker with completion
        back-pressure, misses into full sets, back-to-back eviction and
        request for the victim, four same-set requests, a request for a
-       victim line in each of 20 tracker entries with every agent in turn
-       answering last, from release 2.1 the victim of every set one to
+       victim line in each of TRACKER_ENTRIES - 4 tracker entries (20 at
+       24 entries, 44 at 48) with every agent in turn answering last, from release 2.1 the victim of every set one to
        four cycles behind a hit or a miss of the set, and from release 2.2
        a request for the victim line 0 to 11 cycles behind the miss that
        evicts it and one for the pseudo-LRU way's line 0 to 9 cycles behind
@@ -3218,7 +3253,8 @@ together.
      - the counterexamples of the protocol models
    * - test=registers
      - every register and counter at its reset value, SLVERR, strobes,
-       counters against the model
+       counters against the model, and from release 4.0 register reads on
+       scan_clk after entry to scan mode at each clk_div2 level
 
 The reset runs start from a random state. The sign-off command runs the
 testbench in two states, and every run also passes in the four-state simulator
@@ -3271,7 +3307,7 @@ checks above that came from survivors are these:
    * - test=hotset
      - a request for a victim line stalls, and is not granted, until the
        victim's last back-invalidation is answered, for every agent answering
-       last in each of 20 entries
+       last in each of TRACKER_ENTRIES - 4 entries
    * - test=credits
      - a snoop that waits for a credit carries the opcode of its request,
        SNP_TO_SHARED and SNP_ONCE included
