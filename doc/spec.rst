@@ -3717,6 +3717,21 @@ time limit, because it needs both facts as invariants of the tracker and the
 directory pipeline. The argument above is the project's only ground for it:
 no committed check proves either fact.
 
+Release 4.0's default draw on sf_slice_48, with the testbench at 48 entries,
+catches 28 of 30 mutants and 18 of the 20 in control logic, and the runs
+cover 99.65% of lines and 99.54% of branches (the same four lines and two
+branches of rtl/sf_tracker.sv as before are not reached). Mutants 21 and 28
+were set aside by the rule for a RAM's pins and redrawn. Survivors 5, 15 and
+92 are those of release 1.0's draw above. Control mutant 94 holds
+'entry_state[entry] == ENTRY_LOOKUP' at 1 in the update of entry_holds_way
+(rtl/sf_tracker.sv), so a result that proceeds writes result_holds_way into
+the entry that it names whatever that entry's state. A directory result names
+the entry of the lookup that it carries, and that entry stays in lookup from
+the lookup's issue until the result, which the RTL states as an assertion on
+every result. A free entry's clear also keeps priority. The write therefore
+never reaches an entry in another state, and, as for control mutant 95 of
+seed 3 one term along the same condition, no pin sees the mutant.
+
 Where the checks run
 --------------------
 
