@@ -3598,7 +3598,8 @@ on the simulator of the project's own checks, mutant 20 of seed 2 (the change
 of ``tests/cases/mutant_div2_bypass.patch``) and mutant 2 of seed 3 fail the
 reads after both entries, at either tracker size, and the run passes on the
 RTL. At 1.111 ns the CTRL read alone passes on mutant 20, as above, and the
-counted reads catch it at both levels.
+counted reads catch it at both levels. ``make -f checks.mk mutant_scan_entry``
+repeats this for mutant 20.
 
 The other survivors of the three draws change nothing that a pin shows while
 scan_mode is low and the link partners follow *sf_slice interface*:
@@ -3770,6 +3771,11 @@ Where the checks run
        four-state run
      - mutant_xprop
      - by hand
+   * - test=registers on the RTL, and on the clk_div2 bypass held at its
+       divider input with a failure after entry at each divider level, at
+       1.25 and 1.111 ns
+     - mutant_scan_entry
+     - ``make signoff``
    * - line and branch coverage
      - sign-off command, coverage
      - CI and ``make signoff``
