@@ -3560,6 +3560,14 @@ module sf_slice_tb;
       check_registers($sformatf("registers round %0d", round));
     end
 
+    // an acknowledgement of every entry number while every entry is free is stray, and reported
+    for (int entry = 0; entry < 64; entry++) begin
+      @(posedge clk_core);
+      stray_acks.push_back(entry);
+      wait_cycles(8);
+    end
+    check_registers("stray acknowledgements");
+
     // entries stay in use until their acknowledgement
     ack_hold = 1;
     for (int i = 0; i < 5; i++) begin
