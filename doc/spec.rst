@@ -3253,8 +3253,9 @@ together.
      - the counterexamples of the protocol models
    * - test=registers
      - every register and counter at its reset value, SLVERR, strobes,
-       counters against the model, and from release 4.0 register reads on
-       scan_clk after entry to scan mode at each clk_div2 level
+       counters against the model, and from release 4.0 a stray
+       acknowledgement of every entry number and register reads on scan_clk
+       after entry to scan mode at each clk_div2 level
 
 The reset runs start from a random state. The sign-off command runs the
 testbench in two states, and every run also passes in the four-state simulator
@@ -3382,6 +3383,9 @@ checks above that came from survivors are these:
      - after entry to scan mode at either clk_div2 level, each register read
        on scan_clk is answered exactly once (release 3.0 in an extra bench,
        the testbench's own from release 4.0)
+   * - test=registers
+     - an acknowledgement of each of the 64 entry numbers while every entry
+       is free is reported as stray (release 4.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
