@@ -3737,6 +3737,20 @@ every result. A free entry's clear also keeps priority. The write therefore
 never reaches an entry in another state, and, as for control mutant 95 of
 seed 3 one term along the same condition, no pin sees the mutant.
 
+The draw with seed 2 on sf_slice_48 catches 29 of 30 and 17 of 20. Mutant 20,
+the held clk_div2 bypass, fails test=registers. Control mutants 93 and 96 hold
+the ACK_WAIT compare of ack_good at 1 for entry 35, so that a stray
+acknowledgement of that entry is taken as good. The testbench's stray
+acknowledgements had named entries up to 28 only, and the check of
+test=registers in the table above, added for them, catches both. Mutant 8 and
+control mutant 90 are those of release 2.3's draw above. Control mutants 92
+and 101 are open weaknesses of the testbench, listed in tb/pending with the
+test that each needs. Mutant 92 drops idle victim entries 13 to 16 from part
+of the retirement pick's prefix, so that two victim entries can retire in one
+cycle, and mutant 101 leaves a replayed miss in one entry asleep when a victim
+entry of its set retires. No run makes two such victim entries wait to retire
+together, and only one replay, in one entry, is woken by a victim retirement.
+
 Where the checks run
 --------------------
 
