@@ -920,6 +920,36 @@ evict, which the workload does not measure. The same rule sizes the tracker of
 release 4.0 at 48 entries for a snoop round trip of 56 cycles (*Deep tracker
 derivative (release 4.0)*).
 
+The workload run ends with a long-trip phase, the all-update stream again with
+the remote agents answering at S = 56 and the grant round trip still up to 6.
+These are the round trips of the deep tracker derivative's remote agents
+(release 4.0). A request then holds its entry for T = 71 cycles, so the stream
+holds 35.5 entries and needs 39.5 with the reserve. The phase prints FIGURE
+update_long_trip_per_kcycle, counted from the first to the last acceptance of
+its 1,000 requests as update_per_kcycle is, and sf_slice_48's limits hold it
+to at least 500.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Long-trip phase (S = 56, G up to 6)
+     - 24 entries
+     - 48 entries
+   * - update_long_trip_per_kcycle
+     - 309
+     - 500
+   * - peak requests in flight
+     - 25
+     - 38
+
+At 48 entries the stream is sustained, with 8.5 entries to spare. At 24 entries
+it is sustained only while S + G is at most 31, and the rule gives about 280
+(20 entries over 71 cycles). The testbench measures more because it draws the
+grant round trip from 4 to 6 cycles and fewer lookups are in flight at that
+rate. The figure at 24 entries is recorded only, since sf_slice_24 has no goal
+for it (commit e43d6d7).
+
 Floorplan
 =========
 
@@ -3556,7 +3586,10 @@ models*, and every counterexample is a scenario of the testbench.
 
 The self-checking top-level testbench is written from this specification and
 the interface document, not from the RTL. Its reference model acts as
-scoreboard for every completion, snoop, register read and RAS record. Its home
+scoreboard for every completion, snoop, register read and RAS record. It takes
+the tracker size from SF_TRACKER_ENTRIES, as the RTL does, and every test that
+fills the tracker sizes its requests from it, so the same testbench runs at 24
+and at 48 entries. Its home
 agent and remote agents keep the remote caches' state and check at every grant
 and at the end that no line has two owners and that every copy is in the
 presence vector. Every run has a watchdog, and all runs take under 40 s
@@ -3571,7 +3604,9 @@ together.
    * - test=workload
      - no-update stream then all-update stream at the round trips above,
        prints FIGURE lookup_per_kcycle and FIGURE update_per_kcycle beside
-       the round trips, and gives the activity for power
+       the round trips, and gives the activity for power. From release 4.0
+       the all-update stream follows again at S = 56 and prints FIGURE
+       update_long_trip_per_kcycle
    * - test=latency
      - no contention, both divider phases, up to four sharers on one port,
        prints FIGURE snoop_latency_cycles and FIGURE
@@ -3583,8 +3618,8 @@ together.
      - hot set with ha_cpl_ready held low, full tracker with completion
        back-pressure, misses into full sets, back-to-back eviction and
        request for the victim, four same-set requests, a request for a
-       victim line in each of 20 tracker entries with every agent in turn
-       answering last, from release 2.1 the victim of every set one to
+       victim line in each of TRACKER_ENTRIES - 4 tracker entries (20 at
+       24 entries, 44 at 48) with every agent in turn answering last, from release 2.1 the victim of every set one to
        four cycles behind a hit or a miss of the set, and from release 2.2
        a request for the victim line 0 to 11 cycles behind the miss that
        evicts it and one for the pseudo-LRU way's line 0 to 9 cycles behind
@@ -3615,7 +3650,9 @@ together.
      - the counterexamples of the protocol models
    * - test=registers
      - every register and counter at its reset value, SLVERR, strobes,
-       counters against the model
+       counters against the model, and from release 4.0 a stray
+       acknowledgement of every entry number and register reads on scan_clk
+       after entry to scan mode at each clk_div2 level
 
 The reset runs start from a random state. The sign-off command runs the
 testbench in two states, and every run also passes in the four-state simulator
@@ -3668,7 +3705,7 @@ checks above that came from survivors are these:
    * - test=hotset
      - a request for a victim line stalls, and is not granted, until the
        victim's last back-invalidation is answered, for every agent answering
-       last in each of 20 entries
+       last in each of TRACKER_ENTRIES - 4 entries
    * - test=credits
      - a snoop that waits for a credit carries the opcode of its request,
        SNP_TO_SHARED and SNP_ONCE included
@@ -3739,9 +3776,13 @@ checks above that came from survivors are these:
        issues before the replay is ready, and the replay then waits for the
        victim reserve. In every round the replay evicts the freed way with
        its back-invalidation (after release 2.3)
-   * - sf_scan_entry_tb
+   * - test=registers
      - after entry to scan mode at either clk_div2 level, each register read
-       on scan_clk is answered exactly once (release 3.0)
+       on scan_clk is answered exactly once (release 3.0 in an extra bench,
+       the testbench's own from release 4.0)
+   * - test=registers
+     - an acknowledgement of each of the 64 entry numbers while every entry
+       is free is reported as stray (release 4.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -3942,16 +3983,24 @@ in the low half of scan_clk reaches all three trees. The read is then taken,
 answered and ended within that half period at either level, and
 test=registers still catches it at both periods.
 
-The extra bench sf_scan_entry_tb (``tests/extra/sf_scan_entry_tb.sv``) enters
-scan mode at a falling edge of scan_clk with clk_core running and reads ID and
-CTRL twice each on scan_clk with RREADY held high. It counts a transfer at
-every scan_clk rising edge with valid and ready high, and requires exactly one
-response for each address, in order and with the register's value. Its two
-runs release the resets one clk_core cycle apart (+phase=0 and +phase=1), which
-puts the divider at both levels when scan_mode rises. At 1.25 and 1.111 ns
-mutant 20 of seed 2 loses the first address in one run and answers each
-address twice in the other, mutant 2 of seed 3 loses every response in both,
-and both runs pass on the RTL.
+Release 3.0 added an extra bench, sf_scan_entry_tb, for these reads, and
+release 4.0 folds them into test=registers and removes it. After the CTRL
+read in scan mode the run reads ID and CTRL twice each on scan_clk with
+RREADY held high. It counts a transfer at every rising edge of scan_clk with
+valid and ready high, sampled 100 ps ahead of the edge, and requires exactly
+one response for each address, in order and with the register's value. It
+then leaves scan mode with every reset asserted, releases rst_core_n a fixed
+number of clk_core cycles after a falling edge of scan_clk, one more in a
+second attempt where needed, and enters scan mode again at the falling edge
+of scan_clk at which the divider has the other level. The same reads follow,
+and the run fails unless both levels were entered. The extra bench's two runs
+(+phase=0 and +phase=1) covered the same two levels. At 1.25 and 1.111 ns,
+on the simulator of the project's own checks, mutant 20 of seed 2 (the change
+of ``tests/cases/mutant_div2_bypass.patch``) and mutant 2 of seed 3 fail the
+reads after both entries, at either tracker size, and the run passes on the
+RTL. At 1.111 ns the CTRL read alone passes on mutant 20, as above, and the
+counted reads catch it at both levels. ``make -f checks.mk mutant_scan_entry``
+repeats this for mutant 20.
 
 The other survivors of the three draws change nothing that a pin shows while
 scan_mode is low and the link partners follow *sf_slice interface*:
@@ -4047,8 +4096,8 @@ The other survivors change nothing that a pin shows in the draw's simulation:
 
 Release 3.0's draws with seeds 1 to 4, run once each with three jobs on
 sign-off run 19's build, catch 27, 29, 30 and 28 of 30 and 17, 18, 18 and 19 of
-20. Seed 2's 29 counts sf_scan_entry_tb, above; by the testbench alone it is
-28. Their survivors are those of release 2.3's draws, renumbered in seed 1,
+20. Seed 2's 29 counts release 3.0's extra bench, above; by that testbench
+alone it is 28. Their survivors are those of release 2.3's draws, renumbered in seed 1,
 apart from mutant 2 of seed 3, now caught, and control mutant 95 of seed 3,
 which the folded RTL brought into the draw.
 
@@ -4070,6 +4119,35 @@ time limit, because it needs both facts as invariants of the tracker and the
 directory pipeline. The argument above is the project's only ground for it:
 no committed check proves either fact.
 
+Release 4.0's default draw on sf_slice_48, with the testbench at 48 entries,
+catches 28 of 30 mutants and 18 of the 20 in control logic, and the runs
+cover 99.65% of lines and 99.54% of branches (the same four lines and two
+branches of rtl/sf_tracker.sv as before are not reached). Mutants 21 and 28
+were set aside by the rule for a RAM's pins and redrawn. Survivors 5, 15 and
+92 are those of release 1.0's draw above. Control mutant 94 holds
+'entry_state[entry] == ENTRY_LOOKUP' at 1 in the update of entry_holds_way
+(rtl/sf_tracker.sv), so a result that proceeds writes result_holds_way into
+the entry that it names whatever that entry's state. A directory result names
+the entry of the lookup that it carries, and that entry stays in lookup from
+the lookup's issue until the result, which the RTL states as an assertion on
+every result. A free entry's clear also keeps priority. The write therefore
+never reaches an entry in another state, and, as for control mutant 95 of
+seed 3 one term along the same condition, no pin sees the mutant.
+
+The draw with seed 2 on sf_slice_48 catches 29 of 30 and 17 of 20. Mutant 20,
+the held clk_div2 bypass, fails test=registers. Control mutants 93 and 96 hold
+the ACK_WAIT compare of ack_good at 1 for entry 35, so that a stray
+acknowledgement of that entry is taken as good. The testbench's stray
+acknowledgements had named entries up to 28 only, and the check of
+test=registers in the table above, added for them, catches both. Mutant 8 and
+control mutant 90 are those of release 2.3's draw above. Control mutants 92
+and 101 are open weaknesses of the testbench, listed in tb/pending with the
+test that each needs. Mutant 92 drops idle victim entries 13 to 16 from part
+of the retirement pick's prefix, so that two victim entries can retire in one
+cycle, and mutant 101 leaves a replayed miss in one entry asleep when a victim
+entry of its set retires. No run makes two such victim entries wait to retire
+together, and only one replay, in one entry, is woken by a victim retirement.
+
 Where the checks run
 --------------------
 
@@ -4081,8 +4159,7 @@ Where the checks run
      - Run by
      - Where
    * - release 3.0's testbench (the locked testbench with both orders'
-       test patches) on the RTL at 1.111 ns, all twelve runs, and the
-       extra bench sf_scan_entry_tb
+       test patches) on the RTL at 1.111 ns, all twelve runs
      - sign-off command, bench
      - CI and ``make signoff``
    * - the scan step of test=errors at 1.25 and 1.111 ns, and the planted
@@ -4109,6 +4186,11 @@ Where the checks run
        four-state run
      - mutant_xprop
      - by hand
+   * - test=registers on the RTL, and on the clk_div2 bypass held at its
+       divider input with a failure after entry at each divider level, at
+       1.25 and 1.111 ns
+     - mutant_scan_entry
+     - ``make signoff``
    * - line and branch coverage
      - sign-off command, coverage
      - CI and ``make signoff``

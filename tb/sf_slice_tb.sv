@@ -11,6 +11,10 @@ module sf_slice_tb;
   localparam int DIV4_RESET_MIN = 9;
   localparam int SWEEP_CYCLES = 256;
   localparam longint WATCHDOG_CYCLES = 200000;
+  localparam int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES;
+  // parked entries, the eight held ways, two temporary entries and the two misses of the
+  // last replay round fill the tracker
+  localparam int REPLAY_PARKED = TRACKER_ENTRIES - 11;
 
   real period_ns = 1.25;
   string test_name;
@@ -475,7 +479,7 @@ module sf_slice_tb;
 
   // run
   initial begin
-    board = new();
+    board = new(TRACKER_ENTRIES);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
     end
@@ -834,15 +838,22 @@ module sf_slice_tb;
     return 1;
   endfunction
 
-  // workload: a stream without directory writes, then a stream of writes, at the stated round trips
+  // workload: a stream without directory writes, then a stream of writes, at the stated round
+  // trips, and the stream of writes again at the long snoop round trip
+  localparam int LONG_SNOOP_ROUND_TRIP = 56;
+
   task automatic test_workload();
     logic [45:0] lines[$];
     int sent;
     longint accepted_before;
     int lookup_rate;
     int update_rate;
+    int long_trip_rate;
     int stream_length;
     int peak_entries;
+    int long_trip_peak;
+    int snoop_round_trip;
+    int grant_round_trip;
 
     round_trip_min = 16;
     round_trip_max = 16;
@@ -884,10 +895,37 @@ module sf_slice_tb;
     drain("no-update stream");
 
     // READ_UNIQUE to lines of one holder, one per two cycles
+    update_stream(lines, 1000, update_rate, peak_entries);
+    drain("update stream");
+    check_registers("workload");
+    snoop_round_trip = round_trip_max;
+    grant_round_trip = grant_delay_max + 3;
+
+    // the same stream at the long snoop round trip, with the same grant round trip
+    round_trip_min = LONG_SNOOP_ROUND_TRIP;
+    round_trip_max = LONG_SNOOP_ROUND_TRIP;
+    update_stream(lines, 1000, long_trip_rate, long_trip_peak);
+    drain("long-trip update stream");
+    check_registers("long-trip workload");
+
+    $display("FIGURE lookup_per_kcycle %0d", lookup_rate);
+    $display("FIGURE update_per_kcycle %0d", update_rate);
+    $display("FIGURE snoop_round_trip_cycles %0d", snoop_round_trip);
+    $display("FIGURE grant_round_trip_cycles %0d", grant_round_trip);
+    $display("FIGURE peak_requests_in_flight %0d", peak_entries);
+    $display("FIGURE update_long_trip_per_kcycle %0d", long_trip_rate);
+    $display("FIGURE long_trip_snoop_round_trip_cycles %0d", round_trip_max);
+    $display("FIGURE long_trip_grant_round_trip_cycles %0d", grant_delay_max + 3);
+    $display("FIGURE long_trip_peak_requests_in_flight %0d", long_trip_peak);
+  endtask
+
+  // READ_UNIQUE to lines of one holder, as fast as intake takes them
+  task automatic update_stream(logic [45:0] lines[$], int count, output int update_rate, inout int peak);
+    int sent;
+    longint accepted_before;
     sent = 0;
     accepted_before = board.requests_accepted;
-    stream_length = 1000;
-    while (sent < stream_length) begin
+    while (sent < count) begin
       if (request_queue.size() < 4) begin
         logic [3:0] opcode;
         int agent;
@@ -899,20 +937,14 @@ module sf_slice_tb;
         end
       end else begin
         @(negedge clk_core);
-        peak_entries = (board.by_tag.num() + board.awaiting_ack.num() > peak_entries) ? board.by_tag.num() + board.awaiting_ack.num() : peak_entries;
+        peak = (board.by_tag.num() + board.awaiting_ack.num() > peak) ? board.by_tag.num() + board.awaiting_ack.num() : peak;
       end
     end
     wait_sent();
     wait_cycles(2);
-    update_rate = rate(accepted_before, stream_length);
-    drain("update stream");
-    check_registers("workload");
-
-    $display("FIGURE lookup_per_kcycle %0d", lookup_rate);
-    $display("FIGURE update_per_kcycle %0d", update_rate);
-    $display("FIGURE snoop_round_trip_cycles %0d", round_trip_max);
-    $display("FIGURE grant_round_trip_cycles %0d", grant_delay_max + 3);
-    $display("FIGURE peak_requests_in_flight %0d", peak_entries);
+    // at the long round trip the last request can still wait for a free entry
+    wait_accepted(accepted_before + count, "update stream");
+    update_rate = rate(accepted_before, count);
   endtask
 
   function automatic int rate(longint first_index, int count);
@@ -1212,8 +1244,8 @@ module sf_slice_tb;
       fill_set(60 + s, 8, s);
     end
     cpl_hold = 1;
-    for (int i = 0; i < 20; i++) begin
-      send(OP_READ_SHARED, (i + 3) % 16, pool_line(120 + i, 3));
+    for (int i = 0; i < TRACKER_ENTRIES - 4; i++) begin
+      send(OP_READ_SHARED, (i + 3) % 16, pool_line(120 + i % 20, 3 + i / 20));
     end
     for (int i = 0; i < 16; i++) begin
       send(OP_READ_UNIQUE, i, pool_line(60 + i % 4, 8 + i / 4));
@@ -1443,14 +1475,14 @@ module sf_slice_tb;
     victim_walk(15, 0, 15);
     victim_walk(0, 15, 1);
     foreach (walk_met[agent]) begin
-      if (walk_met[agent] < 16) begin
+      if (walk_met[agent] < TRACKER_ENTRIES - 8) begin
         fail($sformatf("requests met victims that agent %0d answered last in only %0d tracker entries", agent, walk_met[agent]));
       end
     end
 
     // replays in every tracker entry
-    for (int round = 0; round < 26; round++) begin
-      replay_round(round % 13, (round < 13) ? 2 : 0, round);
+    for (int round = 0; round < 2 * REPLAY_PARKED; round++) begin
+      replay_round(round % REPLAY_PARKED, (round < REPLAY_PARKED) ? 2 : 0, round);
     end
 
     // a retirement that lands while the lookup of its set is between D2 and S1
@@ -1523,9 +1555,13 @@ module sf_slice_tb;
   // victim entry live and pushes the next victim one entry lower. At each step every tested
   // agent in turn owns all eight lines of the step's set, so that the next miss there evicts a
   // line whose only sharer is that agent.
+  // The twenty walk sets are used again from step 20 on. Parking sets beyond the twenty of
+  // PARK_WALK_SET are taken from sets 40 and up, which hold a line or a full set by then.
   localparam int WALK_SET = 170;
+  localparam int WALK_SETS = 20;
   localparam int PARK_WALK_SET = 190;
-  localparam int WALK_STEPS = 20;
+  localparam int PARK_WALK_SPILL_SET = 40;
+  localparam int WALK_STEPS = TRACKER_ENTRIES - 4;
   int walk_index[SETS];
   int walk_met[int];
 
@@ -1563,23 +1599,25 @@ module sf_slice_tb;
     wait_cycles(4);
   endtask
 
-  // every line of the set held by the agent alone, filling the set when it is empty
+  // every line of the set held by the agent alone, filling the free ways of the set
   task automatic own_set(int set, int agent);
     logic [45:0] lines[$];
-    if (board.sets[set].lines.num() == 0) begin
-      for (int way = 0; way < WAYS; way++) begin
-        send(OP_READ_SHARED, agent, pool_line(set, walk_index[set]));
+    int free_ways;
+    free_ways = WAYS - board.sets[set].lines.num();
+    foreach (board.sets[set].lines[line]) begin
+      if (board.sets[set].lines[line].presence != 16'(1) << agent) begin
+        lines.push_back(line);
+      end
+    end
+    foreach (lines[i]) begin
+      send(OP_READ_UNIQUE, agent, lines[i]);
+    end
+    for (int way = 0; way < free_ways; way++) begin
+      while (board.sets[set].lines.exists(pool_line(set, walk_index[set]))) begin
         walk_index[set]++;
       end
-    end else begin
-      foreach (board.sets[set].lines[line]) begin
-        if (board.sets[set].lines[line].presence != 16'(1) << agent) begin
-          lines.push_back(line);
-        end
-      end
-      foreach (lines[i]) begin
-        send(OP_READ_UNIQUE, agent, lines[i]);
-      end
+      send(OP_READ_SHARED, agent, pool_line(set, walk_index[set]));
+      walk_index[set]++;
     end
     wait_set(set, "own set");
     if (board.sets[set].lines.num() != WAYS) begin
@@ -1733,10 +1771,13 @@ module sf_slice_tb;
   // entry. Eight hits hold the ways of the set and wait for their grants, the replayed miss and
   // fillers hold every other entry but one, and a miss elsewhere takes that one as its victim
   // entry. The first hit's grant then retires the only entry that frees.
-  localparam int TRACKER_ENTRIES = `SF_TRACKER_ENTRIES;
   localparam int LAST_SET = 252;
   localparam int LAST_VICTIM_SET = 253;
   localparam int LAST_FILLER_SETS[13] = '{115, 116, 117, 118, 119, 140, 141, 157, 158, 159, 167, 168, 169};
+
+  // Eight hits, the replayed miss and the miss with its victim entry take eleven entries,
+  // and the fillers take the rest.
+  localparam int LAST_FILLERS = TRACKER_ENTRIES - 11;
 
   task automatic replay_into_last_entry();
     logic [31:0] value;
@@ -1745,8 +1786,10 @@ module sf_slice_tb;
     own_set(LAST_SET, 0);
     own_set(LAST_VICTIM_SET, 4);
     foreach (LAST_FILLER_SETS[i]) begin
-      if (board.sets[LAST_FILLER_SETS[i]].lines.num() >= WAYS) begin
-        fail($sformatf("filler set %0d is full", LAST_FILLER_SETS[i]));
+      int room;
+      room = (LAST_FILLERS - i + $size(LAST_FILLER_SETS) - 1) / $size(LAST_FILLER_SETS);
+      if (board.sets[LAST_FILLER_SETS[i]].lines.num() + room > WAYS) begin
+        fail($sformatf("filler set %0d has no room for %0d lines", LAST_FILLER_SETS[i], room));
       end
     end
 
@@ -1761,8 +1804,10 @@ module sf_slice_tb;
     wait_cycles(20);
     send(OP_READ_SHARED, 2, pool_line(LAST_SET, walk_index[LAST_SET]));
     walk_index[LAST_SET]++;
-    foreach (LAST_FILLER_SETS[i]) begin
-      send(OP_READ_SHARED, 3, pool_line(LAST_FILLER_SETS[i], walk_index[LAST_FILLER_SETS[i]] + 40));
+    for (int k = 0; k < LAST_FILLERS; k++) begin
+      int set;
+      set = LAST_FILLER_SETS[k % $size(LAST_FILLER_SETS)];
+      send(OP_READ_SHARED, 3, pool_line(set, walk_index[set] + 40 + k / $size(LAST_FILLER_SETS)));
     end
     wait_sent();
     wait_cycles(20);
@@ -1843,6 +1888,7 @@ module sf_slice_tb;
   localparam int RESERVE_SET = 12;
   localparam int RESERVE_VICTIM_SET = 13;
   localparam int RESERVE_FILLER_SETS[14] = '{14, 15, 16, 17, 18, 19, 32, 33, 34, 35, 36, 37, 38, 39};
+  localparam int RESERVE_FILLERS = TRACKER_ENTRIES - 10;
   localparam int RESERVE_OFFSETS = 10;
 
   task automatic replay_behind_new_miss(int offset, output bit held);
@@ -1869,8 +1915,8 @@ module sf_slice_tb;
     for (int way = 1; way < WAYS; way++) begin
       send(OP_READ_SHARED, 2, held_lines[way]);
     end
-    foreach (RESERVE_FILLER_SETS[i]) begin
-      send(OP_READ_ONCE, 3, pool_line(RESERVE_FILLER_SETS[i], 64));
+    for (int k = 0; k < RESERVE_FILLERS; k++) begin
+      send(OP_READ_ONCE, 3, pool_line(RESERVE_FILLER_SETS[k % $size(RESERVE_FILLER_SETS)], 64 + k / $size(RESERVE_FILLER_SETS)));
     end
     wait_sent();
     wait_cycles(40);
@@ -1919,7 +1965,7 @@ module sf_slice_tb;
     logic [45:0] line;
 
     // no line of the walk's sets may wait on the parking agent
-    for (int step = 0; step < WALK_STEPS; step++) begin
+    for (int step = 0; step < WALK_SETS; step++) begin
       if (board.sets[WALK_SET + step].lines.num() != 0) begin
         own_set(WALK_SET + step, first_agent);
       end
@@ -1927,10 +1973,12 @@ module sf_slice_tb;
 
     response_hold[parking] = 1;
     for (int step = 0; step < WALK_STEPS; step++) begin
+      int park_set;
+      park_set = (step < WALK_SETS) ? PARK_WALK_SET + step : PARK_WALK_SPILL_SET + step - WALK_SETS;
       for (int k = 0; k < agent_count; k++) begin
         int agent;
         agent = other_agent(first_agent + k, parking, parking);
-        victim_stall(WALK_SET + step, agent, parking, entry);
+        victim_stall(WALK_SET + step % WALK_SETS, agent, parking, entry);
         if (entry < 0) begin
           break;
         end
@@ -1941,10 +1989,10 @@ module sf_slice_tb;
       end
 
       // park a victim in the entry just tested
-      own_set(PARK_WALK_SET + step, parking);
-      send(OP_READ_UNIQUE, other_agent(parking + 1, parking, parking), pool_line(PARK_WALK_SET + step, walk_index[PARK_WALK_SET + step]));
-      walk_index[PARK_WALK_SET + step]++;
-      wait_victim(PARK_WALK_SET + step, "victim entries", line, entry);
+      own_set(park_set, parking);
+      send(OP_READ_UNIQUE, other_agent(parking + 1, parking, parking), pool_line(park_set, walk_index[park_set]));
+      walk_index[park_set]++;
+      wait_victim(park_set, "victim entries", line, entry);
     end
     response_hold[parking] = 0;
     drain("victim entries");
@@ -1954,10 +2002,39 @@ module sf_slice_tb;
   // in their set. Entries below them are parked on unanswered snoops, and temporary
   // entries free up just before the misses arrive, so that the misses take the entries
   // that the round names. The second miss has every tag bit of the first inverted.
+  // Each round has a set of its own up to REPLAY_SETS, and later rounds use those sets again
+  // once every agent has evicted their lines.
   localparam int REPLAY_SET = 210;
+  localparam int REPLAY_SETS = 26;
   localparam int PARK_SET = 142;
+  localparam int PARK_SETS = 14;
   localparam int BACKGROUND_SET = 156;
   int background_index;
+
+  function automatic logic [45:0] park_line(int index, int round);
+    return pool_line(PARK_SET + index % PARK_SETS, round + 2 * REPLAY_PARKED * (index / PARK_SETS));
+  endfunction
+
+  // every line of the set evicted by each of its sharers
+  task automatic empty_set(int set);
+    logic [45:0] lines[$];
+    int agents[$];
+    foreach (board.sets[set].lines[line]) begin
+      for (int agent = 0; agent < AGENTS; agent++) begin
+        if (board.sets[set].lines[line].presence[agent]) begin
+          lines.push_back(line);
+          agents.push_back(agent);
+        end
+      end
+    end
+    foreach (lines[i]) begin
+      send(OP_EVICT, agents[i], lines[i]);
+    end
+    wait_set(set, "empty set");
+    if (board.sets[set].lines.num() != 0) begin
+      fail($sformatf("set %0d still holds %0d lines after every sharer evicted them", set, board.sets[set].lines.num()));
+    end
+  endtask
 
   task automatic replay_round(int parked, int temporary, int round);
     int agents[WAYS];
@@ -1971,13 +2048,16 @@ module sf_slice_tb;
     logic [31:0] replayed;
     logic [31:0] replays_after;
 
-    set = REPLAY_SET + round;
+    set = REPLAY_SET + round % REPLAY_SETS;
+    if (round >= REPLAY_SETS) begin
+      empty_set(set);
+    end
     for (int way = 0; way < WAYS; way++) begin
       agents[way] = (way == 0) ? 4 : 5;
     end
     fill_set_owned(set, 0, agents, 0);
     for (int i = 0; i < parked + temporary; i++) begin
-      send(OP_READ_SHARED, (i < parked) ? 10 : 11, pool_line(PARK_SET + i, round));
+      send(OP_READ_SHARED, (i < parked) ? 10 : 11, park_line(i, round));
     end
     wait_requests("replay setup", 4000);
 
@@ -1986,7 +2066,7 @@ module sf_slice_tb;
     response_hold[10] = 1;
     response_hold[11] = 1;
     for (int i = 0; i < parked + temporary; i++) begin
-      send(OP_READ_UNIQUE, 9, pool_line(PARK_SET + i, round));
+      send(OP_READ_UNIQUE, 9, park_line(i, round));
     end
     for (int way = 0; way < WAYS; way++) begin
       send(OP_READ_UNIQUE, 6, pool_line(set, way));
@@ -2226,6 +2306,12 @@ module sf_slice_tb;
     end
   endtask
 
+  // Intake keeps two entries free, so a queue of every entry but two has one set for each
+  // request entry, and each set takes two lines of each port.
+  localparam int QUEUE_SETS = TRACKER_ENTRIES - 2;
+  localparam int OWNED_QUEUE_SET = QUEUE_SETS + 8;
+  localparam int BROAD_SET = 100;
+
   task automatic test_credits();
     logic [45:0] lines[$];
     start_up();
@@ -2252,19 +2338,19 @@ module sf_slice_tb;
     for (int port = 0; port < PORTS; port++) begin
       int requester;
       requester = 4 * ((port + 1) % PORTS);
-      for (int i = 0; i < 44; i++) begin
-        send(OP_READ_SHARED, 4 * port + i % 4, pool_line(i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send(OP_READ_SHARED, 4 * port + i % 4, pool_line(i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
         if (i % 3 == 0) begin
-          send(OP_READ_SHARED, 4 * port + (i + 1) % 4, pool_line(i % 22, port + PORTS * (i / 22)));
+          send(OP_READ_SHARED, 4 * port + (i + 1) % 4, pool_line(i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
         end
       end
       wait_idle("deep queue setup", 4000);
       credit_withhold[port] = 1;
-      for (int i = 0; i < 44; i++) begin
-        send(OP_READ_UNIQUE, requester, pool_line(i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send(OP_READ_UNIQUE, requester, pool_line(i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
       end
       wait_cycles(150);
-      if (board.by_tag.num() < 20) begin
+      if (board.by_tag.num() < TRACKER_ENTRIES - 4) begin
         fail($sformatf("only %0d requests waited for snoops on port %0d", board.by_tag.num(), port));
       end
       check_credits_spent(port);
@@ -2277,16 +2363,16 @@ module sf_slice_tb;
     for (int port = 0; port < PORTS; port++) begin
       int requester;
       requester = 4 * ((port + 1) % PORTS) + 1;
-      for (int i = 0; i < 44; i++) begin
-        send(OP_READ_UNIQUE, 4 * port + i % 4, pool_line(30 + i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send(OP_READ_UNIQUE, 4 * port + i % 4, pool_line(OWNED_QUEUE_SET + i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
       end
       wait_idle("owned queue setup", 4000);
       credit_withhold[port] = 1;
-      for (int i = 0; i < 44; i++) begin
-        send((i % 2 == 0) ? OP_READ_SHARED : OP_READ_ONCE, requester, pool_line(30 + i % 22, port + PORTS * (i / 22)));
+      for (int i = 0; i < 2 * QUEUE_SETS; i++) begin
+        send((i % 2 == 0) ? OP_READ_SHARED : OP_READ_ONCE, requester, pool_line(OWNED_QUEUE_SET + i % QUEUE_SETS, port + PORTS * (i / QUEUE_SETS)));
       end
       wait_cycles(150);
-      if (board.by_tag.num() < 20) begin
+      if (board.by_tag.num() < TRACKER_ENTRIES - 4) begin
         fail($sformatf("only %0d requests waited for owner snoops on port %0d", board.by_tag.num(), port));
       end
       check_credits_spent(port);
@@ -2302,23 +2388,23 @@ module sf_slice_tb;
       int requester;
       requester = 4 * batch + (batch + 1) % 4;
       for (int agent = 0; agent < AGENTS; agent++) begin
-        for (int i = 0; i < 22; i++) begin
+        for (int i = 0; i < QUEUE_SETS; i++) begin
           if (agent != requester) begin
-            send(OP_READ_SHARED, agent, pool_line(100 + i, batch));
+            send(OP_READ_SHARED, agent, pool_line(BROAD_SET + i, batch));
           end
         end
       end
       for (int agent = 0; agent < AGENTS; agent++) begin
         for (int i = 0; i < WAYS; i++) begin
-          send(OP_READ_SHARED, agent, pool_line(122 + batch, i));
+          send(OP_READ_SHARED, agent, pool_line(BROAD_SET + QUEUE_SETS + batch, i));
         end
       end
       wait_idle("broad sharers setup", 8000);
       for (int port = 0; port < PORTS; port++) begin
         response_hold[4 * port + batch] = 1;
       end
-      for (int i = 0; i < 22; i++) begin
-        send(OP_READ_UNIQUE, requester, pool_line(100 + i, batch));
+      for (int i = 0; i < QUEUE_SETS; i++) begin
+        send(OP_READ_UNIQUE, requester, pool_line(BROAD_SET + i, batch));
       end
       wait_sent();
       wait_cycles(150);
@@ -2329,8 +2415,8 @@ module sf_slice_tb;
       for (int port = 0; port < PORTS; port++) begin
         response_hold[4 * port + batch] = 1;
       end
-      send(OP_READ_SHARED, requester, pool_line(122 + batch, WAYS));
-      send(OP_READ_SHARED, requester, pool_line(122 + batch, WAYS + 1));
+      send(OP_READ_SHARED, requester, pool_line(BROAD_SET + QUEUE_SETS + batch, WAYS));
+      send(OP_READ_SHARED, requester, pool_line(BROAD_SET + QUEUE_SETS + batch, WAYS + 1));
       wait_sent();
       wait_cycles(150);
       drain($sformatf("broad sharers %0d", batch));
@@ -2906,7 +2992,7 @@ module sf_slice_tb;
       int low_cycles;
       int waited;
       cpl_hold = 1;
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < TRACKER_ENTRIES + 8; i++) begin
         send(OP_READ_SHARED, i % AGENTS, pool_line(100 + i, 0));
       end
       low_cycles = 0;
@@ -3498,6 +3584,14 @@ module sf_slice_tb;
       check_registers($sformatf("registers round %0d", round));
     end
 
+    // an acknowledgement of every entry number while every entry is free is stray, and reported
+    for (int entry = 0; entry < 64; entry++) begin
+      @(posedge clk_core);
+      stray_acks.push_back(entry);
+      wait_cycles(8);
+    end
+    check_registers("stray acknowledgements");
+
     // entries stay in use until their acknowledgement
     ack_hold = 1;
     for (int i = 0; i < 5; i++) begin
@@ -3520,12 +3614,12 @@ module sf_slice_tb;
     drain("injection found");
     check_registers("registers");
     scan_mode_ctrl();
+    scan_entry_other_level();
   endtask
 
   // CTRL bit 2 reads 0 while scan_mode is high, since its flop is on no chain
-  // Every clock then runs from scan_clk, so the run ends here. scan_mode rises at a
-  // falling edge of scan_clk, where clk_core falls too, so the clock multiplexers
-  // switch between two low inputs.
+  // Every clock then runs from scan_clk. scan_mode rises at a falling edge of scan_clk, where
+  // clk_core falls too, so the clock multiplexers switch between two low inputs.
   task automatic scan_mode_ctrl();
     logic [31:0] value;
     logic [1:0] response;
@@ -3535,6 +3629,7 @@ module sf_slice_tb;
     wait_cycles(16);
     phase_locked = 0;
     @(negedge scan_clk);
+    scan_entry_level = int'((cycle - release_edge) % 2);
     scan_mode = 1;
     u_axi_master.scan_clock_read(ADDR_CTRL, value, response, answered);
     if (!answered) begin
@@ -3542,6 +3637,72 @@ module sf_slice_tb;
     end else if (value !== 32'h0000_0001 || response !== 2'b00) begin
       fail($sformatf("CTRL read %h with response %0d while scan_mode is high, expected %h", value, response, 32'h0000_0001));
     end
+    scan_register_reads();
+  endtask
+
+  // The clk_div2 bypass takes scan_clk only while scan_mode is high, and the divider level at
+  // entry decides which scan_clk edges a bypass held at its divider input lets through. The
+  // reads are made after an entry at each level, which the number of clk_core edges since the
+  // release of rst_core_n gives.
+  int scan_entry_level;
+
+  function automatic string level_name(int level);
+    return (level == 0) ? "with clk_div2 high" : "with clk_div2 low";
+  endfunction
+
+  task automatic scan_register_reads();
+    string where;
+    where = $sformatf("scan entry %s", level_name(scan_entry_level));
+    u_axi_master.scan_counting_start();
+    u_axi_master.scan_counted_read(ADDR_ID, ID_VALUE, where);
+    u_axi_master.scan_counted_read(ADDR_CTRL, board.ctrl_value() & ~32'h4, where);
+    u_axi_master.scan_counted_read(ADDR_ID, ID_VALUE, where);
+    u_axi_master.scan_counted_read(ADDR_CTRL, board.ctrl_value() & ~32'h4, where);
+    u_axi_master.scan_counting_stop(where);
+    $display("SCAN reads after entry %s: %0d addresses, %0d responses", level_name(scan_entry_level), u_axi_master.scan_addresses, u_axi_master.scan_responses);
+  endtask
+
+  // leave scan mode under every reset, then enter again at the other clk_div2 level
+  // The release follows a falling edge of scan_clk by a fixed count of clk_core cycles, one more
+  // in the second attempt, so that one of two entries finds the other level.
+  task automatic scan_entry_other_level();
+    int first_level;
+    bit entered;
+    first_level = scan_entry_level;
+    entered = 0;
+    for (int attempt = 0; attempt < 2 && !entered; attempt++) begin
+      @(negedge scan_clk);
+      set_resets(0, 0, 0);
+      repeat (2) begin
+        @(negedge scan_clk);
+      end
+      scan_mode = 0;
+      scan_entered = 0;
+      u_axi_master.scan_release();
+      @(posedge clk_core);
+      bench_core_reset();
+      @(negedge scan_clk);
+      wait_cycles(CORE_RESET_MIN + attempt);
+      set_resets(1, 1, 1);
+      wait_cycles(SWEEP_CYCLES);
+      wait_ready(200);
+      wait_cycles(16);
+      for (int fall = 0; fall < 2 && !entered; fall++) begin
+        @(negedge scan_clk);
+        if (int'((cycle - release_edge) % 2) != first_level) begin
+          phase_locked = 0;
+          scan_entered = 1;
+          scan_mode = 1;
+          scan_entry_level = 1 - first_level;
+          entered = 1;
+        end
+      end
+    end
+    if (!entered) begin
+      fail($sformatf("scan mode was not entered %s", level_name(1 - first_level)));
+      return;
+    end
+    scan_register_reads();
   endtask
 
 endmodule
