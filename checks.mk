@@ -93,14 +93,14 @@ $(PYTHON) scripts/top_report.py $(TOP_CONFIG) $(2)/ss.txt $(2)/ff.txt $(3) $(4)
 endef
 
 TOP_VIEWS ?= $(FLOW)/views
-TOP_CONFIG ?= signoff/sf_slice_900.toml
+TOP_CONFIG ?= signoff/sf_slice_48.toml
 
 check_top_timing:
 	@$(call top_timing,$(TOP_VIEWS),$(CHECKS)/top,$(CHECKS)/top_timing.rpt)
 
 # the same against the flat block's sign-off timing, from the layout and the
 # parasitics of a sign-off run
-SIGNOFF_OUT ?= build/signoff/sf_slice_900
+SIGNOFF_OUT ?= build/signoff/sf_slice_48
 
 compare_top_timing:
 	@mkdir -p $(CHECKS)/flat; \
