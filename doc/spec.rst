@@ -4158,9 +4158,15 @@ Where the checks run
    * - Check
      - Run by
      - Where
-   * - release 3.0's testbench (the locked testbench with both orders'
-       test patches) on the RTL at 1.111 ns, all twelve runs
-     - sign-off command, bench
+   * - the testbench on the RTL at 48 entries and 1.25 ns, all twelve runs
+     - sign-off command, bench (sf_slice_48)
+     - CI and ``make signoff``
+   * - the testbench on the RTL at 24 entries and 1.25 ns, all twelve runs
+     - sign-off command, bench (sf_slice_24)
+     - CI
+   * - the completion order check on release 3.0's RTL (commit e1bf78b),
+       which must fail, and on the head's RTL, which must pass
+     - completion_order_release
      - CI and ``make signoff``
    * - the scan step of test=errors at 1.25 and 1.111 ns, and the planted
        scan fault at both
@@ -4171,9 +4177,6 @@ Where the checks run
      - CI and ``make signoff``
    * - the six faults planted in the pending flag
      - inject_handshake_faults
-     - ``make signoff``
-   * - the RTL proved equal to release 2.3's, register by register
-     - equiv_release
      - ``make signoff``
    * - mutants of the RTL against the testbench
      - sign-off command, mutants
@@ -4215,8 +4218,9 @@ Where the checks run
        each at its reset value from its clearing
      - check_xprop
      - ``make signoff``
-   * - utilization, keep-outs, pin sides, macro orientation, chains, spare
-       cells and routing layers of the placed design
+   * - utilization, keep-outs, pin sides, macro orientation, two whole M8
+       straps of each net over every macro, chains, spare cells and routing
+       layers of the placed design
      - check_floorplan
      - CI and ``make signoff``
    * - the placed netlist proved equal to the RTL
@@ -4226,11 +4230,14 @@ Where the checks run
      - sign-off command, early
      - CI
 
-CI runs seven steps on every landing, in this order: the sign-off command's
-lock, design, bench, coverage and mutant checks on release 3.0's testbench at
-1.111 ns, the scan step at both periods, the collision sweep, the flow through
-detailed placement at 1.111 ns, the floorplan check, the equivalence proof and
-the early sign-off. It aims at 20 minutes. ``make
+CI runs nine steps on every landing. The sign-off command's lock, design,
+bench, coverage and mutant checks on sf_slice_48 run in the background while
+the others follow in this order: the bench at 24 entries (sf_slice_24), the
+scan step at both periods, the collision sweep, the completion order check
+against release 3.0's RTL, the flow through detailed placement at 48 entries,
+the floorplan check, the equivalence proof and the early sign-off. It aims at
+20 minutes. The proof that rtl/ equals release 2.3's RTL belongs to commit
+e1bf78b, which release 3.0 builds from, and is no longer run at the head. ``make
 signoff`` rebuilds every stage from a clean checkout to GDS and the hand-off
 views, runs the whole sign-off command and then the project's own checks,
 whatever the command's verdict. The own checks print PASS or FAIL, and each
@@ -4238,7 +4245,9 @@ fails on a missing input, an unparsed line or a tool that does not finish. Each
 of check_clocks, check_slvt, check_scan, check_xprop and equiv has a fault
 target (``make -f checks.mk check_faults``) that plants a bad input and passes
 only when the check rejects it. check_floorplan has its own, ``make
-fault_floorplan``, which turns one mirrored directory macro back to R0.
+fault_floorplan``, which turns one mirrored directory macro back to R0, and
+``make fault_floorplan_straps``, which moves the strap added over the payload
+macro to M7.
 
 check_xprop holds rst_core_n low for 12 cycles from an all-unknown start and
 reads every 1-bit output of the slice after each clk_core edge. Each must be
