@@ -840,6 +840,41 @@ Release 4.0 serves done entries in age order at both sizes, as *sf_slice
 interface*, section *Completion port*, requires, and so mends the erratum
 below.
 
+Outline, pins and supply
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 4.0
+   * - die
+     - 220.536 by 158.760 um (35,012.3 um2)
+   * - core
+     - 216.216 by 154.440 um, 2.16 um inside the die on every side
+   * - pins
+     - home agent on the west edge, the four CCIX ports on the north edge in
+       port order, AXI4-Lite, RAS, clock, reset and scan on the south edge,
+       on the layers of release 2.0, spread over the new edges
+   * - supply pins
+     - the core's M8 and M9 straps, 1.6 um wide on a 21.6 um pitch per net,
+       VSS centred 2.0 um above the core's lower and left edges and VDD
+       10.8 um further
+   * - M8 keep-out
+     - the VSS strap added over the payload macro, x 154.088 to 199.360 um,
+       y 84.360 to 85.960 um, whose 1.2 um spacing the chip's M8 wires keep
+       as well
+   * - clock means at SS for the port budgets
+     - clk_core 299.1, clk_div2 312.8, clk_div4 277.7 ps
+
+The chip's M8 straps join the slice's on the same pitch and offset. The
+figures come from the layout of commit 26952e3, and the layout is rebuilt
+identically by ``make final``. The outline joins the limits as a die-area
+goal only once the specification's RTL freeze of release 4.0 has been
+signed off, so a chip floorplan should take these figures as planned until
+then.
+
 Completion order of releases 1.0 to 3.0
 ---------------------------------------
 
