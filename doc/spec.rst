@@ -3477,13 +3477,13 @@ had no gating.
    * - placed cells, spares included
      - about 85,000
      -
-     - 91,458
+     - 91,679
 
 Release 3.0's function met the estimate within 0.5% in area. The completion
 pick's age matrix holds one register for each pair of entries (1,128 at 48
 entries, 276 at 24) with its compare logic, and adds 837.7 um2 (7.4%) at the
 floorplan and about 6,300 synthesized cells. The planned size of release 4.0
-is therefore about 12,200 um2 of cells at the floorplan and about 91,500
+is therefore about 12,200 um2 of cells at the floorplan and about 91,700
 placed cells, which the ceiling of 170,000 allows 1.9 times over.
 
 Outline
