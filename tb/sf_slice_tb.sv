@@ -2312,6 +2312,73 @@ module sf_slice_tb;
   localparam int OWNED_QUEUE_SET = QUEUE_SETS + 8;
   localparam int BROAD_SET = 100;
 
+  // Completions are held while requests fill the tracker from entry 0, so that the request
+  // sent k-th takes entry k. Entries up to first and every gap-th entry above it are hits
+  // without snoops, and the rest wait for a held snoop response, so that once the completion
+  // queue is full the done entries pair up in age order with held entries between them.
+  localparam int PAIR_SET = 200;
+  localparam int PAIR_FIRST = 2;
+  localparam int PAIR_GAPS = 6;
+  localparam int PAIR_FAST_AGENT = 6;
+  localparam int PAIR_SLOW_AGENT = 9;
+  localparam int PAIR_OTHER_AGENT = 13;
+
+  function automatic logic [45:0] pair_line(int entry, int kind);
+    return pool_line(PAIR_SET + entry, kind);
+  endfunction
+
+  task automatic completion_pair_round(int first, int gap);
+    logic [7:0] tags[$];
+    sf_request requests[$];
+    bit fast[$];
+    int last;
+    int done_entries;
+    last = TRACKER_ENTRIES - 3;
+    cpl_hold = 1;
+    response_hold[PAIR_SLOW_AGENT] = 1;
+    response_hold[PAIR_OTHER_AGENT] = 1;
+    for (int e = 0; e <= last; e++) begin
+      logic [7:0] tag;
+      logic [1:0] state;
+      logic [15:0] presence;
+      fast.push_back(e <= first || (e - first) % gap == 0);
+      if (fast[e]) begin
+        send_tagged(OP_READ_SHARED, PAIR_FAST_AGENT, pair_line(e, 1), tag);
+      end else begin
+        void'(board.present(pair_line(e, 0), state, presence));
+        send_tagged(OP_READ_UNIQUE, presence[PAIR_SLOW_AGENT] ? PAIR_OTHER_AGENT : PAIR_SLOW_AGENT, pair_line(e, 0), tag);
+      end
+      tags.push_back(tag);
+    end
+    wait_sent();
+    wait_cycles(40);
+    foreach (tags[e]) begin
+      requests.push_back(null);
+      for (int i = board.accepted_list.size() - 1; i >= 0 && requests[e] == null; i--) begin
+        if (board.accepted_list[i].tag == tags[e]) begin
+          requests[e] = board.accepted_list[i];
+        end
+      end
+    end
+    cpl_hold = 0;
+    wait_cycles(40);
+    drain($sformatf("completion pair, first %0d, gap %0d", first, gap));
+
+    // every request in its entry, or the round paired other entries
+    done_entries = 0;
+    foreach (requests[e]) begin
+      sf_request request;
+      request = requests[e];
+      if (request == null || request.entry != e) begin
+        fail($sformatf("completion pair round (first %0d, gap %0d): the request sent for entry %0d took entry %0d", first, gap, e, (request == null) ? -1 : request.entry));
+      end else if (fast[e] && request.snoops.size() != 0) begin
+        fail($sformatf("completion pair round (first %0d, gap %0d): the hit in entry %0d snooped", first, gap, e));
+      end
+      done_entries += int'(fast[e]);
+    end
+    note($sformatf("completion pair round, first %0d, gap %0d: %0d done entries", first, gap, done_entries));
+  endtask
+
   task automatic test_credits();
     logic [45:0] lines[$];
     start_up();
@@ -2469,6 +2536,19 @@ module sf_slice_tb;
       wait_cycles(20);
       drain($sformatf("reserved kind on port %0d", port));
     end
+
+    // completion pick between two done entries with held entries between them
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      send(OP_READ_SHARED, PAIR_SLOW_AGENT, pair_line(e, 0));
+      send(OP_READ_SHARED, PAIR_FAST_AGENT, pair_line(e, 1));
+    end
+    wait_idle("completion pair setup", 4000);
+    for (int gap = 2; gap <= PAIR_GAPS; gap++) begin
+      for (int offset = 0; offset < gap; offset++) begin
+        completion_pair_round(PAIR_FIRST + offset, gap);
+      end
+    end
+
     random_traffic(lines, 100, 0);
     drain("credits after overflow");
     check_registers("credits");
