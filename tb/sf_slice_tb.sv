@@ -2537,7 +2537,8 @@ module sf_slice_tb;
       drain($sformatf("reserved kind on port %0d", port));
     end
 
-    // completion pick between two done entries with held entries between them
+    // completion pick between two done entries with held entries between them, at
+    // every offset for gaps of two to six entries and from one start for longer gaps
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
       send(OP_READ_SHARED, PAIR_SLOW_AGENT, pair_line(e, 0));
       send(OP_READ_SHARED, PAIR_FAST_AGENT, pair_line(e, 1));
@@ -2547,6 +2548,9 @@ module sf_slice_tb;
       for (int offset = 0; offset < gap; offset++) begin
         completion_pair_round(PAIR_FIRST + offset, gap);
       end
+    end
+    for (int gap = PAIR_GAPS + 2; PAIR_FIRST + gap <= TRACKER_ENTRIES - 3; gap += 5) begin
+      completion_pair_round(PAIR_FIRST, gap);
     end
 
     random_traffic(lines, 100, 0);
