@@ -3626,7 +3626,9 @@ together.
        a hit of its full set
    * - test=credits
      - credits withheld on one port while the others flow, snoop queues as
-       deep as the tracker of each snoop opcode, credit overflow
+       deep as the tracker of each snoop opcode, credit overflow, and from
+       release 4.0 pairs of done entries picked with held entries between
+       them
    * - test=errors
      - single error injection at every codeword bit of every way (release
        2.2), double error injection, poison, poison clear and reuse of the
@@ -3783,6 +3785,15 @@ checks above that came from survivors are these:
    * - test=registers
      - an acknowledgement of each of the 64 entry numbers while every entry
        is free is reported as stray (release 4.0)
+   * - test=credits
+     - with completions held, requests fill the tracker from entry 0, so
+       that each takes the entry of its place in the stream. Hits without
+       snoops in the first three entries fill the completion queue. Further
+       hits every 2 to 6 entries (at each offset), and every 8, 13, 18 or
+       more entries from entry 2, become done while the requests between
+       them wait for held snoop responses. Each pair is then picked in age
+       order, one entry at a time, and every request takes its planned entry
+       (release 4.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -4193,6 +4204,10 @@ Where the checks run
        divider input with a failure after entry at each divider level, at
        1.25 and 1.111 ns
      - mutant_scan_entry
+     - ``make signoff``
+   * - test=credits on the RTL, and on the completion pick with ahead[44][38]
+       held at 0 with a failure, at 48 entries
+     - mutant_completion_pair
      - ``make signoff``
    * - line and branch coverage
      - sign-off command, coverage
