@@ -779,14 +779,16 @@ mutant_scan_entry: $(CELL_MODELS)
 	fi; \
 	echo "PASS mutant_scan_entry: test=registers passes on the RTL and catches the held clk_div2 bypass after entry at both levels, at $(SCAN_STEP_PERIODS) ns"
 
-# ahead[44][38] of the completion pick stuck at 0 (mutant 26 of the default draw
-# on sf_slice_48), which the completion pair rounds of test=credits must catch
-# when entries 38 and 44 are done together with held entries between them
+# two bits of the completion pick's age matrix held at 0, which the completion
+# pair rounds of test=credits must catch: ahead[3][38] (mutant 26 of the default
+# draw on sf_slice_48, entry 38 allocated ahead of entry 3) and ahead[44][38]
+# (entry 38 ahead of entry 44)
 COMPLETION_PAIR := $(MUTANTS)/completion_pair
+COMPLETION_PAIR_BITS := 3_38 44_38
 .PHONY: mutant_completion_pair
 mutant_completion_pair: $(CELL_MODELS)
 	@if [ "$(TRACKER_ENTRIES)" != 48 ]; then \
-	    echo "FAIL mutant_completion_pair: the mutant is in row 44, which $(DESIGN) with $(TRACKER_ENTRIES) entries does not have"; \
+	    echo "FAIL mutant_completion_pair: the mutants need entry 44, which $(DESIGN) with $(TRACKER_ENTRIES) entries does not have"; \
 	    exit 1; \
 	fi; \
 	( $(call release_bench,$(COMPLETION_PAIR)/rtl,,+test=credits +period_ns=$(DESIGN_PERIOD)) ); \
@@ -794,14 +796,21 @@ mutant_completion_pair: $(CELL_MODELS)
 	    echo "FAIL mutant_completion_pair: test=credits fails on the RTL: $$(grep -m 1 'BENCH FAIL' $(COMPLETION_PAIR)/rtl/bench.log)"; \
 	    exit 1; \
 	fi; \
-	( $(call release_bench,$(COMPLETION_PAIR)/mutant,tests/cases/mutant_completion_pair.patch,+test=credits +period_ns=$(DESIGN_PERIOD)) ); \
-	first=$$(grep -m 1 '^BENCH FAIL' $(COMPLETION_PAIR)/mutant/bench.log); \
-	if [ -z "$$first" ] || grep -q '^BENCH PASS' $(COMPLETION_PAIR)/mutant/bench.log; then \
-	    echo "FAIL mutant_completion_pair: test=credits passes with ahead[44][38] stuck at 0"; \
+	failed=""; \
+	for bits in $(COMPLETION_PAIR_BITS); do \
+	    ( $(call release_bench,$(COMPLETION_PAIR)/$$bits,tests/cases/mutant_completion_pair_$$bits.patch,+test=credits +period_ns=$(DESIGN_PERIOD)) ); \
+	    first=$$(grep -m 1 '^BENCH FAIL' $(COMPLETION_PAIR)/$$bits/bench.log); \
+	    if [ -z "$$first" ] || grep -q '^BENCH PASS' $(COMPLETION_PAIR)/$$bits/bench.log; then \
+	        failed="$$failed $$bits"; \
+	    else \
+	        echo "caught ahead $$bits: $$first"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "FAIL mutant_completion_pair: test=credits passes with ahead held at 0 for$$failed"; \
 	    exit 1; \
 	fi; \
-	echo "caught: $$first"; \
-	echo "PASS mutant_completion_pair: test=credits passes on the RTL and catches ahead[44][38] stuck at 0"
+	echo "PASS mutant_completion_pair: test=credits passes on the RTL and catches ahead[3][38] and ahead[44][38] held at 0"
 
 # floorplan and scan targets held against a routed layout, whose pin channel
 # blockages went before its clock tree and are taken from the release's

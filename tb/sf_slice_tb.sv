@@ -2379,6 +2379,117 @@ module sf_slice_tb;
     note($sformatf("completion pair round, first %0d, gap %0d: %0d done entries", first, gap, done_entries));
   endtask
 
+  // A high entry allocated ahead of a low one: entries up to low are taken first and freed,
+  // so that the later request for low is younger than every entry above it. Three entries
+  // below high fill the completion queue, and high then waits done until low is done too.
+  localparam int REVERSE_FREED_AGENT = 9;
+  localparam int REVERSE_REST_AGENT = 10;
+  localparam int REVERSE_FILL_AGENT = 13;
+  localparam int REVERSE_HIGH_AGENT = 14;
+  localparam int REVERSE_REQUESTER = 1;
+
+  function automatic logic [45:0] reverse_line(int entry, int agent);
+    case (agent)
+      REVERSE_FREED_AGENT: return pool_line(PAIR_SET + entry, 2);
+      REVERSE_REST_AGENT: return pool_line(PAIR_SET + entry, 3);
+      REVERSE_FILL_AGENT: return pool_line(PAIR_SET + entry, 4);
+      default: return pool_line(PAIR_SET + entry, 5);
+    endcase
+  endfunction
+
+  task automatic send_for_entry(int entry, int agent, inout logic [7:0] tags[$]);
+    logic [7:0] tag;
+    if (agent == PAIR_FAST_AGENT) begin
+      send_tagged(OP_READ_SHARED, PAIR_FAST_AGENT, pair_line(entry, 1), tag);
+    end else begin
+      send_tagged(OP_READ_ONCE, REVERSE_REQUESTER, reverse_line(entry, agent), tag);
+    end
+    wait_sent();
+    tags.push_back(tag);
+  endtask
+
+  function automatic sf_request accepted_request(logic [7:0] tag);
+    for (int i = board.accepted_list.size() - 1; i >= 0; i--) begin
+      if (board.accepted_list[i].tag == tag) begin
+        return board.accepted_list[i];
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic reverse_pair_round(int high, int low);
+    logic [7:0] freed_tags[$];
+    logic [7:0] tags[$];
+    sf_request freed[$];
+    sf_request requests[$];
+    int expected[$];
+    int waited;
+    cpl_hold = 0;
+    response_hold[REVERSE_FREED_AGENT] = 1;
+    response_hold[REVERSE_REST_AGENT] = 1;
+    response_hold[REVERSE_FILL_AGENT] = 1;
+    response_hold[REVERSE_HIGH_AGENT] = 1;
+
+    // entries 0 to high in order, then the low ones freed
+    for (int e = 0; e <= high; e++) begin
+      if (e <= low) begin
+        send_for_entry(e, REVERSE_FREED_AGENT, freed_tags);
+      end else begin
+        if (e == high) begin
+          send_for_entry(e, REVERSE_HIGH_AGENT, tags);
+        end else if (e >= high - 3) begin
+          send_for_entry(e, REVERSE_FILL_AGENT, tags);
+        end else begin
+          send_for_entry(e, REVERSE_REST_AGENT, tags);
+        end
+        expected.push_back(e);
+      end
+    end
+    wait_cycles(20);
+    foreach (freed_tags[i]) begin
+      freed.push_back(accepted_request(freed_tags[i]));
+    end
+    response_hold[REVERSE_FREED_AGENT] = 0;
+    waited = 0;
+    foreach (freed[i]) begin
+      while (freed[i] != null && !freed[i].acked && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+    end
+    wait_cycles(8);
+    response_hold[REVERSE_FREED_AGENT] = 1;
+
+    // fill the completion queue, then high done, then low done
+    cpl_hold = 1;
+    response_hold[REVERSE_FILL_AGENT] = 0;
+    wait_cycles(40);
+    response_hold[REVERSE_HIGH_AGENT] = 0;
+    wait_cycles(40);
+    for (int e = 0; e <= low; e++) begin
+      send_for_entry(e, (e == low) ? PAIR_FAST_AGENT : REVERSE_FREED_AGENT, tags);
+      expected.push_back(e);
+    end
+    wait_cycles(40);
+    foreach (tags[i]) begin
+      requests.push_back(accepted_request(tags[i]));
+    end
+    cpl_hold = 0;
+    wait_cycles(40);
+    drain($sformatf("reverse completion pair, high %0d, low %0d", high, low));
+
+    foreach (freed[i]) begin
+      if (freed[i] == null || freed[i].entry != i) begin
+        fail($sformatf("reverse completion pair round (high %0d, low %0d): the first request sent for entry %0d took entry %0d", high, low, i, (freed[i] == null) ? -1 : freed[i].entry));
+      end
+    end
+    foreach (requests[i]) begin
+      if (requests[i] == null || requests[i].entry != expected[i]) begin
+        fail($sformatf("reverse completion pair round (high %0d, low %0d): the request sent for entry %0d took entry %0d", high, low, expected[i], (requests[i] == null) ? -1 : requests[i].entry));
+      end
+    end
+  endtask
+
   task automatic test_credits();
     logic [45:0] lines[$];
     start_up();
@@ -2551,6 +2662,23 @@ module sf_slice_tb;
     end
     for (int gap = PAIR_GAPS + 2; PAIR_FIRST + gap <= TRACKER_ENTRIES - 3; gap += 5) begin
       completion_pair_round(PAIR_FIRST, gap);
+    end
+
+    // the same with the older entry of the pair above the younger
+    for (int e = 0; e < TRACKER_ENTRIES - 2; e++) begin
+      send(OP_READ_UNIQUE, REVERSE_FREED_AGENT, reverse_line(e, REVERSE_FREED_AGENT));
+      send(OP_READ_UNIQUE, REVERSE_REST_AGENT, reverse_line(e, REVERSE_REST_AGENT));
+      send(OP_READ_UNIQUE, REVERSE_FILL_AGENT, reverse_line(e, REVERSE_FILL_AGENT));
+      send(OP_READ_UNIQUE, REVERSE_HIGH_AGENT, reverse_line(e, REVERSE_HIGH_AGENT));
+    end
+    wait_idle("reverse completion pair setup", 8000);
+    for (int low = 0; low < 6; low++) begin
+      reverse_pair_round(TRACKER_ENTRIES - 10, low);
+    end
+    for (int high = TRACKER_ENTRIES - 3; high >= 7; high -= 7) begin
+      if (high != TRACKER_ENTRIES - 10) begin
+        reverse_pair_round(high, 1);
+      end
     end
 
     random_traffic(lines, 100, 0);
