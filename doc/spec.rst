@@ -3791,9 +3791,14 @@ checks above that came from survivors are these:
        snoops in the first three entries fill the completion queue. Further
        hits every 2 to 6 entries (at each offset), and every 8, 13, 18 or
        more entries from entry 2, become done while the requests between
-       them wait for held snoop responses. Each pair is then picked in age
-       order, one entry at a time, and every request takes its planned entry
-       (release 4.0)
+       them wait for held snoop responses. Further rounds place the older
+       entry of the pair above the younger one: the entries up to the
+       younger one are taken and freed first, and the older one waits done
+       behind a full completion queue until the younger one is done, for
+       the pairs of entry TRACKER_ENTRIES - 10 with entries 0 to 5 and of
+       every seventh entry down from TRACKER_ENTRIES - 3 with entry 1. Each
+       pair is then picked in age order, one entry at a time, and every
+       request takes its planned entry (release 4.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -4205,8 +4210,8 @@ Where the checks run
        1.25 and 1.111 ns
      - mutant_scan_entry
      - ``make signoff``
-   * - test=credits on the RTL, and on the completion pick with ahead[44][38]
-       held at 0 with a failure, at 48 entries
+   * - test=credits on the RTL, and on the completion pick with ahead[3][38]
+       or ahead[44][38] held at 0 with a failure, at 48 entries
      - mutant_completion_pair
      - ``make signoff``
    * - line and branch coverage
