@@ -4135,20 +4135,47 @@ time limit, because it needs both facts as invariants of the tracker and the
 directory pipeline. The argument above is the project's only ground for it:
 no committed check proves either fact.
 
-Release 4.0's default draw on sf_slice_48, with the testbench at 48 entries,
-catches 28 of 30 mutants and 18 of the 20 in control logic, and the runs
-cover 99.65% of lines and 99.54% of branches (the same four lines and two
-branches of rtl/sf_tracker.sv as before are not reached). Mutants 21 and 28
-were set aside by the rule for a RAM's pins and redrawn. Survivors 5, 15 and
-92 are those of release 1.0's draw above. Control mutant 94 holds
-'entry_state[entry] == ENTRY_LOOKUP' at 1 in the update of entry_holds_way
-(rtl/sf_tracker.sv), so a result that proceeds writes result_holds_way into
-the entry that it names whatever that entry's state. A directory result names
-the entry of the lookup that it carries, and that entry stays in lookup from
-the lookup's issue until the result, which the RTL states as an assertion on
-every result. A free entry's clear also keeps priority. The write therefore
-never reaches an entry in another state, and, as for control mutant 95 of
-seed 3 one term along the same condition, no pin sees the mutant.
+Release 4.0's default draw on sf_slice_48, with the testbench at 48 entries
+and the age-ordered completion pick, catches 27 of 30 mutants and 18 of the 20
+in control logic. Mutant 21 was set aside by the rule for a RAM's pins and
+redrawn. Survivors 5, 15 and 92 are those of release 1.0's draw above. The
+same draw before the completion pick followed age caught 28 of 30 and 18 of
+20, and its runs covered 99.65% of lines and 99.54% of branches (the same four
+lines and two branches of rtl/sf_tracker.sv as before are not reached).
+Coverage has not been run again with the age matrix.
+
+Mutant 26 holds ahead[2150] at 0 (rtl/sf_completion.sv). The draw numbers the
+flattened matrix from its last row, so the bit is ahead[3][38], which states
+that entry 38 was allocated before entry 3. When both are done and no other
+done entry is older than entry 3, both are picked at once, and the completion
+names entry 39 (38 OR 3). The testbench had filled the tracker only in entry
+order, so a done higher entry never stood just ahead of a done lower one in
+age. The completion pair rounds of test=credits (table above) catch it with
+a completion that names no open request, and ``make -f checks.mk
+mutant_completion_pair`` shows this on the mutant and on ahead[44][38], the
+bit of the same pair in the other direction.
+
+Control mutant 95 holds 'entry_state[entry] == ENTRY_LOOKUP' at 1 in the
+update of entry_holds_way (rtl/sf_tracker.sv), so a result that proceeds
+writes result_holds_way into the entry that it names whatever that entry's
+state. A directory result names the entry of the lookup that it carries, and
+that entry stays in lookup from the lookup's issue until the result, which
+the RTL states as an assertion on every result. A free entry's clear also
+keeps priority. The write therefore never reaches an entry in another state,
+and, as for control mutant 95 of seed 3 one term along the same condition, no
+pin sees the mutant. The draw before the age matrix numbered it 94.
+
+Mutant 29 holds victim_allocate[5] at 0 in the clear of entry_data
+(rtl/sf_tracker.sv), so entry 5 keeps the data flag of its last request when
+it is taken as a victim entry. Only the completion pick reads the flag, and
+only for an active entry that is done. A victim entry is never active, and it
+becomes one only through the free state, whose clear through the allocation
+target acts at the same edge as every request's allocation. A request's flag
+therefore holds the data responses since its own allocation in the RTL and in
+the mutant alike, and no pin sees the mutant. The victim walk of test=hotset
+takes entry 5 as a victim entry once for each of 16 agents that answer last,
+and test=hotset passes on tests/cases/mutant_victim_data.patch. No committed
+check proves the argument.
 
 The draw with seed 2 on sf_slice_48 catches 29 of 30 and 17 of 20. Mutant 20,
 the held clk_div2 bypass, fails test=registers. Control mutants 93 and 96 hold
