@@ -3626,7 +3626,9 @@ together.
        a hit of its full set
    * - test=credits
      - credits withheld on one port while the others flow, snoop queues as
-       deep as the tracker of each snoop opcode, credit overflow
+       deep as the tracker of each snoop opcode, credit overflow, and from
+       release 4.0 pairs of done entries picked with held entries between
+       them
    * - test=errors
      - single error injection at every codeword bit of every way (release
        2.2), double error injection, poison, poison clear and reuse of the
@@ -3783,6 +3785,20 @@ checks above that came from survivors are these:
    * - test=registers
      - an acknowledgement of each of the 64 entry numbers while every entry
        is free is reported as stray (release 4.0)
+   * - test=credits
+     - with completions held, requests fill the tracker from entry 0, so
+       that each takes the entry of its place in the stream. Hits without
+       snoops in the first three entries fill the completion queue. Further
+       hits every 2 to 6 entries (at each offset), and every 8, 13, 18 or
+       more entries from entry 2, become done while the requests between
+       them wait for held snoop responses. Further rounds place the older
+       entry of the pair above the younger one: the entries up to the
+       younger one are taken and freed first, and the older one waits done
+       behind a full completion queue until the younger one is done, for
+       the pairs of entry TRACKER_ENTRIES - 10 with entries 0 to 5 and of
+       every seventh entry down from TRACKER_ENTRIES - 3 with entry 1. Each
+       pair is then picked in age order, one entry at a time, and every
+       request takes its planned entry (release 4.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -4119,20 +4135,47 @@ time limit, because it needs both facts as invariants of the tracker and the
 directory pipeline. The argument above is the project's only ground for it:
 no committed check proves either fact.
 
-Release 4.0's default draw on sf_slice_48, with the testbench at 48 entries,
-catches 28 of 30 mutants and 18 of the 20 in control logic, and the runs
-cover 99.65% of lines and 99.54% of branches (the same four lines and two
-branches of rtl/sf_tracker.sv as before are not reached). Mutants 21 and 28
-were set aside by the rule for a RAM's pins and redrawn. Survivors 5, 15 and
-92 are those of release 1.0's draw above. Control mutant 94 holds
-'entry_state[entry] == ENTRY_LOOKUP' at 1 in the update of entry_holds_way
-(rtl/sf_tracker.sv), so a result that proceeds writes result_holds_way into
-the entry that it names whatever that entry's state. A directory result names
-the entry of the lookup that it carries, and that entry stays in lookup from
-the lookup's issue until the result, which the RTL states as an assertion on
-every result. A free entry's clear also keeps priority. The write therefore
-never reaches an entry in another state, and, as for control mutant 95 of
-seed 3 one term along the same condition, no pin sees the mutant.
+Release 4.0's default draw on sf_slice_48, with the testbench at 48 entries
+and the age-ordered completion pick, catches 27 of 30 mutants and 18 of the 20
+in control logic. Mutant 21 was set aside by the rule for a RAM's pins and
+redrawn. Survivors 5, 15 and 92 are those of release 1.0's draw above. The
+same draw before the completion pick followed age caught 28 of 30 and 18 of
+20, and its runs covered 99.65% of lines and 99.54% of branches (the same four
+lines and two branches of rtl/sf_tracker.sv as before are not reached).
+Coverage has not been run again with the age matrix.
+
+Mutant 26 holds ahead[2150] at 0 (rtl/sf_completion.sv). The draw numbers the
+flattened matrix from its last row, so the bit is ahead[3][38], which states
+that entry 38 was allocated before entry 3. When both are done and no other
+done entry is older than entry 3, both are picked at once, and the completion
+names entry 39 (38 OR 3). The testbench had filled the tracker only in entry
+order, so a done higher entry never stood just ahead of a done lower one in
+age. The completion pair rounds of test=credits (table above) catch it with
+a completion that names no open request, and ``make -f checks.mk
+mutant_completion_pair`` shows this on the mutant and on ahead[44][38], the
+bit of the same pair in the other direction.
+
+Control mutant 95 holds 'entry_state[entry] == ENTRY_LOOKUP' at 1 in the
+update of entry_holds_way (rtl/sf_tracker.sv), so a result that proceeds
+writes result_holds_way into the entry that it names whatever that entry's
+state. A directory result names the entry of the lookup that it carries, and
+that entry stays in lookup from the lookup's issue until the result, which
+the RTL states as an assertion on every result. A free entry's clear also
+keeps priority. The write therefore never reaches an entry in another state,
+and, as for control mutant 95 of seed 3 one term along the same condition, no
+pin sees the mutant. The draw before the age matrix numbered it 94.
+
+Mutant 29 holds victim_allocate[5] at 0 in the clear of entry_data
+(rtl/sf_tracker.sv), so entry 5 keeps the data flag of its last request when
+it is taken as a victim entry. Only the completion pick reads the flag, and
+only for an active entry that is done. A victim entry is never active, and it
+becomes one only through the free state, whose clear through the allocation
+target acts at the same edge as every request's allocation. A request's flag
+therefore holds the data responses since its own allocation in the RTL and in
+the mutant alike, and no pin sees the mutant. The victim walk of test=hotset
+takes entry 5 as a victim entry once for each of 16 agents that answer last,
+and test=hotset passes on tests/cases/mutant_victim_data.patch. No committed
+check proves the argument.
 
 The draw with seed 2 on sf_slice_48 catches 29 of 30 and 17 of 20. Mutant 20,
 the held clk_div2 bypass, fails test=registers. Control mutants 93 and 96 hold
@@ -4193,6 +4236,10 @@ Where the checks run
        divider input with a failure after entry at each divider level, at
        1.25 and 1.111 ns
      - mutant_scan_entry
+     - ``make signoff``
+   * - test=credits on the RTL, and on the completion pick with ahead[3][38]
+       or ahead[44][38] held at 0 with a failure, at 48 entries
+     - mutant_completion_pair
      - ``make signoff``
    * - line and branch coverage
      - sign-off command, coverage

@@ -2312,6 +2312,184 @@ module sf_slice_tb;
   localparam int OWNED_QUEUE_SET = QUEUE_SETS + 8;
   localparam int BROAD_SET = 100;
 
+  // Completions are held while requests fill the tracker from entry 0, so that the request
+  // sent k-th takes entry k. Entries up to first and every gap-th entry above it are hits
+  // without snoops, and the rest wait for a held snoop response, so that once the completion
+  // queue is full the done entries pair up in age order with held entries between them.
+  localparam int PAIR_SET = 200;
+  localparam int PAIR_FIRST = 2;
+  localparam int PAIR_GAPS = 6;
+  localparam int PAIR_FAST_AGENT = 6;
+  localparam int PAIR_SLOW_AGENT = 9;
+  localparam int PAIR_OTHER_AGENT = 13;
+
+  function automatic logic [45:0] pair_line(int entry, int kind);
+    return pool_line(PAIR_SET + entry, kind);
+  endfunction
+
+  task automatic completion_pair_round(int first, int gap);
+    logic [7:0] tags[$];
+    sf_request requests[$];
+    bit fast[$];
+    int last;
+    int done_entries;
+    last = TRACKER_ENTRIES - 3;
+    cpl_hold = 1;
+    response_hold[PAIR_SLOW_AGENT] = 1;
+    response_hold[PAIR_OTHER_AGENT] = 1;
+    for (int e = 0; e <= last; e++) begin
+      logic [7:0] tag;
+      logic [1:0] state;
+      logic [15:0] presence;
+      fast.push_back(e <= first || (e - first) % gap == 0);
+      if (fast[e]) begin
+        send_tagged(OP_READ_SHARED, PAIR_FAST_AGENT, pair_line(e, 1), tag);
+      end else begin
+        void'(board.present(pair_line(e, 0), state, presence));
+        send_tagged(OP_READ_UNIQUE, presence[PAIR_SLOW_AGENT] ? PAIR_OTHER_AGENT : PAIR_SLOW_AGENT, pair_line(e, 0), tag);
+      end
+      tags.push_back(tag);
+    end
+    wait_sent();
+    wait_cycles(40);
+    foreach (tags[e]) begin
+      requests.push_back(null);
+      for (int i = board.accepted_list.size() - 1; i >= 0 && requests[e] == null; i--) begin
+        if (board.accepted_list[i].tag == tags[e]) begin
+          requests[e] = board.accepted_list[i];
+        end
+      end
+    end
+    cpl_hold = 0;
+    wait_cycles(40);
+    drain($sformatf("completion pair, first %0d, gap %0d", first, gap));
+
+    // every request in its entry, or the round paired other entries
+    done_entries = 0;
+    foreach (requests[e]) begin
+      sf_request request;
+      request = requests[e];
+      if (request == null || request.entry != e) begin
+        fail($sformatf("completion pair round (first %0d, gap %0d): the request sent for entry %0d took entry %0d", first, gap, e, (request == null) ? -1 : request.entry));
+      end else if (fast[e] && request.snoops.size() != 0) begin
+        fail($sformatf("completion pair round (first %0d, gap %0d): the hit in entry %0d snooped", first, gap, e));
+      end
+      done_entries += int'(fast[e]);
+    end
+    note($sformatf("completion pair round, first %0d, gap %0d: %0d done entries", first, gap, done_entries));
+  endtask
+
+  // A high entry allocated ahead of a low one: entries up to low are taken first and freed,
+  // so that the later request for low is younger than every entry above it. Three entries
+  // below high fill the completion queue, and high then waits done until low is done too.
+  localparam int REVERSE_FREED_AGENT = 9;
+  localparam int REVERSE_REST_AGENT = 10;
+  localparam int REVERSE_FILL_AGENT = 13;
+  localparam int REVERSE_HIGH_AGENT = 14;
+  localparam int REVERSE_REQUESTER = 1;
+
+  function automatic logic [45:0] reverse_line(int entry, int agent);
+    case (agent)
+      REVERSE_FREED_AGENT: return pool_line(PAIR_SET + entry, 2);
+      REVERSE_REST_AGENT: return pool_line(PAIR_SET + entry, 3);
+      REVERSE_FILL_AGENT: return pool_line(PAIR_SET + entry, 4);
+      default: return pool_line(PAIR_SET + entry, 5);
+    endcase
+  endfunction
+
+  task automatic send_for_entry(int entry, int agent, inout logic [7:0] tags[$]);
+    logic [7:0] tag;
+    if (agent == PAIR_FAST_AGENT) begin
+      send_tagged(OP_READ_SHARED, PAIR_FAST_AGENT, pair_line(entry, 1), tag);
+    end else begin
+      send_tagged(OP_READ_ONCE, REVERSE_REQUESTER, reverse_line(entry, agent), tag);
+    end
+    wait_sent();
+    tags.push_back(tag);
+  endtask
+
+  function automatic sf_request accepted_request(logic [7:0] tag);
+    for (int i = board.accepted_list.size() - 1; i >= 0; i--) begin
+      if (board.accepted_list[i].tag == tag) begin
+        return board.accepted_list[i];
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic reverse_pair_round(int high, int low);
+    logic [7:0] freed_tags[$];
+    logic [7:0] tags[$];
+    sf_request freed[$];
+    sf_request requests[$];
+    int expected[$];
+    int waited;
+    cpl_hold = 0;
+    response_hold[REVERSE_FREED_AGENT] = 1;
+    response_hold[REVERSE_REST_AGENT] = 1;
+    response_hold[REVERSE_FILL_AGENT] = 1;
+    response_hold[REVERSE_HIGH_AGENT] = 1;
+
+    // entries 0 to high in order, then the low ones freed
+    for (int e = 0; e <= high; e++) begin
+      if (e <= low) begin
+        send_for_entry(e, REVERSE_FREED_AGENT, freed_tags);
+      end else begin
+        if (e == high) begin
+          send_for_entry(e, REVERSE_HIGH_AGENT, tags);
+        end else if (e >= high - 3) begin
+          send_for_entry(e, REVERSE_FILL_AGENT, tags);
+        end else begin
+          send_for_entry(e, REVERSE_REST_AGENT, tags);
+        end
+        expected.push_back(e);
+      end
+    end
+    wait_cycles(20);
+    foreach (freed_tags[i]) begin
+      freed.push_back(accepted_request(freed_tags[i]));
+    end
+    response_hold[REVERSE_FREED_AGENT] = 0;
+    waited = 0;
+    foreach (freed[i]) begin
+      while (freed[i] != null && !freed[i].acked && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+    end
+    wait_cycles(8);
+    response_hold[REVERSE_FREED_AGENT] = 1;
+
+    // fill the completion queue, then high done, then low done
+    cpl_hold = 1;
+    response_hold[REVERSE_FILL_AGENT] = 0;
+    wait_cycles(40);
+    response_hold[REVERSE_HIGH_AGENT] = 0;
+    wait_cycles(40);
+    for (int e = 0; e <= low; e++) begin
+      send_for_entry(e, (e == low) ? PAIR_FAST_AGENT : REVERSE_FREED_AGENT, tags);
+      expected.push_back(e);
+    end
+    wait_cycles(40);
+    foreach (tags[i]) begin
+      requests.push_back(accepted_request(tags[i]));
+    end
+    cpl_hold = 0;
+    wait_cycles(40);
+    drain($sformatf("reverse completion pair, high %0d, low %0d", high, low));
+
+    foreach (freed[i]) begin
+      if (freed[i] == null || freed[i].entry != i) begin
+        fail($sformatf("reverse completion pair round (high %0d, low %0d): the first request sent for entry %0d took entry %0d", high, low, i, (freed[i] == null) ? -1 : freed[i].entry));
+      end
+    end
+    foreach (requests[i]) begin
+      if (requests[i] == null || requests[i].entry != expected[i]) begin
+        fail($sformatf("reverse completion pair round (high %0d, low %0d): the request sent for entry %0d took entry %0d", high, low, expected[i], (requests[i] == null) ? -1 : requests[i].entry));
+      end
+    end
+  endtask
+
   task automatic test_credits();
     logic [45:0] lines[$];
     start_up();
@@ -2469,6 +2647,40 @@ module sf_slice_tb;
       wait_cycles(20);
       drain($sformatf("reserved kind on port %0d", port));
     end
+
+    // completion pick between two done entries with held entries between them, at
+    // every offset for gaps of two to six entries and from one start for longer gaps
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      send(OP_READ_SHARED, PAIR_SLOW_AGENT, pair_line(e, 0));
+      send(OP_READ_SHARED, PAIR_FAST_AGENT, pair_line(e, 1));
+    end
+    wait_idle("completion pair setup", 4000);
+    for (int gap = 2; gap <= PAIR_GAPS; gap++) begin
+      for (int offset = 0; offset < gap; offset++) begin
+        completion_pair_round(PAIR_FIRST + offset, gap);
+      end
+    end
+    for (int gap = PAIR_GAPS + 2; PAIR_FIRST + gap <= TRACKER_ENTRIES - 3; gap += 5) begin
+      completion_pair_round(PAIR_FIRST, gap);
+    end
+
+    // the same with the older entry of the pair above the younger
+    for (int e = 0; e < TRACKER_ENTRIES - 2; e++) begin
+      send(OP_READ_UNIQUE, REVERSE_FREED_AGENT, reverse_line(e, REVERSE_FREED_AGENT));
+      send(OP_READ_UNIQUE, REVERSE_REST_AGENT, reverse_line(e, REVERSE_REST_AGENT));
+      send(OP_READ_UNIQUE, REVERSE_FILL_AGENT, reverse_line(e, REVERSE_FILL_AGENT));
+      send(OP_READ_UNIQUE, REVERSE_HIGH_AGENT, reverse_line(e, REVERSE_HIGH_AGENT));
+    end
+    wait_idle("reverse completion pair setup", 8000);
+    for (int low = 0; low < 6; low++) begin
+      reverse_pair_round(TRACKER_ENTRIES - 10, low);
+    end
+    for (int high = TRACKER_ENTRIES - 3; high >= 7; high -= 7) begin
+      if (high != TRACKER_ENTRIES - 10) begin
+        reverse_pair_round(high, 1);
+      end
+    end
+
     random_traffic(lines, 100, 0);
     drain("credits after overflow");
     check_registers("credits");
