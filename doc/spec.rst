@@ -3567,6 +3567,17 @@ it failing when the added strap is moved to M7. The added strap crosses one
 VSS M9 strap over the macro besides those at its ends, and takes a V8 array
 at each of the three.
 
+RTL freeze of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of commit 49dc477 is frozen for release 4.0 at 48 entries, with a die
+of 220.536 by 158.760 um and a core of 216.216 by 154.440 um. Its first full
+pass, sign-off run 20 from a clean clone, failed only on the missing record
+of its figures, and every own check passed (runs/derivative_48.rst). From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and the outline joins the limits as a die-area goal, as release 1.0's
+did.
+
 Verification
 ============
 
