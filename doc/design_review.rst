@@ -846,4 +846,6 @@ runs the protocol models.
      - The specification states the lengths that the rule gives, and the
        scan check uses them.
      - check_scan on release 4.0's layout, with the chain lengths in the
-       specification's *Deep tracker derivative (release 4.0)*
+       specification's *Deep tracker derivative (release 4.0)* (2,337 or
+       2,338 flops in each clk_core chain once the age matrix is in,
+       sign-off run 20)

@@ -3376,10 +3376,12 @@ masks, way and state and in the four ports' slot queues of the snoop build,
 which grow with the entry count. The divided domains do not change, so
 clk_div2 (897 flops in release 3.0) and clk_div4 (269) keep one chain each.
 Release 3.0's six clk_core chains hold 9,366 flops, so the six chains of
-release 4.0 share about 12,870, about 2,145 flops each. These lengths are the
-rule's figures from that estimate. check_scan shifts through every chain of
-release 4.0's layout, and the layout's count of each chain replaces the
-estimate.
+release 4.0 would share about 12,870, about 2,145 flops each, by that
+estimate. The age matrix of the completion pick adds 1,128 clk_core
+registers, so the layout's six clk_core chains hold 2,337 or 2,338 flops
+each (14,026 in all), with clk_div2 on 897 and clk_div4 on 269, 15,192 scan
+flops in eight chains. check_floorplan reports these counts, and check_scan
+shifts through every chain of release 4.0's layout.
 
 Outline and floorplan
 ---------------------
