@@ -50,3 +50,6 @@ signoff_18_handshake_release,6a9073b,release sign-off on the build of run 18 (re
 place_900,4b414c0,placed (speed grade 900),estimate SS,-55.3,-315.7,192.0,232.2,,,,,,57021,speed_900.rst
 signoff_900_working,9fbc133,sign-off of the working build with --record (release 3.0),sign-off SS and FF,39.2,0.0,170.6,116.2,13.8,0,2,0,9033.0,60803,speed_900.rst
 signoff_19,e1bf78b,sign-off from a clean clone (release 3.0),sign-off SS and FF,39.2,0.0,170.6,116.2,13.8,0,2,0,9033.0,60803,speed_900.rst
+place_48_trial,8599fbd,placed (48 entries on a trial core),estimate SS,52.6,0.0,324.6,335.0,,,,,,,derivative_48.rst
+place_48,7282766,placed (sf_slice_48 outline),estimate SS,60.7,0.0,383.3,338.1,,,,,,,derivative_48.rst
+signoff_20,f6a3e52,sign-off from a clean clone (release 4.0 first pass),sign-off SS and FF,78.2,0.0,280.9,229.6,11.7,0,,0,13633.7,91679,derivative_48.rst
