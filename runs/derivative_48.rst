@@ -267,6 +267,26 @@ the present lock at ../shared/lock::
     e1bf78b: fail files: 1 of 3 locked files are missing or changed: signoff/sf_slice_48.limits.toml
     6a9073b: fail files: 2 of 3 locked files are missing or changed: signoff/sf_slice_48.limits.toml, signoff/sf_slice_900.limits.toml
 
+Sign-off run 21
+---------------
+
+``make signoff SIGNOFF_JOBS=6 THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 6dc90c7 with an empty build folder, 62 minutes. 6dc90c7 adds
+to f6a3e52 the completion pair rounds of test=credits, the target
+mutant_completion_pair and documents; the RTL, the flow and the constraints
+are unchanged, and the final DEF is byte-identical to run 20's::
+
+    SIGNOFF PASS sf_slice_48: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+--record wrote sf_slice_48's rows of runs/signoff.csv, committed in 71ea510.
+Every own check passed, the same list as run 20's with mutant_completion_pair
+added, and ``make signoff`` exited 0. Its figures are run 20's, apart from
+the mutant draw, which now catches 27 of 30 and 18 of 20; the survivors are
+5, 15 and 29 of all and 92 and 95 of the control mutants, each in tb/pending.
+
+CI (``.ci/run`` in a fresh clone of c9b66ef with an empty environment) passed
+9 of 9 in 559 s, with the function checks beside the other steps.
+
 Not run or not judged
 ---------------------
 

@@ -53,3 +53,4 @@ signoff_19,e1bf78b,sign-off from a clean clone (release 3.0),sign-off SS and FF,
 place_48_trial,8599fbd,placed (48 entries on a trial core),estimate SS,52.6,0.0,324.6,335.0,,,,,,,derivative_48.rst
 place_48,7282766,placed (sf_slice_48 outline),estimate SS,60.7,0.0,383.3,338.1,,,,,,,derivative_48.rst
 signoff_20,f6a3e52,sign-off from a clean clone (release 4.0 first pass),sign-off SS and FF,78.2,0.0,280.9,229.6,11.7,0,,0,13633.7,91679,derivative_48.rst
+signoff_21,6dc90c7,sign-off from a clean clone with --record (release 4.0 first pass),sign-off SS and FF,78.2,0.0,280.9,229.6,11.7,0,,0,13633.7,91679,derivative_48.rst
