@@ -284,8 +284,9 @@ added, and ``make signoff`` exited 0. Its figures are run 20's, apart from
 the mutant draw, which now catches 27 of 30 and 18 of 20; the survivors are
 5, 15 and 29 of all and 92 and 95 of the control mutants, each in tb/pending.
 
-CI (``.ci/run`` in a fresh clone of c9b66ef with an empty environment) passed
-9 of 9 in 559 s, with the function checks beside the other steps.
+CI (``.ci/run`` in a fresh clone with an empty environment) passed 9 of 9 on
+c9b66ef in 559 s and on d2b6883 in 675 s, the second beside a sign-off run,
+with the function checks beside the other steps.
 
 Not run or not judged
 ---------------------
