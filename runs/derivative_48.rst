@@ -279,6 +279,12 @@ are unchanged, and the final DEF is byte-identical to run 20's::
     SIGNOFF PASS sf_slice_48: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 --record wrote sf_slice_48's rows of runs/signoff.csv, committed in 71ea510.
+A second ``signoff run`` on run 21's build without --record, with those rows
+in place and its own output folder, took 59 minutes::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS sf_slice_48: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Every own check passed, the same list as run 20's with mutant_completion_pair
 added, and ``make signoff`` exited 0. Its figures are run 20's, apart from
 the mutant draw, which now catches 27 of 30 and 18 of 20; the survivors are
