@@ -261,8 +261,8 @@ Failures by class, with the next fix:
   data flag not written for entry 5) is seen at no pin, as the
   specification's *Mutants* section shows. Both are in tb/pending.
 
-Lock check of the older commits beside the present lock, each in a clone with
-the present lock at ../shared/lock::
+Lock check of the older commits, each in a clone of its own beside the present
+lock::
 
     e1bf78b: fail files: 1 of 3 locked files are missing or changed: signoff/sf_slice_48.limits.toml
     6a9073b: fail files: 2 of 3 locked files are missing or changed: signoff/sf_slice_48.limits.toml, signoff/sf_slice_900.limits.toml
