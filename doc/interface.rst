@@ -623,9 +623,8 @@ Snoops
      - zero
 
 Each snoop targets one agent and leaves on that agent's port. A lane sends at
-most one snoop per clk_div2 cycle, only while its credit count is not zero, and
-the count falls by one with each snoop. Either lane of a port may carry any of
-its snoops.
+most one snoop per clk_div2 cycle, only while it has credit (*Credits*).
+Either lane of a port may carry any of its snoops.
 
 Responses
 =========
@@ -656,17 +655,30 @@ reported.
 Credits
 =======
 
-Each lane has a 4-bit credit count in its port unit, zero after reset. The link
-partner returns a credit by holding the lane's credit input high for one
-clk_div2 cycle, and grants its initial credits the same way after reset. A
-credit sampled at one clk_div2 edge is counted at the next and can be spent by
-a snoop that leaves at the edge after that. A credit that would raise the count
-above the lane's CREDIT_LIMIT field is dropped and reported (PROTOCOL, source
-1). The count is compared after the snoop that leaves at the same edge has
-spent its credit. No credit overflow is reported while the clk_div2 domain is
-in reset. A change of the limit never lowers the count, so while the
-count is at or above a new, lower limit every returned credit is dropped. A
-limit of 0 drops every credit, and the lane then sends nothing.
+Each lane has two 4-bit counts in its port unit, both zero after reset: the
+credits that it holds and its snoops in flight, whose credits have not come
+back. The link partner returns a credit by holding the lane's credit input high
+for one clk_div2 cycle, and grants its initial credits the same way after
+reset. A credit sampled at one clk_div2 edge is counted at the next and can be
+spent by a snoop that leaves at the edge after that.
+
+A lane sends a snoop only while it holds a credit and has fewer snoops in
+flight than its CREDIT_LIMIT field. The snoop spends one held credit and adds
+one snoop in flight. A lane that holds more credits than a lowered limit goes
+on spending them within that bound.
+
+A returned credit pays back a snoop in flight whenever the lane has one,
+whatever the limit, and is then held. A credit that comes while no snoop is in
+flight is a grant. It is held if the lane then holds no more credits than its
+limit, and otherwise it is dropped and reported (PROTOCOL, source 1). Both
+counts are taken after the snoop that leaves at the same edge. No credit
+overflow is reported while the clk_div2 domain is in reset.
+
+A change of the limit changes neither count, so no returned credit is lost. A
+lowered limit holds new snoops back until enough of those in flight have come
+back, and a limit of 0 stops the lane, which keeps its credits until the limit
+is raised. A new limit applies to credits counted from the first clk_div2 edge
+after the write is taken and to snoops that leave from the second.
 
 Tracker size
 ============

@@ -28,6 +28,7 @@ module sf_port
 
   logic [LANES-1:0] credit_returned;
   logic [LANES-1:0][3:0] credit_count;
+  logic [LANES-1:0][3:0] flight_count;
 
   // credit pins
   always_ff @(posedge clk) begin
@@ -40,26 +41,34 @@ module sf_port
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [3:0] spent_count;
-    logic credit_taken;
+    logic [3:0] sent_count;
+    logic credit_back;
+    logic credit_granted;
     logic [3:0] next_count;
+    logic [3:0] next_flight;
 
     // credit counter
-    // a returned credit counts against the limit after this edge's snoop has
-    // spent one, so a lane that sends and gets a credit back at full count is
-    // not flagged
+    // a returned credit first pays back a snoop in flight, which no limit
+    // refuses, and only a credit beyond those is held to the limit; both counts
+    // include the snoop that leaves at the same edge
     assign spent_count = credit_count[lane] - {3'b000, offer_valid[lane]};
-    assign credit_taken = credit_returned[lane] && spent_count < credit_limit[lane];
-    assign next_count = spent_count + {3'b000, credit_taken};
+    assign sent_count = flight_count[lane] + {3'b000, offer_valid[lane]};
+    assign credit_back = credit_returned[lane] && sent_count != 4'd0;
+    assign credit_granted = credit_returned[lane] && sent_count == 4'd0 && spent_count < credit_limit[lane];
+    assign next_count = spent_count + {3'b000, credit_back || credit_granted};
+    assign next_flight = sent_count - {3'b000, credit_back};
 
     always_ff @(posedge clk) begin
       if (div2_reset) begin
         credit_count[lane] <= 4'd0;
+        flight_count[lane] <= 4'd0;
         credit_available[lane] <= 1'b0;
         credit_overflow[lane] <= 1'b0;
       end else begin
         credit_count[lane] <= next_count;
-        credit_available[lane] <= next_count != 4'd0;
-        credit_overflow[lane] <= credit_returned[lane] && !credit_taken;
+        flight_count[lane] <= next_flight;
+        credit_available[lane] <= next_count != 4'd0 && next_flight < credit_limit[lane];
+        credit_overflow[lane] <= credit_returned[lane] && !credit_back && !credit_granted;
       end
     end
 
