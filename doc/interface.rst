@@ -1019,8 +1019,9 @@ CORRECTED record. In release 2.0 every such lookup raises UNCORRECTED.
 The core queues at most one record per clk_core cycle in a queue of four. When
 several records are raised in one cycle, the first in the order LINK_FATAL,
 UNCORRECTED, CORRECTED, LOST_RESPONSE, PROTOCOL, POISON_CLEARED, INIT_DONE is
-queued, with the lowest port and lane first within a kind, and the others are
-dropped and counted in RAS_DROPPED. The RAS unit takes one record per clk_div4
+queued, with the lowest port and lane first within a kind and a credit
+overflow before a stray acknowledgement, and the others are dropped and counted
+in RAS_DROPPED. The RAS unit takes one record per clk_div4
 cycle into its own queue of eight while that has room, and offers the oldest on
 ras_valid and ras_data. A record raised while the core queue is full or while
 the clk_div4 domain is in reset is dropped and counted in RAS_DROPPED. The core

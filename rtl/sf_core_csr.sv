@@ -192,18 +192,12 @@ module sf_core_csr
     raised[2] = event_corrected && ctrl_corrected_report_enable;
     source_record[2] = {8'd0, event_syndrome, event_set, 1'b0, event_way, RAS_CORRECTED};
 
-    raised[3] = event_poison_cleared && ctrl_event_enable;
-    source_record[3] = {16'd0, event_poison_cleared_set, 4'd0, RAS_POISON_CLEARED};
-
-    raised[4] = init_done && !init_done_seen && ctrl_event_enable;
-    source_record[4][3:0] = RAS_INIT_DONE;
-
     for (int port = 0; port < PORTS; port++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         int lost;
         int overflow;
-        lost = 5 + port * LANES + lane;
-        overflow = 5 + LINKS + port * LANES + lane;
+        lost = 3 + port * LANES + lane;
+        overflow = 3 + LINKS + port * LANES + lane;
         raised[lost] = lost_seen[port][lane];
         source_record[lost] = {2'(port), 1'(lane), rsp_agent[port][lane], rsp_kind[port][lane], 1'b0,
           2'd0, rsp_entry[port][lane], 12'd0, RAS_LOST_RESPONSE};
@@ -212,8 +206,14 @@ module sf_core_csr
       end
     end
 
-    raised[SOURCES-1] = stray_ack;
-    source_record[SOURCES-1] = {PROTOCOL_STRAY_ACK, 4'd0, 2'd0, stray_ack_entry, 12'd0, RAS_PROTOCOL};
+    raised[3 + 2 * LINKS] = stray_ack;
+    source_record[3 + 2 * LINKS] = {PROTOCOL_STRAY_ACK, 4'd0, 2'd0, stray_ack_entry, 12'd0, RAS_PROTOCOL};
+
+    raised[4 + 2 * LINKS] = event_poison_cleared && ctrl_event_enable;
+    source_record[4 + 2 * LINKS] = {16'd0, event_poison_cleared_set, 4'd0, RAS_POISON_CLEARED};
+
+    raised[SOURCES-1] = init_done && !init_done_seen && ctrl_event_enable;
+    source_record[SOURCES-1][3:0] = RAS_INIT_DONE;
   end
 
   logic [SOURCES-1:0] chosen;
