@@ -507,7 +507,7 @@ any snoop is answered, and responses never change it.
      - NONE
 
 Every row that changes the directory writes it. A reserved opcode completes
-with status OPCODE_ERROR.
+with status OPCODE_ERROR, on a poisoned set too.
 
 A miss that allocates takes the lowest-numbered invalid way that is not
 excluded, or else the pseudo-LRU way among the ways that are not excluded. A
@@ -647,7 +647,9 @@ Responses
 A response on port n for local index i clears pending bit 4n + i of its entry.
 Responses may use either lane, up to two per port per clk_div2 cycle, and all
 are taken. A response whose entry is not live, whose bit is not pending or
-whose kind is 3 is dropped and reported (LOST_RESPONSE). The kind of a response
+whose kind is 3 is dropped and reported (LOST_RESPONSE). Of two responses with
+the same entry and agent at one clk_div2 edge of a port, the one on lane 1 is
+dropped and reported. The kind of a response
 to a back-invalidation carries no outcome in the slice, since data moves
 outside it. While the clk_div2 domain is in reset no response is taken or
 reported.
@@ -721,8 +723,10 @@ free at the start of the cycle, and a replay while fewer than L + 1 are free.
 L (0 to 4) counts the lookups in D1, D2 and D3 and a lookup in S1 that takes a
 victim entry. The tracker therefore holds intake back only once 19 to 23 of
 24 entries, or 43 to 47 of 48, are in use. The skid buffer then fills and
-ha_req_ready falls, as given in *Handshakes*. Write slots, line conflicts and
-waiting replays stall intake at both sizes alike. After a new request is
+ha_req_ready falls, as given in *Handshakes*. Write slots and line conflicts
+stall intake at both sizes alike. A replay holds new requests back from the
+retirement that wakes it until it enters I1, and a replay that waits for a
+retirement holds nothing back. After a new request is
 admitted at least one entry stays free, so request entries number at most 23
 or 47, and only victim entries take the last one. At the round trips of the
 specification's testbench (S = 16, G up to 6) both streams need at most 19.5
@@ -910,8 +914,9 @@ that writes whole words to CTRL with bit 2 at 0 sees the behaviour of release
 
 A write is taken only when AWVALID and WVALID are both high. AWREADY and WREADY
 then rise together for one cycle, and BVALID follows. The next write is taken
-only after the write response. ARREADY is high while no read is in progress,
-and RVALID follows each read address with its data. Reads and writes run
+only after the write response. ARREADY falls when a read address is taken and
+rises at the first clk_div2 edge after the read data transfer, and RVALID
+follows each read address with its data. Reads and writes run
 independently. A read in progress together with a write to the same register
 returns the old or the new value, and a read issued after the write response
 returns the new value. A write takes effect by the time of its write response.
@@ -931,6 +936,11 @@ I1 to D2 can take it. Each injection carries the fields of the last write
 taken before it. The reset sweep, correction write-backs and poison clears are
 never injected. ERR_INJECT bit 0 and STATUS bit 14 read 1 from the write
 response until the injection is applied.
+
+The flip is made in the directory macro's write data only. Up to three later
+lookups of the set, which take the injected lookup's write from the D3 merge,
+see the entry as written. The first later lookup that reads the macro finds
+the error.
 
 From release 2.3, an arm written by a write answered OKAY is applied exactly
 once, unless a later ERR_INJECT write or a reset is taken before its use, and
@@ -1021,7 +1031,8 @@ several records are raised in one cycle, the first in the order LINK_FATAL,
 UNCORRECTED, CORRECTED, LOST_RESPONSE, PROTOCOL, POISON_CLEARED, INIT_DONE is
 queued, with the lowest port and lane first within a kind and a credit
 overflow before a stray acknowledgement, and the others are dropped and counted
-in RAS_DROPPED. The RAS unit takes one record per clk_div4
+in RAS_DROPPED. A LOST_RESPONSE is raised one clk_core cycle after the credit
+overflows sampled at the same clk_div2 edge, so the two never meet. The RAS unit takes one record per clk_div4
 cycle into its own queue of eight while that has room, and offers the oldest on
 ras_valid and ras_data. A record raised while the core queue is full or while
 the clk_div4 domain is in reset is dropped and counted in RAS_DROPPED. The core
@@ -1190,7 +1201,8 @@ back-invalidations are out.
 
 A request whose line is chosen as a victim by a lookup ahead, at or after its
 own conflict check, is replayed and looks the line up again after the victim
-entry has retired. A request that meets a victim of its line, by a stall or by
+entry has retired. A request with a reserved opcode is never replayed, and
+stalls on a live entry of its line like any request. A request that meets a victim of its line, by a stall or by
 a replay, sees the line absent, and its requester is granted only after every
 back-invalidation of the line has been answered. A lookup ahead that hits the
 line holds its way, so a line never becomes a victim while a request entry for
