@@ -13,8 +13,8 @@ given in *Release 2.2*. Release 3.0, the speed grade 900, takes release 2.3's
 slot on a chip that runs clk_core at 900 MHz, as given in *Release 3.0*.
 Release 4.0, the deep tracker derivative, holds 48 tracker entries for a chip
 whose remote caching agents answer snoops more slowly, on an outline of its
-own, as given in *Release 4.0*, which also gives an erratum of releases 1.0 to
-3.0.
+own, as given in *Release 4.0*, which also gives three errata of releases 1.0
+to 3.0.
 
 Placement
 =========
@@ -219,7 +219,9 @@ edge R+258.
 
 After any reset of the port side the link partners grant their initial credits
 again by returning them one per clk_div2 cycle. The slice's credit limit is 8
-per lane after reset, and software can change it in CREDIT_LIMIT.
+per lane after reset, and software can change it in CREDIT_LIMIT at any time.
+A lowered limit bounds the lane's snoops in flight and loses no credit
+(*sf_slice interface*, section *Credits*).
 
 Home agent
 ==========
@@ -837,8 +839,10 @@ that 48 entries carry. Up to 47 requests of the home agent can wait in one
 slice at once, against 23 in earlier releases.
 
 Release 4.0 serves done entries in age order at both sizes, as *sf_slice
-interface*, section *Completion port*, requires, and so mends the erratum
-below.
+interface*, section *Completion port*, requires. It also keeps every credit
+that a link partner returns, whatever CREDIT_LIMIT holds (section *Credits*),
+and queues records raised together in the order of section *RAS records*. It
+therefore mends the errata below.
 
 Outline, pins and supply
 ------------------------
@@ -866,10 +870,10 @@ Outline, pins and supply
        y 84.360 to 85.960 um, whose 1.2 um spacing the chip's M8 wires keep
        as well
    * - clock means at SS for the port budgets
-     - clk_core 299.1, clk_div2 312.8, clk_div4 277.7 ps
+     - clk_core 299.8, clk_div2 335.2, clk_div4 299.9 ps
 
 The chip's M8 straps join the slice's on the same pitch and offset. The
-figures come from the layout of commit 26952e3, and the layout is rebuilt
+figures come from the layout of commit 1dfa32a, and the layout is rebuilt
 identically by ``make final``. The outline joins the limits as a die-area
 goal only once the specification's RTL freeze of release 4.0 has been
 signed off, so a chip floorplan should take these figures as planned until
@@ -904,3 +908,25 @@ wait in two ways:
   complete ahead of the waiting one.
 
 The fault is listed for those releases and is not mended in their layouts.
+
+Credit limit and record order of releases 1.0 to 3.0
+----------------------------------------------------
+
+In releases 1.0 to 3.0 a lane counts a returned credit only while its count,
+after the snoop that leaves at the same edge, is below the lane's CREDIT_LIMIT
+field. A credit that the link partner returns while the count is at or above
+a lowered limit is dropped and reported as a credit overflow (PROTOCOL, source
+1), and the lane stays short of it until a reset of the port side. Once a lane
+has lost every credit this way, the snoops that wait for it never leave and
+their requests never complete. Software on these releases must not lower a
+CREDIT_LIMIT field below the credits that the partner has granted, other than
+ahead of a reset of the port side.
+
+The same releases queue POISON_CLEARED and INIT_DONE ahead of LOST_RESPONSE
+and PROTOCOL records raised in the same clk_core cycle, against the order in
+*sf_slice interface*, section *RAS records*. The record that loses is dropped
+and counted in RAS_DROPPED. The two kinds meet only in the cycle in which the
+reset sweep or a poison clear finishes.
+
+Both faults are listed for those releases and are not mended in their
+layouts.
