@@ -419,6 +419,14 @@ module sf_slice_tb;
     end
   end
 
+  // CREDIT_LIMIT writes at the pins, for the link partners' mirror of the lanes
+  always @(negedge clk_core) begin
+    if (rst_core_n && rst_div2_n && !scan_mode && phase_known && !div2_tick && axi_awvalid && axi_awready
+        && axi_wvalid && axi_awaddr[11:2] == ADDR_CREDIT_LIMIT[11:2]) begin
+      board.credit_limit_write(axi_wdata, axi_wstrb, cycle + 1);
+    end
+  end
+
   sf_tb_monitor u_monitor (
     .clk_core(clk_core),
     .core_held(core_held),
@@ -2294,17 +2302,31 @@ module sf_slice_tb;
   task automatic check_credits_spent(int port);
     for (int lane = 0; lane < LANES; lane++) begin
       int count;
-      case (port)
-        0: count = u_partner0.credit_count[lane];
-        1: count = u_partner1.credit_count[lane];
-        2: count = u_partner2.credit_count[lane];
-        default: count = u_partner3.credit_count[lane];
-      endcase
+      count = lane_counts(port, lane).held;
       if (count != 0) begin
         fail($sformatf("port %0d lane %0d kept %0d credits while snoops for the port waited", port, lane, count));
       end
     end
   endtask
+
+  // a lane's counts as its link partner mirrors them
+  typedef struct {
+    int held;
+    int in_flight;
+    int taken;
+    int peak;
+  } lane_count_t;
+
+  function automatic lane_count_t lane_counts(int port, int lane);
+    lane_count_t counts;
+    case (port)
+      0: counts = '{u_partner0.credits_held[lane], u_partner0.in_flight[lane], u_partner0.snoops_taken[lane], u_partner0.peak_in_flight[lane]};
+      1: counts = '{u_partner1.credits_held[lane], u_partner1.in_flight[lane], u_partner1.snoops_taken[lane], u_partner1.peak_in_flight[lane]};
+      2: counts = '{u_partner2.credits_held[lane], u_partner2.in_flight[lane], u_partner2.snoops_taken[lane], u_partner2.peak_in_flight[lane]};
+      default: counts = '{u_partner3.credits_held[lane], u_partner3.in_flight[lane], u_partner3.snoops_taken[lane], u_partner3.peak_in_flight[lane]};
+    endcase
+    return counts;
+  endfunction
 
   // Intake keeps two entries free, so a queue of every entry but two has one set for each
   // request entry, and each set takes two lines of each port.
@@ -3092,7 +3114,7 @@ module sf_slice_tb;
     board.at(cycle + 1);
     board.expect_record(ras_record(RAS_LINK_FATAL, 0, 0, 8'h00, 8'h00));
     board.ctrl_reset();
-    board.credit_limit = CREDIT_LIMIT_RESET;
+    board.credit_limit_reset();
   endfunction
 
   // assert the given resets in mid-traffic at an offset to the clk_div4 phase

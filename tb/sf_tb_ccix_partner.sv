@@ -22,13 +22,21 @@ module sf_tb_ccix_partner
     longint due;
   } response_t;
 
+  // receive buffers of each lane, granted as credits after every reset
+  localparam int BUFFERS = 8;
+
   response_t responses[$];
   longint credit_returns[LANES][$];
-  int credit_count[LANES];
   int initial_credits[LANES];
   bit credit_driven[LANES];
   bit credit_sampled[LANES];
   bit active;
+
+  // the lane's counts as the slice keeps them, mirrored from the pins
+  int credits_held[LANES];
+  int in_flight[LANES];
+  int snoops_taken[LANES];
+  int peak_in_flight[LANES];
 
   initial begin
     snp0_credit = 0;
@@ -38,10 +46,6 @@ module sf_tb_ccix_partner
     rsp0_data = '0;
     rsp1_data = '0;
   end
-
-  function automatic int lane_limit(int lane);
-    return int'(board.credit_limit[4 * (2 * PORT + lane) +: 4]);
-  endfunction
 
   always @(negedge clk_core) begin
     if (!core_active || (div2_tick && !div2_active)) begin
@@ -53,7 +57,8 @@ module sf_tb_ccix_partner
       responses.delete();
       for (int l = 0; l < LANES; l++) begin
         credit_returns[l].delete();
-        credit_count[l] = 0;
+        credits_held[l] = 0;
+        in_flight[l] = 0;
         credit_driven[l] = 0;
         credit_sampled[l] = 0;
       end
@@ -65,7 +70,7 @@ module sf_tb_ccix_partner
       if (!active) begin
         active = 1;
         for (int l = 0; l < LANES; l++) begin
-          initial_credits[l] = lane_limit(l);
+          initial_credits[l] = BUFFERS;
         end
       end
       // the lanes are cleared at S+4 or S+5, whichever is a clk_div2 edge
@@ -80,16 +85,26 @@ module sf_tb_ccix_partner
     end
   end
 
-  // a lane only sends while its count, as the link partner tracks it, is not zero
+  // a lane sends only while it holds a credit and has fewer snoops in flight than its limit
   task automatic take_snoop(int lane, logic valid, logic [79:0] data);
     response_t item;
+    int limit;
     if (!valid || link_fatal) begin
       return;
     end
-    if (credit_count[lane] < 1) begin
+    limit = board.lane_limit(PORT, lane, cycle, 2);
+    if (credits_held[lane] < 1) begin
       fail($sformatf("port %0d lane %0d sent a snoop without a credit", PORT, lane));
     end else begin
-      credit_count[lane]--;
+      credits_held[lane]--;
+    end
+    if (in_flight[lane] >= limit) begin
+      fail($sformatf("port %0d lane %0d sent a snoop with %0d in flight at its limit %0d", PORT, lane, in_flight[lane], limit));
+    end
+    in_flight[lane]++;
+    snoops_taken[lane]++;
+    if (in_flight[lane] > peak_in_flight[lane]) begin
+      peak_in_flight[lane] = in_flight[lane];
     end
     board.at(cycle);
     item.snoop = board.on_snoop(PORT, lane, data);
@@ -98,45 +113,49 @@ module sf_tb_ccix_partner
     credit_returns[lane].push_back(cycle + longint'(random_range(0, credit_delay_max)));
   endtask
 
-  // a credit sampled at one clk_div2 edge is counted at the next, after that edge's snoop
+  // A credit sampled at one clk_div2 edge is counted at the next, after that edge's snoop.
+  // It pays back a snoop in flight, or else is a grant, held up to the limit.
   task automatic count_credits();
     for (int l = 0; l < LANES; l++) begin
       if (credit_sampled[l]) begin
-        if (credit_count[l] + 1 > lane_limit(l)) begin
+        if (in_flight[l] > 0) begin
+          in_flight[l]--;
+          credits_held[l]++;
+        end else if (credits_held[l] + 1 > board.lane_limit(PORT, l, cycle, 1)) begin
           board.at(cycle);
           board.expect_record(sf_ref_pkg::protocol_record(PROTOCOL_CREDIT_OVERFLOW, PORT, l, 0));
         end else begin
-          credit_count[l]++;
+          credits_held[l]++;
         end
       end
       credit_sampled[l] = credit_driven[l];
     end
   endtask
 
+  // Each buffer's credit goes back once its snoop is taken, whatever the limit. A deliberate
+  // extra credit is given while the lane is idle and full, so that it is a grant above the limit.
   task automatic drive_credits();
     for (int l = 0; l < LANES; l++) begin
-      int promised;
       bit give;
-      promised = credit_count[l] + int'(credit_sampled[l]);
       give = 0;
-      if (credit_extra[PORT][l] && promised == lane_limit(l)) begin
+      if (initial_credits[l] > 0) begin
+        give = 1;
+        initial_credits[l]--;
+      end else if (credit_extra[PORT][l] && in_flight[l] == 0 && !credit_sampled[l] && credit_returns[l].size() == 0
+                   && credits_held[l] == board.lane_limit(PORT, l, cycle + 4, 1)) begin
         give = 1;
         credit_extra[PORT][l] = 0;
-      end else if (promised < lane_limit(l)) begin
-        if (initial_credits[l] > 0) begin
-          give = 1;
-          initial_credits[l]--;
-        end else if (!credit_withhold[PORT] && credit_returns[l].size() > 0 && credit_returns[l][0] <= cycle) begin
-          give = 1;
-          void'(credit_returns[l].pop_front());
-        end
+      end else if (!credit_withhold[PORT] && credit_returns[l].size() > 0 && credit_returns[l][0] <= cycle) begin
+        give = 1;
+        void'(credit_returns[l].pop_front());
       end
       credit_driven[l] = give;
     end
     snp0_credit <= credit_driven[0];
     snp1_credit <= credit_driven[1];
     if (credit_driven[0] || credit_driven[1]) begin
-      note($sformatf("port %0d credits %b%b, counts %0d %0d", PORT, credit_driven[1], credit_driven[0], credit_count[1], credit_count[0]));
+      note($sformatf("port %0d credits %b%b, held %0d %0d, in flight %0d %0d", PORT, credit_driven[1], credit_driven[0],
+                     credits_held[1], credits_held[0], in_flight[1], in_flight[0]));
     end
   endtask
 

@@ -300,6 +300,8 @@ package sf_tb_pkg;
     bit ctrl_corrected_report_enable = 1;
     bit ctrl_uncorrected_report_mask;
     logic [31:0] credit_limit = CREDIT_LIMIT_RESET;
+    logic [31:0] credit_limit_before = CREDIT_LIMIT_RESET;
+    longint credit_limit_taken = -8;
     sf_inject_rule inject_rule;
     longint accept_of_line[logic [45:0]];
 
@@ -367,7 +369,7 @@ package sf_tb_pkg;
       model_corrected = 0;
       model_uncorrected = 0;
       ctrl_reset();
-      credit_limit = CREDIT_LIMIT_RESET;
+      credit_limit_reset();
       inject_rule.reset(stamp);
       expected_records.delete();
       early_records.delete();
@@ -386,6 +388,32 @@ package sf_tb_pkg;
 
     function logic [31:0] ctrl_value();
       return ctrl_word(ctrl_event_enable, ctrl_corrected_report_enable, ctrl_uncorrected_report_mask);
+    endfunction
+
+    // CREDIT_LIMIT as written at the pins, with the word it replaced
+    function void credit_limit_reset();
+      credit_limit = CREDIT_LIMIT_RESET;
+      credit_limit_before = CREDIT_LIMIT_RESET;
+      credit_limit_taken = -8;
+    endfunction
+
+    function void credit_limit_write(logic [31:0] data, logic [3:0] strobe, longint taken);
+      credit_limit_before = credit_limit;
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) begin
+          credit_limit[8 * b +: 8] = data[8 * b +: 8];
+        end
+      end
+      credit_limit_taken = taken;
+      note($sformatf("CREDIT_LIMIT %h from edge %0d", credit_limit, taken));
+    endfunction
+
+    // A new limit counts for credits counted from the first clk_div2 edge after the write
+    // is taken (edges 1) and for snoops that leave from the second (edges 2).
+    function int lane_limit(int port, int lane, longint edge_cycle, int edges);
+      logic [31:0] word;
+      word = (edge_cycle >= credit_limit_taken + 2 * edges) ? credit_limit : credit_limit_before;
+      return int'(word[4 * (2 * port + lane) +: 4]);
     endfunction
 
     // the record of an error that a lookup names, unless CTRL stops it
