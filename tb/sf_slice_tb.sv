@@ -2328,6 +2328,17 @@ module sf_slice_tb;
     return counts;
   endfunction
 
+  function automatic void clear_peak(int port);
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (port)
+        0: u_partner0.peak_in_flight[lane] = u_partner0.in_flight[lane];
+        1: u_partner1.peak_in_flight[lane] = u_partner1.in_flight[lane];
+        2: u_partner2.peak_in_flight[lane] = u_partner2.in_flight[lane];
+        default: u_partner3.peak_in_flight[lane] = u_partner3.in_flight[lane];
+      endcase
+    end
+  endfunction
+
   // Intake keeps two entries free, so a queue of every entry but two has one set for each
   // request entry, and each set takes two lines of each port.
   localparam int QUEUE_SETS = TRACKER_ENTRIES - 2;
@@ -2510,6 +2521,141 @@ module sf_slice_tb;
         fail($sformatf("reverse completion pair round (high %0d, low %0d): the request sent for entry %0d took entry %0d", high, low, expected[i], (requests[i] == null) ? -1 : requests[i].entry));
       end
     end
+  endtask
+
+  // CREDIT_LIMIT lowered on one port while its lanes hold every credit, and raised again
+  localparam int LIMIT_PORT = 2;
+  localparam int LIMIT_SNOOPS = 20;
+  localparam int LIMIT_WAIT_CYCLES = 600;
+  localparam int LOWERED_SET = 182;
+  localparam int STOPPED_SET = 248;
+
+  // lines held unique by the agents of one port, one agent per line in turn
+  task automatic own_lines(logic [45:0] lines[$], int port);
+    foreach (lines[i]) begin
+      send(OP_READ_UNIQUE, 4 * port + i % AGENTS_PER_PORT, lines[i]);
+    end
+    wait_idle("lines owned", 4000);
+  endtask
+
+  // one SNP_INVALIDATE to each line's owner on the port, for a requester on the next port
+  task automatic take_lines(logic [45:0] lines[$], int port, inout logic [7:0] tags[$]);
+    foreach (lines[i]) begin
+      logic [7:0] tag;
+      send_tagged(OP_READ_UNIQUE, 4 * ((port + 1) % PORTS) + i % AGENTS_PER_PORT, lines[i], tag);
+      tags.push_back(tag);
+    end
+    wait_sent();
+  endtask
+
+  // With returns withheld and more snoops waiting than the port's lanes hold credits, each
+  // lane sends exactly the credits that it holds, so a credit lost in the slice shows here.
+  task automatic check_lane_credits(int port, logic [45:0] lines[$], string where);
+    lane_count_t initial_counts[LANES];
+    logic [7:0] tags[$];
+    own_lines(lines, port);
+    for (int lane = 0; lane < LANES; lane++) begin
+      initial_counts[lane] = lane_counts(port, lane);
+      if (initial_counts[lane].held != u_partner0.BUFFERS || initial_counts[lane].in_flight != 0) begin
+        fail($sformatf("%s: port %0d lane %0d holds %0d credits with %0d snoops in flight when idle", where, port, lane, initial_counts[lane].held, initial_counts[lane].in_flight));
+      end
+    end
+    credit_withhold[port] = 1;
+    take_lines(lines, port, tags);
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int sent;
+      sent = lane_counts(port, lane).taken - initial_counts[lane].taken;
+      if (sent != initial_counts[lane].held) begin
+        fail($sformatf("%s: port %0d lane %0d sent %0d snoops on its %0d credits", where, port, lane, sent, initial_counts[lane].held));
+      end
+    end
+    credit_withhold[port] = 0;
+    drain(where);
+  endtask
+
+  // from 8 to 2 and back on both lanes of the port: single snoops, each paid back at once,
+  // then a burst that the limit holds to two in flight
+  task automatic credit_limit_lowered();
+    logic [45:0] lines[$];
+    logic [7:0] tags[$];
+    logic [31:0] lowered;
+    lane_count_t counts;
+    int peak;
+    for (int i = 0; i < LIMIT_SNOOPS; i++) begin
+      lines.push_back(pool_line(LOWERED_SET + i % 8, i / 8));
+    end
+    lowered = CREDIT_LIMIT_RESET;
+    lowered[8 * LIMIT_PORT +: 8] = 8'h22;
+    own_lines(lines, LIMIT_PORT);
+    axi_write(ADDR_CREDIT_LIMIT, lowered, 4'hf, 2'b00);
+    for (int i = 0; i < 8; i++) begin
+      take_lines(lines[i:i], LIMIT_PORT, tags);
+      wait_idle("credit limit 2, single snoops", 2000);
+    end
+    clear_peak(LIMIT_PORT);
+    take_lines(lines[8:LIMIT_SNOOPS - 1], LIMIT_PORT, tags);
+    drain("credit limit 2, burst");
+    peak = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      counts = lane_counts(LIMIT_PORT, lane);
+      peak = (counts.peak > peak) ? counts.peak : peak;
+    end
+    if (peak != 2) begin
+      fail($sformatf("credit limit 2: at most %0d snoops were in flight on a lane of port %0d in a burst of %0d", peak, LIMIT_PORT, LIMIT_SNOOPS - 8));
+    end
+    axi_write(ADDR_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 4'hf, 2'b00);
+    check_lane_credits(LIMIT_PORT, lines, "credit limit 8 to 2 to 8");
+  endtask
+
+  // Limit 0 stops the port's lanes while they hold every credit. Its snoops wait, the other
+  // ports go on, and every request completes once the limit is raised again.
+  task automatic credit_limit_stopped();
+    logic [45:0] lines[$];
+    logic [45:0] others[$];
+    logic [7:0] tags[$];
+    logic [7:0] other_tags[$];
+    logic [31:0] stopped;
+    lane_count_t initial_counts[LANES];
+    int open;
+    for (int i = 0; i < LIMIT_SNOOPS; i++) begin
+      lines.push_back(pool_line(STOPPED_SET + i % 8, i / 8));
+    end
+    for (int i = 0; i < 4; i++) begin
+      others.push_back(pool_line(STOPPED_SET + i, 3));
+    end
+    stopped = CREDIT_LIMIT_RESET;
+    stopped[8 * LIMIT_PORT +: 8] = 8'h00;
+    own_lines(lines, LIMIT_PORT);
+    own_lines(others, LIMIT_PORT - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      initial_counts[lane] = lane_counts(LIMIT_PORT, lane);
+    end
+    axi_write(ADDR_CREDIT_LIMIT, stopped, 4'hf, 2'b00);
+    take_lines(lines, LIMIT_PORT, tags);
+    take_lines(others, LIMIT_PORT - 1, other_tags);
+    wait_cycles(LIMIT_WAIT_CYCLES);
+    foreach (other_tags[i]) begin
+      if (!tag_completed(other_tags[i])) begin
+        fail($sformatf("credit limit 0 on port %0d: a request with its snoop on port %0d did not complete", LIMIT_PORT, LIMIT_PORT - 1));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_counts(LIMIT_PORT, lane).taken != initial_counts[lane].taken) begin
+        fail($sformatf("credit limit 0 on port %0d: lane %0d sent %0d snoops", LIMIT_PORT, lane, lane_counts(LIMIT_PORT, lane).taken - initial_counts[lane].taken));
+      end
+    end
+    axi_write(ADDR_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 4'hf, 2'b00);
+    wait_cycles(LIMIT_WAIT_CYCLES);
+    open = 0;
+    foreach (tags[i]) begin
+      open += int'(!tag_completed(tags[i]));
+    end
+    if (open != 0) begin
+      fail($sformatf("credit limit 0 on port %0d: %0d of %0d requests did not complete after the limit was raised", LIMIT_PORT, open, LIMIT_SNOOPS));
+    end
+    drain("credit limit 0");
+    check_lane_credits(LIMIT_PORT, lines, "credit limit 8 to 0 to 8");
   endtask
 
   task automatic test_credits();
@@ -2702,6 +2848,10 @@ module sf_slice_tb;
         reverse_pair_round(high, 1);
       end
     end
+
+    // CREDIT_LIMIT lowered under waiting snoops and raised again
+    credit_limit_lowered();
+    credit_limit_stopped();
 
     random_traffic(lines, 100, 0);
     drain("credits after overflow");
