@@ -3302,6 +3302,58 @@ module sf_slice_tb;
     end
   endtask
 
+  // an entry number that names no entry at either size
+  localparam int NO_ENTRY = 48;
+  localparam int SWEEP_ACK_FIRST = SWEEP_CYCLES - 2;
+
+  function automatic bit record_waiting(logic [31:0] data);
+    foreach (board.expected_records[i]) begin
+      if (board.expected_records[i].data == data) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a record that was dropped, and counted as such
+  function automatic void forget_record(logic [31:0] data);
+    foreach (board.expected_records[i]) begin
+      if (board.expected_records[i].data == data) begin
+        board.expected_records.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // Two records that may be raised in one cycle, first ahead of second in the interface's
+  // order. The first always leaves. The second leaves too, or else it was raised together
+  // with the first and is dropped and counted in RAS_DROPPED.
+  task automatic check_record_pair(string where, logic [31:0] first, logic [31:0] second, logic [31:0] dropped_before, output bit together);
+    logic [31:0] dropped_after;
+    int waited;
+    waited = 0;
+    while ((record_waiting(first) || record_waiting(second)) && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_cycles(40);
+    axi_read_raw(ADDR_RAS_DROPPED, dropped_after);
+    together = record_waiting(second);
+    if (together) begin
+      forget_record(second);
+    end
+    if (record_waiting(first)) begin
+      if (together) begin
+        fail($sformatf("%s: neither RAS record %h nor %h left", where, first, second));
+      end else begin
+        fail($sformatf("%s: RAS record %h was dropped and %h, later in the order, left", where, first, second));
+      end
+      forget_record(first);
+    end else if (dropped_after - dropped_before != 32'(together)) begin
+      fail($sformatf("%s: RAS_DROPPED rose by %0d with %0d of the two records sent", where, dropped_after - dropped_before, together ? 1 : 2));
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [45:0] lines[$];
     longint accepted_before;
@@ -3312,16 +3364,29 @@ module sf_slice_tb;
       end
     end
     for (int offset = 0; offset < 4; offset++) begin
+      sf_record init_done;
+      bit together;
       write_ctrl(1, 1, 1);
       reset_in_traffic(1, 0, 0, CORE_RESET_MIN, offset, lines);
       // a request waits from the first cycle after the release
       accepted_before = board.requests_accepted;
       send(OP_READ_SHARED, offset, lines[offset]);
       write_ctrl_after_reset();
-      wait_cycles(SWEEP_CYCLES);
+      init_done = board.expected_records[$];
+      init_done.may_drop = 1;
+
+      // a stray acknowledgement sampled at R+254 to R+257, whose record meets INIT_DONE at R+256
+      wait_cycles(int'(release_edge + SWEEP_ACK_FIRST + offset - 2 - cycle));
+      @(posedge clk_core);
+      stray_acks.push_back(NO_ENTRY);
       wait_ready(200);
       wait_cycles(4);
       check_first_accept(accepted_before, $sformatf("core reset %0d", offset));
+      check_record_pair($sformatf("acknowledgement at R+%0d", SWEEP_ACK_FIRST + offset),
+                        protocol_record(PROTOCOL_STRAY_ACK, 0, 0, NO_ENTRY), init_done.data, 0, together);
+      if (together != (SWEEP_ACK_FIRST + offset == SWEEP_CYCLES)) begin
+        fail($sformatf("acknowledgement at R+%0d: the INIT_DONE record was %s", SWEEP_ACK_FIRST + offset, together ? "dropped" : "sent"));
+      end
       random_traffic(lines, 80, 0);
       drain($sformatf("core reset %0d", offset));
       check_registers($sformatf("core reset %0d", offset));
@@ -3885,6 +3950,73 @@ module sf_slice_tb;
              (problem == "") ? "kept" : {"BROKEN: ", problem});
   endtask
 
+  // A poison clear's POISON_CLEARED record against a LOST_RESPONSE record, from a response
+  // sampled 2 to 8 cycles after the clear's write is taken, and against a PROTOCOL record,
+  // from an acknowledgement sampled 1 to 8 cycles after it. At one offset of each sweep the
+  // two are raised in the same cycle, and only the POISON_CLEARED record is dropped.
+  localparam int CLEAR_RECORD_SET = 5;
+
+  task automatic poison_clear_records();
+    logic [31:0] lost;
+    logic [31:0] stray;
+    lost = lost_response_record(0, 0, 1, int'(RSP_SHARED), NO_ENTRY);
+    stray = protocol_record(PROTOCOL_STRAY_ACK, 0, 0, NO_ENTRY);
+    write_ctrl(1, 1);
+    for (int response = 1; response >= 0; response--) begin
+      int met;
+      met = 0;
+      for (int offset = response + 1; offset <= 8; offset += response + 1) begin
+        sf_axi_command command;
+        sf_record cleared;
+        logic [31:0] dropped_before;
+        bit together;
+        string where;
+        where = $sformatf("poison clear with a stray %s %0d cycles after the write", response ? "response" : "acknowledgement", offset);
+        wait_records(where);
+        axi_read_raw(ADDR_RAS_DROPPED, dropped_before);
+        board.flush_set(CLEAR_RECORD_SET);
+        command = new();
+        command.write = 1;
+        command.address = ADDR_POISON_CLEAR;
+        command.data = 32'(CLEAR_RECORD_SET);
+        command.strobe = 4'hf;
+        command.expected_response = 2'b00;
+        command.check = 1;
+        axi_queue.push_back(command);
+
+        // the write is taken at the clk_div2 edge after a cycle that shows both valids and ready
+        while (!(!div2_tick && axi_awvalid && axi_awready && axi_wvalid && axi_awaddr[11:2] == ADDR_POISON_CLEAR[11:2])) begin
+          @(negedge clk_core);
+        end
+        board.clear_poison(CLEAR_RECORD_SET);
+        cleared = board.expected_records[$];
+        cleared.may_drop = 1;
+        if (response) begin
+          wait_cycles(offset - 2);
+          @(posedge clk_core);
+          queue_stray_response(0, 1, NO_ENTRY, RSP_SHARED);
+        end else begin
+          wait_cycles(offset - 1);
+          @(posedge clk_core);
+          stray_acks.push_back(NO_ENTRY);
+        end
+        while (!command.done) begin
+          @(negedge clk_core);
+        end
+        check_record_pair(where, response ? lost : stray, cleared.data, dropped_before, together);
+        if (together) begin
+          $display("RECORDS %s: POISON_CLEARED dropped", where);
+        end
+        met += int'(together);
+      end
+      if (met != 1) begin
+        fail($sformatf("the POISON_CLEARED record met the %s record at %0d offsets, not one", response ? "LOST_RESPONSE" : "PROTOCOL", met));
+      end
+    end
+    drain("poison clear records");
+    check_registers("poison clear records");
+  endtask
+
   // every register
   task automatic test_registers();
     logic [31:0] value;
@@ -3997,6 +4129,7 @@ module sf_slice_tb;
     send(OP_READ_ONCE, 4, pool_line(250, 1));
     drain("injection found");
     check_registers("registers");
+    poison_clear_records();
     scan_mode_ctrl();
     scan_entry_other_level();
   endtask
