@@ -555,6 +555,88 @@ completion_order_release: $(CELL_MODELS)
 	echo "caught on commit $(COMPLETION_ORDER_RELEASE): $$first"; \
 	echo "PASS completion_order_release: the order check fails on release 3.0's completion pick and passes on the head's"
 
+# the credit limit phases of test=credits seen to fail: the frozen RTL of
+# release 4.0 (commit 6dc90c7) drops a returned credit above a lowered
+# CREDIT_LIMIT, so a lane lowered from 8 to 2 and raised again sends fewer
+# snoops than the credits that its partner has returned, while the head's RTL
+# passes the same run
+CREDIT_LIMIT_CHECK := $(CHECKS)/credit_limit
+CREDIT_LIMIT_RELEASE := 6dc90c7
+CREDIT_LIMIT_TEST := +test=credits +period_ns=$(DESIGN_PERIOD)
+CREDIT_LIMIT_MESSAGE := ^BENCH FAIL cycle [0-9]*: credit limit 8 to 2 to 8: port 2 lane [01] sent [0-9]* snoops on its 8 credits
+
+.PHONY: credit_limit_release
+
+credit_limit_release: $(CELL_MODELS)
+	@( $(call release_bench,$(CREDIT_LIMIT_CHECK)/head,,$(CREDIT_LIMIT_TEST)) ); \
+	if ! grep -q '^BENCH PASS' $(CREDIT_LIMIT_CHECK)/head/bench.log; then \
+	    grep -m 3 '^BENCH FAIL' $(CREDIT_LIMIT_CHECK)/head/bench.log; \
+	    echo "FAIL credit_limit_release: test=credits does not pass on the head's RTL, see $(CREDIT_LIMIT_CHECK)/head/bench.log"; \
+	    exit 1; \
+	fi; \
+	echo "pass on the head's RTL: BENCH PASS"; \
+	( $(call release_bench,$(CREDIT_LIMIT_CHECK)/release,,$(CREDIT_LIMIT_TEST),$(CREDIT_LIMIT_RELEASE)) ); \
+	status=$$?; \
+	if [ ! -s $(CREDIT_LIMIT_CHECK)/release/bench.log ]; then \
+	    echo "FAIL credit_limit_release: the run on commit $(CREDIT_LIMIT_RELEASE) did not start (exit $$status)"; \
+	    exit 1; \
+	fi; \
+	first=$$(grep -m 1 '$(CREDIT_LIMIT_MESSAGE)' $(CREDIT_LIMIT_CHECK)/release/bench.log); \
+	if [ -z "$$first" ] || grep -q '^BENCH PASS' $(CREDIT_LIMIT_CHECK)/release/bench.log; then \
+	    grep -m 3 '^BENCH' $(CREDIT_LIMIT_CHECK)/release/bench.log; \
+	    echo "FAIL credit_limit_release: the lane credit check missed the lost credits of commit $(CREDIT_LIMIT_RELEASE), see $(CREDIT_LIMIT_CHECK)/release/bench.log"; \
+	    exit 1; \
+	fi; \
+	echo "caught on commit $(CREDIT_LIMIT_RELEASE): $$first"; \
+	echo "PASS credit_limit_release: the lane credit check fails on the frozen RTL's credit counter and passes on the head's"
+
+# the record priority seen to fail: the frozen RTL of release 4.0 (commit
+# 6dc90c7) queues a POISON_CLEARED or INIT_DONE record raised in the same
+# cycle as a LOST_RESPONSE or PROTOCOL record instead of it. test=reset_core
+# meets INIT_DONE with a stray acknowledgement at R+256, and test=registers
+# meets POISON_CLEARED with a stray response and with a stray acknowledgement.
+# Both runs must pass on the head's RTL, and each of the three cases must fail
+# on the frozen RTL.
+RECORD_ORDER := $(CHECKS)/record_order
+RECORD_ORDER_RELEASE := 6dc90c7
+RECORD_ORDER_INIT_DONE := reset_core:acknowledgement at R+256: RAS record 20300005 was dropped and 00000007
+RECORD_ORDER_RESPONSE := registers:poison clear with a stray response [0-9]* cycles after the write: RAS record 0a300004 was dropped and 00000506
+RECORD_ORDER_ACKNOWLEDGEMENT := registers:poison clear with a stray acknowledgement [0-9]* cycles after the write: RAS record 20300005 was dropped and 00000506
+
+.PHONY: record_order_release
+
+record_order_release: $(CELL_MODELS)
+	@failed=""; \
+	for test in reset_core registers; do \
+	    ( $(call release_bench,$(RECORD_ORDER)/head_$$test,,+test=$$test +period_ns=$(DESIGN_PERIOD)) ); \
+	    if grep -q '^BENCH PASS' $(RECORD_ORDER)/head_$$test/bench.log; then \
+	        echo "pass on the head's RTL: test=$$test"; \
+	    else \
+	        echo "test=$$test on the head's RTL: $$(grep -m 1 '^BENCH FAIL' $(RECORD_ORDER)/head_$$test/bench.log)"; \
+	        failed="$$failed head_$$test"; \
+	    fi; \
+	    ( $(call release_bench,$(RECORD_ORDER)/release_$$test,,+test=$$test +period_ns=$(DESIGN_PERIOD),$(RECORD_ORDER_RELEASE)) ); \
+	    if grep -q '^BENCH PASS' $(RECORD_ORDER)/release_$$test/bench.log; then \
+	        echo "test=$$test passes on commit $(RECORD_ORDER_RELEASE)"; \
+	        failed="$$failed release_$$test"; \
+	    fi; \
+	done; \
+	for case in '$(RECORD_ORDER_INIT_DONE)' '$(RECORD_ORDER_RESPONSE)' '$(RECORD_ORDER_ACKNOWLEDGEMENT)'; do \
+	    test=$${case%%:*}; \
+	    first=$$(grep -m 1 "^BENCH FAIL cycle [0-9]*: $${case#*:}, later in the order, left" $(RECORD_ORDER)/release_$$test/bench.log); \
+	    if [ -n "$$first" ]; then \
+	        echo "caught on commit $(RECORD_ORDER_RELEASE) in test=$$test: $$first"; \
+	    else \
+	        echo "missed on commit $(RECORD_ORDER_RELEASE) in test=$$test: $${case#*:}"; \
+	        failed="$$failed $$test"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	    echo "FAIL record_order_release:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "PASS record_order_release: the record order checks fail on the frozen RTL's record pick and pass on the head's"
+
 # equivalence of the placed netlist with the RTL
 EQUIV := $(CHECKS)/equiv
 
