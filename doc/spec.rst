@@ -3605,8 +3605,13 @@ fills the tracker sizes its requests from it, so the same testbench runs at 24
 and at 48 entries. Its home
 agent and remote agents keep the remote caches' state and check at every grant
 and at the end that no line has two owners and that every copy is in the
-presence vector. Every run has a watchdog, and all runs take under 40 s
-together.
+presence vector. Each link partner returns a lane's credit as soon as it has
+taken the snoop, whatever CREDIT_LIMIT holds, and mirrors the lane's held
+credits and snoops in flight from the pins. It fails a snoop that leaves
+without a held credit or with as many snoops in flight as the limit that
+applies at its edge, and expects a credit overflow record wherever *sf_slice
+interface*, section *Credits*, places one. Every run has a watchdog, and all
+runs take under 40 s together.
 
 .. list-table::
    :header-rows: 1
@@ -3703,6 +3708,43 @@ runs above.
        access after that reset reads CTRL as 0x00000002
    * - test=reset_div4, test=reset_core, test=reset_all
      - CTRL read at the first access after the reset
+
+The runs also check the credit counts of *sf_slice interface*, section
+*Credits*, and the order of records raised in one cycle, section *RAS
+records*, as below (after release 4.0). Entry 48 names no entry at either
+tracker size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Check
+   * - test=credits
+     - CREDIT_LIMIT of both lanes of port 2 lowered from 8 to 2 while they
+       hold 8 credits: eight single snoops, then a burst of twelve that
+       reaches two snoops in flight on a lane and no more, then the limit
+       raised to 8 again
+   * - test=credits
+     - CREDIT_LIMIT of port 2 at 0 for 600 cycles with 20 snoops waiting for
+       the port: none leaves, four requests that snoop port 1 complete, and
+       all 20 complete within 600 cycles of the limit raised to 8 again
+   * - test=credits
+     - after each of the two phases above, with returned credits withheld
+       and more snoops waiting than the lanes hold, each lane of port 2
+       sends exactly its 8 credits, so no returned credit was lost
+   * - test=reset_core
+     - with event_enable set, a stray acknowledgement of entry 48 sampled at
+       R+254 to R+257. At R+256 its PROTOCOL record meets INIT_DONE and
+       leaves, and INIT_DONE is dropped and counted in RAS_DROPPED. At the
+       other edges both records leave
+   * - test=registers
+     - a POISON_CLEAR write with a stray response of entry 48 (RSP_SHARED)
+       sampled 2 to 8 cycles after the write is taken, and with a stray
+       acknowledgement of entry 48 sampled 1 to 8 cycles after it. At exactly
+       one offset of each sweep (4 and 5 cycles on the RTL, which the run
+       prints) the LOST_RESPONSE or PROTOCOL record leaves and POISON_CLEARED
+       is dropped and counted. At the other offsets both records leave
 
 Mutants
 -------
@@ -4224,6 +4266,16 @@ Where the checks run
        which must fail, and on the head's RTL, which must pass
      - completion_order_release
      - CI and ``make signoff``
+   * - the credit limit phases of test=credits on the frozen RTL of release
+       4.0 (commit 6dc90c7), which must fail, and on the head's RTL, which
+       must pass
+     - credit_limit_release
+     - ``make signoff``
+   * - the record order checks of test=reset_core and test=registers on the
+       frozen RTL of release 4.0 (commit 6dc90c7), which must fail in each
+       of the three cases, and on the head's RTL, which must pass
+     - record_order_release
+     - ``make signoff``
    * - the scan step of test=errors at 1.25 and 1.111 ns, and the planted
        scan fault at both
      - scan_step_periods
