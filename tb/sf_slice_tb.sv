@@ -419,6 +419,14 @@ module sf_slice_tb;
     end
   end
 
+  // CREDIT_LIMIT writes at the pins, for the link partners' mirror of the lanes
+  always @(negedge clk_core) begin
+    if (rst_core_n && rst_div2_n && !scan_mode && phase_known && !div2_tick && axi_awvalid && axi_awready
+        && axi_wvalid && axi_awaddr[11:2] == ADDR_CREDIT_LIMIT[11:2]) begin
+      board.credit_limit_write(axi_wdata, axi_wstrb, cycle + 1);
+    end
+  end
+
   sf_tb_monitor u_monitor (
     .clk_core(clk_core),
     .core_held(core_held),
@@ -2294,17 +2302,42 @@ module sf_slice_tb;
   task automatic check_credits_spent(int port);
     for (int lane = 0; lane < LANES; lane++) begin
       int count;
-      case (port)
-        0: count = u_partner0.credit_count[lane];
-        1: count = u_partner1.credit_count[lane];
-        2: count = u_partner2.credit_count[lane];
-        default: count = u_partner3.credit_count[lane];
-      endcase
+      count = lane_counts(port, lane).held;
       if (count != 0) begin
         fail($sformatf("port %0d lane %0d kept %0d credits while snoops for the port waited", port, lane, count));
       end
     end
   endtask
+
+  // a lane's counts as its link partner mirrors them
+  typedef struct {
+    int held;
+    int in_flight;
+    int taken;
+    int peak;
+  } lane_count_t;
+
+  function automatic lane_count_t lane_counts(int port, int lane);
+    lane_count_t counts;
+    case (port)
+      0: counts = '{u_partner0.credits_held[lane], u_partner0.in_flight[lane], u_partner0.snoops_taken[lane], u_partner0.peak_in_flight[lane]};
+      1: counts = '{u_partner1.credits_held[lane], u_partner1.in_flight[lane], u_partner1.snoops_taken[lane], u_partner1.peak_in_flight[lane]};
+      2: counts = '{u_partner2.credits_held[lane], u_partner2.in_flight[lane], u_partner2.snoops_taken[lane], u_partner2.peak_in_flight[lane]};
+      default: counts = '{u_partner3.credits_held[lane], u_partner3.in_flight[lane], u_partner3.snoops_taken[lane], u_partner3.peak_in_flight[lane]};
+    endcase
+    return counts;
+  endfunction
+
+  function automatic void clear_peak(int port);
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (port)
+        0: u_partner0.peak_in_flight[lane] = u_partner0.in_flight[lane];
+        1: u_partner1.peak_in_flight[lane] = u_partner1.in_flight[lane];
+        2: u_partner2.peak_in_flight[lane] = u_partner2.in_flight[lane];
+        default: u_partner3.peak_in_flight[lane] = u_partner3.in_flight[lane];
+      endcase
+    end
+  endfunction
 
   // Intake keeps two entries free, so a queue of every entry but two has one set for each
   // request entry, and each set takes two lines of each port.
@@ -2488,6 +2521,141 @@ module sf_slice_tb;
         fail($sformatf("reverse completion pair round (high %0d, low %0d): the request sent for entry %0d took entry %0d", high, low, expected[i], (requests[i] == null) ? -1 : requests[i].entry));
       end
     end
+  endtask
+
+  // CREDIT_LIMIT lowered on one port while its lanes hold every credit, and raised again
+  localparam int LIMIT_PORT = 2;
+  localparam int LIMIT_SNOOPS = 20;
+  localparam int LIMIT_WAIT_CYCLES = 600;
+  localparam int LOWERED_SET = 182;
+  localparam int STOPPED_SET = 248;
+
+  // lines held unique by the agents of one port, one agent per line in turn
+  task automatic own_lines(logic [45:0] lines[$], int port);
+    foreach (lines[i]) begin
+      send(OP_READ_UNIQUE, 4 * port + i % AGENTS_PER_PORT, lines[i]);
+    end
+    wait_idle("lines owned", 4000);
+  endtask
+
+  // one SNP_INVALIDATE to each line's owner on the port, for a requester on the next port
+  task automatic take_lines(logic [45:0] lines[$], int port, inout logic [7:0] tags[$]);
+    foreach (lines[i]) begin
+      logic [7:0] tag;
+      send_tagged(OP_READ_UNIQUE, 4 * ((port + 1) % PORTS) + i % AGENTS_PER_PORT, lines[i], tag);
+      tags.push_back(tag);
+    end
+    wait_sent();
+  endtask
+
+  // With returns withheld and more snoops waiting than the port's lanes hold credits, each
+  // lane sends exactly the credits that it holds, so a credit lost in the slice shows here.
+  task automatic check_lane_credits(int port, logic [45:0] lines[$], string where);
+    lane_count_t initial_counts[LANES];
+    logic [7:0] tags[$];
+    own_lines(lines, port);
+    for (int lane = 0; lane < LANES; lane++) begin
+      initial_counts[lane] = lane_counts(port, lane);
+      if (initial_counts[lane].held != u_partner0.BUFFERS || initial_counts[lane].in_flight != 0) begin
+        fail($sformatf("%s: port %0d lane %0d holds %0d credits with %0d snoops in flight when idle", where, port, lane, initial_counts[lane].held, initial_counts[lane].in_flight));
+      end
+    end
+    credit_withhold[port] = 1;
+    take_lines(lines, port, tags);
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int sent;
+      sent = lane_counts(port, lane).taken - initial_counts[lane].taken;
+      if (sent != initial_counts[lane].held) begin
+        fail($sformatf("%s: port %0d lane %0d sent %0d snoops on its %0d credits", where, port, lane, sent, initial_counts[lane].held));
+      end
+    end
+    credit_withhold[port] = 0;
+    drain(where);
+  endtask
+
+  // from 8 to 2 and back on both lanes of the port: single snoops, each paid back at once,
+  // then a burst that the limit holds to two in flight
+  task automatic credit_limit_lowered();
+    logic [45:0] lines[$];
+    logic [7:0] tags[$];
+    logic [31:0] lowered;
+    lane_count_t counts;
+    int peak;
+    for (int i = 0; i < LIMIT_SNOOPS; i++) begin
+      lines.push_back(pool_line(LOWERED_SET + i % 8, i / 8));
+    end
+    lowered = CREDIT_LIMIT_RESET;
+    lowered[8 * LIMIT_PORT +: 8] = 8'h22;
+    own_lines(lines, LIMIT_PORT);
+    axi_write(ADDR_CREDIT_LIMIT, lowered, 4'hf, 2'b00);
+    for (int i = 0; i < 8; i++) begin
+      take_lines(lines[i:i], LIMIT_PORT, tags);
+      wait_idle("credit limit 2, single snoops", 2000);
+    end
+    clear_peak(LIMIT_PORT);
+    take_lines(lines[8:LIMIT_SNOOPS - 1], LIMIT_PORT, tags);
+    drain("credit limit 2, burst");
+    peak = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      counts = lane_counts(LIMIT_PORT, lane);
+      peak = (counts.peak > peak) ? counts.peak : peak;
+    end
+    if (peak != 2) begin
+      fail($sformatf("credit limit 2: at most %0d snoops were in flight on a lane of port %0d in a burst of %0d", peak, LIMIT_PORT, LIMIT_SNOOPS - 8));
+    end
+    axi_write(ADDR_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 4'hf, 2'b00);
+    check_lane_credits(LIMIT_PORT, lines, "credit limit 8 to 2 to 8");
+  endtask
+
+  // Limit 0 stops the port's lanes while they hold every credit. Its snoops wait, the other
+  // ports go on, and every request completes once the limit is raised again.
+  task automatic credit_limit_stopped();
+    logic [45:0] lines[$];
+    logic [45:0] others[$];
+    logic [7:0] tags[$];
+    logic [7:0] other_tags[$];
+    logic [31:0] stopped;
+    lane_count_t initial_counts[LANES];
+    int open;
+    for (int i = 0; i < LIMIT_SNOOPS; i++) begin
+      lines.push_back(pool_line(STOPPED_SET + i % 8, i / 8));
+    end
+    for (int i = 0; i < 4; i++) begin
+      others.push_back(pool_line(STOPPED_SET + i, 3));
+    end
+    stopped = CREDIT_LIMIT_RESET;
+    stopped[8 * LIMIT_PORT +: 8] = 8'h00;
+    own_lines(lines, LIMIT_PORT);
+    own_lines(others, LIMIT_PORT - 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      initial_counts[lane] = lane_counts(LIMIT_PORT, lane);
+    end
+    axi_write(ADDR_CREDIT_LIMIT, stopped, 4'hf, 2'b00);
+    take_lines(lines, LIMIT_PORT, tags);
+    take_lines(others, LIMIT_PORT - 1, other_tags);
+    wait_cycles(LIMIT_WAIT_CYCLES);
+    foreach (other_tags[i]) begin
+      if (!tag_completed(other_tags[i])) begin
+        fail($sformatf("credit limit 0 on port %0d: a request with its snoop on port %0d did not complete", LIMIT_PORT, LIMIT_PORT - 1));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_counts(LIMIT_PORT, lane).taken != initial_counts[lane].taken) begin
+        fail($sformatf("credit limit 0 on port %0d: lane %0d sent %0d snoops", LIMIT_PORT, lane, lane_counts(LIMIT_PORT, lane).taken - initial_counts[lane].taken));
+      end
+    end
+    axi_write(ADDR_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 4'hf, 2'b00);
+    wait_cycles(LIMIT_WAIT_CYCLES);
+    open = 0;
+    foreach (tags[i]) begin
+      open += int'(!tag_completed(tags[i]));
+    end
+    if (open != 0) begin
+      fail($sformatf("credit limit 0 on port %0d: %0d of %0d requests did not complete after the limit was raised", LIMIT_PORT, open, LIMIT_SNOOPS));
+    end
+    drain("credit limit 0");
+    check_lane_credits(LIMIT_PORT, lines, "credit limit 8 to 0 to 8");
   endtask
 
   task automatic test_credits();
@@ -2680,6 +2848,10 @@ module sf_slice_tb;
         reverse_pair_round(high, 1);
       end
     end
+
+    // CREDIT_LIMIT lowered under waiting snoops and raised again
+    credit_limit_lowered();
+    credit_limit_stopped();
 
     random_traffic(lines, 100, 0);
     drain("credits after overflow");
@@ -3092,7 +3264,7 @@ module sf_slice_tb;
     board.at(cycle + 1);
     board.expect_record(ras_record(RAS_LINK_FATAL, 0, 0, 8'h00, 8'h00));
     board.ctrl_reset();
-    board.credit_limit = CREDIT_LIMIT_RESET;
+    board.credit_limit_reset();
   endfunction
 
   // assert the given resets in mid-traffic at an offset to the clk_div4 phase
@@ -3130,6 +3302,58 @@ module sf_slice_tb;
     end
   endtask
 
+  // an entry number that names no entry at either size
+  localparam int NO_ENTRY = 48;
+  localparam int SWEEP_ACK_FIRST = SWEEP_CYCLES - 2;
+
+  function automatic bit record_waiting(logic [31:0] data);
+    foreach (board.expected_records[i]) begin
+      if (board.expected_records[i].data == data) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a record that was dropped, and counted as such
+  function automatic void forget_record(logic [31:0] data);
+    foreach (board.expected_records[i]) begin
+      if (board.expected_records[i].data == data) begin
+        board.expected_records.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // Two records that may be raised in one cycle, first ahead of second in the interface's
+  // order. The first always leaves. The second leaves too, or else it was raised together
+  // with the first and is dropped and counted in RAS_DROPPED.
+  task automatic check_record_pair(string where, logic [31:0] first, logic [31:0] second, logic [31:0] dropped_before, output bit together);
+    logic [31:0] dropped_after;
+    int waited;
+    waited = 0;
+    while ((record_waiting(first) || record_waiting(second)) && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_cycles(40);
+    axi_read_raw(ADDR_RAS_DROPPED, dropped_after);
+    together = record_waiting(second);
+    if (together) begin
+      forget_record(second);
+    end
+    if (record_waiting(first)) begin
+      if (together) begin
+        fail($sformatf("%s: neither RAS record %h nor %h left", where, first, second));
+      end else begin
+        fail($sformatf("%s: RAS record %h was dropped and %h, later in the order, left", where, first, second));
+      end
+      forget_record(first);
+    end else if (dropped_after - dropped_before != 32'(together)) begin
+      fail($sformatf("%s: RAS_DROPPED rose by %0d with %0d of the two records sent", where, dropped_after - dropped_before, together ? 1 : 2));
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [45:0] lines[$];
     longint accepted_before;
@@ -3140,16 +3364,29 @@ module sf_slice_tb;
       end
     end
     for (int offset = 0; offset < 4; offset++) begin
+      sf_record init_done;
+      bit together;
       write_ctrl(1, 1, 1);
       reset_in_traffic(1, 0, 0, CORE_RESET_MIN, offset, lines);
       // a request waits from the first cycle after the release
       accepted_before = board.requests_accepted;
       send(OP_READ_SHARED, offset, lines[offset]);
       write_ctrl_after_reset();
-      wait_cycles(SWEEP_CYCLES);
+      init_done = board.expected_records[$];
+      init_done.may_drop = 1;
+
+      // a stray acknowledgement sampled at R+254 to R+257, whose record meets INIT_DONE at R+256
+      wait_cycles(int'(release_edge + SWEEP_ACK_FIRST + offset - 2 - cycle));
+      @(posedge clk_core);
+      stray_acks.push_back(NO_ENTRY);
       wait_ready(200);
       wait_cycles(4);
       check_first_accept(accepted_before, $sformatf("core reset %0d", offset));
+      check_record_pair($sformatf("acknowledgement at R+%0d", SWEEP_ACK_FIRST + offset),
+                        protocol_record(PROTOCOL_STRAY_ACK, 0, 0, NO_ENTRY), init_done.data, 0, together);
+      if (together != (SWEEP_ACK_FIRST + offset == SWEEP_CYCLES)) begin
+        fail($sformatf("acknowledgement at R+%0d: the INIT_DONE record was %s", SWEEP_ACK_FIRST + offset, together ? "dropped" : "sent"));
+      end
       random_traffic(lines, 80, 0);
       drain($sformatf("core reset %0d", offset));
       check_registers($sformatf("core reset %0d", offset));
@@ -3713,6 +3950,73 @@ module sf_slice_tb;
              (problem == "") ? "kept" : {"BROKEN: ", problem});
   endtask
 
+  // A poison clear's POISON_CLEARED record against a LOST_RESPONSE record, from a response
+  // sampled 2 to 8 cycles after the clear's write is taken, and against a PROTOCOL record,
+  // from an acknowledgement sampled 1 to 8 cycles after it. At one offset of each sweep the
+  // two are raised in the same cycle, and only the POISON_CLEARED record is dropped.
+  localparam int CLEAR_RECORD_SET = 5;
+
+  task automatic poison_clear_records();
+    logic [31:0] lost;
+    logic [31:0] stray;
+    lost = lost_response_record(0, 0, 1, int'(RSP_SHARED), NO_ENTRY);
+    stray = protocol_record(PROTOCOL_STRAY_ACK, 0, 0, NO_ENTRY);
+    write_ctrl(1, 1);
+    for (int response = 1; response >= 0; response--) begin
+      int met;
+      met = 0;
+      for (int offset = response + 1; offset <= 8; offset += response + 1) begin
+        sf_axi_command command;
+        sf_record cleared;
+        logic [31:0] dropped_before;
+        bit together;
+        string where;
+        where = $sformatf("poison clear with a stray %s %0d cycles after the write", response ? "response" : "acknowledgement", offset);
+        wait_records(where);
+        axi_read_raw(ADDR_RAS_DROPPED, dropped_before);
+        board.flush_set(CLEAR_RECORD_SET);
+        command = new();
+        command.write = 1;
+        command.address = ADDR_POISON_CLEAR;
+        command.data = 32'(CLEAR_RECORD_SET);
+        command.strobe = 4'hf;
+        command.expected_response = 2'b00;
+        command.check = 1;
+        axi_queue.push_back(command);
+
+        // the write is taken at the clk_div2 edge after a cycle that shows both valids and ready
+        while (!(!div2_tick && axi_awvalid && axi_awready && axi_wvalid && axi_awaddr[11:2] == ADDR_POISON_CLEAR[11:2])) begin
+          @(negedge clk_core);
+        end
+        board.clear_poison(CLEAR_RECORD_SET);
+        cleared = board.expected_records[$];
+        cleared.may_drop = 1;
+        if (response) begin
+          wait_cycles(offset - 2);
+          @(posedge clk_core);
+          queue_stray_response(0, 1, NO_ENTRY, RSP_SHARED);
+        end else begin
+          wait_cycles(offset - 1);
+          @(posedge clk_core);
+          stray_acks.push_back(NO_ENTRY);
+        end
+        while (!command.done) begin
+          @(negedge clk_core);
+        end
+        check_record_pair(where, response ? lost : stray, cleared.data, dropped_before, together);
+        if (together) begin
+          $display("RECORDS %s: POISON_CLEARED dropped", where);
+        end
+        met += int'(together);
+      end
+      if (met != 1) begin
+        fail($sformatf("the POISON_CLEARED record met the %s record at %0d offsets, not one", response ? "LOST_RESPONSE" : "PROTOCOL", met));
+      end
+    end
+    drain("poison clear records");
+    check_registers("poison clear records");
+  endtask
+
   // every register
   task automatic test_registers();
     logic [31:0] value;
@@ -3825,6 +4129,7 @@ module sf_slice_tb;
     send(OP_READ_ONCE, 4, pool_line(250, 1));
     drain("injection found");
     check_registers("registers");
+    poison_clear_records();
     scan_mode_ctrl();
     scan_entry_other_level();
   endtask
