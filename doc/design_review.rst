@@ -22,7 +22,9 @@ order was written. Rows 59 to 63 are the review of the plan of release 3.0's
 speed grade (specification, *Speed grade 900 (release 3.0)*), made before the
 work on it. Rows 64 to 68 are the review of the plan of release 4.0's deep
 tracker derivative (specification, *Deep tracker derivative (release 4.0)*),
-made before the work on it. Test runs are named by their plusargs, and ``make model``
+made before the work on it. Rows 69 and 70 are faults of the RTL that release
+4.0's first pass carried, reported after its sign-off. Test runs are named by
+their plusargs, and ``make model``
 runs the protocol models.
 
 .. list-table::
@@ -849,3 +851,39 @@ runs the protocol models.
        specification's *Deep tracker derivative (release 4.0)* (2,337 or
        2,338 flops in each clk_core chain once the age matrix is in,
        sign-off run 20)
+   * - 69
+     - A port unit counts a returned credit only while the count after the
+       same edge's snoop is below the lane's CREDIT_LIMIT field. Once the
+       limit is lowered under the credits that a lane holds, every credit
+       that the link partner returns for a snoop is dropped as an overflow
+       and lost until a reset of the port side. With limit 0 on port 2 and
+       20 snoops waiting, 16 leave on the held credits, all 16 returned
+       credits are dropped, and 4 requests never complete after the limit is
+       raised again. Every release up to the first pass of 4.0 has the fault.
+     - high
+     - Each lane also counts its snoops in flight. A returned credit pays
+       back a snoop in flight whatever the limit, and only a credit with no
+       snoop in flight is held to the limit, where an excess is still an
+       overflow. The limit bounds the snoops in flight, so a lowered limit
+       holds snoops back and loses no credit (*sf_slice interface*,
+       *Credits*). The integration notes list the fault as an erratum of
+       releases 1.0 to 3.0.
+     - test=credits (limit 8 to 2 to 8, limit 0 for 600 cycles with 20
+       snoops waiting, and the lane credit check after each);
+       credit_limit_release
+   * - 70
+     - The core's record picker takes the lowest raised source first, and
+       POISON_CLEARED and INIT_DONE had sources ahead of LOST_RESPONSE and
+       PROTOCOL. A stray acknowledgement sampled at R+256, or a lost
+       response or stray acknowledgement raised in the cycle in which a
+       poison clear finishes, loses its record to the event record, against
+       the order of *sf_slice interface*, *RAS records*. Every release up to
+       the first pass of 4.0 has the fault.
+     - low
+     - The sources follow the specified order, with a credit overflow ahead
+       of a stray acknowledgement within PROTOCOL, which the interface now
+       states. The integration notes list the fault as an erratum of
+       releases 1.0 to 3.0.
+     - test=reset_core (acknowledgement at R+254 to R+257), test=registers
+       (poison clear against a stray response and a stray acknowledgement);
+       record_order_release

@@ -3715,7 +3715,7 @@ runs above.
 
 The runs also check the credit counts of *sf_slice interface*, section
 *Credits*, and the order of records raised in one cycle, section *RAS
-records*, as below (after release 4.0). Entry 48 names no entry at either
+records*, as below (from release 4.0). Entry 48 names no entry at either
 tracker size.
 
 .. list-table::
