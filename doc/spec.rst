@@ -4376,11 +4376,11 @@ Latest results
 --------------
 
 Release 4.0, the deep tracker derivative sf_slice_48, is in progress (*Deep
-tracker derivative (release 4.0)*). Its first pass, sign-off run 21, ``make
-signoff`` with --record in a clean clone of commit 6dc90c7, gave SIGNOFF PASS
-with every own check passing, at +78.2 ps of setup and +11.7 ps of hold at
-the worst corner, a drop of 0.80%, and 91,679 placed cells
-(runs/derivative_48.rst).
+tracker derivative (release 4.0)*). Sign-off run 23, ``make signoff`` with
+--record in a clean clone of commit 9055364, which holds the credit limit and
+record order repairs, gave SIGNOFF PASS with every own check passing, at
++45.2 ps of setup and +12.0 ps of hold at the worst corner, a drop of 0.87%,
+and 90,920 placed cells (runs/repair_48.rst).
 
 Release 3.0, the speed grade 900, is sf_slice at a clk_core period of 1.111
 ns in release 2.3's slot (*Speed grade 900 (release 3.0)*). Sign-off run 19,

@@ -54,3 +54,5 @@ place_48_trial,8599fbd,placed (48 entries on a trial core),estimate SS,52.6,0.0,
 place_48,7282766,placed (sf_slice_48 outline),estimate SS,60.7,0.0,383.3,338.1,,,,,,,derivative_48.rst
 signoff_20,f6a3e52,sign-off from a clean clone (release 4.0 first pass),sign-off SS and FF,78.2,0.0,280.9,229.6,11.7,0,,0,13633.7,91679,derivative_48.rst
 signoff_21,6dc90c7,sign-off from a clean clone with --record (release 4.0 first pass),sign-off SS and FF,78.2,0.0,280.9,229.6,11.7,0,,0,13633.7,91679,derivative_48.rst
+signoff_22,1dfa32a,sign-off of the working build (release 4.0 with the credit limit and record order repairs),sign-off SS and FF,45.2,0.0,161.8,213.6,12.0,0,,0,13556.7,90920,repair_48.rst
+signoff_23,9055364,sign-off from a clean clone with --record (release 4.0 with the credit limit and record order repairs),sign-off SS and FF,45.2,0.0,161.8,213.6,12.0,0,,0,13556.7,90920,repair_48.rst
