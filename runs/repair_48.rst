@@ -170,3 +170,16 @@ Not checked
 Sign-off's DRC deck ran on 74 of the die's 368 windows. No run counts a
 credit grant at exactly the first clk_div2 edge after a limit write, and the
 other weaknesses of the new checks are listed in tb/pending.
+
+Re-check and CI
+---------------
+
+A second ``signoff run`` on run 23's build, without --record, with the rows
+of run 23 committed and in its own output folder, gave SIGNOFF PASS in 79
+minutes::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS sf_slice_48: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` with an empty HOME in a clean clone of 547adbe passed 9 of 9 in
+1,228 s, with the re-check sharing the machine.
