@@ -29,6 +29,7 @@ module sf_port
   logic [LANES-1:0] credit_returned;
   logic [LANES-1:0][3:0] credit_count;
   logic [LANES-1:0][3:0] flight_count;
+  logic [LANES-1:0][3:0] limit_high;
 
   // credit pins
   always_ff @(posedge clk) begin
@@ -46,15 +47,30 @@ module sf_port
     logic credit_granted;
     logic [3:0] next_count;
     logic [3:0] next_flight;
+    logic [3:0] grant_limit;
+
+    // highest limit since reset
+    // grants are held to this rather than the present limit, because a late
+    // grant looks like a payback and a lowered limit must drop no credit that
+    // the partner gave
+    assign grant_limit = credit_limit[lane] > limit_high[lane] ? credit_limit[lane] : limit_high[lane];
+
+    always_ff @(posedge clk) begin
+      if (div2_reset) begin
+        limit_high[lane] <= CREDIT_LIMIT_RESET[3:0];
+      end else begin
+        limit_high[lane] <= grant_limit;
+      end
+    end
 
     // credit counter
-    // a returned credit first pays back a snoop in flight, which no limit
-    // refuses, and only a credit beyond those is held to the limit; both counts
-    // include the snoop that leaves at the same edge
+    // a returned credit first pays back a snoop in flight, and only a credit
+    // beyond those is a grant; both counts include the snoop that leaves at the
+    // same edge
     assign spent_count = credit_count[lane] - {3'b000, offer_valid[lane]};
     assign sent_count = flight_count[lane] + {3'b000, offer_valid[lane]};
     assign credit_back = credit_returned[lane] && sent_count != 4'd0;
-    assign credit_granted = credit_returned[lane] && sent_count == 4'd0 && spent_count < credit_limit[lane];
+    assign credit_granted = credit_returned[lane] && sent_count == 4'd0 && spent_count < grant_limit;
     assign next_count = spent_count + {3'b000, credit_back || credit_granted};
     assign next_flight = sent_count - {3'b000, credit_back};
 
