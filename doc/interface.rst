@@ -658,29 +658,47 @@ Credits
 =======
 
 Each lane has two 4-bit counts in its port unit, both zero after reset: the
-credits that it holds and its snoops in flight, whose credits have not come
-back. The link partner returns a credit by holding the lane's credit input high
-for one clk_div2 cycle, and grants its initial credits the same way after
-reset. A credit sampled at one clk_div2 edge is counted at the next and can be
-spent by a snoop that leaves at the edge after that.
+credits that it holds and the snoops that it counts in flight, whose credits
+have not come back. The link partner returns a credit by holding the lane's
+credit input high for one clk_div2 cycle, and grants its initial credits the
+same way after reset. A credit sampled at one clk_div2 edge is counted at the
+next and can be spent by a snoop that leaves at the edge after that.
 
-A lane sends a snoop only while it holds a credit and has fewer snoops in
+A lane sends a snoop only while it holds a credit and counts fewer snoops in
 flight than its CREDIT_LIMIT field. The snoop spends one held credit and adds
 one snoop in flight. A lane that holds more credits than a lowered limit goes
 on spending them within that bound.
 
-A returned credit pays back a snoop in flight whenever the lane has one,
-whatever the limit, and is then held. A credit that comes while no snoop is in
-flight is a grant. It is held if the lane then holds no more credits than its
-limit, and otherwise it is dropped and reported (PROTOCOL, source 1). Both
-counts are taken after the snoop that leaves at the same edge. No credit
+A grant and a returned credit look the same on the credit input. A credit that
+comes while the lane counts a snoop in flight pays back that snoop and is then
+held. A credit that comes while the lane counts none is a grant. A grant is
+held if the lane then holds no more credits than the highest limit in force
+since the port side left reset, which is at least the reset value of 8, and
+otherwise it is dropped and reported as a credit overflow (PROTOCOL, source 1).
+Both counts are taken after the snoop that leaves at the same edge. No credit
 overflow is reported while the clk_div2 domain is in reset.
 
-A change of the limit changes neither count, so no returned credit is lost. A
-lowered limit holds new snoops back until enough of those in flight have come
+A partner that gives no more credits than that highest limit therefore has
+none dropped, whatever the limit held when they came. A partner that gives
+more has each credit beyond it dropped and reported, at a credit that comes
+while the lane counts no snoop in flight, which can be later than the excess
+grant.
+
+A grant that comes while the lane counts a snoop in flight, as when the port
+side is reset alone while snoops wait, is taken as that snoop's payback. The
+lane then counts one snoop fewer in flight than the partner holds, and a
+lowered limit lets that many more snoops leave, until the held-back payback
+comes while the lane counts none in flight and is taken as a grant. The held
+credits are always exact. Once the partner has returned every credit while the
+lane sends nothing, as under a limit of 0, both counts are exact again.
+
+A change of the limit changes neither count, so no credit is lost. A lowered
+limit holds new snoops back until enough of those counted in flight have come
 back, and a limit of 0 stops the lane, which keeps its credits until the limit
-is raised. A new limit applies to credits counted from the first clk_div2 edge
-after the write is taken and to snoops that leave from the second.
+is raised. The lane then sends on every credit that the partner has given it.
+A raised limit applies to grants counted from the first clk_div2 edge after
+the write is taken, and a new limit applies to snoops that leave from the
+second.
 
 Tracker size
 ============
