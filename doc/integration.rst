@@ -220,8 +220,9 @@ edge R+258.
 After any reset of the port side the link partners grant their initial credits
 again by returning them one per clk_div2 cycle. The slice's credit limit is 8
 per lane after reset, and software can change it in CREDIT_LIMIT at any time.
-A lowered limit bounds the lane's snoops in flight and loses no credit
-(*sf_slice interface*, section *Credits*).
+A lowered limit bounds the snoops that the lane counts in flight and loses no
+credit that the partner grants or returns (*sf_slice interface*, section
+*Credits*).
 
 Home agent
 ==========
@@ -840,9 +841,9 @@ slice at once, against 23 in earlier releases.
 
 Release 4.0 serves done entries in age order at both sizes, as *sf_slice
 interface*, section *Completion port*, requires. It also keeps every credit
-that a link partner returns, whatever CREDIT_LIMIT holds (section *Credits*),
-and queues records raised together in the order of section *RAS records*. It
-therefore mends the errata below.
+that a link partner grants or returns, whatever CREDIT_LIMIT holds (section
+*Credits*), and queues records raised together in the order of section *RAS
+records*. It therefore mends the errata below.
 
 Outline, pins and supply
 ------------------------
