@@ -35,6 +35,7 @@ module sf_tb_ccix_partner
   // the lane's counts as the slice keeps them, mirrored from the pins
   int credits_held[LANES];
   int in_flight[LANES];
+  int highest_limit[LANES];
   int snoops_taken[LANES];
   int peak_in_flight[LANES];
 
@@ -59,6 +60,7 @@ module sf_tb_ccix_partner
         credit_returns[l].delete();
         credits_held[l] = 0;
         in_flight[l] = 0;
+        highest_limit[l] = int'(CREDIT_LIMIT_RESET[4 * (2 * PORT + l) +: 4]);
         credit_driven[l] = 0;
         credit_sampled[l] = 0;
       end
@@ -114,14 +116,20 @@ module sf_tb_ccix_partner
   endtask
 
   // A credit sampled at one clk_div2 edge is counted at the next, after that edge's snoop.
-  // It pays back a snoop in flight, or else is a grant, held up to the limit.
+  // It pays back a snoop in flight, or else is a grant, held up to the highest limit in
+  // force since the port side left reset.
   task automatic count_credits();
     for (int l = 0; l < LANES; l++) begin
+      int limit;
+      limit = board.lane_limit(PORT, l, cycle, 1);
+      if (limit > highest_limit[l]) begin
+        highest_limit[l] = limit;
+      end
       if (credit_sampled[l]) begin
         if (in_flight[l] > 0) begin
           in_flight[l]--;
           credits_held[l]++;
-        end else if (credits_held[l] + 1 > board.lane_limit(PORT, l, cycle, 1)) begin
+        end else if (credits_held[l] + 1 > highest_limit[l]) begin
           board.at(cycle);
           board.expect_record(sf_ref_pkg::protocol_record(PROTOCOL_CREDIT_OVERFLOW, PORT, l, 0));
         end else begin
@@ -133,7 +141,8 @@ module sf_tb_ccix_partner
   endtask
 
   // Each buffer's credit goes back once its snoop is taken, whatever the limit. A deliberate
-  // extra credit is given while the lane is idle and full, so that it is a grant above the limit.
+  // extra credit is given while the lane is idle and holds its highest limit, so that it is
+  // a grant above every limit since reset.
   task automatic drive_credits();
     for (int l = 0; l < LANES; l++) begin
       bit give;
@@ -142,7 +151,7 @@ module sf_tb_ccix_partner
         give = 1;
         initial_credits[l]--;
       end else if (credit_extra[PORT][l] && in_flight[l] == 0 && !credit_sampled[l] && credit_returns[l].size() == 0
-                   && credits_held[l] == board.lane_limit(PORT, l, cycle + 4, 1)) begin
+                   && credits_held[l] == highest_limit[l]) begin
         give = 1;
         credit_extra[PORT][l] = 0;
       end else if (!credit_withhold[PORT] && credit_returns[l].size() > 0 && credit_returns[l][0] <= cycle) begin
