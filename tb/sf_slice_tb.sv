@@ -568,6 +568,7 @@ module sf_slice_tb;
     ack_hold = 0;
     for (int p = 0; p < PORTS; p++) begin
       credit_withhold[p] = 0;
+      initial_grant_wait[p] = 0;
     end
     for (int a = 0; a < AGENTS; a++) begin
       response_hold[a] = 0;
@@ -3635,6 +3636,194 @@ module sf_slice_tb;
     random_traffic(lines, 80, 0);
     drain("clk_div2 reset held past the sweep");
     check_registers("clk_div2 reset held past the sweep");
+
+    // initial grants of port 3 while its CREDIT_LIMIT fields are 0
+    grants_under_stopped_limit();
+    first_grant_before_stopped_limit();
+    grant_taken_as_payback();
+  endtask
+
+  // Port 3's lanes at CREDIT_LIMIT 0 from the first register access after a reset, and an
+  // initial grant of port 3 taken as a snoop's payback. Requests for lines that agents 12 to
+  // 15 own send one SNP_INVALIDATE each on port 3.
+  localparam logic [31:0] PORT3_STOPPED = 32'h0088_8888;
+  localparam int GRANT_SET = 220;
+  localparam int GRANT_WAIT_CYCLES = 800;
+  localparam int GRANT_DIV2_HELD = 310;
+
+  function automatic logic [45:0] grant_line(int index);
+    return pool_line(GRANT_SET + index % 8, 4 + index / 8);
+  endfunction
+
+  // rst_core_n and rst_div2_n together for the minimum length, rst_div2_n released with
+  // rst_core_n or left low. Partners answer 6 to 11 cycles after a snoop, return its credit
+  // at once, and acknowledgements are sampled 2 cycles after their completions.
+  task automatic reset_core_and_div2(int grant_wait, logic div2_n);
+    @(negedge clk_core);
+    set_resets(0, 0, 1);
+    @(posedge clk_core);
+    bench_core_reset();
+    initial_grant_wait[3] = grant_wait;
+    round_trip_min = 6;
+    round_trip_max = 11;
+    credit_delay_max = 0;
+    grant_delay_min = 1;
+    grant_delay_max = 1;
+    ack_delay_max = 0;
+    wait_cycles(CORE_RESET_MIN);
+    set_resets(1, div2_n, 1);
+  endtask
+
+  // the CREDIT_LIMIT write waits from R as the first register access, and is taken at R+10
+  task automatic stop_port3_first(string where);
+    sf_axi_command command;
+    int waited;
+    command = new();
+    command.write = 1;
+    command.address = ADDR_CREDIT_LIMIT;
+    command.data = PORT3_STOPPED;
+    command.strobe = 4'hf;
+    command.expected_response = 2'b00;
+    command.check = 1;
+    axi_queue.push_back(command);
+    waited = 0;
+    while (!command.done && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!command.done || board.credit_limit_taken != release_edge + 10) begin
+      fail($sformatf("%s: the CREDIT_LIMIT write was taken at R+%0d, not R+10", where, board.credit_limit_taken - release_edge));
+    end
+    wait_ready(SWEEP_CYCLES + 40);
+  endtask
+
+  task automatic check_initial_grants(string where, longint first_edge);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_partner3.grant_edges[lane].size() != u_partner3.BUFFERS || u_partner3.grant_edges[lane][0] != first_edge + 2) begin
+        fail($sformatf("%s: port 3 lane %0d had %0d initial grants counted, the first not at R+%0d", where, lane, u_partner3.grant_edges[lane].size(), first_edge + 2 - release_edge));
+      end
+    end
+  endtask
+
+  // Port 3's partner grants at R+60 to R+74 while both lanes are at limit 0, below the
+  // highest limit since reset, so every grant is held, and a grant beyond 8 is an overflow.
+  task automatic grants_under_stopped_limit();
+    string where;
+    logic [45:0] lines[$];
+    logic [7:0] tags[$];
+    int completed;
+    int waited;
+    where = "initial grants at R+60 under CREDIT_LIMIT 0";
+    for (int i = 0; i < 12; i++) begin
+      lines.push_back(grant_line(i));
+    end
+    reset_core_and_div2(52, 1);
+    stop_port3_first(where);
+    check_initial_grants(where, release_edge + 60);
+    credit_extra[3][1] = 1;
+    wait_cycles(16);
+    axi_write(ADDR_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 4'hf, 2'b00);
+    own_lines(lines, 3);
+    take_lines(lines, 3, tags);
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      completed = 0;
+      foreach (tags[i]) begin
+        completed += int'(tag_completed(tags[i]));
+      end
+    end while (completed < tags.size() && waited < GRANT_WAIT_CYCLES);
+    if (completed < tags.size()) begin
+      // snoops that never leave cannot be drained, so the next phase's reset clears them
+      fail($sformatf("%s: %0d of %0d requests that snoop port 3 completed in %0d cycles", where, completed, tags.size(), GRANT_WAIT_CYCLES));
+      return;
+    end
+    drain(where);
+    check_registers(where);
+  endtask
+
+  // The first initial grant is counted ahead of the limit of 0, and the other seven under it.
+  task automatic first_grant_before_stopped_limit();
+    string where;
+    logic [45:0] lines[$];
+    where = "initial grant at R+8 under CREDIT_LIMIT 0";
+    for (int i = 0; i < LIMIT_SNOOPS; i++) begin
+      lines.push_back(grant_line(i));
+    end
+    reset_core_and_div2(0, 1);
+    stop_port3_first(where);
+    check_initial_grants(where, release_edge + 8);
+    axi_write(ADDR_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 4'hf, 2'b00);
+    check_lane_credits(3, lines, where);
+    check_registers(where);
+  endtask
+
+  // With rst_div2_n held past the sweep, requests wait for intake from before the clk_div2
+  // domain runs, so port 3's first snoops leave while its initial grants are still being
+  // counted, and a grant that comes with a snoop counted in flight is taken as its payback.
+  // Returned under limit 0, the last credit of each lane then comes as a grant.
+  task automatic grant_taken_as_payback();
+    string where;
+    logic [45:0] lines[$];
+    logic [45:0] spent_lines[$];
+    logic [7:0] tags[$];
+    int waited;
+    where = "initial grant taken as a payback";
+    for (int i = 0; i < 6; i++) begin
+      lines.push_back(grant_line(i));
+    end
+    for (int i = 0; i < LIMIT_SNOOPS; i++) begin
+      spent_lines.push_back(grant_line(8 + i));
+    end
+    reset_core_and_div2(0, 0);
+    credit_withhold[3] = 1;
+    foreach (lines[i]) begin
+      send(OP_READ_UNIQUE, 12 + i % AGENTS_PER_PORT, lines[i]);
+    end
+    wait_cycles(GRANT_DIV2_HELD);
+    set_resets(1, 1, 1);
+
+    // Each line's second request waits for the first one's acknowledgement, and requests go
+    // in pairs, so that two snoops wait for port 3 at once and leave on both lanes.
+    for (int i = 0; i < lines.size(); i += 2) begin
+      logic [7:0] tag;
+      waited = 0;
+      while ((board.is_busy(lines[i]) || board.is_busy(lines[i + 1])) && waited < 200) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      for (int k = i; k < i + 2; k++) begin
+        send_tagged(OP_READ_UNIQUE, k % AGENTS_PER_PORT, lines[k], tag);
+        tags.push_back(tag);
+      end
+    end
+    waited = 0;
+    while (lane_counts(3, 0).taken + lane_counts(3, 1).taken < lines.size() && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_requests(where, 400);
+
+    // edges from D, the first at which the clk_div2 domain runs
+    for (int lane = 0; lane < LANES; lane++) begin
+      string edges;
+      edges = "";
+      foreach (u_partner3.snoop_edges[lane][i]) begin
+        edges = {edges, $sformatf(" D+%0d", u_partner3.snoop_edges[lane][i] - div2_run_edge)};
+      end
+      $display("GRANT payback: port 3 lane %0d counted its initial grants at D+%0d to D+%0d and took snoops at%s, %0d initial grants paid back a snoop",
+               lane, u_partner3.grant_edges[lane][0] - div2_run_edge, u_partner3.grant_edges[lane][$] - div2_run_edge, edges, u_partner3.grants_paid_back[lane]);
+      if (u_partner3.snoop_edges[lane].size() == 0 || u_partner3.grants_paid_back[lane] == 0) begin
+        fail($sformatf("%s: port 3 lane %0d took %0d snoops and %0d initial grants as paybacks", where, lane, u_partner3.snoop_edges[lane].size(), u_partner3.grants_paid_back[lane]));
+      end
+    end
+    axi_write(ADDR_CREDIT_LIMIT, PORT3_STOPPED, 4'hf, 2'b00);
+    credit_withhold[3] = 0;
+    wait_cycles(20);
+    axi_write(ADDR_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 4'hf, 2'b00);
+    check_lane_credits(3, spent_lines, where);
+    check_registers(where);
   endtask
 
   // counterexamples of the protocol models

@@ -28,8 +28,11 @@ module sf_tb_ccix_partner
   response_t responses[$];
   longint credit_returns[LANES][$];
   int initial_credits[LANES];
+  longint initial_grant_edge;
   bit credit_driven[LANES];
+  bit credit_initial[LANES];
   bit credit_sampled[LANES];
+  bit sampled_initial[LANES];
   bit active;
 
   // the lane's counts as the slice keeps them, mirrored from the pins
@@ -38,6 +41,12 @@ module sf_tb_ccix_partner
   int highest_limit[LANES];
   int snoops_taken[LANES];
   int peak_in_flight[LANES];
+
+  // since the last reset: edges at which initial grants were counted and snoops taken,
+  // and the initial grants that paid back a snoop
+  longint grant_edges[LANES][$];
+  longint snoop_edges[LANES][$];
+  int grants_paid_back[LANES];
 
   initial begin
     snp0_credit = 0;
@@ -62,7 +71,12 @@ module sf_tb_ccix_partner
         in_flight[l] = 0;
         highest_limit[l] = int'(CREDIT_LIMIT_RESET[4 * (2 * PORT + l) +: 4]);
         credit_driven[l] = 0;
+        credit_initial[l] = 0;
         credit_sampled[l] = 0;
+        sampled_initial[l] = 0;
+        grant_edges[l].delete();
+        snoop_edges[l].delete();
+        grants_paid_back[l] = 0;
       end
       snp0_credit <= 0;
       snp1_credit <= 0;
@@ -71,6 +85,7 @@ module sf_tb_ccix_partner
     end else if (div2_tick) begin
       if (!active) begin
         active = 1;
+        initial_grant_edge = cycle + 2 + longint'(initial_grant_wait[PORT]);
         for (int l = 0; l < LANES; l++) begin
           initial_credits[l] = BUFFERS;
         end
@@ -105,6 +120,7 @@ module sf_tb_ccix_partner
     end
     in_flight[lane]++;
     snoops_taken[lane]++;
+    snoop_edges[lane].push_back(cycle);
     if (in_flight[lane] > peak_in_flight[lane]) begin
       peak_in_flight[lane] = in_flight[lane];
     end
@@ -126,9 +142,13 @@ module sf_tb_ccix_partner
         highest_limit[l] = limit;
       end
       if (credit_sampled[l]) begin
+        if (sampled_initial[l]) begin
+          grant_edges[l].push_back(cycle);
+        end
         if (in_flight[l] > 0) begin
           in_flight[l]--;
           credits_held[l]++;
+          grants_paid_back[l] += int'(sampled_initial[l]);
         end else if (credits_held[l] + 1 > highest_limit[l]) begin
           board.at(cycle);
           board.expect_record(sf_ref_pkg::protocol_record(PROTOCOL_CREDIT_OVERFLOW, PORT, l, 0));
@@ -137,6 +157,7 @@ module sf_tb_ccix_partner
         end
       end
       credit_sampled[l] = credit_driven[l];
+      sampled_initial[l] = credit_initial[l];
     end
   endtask
 
@@ -147,8 +168,10 @@ module sf_tb_ccix_partner
     for (int l = 0; l < LANES; l++) begin
       bit give;
       give = 0;
-      if (initial_credits[l] > 0) begin
+      credit_initial[l] = 0;
+      if (initial_credits[l] > 0 && cycle + 2 >= initial_grant_edge) begin
         give = 1;
+        credit_initial[l] = 1;
         initial_credits[l]--;
       end else if (credit_extra[PORT][l] && in_flight[l] == 0 && !credit_sampled[l] && credit_returns[l].size() == 0
                    && credits_held[l] == highest_limit[l]) begin

@@ -35,6 +35,8 @@ package sf_tb_pkg;
   int credit_delay_max = 2;
   bit credit_withhold[PORTS];
   bit credit_extra[PORTS][LANES];
+  // clk_core cycles by which a partner's initial grants start after the first edge allowed
+  int initial_grant_wait[PORTS];
   bit response_hold[AGENTS];
   bit grant_hold[AGENTS];
   int ras_ready_percent = 100;
