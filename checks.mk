@@ -637,6 +637,51 @@ record_order_release: $(CELL_MODELS)
 	fi; \
 	echo "PASS record_order_release: the record order checks fail on the frozen RTL's record pick and pass on the head's"
 
+# the initial grant checks of test=reset_all seen to fail: release 4.0 at commit
+# 6b7c736 holds a grant to the present CREDIT_LIMIT, so initial grants counted while
+# port 3's lanes are at 0 are dropped, and a returned credit that comes after an
+# initial grant was taken as a payback is dropped too. Each of the three cases must
+# fail on that commit's RTL with its own message, and the run must pass on the head's.
+CREDIT_GRANT := $(CHECKS)/credit_grant
+CREDIT_GRANT_RELEASE := 6b7c736
+CREDIT_GRANT_TEST := +test=reset_all +period_ns=$(DESIGN_PERIOD)
+CREDIT_GRANT_STOPPED := initial grants at R+60 under CREDIT_LIMIT 0: 0 of 12 requests that snoop port 3 completed
+CREDIT_GRANT_FIRST := initial grant at R+8 under CREDIT_LIMIT 0: port 3 lane 0 sent 1 snoops on its 8 credits
+CREDIT_GRANT_PAYBACK := initial grant taken as a payback: port 3 lane 0 sent 7 snoops on its 8 credits
+
+.PHONY: credit_grant_release
+
+credit_grant_release: $(CELL_MODELS)
+	@( $(call release_bench,$(CREDIT_GRANT)/head,,$(CREDIT_GRANT_TEST)) ); \
+	if ! grep -q '^BENCH PASS' $(CREDIT_GRANT)/head/bench.log; then \
+	    grep -m 3 '^BENCH FAIL' $(CREDIT_GRANT)/head/bench.log; \
+	    echo "FAIL credit_grant_release: test=reset_all does not pass on the head's RTL, see $(CREDIT_GRANT)/head/bench.log"; \
+	    exit 1; \
+	fi; \
+	grep '^GRANT' $(CREDIT_GRANT)/head/bench.log; \
+	echo "pass on the head's RTL at $(TRACKER_ENTRIES) entries: BENCH PASS"; \
+	( $(call release_bench,$(CREDIT_GRANT)/release,,$(CREDIT_GRANT_TEST),$(CREDIT_GRANT_RELEASE)) ); \
+	status=$$?; \
+	if [ ! -s $(CREDIT_GRANT)/release/bench.log ]; then \
+	    echo "FAIL credit_grant_release: the run on commit $(CREDIT_GRANT_RELEASE) did not start (exit $$status)"; \
+	    exit 1; \
+	fi; \
+	missed=""; \
+	for case in '$(CREDIT_GRANT_STOPPED)' '$(CREDIT_GRANT_FIRST)' '$(CREDIT_GRANT_PAYBACK)'; do \
+	    first=$$(grep -m 1 "^BENCH FAIL cycle [0-9]*: $$case" $(CREDIT_GRANT)/release/bench.log); \
+	    if [ -n "$$first" ]; then \
+	        echo "caught on commit $(CREDIT_GRANT_RELEASE): $$first"; \
+	    else \
+	        echo "missed on commit $(CREDIT_GRANT_RELEASE): $$case"; \
+	        missed="$$missed $${case%%:*};"; \
+	    fi; \
+	done; \
+	if [ -n "$$missed" ] || grep -q '^BENCH PASS' $(CREDIT_GRANT)/release/bench.log; then \
+	    echo "FAIL credit_grant_release: not caught on commit $(CREDIT_GRANT_RELEASE):$$missed see $(CREDIT_GRANT)/release/bench.log"; \
+	    exit 1; \
+	fi; \
+	echo "PASS credit_grant_release: the initial grant checks fail on commit $(CREDIT_GRANT_RELEASE)'s credit counter in each of the three cases and pass on the head's"
+
 # equivalence of the placed netlist with the RTL
 EQUIV := $(CHECKS)/equiv
 
