@@ -3737,6 +3737,33 @@ tracker size.
      - after each of the two phases above, with returned credits withheld
        and more snoops waiting than the lanes hold, each lane of port 2
        sends exactly its 8 credits, so no returned credit was lost
+   * - test=reset_all
+     - rst_core_n and rst_div2_n together for 9 cycles with rst_div4_n high,
+       partners that answer 6 to 11 cycles after each snoop and return its
+       credit at once, and acknowledgements 2 cycles after each completion,
+       as in the next two rows. CREDIT_LIMIT is written to 0x00888888 as
+       the first register access (taken at R+10), and port 3's partner
+       grants its initial credits at R+60 to R+74 under limit 0. No credit
+       overflow is reported but the one expected for a ninth grant given
+       under limit 0, and after the limit is written back to 8, 12 requests
+       that each snoop port 3 all complete within 800 cycles
+   * - test=reset_all
+     - the same write with port 3's partner granting from R+8, so that its
+       first grant is counted before the write applies and seven after:
+       with returned credits withheld and 20 snoops waiting for port 3, each
+       lane sends exactly 8
+   * - test=reset_all
+     - rst_div2_n released 310 cycles after rst_core_n, six requests of
+       agents 12 to 15 waiting for intake, and a request of port 0 for each
+       of their lines once its grant is acknowledged, sent in pairs, while
+       port 3's partner keeps the credits of its snoops. Each lane of port 3
+       must take a snoop while its initial grants are still counted, so that
+       one of them pays the snoop back. On the RTL the grants are counted at
+       D+6 to D+20, D being the first edge at which the clk_div2 domain runs,
+       and each lane takes snoops at D+20, D+22 and D+28 (printed as GRANT
+       payback). The partner returns those credits under limit 0, the third
+       of each lane coming as a grant, and after the limit is raised to 8
+       each lane sends exactly 8 with returned credits withheld
    * - test=reset_core
      - with event_enable set, a stray acknowledgement of entry 48 sampled at
        R+254 to R+257. At R+256 its PROTOCOL record meets INIT_DONE and
@@ -4279,6 +4306,11 @@ Where the checks run
        frozen RTL of release 4.0 (commit 6dc90c7), which must fail in each
        of the three cases, and on the head's RTL, which must pass
      - record_order_release
+     - ``make signoff``
+   * - the initial grant checks of test=reset_all on the RTL of release 4.0
+       as signed off in sign-off run 23 (commit 6b7c736), which must fail in
+       each of the three cases, and on the head's RTL, which must pass
+     - credit_grant_release
      - ``make signoff``
    * - the scan step of test=errors at 1.25 and 1.111 ns, and the planted
        scan fault at both
