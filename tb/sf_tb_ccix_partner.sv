@@ -28,15 +28,25 @@ module sf_tb_ccix_partner
   response_t responses[$];
   longint credit_returns[LANES][$];
   int initial_credits[LANES];
+  longint initial_grant_edge;
   bit credit_driven[LANES];
+  bit credit_initial[LANES];
   bit credit_sampled[LANES];
+  bit sampled_initial[LANES];
   bit active;
 
   // the lane's counts as the slice keeps them, mirrored from the pins
   int credits_held[LANES];
   int in_flight[LANES];
+  int highest_limit[LANES];
   int snoops_taken[LANES];
   int peak_in_flight[LANES];
+
+  // since the last reset: edges at which initial grants were counted and snoops taken,
+  // and the initial grants that paid back a snoop
+  longint grant_edges[LANES][$];
+  longint snoop_edges[LANES][$];
+  int grants_paid_back[LANES];
 
   initial begin
     snp0_credit = 0;
@@ -59,8 +69,14 @@ module sf_tb_ccix_partner
         credit_returns[l].delete();
         credits_held[l] = 0;
         in_flight[l] = 0;
+        highest_limit[l] = int'(CREDIT_LIMIT_RESET[4 * (2 * PORT + l) +: 4]);
         credit_driven[l] = 0;
+        credit_initial[l] = 0;
         credit_sampled[l] = 0;
+        sampled_initial[l] = 0;
+        grant_edges[l].delete();
+        snoop_edges[l].delete();
+        grants_paid_back[l] = 0;
       end
       snp0_credit <= 0;
       snp1_credit <= 0;
@@ -69,6 +85,7 @@ module sf_tb_ccix_partner
     end else if (div2_tick) begin
       if (!active) begin
         active = 1;
+        initial_grant_edge = cycle + 2 + longint'(initial_grant_wait[PORT]);
         for (int l = 0; l < LANES; l++) begin
           initial_credits[l] = BUFFERS;
         end
@@ -103,6 +120,7 @@ module sf_tb_ccix_partner
     end
     in_flight[lane]++;
     snoops_taken[lane]++;
+    snoop_edges[lane].push_back(cycle);
     if (in_flight[lane] > peak_in_flight[lane]) begin
       peak_in_flight[lane] = in_flight[lane];
     end
@@ -114,14 +132,24 @@ module sf_tb_ccix_partner
   endtask
 
   // A credit sampled at one clk_div2 edge is counted at the next, after that edge's snoop.
-  // It pays back a snoop in flight, or else is a grant, held up to the limit.
+  // It pays back a snoop in flight, or else is a grant, held up to the highest limit in
+  // force since the port side left reset.
   task automatic count_credits();
     for (int l = 0; l < LANES; l++) begin
+      int limit;
+      limit = board.lane_limit(PORT, l, cycle, 1);
+      if (limit > highest_limit[l]) begin
+        highest_limit[l] = limit;
+      end
       if (credit_sampled[l]) begin
+        if (sampled_initial[l]) begin
+          grant_edges[l].push_back(cycle);
+        end
         if (in_flight[l] > 0) begin
           in_flight[l]--;
           credits_held[l]++;
-        end else if (credits_held[l] + 1 > board.lane_limit(PORT, l, cycle, 1)) begin
+          grants_paid_back[l] += int'(sampled_initial[l]);
+        end else if (credits_held[l] + 1 > highest_limit[l]) begin
           board.at(cycle);
           board.expect_record(sf_ref_pkg::protocol_record(PROTOCOL_CREDIT_OVERFLOW, PORT, l, 0));
         end else begin
@@ -129,20 +157,24 @@ module sf_tb_ccix_partner
         end
       end
       credit_sampled[l] = credit_driven[l];
+      sampled_initial[l] = credit_initial[l];
     end
   endtask
 
   // Each buffer's credit goes back once its snoop is taken, whatever the limit. A deliberate
-  // extra credit is given while the lane is idle and full, so that it is a grant above the limit.
+  // extra credit is given while the lane is idle and holds its highest limit, so that it is
+  // a grant above every limit since reset.
   task automatic drive_credits();
     for (int l = 0; l < LANES; l++) begin
       bit give;
       give = 0;
-      if (initial_credits[l] > 0) begin
+      credit_initial[l] = 0;
+      if (initial_credits[l] > 0 && cycle + 2 >= initial_grant_edge) begin
         give = 1;
+        credit_initial[l] = 1;
         initial_credits[l]--;
       end else if (credit_extra[PORT][l] && in_flight[l] == 0 && !credit_sampled[l] && credit_returns[l].size() == 0
-                   && credits_held[l] == board.lane_limit(PORT, l, cycle + 4, 1)) begin
+                   && credits_held[l] == highest_limit[l]) begin
         give = 1;
         credit_extra[PORT][l] = 0;
       end else if (!credit_withhold[PORT] && credit_returns[l].size() > 0 && credit_returns[l][0] <= cycle) begin
