@@ -22,8 +22,8 @@ order was written. Rows 59 to 63 are the review of the plan of release 3.0's
 speed grade (specification, *Speed grade 900 (release 3.0)*), made before the
 work on it. Rows 64 to 68 are the review of the plan of release 4.0's deep
 tracker derivative (specification, *Deep tracker derivative (release 4.0)*),
-made before the work on it. Rows 69 and 70 are faults of the RTL that release
-4.0's first pass carried, reported after its sign-off. Test runs are named by
+made before the work on it. Rows 69 to 71 are faults of the RTL that earlier
+passes of release 4.0 carried, each reported after that pass's sign-off. Test runs are named by
 their plusargs, and ``make model``
 runs the protocol models.
 
@@ -862,12 +862,11 @@ runs the protocol models.
        raised again. Every release up to the first pass of 4.0 has the fault.
      - high
      - Each lane also counts its snoops in flight. A returned credit pays
-       back a snoop in flight whatever the limit, and only a credit with no
-       snoop in flight is held to the limit, where an excess is still an
-       overflow. The limit bounds the snoops in flight, so a lowered limit
-       holds snoops back and loses no credit (*sf_slice interface*,
-       *Credits*). The integration notes list the fault as an erratum of
-       releases 1.0 to 3.0.
+       back a snoop in flight whatever the limit, and a credit with no snoop
+       in flight is a grant (row 71). The limit bounds the snoops that the
+       lane counts in flight, so a lowered limit holds snoops back
+       (*sf_slice interface*, *Credits*). The integration notes list the
+       fault as an erratum of releases 1.0 to 3.0.
      - test=credits (limit 8 to 2 to 8, limit 0 for 600 cycles with 20
        snoops waiting, and the lane credit check after each);
        credit_limit_release
@@ -887,3 +886,20 @@ runs the protocol models.
      - test=reset_core (acknowledgement at R+254 to R+257), test=registers
        (poison clear against a stray response and a stray acknowledgement);
        record_order_release
+   * - 71
+     - A port unit held a grant, a credit that comes with no snoop counted in
+       flight, to the present CREDIT_LIMIT field. Initial grants that come
+       while the limit is lowered are dropped as overflows, and with limit 0
+       on both lanes of a port during its grants, every snoop to that port
+       waits for ever. An initial grant that comes while a snoop is in flight
+       is taken as its payback, so the snoop's own payback later comes as a
+       grant and is dropped under a lowered limit. The lane stays short of
+       each dropped credit until a reset of the port side.
+     - high
+     - A grant is held to the highest limit in force since the port side left
+       reset, at least 8, so a partner that gives no more credits than that
+       loses none and one that gives more is still reported (*sf_slice
+       interface*, *Credits*).
+     - test=reset_all (port 3's initial grants under limit 0 from R+60 and
+       from R+8, and an initial grant counted at the edge of a snoop, each
+       with the lane credit check); credit_grant_release

@@ -3379,10 +3379,11 @@ Release 3.0's six clk_core chains hold 9,366 flops, so the six chains of
 release 4.0 would share about 12,870, about 2,145 flops each, by that
 estimate. The age matrix of the completion pick adds 1,128 clk_core
 registers, so the layout's six clk_core chains hold 2,337 or 2,338 flops
-each (14,026 in all). The port units' in-flight counts (*sf_slice interface*,
-*Credits*) add 32 clk_div2 registers, so clk_div2 has 929 flops and clk_div4
-269, 15,224 scan flops in eight chains. check_floorplan reports these counts, and check_scan
-shifts through every chain of release 4.0's layout.
+each (14,026 in all). The port units' in-flight counts and highest limits
+(*sf_slice interface*, *Credits*) add 64 clk_div2 registers, so clk_div2 has
+961 flops and clk_div4 269, 15,256 scan flops in eight chains. check_floorplan
+reports these counts, and check_scan shifts through every chain of release
+4.0's layout.
 
 Outline and floorplan
 ---------------------
@@ -3579,10 +3580,10 @@ pass, sign-off run 20 from a clean clone, failed only on the missing record
 of its figures, and every own check passed (runs/derivative_48.rst). From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and the outline joins the limits as a die-area goal, as release 1.0's
-did. Release 4.0's RTL is that of commit 3110e07, the frozen RTL with two
-repairs, each with a failing test (*Design review*, rows 69 and 70). The
-repairs add 32 registers, and the cells at the floorplan stay at 12,195.1 um2
-(54.05% of the frozen core), so the outline stands.
+did. Release 4.0's RTL is that of commit a9f02ae, the frozen RTL with the
+repairs of *Design review*, rows 69 to 71, each with a failing test. The
+repairs add 64 registers, and the cells at the floorplan are 12,293.5 um2
+(54.34% of the frozen core), so the outline stands.
 
 Verification
 ============
