@@ -157,7 +157,7 @@ $(BUILD)/cts_shift.sum: $(BUILD)/cts_hold.odb FORCE
 	@$(STAMP) $@ fast shift hold placement -- $< $(REPAIR_INPUTS)
 
 $(BUILD)/route.sum: $(BUILD)/cts_shift.odb FORCE
-	@$(STAMP) $@ -- $< flow/route.tcl $(SESSION)
+	@$(STAMP) $@ -- $< flow/route.tcl flow/clocks.tcl flow/branches.tcl $(SESSION)
 
 $(BUILD)/route_hold.sum: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ fast func hold global_routing -- $< $(REPAIR_INPUTS)
