@@ -871,14 +871,14 @@ Outline, pins and supply
        y 84.360 to 85.960 um, whose 1.2 um spacing the chip's M8 wires keep
        as well
    * - clock means at SS for the port budgets
-     - clk_core 299.8, clk_div2 335.2, clk_div4 299.9 ps
+     - clk_core 303.4, clk_div2 326.1, clk_div4 276.6 ps
 
 The chip's M8 straps join the slice's on the same pitch and offset. The
-figures come from the layout of commit 1dfa32a, and the layout is rebuilt
-identically by ``make final``. The outline joins the limits as a die-area
-goal only once the specification's RTL freeze of release 4.0 has been
-signed off, so a chip floorplan should take these figures as planned until
-then.
+figures are those of commit b116ad5, whose constraints take these clock means
+for the port budgets, and the layout is rebuilt identically by ``make
+final``. The outline joins the limits as a die-area goal only once the
+specification's RTL freeze of release 4.0 has been signed off, so a chip
+floorplan should take these figures as planned until then.
 
 Completion order of releases 1.0 to 3.0
 ---------------------------------------
@@ -913,15 +913,16 @@ The fault is listed for those releases and is not mended in their layouts.
 Credit limit and record order of releases 1.0 to 3.0
 ----------------------------------------------------
 
-In releases 1.0 to 3.0 a lane counts a returned credit only while its count,
-after the snoop that leaves at the same edge, is below the lane's CREDIT_LIMIT
-field. A credit that the link partner returns while the count is at or above
-a lowered limit is dropped and reported as a credit overflow (PROTOCOL, source
-1), and the lane stays short of it until a reset of the port side. Once a lane
-has lost every credit this way, the snoops that wait for it never leave and
-their requests never complete. Software on these releases must not lower a
-CREDIT_LIMIT field below the credits that the partner has granted, other than
-ahead of a reset of the port side.
+In releases 1.0 to 3.0 a lane counts a credit, granted or returned, only
+while its count, after the snoop that leaves at the same edge, is below the
+lane's CREDIT_LIMIT field. A credit that the link partner grants or returns
+while the count is at or above a lowered limit is dropped and reported as a
+credit overflow (PROTOCOL, source 1), and the lane stays short of it until a
+reset of the port side. Once a lane has lost every credit this way, the snoops
+that wait for it never leave and their requests never complete. Software on
+these releases must not set a CREDIT_LIMIT field below the initial credits
+that the partner grants, other than ahead of a reset of the port side, which
+sets every field to 8 again.
 
 The same releases queue POISON_CLEARED and INIT_DONE ahead of LOST_RESPONSE
 and PROTOCOL records raised in the same clk_core cycle, against the order in

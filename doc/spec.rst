@@ -1366,6 +1366,16 @@ buffer, as a late SRAM clock pin does. Release 3.0 holds clk_core's skew at
 SS to 40 ps, and the rule moved one gate (copy 9 of entry 9's allocation
 gate), which brought that skew from 41.3 to 36.9 ps.
 
+The tree builder balances the branches on wires estimated from placement, and
+the routed wires over the directory macros are faster than that estimate by
+more than those over the tracker. Once the design is routed globally, each
+branch below the root buffer is measured on the global routes, and a branch
+whose registers arrive earlier than the latest branch's takes one BUFx12f pad
+(about 19 ps there) at its input for each 19 ps, rounded, before the design is
+routed again. On the layout of the grant bound (release 4.0) the two western
+branches took one pad each, which brought clk_core's skew at SS from 46.3 to
+36.2 ps.
+
 Setup uncertainty is 3% of each clock's period at 800 MHz (40 ps on clk_core,
 75 ps on clk_div2, 150 ps on clk_div4, 300 ps on scan_clk), kept in
 picoseconds at 900 MHz, and hold uncertainty is 10 ps. Cells and nets are derated by 5% for on-chip variation. The macros have a
