@@ -113,9 +113,11 @@ check_placement
 # registers. Each gate's registers are split in halves across the longer side
 # until a group spans at most 25 um and holds at most 16, and each group gets a copy of the gate,
 # with the same enable, at its centre, so that every gate drives one local
-# group as a leaf buffer does.
+# group as a leaf buffer does. A pair is split as well: on the layout of the
+# grant bound a copy midway between two registers 86 um apart gave them a
+# clock slew of 60.2 ps at TT, over the 60 ps limit.
 set gate_group_span 25.0
-set gate_group_least 2
+set gate_group_least 1
 set gate_group_most 16
 
 proc sink_groups {sinks} {
