@@ -4252,7 +4252,7 @@ a completion that names no open request, and ``make -f checks.mk
 mutant_completion_pair`` shows this on the mutant and on ahead[44][38], the
 bit of the same pair in the other direction.
 
-Control mutant 95 holds 'entry_state[entry] == ENTRY_LOOKUP' at 1 in the
+Control mutant 96 holds 'entry_state[entry] == ENTRY_LOOKUP' at 1 in the
 update of entry_holds_way (rtl/sf_tracker.sv), so a result that proceeds
 writes result_holds_way into the entry that it names whatever that entry's
 state. A directory result names the entry of the lookup that it carries, and
@@ -4260,7 +4260,8 @@ that entry stays in lookup from the lookup's issue until the result, which
 the RTL states as an assertion on every result. A free entry's clear also
 keeps priority. The write therefore never reaches an entry in another state,
 and, as for control mutant 95 of seed 3 one term along the same condition, no
-pin sees the mutant. The draw before the age matrix numbered it 94.
+pin sees the mutant. The draw before the age matrix numbered it 94, and the
+draw before the grant bound 95.
 
 Mutant 29 holds victim_allocate[5] at 0 in the clear of entry_data
 (rtl/sf_tracker.sv), so entry 5 keeps the data flag of its last request when

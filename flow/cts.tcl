@@ -113,11 +113,9 @@ check_placement
 # registers. Each gate's registers are split in halves across the longer side
 # until a group spans at most 25 um and holds at most 16, and each group gets a copy of the gate,
 # with the same enable, at its centre, so that every gate drives one local
-# group as a leaf buffer does. A pair is split as well: on the layout of the
-# grant bound a copy midway between two registers 86 um apart gave them a
-# clock slew of 60.2 ps at TT, over the 60 ps limit.
+# group as a leaf buffer does.
 set gate_group_span 25.0
-set gate_group_least 1
+set gate_group_least 2
 set gate_group_most 16
 
 proc sink_groups {sinks} {
@@ -273,6 +271,56 @@ for {set pass 0} {$pass < 4} {incr pass} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf $clock_root_cell \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
 set_propagated_clock [all_clocks]
+
+# wide gate pairs split after the tree
+# A gate copy midway between a pair of registers far apart drives both over
+# long wires. On the layout of the grant bound the two pairs over 80 um apart
+# read 54.0 and 60.2 ps of clock slew at TT, against the limit of 60 ps,
+# while pairs up to 65 um apart read under 50 ps. Such a pair gets a second
+# copy of the gate, each copy stands at its own register, and each takes its
+# clock from the leaf net nearest to it. Splitting the pairs ahead of the tree
+# instead built another tree with 46.9 ps of skew, so the tree is left as it
+# is. A copy left on the gate's own leaf, 60 um away, made that leaf late, and
+# the gates below it then moved up onto it.
+set gate_pair_span 70.0
+set gate_pairs 0
+foreach inst [[top_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }]
+    if {[llength $sinks] != 2} {
+        continue
+    }
+    lassign [[[lindex $sinks 0] getInst] getLocation] x0 y0
+    lassign [[[lindex $sinks 1] getInst] getLocation] x1 y1
+    if {max(abs($x1 - $x0), abs($y1 - $y0)) <= [dbu $gate_pair_span]} {
+        continue
+    }
+    unset_dont_touch [get_cells [$inst getName]]
+    set copy [odb::dbInst_create [top_block] [$inst getMaster] "[$inst getName]_pair"]
+    foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [top_block] "[$gated_net getName]_pair"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    [lindex $sinks 1] connect $net
+    $inst setLocation $x0 $y0
+    $copy setLocation $x1 $y1
+    $copy setPlacementStatus PLACED
+    foreach gate [list $inst $copy] {
+        [$gate findITerm CLK] connect [nearest_leaf $core_root_net [$gate findITerm CLK]]
+    }
+    set_dont_touch [get_cells [list [$inst getName] [$copy getName]]]
+    puts "[$inst getName]: registers [format %.1f [microns [expr {max(abs($x1 - $x0), abs($y1 - $y0))}]]] um apart, split"
+    incr gate_pairs
+}
+puts "clock gate pairs split: $gate_pairs"
+detailed_placement
 
 # SRAM clock pins join the leaf net nearest to them, each through a buffer of
 # its own, so that they arrive a buffer after the registers of that leaf and
