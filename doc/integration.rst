@@ -874,7 +874,7 @@ Outline, pins and supply
      - clk_core 303.4, clk_div2 326.1, clk_div4 276.6 ps
 
 The chip's M8 straps join the slice's on the same pitch and offset. The
-figures are those of commit b116ad5, whose constraints take these clock means
+figures are those of commit 6ba86e9, whose constraints take these clock means
 for the port budgets, and the layout is rebuilt identically by ``make
 final``. The outline joins the limits as a die-area goal only once the
 specification's RTL freeze of release 4.0 has been signed off, so a chip

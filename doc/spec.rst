@@ -1374,7 +1374,16 @@ whose registers arrive earlier than the latest branch's takes one BUFx12f pad
 (about 19 ps there) at its input for each 19 ps, rounded, before the design is
 routed again. On the layout of the grant bound (release 4.0) the two western
 branches took one pad each, which brought clk_core's skew at SS from 46.3 to
-36.2 ps.
+36.2 ps (sign-off run 24).
+
+A gate copy that the split by location leaves with a pair of registers far
+apart drives both over long wires from midway. Once the tree is built, a pair
+more than 70 um apart gets a second copy of the gate, each copy beside its
+register on the leaf net nearest to it. On the layout of sign-off run 24 the
+two such pairs, 82 and 86 um apart, read 54.0 and 60.2 ps of clock slew at
+TT against the limit of 60 ps, and pairs up to 65 um apart under 50 ps. With
+the two pairs split, clk_core's skew at SS is 41.9 ps, over the aim of 40 ps
+(sign-off run 25).
 
 Setup uncertainty is 3% of each clock's period at 800 MHz (40 ps on clk_core,
 75 ps on clk_div2, 150 ps on clk_div4, 300 ps on scan_clk), kept in
@@ -4420,11 +4429,13 @@ Latest results
 --------------
 
 Release 4.0, the deep tracker derivative sf_slice_48, is in progress (*Deep
-tracker derivative (release 4.0)*). Sign-off run 23, ``make signoff`` with
---record in a clean clone of commit 9055364, which holds the credit limit and
-record order repairs, gave SIGNOFF PASS with every own check passing, at
-+45.2 ps of setup and +12.0 ps of hold at the worst corner, a drop of 0.87%,
-and 90,920 placed cells (runs/repair_48.rst).
+tracker derivative (release 4.0)*). Sign-off run 25, ``signoff run`` with
+--record on the working build of commit 6ba86e9, which holds the credit
+limit, grant bound and record order repairs, gave SIGNOFF PASS at +54.5 ps of
+setup and +11.1 ps of hold at the worst corner, a drop of 1.29%, and 92,269
+placed cells. The own checks beside it passed but check_clocks, whose 40 ps
+aim for clk_core's skew at SS the layout misses at 41.9 ps
+(runs/grant_48.rst).
 
 Release 3.0, the speed grade 900, is sf_slice at a clk_core period of 1.111
 ns in release 2.3's slot (*Speed grade 900 (release 3.0)*). Sign-off run 19,

@@ -99,19 +99,19 @@ sf_slice_48,bench_snoop_latency_cycles,8
 sf_slice_48,bench_snoop_round_trip_cycles,16
 sf_slice_48,bench_update_long_trip_per_kcycle,500
 sf_slice_48,bench_update_per_kcycle,500
-sf_slice_48,cell_area_um2,13556.7
+sf_slice_48,cell_area_um2,13701.1
 sf_slice_48,core_area_um2,33392.4
 sf_slice_48,die_area_um2,35012.3
 sf_slice_48,excepted_endpoints,28
 sf_slice_48,exceptions,8
-sf_slice_48,hold_slack_ns,0.011977
+sf_slice_48,hold_slack_ns,0.011128
 sf_slice_48,multicycles,10
 sf_slice_48,period_ns,1.25
-sf_slice_48,power_mw,57.6325
-sf_slice_48,setup_slack_ns,0.045161
-sf_slice_48,synth_cells,75664
-sf_slice_48,timed_endpoints,66250
-sf_slice_48,wire_length_um,887711
+sf_slice_48,power_mw,57.7657
+sf_slice_48,setup_slack_ns,0.054533
+sf_slice_48,synth_cells,76851
+sf_slice_48,timed_endpoints,66488
+sf_slice_48,wire_length_um,909532
 sf_slice_900,bench_completion_latency_cycles,3
 sf_slice_900,bench_grant_round_trip_cycles,6
 sf_slice_900,bench_lookup_per_kcycle,1000
