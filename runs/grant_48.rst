@@ -177,3 +177,9 @@ command for run 25. The rise of the static drop from 0.87% to 1.29%, at a
 cell beside the clock root buffers, was not traced. The worst setup path was
 not compared with earlier placements. The weaknesses of the new checks are
 listed in tb/pending.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a clean clone of ef462a4 passed 9 of 9,
+in about 23 minutes.
