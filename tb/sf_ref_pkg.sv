@@ -341,8 +341,10 @@ package sf_ref_pkg;
       writes.push_back('{at_edge, arm, double_flip, bit_index, 0, -1, -1});
     endfunction
 
+    // a reset also returns bits 7:1 to 0, so it is recorded unless the last
+    // entry already reads 0
     function void reset(longint at_edge);
-      if (writes.size() == 0 || writes[$].arm) begin
+      if (writes.size() == 0 || writes[$].arm || writes[$].double_flip || writes[$].bit_index != 0) begin
         writes.push_back('{at_edge, 0, 0, 0, 0, -1, -1});
       end
     endfunction
@@ -372,6 +374,14 @@ package sf_ref_pkg;
     // ERR_INJECT bit 0 and STATUS bit 14 as far as the model has seen the uses
     function bit armed();
       return writes.size() > 0 && writes[$].arm && !writes[$].used;
+    endfunction
+
+    // ERR_INJECT as read: bits 7:1 from the last write or reset, bit 0 as armed()
+    function logic [31:0] value();
+      if (writes.size() == 0) begin
+        return '0;
+      end
+      return {24'd0, 6'(writes[$].bit_index), writes[$].double_flip, armed()};
     endfunction
   endclass
 

@@ -765,6 +765,8 @@ module sf_slice_tb;
     end
     axi_read(ADDR_CREDIT_LIMIT, board.credit_limit, '1, 2'b00, value);
     axi_read(ADDR_CTRL, board.ctrl_value(), '1, 2'b00, value);
+    // ERR_INJECT bits 7:1 as last written, or 0 after a reset
+    axi_read(ADDR_ERR_INJECT, board.inject_rule.value(), '1, 2'b00, value);
     note($sformatf("%s: registers checked, %0d lookups, %0d replays", where, board.model_lookups, replays));
     board.expected_records.delete();
   endtask
@@ -3368,6 +3370,7 @@ module sf_slice_tb;
       sf_record init_done;
       bit together;
       write_ctrl(1, 1, 1);
+      write_inject_fields(63 - offset);
       reset_in_traffic(1, 0, 0, CORE_RESET_MIN, offset, lines);
       // a request waits from the first cycle after the release
       accepted_before = board.requests_accepted;
@@ -3394,6 +3397,14 @@ module sf_slice_tb;
     end
   endtask
 
+  // ERR_INJECT bits 7:1 away from their reset value, unarmed, ahead of a reset, so that the
+  // check of the registers after it sees the reset clear them
+  task automatic write_inject_fields(int bit_index);
+    logic [31:0] value;
+    axi_write(ADDR_ERR_INJECT, {24'd0, 6'(bit_index), 1'b1, 1'b0}, 4'hf, 2'b00);
+    axi_read(ADDR_ERR_INJECT, {24'd0, 6'(bit_index), 1'b1, 1'b0}, '1, 2'b00, value);
+  endtask
+
   task automatic write_ctrl_after_reset();
     // the CTRL write lands during the sweep, so the end of the sweep is reported
     board.ctrl_reset();
@@ -3416,6 +3427,7 @@ module sf_slice_tb;
       // the mask is set, and reads 0 from the first access after the reset
       write_ctrl(0, 1, 1);
       check_ctrl();
+      write_inject_fields(62 - 2 * offset);
       reset_in_traffic(0, 1, 0, DIV2_RESET_MIN + offset, offset, lines);
       wait_cycles(40);
       queue_stray_response(1 + offset, 2, 5 + offset, RSP_INVALID);
