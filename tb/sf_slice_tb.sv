@@ -1537,6 +1537,19 @@ module sf_slice_tb;
         fail($sformatf("only %0d of %0d requests for the victim line stalled without a replay", stalled_rounds, VICTIM_OFFSETS));
       end
     end
+    // a request replayed on the victim of its line, woken by the victim entry's retirement alone
+    begin
+      int replayed_rounds;
+      replayed_rounds = 0;
+      for (int offset = 0; offset < WAKE_OFFSETS; offset++) begin
+        bit replayed;
+        victim_wake_offset(offset, replayed);
+        replayed_rounds += int'(replayed);
+      end
+      if (replayed_rounds < 2) begin
+        fail($sformatf("only %0d of %0d requests for the victim line were replayed, so the wake by a victim retirement was not tested", replayed_rounds, WAKE_OFFSETS));
+      end
+    end
     for (int offset = 0; offset < HIT_OFFSETS; offset++) begin
       hit_then_plru_line(offset);
     end
@@ -1734,6 +1747,69 @@ module sf_slice_tb;
     replayed = replays_after != replays_before;
     gap = accept_of(tag) - accept_of(miss_tag);
     note($sformatf("victim request offset %0d: accepted %0d cycles after the miss, stalled %0d cycles, replays %0d", offset, gap, stalled, replays_after - replays_before));
+  endtask
+
+  // The request for the victim line follows the miss closely enough to be replayed, and every
+  // acknowledgement is held, so the miss keeps its entry and no request entry of the set
+  // retires. The victim entry is then the only entry of the set to retire, and its retirement
+  // alone must wake the replay (interface, Same set), which completes while the miss's
+  // acknowledgement is still held. A replay that slept on would wait for that acknowledgement.
+  localparam int WAKE_OFFSETS = 4;
+  localparam int WAKE_WAIT = 120;
+
+  task automatic victim_wake_offset(int offset, output bit replayed);
+    int set;
+    int agent;
+    int requester;
+    int entry;
+    int waited;
+    bit found;
+    logic [45:0] predicted;
+    logic [45:0] line;
+    logic [7:0] tag;
+    logic [7:0] miss_tag;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    replayed = 0;
+    set = OFFSET_SET + offset;
+    agent = (offset + 5) % AGENTS;
+    requester = other_agent(agent + 1, agent, agent);
+    own_set(set, agent);
+    predicted = board.sets[set].line_at(plru_victim(board.sets[set].plru, 8'hff), found);
+    if (!found || board.sets[set].plru_known != 7'h7f) begin
+      fail($sformatf("set %0d: the model does not know the victim of the next miss", set));
+      return;
+    end
+
+    axi_read_raw(ADDR_REPLAYS, replays_before);
+    ack_hold = 1;
+    response_hold[agent] = 1;
+    send_tagged(OP_READ_UNIQUE, requester, pool_line(set, walk_index[set]), miss_tag);
+    walk_index[set]++;
+    wait_cycles(offset);
+    send_tagged(OP_READ_SHARED, other_agent(requester + 1, agent, requester), predicted, tag);
+    wait_victim(set, "victim wake", line, entry);
+    if (entry >= 0 && line != predicted) begin
+      fail($sformatf("set %0d: the miss evicted line %h, not the line %h that the pseudo-LRU names", set, line, predicted));
+    end
+    while (cycle < accept_of(miss_tag) + VICTIM_HOLD) begin
+      @(negedge clk_core);
+    end
+    axi_read_raw(ADDR_REPLAYS, replays_after);
+    replayed = replays_after != replays_before;
+    response_hold[agent] = 0;
+    waited = 0;
+    while (!tag_completed(tag) && waited < WAKE_WAIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!tag_completed(tag)) begin
+      fail($sformatf("victim wake offset %0d: the request for the victim line of set %0d (%s) had not completed %0d cycles after agent %0d's back-invalidation was released, with the miss's acknowledgement held",
+                     offset, set, replayed ? "replayed" : "not replayed", WAKE_WAIT, agent));
+    end
+    ack_hold = 0;
+    wait_set(set, "victim wake");
+    note($sformatf("victim wake offset %0d: replays %0d, completed %0d cycles after the release", offset, replays_after - replays_before, waited));
   endtask
 
   // A hit in a full set names no victim, so a request that follows it for the line in the way
