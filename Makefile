@@ -382,6 +382,7 @@ SIGNOFF_FLAGS ?=
 # own checks of the release, each run whatever the others give
 OWN_CHECKS := check_clocks check_slvt check_scan check_xprop check_budget check_top_timing compare_top_timing equiv \
     scan_step_periods inject_sweep inject_handshake_faults mutant_scan_entry mutant_completion_pair \
+    mutant_inject_double_reset mutant_victim_wake \
     completion_order_release credit_limit_release record_order_release credit_grant_release
 
 signoff: final views cell_classes

@@ -939,6 +939,56 @@ mutant_completion_pair: $(CELL_MODELS)
 	fi; \
 	echo "PASS mutant_completion_pair: test=credits passes on the RTL and catches ahead[3][38] and ahead[44][38] held at 0"
 
+# a test that passes on the RTL and fails on a one-line fault of it:
+# $(1) folder, $(2) patch, $(3) test, $(4) pattern that the first failure
+# must match
+define mutant_caught
+( $(call release_bench,$(1)/rtl_$(3),,+test=$(3) +period_ns=$(DESIGN_PERIOD)) ); \
+if ! grep -q '^BENCH PASS' $(1)/rtl_$(3)/bench.log; then \
+    echo "test=$(3) fails on the RTL: $$(grep -m 1 'BENCH FAIL' $(1)/rtl_$(3)/bench.log)"; \
+    failed="$$failed rtl_$(3)"; \
+fi; \
+( $(call release_bench,$(1)/mutant_$(3),$(2),+test=$(3) +period_ns=$(DESIGN_PERIOD)) ); \
+first=$$(grep -m 1 '^BENCH FAIL' $(1)/mutant_$(3)/bench.log); \
+if grep -q '^BENCH PASS' $(1)/mutant_$(3)/bench.log || ! echo "$$first" | grep -q -- "$(4)"; then \
+    echo "test=$(3) on $(2): $${first:-no failure}"; \
+    failed="$$failed mutant_$(3)"; \
+else \
+    echo "caught by test=$(3): $$first"; \
+fi
+endef
+
+# ERR_INJECT bit 1 left out of the clk_div2 domain's reset (rtl/sf_axi_regs.sv),
+# which the register checks after rst_core_n in test=reset_core and after
+# rst_div2_n in test=reset_div2 must catch, since each run writes the field
+# ahead of its resets
+INJECT_DOUBLE := $(MUTANTS)/inject_double_reset
+.PHONY: mutant_inject_double_reset
+mutant_inject_double_reset: $(CELL_MODELS)
+	@failed=""; \
+	$(call mutant_caught,$(INJECT_DOUBLE),tests/cases/mutant_inject_double_reset.patch,reset_core,AXI read of 0x00c returned); \
+	$(call mutant_caught,$(INJECT_DOUBLE),tests/cases/mutant_inject_double_reset.patch,reset_div2,AXI read of 0x00c returned); \
+	if [ -n "$$failed" ]; then \
+	    echo "FAIL mutant_inject_double_reset:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "PASS mutant_inject_double_reset: test=reset_core and test=reset_div2 pass on the RTL and catch ERR_INJECT bit 1 left without reset"
+
+# the victim retirement's set held at all ones in the replay wake
+# (rtl/sf_tracker.sv), which the victim wake rounds of test=hotset must catch:
+# a replay woken by a victim retirement alone then sleeps until the held
+# acknowledgement of the miss ahead of it
+VICTIM_WAKE := $(MUTANTS)/victim_wake
+.PHONY: mutant_victim_wake
+mutant_victim_wake: $(CELL_MODELS)
+	@failed=""; \
+	$(call mutant_caught,$(VICTIM_WAKE),tests/cases/mutant_victim_retire_set.patch,hotset,victim wake offset); \
+	if [ -n "$$failed" ]; then \
+	    echo "FAIL mutant_victim_wake:$$failed"; \
+	    exit 1; \
+	fi; \
+	echo "PASS mutant_victim_wake: test=hotset passes on the RTL and catches the victim retirement's set held at all ones"
+
 # floorplan and scan targets held against a routed layout, whose pin channel
 # blockages went before its clock tree and are taken from the release's
 # placement: $(1) layout in DEF, $(2) log, $(3) spares that an order used

@@ -2,7 +2,7 @@
 # Every landing: function checks of the sign-off command on sf_slice_48 (lock,
 # design, bench, coverage, mutants), the bench at 24 entries, the bench's scan
 # step at both periods, the injection sweep, the order check against release
-# 3.0's completion pick, the flow through placement at 48 entries with its own
+# 3.0's completion pick, the tests of two one-line faults, the flow through placement at 48 entries with its own
 # checks, equivalence of the placed netlist, and the early sign-off on the
 # placed DEF. The function checks run beside the rest, on a share of the cores.
 set -u
@@ -45,6 +45,7 @@ step "bench at 24 entries" signoff run signoff/sf_slice_24.toml --only design,be
 step "scan step" make -f checks.mk scan_step_periods CHECK_THREADS=2
 step "injection sweep" make -f checks.mk inject_sweep CHECK_THREADS=2
 step "completion order" make -f checks.mk completion_order_release CHECK_THREADS=2
+step "one-line faults" make -k -f checks.mk mutant_inject_double_reset mutant_victim_wake CHECK_THREADS=2
 step place make place THREADS=8
 step floorplan make check_floorplan THREADS=4
 step equivalence make -f checks.mk equiv CHECK_THREADS=8
