@@ -3665,7 +3665,12 @@ runs take under 40 s together.
        four cycles behind a hit or a miss of the set, and from release 2.2
        a request for the victim line 0 to 11 cycles behind the miss that
        evicts it and one for the pseudo-LRU way's line 0 to 9 cycles behind
-       a hit of its full set
+       a hit of its full set. From release 4.0 the request for the victim
+       line also follows the miss by 0 to 3 cycles with every
+       acknowledgement held, so that it is replayed and only the victim
+       entry's retirement can wake it, and it must complete within 120
+       cycles of the back-invalidation's release while the miss's
+       acknowledgement is still held
    * - test=credits
      - credits withheld on one port while the others flow, snoop queues as
        deep as the tracker of each snoop opcode, credit overflow, and from
@@ -3679,11 +3684,14 @@ runs take under 40 s together.
        own double-bit injection and cleared
    * - test=reset_core
      - rst_core_n alone at its minimum length in mid-traffic, first-cycle
-       accesses after it
+       accesses after it, and from release 4.0 ERR_INJECT bits 7:1 written
+       unarmed ahead of each reset and read as 0 after it
    * - test=reset_div2
      - rst_div2_n alone (fatal) in mid-traffic, in each clk_core cycle of a
        clk_div2 period, and with the tracker and skid buffer full while
-       completions are held
+       completions are held, and from release 4.0 ERR_INJECT bits 7:1
+       written unarmed ahead of each of the first two resets and read as 0
+       after them
    * - test=reset_div4
      - rst_div4_n alone in mid-traffic, drop counting, first-cycle RAS
        access
@@ -3905,6 +3913,19 @@ checks above that came from survivors are these:
        every seventh entry down from TRACKER_ENTRIES - 3 with entry 1. Each
        pair is then picked in age order, one entry at a time, and every
        request takes its planned entry (release 4.0)
+   * - every run
+     - the register check at the end of each phase reads ERR_INJECT whole:
+       bits 7:1 as last written, or 0 after a reset, and bit 0 as the arm
+       (release 4.0)
+   * - test=reset_core, test=reset_div2
+     - ERR_INJECT written with bit 1 set, a nonzero codeword bit and bit 0
+       clear ahead of each reset, and read as 0 at the register check after
+       it (release 4.0)
+   * - test=hotset
+     - a request replayed because its line became the victim of a miss 0 to
+       3 cycles ahead, with every acknowledgement held, completes within 120
+       cycles of the victim's back-invalidation being released, so the
+       victim entry's retirement alone woke it (release 4.0)
 
 Four survivors of release 1.0 change no output in functional mode and stay
 on the list.
@@ -4289,14 +4310,42 @@ the held clk_div2 bypass, fails test=registers. Control mutants 93 and 96 hold
 the ACK_WAIT compare of ack_good at 1 for entry 35, so that a stray
 acknowledgement of that entry is taken as good. The testbench's stray
 acknowledgements had named entries up to 28 only, and the check of
-test=registers in the table above, added for them, catches both. Mutant 8 and
-control mutant 90 are those of release 2.3's draw above. Control mutants 92
-and 101 are open weaknesses of the testbench, listed in tb/pending with the
-test that each needs. Mutant 92 drops idle victim entries 13 to 16 from part
-of the retirement pick's prefix, so that two victim entries can retire in one
-cycle, and mutant 101 leaves a replayed miss in one entry asleep when a victim
-entry of its set retires. No run makes two such victim entries wait to retire
-together, and only one replay, in one entry, is woken by a victim retirement.
+test=registers in the table above, added for them, catches both. Mutant 7
+and control mutant 90 are those of release 2.3's draw above, where the first
+was mutant 8. Control mutants 92 and 102 are open weaknesses of the
+testbench, listed in tb/pending with the test that each needs. Mutant 92
+drops idle victim entries 13 to 16 from part of the retirement pick's prefix,
+so that two victim entries can retire in one cycle, and mutant 102 leaves a
+replayed miss in entry 27 asleep when a victim entry of its set retires. No
+run makes two such victim entries wait to retire together, and a replay is
+woken by a victim retirement only in the four victim wake rounds of
+test=hotset and in one round of replay_behind_new_miss, none of them in entry
+27. These numbers are those of the draw run with commit 7f21962's testbench
+(runs/pin_faults_48.rst), which caught as many as the earlier run of the same
+draw that numbered two of the survivors 8 and 101.
+
+Two one-line faults of the RTL at the pins of sf_slice_48 passed every run
+before the last three checks of the table above were added. The first leaves
+ERR_INJECT bit 1, the double flag, out of the clk_div2 domain's reset
+(rtl/sf_axi_regs.sv). An injection takes the fields of the write that arms
+it, so the flag reaches a pin only through an ERR_INJECT read after a reset
+that followed a write of the flag. No run made such a write and read, and the
+register check read only bit 0 of ERR_INJECT. The second starts
+victim_retire_set at all ones instead of zero (rtl/sf_tracker.sv), so a victim
+entry's retirement wakes the replays of set 255 instead of those of its own
+set. A replay that waits for a victim of its line then sleeps until a request
+entry of its set retires. In the runs the miss that evicted the line was
+acknowledged before the victim retired, so the replay woke on that
+acknowledgement, stalled on the victim entry of its line, and completed with
+the same outcome, and no check timed it. With the acknowledgement held, it
+sleeps until the acknowledgement comes. ``make -f checks.mk
+mutant_inject_double_reset`` runs test=reset_core and test=reset_div2 on the
+RTL, where both pass, and on the first fault
+(tests/cases/mutant_inject_double_reset.patch), where both fail on an
+ERR_INJECT read of 0x00000002 after a reset. ``make -f checks.mk
+mutant_victim_wake`` does the same with test=hotset and the second fault
+(tests/cases/mutant_victim_retire_set.patch), which fails at the first victim
+wake round.
 
 Where the checks run
 --------------------
@@ -4363,6 +4412,14 @@ Where the checks run
        or ahead[44][38] held at 0 with a failure, at 48 entries
      - mutant_completion_pair
      - ``make signoff``
+   * - test=reset_core and test=reset_div2 on the RTL, and on ERR_INJECT
+       bit 1 left out of the reset with a failure of each
+     - mutant_inject_double_reset
+     - CI and ``make signoff``
+   * - test=hotset on the RTL, and on victim_retire_set started at all ones
+       with a failure
+     - mutant_victim_wake
+     - CI and ``make signoff``
    * - line and branch coverage
      - sign-off command, coverage
      - CI and ``make signoff``
@@ -4399,11 +4456,12 @@ Where the checks run
      - sign-off command, early
      - CI
 
-CI runs nine steps on every landing. The sign-off command's lock, design,
+CI runs ten steps on every landing. The sign-off command's lock, design,
 bench, coverage and mutant checks on sf_slice_48 run in the background while
 the others follow in this order: the bench at 24 entries (sf_slice_24), the
 scan step at both periods, the collision sweep, the completion order check
-against release 3.0's RTL, the flow through detailed placement at 48 entries,
+against release 3.0's RTL, the two one-line faults of the table above, the
+flow through detailed placement at 48 entries,
 the floorplan check, the equivalence proof and the early sign-off. It aims at
 20 minutes. The proof that rtl/ equals release 2.3's RTL belongs to commit
 e1bf78b, which release 3.0 builds from, and is no longer run at the head. ``make
