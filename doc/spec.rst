@@ -4493,7 +4493,11 @@ limit, grant bound and record order repairs, gave SIGNOFF PASS at +54.5 ps of
 setup and +11.1 ps of hold at the worst corner, a drop of 1.29%, and 92,269
 placed cells. The own checks beside it passed but check_clocks, whose 40 ps
 aim for clk_core's skew at SS the layout misses at 41.9 ps
-(runs/grant_48.rst).
+(runs/grant_48.rst). Sign-off run 26, ``make signoff`` in a clean clone of
+commit 26fc85e, whose testbench adds the checks of two one-line faults
+(*Mutants*), rebuilt the same final DEF, gave SIGNOFF PASS with the same
+figures and record 27 of 27, and every own check passed but check_clocks
+(runs/pin_faults_48.rst).
 
 Release 3.0, the speed grade 900, is sf_slice at a clk_core period of 1.111
 ns in release 2.3's slot (*Speed grade 900 (release 3.0)*). Sign-off run 19,

@@ -79,5 +79,18 @@ take other entries, so it survives them and stays a weakness in tb/pending.
 Run pin_faults_3: the sign-off command's design and bench checks on
 sf_slice_24: 12 of 12 runs pass, 12.2 s of simulation.
 
-Not run here: gate-level simulation of the new checks, which only ``make
-signoff`` runs.
+Sign-off run 26: ``make signoff SIGNOFF_JOBS=6 THREADS=8`` as one command in
+a clean clone of commit 26fc85e, without --record, in 76 minutes. Its final
+DEF is byte for byte that of sign-off run 25 (MD5 fae0584d...).
+
+- SIGNOFF PASS, 29 passed: among them bench 16 of 16 (24.2 s of
+  simulation), gatesim 24 of 24 (every run on the synthesized and final
+  netlists), coverage (lines 99.655%, branches 99.320%), mutants (90% and
+  90%) and record 27 of 27 against run 25's rows.
+- Own checks: all passed, mutant_inject_double_reset and mutant_victim_wake
+  among them, but check_clocks, whose clk_core skew at SS is 41.9 ps against
+  the project's aim of 40 ps, as in run 25. ``make signoff`` therefore
+  exits with an error.
+
+CI: ``.ci/run`` with an empty HOME on a clone of commit 26fc85e passed 10 of
+10 steps in about 13 minutes, the one-line faults step among them.

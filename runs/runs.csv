@@ -58,3 +58,4 @@ signoff_22,1dfa32a,sign-off of the working build (release 4.0 with the credit li
 signoff_23,9055364,sign-off from a clean clone with --record (release 4.0 with the credit limit and record order repairs),sign-off SS and FF,45.2,0.0,161.8,213.6,12.0,0,,0,13556.7,90920,repair_48.rst
 signoff_24,b116ad5,sign-off from a clean clone with --record (release 4.0 with the grant bound); failed on one clock slew at TT,sign-off SS and FF,48.4,0.0,267.1,236.9,12.1,0,,0,13699.1,92256,grant_48.rst
 signoff_25,6ba86e9,sign-off of the working build with --record (release 4.0 with the grant bound); own checks beside it,sign-off SS and FF,54.5,0.0,258.0,236.1,11.1,0,,0,13701.1,92269,grant_48.rst
+signoff_26,26fc85e,sign-off from a clean clone without --record (release 4.0 with the checks of two one-line faults); own checks all but check_clocks,sign-off SS and FF,54.5,0.0,258.0,236.1,11.1,0,,0,13701.1,92269,pin_faults_48.rst
