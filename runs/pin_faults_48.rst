@@ -34,13 +34,15 @@ Checks
   cycles behind the miss with every acknowledgement held, so that only the
   victim entry's retirement can wake the replay, which must complete within
   120 cycles of the back-invalidation's release. On the RTL all four rounds
-  are replayed and complete 15 cycles after the release.
+  are replayed and complete 15 cycles after the release (test=hotset with
+  +verbose in the simulator at 48 entries, on commit 7f21962's sources).
 - Commit 0581b03: ``make -f checks.mk mutant_inject_double_reset`` and
   ``mutant_victim_wake`` run the tests on the RTL, where they must pass, and
   on each fault, where the first failure must be the new check's. Both are
   own checks of ``make signoff`` and a step of CI.
 
-On the faults, in the simulator at 48 entries::
+On the faults, in the simulator at 48 entries, as sign-off run 26's own
+checks printed them::
 
     caught by test=reset_core: BENCH FAIL cycle 1043: AXI read of 0x00c returned 00000002, expected 00000000 under mask ffffffff
     caught by test=reset_div2: BENCH FAIL cycle 1300: AXI read of 0x00c returned 00000002, expected 00000000 under mask ffffffff
