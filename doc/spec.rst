@@ -4324,25 +4324,23 @@ test=hotset and in one round of replay_behind_new_miss, none of them in entry
 (runs/pin_faults_48.rst), which caught as many as the earlier run of the same
 draw that numbered two of the survivors 8 and 101.
 
-Two one-line faults of the RTL at the pins of sf_slice_48 passed every run
-before the last three checks of the table above were added. The first leaves
-ERR_INJECT bit 1, the double flag, out of the clk_div2 domain's reset
-(rtl/sf_axi_regs.sv). An injection takes the fields of the write that arms
-it, so the flag reaches a pin only through an ERR_INJECT read after a reset
-that followed a write of the flag. No run made such a write and read, and the
-register check read only bit 0 of ERR_INJECT. The second starts
-victim_retire_set at all ones instead of zero (rtl/sf_tracker.sv), so a victim
-entry's retirement wakes the replays of set 255 instead of those of its own
-set. A replay that waits for a victim of its line then sleeps until a request
-entry of its set retires. In the runs the miss that evicted the line was
-acknowledged before the victim retired, so the replay woke on that
-acknowledgement, stalled on the victim entry of its line, and completed with
-the same outcome, and no check timed it. With the acknowledgement held, it
-sleeps until the acknowledgement comes. ``make -f checks.mk
-mutant_inject_double_reset`` runs test=reset_core and test=reset_div2 on the
-RTL, where both pass, and on the first fault
-(tests/cases/mutant_inject_double_reset.patch), where both fail on an
-ERR_INJECT read of 0x00000002 after a reset. ``make -f checks.mk
+Two one-line faults at the pins of sf_slice_48 have checks of their own, the
+last three rows of the table above. The first leaves ERR_INJECT bit 1, the
+double flag, out of the clk_div2 domain's reset (rtl/sf_axi_regs.sv). An
+injection takes the fields of the write that arms it, so the flag reaches a
+pin only through an ERR_INJECT read after a reset that follows a write of the
+flag, and only a register check that reads bits 7:1 sees it. The second
+starts victim_retire_set at all ones instead of zero (rtl/sf_tracker.sv), so
+a victim entry's retirement wakes the replays of set 255 instead of those of
+its own set. A replay that waits for a victim of its line then sleeps until a
+request entry of its set retires. When the miss that evicted the line is
+acknowledged before the victim retires, the replay wakes on that
+acknowledgement, stalls on the victim entry of its line and completes with
+the same outcome, so only a round that holds the acknowledgement past the
+retirement shows the fault. ``make -f checks.mk mutant_inject_double_reset``
+runs test=reset_core and test=reset_div2 on the RTL, where both pass, and on
+the first fault (tests/cases/mutant_inject_double_reset.patch), where both
+fail on an ERR_INJECT read of 0x00000002 after a reset. ``make -f checks.mk
 mutant_victim_wake`` does the same with test=hotset and the second fault
 (tests/cases/mutant_victim_retire_set.patch), which fails at the first victim
 wake round.
